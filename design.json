@@ -16,6 +16,10 @@
     "rtl/bank/word_packer.sv",
     "rtl/bank/decoder_port.sv",
     "rtl/bank/slice_bank.sv",
+    "rtl/top/dsi_header_ecc.sv",
+    "rtl/top/dsi_crc16.sv",
+    "rtl/top/status_counter.sv",
+    "rtl/top/repeater_stage.sv",
     "rtl/top/ppi_lane_merge.sv",
     "rtl/top/dsi_packet_parser.sv",
     "rtl/top/cdc_fifo.sv",

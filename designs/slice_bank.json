@@ -34,6 +34,10 @@
   "bench": {
     "top": "dsirx_tb",
     "files": [
+      "rtl/top/dsi_header_ecc.sv",
+      "rtl/top/dsi_crc16.sv",
+      "rtl/top/status_counter.sv",
+      "rtl/top/repeater_stage.sv",
       "rtl/top/ppi_lane_merge.sv",
       "rtl/top/dsi_packet_parser.sv",
       "rtl/top/cdc_fifo.sv",
