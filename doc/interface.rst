@@ -366,7 +366,9 @@ packet. The next VSS restores the count.
 Frames are numbered in the core. The ports send no frame number or parity.
 When the core reads a VSS record from a port, that port joins the other
 port's current frame if the other port's next expected line is 2 or less
-and that frame has no VSS from this port yet. Otherwise this port opens a
+and below H, and that frame has no VSS from this port yet. The second
+condition matters only at a small H, where the other port may already have
+finished its frame. Otherwise this port opens a
 new frame, numbered one above the newest. A port in ULPS has no current
 frame. The slice count, H and the set of active banks of a frame are fixed
 when it is opened.
@@ -480,11 +482,13 @@ the next frame opened. The decoder outputs of a stopped bank are low.
 
 A rising edge of ``bist_start`` starts the BIST. It runs in these steps:
 
-1. The datapath is quiesced. Both FIFO write sides discard, the router
-   stops, and each port is asked to stop its FIFO SRAMs' word clock with the
-   macro select low. A port that does not acknowledge within 64 core cycles,
-   because its word clock is stopped, is held in reset for the rest of the
-   BIST and counts as acknowledged.
+1. The datapath is quiesced. The router stops, and both port domains are
+   held in reset for the whole BIST. The reset is asserted asynchronously,
+   so it also takes hold with a stopped word clock. A port's reset state
+   keeps its FIFO SRAMs' A clock gated off with the macro select low, and
+   the FIFO's read side acknowledges once it has seen the write side in
+   reset and cleared. A port that does not acknowledge within 64 core cycles
+   counts as acknowledged, and its bit in register 0x01 is set.
 2. Pass 1 runs March C- on the even SRAM of every bank and both SRAMs of
    FIFO A.
 3. Pass 2 runs March C- on the odd SRAM of every bank and both SRAMs of
@@ -500,7 +504,8 @@ whatever the power mode, and the power mode applies again afterwards.
 
 Lines in release are abandoned. A decoder may see ``valid`` fall without
 ``last`` and must treat the start of BIST as the end of the current line.
-The PPS, ``pps_seq`` and the configuration registers are kept. After
+The PPS, ``pps_seq`` and the configuration registers are kept. The port
+counters are cleared, since every BIST resets both port domains. After
 ``bist_done`` rises, reception resumes at each port's next VSS, which opens
 a new frame, and the first line released is line 0 with ``sof``.
 
@@ -629,8 +634,8 @@ A line is counted in 0x0E once, not once per decoder. Register 0x16 counts
 the records the core discards: lines of H or above, lines below the expected
 line, and the records of a port that waits for its next VSS. The ULPS and
 stop bits of register 0x01 follow the pins through their synchronizers. Register 0x10 counts
-cycles in which a bank write found its write buffer full, and is 0 in any
-correct run. Register 0x13 counts frames whose last line has been released.
+cycles in which a chunk or lost marker waits because a bank it goes to has
+no free line slot. It is 0 when the decoders keep up, as in the workload. Register 0x13 counts frames whose last line has been released.
 
 The bits of register 0x01 are given in the following table.
 
@@ -643,8 +648,8 @@ Bits    Meaning
 4:3     power mode (0 full load, 1 partial update, 2 idle)
 5       port A in stop state on all lanes
 6       port B in stop state on all lanes
-7       port A held in reset by the BIST timeout
-8       port B held in reset by the BIST timeout
+7       port A gave no BIST acknowledge within 64 cycles
+8       port B gave no BIST acknowledge within 64 cycles
 ======  ====================================================
 
 The fields of register 0x12 are given in the following table.
