@@ -3,7 +3,8 @@
 // ============================================================================
 
 module dsi_header_ecc (
-  input  logic [31:0] header,
+  input  logic [29:0] header,
+  output logic        clean,
   output logic [23:0] corrected,
   output logic        fixed,
   output logic        uncorrectable
@@ -36,9 +37,10 @@ module dsi_header_ecc (
     end
   end
 
-  assign parity_only   = (syndrome != 6'd0) & ((syndrome & (syndrome - 6'd1)) == 6'd0);
+  assign clean         = (syndrome == 6'd0);
+  assign parity_only   = !clean & ((syndrome & (syndrome - 6'd1)) == 6'd0);
   assign corrected     = header[23:0] ^ flip;
   assign fixed         = parity_only | (flip != '0);
-  assign uncorrectable = (syndrome != 6'd0) & !fixed;
+  assign uncorrectable = !clean & !fixed;
 
 endmodule

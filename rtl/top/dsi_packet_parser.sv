@@ -38,292 +38,216 @@ module dsi_packet_parser
   output logic [15:0] stat_words_lost
 );
 
-  // ---- bundle slot operations --------------------------------------------
-  localparam logic [2:0] SLOT_NONE   = 3'd0;
-  localparam logic [2:0] SLOT_HEADER = 3'd1;
-  localparam logic [2:0] SLOT_DATA   = 3'd2;
-  localparam logic [2:0] SLOT_END    = 3'd3;
-  localparam logic [2:0] SLOT_CONFIG = 3'd4;
-  localparam logic [2:0] SLOT_VSS    = 3'd5;
-  localparam logic [2:0] SLOT_REWIND = 3'd6;
-  localparam logic [2:0] SLOT_LOSS   = 3'd7;
+  localparam int BUFFER_DEPTH = 8;
+  localparam int LEVEL_BITS   = $clog2(BUFFER_DEPTH + 1);
+  localparam int STORE_DEPTH  = BUFFER_DEPTH - 3;
+  localparam int STORE_BITS   = $clog2(STORE_DEPTH);
+  localparam int COUNT_BITS   = $clog2(STORE_DEPTH + 1);
 
-  // ---- queue operations --------------------------------------------------
-  localparam logic [2:0] Q_WRITE  = 3'd0;
-  localparam logic [2:0] Q_COMMIT = 3'd1;
-  localparam logic [2:0] Q_RECORD = 3'd2;
-  localparam logic [2:0] Q_VSS    = 3'd3;
-  localparam logic [2:0] Q_REWIND = 3'd4;
-  localparam logic [2:0] Q_LOSS   = 3'd5;
+  // Only a header or a chunk header insert can leave the buffer one word
+  // fuller. A written packet is dropped as no room at either point when
+  // the buffer holds this many words, so it never overflows on lines.
+  localparam int DROP_LEVEL   = BUFFER_DEPTH - 1;
 
-  localparam int QUEUE_DEPTH = 8;
-  localparam int QUEUE_BITS  = $clog2(QUEUE_DEPTH);
-  localparam int SLOTS       = 3;
+  // ---- aligner states ----------------------------------------------------
+  localparam logic [1:0] STATE_HEADER  = 2'd0;
+  localparam logic [1:0] STATE_PAYLOAD = 2'd1;
+  localparam logic [1:0] STATE_SKIP    = 2'd2;
+  localparam logic [1:0] STATE_FLUSH   = 2'd3;
 
-  typedef struct packed {
-    logic [2:0]  op;
-    logic        pps;
-    logic        two_chunks;
-    logic        no_room;
-    logic        index;
-    logic [10:0] line;
-    logic [15:0] value;
-  } slot_t;
+  // ---- items from the aligner to the writer --------------------------------
+  localparam logic [3:0] ITEM_NONE   = 4'd0;
+  localparam logic [3:0] ITEM_START  = 4'd1;
+  localparam logic [3:0] ITEM_CHUNK  = 4'd2;
+  localparam logic [3:0] ITEM_DATA   = 4'd3;
+  localparam logic [3:0] ITEM_END    = 4'd4;
+  localparam logic [3:0] ITEM_CUT    = 4'd5;
+  localparam logic [3:0] ITEM_DROP   = 4'd6;
+  localparam logic [3:0] ITEM_CONFIG = 4'd7;
+  localparam logic [3:0] ITEM_VSS    = 4'd8;
+  localparam logic [3:0] ITEM_LOSS   = 4'd9;
+
+  // ---- writer modes --------------------------------------------------------
+  localparam logic [1:0] MODE_WRITE = 2'd0;
+  localparam logic [1:0] MODE_DROP  = 2'd1;
+  localparam logic [1:0] MODE_QUIET = 2'd2;
+
+  // Every burst ends with word_last, which is all the framing needs.
+  logic unused_first;
+  assign unused_first = word_first;
 
   // ==========================================================================
-  // Stage 1: look-ahead hold and header candidates
+  // Input buffer
   // ==========================================================================
 
-  // A word is held until the next word of its burst arrives, so that a
-  // header starting in its last three bytes can be decoded whole.
+  // The aligner reads a window of three words. A store behind it refills
+  // the window one word a cycle and holds the backlog of a burst.
 
-  logic        hold_valid;
-  logic [63:0] hold_data;
-  logic [7:0]  hold_bytes;
-  logic        hold_first;
-  logic        hold_last;
+  // Entry: data, valid bytes, last word of the burst, burst error. Plain
+  // vectors are used because Icarus cannot select members of an array of
+  // structures.
+  localparam int ENTRY_BITS = 70;
+  localparam int LAST       = 1;
+  localparam int ERROR      = 0;
 
-  logic        advance;
-  logic [87:0] window;
-  logic [10:0] window_bytes;
+  typedef logic [ENTRY_BITS-1:0] entry_t;
 
-  assign advance      = hold_valid & (word_valid | hold_last);
-  assign window       = {(hold_last ? 24'd0 : word_data[23:0]), hold_data};
-  assign window_bytes = {(hold_last ? 3'd0 : word_bytes[2:0]), hold_bytes};
+  entry_t                slot [3];
+  logic [1:0]            slot_count;
+  entry_t                store [STORE_DEPTH];
+  logic [STORE_BITS-1:0] store_read;
+  logic [STORE_BITS-1:0] store_write;
+  logic [COUNT_BITS-1:0] store_count;
+  logic [LEVEL_BITS-1:0] last_count;
+  logic                  discarding;
 
+  logic [1:0]            pop;
+  logic                  discard;
+  entry_t                incoming;
+  entry_t                refill_entry;
+  logic                  arriving;
+  logic [1:0]            remaining;
+  logic                  refill;
+  logic                  from_store;
+  logic                  to_store;
+  logic                  overflow;
+  logic [STORE_BITS-1:0] store_newest;
+  logic [COUNT_BITS-1:0] store_kept;
+  logic [1:0]            lasts_out;
+  logic                  write_last;
+  logic                  mark_last;
+
+  logic [63:0]           data0;
+  logic [63:0]           data1;
+  logic [7:0]            data2_low;
+  logic [3:0]            bytes0;
+  logic [3:0]            bytes1;
+  logic                  last0;
+  logic                  last1;
+  logic                  error0;
+  logic [2:0]            present;
+  logic                  holds_last;
+  logic [LEVEL_BITS-1:0] level;
+
+  function automatic logic [STORE_BITS-1:0] next_index(input logic [STORE_BITS-1:0] index);
+    return (index == STORE_BITS'(STORE_DEPTH - 1)) ? '0 : index + STORE_BITS'(1);
+  endfunction
+
+  // A burst error is stored as an entry without bytes, so it is handled in
+  // stream order after the words ahead of it.
+  assign incoming = {word_data, (word_valid ? 4'($countones(word_bytes)) : 4'd0), word_last | burst_error, burst_error};
+
+  assign arriving     = burst_error | (word_valid & !discarding & !discard);
+  assign remaining    = slot_count - pop;
+  assign from_store   = (store_count != '0);
+  assign refill       = (remaining != 2'd3) & (from_store | arriving);
+  assign refill_entry = from_store ? store[store_read] : incoming;
+  assign store_kept   = store_count - COUNT_BITS'(refill & from_store);
+  assign to_store     = arriving & !(refill & !from_store) & (store_kept != COUNT_BITS'(STORE_DEPTH));
+  assign overflow     = arriving & !(refill & !from_store) & (store_kept == COUNT_BITS'(STORE_DEPTH));
+  assign store_newest = (store_write == '0) ? STORE_BITS'(STORE_DEPTH - 1) : store_write - STORE_BITS'(1);
+  assign write_last   = arriving & !overflow & incoming[LAST];
+  assign mark_last    = overflow & !store[store_newest][LAST];
+  assign lasts_out    = 2'((pop != 2'd0) & slot[0][LAST]) + 2'((pop == 2'd2) & slot[1][LAST]);
+
+  // Window
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      hold_valid <= 1'b0;
-      hold_data  <= '0;
-      hold_bytes <= '0;
-      hold_first <= 1'b0;
-      hold_last  <= 1'b0;
-    end else begin
-      if (word_valid) begin
-        hold_valid <= 1'b1;
-        hold_data  <= word_data;
-        hold_bytes <= word_bytes;
-        hold_first <= word_first;
-        hold_last  <= word_last;
-      end else if (advance) begin
-        hold_valid <= 1'b0;
+      for (int index = 0; index < 3; index++) begin
+        slot[index] <= '0;
       end
-    end
-  end
-
-  // ---- candidate at every byte position ----------------------------------
-  logic [23:0] cand_header   [8];
-  logic        cand_fixed    [8];
-  logic        cand_broken   [8];
-  logic [7:0]  cand_present;
-  logic [7:0]  cand_ok;
-  logic [7:0]  cand_in_word;
-  logic [2:0]  cand_next_pos [8];
-  logic [13:0] cand_skip     [8];
-
-  for (genvar position = 0; position < 8; position++) begin : g_candidate
-    logic        long_packet;
-    logic [15:0] count;
-    logic [13:0] skip;
-
-    dsi_header_ecc u_ecc (
-      .header        (window[8*position +: 32]),
-      .corrected     (cand_header[position]),
-      .fixed         (cand_fixed[position]),
-      .uncorrectable (cand_broken[position])
-    );
-
-    assign long_packet = (cand_header[position][3:0] >= 4'h9);
-    assign count       = cand_header[position][23:8];
-
-    // Words to skip after this one: (position + 6 + count) / 8 - 1.
-    assign skip = 14'(({1'b0, count} + 17'(position) - 17'd2) >> 3);
-
-    assign cand_present[position]  = window_bytes[position];
-    assign cand_ok[position]       = (&window_bytes[position +: 4]) & !cand_broken[position];
-    assign cand_in_word[position]  = long_packet ? ((count <= 16'd1) & (position + 32'(count) <= 1)) : (position < 4);
-    assign cand_next_pos[position] = long_packet ? 3'(position + 6 + 32'(count[2:0])) : 3'(position + 4);
-    assign cand_skip[position]     = long_packet ? skip : 14'd0;
-  end
-
-  // ==========================================================================
-  // Stage 2: framing
-  // ==========================================================================
-
-  logic        s2_valid;
-  logic [63:0] s2_data;
-  logic [7:0]  s2_bytes;
-  logic [17:0] s2_next;
-  logic        s2_first;
-  logic        s2_last;
-  logic        s2_error;
-  logic [23:0] s2_header   [8];
-  logic [7:0]  s2_fixed;
-  logic [7:0]  s2_present;
-  logic [7:0]  s2_ok;
-  logic [7:0]  s2_in_word;
-  logic [2:0]  s2_next_pos [8];
-  logic [13:0] s2_skip     [8];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      s2_valid   <= 1'b0;
-      s2_data    <= '0;
-      s2_bytes   <= '0;
-      s2_next    <= '0;
-      s2_first   <= 1'b0;
-      s2_last    <= 1'b0;
-      s2_error   <= 1'b0;
-      s2_fixed   <= '0;
-      s2_present <= '0;
-      s2_ok      <= '0;
-      s2_in_word <= '0;
-      for (int position = 0; position < 8; position++) begin
-        s2_header[position]   <= '0;
-        s2_next_pos[position] <= '0;
-        s2_skip[position]     <= '0;
-      end
+      slot_count <= '0;
     end else begin
-      s2_valid <= advance;
-      s2_error <= burst_error;
-      if (advance) begin
-        s2_data    <= hold_data;
-        s2_bytes   <= hold_bytes;
-        s2_next    <= {window_bytes[9:8], window[79:64]};
-        s2_first   <= hold_first;
-        s2_last    <= hold_last;
-        s2_present <= cand_present;
-        s2_ok      <= cand_ok;
-        s2_in_word <= cand_in_word;
-        for (int position = 0; position < 8; position++) begin
-          s2_header[position]   <= cand_header[position];
-          s2_fixed[position]    <= cand_fixed[position];
-          s2_next_pos[position] <= cand_next_pos[position];
-          s2_skip[position]     <= cand_skip[position];
+      for (int index = 0; index < 3; index++) begin
+        if (index + 32'(pop) < 32'(slot_count)) begin
+          slot[index] <= slot[index + 32'(pop)];
+        end else if (refill & (2'(index) == remaining)) begin
+          slot[index] <= refill_entry;
         end
       end
+      slot_count <= remaining + 2'(refill);
     end
   end
 
-  // ---- header positions in this word --------------------------------------
-  logic        framing;
-  logic [13:0] skip_words;
-  logic [2:0]  header_pos;
-
-  logic        frame_active;
-  logic        frame_here;
-  logic [2:0]  first_pos;
-  logic        first_seen;
-  logic        first_good;
-  logic [2:0]  second_pos;
-  logic        second_seen;
-  logic        second_good;
-  logic        framing_next;
-  logic [13:0] skip_next;
-  logic [2:0]  pos_next;
-
-  always_comb begin
-    frame_active = s2_valid & (s2_first | framing);
-    frame_here   = frame_active & (s2_first | (skip_words == '0));
-    first_pos    = s2_first ? 3'd0 : header_pos;
-    first_seen   = frame_here & s2_present[first_pos];
-    first_good   = first_seen & s2_ok[first_pos];
-    second_pos   = s2_next_pos[first_pos];
-    second_seen  = first_good & s2_in_word[first_pos] & s2_present[second_pos];
-    second_good  = second_seen & s2_ok[second_pos];
-
-    framing_next = framing;
-    skip_next    = skip_words;
-    pos_next     = header_pos;
-    if (s2_valid) begin
-      if (!frame_active) begin
-        framing_next = 1'b0;
-      end else if (!frame_here) begin
-        skip_next = skip_words - 14'd1;
-      end else if (!first_good) begin
-        framing_next = 1'b0;
-      end else if (!s2_in_word[first_pos]) begin
-        skip_next    = s2_skip[first_pos];
-        pos_next     = s2_next_pos[first_pos];
-        framing_next = 1'b1;
-      end else if (!second_good) begin
-        framing_next = 1'b0;
-      end else begin
-        skip_next    = s2_skip[second_pos];
-        pos_next     = s2_next_pos[second_pos];
-        framing_next = 1'b1;
-      end
-      if (s2_last) begin
-        framing_next = 1'b0;
-      end
-    end
-  end
-
+  // Store
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      framing    <= 1'b0;
-      skip_words <= '0;
-      header_pos <= '0;
+      for (int index = 0; index < STORE_DEPTH; index++) begin
+        store[index] <= '0;
+      end
+      store_read  <= '0;
+      store_write <= '0;
+      store_count <= '0;
     end else begin
-      framing    <= framing_next;
-      skip_words <= skip_next;
-      header_pos <= pos_next;
+      if (to_store) begin
+        store[store_write] <= incoming;
+        store_write        <= next_index(store_write);
+      end
+
+      // A full buffer ends the stored burst at its newest word, which then
+      // reports a header error, and the rest of that burst is dropped.
+      if (overflow) begin
+        store[store_newest][LAST]  <= 1'b1;
+        store[store_newest][ERROR] <= 1'b1;
+      end
+
+      if (refill & from_store) begin
+        store_read <= next_index(store_read);
+      end
+      store_count <= store_kept + COUNT_BITS'(to_store);
     end
   end
 
-  // ==========================================================================
-  // Stage 3: packets, line numbering and records
-  // ==========================================================================
-
-  logic        s3_valid;
-  logic [63:0] s3_data;
-  logic [9:0]  s3_bytes;
-  logic [15:0] s3_next;
-  logic        s3_last;
-  logic [1:0]  h_valid;
-  logic [1:0]  h_broken;
-  logic [1:0]  h_fixed;
-  logic [2:0]  h_pos    [2];
-  logic [23:0] h_header [2];
-
+  // Burst ends held
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s3_valid <= 1'b0;
-      s3_data  <= '0;
-      s3_bytes <= '0;
-      s3_next  <= '0;
-      s3_last  <= 1'b0;
-      h_valid  <= '0;
-      h_broken <= '0;
-      h_fixed  <= '0;
-      for (int k = 0; k < 2; k++) begin
-        h_pos[k]    <= '0;
-        h_header[k] <= '0;
-      end
+      last_count <= '0;
+      discarding <= 1'b0;
     end else begin
-      s3_valid <= s2_valid;
-      s3_last  <= s2_valid & s2_last;
-      if (s2_valid) begin
-        s3_data  <= s2_data;
-        s3_bytes <= {s2_next[17:16], s2_bytes};
-        s3_next  <= s2_next[15:0];
-      end
+      last_count <= last_count - LEVEL_BITS'(lasts_out) + LEVEL_BITS'(write_last) + LEVEL_BITS'(mark_last);
 
-      // A burst dropped by the lane merge counts as one broken header.
-      h_valid[0]  <= (first_seen & !first_good) | first_good | s2_error;
-      h_broken[0] <= (first_seen & !first_good) | s2_error;
-      h_fixed[0]  <= first_good & s2_fixed[first_pos];
-      h_pos[0]    <= first_pos;
-      h_header[0] <= s2_header[first_pos];
-      h_valid[1]  <= second_seen;
-      h_broken[1] <= second_seen & !second_good;
-      h_fixed[1]  <= second_good & s2_fixed[second_pos];
-      h_pos[1]    <= second_pos;
-      h_header[1] <= s2_header[second_pos];
+      if (word_valid & word_last) begin
+        discarding <= 1'b0;
+      end else if (overflow & word_valid) begin
+        discarding <= 1'b1;
+      end
     end
   end
 
-  // ---- configuration ------------------------------------------------------
+  assign data0      = slot[0][69:6];
+  assign data1      = slot[1][69:6];
+  assign data2_low  = slot[2][13:6];
+  assign bytes0     = slot[0][5:2];
+  assign bytes1     = slot[1][5:2];
+  assign last0      = slot[0][LAST];
+  assign last1      = slot[1][LAST];
+  assign error0     = slot[0][ERROR];
+  assign present    = {slot_count == 2'd3, slot_count >= 2'd2, slot_count != 2'd0};
+  assign holds_last = (last_count != '0);
+  assign level      = LEVEL_BITS'(slot_count) + LEVEL_BITS'(store_count);
+
+  // ==========================================================================
+  // Stage 1: aligner
+  // ==========================================================================
+
+  // ---- registers -----------------------------------------------------------
+  logic [3:0]  position;
+  logic [1:0]  state;
+  logic [16:0] left;
+  logic [6:0]  chunk_word;
+  logic        chunk_index;
+  logic        insert;
+  logic [10:0] packet_line;
+  logic        held;
+  logic [23:0] held_header;
+  logic        held_fixed;
+  logic        held_broken;
+  logic        bubble;
+
+  logic [10:0] line;
+  logic        line_first;
+  logic        line_open;
+
   logic [6:0]  live_chunk_words;
   logic        live_two_chunks;
   logic [10:0] live_packet_bytes;
@@ -331,6 +255,357 @@ module dsi_packet_parser
   logic        frame_two_chunks;
   logic [10:0] frame_packet_bytes;
 
+  // ---- window at the current byte ----------------------------------------
+  logic [135:0] window;
+  logic [79:0]  aligned;
+  logic [63:0]  word_now;
+  logic [15:0]  crc_now;
+
+  assign window   = {data2_low, data1, data0};
+  assign aligned  = 80'(window >> {position[2:0], 3'b000});
+  assign word_now = aligned[63:0];
+  assign crc_now  = aligned[79:64];
+
+  // ---- bytes known ahead ---------------------------------------------------
+  logic       w1_usable;
+  logic       w2_usable;
+  logic [3:0] w0_end;
+  logic [3:0] w0_left;
+  logic [3:0] w1_bytes;
+  logic [4:0] known01;
+  logic [4:0] known;
+  logic       final_known;
+  logic       ending;
+
+  assign w1_usable   = present[1] & !last0;
+  assign w2_usable   = present[2] & w1_usable & !last1;
+  assign w0_end      = last0 ? bytes0 : 4'd8;
+  assign w0_left     = present[0] ? (w0_end - position) : 4'd0;
+  assign w1_bytes    = w1_usable ? (last1 ? bytes1 : 4'd8) : 4'd0;
+  assign known01     = {1'b0, w0_left} + {1'b0, w1_bytes};
+  assign known       = known01 + 5'(w2_usable);
+  assign final_known = last0 | (w1_usable & last1);
+  assign ending      = present[0] & last0 & (w0_left == 4'd0);
+
+  // ---- words skipped on arrival ------------------------------------------
+  // A word that lies wholly inside a skipped packet or a discarded burst is
+  // not stored, so the buffer drains while a dropped packet goes by. With
+  // 128 bytes or more left to skip, the word cannot reach past the packet.
+  logic skipped_word;
+
+  assign skipped_word = word_valid & !word_last & !holds_last & !bubble;
+  assign discard      = skipped_word & ((state == STATE_FLUSH) | ((state == STATE_SKIP) & (left[16:7] != '0)));
+
+  // ---- header checks -------------------------------------------------------
+  logic        x_clean;
+  logic [23:0] x_corrected;
+  logic        x_fixed;
+  logic        x_broken;
+  logic        y_clean;
+  logic [23:0] unused_y_corrected;
+  logic        unused_y_fixed;
+  logic        unused_y_broken;
+
+  dsi_header_ecc u_ecc (
+    .header        (word_now[29:0]),
+    .clean         (x_clean),
+    .corrected     (x_corrected),
+    .fixed         (x_fixed),
+    .uncorrectable (x_broken)
+  );
+
+  // Only the syndrome of the second header is used.
+  dsi_header_ecc u_ecc_y (
+    .header        (word_now[61:32]),
+    .clean         (y_clean),
+    .corrected     (unused_y_corrected),
+    .fixed         (unused_y_fixed),
+    .uncorrectable (unused_y_broken)
+  );
+
+  // ---- payload CRC ---------------------------------------------------------
+  logic [15:0] crc_value;
+  logic        crc_good;
+  logic        payload_start;
+  logic        chunk_step;
+
+  dsi_crc16 u_crc (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .word_data (word_now),
+    .restart   (payload_start),
+    .fold      (chunk_step),
+    .crc       (crc_value)
+  );
+
+  assign crc_good = (crc_value == crc_now);
+
+  // ---- step ----------------------------------------------------------------
+  logic [4:0]  consume;
+  logic [1:0]  state_next;
+  logic [16:0] left_next;
+  logic        hold_next;
+  logic        keep_end;
+
+  logic [3:0]  item_kind;
+  logic        item_drop;
+  logic        item_pixel;
+  logic        item_index;
+  logic [10:0] item_line;
+  logic [15:0] item_value;
+  logic        event_x_accepted;
+  logic        event_accepted;
+  logic        event_fixed;
+  logic        event_broken;
+  logic        event_ignored;
+
+  logic [10:0] line_next;
+  logic        first_next;
+  logic        open_next;
+  logic        frame_load;
+
+  always_comb begin
+    logic [23:0] x_header;
+    logic [23:0] header;
+    logic        pair;
+    logic        x_hss;
+    logic        vc0;
+    logic [5:0]  dt;
+    logic [15:0] count;
+    logic        long_packet;
+    logic        pixel_size_ok;
+    logic        written;
+    logic        increment;
+    logic        last_word;
+    logic [4:0]  need;
+
+    consume          = '0;
+    state_next       = state;
+    left_next        = left;
+    hold_next        = 1'b0;
+    keep_end         = 1'b0;
+    item_kind        = ITEM_NONE;
+    item_drop        = 1'b0;
+    item_pixel       = 1'b0;
+    item_index       = 1'b0;
+    item_line        = packet_line;
+    item_value       = {(frame_two_chunks ? {frame_chunk_words, 1'b0} : {1'b0, frame_chunk_words}),
+                        1'b0, frame_chunk_words};
+    event_x_accepted = 1'b0;
+    event_accepted   = 1'b0;
+    event_fixed      = 1'b0;
+    event_broken     = 1'b0;
+    event_ignored    = 1'b0;
+    line_next        = line;
+    first_next       = line_first;
+    open_next        = line_open;
+    frame_load       = 1'b0;
+    payload_start    = 1'b0;
+    chunk_step       = 1'b0;
+
+    x_header = held ? held_header : word_now[23:0];
+    pair     = 1'b0;
+    x_hss    = 1'b0;
+    header   = x_header;
+
+    if (bubble) begin
+      // A failed packet end leaves the writer one free cycle for its loss
+      // record.
+    end else if (ending) begin
+      // End of the burst, or a burst error entry
+      if (state == STATE_PAYLOAD) begin
+        item_kind = ITEM_CUT;
+      end else if ((state == STATE_HEADER) & error0) begin
+        event_broken = 1'b1;
+      end
+      state_next = STATE_HEADER;
+      keep_end   = error0 & (state != STATE_HEADER) & (state != STATE_FLUSH);
+    end else if (present[0]) begin
+      case (state)
+        STATE_HEADER: begin
+          if (known < 5'd4) begin
+            if (final_known) begin
+              event_broken = 1'b1;
+              state_next   = STATE_FLUSH;
+            end
+          end else if (!held & !x_clean) begin
+            // Correction or rejection takes one more cycle.
+            hold_next = 1'b1;
+          end else if (held & held_broken) begin
+            event_broken = 1'b1;
+            state_next   = STATE_FLUSH;
+          end else begin
+            // A clean HSS, HSE, VSE or EoTp writes nothing, so the header
+            // after it is taken in the same cycle.
+            pair = !held & (x_header[7:6] == 2'd0) & (known >= 5'd8) & y_clean &
+                   ((x_header[5:0] == DT_HSS) | (x_header[5:0] == DT_HSE) |
+                    (x_header[5:0] == DT_VSE) | (x_header[5:0] == DT_EOTP));
+            x_hss  = pair & (x_header[5:0] == DT_HSS);
+            header = pair ? word_now[55:32] : x_header;
+
+            event_x_accepted = pair;
+            event_fixed      = held & held_fixed;
+            consume          = pair ? 5'd8 : 5'd4;
+
+            vc0           = (header[7:6] == 2'd0);
+            dt            = header[5:0];
+            count         = header[23:8];
+            long_packet   = (dt[3:0] >= 4'h9);
+            pixel_size_ok = (count == {5'd0, frame_packet_bytes});
+            written       = vc0 & (((dt == DT_PIXEL_STREAM) & pixel_size_ok) | ((dt == DT_PPS) & (count == 16'd128)));
+
+            // Line numbering
+            increment  = line_open & (x_hss | (vc0 & (dt == DT_HSS)) | (vc0 & (dt == DT_PIXEL_STREAM) & !line_first));
+            line_next  = line + 11'(increment);
+            if (x_hss) begin
+              open_next = 1'b0;
+            end
+
+            if (!vc0) begin
+              event_ignored = 1'b1;
+            end else begin
+              case (dt)
+                DT_VSS: begin
+                  item_kind      = ITEM_VSS;
+                  event_accepted = 1'b1;
+                  line_next      = '0;
+                  first_next     = 1'b1;
+                  open_next      = 1'b0;
+                  frame_load     = 1'b1;
+                end
+                DT_HSS: begin
+                  event_accepted = 1'b1;
+                  open_next      = 1'b0;
+                end
+                DT_VSE, DT_HSE, DT_EOTP, DT_NULL, DT_BLANKING: begin
+                  event_accepted = 1'b1;
+                end
+                DT_GENERIC_WR2: begin
+                  item_kind  = ITEM_CONFIG;
+                  item_value = {count[7:0], count[15:8]};
+                end
+                DT_PPS: begin
+                  event_ignored = !written;
+                end
+                DT_PIXEL_STREAM: begin
+                  first_next = 1'b0;
+                  open_next  = 1'b1;
+                  if (!written) begin
+                    item_kind     = ITEM_LOSS;
+                    item_pixel    = 1'b1;
+                    item_line     = line_next;
+                    item_value    = 16'((17'(count) + 17'd7) >> 3);
+                    event_ignored = 1'b1;
+                  end
+                end
+                default: begin
+                  event_ignored = 1'b1;
+                end
+              endcase
+            end
+
+            if (written) begin
+              item_kind     = ITEM_START;
+              item_drop     = (level >= LEVEL_BITS'(DROP_LEVEL));
+              item_pixel    = (dt == DT_PIXEL_STREAM);
+              item_line     = line_next;
+              payload_start = 1'b1;
+            end
+
+            if (long_packet) begin
+              state_next = (written & !item_drop) ? STATE_PAYLOAD : STATE_SKIP;
+              left_next  = 17'(count) + 17'd2;
+            end
+          end
+
+        end
+
+        STATE_PAYLOAD: begin
+          last_word = (left == 17'd10);
+          need      = last_word ? 5'd10 : 5'd8;
+          if (insert & (level >= LEVEL_BITS'(DROP_LEVEL))) begin
+            item_kind = ITEM_DROP;
+            if (left <= 17'(known01)) begin
+              consume    = left[4:0];
+              state_next = STATE_HEADER;
+            end else begin
+              consume    = known01;
+              left_next  = left - 17'(known01);
+              state_next = STATE_SKIP;
+            end
+          end else if (insert) begin
+            item_kind  = ITEM_CHUNK;
+            item_index = 1'b1;
+          end else if (known >= need) begin
+            item_kind  = last_word ? ITEM_END : ITEM_DATA;
+            item_value = crc_now;
+            consume    = need;
+            left_next  = left - 17'd8;
+            chunk_step = 1'b1;
+            if (last_word) begin
+              state_next = STATE_HEADER;
+            end
+          end else if (final_known) begin
+            consume = known01;
+          end
+        end
+
+        STATE_SKIP: begin
+          if (left <= 17'(known01)) begin
+            consume    = left[4:0];
+            state_next = STATE_HEADER;
+          end else begin
+            consume   = known01;
+            left_next = left - 17'(known01);
+          end
+        end
+
+        default: begin
+          consume = known01;
+        end
+      endcase
+    end
+
+    // A word not stored shortens the skip, also when nothing is buffered.
+    if (discard & (state == STATE_SKIP)) begin
+      left_next = left_next - 17'd8;
+    end
+
+    // An uncorrectable header after line 0 in a gap between lines is taken
+    // as the loss of that line.
+    if (event_broken) begin
+      open_next = 1'b1;
+      if (!line_first & !line_open) begin
+        item_kind  = ITEM_LOSS;
+        item_pixel = 1'b1;
+        item_line  = line;
+        item_value = '0;
+      end
+    end
+  end
+
+  // ---- buffer position -----------------------------------------------------
+  logic [4:0] reach;
+  logic [3:0] position_next;
+
+  always_comb begin
+    reach = {1'b0, position} + consume;
+    if (ending) begin
+      pop           = keep_end ? 2'd0 : 2'd1;
+      position_next = keep_end ? position : 4'd0;
+    end else if (last0 | (reach < 5'd8)) begin
+      pop           = 2'd0;
+      position_next = reach[3:0];
+    end else if ((reach >= 5'd16) & !last1) begin
+      pop           = 2'd2;
+      position_next = 4'(reach - 5'd16);
+    end else begin
+      pop           = 2'd1;
+      position_next = 4'(reach - 5'd8);
+    end
+  end
+
+  // ---- configuration -------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live_chunk_words  <= 7'd120;
@@ -343,637 +618,296 @@ module dsi_packet_parser
     end
   end
 
-  // ---- state --------------------------------------------------------------
-  logic [10:0] line;
-  logic        line_first;
-  logic        line_open;
-
-  logic        capture;
-  logic        capture_pps;
-  logic [2:0]  capture_shift;
-  logic        capture_wait;
-  logic        capture_lead;
-  logic [7:0]  capture_left;
-  logic [6:0]  capture_chunk_word;
-  logic        capture_chunk;
-  logic [10:0] capture_line;
-  logic [7:0]  capture_words;
-  logic [63:0] previous_data;
-
-  // ---- payload word and received CRC --------------------------------------
-  logic [3:0]   tap;
-  logic [127:0] pair;
-  logic [79:0]  tail;
-  logic [63:0]  payload_word;
-  logic [15:0]  received_crc;
-  logic         crc_present;
-
-  assign tap          = (capture_shift == 3'd0) ? 4'd8 : {1'b0, capture_shift};
-  assign pair         = {s3_data, previous_data};
-  assign tail         = {s3_next, s3_data};
-  assign payload_word = pair[8*tap +: 64];
-  assign received_crc = tail[8*tap +: 16];
-  assign crc_present  = s3_bytes[tap] & s3_bytes[tap + 4'd1];
-
-  // ---- capture step and header handling -----------------------------------
-  slot_t [SLOTS-1:0] slot;
-  logic        data_valid;
-  logic        data_first;
-  logic        data_crc_present;
-
-  logic [10:0] line_v;
-  logic        first_v;
-  logic        open_v;
-  logic [6:0]  chunk_words_v;
-  logic        two_chunks_v;
-  logic [10:0] packet_bytes_v;
-  logic        frame_load;
-
-  logic        start;
-  logic        start_pps;
-  logic [2:0]  start_pos;
-  logic [10:0] start_line;
-  logic [7:0]  start_words;
-
-  logic [1:0]  count_accepted;
-  logic [1:0]  count_ignored;
-  logic [1:0]  count_header_error;
-  logic [1:0]  count_fixed;
-
-  always_comb begin
-    logic        step;
-    logic        last_word;
-    logic        truncated;
-    logic [1:0]  vc;
-    logic [5:0]  dt;
-    logic [15:0] count;
-    slot_t       item;
-
-    for (int k = 0; k < SLOTS; k++) begin
-      slot[k] = '0;
-    end
-
-    // Capture of the packet in progress.
-    step      = s3_valid & capture & !capture_wait;
-    last_word = step & (capture_left == 8'd1);
-    truncated = s3_valid & capture & s3_last & !last_word;
-
-    data_valid       = step & !truncated;
-    data_first       = capture_lead;
-    data_crc_present = crc_present;
-
-    item       = '0;
-    item.pps   = capture_pps;
-    item.line  = capture_line;
-    item.value = 16'(capture_words);
-    if (truncated) begin
-      item.op = SLOT_REWIND;
-      slot[0] = item;
-    end else if (step) begin
-      item.op = last_word ? SLOT_END : SLOT_DATA;
-      if (capture_pps ? capture_lead : (capture_chunk_word == 7'd0)) begin
-        slot[1]            = item;
-        slot[0]            = item;
-        slot[0].op         = SLOT_HEADER;
-        slot[0].index      = capture_chunk;
-        slot[0].value      = 16'(frame_chunk_words);
-        slot[0].two_chunks = frame_two_chunks;
-      end else begin
-        slot[0] = item;
-      end
-    end
-
-    // Headers in byte order.
-    line_v         = line;
-    first_v        = line_first;
-    open_v         = line_open;
-    chunk_words_v  = frame_chunk_words;
-    two_chunks_v   = frame_two_chunks;
-    packet_bytes_v = frame_packet_bytes;
-    frame_load     = 1'b0;
-
-    start       = 1'b0;
-    start_pps   = 1'b0;
-    start_pos   = '0;
-    start_line  = '0;
-    start_words = '0;
-
-    count_accepted     = '0;
-    count_ignored      = '0;
-    count_header_error = '0;
-    count_fixed        = '0;
-
-    for (int k = 0; k < 2; k++) begin
-      vc    = h_header[k][7:6];
-      dt    = h_header[k][5:0];
-      count = h_header[k][23:8];
-      item  = '0;
-
-      if (h_valid[k] & h_broken[k]) begin
-        count_header_error = count_header_error + 2'd1;
-        if (!first_v & !open_v) begin
-          item.op    = SLOT_LOSS;
-          item.line  = line_v;
-          item.value = '0;
-          open_v     = 1'b1;
-        end
-      end else if (h_valid[k]) begin
-        count_fixed = count_fixed + 2'(h_fixed[k]);
-        if (vc != 2'd0) begin
-          count_ignored = count_ignored + 2'd1;
-        end else begin
-          case (dt)
-            DT_VSS: begin
-              item.op        = SLOT_VSS;
-              line_v         = '0;
-              first_v        = 1'b1;
-              open_v         = 1'b0;
-              chunk_words_v  = live_chunk_words;
-              two_chunks_v   = live_two_chunks;
-              packet_bytes_v = live_packet_bytes;
-              frame_load     = 1'b1;
-              count_accepted = count_accepted + 2'd1;
-            end
-            DT_HSS: begin
-              if (open_v) begin
-                line_v = line_v + 11'd1;
-                open_v = 1'b0;
-              end
-              count_accepted = count_accepted + 2'd1;
-            end
-            DT_VSE, DT_HSE, DT_EOTP, DT_NULL, DT_BLANKING: begin
-              count_accepted = count_accepted + 2'd1;
-            end
-            DT_GENERIC_WR2: begin
-              item.op    = SLOT_CONFIG;
-              item.value = {count[7:0], count[15:8]};
-            end
-            DT_PPS: begin
-              if (count == 16'd128) begin
-                start     = 1'b1;
-                start_pps = 1'b1;
-                start_pos = h_pos[k];
-                start_words = 8'd16;
-              end else begin
-                count_ignored = count_ignored + 2'd1;
-              end
-            end
-            DT_PIXEL_STREAM: begin
-              if (first_v) begin
-                first_v = 1'b0;
-              end else if (open_v) begin
-                line_v = line_v + 11'd1;
-              end
-              open_v = 1'b1;
-              if (count == 16'(packet_bytes_v)) begin
-                start       = 1'b1;
-                start_pps   = 1'b0;
-                start_pos   = h_pos[k];
-                start_line  = line_v;
-                start_words = two_chunks_v ? {chunk_words_v, 1'b0} : {1'b0, chunk_words_v};
-              end else begin
-                item.op       = SLOT_LOSS;
-                item.line     = line_v;
-                item.value    = 16'((17'(count) + 17'd7) >> 3);
-                count_ignored = count_ignored + 2'd1;
-              end
-            end
-            default: begin
-              count_ignored = count_ignored + 2'd1;
-            end
-          endcase
-        end
-      end
-
-      if (item.op != SLOT_NONE) begin
-        if (k == 0) begin
-          slot[1] = item;
-        end else begin
-          slot[2] = item;
-        end
-      end
-    end
-  end
-
+  // ---- aligner registers ---------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      position           <= '0;
+      state              <= STATE_HEADER;
+      left               <= '0;
+      chunk_word         <= '0;
+      chunk_index        <= 1'b0;
+      insert             <= 1'b0;
+      packet_line        <= '0;
+      held               <= 1'b0;
+      bubble             <= 1'b0;
+      held_header        <= '0;
+      held_fixed         <= 1'b0;
+      held_broken        <= 1'b0;
       line               <= '0;
       line_first         <= 1'b1;
       line_open          <= 1'b0;
       frame_chunk_words  <= 7'd120;
       frame_two_chunks   <= 1'b1;
       frame_packet_bytes <= 11'd1920;
-      capture            <= 1'b0;
-      capture_pps        <= 1'b0;
-      capture_shift      <= '0;
-      capture_wait       <= 1'b0;
-      capture_lead       <= 1'b0;
-      capture_left       <= '0;
-      capture_chunk_word <= '0;
-      capture_chunk      <= 1'b0;
-      capture_line       <= '0;
-      capture_words      <= '0;
-      previous_data      <= '0;
     end else begin
-      line       <= line_v;
-      line_first <= first_v;
-      line_open  <= open_v;
+      position   <= position_next;
+      state      <= state_next;
+      left       <= left_next;
+      line       <= line_next;
+      line_first <= first_next;
+      line_open  <= open_next;
+
+      held        <= hold_next;
+      bubble      <= ((item_kind == ITEM_END) & !crc_good) | (item_kind == ITEM_CUT) | (item_kind == ITEM_DROP);
+      held_header <= x_corrected;
+      held_fixed  <= x_fixed;
+      held_broken <= x_broken;
+
       if (frame_load) begin
-        frame_chunk_words  <= chunk_words_v;
-        frame_two_chunks   <= two_chunks_v;
-        frame_packet_bytes <= packet_bytes_v;
+        frame_chunk_words  <= live_chunk_words;
+        frame_two_chunks   <= live_two_chunks;
+        frame_packet_bytes <= live_packet_bytes;
       end
 
-      if (s3_valid) begin
-        previous_data <= s3_data;
-      end
-
-      if (s3_valid & capture) begin
-        if (capture_wait) begin
-          capture_wait <= 1'b0;
+      // Chunk boundaries
+      if (payload_start) begin
+        chunk_word  <= '0;
+        chunk_index <= 1'b0;
+        insert      <= 1'b0;
+        packet_line <= line_next;
+      end else if (item_kind == ITEM_CHUNK) begin
+        insert <= 1'b0;
+      end else if (chunk_step) begin
+        if (chunk_word == frame_chunk_words - 7'd1) begin
+          chunk_word  <= '0;
+          chunk_index <= 1'b1;
+          insert      <= frame_two_chunks & !chunk_index;
         end else begin
-          capture_lead <= 1'b0;
-          capture_left <= capture_left - 8'd1;
-          if (capture_chunk_word == frame_chunk_words - 7'd1) begin
-            capture_chunk_word <= '0;
-            capture_chunk      <= 1'b1;
-          end else begin
-            capture_chunk_word <= capture_chunk_word + 7'd1;
-          end
+          chunk_word <= chunk_word + 7'd1;
         end
-        if ((capture_left == 8'd1) & !capture_wait) begin
-          capture <= 1'b0;
-        end
-        if (s3_last) begin
-          capture <= 1'b0;
-        end
-      end
-
-      if (start) begin
-        capture            <= 1'b1;
-        capture_pps        <= start_pps;
-        capture_shift      <= start_pos + 3'd4;
-        capture_wait       <= (start_pos >= 3'd5);
-        capture_lead       <= 1'b1;
-        capture_left       <= start_words;
-        capture_chunk_word <= '0;
-        capture_chunk      <= 1'b0;
-        capture_line       <= start_line;
-        capture_words      <= start_words;
       end
     end
   end
 
   // ==========================================================================
-  // Stage 4: CRC decision and record queue
+  // Stage 2: FIFO writer
   // ==========================================================================
 
-  slot_t [SLOTS-1:0] b_slot;
-  logic [63:0] b_data;
-  logic        b_crc_present;
-  logic [15:0] b_received_crc;
-  logic [15:0] crc_value;
-
-  dsi_crc16 u_crc (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .word_valid (data_valid),
-    .word_first (data_first),
-    .word_data  (payload_word),
-    .crc_next   (crc_value)
-  );
+  logic [3:0]  s2_kind;
+  logic        s2_drop;
+  logic        s2_pixel;
+  logic        s2_index;
+  logic [10:0] s2_line;
+  logic [15:0] s2_value;
+  logic [63:0] s2_data;
+  logic        s2_crc_good;
+  logic        s2_x_accepted;
+  logic        s2_accepted;
+  logic        s2_fixed;
+  logic        s2_broken;
+  logic        s2_ignored;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int k = 0; k < SLOTS; k++) begin
-        b_slot[k] <= '0;
-      end
-      b_data         <= '0;
-      b_crc_present  <= 1'b0;
-      b_received_crc <= '0;
+      s2_kind       <= ITEM_NONE;
+      s2_drop       <= 1'b0;
+      s2_pixel      <= 1'b0;
+      s2_index      <= 1'b0;
+      s2_line       <= '0;
+      s2_value      <= '0;
+      s2_data       <= '0;
+      s2_crc_good   <= 1'b0;
+      s2_x_accepted <= 1'b0;
+      s2_accepted   <= 1'b0;
+      s2_fixed      <= 1'b0;
+      s2_broken     <= 1'b0;
+      s2_ignored    <= 1'b0;
     end else begin
-      for (int k = 0; k < SLOTS; k++) begin
-        b_slot[k] <= slot[k];
-      end
-      if (data_valid) begin
-        b_data         <= payload_word;
-        b_crc_present  <= data_crc_present;
-        b_received_crc <= received_crc;
-      end
+      s2_kind       <= item_kind;
+      s2_drop       <= item_drop;
+      s2_pixel      <= item_pixel;
+      s2_index      <= item_index;
+      s2_line       <= item_line;
+      s2_value      <= item_value;
+      s2_data       <= word_now;
+      s2_crc_good   <= crc_good;
+      s2_x_accepted <= event_x_accepted;
+      s2_accepted   <= event_accepted;
+      s2_fixed      <= event_fixed;
+      s2_broken     <= event_broken;
+      s2_ignored    <= event_ignored;
     end
   end
-
-  // ---- queue ------------------------------------------------------------
-  logic [2:0]  queue_op   [QUEUE_DEPTH];
-  logic [63:0] queue_data [QUEUE_DEPTH];
-  logic        queue_two  [QUEUE_DEPTH];
-  logic [QUEUE_BITS-1:0] queue_head;
-  logic [QUEUE_BITS-1:0] queue_tail;
-  logic [3:0]  queue_count;
-  logic        queue_pop;
-  logic        dropping;
-
-  logic [2:0]  push_op   [SLOTS];
-  logic [63:0] push_data [SLOTS];
-  logic        push_two  [SLOTS];
-  logic [SLOTS-1:0] push;
-  logic        dropping_next;
-  logic [1:0]  count_queue_drop;
-
-  function automatic logic [63:0] loss_info(input logic pps, input logic no_room, input logic [10:0] line_number,
-                                            input logic [15:0] words);
-    return {(pps ? REC_PPS : REC_CHUNK), no_room, line_number, 32'd0, words};
-  endfunction
-
-  // Capture items stop one entry short of full so that the item ending the
-  // packet always finds room, and a packet that lost an item is rewound.
-  always_comb begin
-    logic [3:0] room;
-    logic       crc_good;
-
-    room             = 4'(QUEUE_DEPTH) - queue_count + 4'(queue_pop);
-    dropping_next    = dropping;
-    count_queue_drop = '0;
-    crc_good         = b_crc_present & (crc_value == b_received_crc);
-
-    for (int k = 0; k < SLOTS; k++) begin
-      push[k]      = 1'b0;
-      push_op[k]   = Q_WRITE;
-      push_data[k] = b_data;
-      push_two[k]  = b_slot[k].two_chunks;
-
-      case (b_slot[k].op)
-        SLOT_HEADER, SLOT_DATA: begin
-          if (b_slot[k].op == SLOT_HEADER) begin
-            push_data[k] = b_slot[k].pps ? {REC_PPS, 60'd0}
-                                         : {REC_CHUNK, 1'b0, b_slot[k].line, 3'd0, b_slot[k].index, 37'd0, b_slot[k].value[6:0]};
-          end
-          if (!dropping_next & (room >= 4'd2)) begin
-            push[k] = 1'b1;
-          end else begin
-            dropping_next = 1'b1;
-          end
-        end
-        SLOT_END, SLOT_REWIND: begin
-          push[k] = (room >= 4'd1);
-          if (dropping_next) begin
-            push_op[k]   = Q_REWIND;
-            push_data[k] = loss_info(b_slot[k].pps, 1'b1, b_slot[k].line, b_slot[k].value);
-          end else if ((b_slot[k].op == SLOT_END) & crc_good) begin
-            push_op[k] = Q_COMMIT;
-          end else begin
-            push_op[k]   = Q_REWIND;
-            push_data[k] = loss_info(b_slot[k].pps, 1'b0, b_slot[k].line, b_slot[k].value);
-          end
-          dropping_next = 1'b0;
-        end
-        SLOT_CONFIG, SLOT_VSS, SLOT_LOSS: begin
-          push[k] = (room >= 4'd2);
-          if (b_slot[k].op == SLOT_CONFIG) begin
-            push_op[k]   = Q_RECORD;
-            push_data[k] = {REC_CONFIG, 44'd0, b_slot[k].value};
-          end else if (b_slot[k].op == SLOT_VSS) begin
-            push_op[k]   = Q_VSS;
-            push_data[k] = {REC_VSS, 60'd0};
-          end else begin
-            push_op[k]   = Q_LOSS;
-            push_data[k] = loss_info(b_slot[k].pps, 1'b0, b_slot[k].line, b_slot[k].value);
-          end
-          if (!push[k]) begin
-            count_queue_drop = count_queue_drop + 2'd1;
-          end
-        end
-        default: begin
-        end
-      endcase
-
-      room = room - 4'(push[k]);
-    end
-  end
-
-  // ---- queue entry writes ---------------------------------------------------
-  logic [QUEUE_DEPTH-1:0] entry_load;
-  logic [2:0]             entry_op   [QUEUE_DEPTH];
-  logic [63:0]            entry_data [QUEUE_DEPTH];
-  logic                   entry_two  [QUEUE_DEPTH];
-  logic [QUEUE_BITS-1:0] tail_next;
-
-  always_comb begin
-    logic [QUEUE_BITS-1:0] index;
-    index = queue_tail;
-    for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-      entry_load[entry] = 1'b0;
-      entry_op[entry]   = push_op[0];
-      entry_data[entry] = push_data[0];
-      entry_two[entry]  = push_two[0];
-    end
-    for (int k = 0; k < SLOTS; k++) begin
-      if (push[k]) begin
-        entry_load[index] = 1'b1;
-        entry_op[index]   = push_op[k];
-        entry_data[index] = push_data[k];
-        entry_two[index]  = push_two[k];
-        index             = index + 1'b1;
-      end
-    end
-    tail_next = index;
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      queue_tail  <= '0;
-      queue_head  <= '0;
-      queue_count <= '0;
-      dropping    <= 1'b0;
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        queue_op[entry]   <= Q_WRITE;
-        queue_data[entry] <= '0;
-        queue_two[entry]  <= 1'b0;
-      end
-    end else begin
-      for (int entry = 0; entry < QUEUE_DEPTH; entry++) begin
-        if (entry_load[entry]) begin
-          queue_op[entry]   <= entry_op[entry];
-          queue_data[entry] <= entry_data[entry];
-          queue_two[entry]  <= entry_two[entry];
-        end
-      end
-      queue_tail  <= tail_next;
-      queue_head  <= queue_head + QUEUE_BITS'(queue_pop);
-      queue_count <= queue_count + 4'(push[0]) + 4'(push[1]) + 4'(push[2]) - 4'(queue_pop);
-      dropping    <= dropping_next;
-    end
-  end
-
-  // ==========================================================================
-  // Stage 5: FIFO writer
-  // ==========================================================================
-
-  localparam logic [1:0] MODE_WRITE = 2'd0;
-  localparam logic [1:0] MODE_DROP  = 2'd1;
-  localparam logic [1:0] MODE_QUIET = 2'd2;
 
   logic        synced;
   logic        accept_seen;
   logic        open;
-  logic [1:0]  open_mode;
+  logic [1:0]  mode;
   logic        open_pixel;
   logic [10:0] open_line;
-  logic [15:0] open_words;
+  logic [7:0]  open_words;
   logic        loss_pending;
   logic [10:0] loss_first;
   logic [10:0] loss_count;
   logic        vss_pending;
   logic        vss_older;
 
-  logic [2:0]  head_op;
-  logic [63:0] head_data;
-  logic        head_two;
-  logic [8:0]  free_now;
-
-  assign head_op   = queue_op[queue_head];
-  assign head_data = queue_data[queue_head];
-  assign head_two  = queue_two[queue_head];
-  assign free_now  = wr_free - 9'(wr_valid);
-
   logic        write_now;
   logic [63:0] write_data;
   logic        commit_now;
   logic        rewind_now;
   logic        synced_next;
-  logic        open_next;
-  logic [1:0]  open_mode_next;
+  logic        open_next_w;
+  logic [1:0]  mode_next;
   logic        open_pixel_next;
   logic [10:0] open_line_next;
-  logic [15:0] open_words_next;
+  logic [7:0]  open_words_next;
   logic        loss_pending_next;
   logic [10:0] loss_first_next;
   logic [10:0] loss_count_next;
   logic        vss_pending_next;
   logic        vss_older_next;
-  logic        count_accepted_writer;
+  logic        count_accepted;
   logic        count_no_room;
   logic        count_crc;
   logic [15:0] words_lost_add;
 
   always_comb begin
+    logic [8:0]  free_now;
     logic        reserve_room;
     logic        room;
+    logic        quiet;
+    logic        waiting;
     logic        loss_event;
     logic [10:0] loss_line;
     logic [15:0] loss_words;
-    logic        quiet;
-    logic        head_pixel;
+    logic [63:0] chunk_record;
 
-    write_now             = 1'b0;
-    write_data            = head_data;
-    commit_now            = 1'b0;
-    rewind_now            = 1'b0;
-    queue_pop             = 1'b0;
-    synced_next           = synced & !(accept_seen & !wr_accept);
-    open_next             = open;
-    open_mode_next        = open_mode;
-    open_pixel_next       = open_pixel;
-    open_line_next        = open_line;
-    open_words_next       = open_words;
-    loss_pending_next     = loss_pending;
-    loss_first_next       = loss_first;
-    loss_count_next       = loss_count;
-    vss_pending_next      = vss_pending;
-    vss_older_next        = vss_older;
-    count_accepted_writer = 1'b0;
-    count_no_room         = 1'b0;
-    count_crc             = 1'b0;
-    words_lost_add        = '0;
-    loss_event            = 1'b0;
-    loss_line             = '0;
-    loss_words            = '0;
+    write_now         = 1'b0;
+    commit_now        = 1'b0;
+    rewind_now        = 1'b0;
+    synced_next       = synced & !(accept_seen & !wr_accept);
+    open_next_w       = open;
+    mode_next         = mode;
+    open_pixel_next   = open_pixel;
+    open_line_next    = open_line;
+    open_words_next   = open_words;
+    loss_pending_next = loss_pending;
+    loss_first_next   = loss_first;
+    loss_count_next   = loss_count;
+    vss_pending_next  = vss_pending;
+    vss_older_next    = vss_older;
+    count_accepted    = 1'b0;
+    count_no_room     = 1'b0;
+    count_crc         = 1'b0;
+    words_lost_add    = '0;
+    loss_event        = 1'b0;
+    loss_line         = open_line;
+    loss_words        = {8'd0, open_words};
 
-    // Every entry but loss and VSS records leaves two entries free.
+    // Loss and VSS records keep two entries in reserve.
+    free_now     = wr_free - 9'(wr_valid);
     reserve_room = wr_accept & (free_now >= 9'd1);
     room         = wr_accept & (free_now >= 9'd3);
     quiet        = !synced | !wr_accept;
-    head_pixel   = (head_data[63:60] == REC_CHUNK);
 
-    if (!open & reserve_room & (vss_pending | loss_pending)) begin
-      // Waiting loss and VSS records go first, oldest first.
-      write_now  = 1'b1;
-      commit_now = 1'b1;
-      if (vss_pending & (!loss_pending | vss_older)) begin
-        write_data       = {REC_VSS, 60'd0};
-        vss_pending_next = 1'b0;
-      end else begin
-        write_data        = {REC_LOSS, 1'b0, loss_first, 5'd0, loss_count, 32'd0};
-        loss_pending_next = 1'b0;
+    // A packet start or configuration write that meets a waiting record is
+    // dropped as no room, because the record must go first and the item
+    // stream cannot wait.
+    waiting      = reserve_room & (vss_pending | loss_pending);
+
+    chunk_record = {REC_CHUNK, 1'b0, s2_line, 3'd0, s2_index, 37'd0, s2_value[6:0]};
+    write_data   = s2_data;
+
+    case (s2_kind)
+      ITEM_START: begin
+        open_next_w     = 1'b1;
+        open_pixel_next = s2_pixel;
+        open_line_next  = s2_line;
+        open_words_next = s2_value[15:8];
+        write_data      = s2_pixel ? chunk_record : {REC_PPS, 60'd0};
+        if (s2_drop) begin
+          open_next_w   = 1'b0;
+          count_no_room = 1'b1;
+          loss_event    = s2_pixel & !quiet;
+          loss_line     = s2_line;
+          loss_words    = {8'd0, s2_value[15:8]};
+        end else if (quiet) begin
+          mode_next = MODE_QUIET;
+        end else if (room & !waiting) begin
+          mode_next = MODE_WRITE;
+          write_now = 1'b1;
+        end else begin
+          mode_next     = MODE_DROP;
+          count_no_room = 1'b1;
+          loss_event    = s2_pixel;
+          loss_line     = s2_line;
+          loss_words    = {8'd0, s2_value[15:8]};
+        end
       end
-    end else if (queue_count != '0) begin
-      queue_pop = 1'b1;
-      case (head_op)
-        Q_WRITE, Q_COMMIT: begin
-          if (!open) begin
-            open_mode_next  = quiet ? MODE_QUIET : MODE_WRITE;
-            open_pixel_next = head_pixel;
-            open_line_next  = head_data[58:48];
-            open_words_next = head_two ? {8'd0, head_data[6:0], 1'b0} : {9'd0, head_data[6:0]};
+
+      ITEM_CHUNK, ITEM_DATA: begin
+        if (s2_kind == ITEM_CHUNK) begin
+          write_data = chunk_record;
+        end
+        if (open & (mode == MODE_WRITE)) begin
+          if (room) begin
+            write_now = 1'b1;
+          end else begin
+            mode_next     = MODE_DROP;
+            rewind_now    = 1'b1;
+            count_no_room = 1'b1;
+            loss_event    = open_pixel;
           end
-          if (open_mode_next == MODE_WRITE) begin
+        end
+      end
+
+      ITEM_END, ITEM_CUT, ITEM_DROP: begin
+        open_next_w = 1'b0;
+        if ((s2_kind == ITEM_END) & s2_crc_good) begin
+          if (mode == MODE_QUIET) begin
+            count_accepted = 1'b1;
+          end else if (mode == MODE_WRITE) begin
             if (room) begin
-              write_now  = 1'b1;
-              commit_now = (head_op == Q_COMMIT);
+              write_now      = 1'b1;
+              commit_now     = 1'b1;
+              count_accepted = 1'b1;
             end else begin
-              open_mode_next = MODE_DROP;
-              rewind_now     = open;
-              count_no_room  = 1'b1;
-              loss_event     = open_pixel_next;
-              loss_line      = open_line_next;
-              loss_words     = open_words_next;
+              rewind_now    = 1'b1;
+              count_no_room = 1'b1;
+              loss_event    = open_pixel;
             end
           end
-          open_next = (head_op == Q_WRITE);
-          if ((head_op == Q_COMMIT) & (open_mode_next != MODE_DROP)) begin
-            count_accepted_writer = 1'b1;
-          end
+        end else if (mode != MODE_DROP) begin
+          rewind_now    = (mode == MODE_WRITE);
+          count_no_room = (s2_kind == ITEM_DROP);
+          count_crc     = (s2_kind != ITEM_DROP);
+          loss_event    = open_pixel & (mode == MODE_WRITE);
         end
-        Q_REWIND: begin
-          open_next = 1'b0;
-          if (!open | (open_mode != MODE_DROP)) begin
-            rewind_now    = open & (open_mode == MODE_WRITE);
-            count_no_room = head_data[59];
-            count_crc     = !head_data[59];
-            loss_event    = head_pixel & (open ? (open_mode == MODE_WRITE) : !quiet);
-            loss_line     = head_data[58:48];
-            loss_words    = head_data[15:0];
-          end
-        end
-        Q_RECORD: begin
-          if (quiet) begin
-            count_accepted_writer = 1'b1;
-          end else if (room) begin
-            write_now             = 1'b1;
-            commit_now            = 1'b1;
-            count_accepted_writer = 1'b1;
-          end else begin
-            count_no_room = 1'b1;
-          end
-        end
-        Q_VSS: begin
-          synced_next      = 1'b1;
-          vss_pending_next = 1'b1;
-          if (!vss_pending) begin
-            vss_older_next = !loss_pending;
-          end
-        end
-        Q_LOSS: begin
-          loss_event = !quiet;
-          loss_line  = head_data[58:48];
-          loss_words = head_data[15:0];
-        end
-        default: begin
-        end
-      endcase
-    end
+      end
 
-    // Merge the lost line into the pending loss when it follows on.
+      ITEM_CONFIG: begin
+        write_data = {REC_CONFIG, 44'd0, s2_value};
+        if (quiet) begin
+          count_accepted = 1'b1;
+        end else if (room & !waiting) begin
+          write_now      = 1'b1;
+          commit_now     = 1'b1;
+          count_accepted = 1'b1;
+        end else begin
+          count_no_room = 1'b1;
+        end
+      end
+
+      ITEM_VSS: begin
+        synced_next      = 1'b1;
+        vss_pending_next = 1'b1;
+        if (!vss_pending) begin
+          vss_older_next = !loss_pending;
+        end
+      end
+
+      ITEM_LOSS: begin
+        loss_event = !quiet;
+        loss_line  = s2_line;
+        loss_words = s2_value;
+      end
+
+      default: begin
+      end
+    endcase
+
+    // Merge a lost line into the pending loss when it follows on.
     if (loss_event) begin
       words_lost_add = loss_words;
       if (!loss_pending_next) begin
@@ -983,6 +917,20 @@ module dsi_packet_parser
         vss_older_next    = vss_pending_next;
       end else if (loss_line == loss_first_next + loss_count_next) begin
         loss_count_next = loss_count_next + 11'd1;
+      end
+    end
+
+    // Waiting records go in any cycle between packets, oldest first.
+    if (!write_now & !rewind_now & !(open_next_w & (mode_next == MODE_WRITE)) & reserve_room &
+        (vss_pending_next | loss_pending_next)) begin
+      write_now  = 1'b1;
+      commit_now = 1'b1;
+      if (vss_pending_next & (!loss_pending_next | vss_older_next)) begin
+        write_data       = {REC_VSS, 60'd0};
+        vss_pending_next = 1'b0;
+      end else begin
+        write_data        = {REC_LOSS, 1'b0, loss_first_next, 5'd0, loss_count_next, 32'd0};
+        loss_pending_next = 1'b0;
       end
     end
   end
@@ -996,7 +944,7 @@ module dsi_packet_parser
       synced       <= 1'b0;
       accept_seen  <= 1'b0;
       open         <= 1'b0;
-      open_mode    <= MODE_QUIET;
+      mode         <= MODE_QUIET;
       open_pixel   <= 1'b0;
       open_line    <= '0;
       open_words   <= '0;
@@ -1007,15 +955,13 @@ module dsi_packet_parser
       vss_older    <= 1'b0;
     end else begin
       wr_valid     <= write_now;
+      wr_data      <= write_data;
       wr_commit    <= commit_now;
       wr_rewind    <= rewind_now;
-      if (write_now) begin
-        wr_data <= write_data;
-      end
       synced       <= synced_next;
       accept_seen  <= wr_accept;
-      open         <= open_next;
-      open_mode    <= open_mode_next;
+      open         <= open_next_w;
+      mode         <= mode_next;
       open_pixel   <= open_pixel_next;
       open_line    <= open_line_next;
       open_words   <= open_words_next;
@@ -1031,45 +977,45 @@ module dsi_packet_parser
   // Status counters
   // ==========================================================================
 
-  status_counter #(.STEP_BITS(2)) u_count_accepted (
+  status_counter #(.STEP_BITS(2), .BACKLOG_BITS(6)) u_count_accepted (
     .clk        (clk),
     .rst_n      (rst_n),
-    .events     (count_accepted + 2'(count_accepted_writer)),
+    .events     (2'(s2_x_accepted) + 2'(s2_accepted) + 2'(count_accepted)),
     .count_gray (stat_accepted)
   );
 
-  status_counter #(.STEP_BITS(2)) u_count_fixed (
+  status_counter u_count_fixed (
     .clk        (clk),
     .rst_n      (rst_n),
-    .events     (count_fixed),
+    .events     (s2_fixed),
     .count_gray (stat_ecc_corrected)
   );
 
-  status_counter #(.STEP_BITS(2)) u_count_header_error (
+  status_counter u_count_header_error (
     .clk        (clk),
     .rst_n      (rst_n),
-    .events     (count_header_error),
+    .events     (s2_broken),
     .count_gray (stat_header_error)
   );
 
-  status_counter #(.STEP_BITS(2)) u_count_crc_error (
+  status_counter u_count_crc_error (
     .clk        (clk),
     .rst_n      (rst_n),
-    .events     (2'(count_crc)),
+    .events     (count_crc),
     .count_gray (stat_crc_error)
   );
 
-  status_counter #(.STEP_BITS(2)) u_count_no_room (
+  status_counter u_count_no_room (
     .clk        (clk),
     .rst_n      (rst_n),
-    .events     (2'(count_no_room) + count_queue_drop),
+    .events     (count_no_room),
     .count_gray (stat_dropped_no_room)
   );
 
-  status_counter #(.STEP_BITS(2)) u_count_ignored (
+  status_counter u_count_ignored (
     .clk        (clk),
     .rst_n      (rst_n),
-    .events     (count_ignored),
+    .events     (s2_ignored),
     .count_gray (stat_ignored)
   );
 

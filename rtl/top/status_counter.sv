@@ -3,7 +3,8 @@
 // ============================================================================
 
 module status_counter #(
-  parameter int STEP_BITS = 2
+  parameter int STEP_BITS    = 1,
+  parameter int BACKLOG_BITS = 0
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -11,34 +12,52 @@ module status_counter #(
   output logic [15:0]          count_gray
 );
 
-  // Events beyond one a cycle wait in a backlog, so the Gray output never
-  // changes by more than one bit per clock.
+  // 0xFFFF in Gray code
+  localparam logic [15:0] GRAY_FULL = 16'h8000;
 
-  logic [7:0]  backlog;
-  logic [15:0] count;
-  logic [8:0]  backlog_sum;
+  logic        full;
   logic        step;
+  logic        parity;
+  logic [14:0] lowest_one;
+  logic [15:0] flip;
 
-  assign backlog_sum = {1'b0, backlog} + 9'(events);
-  assign step        = (backlog_sum != '0) & (count != 16'hFFFF);
+  assign full   = (count_gray == GRAY_FULL);
+  assign parity = ^count_gray;
+
+  // Gray increment: even parity flips bit 0, odd parity flips the bit
+  // above the lowest one.
+  assign lowest_one = count_gray[14:0] & (~count_gray[14:0] + 15'd1);
+  assign flip       = parity ? {lowest_one, 1'b0} : 16'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      backlog    <= '0;
-      count      <= '0;
       count_gray <= '0;
-    end else begin
-      if (count == 16'hFFFF) begin
-        backlog <= '0;
-      end else if (backlog_sum[8]) begin
-        backlog <= 8'hFF;
-      end else begin
-        backlog <= backlog_sum[7:0] - 8'(step);
-      end
+    end else if (step) begin
+      count_gray <= count_gray ^ flip;
+    end
+  end
 
-      if (step) begin
-        count      <= count + 16'd1;
-        count_gray <= (count + 16'd1) ^ ((count + 16'd1) >> 1);
+  // Backlog
+  if (BACKLOG_BITS == 0) begin : g_direct
+    assign step = events[0] & !full;
+  end else begin : g_backlog
+    // Events beyond one a cycle wait here, so the output never changes by
+    // more than one bit per clock.
+    logic [BACKLOG_BITS-1:0] backlog;
+    logic [BACKLOG_BITS:0]   backlog_sum;
+
+    assign backlog_sum = {1'b0, backlog} + (BACKLOG_BITS+1)'(events);
+    assign step        = (backlog_sum != '0) & !full;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        backlog <= '0;
+      end else if (full) begin
+        backlog <= '0;
+      end else if (backlog_sum[BACKLOG_BITS]) begin
+        backlog <= '1;
+      end else begin
+        backlog <= backlog_sum[BACKLOG_BITS-1:0] - BACKLOG_BITS'(step);
       end
     end
   end
