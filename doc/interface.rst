@@ -240,11 +240,31 @@ decoder.
 Each port has a CDC FIFO of 256 entries of 64 bits. A pixel packet needs one
 entry per chunk plus chunk_size / 8 entries per chunk (242 entries at the
 default sizes). A PPS needs 17 entries, a configuration write or VSS one.
-Two entries are held in reserve for loss and VSS records. At its header a
-pixel packet, PPS or configuration write is admitted only when the free
-entries are at least its need plus the reserve. Otherwise it is dropped and
-counted as no room. A packet is committed to the FIFO only when its CRC is
-good.
+Two entries are held in reserve for loss and VSS records. Every entry of a
+pixel packet, PPS or configuration write is written only while at least
+three entries are free. An entry that finds less room drops its packet,
+the entries already written are rewound, the packet is counted once as no
+room, and a pixel packet is recorded as a lost line with its words. A
+room check at the header alone would not do, because the previous line's
+242 entries are still in the FIFO when the next header arrives. A packet is
+committed to the FIFO only when its CRC is good.
+
+A line costs the writer 242 word clocks for 241.25 input words, and a short
+packet that writes a record (VSS, configuration write) or is ignored takes
+one word clock. The port's eight-word input buffer absorbs the difference
+within the limits given in the following table.
+
+=================================================  =======================================
+Burst content                                      Received whole
+=================================================  =======================================
+pixel packets back to back in one burst            at most 7 (the 8th is dropped as no room)
+short packets back to back in one burst            at most 30 (the rest of the burst is
+                                                   discarded as one header error)
+=================================================  =======================================
+
+A header that needs correction costs the parser one extra word clock.
+Bursts of burst-mode video hold one line each, so neither limit is reached
+in normal operation.
 
 The FIFO drains at one entry per core cycle while its banks have free
 slots, so at the full port rate it never fills in normal operation.
