@@ -70,6 +70,8 @@
     "top": "dsirx_tb",
     "files": [
       "tb/dsirx_model.sv",
+      "tb/ppi_lane_driver.sv",
+      "tb/decoder_monitor.sv",
       "tb/dsirx_tb.sv"
     ],
     "inc": [],
@@ -88,13 +90,15 @@
       "+test=porch",
       "+test=collide",
       "+test=silent"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/dsirx_model.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "slice_bank"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

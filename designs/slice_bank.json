@@ -49,6 +49,8 @@
       "rtl/top/status_regs.sv",
       "rtl/top/dsirx.sv",
       "tb/dsirx_model.sv",
+      "tb/ppi_lane_driver.sv",
+      "tb/decoder_monitor.sv",
       "tb/dsirx_tb.sv"
     ],
     "inc": [],
@@ -57,7 +59,8 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/dsirx_model.sv",

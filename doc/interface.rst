@@ -51,7 +51,7 @@ Port                 Dir    Width  Clock          Meaning
 ``dec0_sof``         out    1      ``core_clk``   released line is line 0, with ``dec0_line_ready``
 ``dec0_lost``        out    1      ``core_clk``   released line is lost, with ``dec0_line_ready``
 ``pps_addr``         in     5      ``core_clk``   PPS word address
-``pps_data``         out    32     ``core_clk``   PPS word, one cycle after ``pps_addr``
+``pps_data``         out    32     ``core_clk``   PPS word, two cycles after ``pps_addr``
 ``pps_seq``          out    4      ``core_clk``   PPS sequence number
 ``reg_addr``         in     5      ``core_clk``   status register address
 ``reg_rdata``        out    32     ``core_clk``   status register data, one cycle after ``reg_addr``
@@ -339,11 +339,12 @@ written one at a time. When both arrive together, port A's is written first,
 so port B's stands.
 
 ``pps_addr`` selects word a of the active copy, which holds PPS bytes 4a to
-4a+3 with byte 4a in bits 7 to 0. ``pps_data`` in each cycle holds the word
-addressed by ``pps_addr`` in the previous cycle. The active copy and
-``pps_seq`` change at the rising edge that starts the ``line_ready`` pulse
-carrying ``sof``, so an address presented in that cycle or later reads the
-new PPS. After a core reset both copies are zero and ``pps_seq`` is 0.
+4a+3 with byte 4a in bits 7 to 0. The address is registered at the pins, so
+``pps_data`` in each cycle holds the word addressed by ``pps_addr`` two
+cycles earlier, read from the copy that was active in the previous cycle.
+The active copy and ``pps_seq`` change at the rising edge that starts the
+``line_ready`` pulse carrying ``sof``, so an address presented in the cycle
+before that pulse or later reads the new PPS. After a core reset both copies are zero and ``pps_seq`` is 0.
 
 8 Line Numbering
 ================

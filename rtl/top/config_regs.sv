@@ -156,11 +156,29 @@ module config_regs
   end
 
   // ---- read port on the free-running clock -------------------------------
+  logic [31:0] active_word [32];
+
+  for (genvar w = 0; w < 32; w++) begin : g_word
+    assign active_word[w] = active[32*w +: 32];
+  end
+
+  // The address is registered at the pins and the word one cycle later,
+  // because the PPS store sits in the north band, far from the pps_ pins.
+  logic [4:0] pps_addr_pin;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pps_addr_pin <= 5'd0;
+    end else begin
+      pps_addr_pin <= pps_addr;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pps_data <= 32'd0;
     end else begin
-      pps_data <= active[pps_addr*32 +: 32];
+      pps_data <= active_word[pps_addr_pin];
     end
   end
 
