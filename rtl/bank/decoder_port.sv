@@ -76,6 +76,8 @@ module decoder_port (
       skid_last  <= 1'b0;
     end else if (clear) begin
       dec_valid  <= 1'b0;
+      dec_data   <= '0;
+      dec_last   <= 1'b0;
       skid_valid <= 1'b0;
     end else if (load_out) begin
       dec_valid  <= skid_valid | fifo_pop;
@@ -86,6 +88,11 @@ module decoder_port (
       end else if (fifo_pop) begin
         dec_data <= fifo_data;
         dec_last <= pop_last;
+      end else begin
+        // Data and last fall with valid, so a bank whose clock is then
+        // stopped leaves its decoder pins low.
+        dec_data <= '0;
+        dec_last <= 1'b0;
       end
     end else if (fifo_pop) begin
       skid_valid <= 1'b1;
@@ -109,13 +116,25 @@ module decoder_port (
 
 `ifndef SYNTHESIS
   // ---- invariants ----------------------------------------------------------
+  logic         reset_seen;
   logic         checking;
   logic         stalled;
   logic [47:0]  stalled_data;
   logic         stalled_last;
 
+  // A random start state is not a fault, so checks begin only after a reset.
+  initial begin
+    reset_seen = 1'b0;
+    checking   = 1'b0;
+  end
+
   always @(posedge clk or negedge rst_n) begin
-    checking <= rst_n;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checking   <= 1'b0;
+    end else begin
+      checking <= reset_seen;
+    end
   end
 
   always @(posedge clk) begin

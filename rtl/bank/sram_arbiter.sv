@@ -185,10 +185,22 @@ module sram_arbiter (
 
 `ifndef SYNTHESIS
   // ---- invariants ----------------------------------------------------------
+  logic reset_seen;
   logic checking;
 
+  // A random start state is not a fault, so checks begin only after a reset.
+  initial begin
+    reset_seen = 1'b0;
+    checking   = 1'b0;
+  end
+
   always @(posedge clk or negedge rst_n) begin
-    checking <= rst_n;
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+      checking   <= 1'b0;
+    end else begin
+      checking <= reset_seen;
+    end
   end
 
   always @(posedge clk) begin

@@ -99,6 +99,7 @@ module chunk_router
   logic [1:0]                 absent;
   logic [1:0][LINE_BITS-1:0]  position;
   logic [1:0]                 pps_owner;
+  logic [1:0]                 vss_in_open;
   logic [3:0][2:0]            credit;
 
   // ---- per-port decisions ------------------------------------------------
@@ -132,6 +133,10 @@ module chunk_router
   logic                       table_free;
   logic                       opening;
 
+  logic                       a_decides;
+
+  // A VSS of port A that waits for a free table entry must not hold port B's VSS.
+  assign a_decides  = vss_join[0] || vss_open[0];
   assign next_frame = open_frame + 2'd1;
   assign table_free = next_frame != release_frame;
   assign opening    = |vss_open;
@@ -151,7 +156,7 @@ module chunk_router
 
   // frame decisions one port a cycle, port A first
   assign vss_grant[0] = run && state[0] == ST_VSS && !port_in_reset[0] && !port_ulps[0];
-  assign vss_grant[1] = run && state[1] == ST_VSS && !port_in_reset[1] && !port_ulps[1] && !vss_grant[0];
+  assign vss_grant[1] = run && state[1] == ST_VSS && !port_in_reset[1] && !port_ulps[1] && !a_decides;
 
   // ==========================================================================
   // Port logic
@@ -166,6 +171,7 @@ module chunk_router
     logic [LINE_BITS:0]    loss_end;
     logic [LINE_BITS-1:0]  loss_limit;
     logic [LINE_BITS-1:0]  expected_sel;
+    logic [LINE_BITS-1:0]  other_position;
     logic                  bank_sel_active;
     logic                  need_sel;
     logic [2:0]            credit_sel;
@@ -320,13 +326,18 @@ module chunk_router
     end
 
     // ---- frame decision --------------------------------------------------
+    // The other port's position register still shows its old frame in the
+    // cycle after its own VSS decision, so a port that is still closing its
+    // old frame counts as being at line 0 of its new one.
+    assign other_position = (frame[Q] == target[Q]) ? position[Q] : '0;
+
     assign vss_join[p] = vss_grant[p]
                          && joined[Q]
                          && target[Q] == open_frame
-                         && position[Q] <= 11'd2
-                         && position[Q] < frame_height[open_frame*LINE_BITS +: LINE_BITS]
+                         && other_position <= 11'd2
+                         && other_position < frame_height[open_frame*LINE_BITS +: LINE_BITS]
                          && frame_members[{open_frame, 1'(p)}]
-                         && !(joined[p] && target[p] == open_frame);
+                         && !vss_in_open[p];
     assign vss_open[p] = vss_grant[p] && !vss_join[p] && table_free;
 
     // ---- absence ---------------------------------------------------------
@@ -566,6 +577,21 @@ module chunk_router
   end
 
   assign port_absent = absent;
+
+  // ---- ports whose VSS is in the newest frame ------------------------------
+  // A port reset does not clear this, so a port that was reset after its VSS
+  // opens a new frame instead of joining the frame that holds that VSS.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      vss_in_open <= 2'b00;
+    end else if (clear) begin
+      vss_in_open <= 2'b00;
+    end else if (opening) begin
+      vss_in_open <= vss_open;
+    end else begin
+      vss_in_open <= vss_in_open | vss_join;
+    end
+  end
 
   // ==========================================================================
   // Credits

@@ -767,6 +767,7 @@ module dsi_packet_parser
     logic        reserve_room;
     logic        room;
     logic        quiet;
+    logic [1:0]  mode_now;
     logic        waiting;
     logic        loss_event;
     logic [10:0] loss_line;
@@ -778,7 +779,6 @@ module dsi_packet_parser
     rewind_now        = 1'b0;
     synced_next       = synced & !(accept_seen & !wr_accept);
     open_next_w       = open;
-    mode_next         = mode;
     open_pixel_next   = open_pixel;
     open_line_next    = open_line;
     open_words_next   = open_words;
@@ -800,6 +800,16 @@ module dsi_packet_parser
     reserve_room = wr_accept & (free_now >= 9'd1);
     room         = wr_accept & (free_now >= 9'd3);
     quiet        = !synced | !wr_accept;
+
+    // A packet that is being written when the FIFO stops accepting (a core
+    // reset) goes on as a quiet one, so it is counted as usual and causes no
+    // drop or loss. A loss still waiting then belongs to the old frame and is
+    // dropped, because nothing is written before the next VSS.
+    mode_now  = (open & (mode == MODE_WRITE) & !wr_accept) ? MODE_QUIET : mode;
+    mode_next = mode_now;
+    if (accept_seen & !wr_accept) begin
+      loss_pending_next = 1'b0;
+    end
 
     // A packet start or configuration write that meets a waiting record is
     // dropped as no room, because the record must go first and the item
@@ -840,7 +850,7 @@ module dsi_packet_parser
         if (s2_kind == ITEM_CHUNK) begin
           write_data = chunk_record;
         end
-        if (open & (mode == MODE_WRITE)) begin
+        if (open & (mode_now == MODE_WRITE)) begin
           if (room) begin
             write_now = 1'b1;
           end else begin
@@ -855,9 +865,9 @@ module dsi_packet_parser
       ITEM_END, ITEM_CUT, ITEM_DROP: begin
         open_next_w = 1'b0;
         if ((s2_kind == ITEM_END) & s2_crc_good) begin
-          if (mode == MODE_QUIET) begin
+          if (mode_now == MODE_QUIET) begin
             count_accepted = 1'b1;
-          end else if (mode == MODE_WRITE) begin
+          end else if (mode_now == MODE_WRITE) begin
             if (room) begin
               write_now      = 1'b1;
               commit_now     = 1'b1;
@@ -868,11 +878,11 @@ module dsi_packet_parser
               loss_event    = open_pixel;
             end
           end
-        end else if (mode != MODE_DROP) begin
-          rewind_now    = (mode == MODE_WRITE);
+        end else if (mode_now != MODE_DROP) begin
+          rewind_now    = (mode_now == MODE_WRITE);
           count_no_room = (s2_kind == ITEM_DROP);
           count_crc     = (s2_kind != ITEM_DROP);
-          loss_event    = open_pixel & (mode == MODE_WRITE);
+          loss_event    = open_pixel & (mode_now == MODE_WRITE);
         end
       end
 

@@ -190,8 +190,8 @@ module line_release
     assign head_lost[k]  = stamp_lost[head[k]];
   end
 
-  // The youngest fresh entry is the line's final chunk; the stamp was taken
-  // in cycle 1 and the pins see line_ready two cycles after this one.
+  // The youngest fresh entry is the line's final chunk. Its stamp was taken in
+  // cycle 1, and the pins see line_ready two cycles after this one.
   logic [5:0] youngest;
   logic       measured;
 

@@ -111,9 +111,15 @@ module mbist_ctrl (
         end
 
         // Each port sits in reset once its FIFO reports the write side held.
+        // The line tables are cleared once the beats and releases still in
+        // flight have landed, so the decoders fall silent for the whole BIST
+        // and no read resumes in the gap between the passes.
         ST_QUIESCE: begin
           timer <= timer + 6'd1;
-          if (acked == 2'b11) begin
+          if (timer == 6'd4) begin
+            table_clear <= 1'b1;
+          end
+          if (acked == 2'b11 && timer > 6'd4) begin
             hold_timeout <= ~port_ack;
             bank_run     <= 1'b1;
             bank_select  <= 1'b0;

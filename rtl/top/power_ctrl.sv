@@ -91,7 +91,7 @@ module power_ctrl (
     end
   end
 
-  // Port A alone in ULPS keeps full load; only idle may stop its banks.
+  // Port A alone in ULPS keeps full load, so only idle stops its banks.
   assign port_eligible[0] = port_ulps[0] && port_ulps[1] && power_policy[1];
   assign port_eligible[1] = port_ulps[1] && (power_policy[0] || (power_policy[1] && port_ulps[0]));
 

@@ -54,6 +54,7 @@ module ppi_lane_merge (
   logic [3:0] started;
   logic [1:0] window;
   logic       discard;
+  logic [1:0] quiet;
   logic       first_pending;
 
   logic [3:0] sync_now;
@@ -133,15 +134,27 @@ module ppi_lane_merge (
   end
 
   // ---- burst state -------------------------------------------------------
+  // A discarded burst ends when every lane has been active and all are idle
+  // again. A lane that starts after the others have ended still belongs to
+  // it, so the discard waits four idle cycles for a lane that has not started
+  // yet, to avoid counting that lane as a second bad burst.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       started       <= '0;
       window        <= '0;
       discard       <= 1'b0;
+      quiet         <= '0;
       first_pending <= 1'b0;
     end else begin
+      if (!discard || in_active != '0) begin
+        quiet <= '0;
+      end else if (quiet != 2'd3) begin
+        quiet <= quiet + 2'd1;
+      end
+
       if (discard) begin
-        if (in_active == '0) begin
+        started <= started_next;
+        if (in_active == '0 && (all_started || quiet == 2'd3)) begin
           discard <= 1'b0;
           started <= '0;
         end

@@ -1,0 +1,287 @@
+==========================================
+DSIRX Verification Plan
+==========================================
+
+1 Testbench
+===========
+
+The top-level testbench ``dsirx_tb`` checks ``dsirx`` at its pins against a
+reference model written from DSIRX Ports and Registers. It does not look
+inside the design, overrides no parameter and writes no file, so the same
+runs apply to the RTL and to every netlist. The bench is built from the
+files in the following table.
+
+=========================  ==========================================================
+File                       Contents
+=========================  ==========================================================
+``tb/dsirx_model.sv``      packet builder (header ECC, CRC-16), reference model, state
+                           shared with the monitors
+``tb/ppi_lane_driver.sv``  one four-lane PPI driver per port, with lane skew and ULPS
+``tb/decoder_monitor.sv``  one sink per decoder port with its protocol checks
+``tb/dsirx_tb.sv``         clocks, resets, register and PPS ports, the twelve runs
+=========================  ==========================================================
+
+The PPI drivers spread each burst over the four lanes as section 4.1 of
+DSIRX Ports and Registers describes. Every burst gets a random skew of 0 to
+3 word clocks on each lane, and the bytes that are not valid carry random
+values. The model receives each burst as a list of packets with the errors
+injected into them, and from it predicts the line numbering of section 8,
+the port counters of section 5.3, the configuration, the PPS switches and
+the line stream of every decoder.
+
+All inputs change at a falling clock edge and all outputs are sampled at
+the falling edge, so the bench runs unchanged on a zero-delay netlist. The
+core clock period comes from ``+period_ns``. Both word clocks run at
+10.667 ns with phase offsets of 2.7183 ns and 3.2919 ns against the start.
+Port B therefore trails port A by 0.574 ns, and two bursts started on the
+same word-clock count reach the core in the same cycle or port B's later.
+
+The packet builder is checked at the start of every run against values
+taken from the DSI definitions: the header ECC of ``05 11 00`` is 0x36, of
+``05 29 00`` is 0x1C, of ``08 0F 0F`` is 0x01, of ``01 00 00`` is 0x07 and
+of ``21 00 00`` is 0x12, and the CRC-16 of the ASCII string ``123456789``
+is 0x6F91. A mismatch fails the run.
+
+2 Start of a Run
+================
+
+Every run asserts the three resets together for eight word clocks and
+judges outputs only after that, because gate-level simulations start from
+random states. The FIFO write sides take nothing before a VSS, so the first
+frame after reset always has the reset height of 1,080 lines. Each run
+therefore sends a VSS on both ports, then a PPS that sets the picture height
+H and the chunk size, and 2.5 us later a second VSS. The first frame is
+released as 1,080 lost lines, which the bench checks like any other frame,
+and the run's own traffic starts in the second frame.
+
+The picture height is 8 lines in most runs and 6 in ``porch``. The chunk
+size is 960 bytes in ``workload`` and ``partial`` and 240 bytes elsewhere,
+which keeps a line at about 98 core cycles.
+
+3 Checks in Every Cycle
+=======================
+
+The following checks run in every core cycle of every run, from the end of
+the first reset on.
+
+========================================  ===============================================  ========
+Signal                                    Check                                            Section
+========================================  ===============================================  ========
+``decN_valid``, ``decN_line_ready``       low while the core is in reset, never unknown    13.1
+``decN_valid``, ``decN_data``,            a word waiting for ``ready`` holds until its     10
+``decN_last``                             transfer
+``decN_valid``                            high only for a released line that is not lost   10
+``decN_valid``                            first word within 16 cycles of ``line_ready``    10
+                                          or of the previous line's last transfer
+``decN_line_ready``                       at most four released lines wait                 10
+``decN_*``                                all low while the bank is stopped                11
+``reg_rdata``                             zero in reset, ID at 0x00, zero at unused        15
+                                          addresses, counters below 0x10000 and never
+                                          falling between resets, 0x10 zero while the
+                                          decoders keep up, 0x11 at most 10, 0x12
+                                          equal to the model
+``pps_data``, ``pps_seq``                 zero in reset, the model's active PPS word and   7.3
+                                          sequence number, switch at the ``sof`` pulse
+``bist_done``, ``bist_fail``              low in reset and without BIST, ``bist_fail``     12
+                                          never set, ``bist_done`` within 10,000 cycles
+========================================  ===============================================  ========
+
+The register addresses sweep all 32 values while no run reads a register
+on purpose, and the PPS address takes a random value in every cycle.
+``pps_data`` is predicted exactly, two cycles after its address and from
+the copy of the cycle before, also across a switch.
+
+4 Checks at the End of a Run
+============================
+
+Each decoder's line stream is compared with the model in order: the
+``sof`` and ``lost`` flags of every ``line_ready`` pulse, the number of
+words and every data bit. The lines of one release must reach every active
+decoder in the same cycle. Where a specification rule leaves a boundary
+open, as for the last line delivered before a port reset, the model marks
+the line as either complete or lost, and a lost line must not be followed
+by a delivered one.
+
+After the traffic the bench reads all 32 status registers and compares
+them with the model: the port counters and ignored-packet counters, the
+configuration readback, and the lines, lost lines and frames seen at the
+decoder pins. The release latency maximum must be 9 or 10 once a line with
+data has been released. Register 0x10 must read 0 in ``workload``, where
+every decoder keeps ``ready`` high. In the other runs the decoders take
+words at random, and 0x10 is only checked for its range.
+
+5 Runs
+======
+
+The runs are listed in the following table. Each is selected by
+``+test=NAME`` and takes less than a second of simulation on the RTL.
+
+===============  ============================================================  ====================
+Run              Scenario and checks                                           Covers
+===============  ============================================================  ====================
+``workload``     Both ports at full rate with 960-byte chunks, port A two      A1, B4
+                 lines ahead, decoders always ready, two frames of 8 lines.
+                 Prints the four figures of section 7.
+``partial``      Frame 1 in full load while decoder 2 holds ``ready`` low      B3, C3
+                 over its last line and port B enters ULPS. Partial update
+                 must wait for that line, then two frames run on port A
+                 alone with port B's word clock stopped and decoders 2 and 3
+                 low.
+``idle``         Both ports in ULPS with their word clocks stopped for 3,000   B3
+                 core cycles, all decoder outputs low, mode 2. Port A then
+                 leaves ULPS and the mode must become partial update.
+``bist``         Port B enters ULPS in mid-frame and stops its word clock,     A7, B6, C8
+                 ``bist_start`` rises while port A streams, a second edge
+                 during BIST is ignored. Lines before the start are checked,
+                 decoders must stay silent, ``bist_done`` within 10,000
+                 cycles, both port counters cleared, and the next frame is
+                 received in full from line 0.
+``reset_core``   ``core_rst_n`` pulsed in mid-frame. ID read at the first      A6
+                 sampling edge, PPS copies and ``pps_seq`` zero, port
+                 counters kept, reception resumes at the next VSS with the
+                 reset configuration.
+``reset_porta``  ``ppia_rst_n`` pulsed right after line 0 while decoder 0      A5, B2, B5, C4, CE1
+                 holds that line for four line times, with port B one line
+                 ahead. A VSS starts at the first sampling edge after the
+                 reset. Line 0 of port A is delivered intact, lines 1 to 7
+                 lost, the next frame is complete, port A's counters
+                 restart.
+``reset_portb``  ``ppib_rst_n`` pulsed in the middle of line 4 with port A     A5, B2, B5, C4
+                 one line ahead, otherwise as ``reset_porta``. Lines 0 to 3
+                 of port B are delivered and lines 4 to 7 lost.
+``errors``       Corrected and uncorrectable headers, an ignored ECC bit,      A4, C7
+                 an unused data type, another virtual channel, CRC errors, a
+                 cut packet, a malformed packet, lanes more than three
+                 cycles apart, a line above H, and an uncorrectable HSS
+                 sharing its burst with the pixel packet. In frame 2 decoder
+                 0 holds ``ready`` low until FIFO A has dropped lines 6 and
+                 7 for lack of room. Line numbers, lost flags and counters
+                 are checked at every decoder.
+``ulps``         Port B enters ULPS after line 3 and frame 2 runs in partial   A3, B2, B3, C5, CE2, CE3
+                 update. Port B leaves ULPS in mid-frame and sends a line
+                 that must be discarded. Port A enters ULPS after line 4 of
+                 frame 3, frame 4 runs without port A in full load, and port
+                 A leaves ULPS in mid-frame while decoders 0 and 1 hold
+                 ``ready`` low for a line. Frame 5 runs on both ports, and
+                 every line's data must come from one host frame.
+``porch``        One-line vertical front porch and two blank HSS lines         A2, B4, C6
+                 before line 0, port A two lines ahead for two frames and
+                 port B two lines ahead for two more.
+``collide``      Configuration writes from both ports in the same cycle,       C1
+                 with port B three word clocks later and with port A three
+                 word clocks later, writes to different registers together,
+                 and a PPS from each port together. The PPS of port B must
+                 be the one switched in at the next ``sof``, with one
+                 ``pps_seq`` increment, and its height must apply.
+``silent``       Port B stops after line 3 of frame 1 without ULPS and sends   B1, O1
+                 its next VSS. Port A then stops after line 5 of frame 2.
+                 Both ports recover at the next frame, and the other port
+                 loses no packet.
+===============  ============================================================  ====================
+
+6 Review Findings
+=================
+
+The following table gives the run or check that covers each finding of
+DSIRX Design Review that the testbench can reach, and each counterexample
+(CE) and observation (O) of the release protocol models.
+
+=======  ====================================================================
+Finding  Covered by
+=======  ====================================================================
+A1       ``workload``: back-to-back packets on both ports at full rate with
+         ``port_words_lost`` = 0
+A2       ``porch``: one-line front porch with a two-line skew each way
+A3       ``ulps``: ULPS entry in mid-frame on each port
+A4       ``errors``: double-bit error on a configuration write in blanking,
+         two drops in a row for a full FIFO merged in one loss
+A5       ``reset_porta``, ``reset_portb``
+A6       ``reset_core``
+A7       ``bist``
+B1       ``silent``
+B2       ``ulps``, ``reset_porta``, ``reset_portb`` (frame pairing afterwards)
+B3       ``partial``, ``idle``, ``ulps``
+B4       ``porch`` (blank HSS lines before line 0), ``workload``
+B5       ``reset_porta``, ``reset_portb``
+B6       ``bist`` with port B's word clock stopped
+C1       ``collide``
+C3       ``partial`` with decoder 2 holding ``ready`` low at the frame end
+C4       ``reset_porta``, ``reset_portb`` (reset in the middle of a chunk)
+C5       ``ulps`` (line sent after ULPS exit without a VSS)
+C6       ``porch``, ``errors`` (chunk size changed by a PPS 2.5 us ahead)
+C7       ``errors`` (port B's lines numbered one lower, last line lost)
+C8       ``bist``
+CE1      ``reset_porta`` (lost lines behind a line that decoder 0 still holds)
+CE2      ``ulps`` (partial update entered and left, line alignment of decoders
+         2 and 3 against 0 and 1)
+CE3      ``ulps`` (port A leaves ULPS while decoders 0 and 1 hold ``ready``
+         low, pixel data tagged with its host frame)
+O1       ``silent`` (port words lost stay 0)
+=======  ====================================================================
+
+Findings A8 to A11 concern the floorplan, IR drop, the clock tree and hold
+timing and are covered outside the testbench. The ``ulps`` run keeps port B
+in ULPS for one frame, not the two or more that CE2 describes. Finding C2 (a PPS being
+written at the moment line 0 is released) needs a collision within a few
+cycles inside the core, which the pins cannot place reliably, so no run
+covers it.
+
+7 Figures
+=========
+
+The ``workload`` run prints the figures in the following table, taken from
+the decoder pins and the status registers.
+
+=========================  ========================================================  ======  ========
+Figure                     Definition                                                Limit   Measured
+=========================  ========================================================  ======  ========
+``dec_cycles_per_word``    worst over lines and decoders of the cycles from a        2.0     1.000
+                           line's first to last word transfer with ``ready`` high,
+                           divided by 160
+``release_cycles``         register 0x11                                             10      9
+``port_words_lost``        registers 0x07 and 0x0D together                          0       0
+``bank_write_stalls``      register 0x10                                             0       0
+=========================  ========================================================  ======  ========
+
+The ``idle`` run also prints ``idle_start_ns`` and ``idle_end_ns``, and the
+``partial`` run ``partial_start_ns`` and ``partial_end_ns``, which bound
+the steady low-power time for the power analysis.
+
+8 Status
+========
+
+The status of each run on the RTL is given in the following table. A run
+is marked passed only when its last line was ``BENCH PASS`` on the RTL
+built with Verilator 5.046 and the kit's SRAM models. Together the twelve
+runs take about 2.5 s of simulation.
+
+===============  ========  ==========================================================
+Run              Status    Failure, or failure on earlier RTL that is now fixed
+===============  ========  ==========================================================
+``workload``     passed
+``partial``      passed    decoder outputs of a stopped bank not low
+``idle``         passed
+``bist``         passed    decoders raised ``valid`` between the two BIST passes
+``reset_core``   passed    a packet sent while the core reset held its FIFO was
+                           counted as dropped for lack of room
+``reset_porta``  failed    port A's VSS after the reset joins frame 1, which already
+                           holds port A's VSS, so port A's new lines are released as
+                           lines of frame 1 (section 9.1)
+``reset_portb``  passed
+``errors``       passed    a burst with its lanes five cycles apart counted two
+                           header errors
+``ulps``         passed    port B's lines lost after VSS packets sent on both ports
+                           in the same cycle
+``porch``        passed
+``collide``      passed    of two writes to different registers in one cycle only
+                           port B's was applied
+``silent``       passed
+===============  ========  ==========================================================
+
+The results were the same with ``+seed=1`` and ``+seed=2`` and random
+initial states, where ``dec_cycles_per_word`` reached 1.081. With another
+random start a bank assertion in the RTL fires before the first clock edge,
+which stops the simulation before the bench judges anything. Every run
+fails against a ``dsirx`` with an empty body, which shows that the checks
+can fail. Gate-level runs, coverage and mutants through the sign-off
+command have not been run yet.

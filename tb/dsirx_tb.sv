@@ -1,0 +1,1557 @@
+// ============================================================================
+// dsirx_tb.sv  --  self-checking top-level testbench of dsirx
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module dsirx_tb;
+
+  import dsirx_pkg::SCAN_CHAINS;
+  import dsirx_model_pkg::*;
+
+  // ==========================================================================
+  // Clocks and resets
+  // ==========================================================================
+
+  real  core_period  = 7.5;
+  logic core_clk     = 1'b0;
+  logic ppia_clk     = 1'b0;
+  logic ppib_clk     = 1'b0;
+  bit   clock_run[2] = '{1'b1, 1'b1};
+  logic core_rst_n   = 1'b1;
+  logic ppia_rst_n   = 1'b1;
+  logic ppib_rst_n   = 1'b1;
+  int   core_edges   = 0;
+
+  // Port B trails port A by a fraction of a nanosecond, so bursts started
+  // together reach the core in the same cycle or port B's later.
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period));
+    #(1.4142);
+    forever begin
+      core_clk = 1'b1;
+      #(core_period / 2.0);
+      core_clk = 1'b0;
+      #(core_period / 2.0);
+    end
+  end
+
+  initial begin
+    #(2.7183);
+    forever begin
+      if (clock_run[0]) ppia_clk = 1'b1;
+      #(5.333);
+      ppia_clk = 1'b0;
+      #(5.334);
+    end
+  end
+
+  initial begin
+    #(3.2919);
+    forever begin
+      if (clock_run[1]) ppib_clk = 1'b1;
+      #(5.333);
+      ppib_clk = 1'b0;
+      #(5.334);
+    end
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic [63:0]            ppia_data;
+  logic [7:0]             ppia_valid;
+  logic [3:0]             ppia_active;
+  logic [3:0]             ppia_sync;
+  logic [3:0]             ppia_ulps_n;
+  logic [3:0]             ppia_stop;
+  logic [63:0]            ppib_data;
+  logic [7:0]             ppib_valid;
+  logic [3:0]             ppib_active;
+  logic [3:0]             ppib_sync;
+  logic [3:0]             ppib_ulps_n;
+  logic [3:0]             ppib_stop;
+  logic [47:0]            dec_data[4];
+  logic                   dec_valid[4];
+  logic                   dec_ready[4];
+  logic                   dec_sof[4];
+  logic                   dec_last[4];
+  logic                   dec_line_ready[4];
+  logic                   dec_lost[4];
+  logic [4:0]             pps_addr   = '0;
+  logic [31:0]            pps_data;
+  logic [3:0]             pps_seq;
+  logic                   bist_start = 1'b0;
+  logic                   bist_done;
+  logic                   bist_fail;
+  logic [4:0]             reg_addr   = '0;
+  logic [31:0]            reg_rdata;
+  logic [SCAN_CHAINS-1:0] scan_out;
+
+  dsirx dut (
+    .core_clk        (core_clk),
+    .core_rst_n      (core_rst_n),
+    .bist_start      (bist_start),
+    .bist_done       (bist_done),
+    .bist_fail       (bist_fail),
+    .reg_addr        (reg_addr),
+    .reg_rdata       (reg_rdata),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         ({SCAN_CHAINS{1'b0}}),
+    .scan_out        (scan_out),
+    .ppia_clk        (ppia_clk),
+    .ppia_rst_n      (ppia_rst_n),
+    .ppia_data       (ppia_data),
+    .ppia_valid      (ppia_valid),
+    .ppia_active     (ppia_active),
+    .ppia_sync       (ppia_sync),
+    .ppia_ulps_n     (ppia_ulps_n),
+    .ppia_stop       (ppia_stop),
+    .ppib_clk        (ppib_clk),
+    .ppib_rst_n      (ppib_rst_n),
+    .ppib_data       (ppib_data),
+    .ppib_valid      (ppib_valid),
+    .ppib_active     (ppib_active),
+    .ppib_sync       (ppib_sync),
+    .ppib_ulps_n     (ppib_ulps_n),
+    .ppib_stop       (ppib_stop),
+    .pps_addr        (pps_addr),
+    .pps_data        (pps_data),
+    .pps_seq         (pps_seq),
+    .dec0_data       (dec_data[0]),
+    .dec0_valid      (dec_valid[0]),
+    .dec0_ready      (dec_ready[0]),
+    .dec0_sof        (dec_sof[0]),
+    .dec0_last       (dec_last[0]),
+    .dec0_line_ready (dec_line_ready[0]),
+    .dec0_lost       (dec_lost[0]),
+    .dec1_data       (dec_data[1]),
+    .dec1_valid      (dec_valid[1]),
+    .dec1_ready      (dec_ready[1]),
+    .dec1_sof        (dec_sof[1]),
+    .dec1_last       (dec_last[1]),
+    .dec1_line_ready (dec_line_ready[1]),
+    .dec1_lost       (dec_lost[1]),
+    .dec2_data       (dec_data[2]),
+    .dec2_valid      (dec_valid[2]),
+    .dec2_ready      (dec_ready[2]),
+    .dec2_sof        (dec_sof[2]),
+    .dec2_last       (dec_last[2]),
+    .dec2_line_ready (dec_line_ready[2]),
+    .dec2_lost       (dec_lost[2]),
+    .dec3_data       (dec_data[3]),
+    .dec3_valid      (dec_valid[3]),
+    .dec3_ready      (dec_ready[3]),
+    .dec3_sof        (dec_sof[3]),
+    .dec3_last       (dec_last[3]),
+    .dec3_line_ready (dec_line_ready[3]),
+    .dec3_lost       (dec_lost[3])
+  );
+
+  // ==========================================================================
+  // Drivers and monitors
+  // ==========================================================================
+
+  ppi_lane_driver u_drive_a (
+    .clk    (ppia_clk),
+    .data   (ppia_data),
+    .valid  (ppia_valid),
+    .active (ppia_active),
+    .sync   (ppia_sync),
+    .ulps_n (ppia_ulps_n),
+    .stop   (ppia_stop)
+  );
+
+  ppi_lane_driver u_drive_b (
+    .clk    (ppib_clk),
+    .data   (ppib_data),
+    .valid  (ppib_valid),
+    .active (ppib_active),
+    .sync   (ppib_sync),
+    .ulps_n (ppib_ulps_n),
+    .stop   (ppib_stop)
+  );
+
+  for (genvar k = 0; k < 4; k++) begin : g_monitor
+    decoder_monitor #(.INDEX(k)) u_monitor (
+      .clk        (core_clk),
+      .data       (dec_data[k]),
+      .valid      (dec_valid[k]),
+      .ready      (dec_ready[k]),
+      .sof        (dec_sof[k]),
+      .last       (dec_last[k]),
+      .line_ready (dec_line_ready[k]),
+      .lost       (dec_lost[k])
+    );
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  dsirx_model model;
+  string      test_name       = "workload";
+  int         seed            = 1;
+  int         chunk_div       = 40;
+  int         height          = 8;
+  int         gap_cycles      = 4;
+
+  // core counters as seen at the decoder pins
+  int         line_pulses     = 0;
+  int         lost_pulses     = 0;
+  int         frames_done     = 0;
+  int         consumed[4]     = '{0, 0, 0, 0};
+  bit         data_released   = 1'b0;
+
+  // register expectations
+  bit [31:0]  config_expect   = 32'h0004_2803;
+  bit [31:0]  config_before   = 32'h0004_2803;
+  bit         config_settling = 1'b0;
+  bit         stalls_zero     = 1'b0;
+  bit [31:0]  status_expect   = 32'h0000_0060;
+  bit         discard_some    = 1'b0;
+  bit         discard_free    = 1'b0;
+  bit [31:0]  reg_seen[32];
+  bit         reg_valid[32];
+  longint     reg_settle[32];
+  bit         reg_manual      = 1'b0;
+  logic [4:0] reg_manual_addr = '0;
+  logic [4:0] reg_prev        = '0;
+  int         reg_sweep       = 0;
+
+  // PPS tracking
+  octet_t     pps_now[128];
+  octet_t     pps_last[128];
+  int         seq_now         = 0;
+  logic [4:0] pps_prev        = '0;
+  logic [4:0] pps_prev2       = '0;
+
+  // BIST tracking
+  bit         bist_armed      = 1'b0;
+  bit         bist_seen_done  = 1'b0;
+  longint     bist_start_cycle = 0;
+  longint     bist_low_cycle  = -1;
+
+  // ---- core cycle and reset state ------------------------------------------
+
+  always @(posedge core_clk) begin
+    core_cycle++;
+    if (!core_rst_n)
+      core_edges = 0;
+    else if (core_edges < 3)
+      core_edges++;
+    core_held = core_edges <= 2;
+  end
+
+  always @(negedge core_rst_n) begin
+    core_edges = 0;
+    core_held  = 1'b1;
+  end
+
+  // ---- release counts at the pins ------------------------------------------
+
+  always @(negedge core_clk) begin
+    bit any_ready;
+    bit any_lost;
+    any_ready = 1'b0;
+    any_lost  = 1'b0;
+    for (int k = 0; k < 4; k++) begin
+      if (dec_line_ready[k] === 1'b1) any_ready = 1'b1;
+      if (dec_line_ready[k] === 1'b1 && dec_lost[k] === 1'b1) any_lost = 1'b1;
+    end
+    if (core_held) begin
+      line_pulses = 0;
+      lost_pulses = 0;
+    end else if (judging) begin
+      if (any_ready) line_pulses++;
+      if (any_lost) lost_pulses++;
+    end
+  end
+
+  // ==========================================================================
+  // Status register port
+  // ==========================================================================
+
+  function automatic bit counter_address(int address);
+    return address inside {[5'h02:5'h0F], 5'h13, 5'h14, 5'h15, 5'h16};
+  endfunction
+
+  function automatic void forget_registers(bit core, bit port_a, bit port_b);
+    for (int address = 0; address < 32; address++) begin
+      bit port_a_reg;
+      bit port_b_reg;
+      port_a_reg = address inside {[5'h02:5'h07], 5'h14};
+      port_b_reg = address inside {[5'h08:5'h0D], 5'h15};
+      if ((core && !port_a_reg && !port_b_reg) || (port_a && port_a_reg) || (port_b && port_b_reg)) begin
+        reg_valid[address]  = 1'b0;
+        reg_settle[address] = core_cycle + 64;
+      end
+    end
+  endfunction
+
+  function automatic void check_rdata(int address, logic [31:0] value);
+    if (core_held) begin
+      if (value !== 32'h0)
+        bench_error($sformatf("reg_rdata %h at address %h during core reset", value, address));
+      return;
+    end
+    if ($isunknown(value)) begin
+      bench_error($sformatf("reg_rdata unknown at address %h", address));
+      return;
+    end
+    case (address)
+      REG_ID:           if (value !== CHIP_ID) bench_error($sformatf("ID register reads %h", value));
+      REG_STATUS:       if (value[31:9] != 0) bench_error($sformatf("status register reads %h", value));
+      REG_WRITE_STALLS: if (stalls_zero && value != 0) bench_error($sformatf("bank write stalls %0d", value));
+      REG_RELEASE_MAX:  if (value > 10) bench_error($sformatf("release latency %0d above 10", value));
+      REG_CONFIG: begin
+        if (value !== config_expect && value !== config_before && !config_settling)
+          bench_error($sformatf("configuration readback %h, expected %h", value, config_expect));
+      end
+      default: ;
+    endcase
+    if (address > REG_DISCARDED && value != 0)
+      bench_error($sformatf("unused address %h reads %h", address, value));
+    if (counter_address(address) || address == REG_RELEASE_MAX || address == REG_WRITE_STALLS) begin
+      if (value[31:16] != 0)
+        bench_error($sformatf("counter %h reads %h", address, value));
+      if (reg_valid[address] && value < reg_seen[address] && core_cycle > reg_settle[address])
+        bench_error($sformatf("counter %h went back from %0d to %0d", address, reg_seen[address], value));
+    end
+    reg_seen[address]  = value;
+    reg_valid[address] = 1'b1;
+  endfunction
+
+  // The register read in each cycle answers the address of the cycle before.
+  always @(negedge core_clk) begin
+    if (judging) check_rdata(reg_prev, reg_rdata);
+    if (reg_manual) begin
+      reg_addr = reg_manual_addr;
+    end else begin
+      reg_sweep = (reg_sweep + 1) % 25;
+      reg_addr  = reg_sweep < 24 ? 5'(reg_sweep) : 5'h1F;
+    end
+    reg_prev = reg_addr;
+  end
+
+  task automatic read_register(input int address, output bit [31:0] value);
+    reg_manual      = 1'b1;
+    reg_manual_addr = 5'(address);
+    @(negedge core_clk);
+    @(negedge core_clk);
+    value      = reg_rdata;
+    reg_manual = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // PPS read port
+  // ==========================================================================
+
+  // The address is registered at the pins, so the data of each cycle answers
+  // the address of two cycles before, read from the copy of the cycle before.
+  always @(negedge core_clk) begin
+    bit          sof_pulse;
+    bit [31:0]   word_want;
+    octet_t      bytes[128];
+    sof_pulse = 1'b0;
+    for (int k = 0; k < 4; k++)
+      if (dec_line_ready[k] === 1'b1 && dec_sof[k] === 1'b1) sof_pulse = 1'b1;
+
+    if (judging && core_held) begin
+      foreach (pps_now[i]) pps_now[i] = 8'h00;
+      seq_now = 0;
+      if (pps_data !== 32'h0 || pps_seq !== 4'h0)
+        bench_error("pps_data or pps_seq not zero during core reset");
+    end else if (judging) begin
+      word_want = {pps_last[4*pps_prev2+3], pps_last[4*pps_prev2+2], pps_last[4*pps_prev2+1], pps_last[4*pps_prev2]};
+      if (sof_pulse && model.pps_at_sof(bytes)) begin
+        pps_now = bytes;
+        seq_now = (seq_now + 1) % 16;
+      end
+      if (pps_seq !== 4'(seq_now))
+        bench_error($sformatf("pps_seq %h, expected %0d", pps_seq, seq_now));
+      if (pps_data !== word_want)
+        bench_error($sformatf("pps_data %h at word %0d, expected %h", pps_data, pps_prev2, word_want));
+    end
+
+    pps_last  = pps_now;
+    pps_prev2 = pps_prev;
+    pps_addr  = 5'($urandom_range(31, 0));
+    pps_prev  = pps_addr;
+  end
+
+  // ==========================================================================
+  // BIST port
+  // ==========================================================================
+
+  always @(negedge core_clk) begin
+    if (judging && core_held) begin
+      if (bist_done !== 1'b0 || bist_fail !== 1'b0)
+        bench_error("bist_done or bist_fail high during core reset");
+    end else if (judging) begin
+      if (bist_fail !== 1'b0)
+        bench_error("bist_fail set");
+      if (!bist_armed && bist_done !== 1'b0)
+        bench_error("bist_done without a BIST run");
+      if (bist_armed && bist_done === 1'b1 && !bist_seen_done) begin
+        bist_seen_done = 1'b1;
+        $display("%t bist_done after %0d cycles", $realtime, core_cycle - bist_start_cycle);
+      end
+      if (bist_armed && !bist_seen_done && core_cycle - bist_start_cycle > 10000)
+        bench_error("bist_done later than 10,000 cycles after the start");
+      if (bist_armed && bist_seen_done && bist_start === 1'b1 && bist_done !== 1'b1)
+        bench_error("bist_done fell while bist_start is high");
+      if (bist_low_cycle >= 0 && core_cycle - bist_low_cycle > 4 && bist_done !== 1'b0)
+        bench_error("bist_done still high after bist_start fell");
+    end
+  end
+
+  // ==========================================================================
+  // Stimulus
+  // ==========================================================================
+
+  task automatic port_idle(int port, int cycles);
+    if (port == PORT_A) u_drive_a.idle(cycles);
+    else                u_drive_b.idle(cycles);
+  endtask
+
+  task automatic send(int port, dsi_packet packets[$], int gap = -1, int forced_skew = -1);
+    octet_queue_t bytes;
+    foreach (packets[i]) begin
+      octet_queue_t part;
+      part = packets[i].bytes();
+      foreach (part[j]) bytes.push_back(part[j]);
+    end
+    void'(model.port_burst(port, packets));
+    if (port == PORT_A) u_drive_a.burst(bytes, forced_skew);
+    else                u_drive_b.burst(bytes, forced_skew);
+    port_idle(port, gap < 0 ? gap_cycles : gap);
+  endtask
+
+  task automatic send_one(int port, dsi_packet packet, int gap = -1);
+    dsi_packet packets[$];
+    packets.push_back(packet);
+    send(port, packets, gap);
+  endtask
+
+  function automatic int line_bytes(int port);
+    return model.ports[port].slices * model.ports[port].chunk_bytes;
+  endfunction
+
+  // word clocks a full-rate line takes
+  function automatic int line_cycles(int port);
+    return (line_bytes(port) + 10 + 7) / 8 + 4 + gap_cycles;
+  endfunction
+
+  function automatic dsi_packet pixel(int port, int frame, int line, int bytes = -1);
+    octet_queue_t payload;
+    int           count;
+    count = bytes < 0 ? line_bytes(port) : bytes;
+    for (int i = 0; i < count; i++) payload.push_back(payload_byte(seed, port, frame, line, i));
+    return long_packet(DT_PIXEL, payload);
+  endfunction
+
+  function automatic dsi_packet pps_packet(int pic_height, int chunk_bytes, int tag);
+    octet_queue_t bytes;
+    for (int i = 0; i < 128; i++) bytes.push_back(payload_byte(seed, 7, tag, 1, i));
+    bytes[6]  = 8'(pic_height >> 8);
+    bytes[7]  = 8'(pic_height);
+    bytes[20] = 8'(chunk_bytes >> 8);
+    bytes[21] = 8'(chunk_bytes);
+    return long_packet(DT_PPS, bytes);
+  endfunction
+
+  task automatic send_line(int port, int frame, int line, bit eotp = 1'b0);
+    dsi_packet packets[$];
+    packets.push_back(short_packet(DT_HSS));
+    packets.push_back(pixel(port, frame, line));
+    if (eotp) packets.push_back(short_packet(DT_EOTP, 8'h0F, 8'h0F));
+    send(port, packets);
+  endtask
+
+  // vertical blanking line: an HSS alone, then the rest of a line time
+  task automatic send_blank_line(int port);
+    send_one(port, short_packet(DT_HSS), line_cycles(port) - 2);
+  endtask
+
+  task automatic send_vss(int port);
+    send_one(port, short_packet(DT_VSS));
+  endtask
+
+  task automatic send_lines(int port, int frame, int first, int last);
+    for (int line = first; line <= last; line++) send_line(port, frame, line, line % 3 == 1);
+  endtask
+
+  task automatic send_frame(int port, int frame, int back_porch = 0, int front_porch = 0);
+    send_vss(port);
+    repeat (back_porch) send_blank_line(port);
+    send_lines(port, frame, 0, height - 1);
+    repeat (front_porch) send_blank_line(port);
+  endtask
+
+  task automatic wait_lines(int port, int lines);
+    port_idle(port, lines * line_cycles(port));
+  endtask
+
+  task automatic note_config();
+    config_before = config_expect;
+    config_expect = model.config_readback();
+    fork
+      begin
+        #(1500.0);
+        config_before = config_expect;
+      end
+    join_none
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic reset_all();
+    #(1.0);
+    core_rst_n = 1'b0;
+    ppia_rst_n = 1'b0;
+    ppib_rst_n = 1'b0;
+    core_held  = 1'b1;
+    repeat (8) @(negedge ppia_clk);
+    repeat (4) @(negedge core_clk);
+    judging = 1'b1;
+    forget_registers(1'b1, 1'b1, 1'b1);
+    @(negedge ppia_clk);
+    ppia_rst_n = 1'b1;
+    @(negedge ppib_clk);
+    ppib_rst_n = 1'b1;
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+    repeat (4) @(negedge core_clk);
+  endtask
+
+  // A reset pin low for eight cycles of its clock. The returned falling
+  // edge is the last before the first sampling edge of the domain.
+  task automatic pulse_port_reset(int port);
+    if (port == PORT_A) begin
+      ppia_rst_n = 1'b0;
+      repeat (8) @(negedge ppia_clk);
+      ppia_rst_n = 1'b1;
+      @(negedge ppia_clk);
+    end else begin
+      ppib_rst_n = 1'b0;
+      repeat (8) @(negedge ppib_clk);
+      ppib_rst_n = 1'b1;
+      @(negedge ppib_clk);
+    end
+  endtask
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+
+  task automatic wait_lines_seen(int decoder, int count, int timeout_cycles, string what);
+    longint limit;
+    limit = core_cycle + timeout_cycles;
+    while (observed[decoder].size() < count && core_cycle < limit) @(negedge core_clk);
+    if (observed[decoder].size() < count)
+      bench_error($sformatf("%s: decoder %0d saw %0d lines, expected %0d", what, decoder,
+                            observed[decoder].size(), count));
+  endtask
+
+  function automatic bit words_match(int decoder, int index, expected_line expected, observed_line seen);
+    string where;
+    where = $sformatf("decoder %0d frame %0d line %0d", decoder, expected.frame, expected.line);
+    if (!seen.cut && seen.words.size() != expected.words.size()) begin
+      bench_error($sformatf("%s: %0d words, expected %0d", where, seen.words.size(), expected.words.size()));
+      return 1'b0;
+    end
+    if (seen.words.size() > expected.words.size()) begin
+      bench_error($sformatf("%s: %0d words in a cut line of %0d", where, seen.words.size(), expected.words.size()));
+      return 1'b0;
+    end
+    foreach (seen.words[w]) begin
+      if (seen.words[w] !== expected.words[w]) begin
+        bench_error($sformatf("%s: word %0d is %h, expected %h", where, w, seen.words[w], expected.words[w]));
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // Compares every decoder with the model and starts a new epoch. With
+  // prefix set, the observed lines may stop short of the expected ones.
+  task automatic compare_decoders(bit prefix, int min_lines = 0, int upto_frame = -1);
+    expected_line expected[4][$];
+    int           frame_seen[int];
+    int           frame_size[int];
+
+    model.release_frames(expected);
+    for (int k = 0; k < 4; k++) begin
+      if (upto_frame >= 0) begin
+        expected_line kept[$];
+        foreach (expected[k][i]) if (expected[k][i].frame <= upto_frame) kept.push_back(expected[k][i]);
+        expected[k] = kept;
+      end
+      repeat (consumed[k]) void'(expected[k].pop_front());
+      consumed[k] += prefix ? observed[k].size() : expected[k].size();
+    end
+    for (int k = 0; k < 4; k++) begin
+      int shown;
+      shown = 0;
+      if (!prefix && observed[k].size() != expected[k].size())
+        bench_error($sformatf("decoder %0d: %0d lines released, expected %0d", k, observed[k].size(), expected[k].size()));
+      if (prefix && observed[k].size() > expected[k].size())
+        bench_error($sformatf("decoder %0d: %0d lines released, at most %0d expected", k, observed[k].size(), expected[k].size()));
+      if (expected[k].size() > 0 && observed[k].size() < min_lines)
+        bench_error($sformatf("decoder %0d: %0d lines released, at least %0d expected", k, observed[k].size(), min_lines));
+
+      foreach (expected[k][i]) begin
+        expected_line want;
+        observed_line seen;
+        want = expected[k][i];
+        if (k == 0 || !frame_size.exists(want.frame)) frame_size[want.frame] = want.line + 1;
+        if (i >= observed[k].size()) continue;
+        seen = observed[k][i];
+        if (k == 0 || !frame_seen.exists(want.frame)) frame_seen[want.frame] = want.line + 1;
+        if (seen.sof != want.sof || (!want.either && seen.lost != want.lost)) begin
+          if (shown++ < 3)
+            bench_error($sformatf("decoder %0d frame %0d line %0d: sof %0d lost %0d, expected sof %0d lost %0d",
+                                  k, want.frame, want.line, seen.sof, seen.lost, want.sof, want.lost));
+          continue;
+        end
+        if (seen.cut && !prefix)
+          bench_error($sformatf("decoder %0d frame %0d line %0d: line cut", k, want.frame, want.line));
+        if (!seen.lost && !seen.closed && !prefix)
+          bench_error($sformatf("decoder %0d frame %0d line %0d: line not finished", k, want.frame, want.line));
+        if (!seen.lost) begin
+          data_released = 1'b1;
+          if (!words_match(k, i, want, seen)) shown++;
+        end
+        if (want.either && seen.lost && i + 1 < expected[k].size() && i + 1 < observed[k].size()) begin
+          if (expected[k][i+1].either && !observed[k][i+1].lost)
+            bench_error($sformatf("decoder %0d frame %0d line %0d: data after a lost line", k, want.frame, want.line + 1));
+        end
+      end
+    end
+
+    // every active decoder sees a release in the same cycle
+    begin
+      longint release_at[int];
+      bit     shown_release;
+      shown_release = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        foreach (observed[k][i]) begin
+          int key;
+          if (i >= expected[k].size()) break;
+          key = expected[k][i].frame * 4096 + expected[k][i].line;
+          if (!release_at.exists(key))
+            release_at[key] = observed[k][i].release_cycle;
+          else if (release_at[key] != observed[k][i].release_cycle && !shown_release) begin
+            bench_error($sformatf("frame %0d line %0d not released in the same cycle at every decoder",
+                                  expected[k][i].frame, expected[k][i].line));
+            shown_release = 1'b1;
+          end
+        end
+      end
+    end
+
+    foreach (frame_size[f]) if (frame_seen.exists(f) && frame_seen[f] == frame_size[f]) frames_done++;
+    foreach (observed[k]) observed[k] = {};
+  endtask
+
+  // ---- registers at a quiet moment -----------------------------------------
+
+  task automatic check_registers(bit expect_latency = 1'b1);
+    bit [31:0] value;
+    repeat (64) @(negedge core_clk);
+    for (int address = 0; address < 32; address++) begin
+      bit [31:0] want;
+      bit        known;
+      read_register(address, value);
+      known = 1'b1;
+      want  = 32'h0;
+      case (address)
+        REG_ID:           want = CHIP_ID;
+        REG_STATUS:       want = status_expect;
+        REG_LINES:        want = line_pulses;
+        REG_LINES_LOST:   want = lost_pulses;
+        REG_WRITE_STALLS: known = stalls_zero;
+        REG_RELEASE_MAX: begin
+          known = 1'b0;
+          if (expect_latency && data_released && (value < 9 || value > 10))
+            bench_error($sformatf("release latency maximum %0d, expected 9 or 10", value));
+        end
+        REG_CONFIG:       want = config_expect;
+        REG_FRAMES:       want = frames_done;
+        REG_IGNORED_A:    want = model.port_register(PORT_A, CNT_IGNORED);
+        REG_IGNORED_B:    want = model.port_register(PORT_B, CNT_IGNORED);
+        REG_DISCARDED: begin
+          known = !discard_some && !discard_free;
+          want  = 0;
+          if (discard_some && value == 0) bench_error("no record discarded by the core");
+        end
+        default: begin
+          if (address >= REG_PORT_A && address < REG_PORT_A + 6)
+            want = model.port_register(PORT_A, address - REG_PORT_A);
+          else if (address >= REG_PORT_B && address < REG_PORT_B + 6)
+            want = model.port_register(PORT_B, address - REG_PORT_B);
+        end
+      endcase
+      if (known && value !== want)
+        bench_error($sformatf("register %h reads %h, expected %h", address, value, want));
+    end
+  endtask
+
+  task automatic report_figures();
+    real       worst;
+    bit [31:0] value_a;
+    bit [31:0] value_b;
+    worst = 0.0;
+    foreach (observed[k]) foreach (observed[k][i]) begin
+      observed_line line;
+      line = observed[k][i];
+      if (!line.lost && line.closed && !line.cut && line.ready_steady && line.words.size() == 160) begin
+        real cycles;
+        cycles = real'(line.last_cycle - line.first_cycle + 1) / 160.0;
+        if (cycles > worst) worst = cycles;
+      end
+    end
+    $display("FIGURE dec_cycles_per_word %0.3f", worst);
+    read_register(REG_RELEASE_MAX, value_a);
+    $display("FIGURE release_cycles %0d", value_a);
+    read_register(REG_PORT_A + CNT_WORDS_LOST, value_a);
+    read_register(REG_PORT_B + CNT_WORDS_LOST, value_b);
+    $display("FIGURE port_words_lost %0d", value_a + value_b);
+    read_register(REG_WRITE_STALLS, value_a);
+    $display("FIGURE bank_write_stalls %0d", value_a);
+    if (worst > 2.0) bench_error($sformatf("decoder line took %0.3f cycles a word", worst));
+    if (worst == 0.0) bench_error("no full decoder line with ready held high");
+  endtask
+
+  // ==========================================================================
+  // Common start
+  // ==========================================================================
+
+  // The first frame after reset always has the reset height of 1,080 lines,
+  // because the FIFO write sides wait for a VSS before they take the PPS.
+  // It is closed at once by a second VSS and released lost.
+  task automatic start_up(bit port_b_on = 1'b1, bit do_reset = 1'b1);
+    if (do_reset) reset_all();
+    fork
+      begin
+        send_vss(PORT_A);
+        send(PORT_A, '{pps_packet(height, chunk_div * 24, 0), config_write(CFG_CHUNK_SIZE, 8'(chunk_div))});
+      end
+      if (port_b_on) send_vss(PORT_B);
+    join
+    note_config();
+    #(2500.0);
+    fork
+      send_vss(PORT_A);
+      if (port_b_on) send_vss(PORT_B);
+    join
+    wait_lines_seen(0, 1080, 20000, "reset frame");
+    compare_decoders(1'b0, 0, 0);
+    repeat (20) @(negedge core_clk);
+  endtask
+
+  task automatic wait_mode(int mode, int timeout_cycles);
+    bit [31:0] value;
+    longint    limit;
+    limit = core_cycle + timeout_cycles;
+    value = 32'hFFFF_FFFF;
+    while (core_cycle < limit) begin
+      read_register(REG_STATUS, value);
+      if (value[4:3] == 2'(mode)) break;
+    end
+    if (value[4:3] != 2'(mode))
+      bench_error($sformatf("power mode %0d, expected %0d", value[4:3], mode));
+  endtask
+
+  task automatic set_ready(int percent);
+    foreach (ready_percent[k]) ready_percent[k] = percent;
+  endtask
+
+  // Both drivers start on the rising edges that follow one port B falling
+  // edge, so port A leads by the fixed clock phase.
+  task automatic send_together(dsi_packet packets_a[$], dsi_packet packets_b[$], int delay_b = 0);
+    octet_queue_t bytes_a;
+    octet_queue_t bytes_b;
+    foreach (packets_a[i]) begin
+      octet_queue_t part;
+      part = packets_a[i].bytes();
+      foreach (part[j]) bytes_a.push_back(part[j]);
+    end
+    foreach (packets_b[i]) begin
+      octet_queue_t part;
+      part = packets_b[i].bytes();
+      foreach (part[j]) bytes_b.push_back(part[j]);
+    end
+    config_settling = 1'b1;
+    if (delay_b >= 0) begin
+      void'(model.port_burst(PORT_A, packets_a));
+      void'(model.port_burst(PORT_B, packets_b));
+    end else begin
+      void'(model.port_burst(PORT_B, packets_b));
+      void'(model.port_burst(PORT_A, packets_a));
+    end
+    @(negedge ppib_clk);
+    fork
+      begin
+        if (delay_b < 0) u_drive_a.idle(-delay_b);
+        u_drive_a.burst(bytes_a, 0);
+      end
+      begin
+        if (delay_b > 0) u_drive_b.idle(delay_b);
+        u_drive_b.burst(bytes_b, 0);
+      end
+    join
+  endtask
+
+  // Two writes close together may show the earlier one for a few cycles, so
+  // the sweep leaves register 0x12 alone until this check.
+  task automatic check_config(string what);
+    bit [31:0] value;
+    #(1500.0);
+    read_register(REG_CONFIG, value);
+    if (value !== model.config_readback())
+      bench_error($sformatf("%s: configuration readback %h, expected %h", what, value, model.config_readback()));
+    config_settling = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // ---- workload --------------------------------------------------------------
+
+  task automatic run_workload();
+    stalls_zero = 1'b1;
+    chunk_div   = 40;
+    height    = 8;
+    start_up();
+    fork
+      begin
+        send_lines(PORT_A, 1, 0, height - 1);
+        send_frame(PORT_A, 2);
+      end
+      begin
+        wait_lines(PORT_B, 2);
+        send_lines(PORT_B, 1, 0, height - 1);
+        send_frame(PORT_B, 2);
+      end
+    join
+    wait_lines_seen(0, 2 * height, 4000, "workload");
+    repeat (400) @(negedge core_clk);
+    report_figures();
+    compare_decoders(1'b0);
+    check_registers();
+  endtask
+
+  // ---- partial update ---------------------------------------------------------
+
+  // Frame 1 runs in full load while decoder 2 holds ready low over its last
+  // line, so partial update may start only after that line has drained.
+  task automatic run_partial();
+    longint held_until;
+    chunk_div = 40;
+    height    = 8;
+    start_up();
+    fork
+      send_lines(PORT_A, 1, 0, height - 1);
+      begin
+        wait_lines(PORT_B, 2);
+        send_lines(PORT_B, 1, 0, height - 2);
+        ready_percent[2] = 0;
+        send_line(PORT_B, 1, height - 1);
+        wait_lines(PORT_B, 1);
+        u_drive_b.enter_ulps();
+        model.port_ulps(PORT_B);
+        repeat (8) @(negedge ppib_clk);
+        clock_run[1] = 1'b0;
+      end
+    join
+    wait_lines_seen(2, height, 3000, "partial update, frame 1");
+    repeat (300) @(negedge core_clk);
+    check_status_now(32'h0000_0024, "decoder 2 still holds a line");
+    ready_percent[2] = 100;
+    wait_mode(1, 1500);
+    stopped[2] = 1'b1;
+    stopped[3] = 1'b1;
+    $display("FIGURE partial_start_ns %0d", longint'($realtime));
+
+    // frames 2 and 3 on port A alone
+    send_frame(PORT_A, 2, 1, 0);
+    send_frame(PORT_A, 3, 1, 0);
+    wait_lines_seen(0, 3 * height, 4000, "partial update");
+    repeat (400) @(negedge core_clk);
+    $display("FIGURE partial_end_ns %0d", longint'($realtime));
+    compare_decoders(1'b0);
+    status_expect = 32'h0000_002C;
+    check_registers();
+  endtask
+
+  // ---- idle -------------------------------------------------------------------
+
+  task automatic run_idle();
+    bit [31:0] value;
+    reset_all();
+    fork
+      u_drive_a.enter_ulps();
+      u_drive_b.enter_ulps();
+    join
+    repeat (8) @(negedge ppia_clk);
+    clock_run[0] = 1'b0;
+    clock_run[1] = 1'b0;
+    wait_mode(2, 400);
+    foreach (stopped[k]) stopped[k] = 1'b1;
+    $display("FIGURE idle_start_ns %0d", longint'($realtime));
+    repeat (3000) @(negedge core_clk);
+    $display("FIGURE idle_end_ns %0d", longint'($realtime));
+    compare_decoders(1'b0);
+    status_expect = 32'h0000_0016;
+    check_registers(1'b0);
+
+    // port A wakes up, port B stays in ULPS
+    clock_run[0] = 1'b1;
+    repeat (4) @(negedge ppia_clk);
+    u_drive_a.exit_ulps();
+    stopped[0] = 1'b0;
+    stopped[1] = 1'b0;
+    wait_mode(1, 200);
+    read_register(REG_STATUS, value);
+    if (value[2:1] != 2'b10) bench_error($sformatf("status %h after port A left ULPS", value));
+  endtask
+
+  // ---- error injection --------------------------------------------------------
+
+  task automatic send_cut(int port, dsi_packet packets[$], int cut_bytes);
+    octet_queue_t bytes;
+    foreach (packets[i]) begin
+      octet_queue_t part;
+      part = packets[i].bytes();
+      foreach (part[j]) bytes.push_back(part[j]);
+    end
+    repeat (cut_bytes) void'(bytes.pop_back());
+    packets[packets.size() - 1].crc_error = 1'b1;
+    void'(model.port_burst(port, packets));
+    if (port == PORT_A) u_drive_a.burst(bytes);
+    else                u_drive_b.burst(bytes);
+    port_idle(port, gap_cycles);
+  endtask
+
+  task automatic errors_port_a();
+    dsi_packet packet;
+    dsi_packet other;
+
+    send_line(PORT_A, 1, 0);
+
+    // single-bit header error, corrected
+    packet = pixel(PORT_A, 1, 1);
+    packet.flips.push_back(13);
+    send(PORT_A, '{short_packet(DT_HSS), packet});
+
+    // payload CRC error
+    packet = pixel(PORT_A, 1, 2);
+    packet.crc_error = 1'b1;
+    send(PORT_A, '{short_packet(DT_HSS), packet});
+
+    // ignored ECC bit, unused data type, other virtual channel
+    packet = short_packet(DT_HSS);
+    packet.flips.push_back(30);
+    other = pixel(PORT_A, 1, 99, 48);
+    other.channel = 2'd1;
+    send(PORT_A, '{packet, pixel(PORT_A, 1, 3), short_packet(DT_DCS_SHORT, 8'h11, 8'h00), other});
+
+    // uncorrectable pixel header after its HSS loses the line
+    packet = pixel(PORT_A, 1, 4);
+    packet.flips.push_back(3);
+    packet.flips.push_back(17);
+    send(PORT_A, '{short_packet(DT_HSS), packet, short_packet(DT_EOTP, 8'h0F, 8'h0F)});
+
+    // uncorrectable configuration write in blanking moves no line
+    packet = config_write(CFG_SLICE_COUNT, 8'h02);
+    packet.flips.push_back(1);
+    packet.flips.push_back(28);
+    send_one(PORT_A, packet);
+
+    send_line(PORT_A, 1, 5);
+
+    // other handled types at odd byte offsets
+    send(PORT_A, '{short_packet(DT_HSE), long_packet(DT_NULL, '{8'h5A, 8'hA5, 8'h0F, 8'hF0, 8'h11, 8'h22, 8'h33}),
+                   short_packet(DT_VSE)});
+
+    // uncorrectable HSS alone, then a pixel packet without HSS
+    packet = short_packet(DT_HSS);
+    packet.flips.push_back(5);
+    packet.flips.push_back(9);
+    send_one(PORT_A, packet);
+    send_one(PORT_A, pixel(PORT_A, 1, 6));
+
+    // lanes more than three cycles apart
+    begin
+      octet_queue_t bytes;
+      bytes = long_packet(DT_BLANKING, '{8'h00, 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}).bytes();
+      model.ports[PORT_A].counters[CNT_HEADER]++;
+      u_drive_a.lane_skew = '{0, 1, 0, 5};
+      u_drive_a.burst(bytes, -2);
+      port_idle(PORT_A, gap_cycles);
+    end
+
+    send_line(PORT_A, 1, 7);
+
+    // a line above the picture height is discarded in the core
+    send_line(PORT_A, 1, 8);
+    discard_some = 1'b1;
+  endtask
+
+  // Port B loses the HSS and pixel packet of line 5 to one uncorrectable
+  // header, so it numbers its following lines one lower and its last line
+  // is released lost.
+  task automatic errors_port_b();
+    dsi_packet packet;
+    dsi_packet hss;
+    send_lines(PORT_B, 1, 0, 2);
+    packet = pixel(PORT_B, 1, 3);
+    packet.crc_error = 1'b1;
+    send(PORT_B, '{short_packet(DT_HSS), packet});
+    send(PORT_B, '{short_packet(DT_HSS), pixel(PORT_B, 1, 4, line_bytes(PORT_B) - 24)});
+    hss = short_packet(DT_HSS);
+    hss.flips.push_back(0);
+    hss.flips.push_back(22);
+    send(PORT_B, '{hss, pixel(PORT_B, 1, 5)});
+    packet = pixel(PORT_B, 1, 6);
+    packet.flips.push_back(26);
+    send(PORT_B, '{short_packet(DT_HSS), packet});
+    send_cut(PORT_B, '{short_packet(DT_HSS), pixel(PORT_B, 1, 7)}, 10);
+  endtask
+
+  task automatic run_errors();
+    chunk_div = 10;
+    height    = 8;
+    set_ready(70);
+    start_up();
+
+    // frame 1: header, CRC and format errors on both ports
+    fork
+      errors_port_a();
+      begin
+        wait_lines(PORT_B, 2);
+        errors_port_b();
+      end
+    join
+    wait_lines_seen(0, height - 1, 3000, "errors frame 1");
+
+    // chunk size 480 for frame 2
+    send_one(PORT_A, pps_packet(height, 480, 1));
+    note_config();
+    #(2500.0);
+
+    // frame 2: decoder 0 held not ready until FIFO A has dropped lines 6 and 7
+    fork
+      begin
+        while (observed[0].size() < height) @(negedge core_clk);
+        while (!observed[0][height - 1].closed) @(negedge core_clk);
+        ready_percent[0] = 0;
+      end
+      begin
+        send_vss(PORT_A);
+        send_lines(PORT_A, 2, 0, 5);
+        begin
+          dsi_packet packet;
+          for (int line = 6; line < 8; line++) begin
+            packet = pixel(PORT_A, 2, line);
+            packet.no_room = 1'b1;
+            send(PORT_A, '{short_packet(DT_HSS), packet});
+          end
+        end
+        wait_lines(PORT_A, 2);
+        ready_percent[0] = 70;
+      end
+      begin
+        wait_lines(PORT_B, 2);
+        send_vss(PORT_B);
+        send_lines(PORT_B, 2, 0, height - 1);
+      end
+    join
+    wait_lines_seen(0, 2 * height, 6000, "errors frame 2");
+    repeat (300) @(negedge core_clk);
+    compare_decoders(1'b0);
+    check_registers();
+  endtask
+
+  // ---- porches ----------------------------------------------------------------
+
+  task automatic run_porch();
+    chunk_div = 10;
+    height    = 6;
+    set_ready(80);
+    start_up();
+
+    // port A two lines ahead, one-line front porch, two-line back porch
+    fork
+      begin
+        send_lines(PORT_A, 1, 0, height - 1);
+        send_blank_line(PORT_A);
+        send_frame(PORT_A, 2, 2, 1);
+        wait_lines(PORT_A, 4);
+        send_frame(PORT_A, 3, 2, 1);
+        send_frame(PORT_A, 4, 2, 0);
+      end
+      begin
+        wait_lines(PORT_B, 2);
+        send_lines(PORT_B, 1, 0, height - 1);
+        send_blank_line(PORT_B);
+        send_frame(PORT_B, 2, 2, 1);
+        send_frame(PORT_B, 3, 2, 1);
+        send_frame(PORT_B, 4, 2, 0);
+      end
+    join
+    wait_lines_seen(0, 4 * height, 3000, "porch");
+    repeat (200) @(negedge core_clk);
+    compare_decoders(1'b0);
+    check_registers();
+  endtask
+
+  // ---- configuration collisions ---------------------------------------------
+
+  task automatic run_collide();
+    chunk_div = 10;
+    height    = 8;
+    set_ready(90);
+    start_up();
+    fork
+      send_lines(PORT_A, 1, 0, height - 1);
+      send_lines(PORT_B, 1, 0, height - 1);
+    join
+
+    // Both FIFOs must have finished their last commit handshake, so that a
+    // write reaches the core in the order of the pins.
+    #(1000.0);
+
+    // same register from both ports, port B later, then port A later
+    send_together('{config_write(CFG_POWER, 8'h00)}, '{config_write(CFG_POWER, 8'h01)}, 3);
+    note_config();
+    check_config("power policy, port B three cycles after port A");
+    send_together('{config_write(CFG_POWER, 8'h02)}, '{config_write(CFG_POWER, 8'h00)}, -3);
+    note_config();
+    check_config("power policy, port A three cycles after port B");
+
+    // same register from both ports in the same cycle
+    send_together('{config_write(CFG_POWER, 8'h01)}, '{config_write(CFG_POWER, 8'h02)});
+    note_config();
+    check_config("power policy, port A 1 and port B 2");
+    send_together('{config_write(CFG_POWER, 8'h02)}, '{config_write(CFG_POWER, 8'h00)});
+    note_config();
+    check_config("power policy, port A 2 and port B 0");
+
+    // different registers
+    send_together('{config_write(CFG_CHUNK_SIZE, 8'd15)}, '{config_write(CFG_POWER, 8'h03)});
+    note_config();
+    check_config("chunk size and power policy");
+
+    // PPS from both ports, port B's stands
+    send_together('{pps_packet(8, 240, 2)}, '{pps_packet(6, 360, 3)});
+    note_config();
+    check_config("PPS from both ports");
+    height = 6;
+    #(1500.0);
+
+    fork
+      send_frame(PORT_A, 2);
+      send_frame(PORT_B, 2);
+    join
+    wait_lines_seen(0, 8 + 6, 3000, "collide");
+    repeat (200) @(negedge core_clk);
+    compare_decoders(1'b0);
+    check_registers();
+  endtask
+
+  // ---- silent port --------------------------------------------------------------
+
+  task automatic run_silent();
+    chunk_div = 10;
+    height    = 8;
+    set_ready(80);
+    start_up();
+    fork
+      begin
+        send_lines(PORT_A, 1, 0, height - 1);
+        send_blank_line(PORT_A);
+
+        // port A stops after line 5 of frame 2
+        send_vss(PORT_A);
+        repeat (2) send_blank_line(PORT_A);
+        send_lines(PORT_A, 2, 0, 5);
+        wait_lines(PORT_A, 2);
+        send_vss(PORT_A);
+        repeat (2) send_blank_line(PORT_A);
+        send_lines(PORT_A, 3, 0, height - 1);
+      end
+      begin
+        wait_lines(PORT_B, 2);
+        send_lines(PORT_B, 1, 0, 3);
+        wait_lines(PORT_B, 4);
+        send_frame(PORT_B, 2, 2, 0);
+        send_vss(PORT_B);
+        repeat (2) send_blank_line(PORT_B);
+        send_lines(PORT_B, 3, 0, height - 1);
+      end
+    join
+    wait_lines_seen(0, 3 * height, 4000, "silent");
+    repeat (200) @(negedge core_clk);
+    compare_decoders(1'b0);
+    check_registers();
+  endtask
+
+  // ---- ULPS entry and exit mid-frame --------------------------------------------
+
+  task automatic send_discarded_line(int port);
+    send(port, '{short_packet(DT_HSS), pixel(port, 9, 9)});
+  endtask
+
+  task automatic run_ulps();
+    discard_free = 1'b1;
+    chunk_div = 10;
+    height    = 8;
+    set_ready(80);
+    start_up();
+    fork
+      begin
+        // frame 1 full, port B leaves it for ULPS after line 3
+        send_lines(PORT_A, 1, 0, height - 1);
+        repeat (2) send_blank_line(PORT_A);
+
+        // frame 2 in partial update
+        model.skip_slot(PORT_B);
+        send_vss(PORT_A);
+        send_blank_line(PORT_A);
+        send_lines(PORT_A, 2, 0, 3);
+        status_expect = 32'h0000_002C;
+        stopped[2] = 1'b1;
+        stopped[3] = 1'b1;
+        send_lines(PORT_A, 2, 4, height - 1);
+        repeat (2) send_blank_line(PORT_A);
+
+        // frame 3 full, port A leaves it for ULPS after line 4
+        send_vss(PORT_A);
+        send_blank_line(PORT_A);
+        send_lines(PORT_A, 3, 0, 4);
+        wait_lines(PORT_A, 1);
+        model.port_ulps(PORT_A);
+        u_drive_a.enter_ulps();
+      end
+      begin
+        wait_lines(PORT_B, 2);
+        send_lines(PORT_B, 1, 0, 3);
+        wait_lines(PORT_B, 1);
+        model.port_ulps(PORT_B);
+        u_drive_b.enter_ulps();
+        wait_lines(PORT_B, 4 + 2 + 1 + 2);
+        check_status_now(32'h0000_002C, "partial update in frame 2");
+        u_drive_b.exit_ulps();
+        stopped[2] = 1'b0;
+        stopped[3] = 1'b0;
+        send_discarded_line(PORT_B);
+        wait_lines(PORT_B, height - 4 + 2 - 1);
+
+        // frame 3
+        send_vss(PORT_B);
+        wait_lines(PORT_B, 1);
+        send_lines(PORT_B, 3, 0, height - 1);
+        repeat (2) send_blank_line(PORT_B);
+
+        // frame 4 without port A, in full load
+        model.absent_frame(PORT_A);
+        send_vss(PORT_B);
+        send_blank_line(PORT_B);
+        send_lines(PORT_B, 4, 0, 3);
+        check_status_now(32'h0000_0042, "port A in ULPS with port B streaming");
+        fork
+          begin
+            ready_percent[0] = 0;
+            ready_percent[1] = 0;
+            u_drive_a.exit_ulps();
+            send_discarded_line(PORT_A);
+            wait_lines(PORT_A, 1);
+            ready_percent[0] = 80;
+            ready_percent[1] = 80;
+          end
+        join_none
+        send_lines(PORT_B, 4, 4, height - 1);
+        repeat (2) send_blank_line(PORT_B);
+      end
+    join
+
+    // frame 5 on both
+    fork
+      send_frame(PORT_A, 5);
+      send_frame(PORT_B, 5);
+    join
+    wait_lines_seen(0, 5 * height, 4000, "ulps");
+    repeat (200) @(negedge core_clk);
+    compare_decoders(1'b0);
+    status_expect = 32'h0000_0060;
+    check_registers();
+  endtask
+
+  // The stop bits follow the lanes of a streaming port, so they are masked.
+  task automatic check_status_now(bit [31:0] want, string what, bit [31:0] mask = 32'hFFFF_FF9F);
+    bit [31:0] value;
+    read_register(REG_STATUS, value);
+    if ((value & mask) !== (want & mask)) bench_error($sformatf("%s: status %h, expected %h", what, value, want));
+  endtask
+
+  // ---- port resets ----------------------------------------------------------------
+
+  // Port A is reset right after its line 0 while decoder 0 holds that line
+  // for four line times, so the lost lines behind it must not take its slot.
+  // Port B is reset in the middle of its line 4.
+  task automatic run_port_reset(int port);
+    int other;
+    int first_lost;
+    discard_free = 1'b1;
+    other        = 1 - port;
+    first_lost   = port == PORT_A ? 1 : 4;
+    chunk_div    = 10;
+    height       = 8;
+    set_ready(80);
+    start_up();
+    fork
+      begin
+        send_lines(other, 1, 0, height - 1);
+        send_vss(other);
+        send_lines(other, 2, 0, height - 1);
+      end
+      begin
+        wait_lines(port, 1);
+        send_lines(port, 1, 0, first_lost - 1);
+
+        // reset in the middle of the next line
+        fork
+          send_line(port, 1, first_lost);
+          begin
+            port_idle(port, 30);
+            if (port == PORT_A) u_drive_a.abort = 1'b1;
+            else                u_drive_b.abort = 1'b1;
+          end
+        join
+        if (port == PORT_A) u_drive_a.abort = 1'b0;
+        else                u_drive_b.abort = 1'b0;
+        model.port_reset(port, first_lost, first_lost);
+        forget_registers(1'b0, port == PORT_A, port == PORT_B);
+        pulse_port_reset(port);
+
+        // first word of the next VSS at the first sampling edge
+        send(port, '{short_packet(DT_VSS)}, -1, 0);
+        repeat (port == PORT_A ? 7 : 5) send_blank_line(port);
+        send_lines(port, 2, 0, height - 1);
+      end
+      if (port == PORT_A) begin
+        while (observed[0].size() < 1) @(negedge core_clk);
+        ready_percent[0] = 0;
+        wait_lines(PORT_A, 4);
+        ready_percent[0] = 80;
+      end
+    join
+    wait_lines_seen(0, 2 * height, 3000, "port reset");
+    repeat (200) @(negedge core_clk);
+    compare_decoders(1'b0);
+    check_registers();
+  endtask
+
+  // ---- core reset -----------------------------------------------------------------
+
+  task automatic run_reset_core();
+    discard_free = 1'b1;
+    chunk_div = 10;
+    height    = 8;
+    set_ready(80);
+    start_up();
+    fork
+      send_lines(PORT_A, 1, 0, height - 1);
+      begin
+        wait_lines(PORT_B, 2);
+        send_lines(PORT_B, 1, 0, height - 1);
+      end
+      begin
+        wait_lines(PORT_A, 4);
+        @(negedge core_clk);
+        #(1.0);
+        core_rst_n = 1'b0;
+        core_held  = 1'b1;
+        cut_open_lines();
+        compare_decoders(1'b1, 1);
+        model.reset_core();
+        consumed = '{0, 0, 0, 0};
+        frames_done   = 0;
+        data_released = 1'b0;
+        config_before = 32'h0004_2803;
+        config_expect = 32'h0004_2803;
+        forget_registers(1'b1, 1'b0, 1'b0);
+        reg_manual      = 1'b1;
+        reg_manual_addr = 5'h00;
+        repeat (6) @(negedge core_clk);
+        core_rst_n = 1'b1;
+        repeat (4) @(negedge core_clk);
+        reg_manual = 1'b0;
+      end
+    join
+
+    // new epoch with the reset configuration, 1,080 lines
+    fork
+      begin
+        send_vss(PORT_A);
+        send(PORT_A, '{pps_packet(height, chunk_div * 24, 5), config_write(CFG_CHUNK_SIZE, 8'(chunk_div))});
+        note_config();
+        send_lines(PORT_A, 1, 0, 2);
+      end
+      begin
+        send_vss(PORT_B);
+        wait_lines(PORT_B, 1);
+        send_lines(PORT_B, 1, 0, 2);
+      end
+    join
+    wait_lines_seen(0, 3, 3000, "after core reset");
+    repeat (300) @(negedge core_clk);
+    compare_decoders(1'b1, 3);
+    check_registers();
+  endtask
+
+  // ---- BIST in mid-frame ------------------------------------------------------------
+
+  // Port B enters ULPS in mid-frame and stops its word clock, so BIST holds
+  // it in reset after the acknowledge timeout. Port A streams into the BIST.
+  task automatic run_bist();
+    bit [31:0] value;
+    chunk_div = 10;
+    height    = 8;
+    set_ready(80);
+    start_up();
+    fork
+      begin
+        send_lines(PORT_A, 1, 0, height - 1);
+      end
+      begin
+        wait_lines(PORT_B, 2);
+        send_lines(PORT_B, 1, 0, 1);
+        wait_lines(PORT_B, 1);
+        u_drive_b.enter_ulps();
+        model.port_ulps(PORT_B);
+        repeat (8) @(negedge ppib_clk);
+        clock_run[1] = 1'b0;
+      end
+      begin
+        wait_lines(PORT_A, 5);
+        @(negedge core_clk);
+        bist_start       = 1'b1;
+        bist_armed       = 1'b1;
+        bist_start_cycle = core_cycle;
+        grace            = 1'b1;
+        forget_registers(1'b0, 1'b1, 1'b1);
+        repeat (32) @(negedge core_clk);
+        cut_open_lines();
+        grace = 1'b0;
+        compare_decoders(1'b1, 1);
+        model.new_epoch();
+        consumed = '{0, 0, 0, 0};
+        foreach (model.ports[p]) begin
+          model.ports[p].held = 1'b1;
+          foreach (model.ports[p].counters[i]) model.ports[p].counters[i] = 0;
+        end
+        forget_registers(1'b0, 1'b1, 1'b1);
+        foreach (silent[k]) silent[k] = 1'b1;
+        repeat (100) @(negedge core_clk);
+        check_status_now(32'h0000_0005, "BIST running", 32'hFFFF_FE1F);
+
+        // a second edge during the run is ignored
+        bist_start = 1'b0;
+        repeat (3) @(negedge core_clk);
+        bist_start = 1'b1;
+        while (!bist_seen_done && core_cycle - bist_start_cycle < 12000) @(negedge core_clk);
+        foreach (silent[k]) silent[k] = 1'b0;
+        foreach (model.ports[p]) model.ports[p].held = 1'b0;
+        repeat (20) @(negedge core_clk);
+        bist_start     = 1'b0;
+        bist_low_cycle = core_cycle;
+        repeat (20) @(negedge core_clk);
+        read_register(REG_STATUS, value);
+        if (value[0] !== 1'b0) bench_error("BIST busy after bist_done");
+      end
+    join
+    if (!bist_seen_done) bench_error("no bist_done");
+
+    // port B wakes up, reception resumes at the next VSS of each port
+    clock_run[1] = 1'b1;
+    repeat (4) @(negedge ppib_clk);
+    u_drive_b.exit_ulps();
+    repeat (100) @(negedge ppib_clk);
+    fork
+      send_frame(PORT_A, 2);
+      begin
+        wait_lines(PORT_B, 1);
+        send_frame(PORT_B, 2);
+      end
+    join
+    wait_lines_seen(0, height, 3000, "after BIST");
+    repeat (200) @(negedge core_clk);
+    compare_decoders(1'b0);
+    check_registers();
+  endtask
+
+  task automatic run_unknown();
+    bench_error($sformatf("unknown test %s", test_name));
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  task automatic finish_bench();
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors, first: %s", error_count, first_error);
+    $finish(0);
+  endtask
+
+  initial begin
+    real limit_us;
+    model = new();
+    foreach (reg_valid[i]) reg_valid[i] = 1'b0;
+    foreach (reg_settle[i]) reg_settle[i] = 0;
+    foreach (reg_seen[i]) reg_seen[i] = 32'h0;
+    foreach (pps_now[i]) pps_now[i] = 8'h00;
+    foreach (pps_last[i]) pps_last[i] = 8'h00;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    if (check_codes() != 0) bench_error("ECC or CRC generator disagrees with the DSI reference values");
+    $display("test %s, core clock %0.3f ns", test_name, core_period);
+
+    case (test_name)
+      "workload":    run_workload();
+      "partial":     run_partial();
+      "idle":        run_idle();
+      "bist":        run_bist();
+      "reset_core":  run_reset_core();
+      "reset_porta": run_port_reset(PORT_A);
+      "reset_portb": run_port_reset(PORT_B);
+      "errors":      run_errors();
+      "ulps":        run_ulps();
+      "porch":       run_porch();
+      "collide":     run_collide();
+      "silent":      run_silent();
+      default:       run_unknown();
+    endcase
+
+    finish_bench();
+  end
+
+  // watchdog
+  initial begin
+    #(1500000.0);
+    bench_error("watchdog expired");
+    finish_bench();
+  end
+
+endmodule
