@@ -5,8 +5,125 @@
 include = "signoff/dsirx.limits.toml"
 design  = "design.json"
 
+[vars]
+bank_views = "build/flow/bank/base/results"
+
+[files]
+synth = "build/flow/top/base/results/1_2_yosys.v"
+odb   = "build/flow/top/base/results/6_final.odb"
+gds   = "build/flow/top/base/results/6_final.gds"
+
+# ---- modes -----------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/top/dsirx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/top/dsirx_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/top/dsirx_bist.sdc"]
+
+# ---- port budgets ----------------------------------------------------------
+# The PHY and decoder budgets of the specification hold in shift mode too.
+# The PPS, status, BIST and test ports take 40% of the core period.
+[[timing.port]]
+name     = ["ppia_*", "ppib_*"]
+modes    = ["shift"]
+input_ns = [0.0, 4.3]
+
+[[timing.port]]
+name      = ["dec*"]
+modes     = ["shift"]
+input_ns  = [0.0, 3.0]
+output_ns = [0.0, 3.4]
+
+[[timing.port]]
+name       = ["pps_*", "reg_*", "bist_*", "scan_*", "test_mode"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# ---- scan ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the top's chains after global placement"
+
+# ---- supply ----------------------------------------------------------------
+# Supply enters through five TopMetal2 taps a rail on the northmost straps,
+# which flow/top/supply_taps.tcl makes the supply pins.
+[power]
+sources.VDD = [["TopMetal2", 397.63, 1453.96], ["TopMetal2", 1173.70, 1453.96], ["TopMetal2", 1949.76, 1453.96], ["TopMetal2", 2725.82, 1453.96], ["TopMetal2", 3501.89, 1453.96]]
+sources.VSS = [["TopMetal2", 397.63, 1428.76], ["TopMetal2", 1173.70, 1428.76], ["TopMetal2", 1949.76, 1428.76], ["TopMetal2", 2725.82, 1428.76], ["TopMetal2", 3501.89, 1428.76]]
+
+# ---- macros ----------------------------------------------------------------
+# The slice bank as placed and routed at its own level.
+[[macro]]
+name = "slice_bank"
+lef  = "$bank_views/slice_bank.lef"
+gds  = "$bank_views/6_final.gds"
+lib  = { slow = "$bank_views/slice_bank_slow.lib", typical = "$bank_views/slice_bank_typ.lib", fast = "$bank_views/slice_bank_fast.lib" }
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The kit's Liberty of the bank SRAM, whose read data pins give their
+# max_capacitance in the library's unit.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# ---- crossings -------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ppia_rst_n", "ppib_rst_n"]
+reason = "each reset is asserted asynchronously and released through the two-stage reset synchronizer of its own domain"
+
+[[crossing]]
+scheme = "reset"
+from   = ["bist_busy"]
+reason = "BIST holds a port domain in reset through its raw reset ahead of that domain's reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["ppia_ulps_n", "ppia_stop", "ppib_ulps_n", "ppib_stop"]
+reason = "the lane states enter the power control through two-stage synchronizers in the core domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo_*.read_gray", "u_fifo_*.read_up", "u_fifo_*.read_saw_down", "u_fifo_*.write_up", "u_fifo_*.write_saw_down"]
+reason = "the FIFO read pointer crosses in Gray code, and the reset states of both FIFO sides are levels"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_fifo_*.request", "u_fifo_*.acknowledge", "u_cfg_sync_*.request", "u_cfg_sync_*.acknowledge", "u_lost_sync_*.request", "u_lost_sync_*.acknowledge"]
+reason = "toggle request and acknowledge of the handshakes that carry held buses"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["port_a_count", "port_b_count"]
+reason = "the port status counters are Gray coded and change by at most one bit per word clock"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo_*.sent_pointer"]
+reason = "the committed write pointer is held steady and taken once its toggle has crossed"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_sync_*.held_data", "u_lost_sync_*.held_data"]
+reason = "configuration and lost-word counts are held steady and taken once the handshake's toggle has crossed"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_fifo_*.u_sram_*.u_macro.A_DOUT"]
+to     = ["u_fifo_*.u_mbist.capture"]
+reason = "BIST reads port A only while BIST_EN clocks it from core_clk; the word clock is gated off and its domain held in reset"

@@ -5,5 +5,62 @@
 include = "signoff/slice_bank.limits.toml"
 design  = "designs/slice_bank.json"
 
+[files]
+synth = "build/flow/bank/base/results/1_2_yosys.v"
+odb   = "build/flow/bank/base/results/6_final.odb"
+gds   = "build/flow/bank/base/results/6_final.gds"
+
+# ---- modes -----------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["flow/bank/slice_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/bank/slice_bank_shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc  = ["flow/bank/slice_bank_bist.sdc"]
+
+# ---- port budgets ----------------------------------------------------------
+# Transfers with the top across the north edge leave 4.5 ns to the top's
+# wires. The decoder port keeps 0.5 ns beyond the top's pin budgets. The
+# functional budgets stay in ns in every mode, and the test ports take 40%
+# of the mode's period.
+[[timing.port]]
+name     = ["core_rst_n", "clk_enable", "wr_*", "release_line", "table_clear", "bist_run", "bist_select"]
+input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name      = ["line_done", "slot_free", "bist_done", "bist_fail"]
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name      = ["dec_*"]
+input_ns  = [0.0, 3.5]
+output_ns = [0.0, 3.9]
+
+[[timing.port]]
+name       = ["scan_*", "test_mode"]
+input_pct  = [0, 40]
+output_pct = [0, 40]
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sg13g2_buf_4"
+load_ff = 10
+
+# ---- scan ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for its scan twin and stitches the chains after global placement"
+
+# ---- macros ----------------------------------------------------------------
+# The kit's Liberty of the SRAM, whose read data pins give their
+# max_capacitance in the library's unit.
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }

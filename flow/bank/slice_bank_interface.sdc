@@ -1,0 +1,52 @@
+# ============================================================================
+# slice_bank_interface.sdc  --  slice bank port budgets, every mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ---- drivers and loads -----------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# ---- budgets ---------------------------------------------------------------
+# The top keeps 4.5 ns of every north-edge transfer for its wires across the
+# die. The decoder port adds 0.5 ns to the pin budgets of the top for the
+# short run from the bank edge to the die edge. Test ports take 40% of the
+# mode's period.
+set core_period [get_property [get_clocks core_clk] period]
+set core_reference [at_mean_arrival core_clk]
+
+set north_in     4.5
+set north_out    4.5
+set decoder_in   3.5
+set decoder_out  3.9
+set test_in      [expr {0.40 * $core_period}]
+set test_out     [expr {0.40 * $core_period}]
+
+# ---- write side, release and BIST (north edge) -----------------------------
+set north_inputs [get_ports {core_rst_n clk_enable wr_* release_line table_clear bist_run bist_select}]
+set_input_delay {*}$core_reference -max $north_in $north_inputs
+set_input_delay {*}$core_reference -min 0.0       $north_inputs
+
+set north_outputs [get_ports {line_done slot_free bist_done bist_fail}]
+set_output_delay {*}$core_reference -max $north_out $north_outputs
+set_output_delay {*}$core_reference -min 0.0        $north_outputs
+
+# ---- decoder port (south edge) ---------------------------------------------
+set_input_delay {*}$core_reference -max $decoder_in [get_ports dec_ready]
+set_input_delay {*}$core_reference -min 0.0         [get_ports dec_ready]
+
+set decoder_outputs [get_ports {dec_data* dec_valid dec_sof dec_last dec_line_ready dec_lost}]
+set_output_delay {*}$core_reference -max $decoder_out $decoder_outputs
+set_output_delay {*}$core_reference -min 0.0          $decoder_outputs
+
+# ---- test ------------------------------------------------------------------
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core_reference -max $test_in $test_inputs
+set_input_delay {*}$core_reference -min 0.0      $test_inputs
+
+set_output_delay {*}$core_reference -max $test_out [get_ports scan_out*]
+set_output_delay {*}$core_reference -min 0.0       [get_ports scan_out*]

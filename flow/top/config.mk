@@ -1,0 +1,84 @@
+# ============================================================================
+# config.mk  --  ORFS settings of the dsirx top level
+# ============================================================================
+
+export PLATFORM        = ihp-sg13g2
+export DESIGN_NAME     = dsirx
+export DESIGN_NICKNAME = dsirx
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+LEVEL_DIR   := $(PROJECT_DIR)/flow/top
+COMMON_DIR  := $(PROJECT_DIR)/flow/common
+SRAM        := RM_IHPSG13_2P_256x32_c2_bm_bist
+BANK_SRAM   := RM_IHPSG13_1P_256x64_c2_bm_bist
+SRAM_VIEWS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+
+# ---- sources and constraints -----------------------------------------------
+# The bank's own module is left out, so that synthesis takes slice_bank from
+# its Liberty view as a black box without parameters.
+DESIGN_FILES        := $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PROJECT_DIR)/design.json)
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/,$(filter-out rtl/bank/slice_bank.sv,$(DESIGN_FILES)))
+export SDC_FILE      = $(LEVEL_DIR)/dsirx_func.sdc
+export FLOW_SDC_FILE = $(SDC_FILE)
+
+# ---- libraries and macros --------------------------------------------------
+# The slice bank enters as a hard macro, from the views that bank-abstract
+# writes into BANK_VIEWS, one timing view per corner. The bank's SRAM view
+# is read as well, because synthesis elaborates its wrapper.
+export ADDITIONAL_LEFS      = $(SRAM_VIEWS)/lef/$(SRAM).lef $(BANK_VIEWS)/slice_bank.lef
+export ADDITIONAL_GDS       = $(SRAM_VIEWS)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_slow_1p08V_125C.lib $(BANK_VIEWS)/slice_bank_slow.lib \
+                              $(SRAM_VIEWS)/lib/$(BANK_SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_VIEWS)/lib/$(SRAM)_fast_1p32V_m55C.lib $(BANK_VIEWS)/slice_bank_fast.lib \
+                              $(SRAM_VIEWS)/lib/$(BANK_SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_LIBS      = $(ADDITIONAL_SLOW_LIBS)
+export CORNERS              = slow fast
+export LIB_FILES            = $(SLOW_LIB_FILES)
+
+# ---- synthesis -------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(COMMON_DIR)/synth.tcl
+export SYNTH_MEMORY_MAX_BITS  = 16384
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export REMOVE_ABC_BUFFERS     = 1
+
+# ---- floorplan -------------------------------------------------------------
+# Four banks in a row on the south edge with 20 um channels, a west column
+# of 320 um for the front ends and a north band for the CDC SRAMs and the
+# core units, 377 rows for 52% utilization after placement. Core edges sit
+# on the site and track grids.
+export DIE_AREA             = 0 0 3899.52 1440.18
+export CORE_AREA            = 9.60 7.56 3889.92 1432.62
+export MAKE_TRACKS          = $(COMMON_DIR)/make_tracks.tcl
+export FASTROUTE_TCL        = $(COMMON_DIR)/fastroute.tcl
+export POST_FLOORPLAN_TCL   = $(LEVEL_DIR)/floorplan.tcl
+export IO_CONSTRAINTS       = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACE_HALO     = 3.78 3.78
+export POST_MACRO_PLACE_TCL = $(LEVEL_DIR)/keepouts.tcl
+export TAPCELL_TCL          = $(COMMON_DIR)/tapcell.tcl
+export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(LEVEL_DIR)/supply_taps.tcl
+
+# ---- placement -------------------------------------------------------------
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/check_supply.tcl
+export SCAN_ENABLE_PORT      = scan_en
+export SCAN_IN_PORT          = scan_in
+export SCAN_OUT_PORT         = scan_out
+export SCAN_BITS             = 32 51
+export SCAN_MAX_LENGTH       = 600
+
+# ---- clock tree and repair -------------------------------------------------
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 60
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.05
+export SETUP_SLACK_MARGIN     = 0.0
+
+# ---- routing ---------------------------------------------------------------
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,77 @@
+# ============================================================================
+# dsirx_interface.sdc  --  dsirx port budgets and crossings, every mode
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ---- drivers and loads -----------------------------------------------------
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_outputs]
+
+# ---- references ------------------------------------------------------------
+set core_period    [get_property [get_clocks core_clk] period]
+set core_reference [at_mean_arrival core_clk]
+set ppia_reference [at_mean_arrival ppia_clk]
+set ppib_reference [at_mean_arrival ppib_clk]
+
+set core_in   [expr {0.40 * $core_period}]
+set core_out  [expr {0.40 * $core_period}]
+
+# ---- PHY ports A and B (south edge, west end) ------------------------------
+set ppia_inputs [get_ports {ppia_data* ppia_valid* ppia_active* ppia_sync* ppia_ulps_n* ppia_stop*}]
+set_input_delay {*}$ppia_reference -max 4.3 $ppia_inputs
+set_input_delay {*}$ppia_reference -min 0.0 $ppia_inputs
+
+set ppib_inputs [get_ports {ppib_data* ppib_valid* ppib_active* ppib_sync* ppib_ulps_n* ppib_stop*}]
+set_input_delay {*}$ppib_reference -max 4.3 $ppib_inputs
+set_input_delay {*}$ppib_reference -min 0.0 $ppib_inputs
+
+# ---- decoder ports (south edge, below each bank) ---------------------------
+set decoder_outputs [get_ports {dec?_data* dec?_valid dec?_sof dec?_last dec?_line_ready dec?_lost}]
+set_output_delay {*}$core_reference -max 3.4 $decoder_outputs
+set_output_delay {*}$core_reference -min 0.0 $decoder_outputs
+
+set_input_delay {*}$core_reference -max 3.0 [get_ports dec?_ready]
+set_input_delay {*}$core_reference -min 0.0 [get_ports dec?_ready]
+
+# ---- PPS, status and BIST ports --------------------------------------------
+set core_inputs [get_ports {pps_addr* reg_addr* bist_start}]
+set_input_delay {*}$core_reference -max $core_in $core_inputs
+set_input_delay {*}$core_reference -min 0.0      $core_inputs
+
+set core_outputs [get_ports {pps_data* pps_seq* reg_rdata* bist_done bist_fail}]
+set_output_delay {*}$core_reference -max $core_out $core_outputs
+set_output_delay {*}$core_reference -min 0.0       $core_outputs
+
+# ---- test ------------------------------------------------------------------
+set test_inputs [get_ports {test_mode scan_en scan_in*}]
+set_input_delay {*}$core_reference -max $core_in $test_inputs
+set_input_delay {*}$core_reference -min 0.0      $test_inputs
+
+set_output_delay {*}$core_reference -max $core_out [get_ports scan_out*]
+set_output_delay {*}$core_reference -min 0.0       [get_ports scan_out*]
+
+# ---- resets ----------------------------------------------------------------
+# The three resets are asserted asynchronously and released through a
+# reset synchronizer in their own domain, so they carry a bound instead of a
+# budget against a clock.
+set reset_ports [get_ports {core_rst_n ppia_rst_n ppib_rst_n}]
+set_max_delay 5.0 -ignore_clock_latency -from $reset_ports
+# Hold has no meaning for an asynchronous assertion from outside.
+set_false_path -hold -from $reset_ports
+
+# ---- crossings -------------------------------------------------------------
+# Every path between a word clock and core_clk ends in a synchronizer, a
+# handshake-qualified register or a FIFO pointer. A bound of one core period
+# keeps each Gray pointer and held bus within one cycle of the faster clock.
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ppia_clk] -to [get_clocks core_clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ppia_clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ppib_clk] -to [get_clocks core_clk]
+set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ppib_clk]
+# The word clocks run asynchronously to core_clk, so a hold check between
+# them compares edges that hold no fixed relation.
+set_false_path -hold -from [get_clocks {ppia_clk ppib_clk}] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks {ppia_clk ppib_clk}]
