@@ -568,11 +568,19 @@ module chunk_router
       frame_height  <= '0;
       frame_four    <= '0;
     end else if (opening) begin
-      open_frame                                     <= next_frame;
-      frame_members[{next_frame, 1'b0}]              <= vss_open[0] || !absent[0];
-      frame_members[{next_frame, 1'b1}]              <= vss_open[1] || !absent[1];
-      frame_height[next_frame*LINE_BITS +: LINE_BITS] <= pic_height;
-      frame_four[next_frame]                         <= slice_count == 3'd4;
+      open_frame                        <= next_frame;
+      frame_members[{next_frame, 1'b0}] <= vss_open[0] || !absent[0];
+      frame_members[{next_frame, 1'b1}] <= vss_open[1] || !absent[1];
+      frame_four[next_frame]            <= slice_count == 3'd4;
+
+      // Each height is written at a fixed offset under its own select. A
+      // variable offset on the left becomes a negative-offset part-select in
+      // the netlist, which Verilator reads wrongly.
+      for (int slot = 0; slot < 4; slot++) begin
+        if (next_frame == 2'(slot)) begin
+          frame_height[slot*LINE_BITS +: LINE_BITS] <= pic_height;
+        end
+      end
     end
   end
 

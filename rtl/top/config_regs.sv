@@ -134,8 +134,11 @@ module config_regs
       writing  <= 1'b0;
       pps_seq  <= 4'd0;
     end else begin
-      if (pps_write) begin
-        pending[pps_index*64 +: 64] <= pps_word;
+      // fixed word offsets, no variable part-select on the left
+      for (int word = 0; word < 16; word++) begin
+        if (pps_write && pps_index == 4'(word)) begin
+          pending[word*64 +: 64] <= pps_word;
+        end
       end
 
       if (pps_end) begin

@@ -181,8 +181,14 @@ module line_release
 
     always_ff @(posedge clk) begin
       if (entry_valid[k]) begin
-        stamp[tail[k]*6 +: 6]  <= now;
-        stamp_lost[tail[k]]    <= entry_lost[k];
+        stamp_lost[tail[k]] <= entry_lost[k];
+      end
+
+      // fixed stamp offsets, no variable part-select on the left
+      for (int entry = 0; entry < 4; entry++) begin
+        if (entry_valid[k] && tail[k] == 2'(entry)) begin
+          stamp[6*entry +: 6] <= now;
+        end
       end
     end
 
