@@ -424,8 +424,8 @@ counted (register 0x16).
 A port that stops sending in mid-frame without entering ULPS holds the
 release until its next VSS or a later line arrives. The other port's FIFO
 can fill meanwhile, and the lines it then drops are marked lost. A VSS
-record always finds a reserve entry, so the release resumes once the silent
-port sends again.
+record finds a reserve entry as long as the decoders keep pace (section 10),
+so the release resumes once the silent port sends again.
 
 9.3 Release
 -----------
@@ -454,7 +454,13 @@ delivers chunk_size / 6 words (160 at the default size) over ``valid`` and
 ``ready``, in order, with ``last`` on the final word. A word is transferred
 at a rising edge at which ``valid`` and ``ready`` are both high. Once
 ``valid`` is high, it and ``data`` and ``last`` hold until the transfer.
-``ready`` may be held low for any time.
+``ready`` may be held low for any time without loss of data already
+released. For the release to keep pace with the ports, every decoder must
+finish a released line within about one line time, so that it never owes
+more than two released lines when the next line arrives. A decoder that
+stalls for a large part of a frame lets both FIFOs fill, the ports then drop
+packets (marked lost), and frame pairing can be lost until both ports send
+VSS records that are read within two lines of each other.
 
 Byte j of the chunk is in word j / 6, bits 8(j mod 6)+7 to 8(j mod 6), so the
 bytes are little endian in the word, as in the bank.
