@@ -11,7 +11,7 @@ FLOW_CORES    := 4
 
 BANK_WORK  := build/flow/bank/$(BANK_RUN)
 TOP_WORK   := build/flow/top/$(TOP_RUN)
-BANK_VIEWS := $(BANK_WORK)/results
+BANK_VIEWS := $(BANK_WORK)/views/$(BANK_ABSTRACT)
 
 orfs = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk NUM_CORES=$(FLOW_CORES) \
@@ -21,26 +21,37 @@ orfs = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 top_orfs = $(call orfs,top,$(TOP_WORK)) BANK_VIEWS=$(CURDIR)/$(BANK_VIEWS)
 
+# ORFS follows only the SDC that it is given, so that file is touched
+# whenever the interface constraints that it sources change.
+BANK_SDC := flow/bank/slice_bank_func.sdc
+TOP_SDC  := flow/top/dsirx_func.sdc
+
+$(BANK_SDC): flow/bank/slice_bank_interface.sdc
+	touch $@
+
+$(TOP_SDC): flow/top/dsirx_interface.sdc
+	touch $@
+
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-early
 .PHONY: top-synth top-floorplan top-place top-cts top-early floorplan-check layout-picture flow-ci
 
 # ---- slice bank ------------------------------------------------------------
-bank-synth:
+bank-synth: $(BANK_SDC)
 	$(call orfs,bank,$(BANK_WORK)) synth
 
-bank-floorplan:
+bank-floorplan: $(BANK_SDC)
 	$(call orfs,bank,$(BANK_WORK)) floorplan
 
-bank-place:
+bank-place: $(BANK_SDC)
 	$(call orfs,bank,$(BANK_WORK)) place
 
-bank-cts:
+bank-cts: $(BANK_SDC)
 	$(call orfs,bank,$(BANK_WORK)) cts
 
-bank-route:
+bank-route: $(BANK_SDC)
 	$(call orfs,bank,$(BANK_WORK)) route
 
-bank-final:
+bank-final: $(BANK_SDC)
 	$(call orfs,bank,$(BANK_WORK)) finish
 
 bank-early: bank-place
@@ -55,24 +66,26 @@ bank-abstract: $(if $(filter 3_place,$(BANK_ABSTRACT)),bank-place,bank-cts)
 
 $(BANK_VIEWS)/slice_bank_%.lib: $(BANK_WORK)/results/$(BANK_ABSTRACT).odb
 	$(call orfs,bank,$(BANK_WORK)) ABSTRACT_SOURCE=$(BANK_ABSTRACT) CORNERS=$* do-generate_abstract
+	mkdir -p $(BANK_VIEWS)
+	cp $(BANK_WORK)/results/slice_bank_$*.lib $(BANK_WORK)/results/slice_bank.lef $(BANK_VIEWS)/
 
 # ---- top -------------------------------------------------------------------
 # The top reads the slice bank as a hard macro, from the abstract of the
-# bank's run.
-top-synth: bank-abstract
+# bank's run at the stage that BANK_ABSTRACT names (6_final for sign-off).
+top-synth: bank-abstract $(TOP_SDC)
 	$(top_orfs) synth
 
-top-floorplan: bank-abstract
+top-floorplan: bank-abstract $(TOP_SDC)
 	$(top_orfs) floorplan
 
-top-place: bank-abstract
+top-place: bank-abstract $(TOP_SDC)
 	$(top_orfs) place
 
-top-cts: bank-abstract
+top-cts: bank-abstract $(TOP_SDC)
 	$(top_orfs) cts
 
 top-early: top-place
-	$(SIGNOFF) run signoff/dsirx.toml --early $(TOP_WORK)/results/3_place.odb
+	$(SIGNOFF) run signoff/dsirx.toml --early $(TOP_WORK)/results/3_place.odb -D bank_views=$(BANK_VIEWS)
 
 # ---- checks and pictures ---------------------------------------------------
 floorplan-check:
@@ -99,4 +112,5 @@ layout-picture:
 flow-ci:
 	$(MAKE) bank-early floorplan-check
 	$(MAKE) top-synth BANK_ABSTRACT=3_place
-	$(SIGNOFF) run signoff/dsirx.toml --early $(TOP_WORK)/results/1_2_yosys.v
+	$(SIGNOFF) run signoff/dsirx.toml --early $(TOP_WORK)/results/1_2_yosys.v \
+	  -D bank_views=$(BANK_WORK)/views/3_place

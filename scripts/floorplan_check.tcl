@@ -2,8 +2,7 @@
 # floorplan_check.tcl  --  placed design against the floorplan and scan rules
 # ============================================================================
 
-# Usage: CHECK_LEVEL=bank|top CHECK_ODB=placed.odb openroad -exit floorplan_check.tcl
-# Prints one line per rule and exits non-zero when any rule fails.
+# CHECK_LEVEL=bank|top CHECK_ODB=placed.odb openroad -exit scripts/floorplan_check.tcl
 
 set level    $::env(CHECK_LEVEL)
 set root     [file normalize [file join [file dirname [info script]] ..]]
@@ -187,12 +186,14 @@ proc next_flop {net} {
   return ""
 }
 
+# Through buffers, and through the AND gate that holds the port low while
+# scan_en is low.
 proc reaches_port {net port} {
   foreach bterm [$net getBTerms] { if {[$bterm getName] eq $port} { return 1 } }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] &&
+    if {[regexp {^sg13g2_(buf|dlygate|and2)} [[$inst getMaster] getName]] &&
         [reaches_port [[$inst findITerm X] getNet] $port]} { return 1 }
   }
   return 0

@@ -5,6 +5,7 @@
 # klayout -zz -r scripts/layout_picture.py -rd def=DESIGN.def \
 #   -rd lefs="TECH.lef CELLS.lef MACRO.lef" -rd out=PICTURE.png -rd width=1200
 
+import os
 import pya
 
 def_file = globals()["def"]
@@ -12,7 +13,8 @@ width = int(globals().get("width", "1200"))
 
 options = pya.LoadLayoutOptions()
 config = options.lefdef_config
-config.lef_files = lefs.split()
+# LEF paths would count from the DEF's folder, so they are made absolute.
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 config.read_lef_with_def = False
 config.produce_placement_blockages = True
 config.placement_blockage_layer = "PLACEMENT_BLK"
@@ -25,6 +27,7 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # Instance boxes on layers of their own: macros above 1000 um2, cells below.
+# Keep-outs are drawn as outlines only, over the macros they surround.
 cells = layout.layer(pya.LayerInfo(1000, 0, "cells"))
 macros = layout.layer(pya.LayerInfo(1001, 0, "macros"))
 for instance in top.each_inst():
@@ -36,7 +39,7 @@ for instance in top.each_inst():
 styles = {
     "cells": (0x34589a, 0x8fa6cc, 0),
     "macros": (0x303030, 0xd8d8d8, 0),
-    "PLACEMENT_BLK": (0xc08000, 0xf0d090, 2),
+    "PLACEMENT_BLK": (0xc08000, 0xc08000, 1),
     "TopMetal2": (0x9fb4d8, 0x9fb4d8, 5),
 }
 

@@ -25,7 +25,7 @@ sdc  = ["flow/bank/slice_bank_bist.sdc"]
 
 # ---- port budgets ----------------------------------------------------------
 # Transfers with the top across the north edge leave 4.5 ns to the top's
-# wires. The decoder port keeps 0.5 ns beyond the top's pin budgets. The
+# wires. The decoder port keeps 0.4 ns beyond the top's pin budgets. The
 # functional budgets stay in ns in every mode, and the test ports take 40%
 # of the mode's period.
 [[timing.port]]
@@ -38,8 +38,8 @@ output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name      = ["dec_*"]
-input_ns  = [0.0, 3.5]
-output_ns = [0.0, 3.9]
+input_ns  = [0.0, 3.4]
+output_ns = [0.0, 3.8]
 
 [[timing.port]]
 name       = ["scan_*", "test_mode"]

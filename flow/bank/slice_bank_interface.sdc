@@ -13,16 +13,16 @@ set_load 0.010 [all_outputs]
 
 # ---- budgets ---------------------------------------------------------------
 # The top keeps 4.5 ns of every north-edge transfer for its wires across the
-# die. The decoder port adds 0.5 ns to the pin budgets of the top for the
-# short run from the bank edge to the die edge. Test ports take 40% of the
+# die. The decoder port adds 0.4 ns to the pin budgets of the top for the
+# route from the bank edge to the die edge. Test ports take 40% of the
 # mode's period.
 set core_period [get_property [get_clocks core_clk] period]
 set core_reference [at_mean_arrival core_clk]
 
 set north_in     4.5
 set north_out    4.5
-set decoder_in   3.5
-set decoder_out  3.9
+set decoder_in   3.4
+set decoder_out  3.8
 set test_in      [expr {0.40 * $core_period}]
 set test_out     [expr {0.40 * $core_period}]
 

@@ -162,6 +162,7 @@ proc place_beside {inst bterm} {
 }
 
 set buffer_master [$db findMaster sg13g2_buf_2]
+set gate_master   [$db findMaster sg13g2_and2_1]
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 puts $report [format "%-6s %-10s %6s  %s" port domain flops "first ... last"]
 foreach chain $chains bit_entry [lrange $bits 0 [expr {[llength $chains] - 1}]] {
@@ -205,10 +206,20 @@ foreach chain $chains bit_entry [lrange $bits 0 [expr {[llength $chains] - 1}]] 
     set chain_net [net_of $block [$inst findITerm Q]]
   }
 
+  # The chain's end reaches its port only while scan_en is high, so that in
+  # functional mode no register of a word-clock domain drives a pin that is
+  # timed against core_clk, and no synchronizer source fans out to a pin.
+  set gated_net [odb::dbNet_create $block "scan_chain_${bit}_end"]
+  set gate [odb::dbInst_create $block $gate_master "scan_output_gate_$bit"]
+  [$gate findITerm A] connect $chain_net
+  [$gate findITerm B] connect [[[lindex $order 0] findITerm SCE] getNet]
+  [$gate findITerm X] connect $gated_net
+  place_beside $gate $scan_out
+
   set out_net [odb::dbNet_create $block "${::env(SCAN_OUT_PORT)}_$bit"]
   $scan_out connect $out_net
   set out_buffer [odb::dbInst_create $block $buffer_master "scan_output_$bit"]
-  [$out_buffer findITerm A] connect $chain_net
+  [$out_buffer findITerm A] connect $gated_net
   [$out_buffer findITerm X] connect $out_net
   place_beside $out_buffer $scan_out
 

@@ -3,6 +3,7 @@
 # ============================================================================
 
 # The kit has no tap or end cells. Rows stop one row height short of each
-# macro, and rows too short for a power strap, such as those in the gaps
-# between SRAMs and in the channels between banks, are removed.
-cut_rows -halo_width_x 3.78 -halo_width_y 3.78 -row_min_width 15.36
+# macro. Rows narrower than a channel are removed: the gaps between SRAMs,
+# the channels between banks and the strip east of the last bank carry
+# wires only, and cells packed into them cannot be legalized (DPL-0036).
+cut_rows -halo_width_x 3.78 -halo_width_y 3.78 -row_min_width 20.16

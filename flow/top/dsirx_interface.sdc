@@ -21,11 +21,11 @@ set core_in   [expr {0.40 * $core_period}]
 set core_out  [expr {0.40 * $core_period}]
 
 # ---- PHY ports A and B (south edge, west end) ------------------------------
-set ppia_inputs [get_ports {ppia_data* ppia_valid* ppia_active* ppia_sync* ppia_ulps_n* ppia_stop*}]
+set ppia_inputs [get_ports {ppia_data* ppia_valid* ppia_active* ppia_sync*}]
 set_input_delay {*}$ppia_reference -max 4.3 $ppia_inputs
 set_input_delay {*}$ppia_reference -min 0.0 $ppia_inputs
 
-set ppib_inputs [get_ports {ppib_data* ppib_valid* ppib_active* ppib_sync* ppib_ulps_n* ppib_stop*}]
+set ppib_inputs [get_ports {ppib_data* ppib_valid* ppib_active* ppib_sync*}]
 set_input_delay {*}$ppib_reference -max 4.3 $ppib_inputs
 set_input_delay {*}$ppib_reference -min 0.0 $ppib_inputs
 
@@ -54,23 +54,30 @@ set_input_delay {*}$core_reference -min 0.0      $test_inputs
 set_output_delay {*}$core_reference -max $core_out [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0.0       [get_ports scan_out*]
 
-# ---- resets ----------------------------------------------------------------
-# The three resets are asserted asynchronously and released through a
-# reset synchronizer in their own domain, so they carry a bound instead of a
-# budget against a clock.
-set reset_ports [get_ports {core_rst_n ppia_rst_n ppib_rst_n}]
-set_max_delay 5.0 -ignore_clock_latency -from $reset_ports
-# Hold has no meaning for an asynchronous assertion from outside.
-set_false_path -hold -from $reset_ports
+# ---- asynchronous inputs ---------------------------------------------------
+# The resets are asserted asynchronously and released through the reset
+# synchronizer of their domain. The lane states ulps_n and stop change
+# asynchronously and are synchronized into core_clk. Each carries a bound of
+# one period of the clock that synchronizes it, in place of a budget.
+set ppia_period [get_property [get_clocks ppia_clk] period]
+set ppib_period [get_property [get_clocks ppib_clk] period]
+set lane_states [get_ports {ppia_ulps_n* ppia_stop* ppib_ulps_n* ppib_stop*}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $ppia_period -ignore_clock_latency -from [get_ports ppia_rst_n]
+set_max_delay $ppib_period -ignore_clock_latency -from [get_ports ppib_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from $lane_states
+# Hold has no meaning for a signal that changes asynchronously from outside.
+set_false_path -hold -from [get_ports {core_rst_n ppia_rst_n ppib_rst_n}]
+set_false_path -hold -from $lane_states
 
 # ---- crossings -------------------------------------------------------------
 # Every path between a word clock and core_clk ends in a synchronizer, a
 # handshake-qualified register or a FIFO pointer. A bound of one core period
 # keeps each Gray pointer and held bus within one cycle of the faster clock.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ppia_clk] -to [get_clocks core_clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ppia_clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ppib_clk] -to [get_clocks core_clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ppib_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ppia_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ppia_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ppib_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ppib_clk]
 # The word clocks run asynchronously to core_clk, so a hold check between
 # them compares edges that hold no fixed relation.
 set_false_path -hold -from [get_clocks {ppia_clk ppib_clk}] -to [get_clocks core_clk]

@@ -1,0 +1,43 @@
+..
+   ===========================================================================
+   runs.rst  --  table of the flow runs
+   ===========================================================================
+
+Flow runs
+=========
+
+1. Runs
+-------
+
+Each run that decided something has a record of its own beside this file.
+Figures are at the slow corner. Placement figures use ideal clocks and
+estimated wires; those after the clock tree use the built tree and
+estimated wires. Utilization is standard-cell area over the core less the
+macros. Overflow and DRC count stay empty until a run reaches global and
+detailed routing.
+
+=========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
+Run        Level   Stage reached    WNS (ns)  TNS (ns)    Hold (ns)  Overflow  DRC    Area (um2)          Record
+=========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
+r01        bank    clock tree       +0.02     0.00        +0.05      --        --     354,296 (54.8%)     bank_r01.rst
+r02        bank    clock tree       +0.15     0.00        +0.05      --        --     358,602 (55.5%)     bank_r03.rst
+r03        bank    clock tree       +0.08     0.00        +0.05      --        --     358,502 (51.8%)     bank_r03.rst
+r01        top     placement        -2.74     -4,751.23   --         --        --     1,050,680 (54.5%)   top_r01.rst
+r02        top     placement        -1.02     -40.54      --         --        --     812,603 (42.2%)     top_r02.rst
+r03        top     placement        -0.99     -5.44       --         --        --     804,646 (51.3%)     top_r03.rst
+=========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
+
+2. Notes
+--------
+
+Bank runs r02 and r03 were built in ``build/flow/bank/base``, the run that
+the sign-off configuration and the top read. Top runs read the views of the
+bank after its clock tree, so their figures at the bank pins are estimates.
+Hold is repaired after the clock tree and is not given for placed runs.
+Once the bank's decoder budgets followed the specification (3.4 ns in,
+3.8 ns out), the bank in ``base`` placed at +0.98 ns and 51.8%.
+
+The floorplan rule script was seen to fail three times: on top r01, whose
+two chains ended on a synchronizer's first stage, on top r02, whose
+utilization was 42.2%, and on a copy of bank r03 with ``u_sram_even`` turned
+to R0, where it failed the orientation, back-to-back and keep-out rules.
