@@ -25,19 +25,51 @@ module dsi_crc16 (
     return value;
   endfunction
 
-  logic [15:0] state;
+  // Row r holds the word bits that feed CRC bit r.
+  function automatic logic [1023:0] word_rows();
+    logic [1023:0] rows;
+    logic [15:0]   column;
+    rows = '0;
+    for (int bit_index = 0; bit_index < 64; bit_index++) begin
+      column = advance(16'h0000, 64'd1 << bit_index);
+      for (int row = 0; row < 16; row++) begin
+        rows[64*row + bit_index] = column[row];
+      end
+    end
+    return rows;
+  endfunction
 
-  // The CRC is linear, so the share of the word and that of the state are
-  // formed apart and the state sees only the last XOR.
-  assign crc = advance(state, 64'd0) ^ advance(16'h0000, word_data);
+  localparam logic [1023:0] WORD_ROWS   = word_rows();
+  localparam logic [15:0]   START_AHEAD = advance(16'hFFFF, 64'd0);
+
+  logic [15:0] word_share;
+  logic [15:0] word_share_next;
+  logic [15:0] state_ahead;
+
+  // Word share
+  // Each CRC bit is one flat XOR of its word bits. The serial form of the
+  // same function maps to a chain of about fifteen XOR gates.
+  always_comb begin
+    for (int row = 0; row < 16; row++) begin
+      word_share_next[row] = ^(word_data & WORD_ROWS[64*row +: 64]);
+    end
+  end
+
+  // The state is kept advanced over one zero word, so the CRC of the word
+  // taken in the previous cycle is a single XOR away from the registers.
+  assign crc = state_ahead ^ word_share;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      state <= 16'hFFFF;
-    end else if (restart) begin
-      state <= 16'hFFFF;
-    end else if (fold) begin
-      state <= crc;
+      word_share  <= '0;
+      state_ahead <= START_AHEAD;
+    end else begin
+      word_share <= word_share_next;
+      if (restart) begin
+        state_ahead <= START_AHEAD;
+      end else if (fold) begin
+        state_ahead <= advance(crc, 64'd0);
+      end
     end
   end
 

@@ -243,6 +243,8 @@ module dsi_packet_parser
   logic        held_fixed;
   logic        held_broken;
   logic        bubble;
+  logic        crc_failed;
+  logic        idle;
 
   logic [10:0] line;
   logic        line_first;
@@ -287,60 +289,72 @@ module dsi_packet_parser
   assign final_known = last0 | (w1_usable & last1);
   assign ending      = present[0] & last0 & (w0_left == 4'd0);
 
+  // ---- idle cycle ----------------------------------------------------------
+  assign idle = bubble | crc_failed;
+
   // ---- words skipped on arrival ------------------------------------------
   // A word that lies wholly inside a skipped packet or a discarded burst is
   // not stored, so the buffer drains while a dropped packet goes by. With
   // 128 bytes or more left to skip, the word cannot reach past the packet.
   logic skipped_word;
 
-  assign skipped_word = word_valid & !word_last & !holds_last & !bubble;
+  assign skipped_word = word_valid & !word_last & !holds_last & !idle;
   assign discard      = skipped_word & ((state == STATE_FLUSH) | ((state == STATE_SKIP) & (left[16:7] != '0)));
 
   // ---- header checks -------------------------------------------------------
-  logic        x_clean;
+  logic        unused_x_clean;
   logic [23:0] x_corrected;
   logic        x_fixed;
   logic        x_broken;
+  logic        x_clean;
   logic        y_clean;
-  logic [23:0] unused_y_corrected;
-  logic        unused_y_fixed;
-  logic        unused_y_broken;
+  logic        x_pairable;
 
   dsi_header_ecc u_ecc (
     .header        (word_now[29:0]),
-    .clean         (x_clean),
+    .clean         (unused_x_clean),
     .corrected     (x_corrected),
     .fixed         (x_fixed),
     .uncorrectable (x_broken)
   );
 
-  // Only the syndrome of the second header is used.
-  dsi_header_ecc u_ecc_y (
-    .header        (word_now[61:32]),
-    .clean         (y_clean),
-    .corrected     (unused_y_corrected),
-    .fixed         (unused_y_fixed),
-    .uncorrectable (unused_y_broken)
-  );
+  // Header syndromes at every byte offset of the window
+  // The clean flags and the short packet types are formed ahead of the
+  // shifter and selected by position, which keeps the syndromes out of the
+  // position loop at the cost of ten more syndrome trees.
+  logic [11:0] clean_at;
+  logic [7:0]  pairable_at;
 
-  // ---- payload CRC ---------------------------------------------------------
-  logic [15:0] crc_value;
-  logic        crc_good;
-  logic        payload_start;
-  logic        chunk_step;
+  for (genvar offset = 0; offset < 12; offset++) begin : g_syndrome
+    logic [23:0] unused_corrected;
+    logic        unused_fixed;
+    logic        unused_broken;
 
-  dsi_crc16 u_crc (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .word_data (word_now),
-    .restart   (payload_start),
-    .fold      (chunk_step),
-    .crc       (crc_value)
-  );
+    dsi_header_ecc u_check (
+      .header        (window[8*offset +: 30]),
+      .clean         (clean_at[offset]),
+      .corrected     (unused_corrected),
+      .fixed         (unused_fixed),
+      .uncorrectable (unused_broken)
+    );
+  end
 
-  assign crc_good = (crc_value == crc_now);
+  for (genvar offset = 0; offset < 8; offset++) begin : g_pairable
+    logic [7:0] identifier;
+
+    assign identifier          = window[8*offset +: 8];
+    assign pairable_at[offset] = (identifier[7:6] == 2'd0) &
+                                 ((identifier[5:0] == DT_HSS) | (identifier[5:0] == DT_HSE) |
+                                  (identifier[5:0] == DT_VSE) | (identifier[5:0] == DT_EOTP));
+  end
+
+  assign x_clean    = clean_at[{1'b0, position[2:0]}];
+  assign y_clean    = clean_at[{1'b0, position[2:0]} + 4'd4];
+  assign x_pairable = pairable_at[position[2:0]];
 
   // ---- step ----------------------------------------------------------------
+  logic        payload_start;
+  logic        chunk_step;
   logic [4:0]  consume;
   logic [1:0]  state_next;
   logic [16:0] left_next;
@@ -408,7 +422,7 @@ module dsi_packet_parser
     x_hss    = 1'b0;
     header   = x_header;
 
-    if (bubble) begin
+    if (idle) begin
       // A failed packet end leaves the writer one free cycle for its loss
       // record.
     end else if (ending) begin
@@ -437,9 +451,7 @@ module dsi_packet_parser
           end else begin
             // A clean HSS, HSE, VSE or EoTp writes nothing, so the header
             // after it is taken in the same cycle.
-            pair = !held & (x_header[7:6] == 2'd0) & (known >= 5'd8) & y_clean &
-                   ((x_header[5:0] == DT_HSS) | (x_header[5:0] == DT_HSE) |
-                    (x_header[5:0] == DT_VSE) | (x_header[5:0] == DT_EOTP));
+            pair = !held & x_pairable & (known >= 5'd8) & y_clean;
             x_hss  = pair & (x_header[5:0] == DT_HSS);
             header = pair ? word_now[55:32] : x_header;
 
@@ -648,7 +660,7 @@ module dsi_packet_parser
       line_open  <= open_next;
 
       held        <= hold_next;
-      bubble      <= ((item_kind == ITEM_END) & !crc_good) | (item_kind == ITEM_CUT) | (item_kind == ITEM_DROP);
+      bubble      <= (item_kind == ITEM_CUT) | (item_kind == ITEM_DROP);
       held_header <= x_corrected;
       held_fixed  <= x_fixed;
       held_broken <= x_broken;
@@ -690,12 +702,12 @@ module dsi_packet_parser
   logic [10:0] s2_line;
   logic [15:0] s2_value;
   logic [63:0] s2_data;
-  logic        s2_crc_good;
   logic        s2_x_accepted;
   logic        s2_accepted;
   logic        s2_fixed;
   logic        s2_broken;
   logic        s2_ignored;
+  logic        s2_crc_good;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -706,7 +718,6 @@ module dsi_packet_parser
       s2_line       <= '0;
       s2_value      <= '0;
       s2_data       <= '0;
-      s2_crc_good   <= 1'b0;
       s2_x_accepted <= 1'b0;
       s2_accepted   <= 1'b0;
       s2_fixed      <= 1'b0;
@@ -720,7 +731,6 @@ module dsi_packet_parser
       s2_line       <= item_line;
       s2_value      <= item_value;
       s2_data       <= word_now;
-      s2_crc_good   <= crc_good;
       s2_x_accepted <= event_x_accepted;
       s2_accepted   <= event_accepted;
       s2_fixed      <= event_fixed;
@@ -728,6 +738,24 @@ module dsi_packet_parser
       s2_ignored    <= event_ignored;
     end
   end
+
+  // ---- payload CRC ---------------------------------------------------------
+  // The CRC runs one cycle behind the aligner, on the words as they enter
+  // stage 2. A bad CRC then idles the aligner in the same cycle that a
+  // registered verdict would have.
+  logic [15:0] crc_value;
+
+  dsi_crc16 u_crc (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .word_data (word_now),
+    .restart   (s2_kind == ITEM_START),
+    .fold      ((s2_kind == ITEM_DATA) | (s2_kind == ITEM_END)),
+    .crc       (crc_value)
+  );
+
+  assign s2_crc_good = (crc_value == s2_value);
+  assign crc_failed  = (s2_kind == ITEM_END) & !s2_crc_good;
 
   logic        synced;
   logic        accept_seen;
@@ -739,6 +767,7 @@ module dsi_packet_parser
   logic        loss_pending;
   logic [10:0] loss_first;
   logic [10:0] loss_count;
+  logic [10:0] loss_end;
   logic        vss_pending;
   logic        vss_older;
 
@@ -755,6 +784,7 @@ module dsi_packet_parser
   logic        loss_pending_next;
   logic [10:0] loss_first_next;
   logic [10:0] loss_count_next;
+  logic [10:0] loss_end_next;
   logic        vss_pending_next;
   logic        vss_older_next;
   logic        count_accepted;
@@ -763,7 +793,6 @@ module dsi_packet_parser
   logic [15:0] words_lost_add;
 
   always_comb begin
-    logic [8:0]  free_now;
     logic        reserve_room;
     logic        room;
     logic        quiet;
@@ -785,6 +814,7 @@ module dsi_packet_parser
     loss_pending_next = loss_pending;
     loss_first_next   = loss_first;
     loss_count_next   = loss_count;
+    loss_end_next     = loss_end;
     vss_pending_next  = vss_pending;
     vss_older_next    = vss_older;
     count_accepted    = 1'b0;
@@ -792,13 +822,35 @@ module dsi_packet_parser
     count_crc         = 1'b0;
     words_lost_add    = '0;
     loss_event        = 1'b0;
-    loss_line         = open_line;
-    loss_words        = {8'd0, open_words};
 
-    // Loss and VSS records keep two entries in reserve.
-    free_now     = wr_free - 9'(wr_valid);
-    reserve_room = wr_accept & (free_now >= 9'd1);
-    room         = wr_accept & (free_now >= 9'd3);
+    // The lost line and its words follow from the item alone, so the merge
+    // compare does not wait for the room checks.
+    case (s2_kind)
+      ITEM_START: begin
+        loss_line  = s2_line;
+        loss_words = {8'd0, s2_value[15:8]};
+      end
+      ITEM_LOSS: begin
+        loss_line  = s2_line;
+        loss_words = s2_value;
+      end
+      default: begin
+        loss_line  = open_line;
+        loss_words = {8'd0, open_words};
+      end
+    endcase
+
+    // Loss and VSS records keep two entries in reserve. The thresholds are
+    // applied to wr_free directly, one higher while a write is in flight, to
+    // keep a subtraction off the path. A count of 0 with a write in flight
+    // passes, as the 9-bit difference did.
+    if (wr_valid) begin
+      reserve_room = wr_accept & (wr_free != 9'd1);
+      room         = wr_accept & ((wr_free >= 9'd4) | (wr_free == 9'd0));
+    end else begin
+      reserve_room = wr_accept & (wr_free != 9'd0);
+      room         = wr_accept & (wr_free >= 9'd3);
+    end
     quiet        = !synced | !wr_accept;
 
     // A packet that is being written when the FIFO stops accepting (a core
@@ -830,8 +882,6 @@ module dsi_packet_parser
           open_next_w   = 1'b0;
           count_no_room = 1'b1;
           loss_event    = s2_pixel & !quiet;
-          loss_line     = s2_line;
-          loss_words    = {8'd0, s2_value[15:8]};
         end else if (quiet) begin
           mode_next = MODE_QUIET;
         end else if (room & !waiting) begin
@@ -841,8 +891,6 @@ module dsi_packet_parser
           mode_next     = MODE_DROP;
           count_no_room = 1'b1;
           loss_event    = s2_pixel;
-          loss_line     = s2_line;
-          loss_words    = {8'd0, s2_value[15:8]};
         end
       end
 
@@ -909,24 +957,25 @@ module dsi_packet_parser
 
       ITEM_LOSS: begin
         loss_event = !quiet;
-        loss_line  = s2_line;
-        loss_words = s2_value;
       end
 
       default: begin
       end
     endcase
 
-    // Merge a lost line into the pending loss when it follows on.
+    // Merge a lost line into the pending loss when it follows on. A loss
+    // still pending here is the registered one, so its end line is ready.
     if (loss_event) begin
       words_lost_add = loss_words;
       if (!loss_pending_next) begin
         loss_pending_next = 1'b1;
         loss_first_next   = loss_line;
         loss_count_next   = 11'd1;
+        loss_end_next     = loss_line + 11'd1;
         vss_older_next    = vss_pending_next;
-      end else if (loss_line == loss_first_next + loss_count_next) begin
-        loss_count_next = loss_count_next + 11'd1;
+      end else if (loss_line == loss_end) begin
+        loss_count_next = loss_count + 11'd1;
+        loss_end_next   = loss_end + 11'd1;
       end
     end
 
@@ -961,6 +1010,7 @@ module dsi_packet_parser
       loss_pending <= 1'b0;
       loss_first   <= '0;
       loss_count   <= '0;
+      loss_end     <= '0;
       vss_pending  <= 1'b0;
       vss_older    <= 1'b0;
     end else begin
@@ -978,6 +1028,7 @@ module dsi_packet_parser
       loss_pending <= loss_pending_next;
       loss_first   <= loss_first_next;
       loss_count   <= loss_count_next;
+      loss_end     <= loss_end_next;
       vss_pending  <= vss_pending_next;
       vss_older    <= vss_older_next;
     end
@@ -987,10 +1038,28 @@ module dsi_packet_parser
   // Status counters
   // ==========================================================================
 
+  // Writer events are registered before they are counted, so the counters
+  // stay off the paths from the FIFO's room and accept flags.
+  logic writer_accepted;
+  logic writer_no_room;
+  logic writer_crc;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      writer_accepted <= 1'b0;
+      writer_no_room  <= 1'b0;
+      writer_crc      <= 1'b0;
+    end else begin
+      writer_accepted <= count_accepted;
+      writer_no_room  <= count_no_room;
+      writer_crc      <= count_crc;
+    end
+  end
+
   status_counter #(.STEP_BITS(2), .BACKLOG_BITS(6)) u_count_accepted (
     .clk        (clk),
     .rst_n      (rst_n),
-    .events     (2'(s2_x_accepted) + 2'(s2_accepted) + 2'(count_accepted)),
+    .events     (2'(s2_x_accepted) + 2'(s2_accepted) + 2'(writer_accepted)),
     .count_gray (stat_accepted)
   );
 
@@ -1011,14 +1080,14 @@ module dsi_packet_parser
   status_counter u_count_crc_error (
     .clk        (clk),
     .rst_n      (rst_n),
-    .events     (count_crc),
+    .events     (writer_crc),
     .count_gray (stat_crc_error)
   );
 
   status_counter u_count_no_room (
     .clk        (clk),
     .rst_n      (rst_n),
-    .events     (count_no_room),
+    .events     (writer_no_room),
     .count_gray (stat_dropped_no_room)
   );
 
@@ -1030,14 +1099,21 @@ module dsi_packet_parser
   );
 
   // Words lost jumps by a whole line at once, so it stays binary and crosses
-  // by handshake.
+  // by handshake. The addend is registered first to keep the adder away
+  // from the writer's decisions.
+  logic [15:0] words_lost_step;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      words_lost_step <= '0;
       stat_words_lost <= '0;
-    end else if (17'(stat_words_lost) + 17'(words_lost_add) > 17'hFFFF) begin
-      stat_words_lost <= 16'hFFFF;
     end else begin
-      stat_words_lost <= stat_words_lost + words_lost_add;
+      words_lost_step <= words_lost_add;
+      if (17'(stat_words_lost) + 17'(words_lost_step) > 17'hFFFF) begin
+        stat_words_lost <= 16'hFFFF;
+      end else begin
+        stat_words_lost <= stat_words_lost + words_lost_step;
+      end
     end
   end
 

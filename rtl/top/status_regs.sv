@@ -49,6 +49,8 @@ module status_regs (
   logic [5:0][15:0]  gray_b;
   logic [5:0][15:0]  count_a;
   logic [5:0][15:0]  count_b;
+  logic [5:0][15:0]  split_a;
+  logic [5:0][15:0]  split_b;
 
   sync_2ff #(.WIDTH(96)) u_sync_count_a (
     .clk   (gated_clk),
@@ -64,25 +66,34 @@ module status_regs (
     .q     (gray_b)
   );
 
-  function automatic logic [15:0] gray_to_binary(input logic [15:0] gray);
-    logic [15:0] binary;
-    binary[15] = gray[15];
-    for (int i = 14; i >= 0; i--) begin
-      binary[i] = binary[i+1] ^ gray[i];
+  // Gray to binary in two halves
+  // The registers hold each byte converted on its own. The low byte is
+  // completed by bit 8 behind the registers, because one 16-bit prefix
+  // XOR chain does not fit in a core cycle after placement.
+  function automatic logic [15:0] gray_to_halves(input logic [15:0] gray);
+    logic [15:0] halves;
+    halves[15] = gray[15];
+    halves[7]  = gray[7];
+    for (int i = 6; i >= 0; i--) begin
+      halves[i+8] = halves[i+9] ^ gray[i+8];
+      halves[i]   = halves[i+1] ^ gray[i];
     end
-    return binary;
+    return halves;
   endfunction
 
   for (genvar i = 0; i < 6; i++) begin : g_count
     always_ff @(posedge gated_clk or negedge rst_n) begin
       if (!rst_n) begin
-        count_a[i] <= 16'd0;
-        count_b[i] <= 16'd0;
+        split_a[i] <= 16'd0;
+        split_b[i] <= 16'd0;
       end else begin
-        count_a[i] <= gray_to_binary(gray_a[i]);
-        count_b[i] <= gray_to_binary(gray_b[i]);
+        split_a[i] <= gray_to_halves(gray_a[i]);
+        split_b[i] <= gray_to_halves(gray_b[i]);
       end
     end
+
+    assign count_a[i] = {split_a[i][15:8], split_a[i][7:0] ^ {8{split_a[i][8]}}};
+    assign count_b[i] = {split_b[i][15:8], split_b[i][7:0] ^ {8{split_b[i][8]}}};
   end
 
   // ==========================================================================
