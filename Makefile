@@ -31,7 +31,8 @@ coverage:
 model:
 	$(MAKE) -C model
 
--include flow/flow.mk
+include flow/flow.mk
+include signoff/own.mk
 
 clean:
 	rm -rf build/flow build/signoff

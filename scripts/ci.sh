@@ -1,0 +1,49 @@
+#!/usr/bin/env bash
+# ============================================================================
+# ci.sh  --  checks run on every landing
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+log_dir=build/ci
+rm -rf "$log_dir"
+mkdir -p "$log_dir"
+passed=0
+failed=0
+
+# ---- bench and mutants of the top, in the background -----------------------
+signoff run signoff/dsirx.toml --only lock,design,bench,mutants \
+  --out "$log_dir/signoff_function" >"$log_dir/function.log" 2>&1 &
+function_job=$!
+
+# ---- flow through placement and early sign-off -----------------------------
+step() {
+  local name=$1
+  shift
+  echo "---- $name"
+  if "$@" >"$log_dir/$name.log" 2>&1; then
+    echo "$name: PASS"
+    passed=$((passed + 1))
+  else
+    echo "$name: FAIL (see $log_dir/$name.log)"
+    tail -20 "$log_dir/$name.log"
+    failed=$((failed + 1))
+  fi
+}
+
+step flow make flow-ci
+step floorplan_check_bad_input make floorplan-check-bad
+
+# ---- collect the function result -------------------------------------------
+echo "---- function"
+if wait "$function_job"; then
+  echo "function: PASS"
+  passed=$((passed + 1))
+else
+  echo "function: FAIL (see $log_dir/function.log)"
+  failed=$((failed + 1))
+fi
+grep -E '^(PASS|FAIL|ERROR|OPEN) |^figures|^SIGNOFF' "$log_dir/function.log" | cut -c1-300
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
