@@ -25,6 +25,8 @@ r03        bank    clock tree       +0.08     0.00        +0.05      --        -
 r01        top     placement        -2.74     -4,751.23   --         --        --     1,050,680 (54.5%)   top_r01.rst
 r02        top     placement        -1.02     -40.54      --         --        --     812,603 (42.2%)     top_r02.rst
 r03        top     placement        -0.99     -5.44       --         --        --     804,646 (51.3%)     top_r03.rst
+r04        top     placement        -1.82     -395.39     --         --        --     803,424 (51.3%)     top_r04.rst
+r05        top     placement        -1.14     -36.02      --         --        --     830,055 (53.0%)     top_r05.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes
@@ -34,8 +36,10 @@ Bank runs r02 and r03 were built in ``build/flow/bank/base``, the run that
 the sign-off configuration and the top read. Top runs read the views of the
 bank after its clock tree, so their figures at the bank pins are estimates.
 Hold is repaired after the clock tree and is not given for placed runs.
-Once the bank's decoder budgets followed the specification (3.4 ns in,
-3.8 ns out), the bank in ``base`` placed at +0.98 ns and 51.8%.
+Once the bank's budgets followed the specification (decoder port 3.4 ns
+in and 3.8 ns out) and left 70% of the scan data paths to the top, the bank
+in ``base`` placed at +0.74 ns and 51.9%, and closed at +0.07 ns setup and
++0.05 ns hold after its clock tree, with 421 hold buffers.
 
 The floorplan rule script was seen to fail three times: on top r01, whose
 two chains ended on a synchronizer's first stage, on top r02, whose

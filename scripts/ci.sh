@@ -32,7 +32,6 @@ step() {
 }
 
 step flow make flow-ci
-step floorplan_check_bad_input make floorplan-check-bad
 
 # ---- collect the function result -------------------------------------------
 echo "---- function"

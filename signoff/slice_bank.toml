@@ -26,8 +26,8 @@ sdc  = ["flow/bank/slice_bank_bist.sdc"]
 # ---- port budgets ----------------------------------------------------------
 # Transfers with the top across the north edge leave 4.5 ns to the top's
 # wires. The decoder port keeps 0.4 ns beyond the top's pin budgets. The
-# functional budgets stay in ns in every mode, and the test ports take 40%
-# of the mode's period.
+# functional budgets stay in ns in every mode. The scan data ports leave 70%
+# of the mode's period to the top, and scan_en and test_mode 40%.
 [[timing.port]]
 name     = ["core_rst_n", "clk_enable", "wr_*", "release_line", "table_clear", "bist_run", "bist_select"]
 input_ns = [0.0, 4.5]
@@ -42,9 +42,13 @@ input_ns  = [0.0, 3.4]
 output_ns = [0.0, 3.8]
 
 [[timing.port]]
-name       = ["scan_*", "test_mode"]
-input_pct  = [0, 40]
-output_pct = [0, 40]
+name       = ["scan_in", "scan_out"]
+input_pct  = [0, 70]
+output_pct = [0, 70]
+
+[[timing.port]]
+name      = ["scan_en", "test_mode"]
+input_pct = [0, 40]
 
 [[timing.port]]
 name    = ["*"]

@@ -14,8 +14,9 @@ set_load 0.010 [all_outputs]
 # ---- budgets ---------------------------------------------------------------
 # The top keeps 4.5 ns of every north-edge transfer for its wires across the
 # die. The decoder port adds 0.4 ns to the pin budgets of the top for the
-# route from the bank edge to the die edge. Test ports take 40% of the
-# mode's period.
+# route from the bank edge to the die edge. The scan data ports leave 70% of
+# the mode's period to the top, which carries them to its own scan pins with
+# their 40% budget, and the scan enable and test mode take 40%.
 set core_period [get_property [get_clocks core_clk] period]
 set core_reference [at_mean_arrival core_clk]
 
@@ -24,7 +25,8 @@ set north_out    4.5
 set decoder_in   3.4
 set decoder_out  3.8
 set test_in      [expr {0.40 * $core_period}]
-set test_out     [expr {0.40 * $core_period}]
+set scan_in      [expr {0.70 * $core_period}]
+set scan_out     [expr {0.70 * $core_period}]
 
 # ---- write side, release and BIST (north edge) -----------------------------
 set north_inputs [get_ports {core_rst_n clk_enable wr_* release_line table_clear bist_run bist_select}]
@@ -44,9 +46,11 @@ set_output_delay {*}$core_reference -max $decoder_out $decoder_outputs
 set_output_delay {*}$core_reference -min 0.0          $decoder_outputs
 
 # ---- test ------------------------------------------------------------------
-set test_inputs [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$core_reference -max $test_in $test_inputs
-set_input_delay {*}$core_reference -min 0.0      $test_inputs
+set_input_delay {*}$core_reference -max $test_in [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_reference -min 0.0      [get_ports {test_mode scan_en}]
 
-set_output_delay {*}$core_reference -max $test_out [get_ports scan_out*]
+set_input_delay {*}$core_reference -max $scan_in [get_ports scan_in*]
+set_input_delay {*}$core_reference -min 0.0      [get_ports scan_in*]
+
+set_output_delay {*}$core_reference -max $scan_out [get_ports scan_out*]
 set_output_delay {*}$core_reference -min 0.0       [get_ports scan_out*]

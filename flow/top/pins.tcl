@@ -33,17 +33,24 @@ foreach bank_index {0 1 2 3} {
 }
 
 # ---- north edge ------------------------------------------------------------
-# core_clk enters at the middle, between the FIFO SRAM pairs. The test and
-# reset pins use the free edge west of FIFO A's SRAMs and the BIST and
-# status pins the free edge east of FIFO B's.
+# core_clk enters at the middle, between the FIFO SRAM pairs. The free edge
+# west of FIFO A's SRAMs takes the reset, the test controls and the chains
+# of banks 0 and 1 and of the top, and the free edge east of FIFO B's takes
+# the chains of banks 2 and 3 and the BIST and status pins, so that each
+# bank's chains stay short.
 set middle [expr {0.48 * round(([$core xMin] + [$core xMax]) / 2.0 / $units / 0.48)}]
 place_row core_clk north $middle 0 Metal2
 
 set west_north {core_rst_n test_mode scan_en}
-for {set bit 0} {$bit < 52} {incr bit} { lappend west_north "scan_in\[$bit\]" "scan_out\[$bit\]" }
+for {set bit 0} {$bit < 52} {incr bit} {
+  if {$bit >= 16 && $bit < 32} continue
+  lappend west_north "scan_in\[$bit\]" "scan_out\[$bit\]"
+}
 place_row $west_north north [expr {[$core xMin] / double($units) + 3.84}] 3.84 Metal2
 
-set east_north {bist_start bist_done bist_fail}
+set east_north {}
+for {set bit 16} {$bit < 32} {incr bit} { lappend east_north "scan_in\[$bit\]" "scan_out\[$bit\]" }
+lappend east_north bist_start bist_done bist_fail
 for {set bit 0} {$bit < 5} {incr bit} { lappend east_north "reg_addr\[$bit\]" }
 for {set bit 0} {$bit < 32} {incr bit} { lappend east_north "reg_rdata\[$bit\]" }
 place_row $east_north north [expr {[$core xMax] / double($units) - [llength $east_north] * 3.84}] 3.84 Metal2
