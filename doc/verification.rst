@@ -78,7 +78,7 @@ Signal                                    Check                                 
 ``reg_rdata``                             zero in reset, ID at 0x00, zero at unused        15
                                           addresses, counters below 0x10000 and never
                                           falling between resets, 0x10 zero while the
-                                          decoders keep up, 0x11 at most 10, 0x12
+                                          decoders keep up, 0x11 either 0 or 9, 0x12
                                           equal to the model
 ``pps_data``, ``pps_seq``                 zero in reset, the model's active PPS word and   7.3
                                           sequence number, switch at the ``sof`` pulse
@@ -105,10 +105,18 @@ by a delivered one.
 After the traffic the bench reads all 32 status registers and compares
 them with the model: the port counters and ignored-packet counters, the
 configuration readback, and the lines, lost lines and frames seen at the
-decoder pins. The release latency maximum must be 9 or 10 once a line with
-data has been released. Register 0x10 must read 0 in ``workload``, where
+decoder pins. The release latency maximum must be exactly 9 once a line
+with data has been released, because section 9.3 gives 9 cycles for every
+line whose release is not held, and register 0x11 measures no other line.
+The budget of 10 is the limit for the design, not a second allowed value.
+Register 0x10 must read 0 in ``workload``, where
 every decoder keeps ``ready`` high. In the other runs the decoders take
 words at random, and 0x10 is only checked for its range.
+
+In ``errors`` the number of the 16 policy writes that find room in the
+blocked FIFO A depends on how far the router has read it, which the pins do
+not fix. The bench takes that number from register 0x06, requires 2 to 8 of
+the writes to be dropped, and then checks the other counters exactly.
 
 5 Runs
 ======
@@ -135,28 +143,37 @@ Run              Scenario and checks                                           C
                  during BIST is ignored. Lines before the start are checked,
                  decoders must stay silent, ``bist_done`` within 10,000
                  cycles, both port counters cleared, and the next frame is
-                 received in full from line 0.
+                 received from line 0 with port A one line behind and its
+                 last line lost, which must be counted once in 0x0F.
 ``reset_core``   ``core_rst_n`` pulsed in mid-frame. ID read at the first      A6
                  sampling edge, PPS copies and ``pps_seq`` zero, port
                  counters kept, reception resumes at the next VSS with the
-                 reset configuration.
+                 reset configuration. Lines 0 to 2 of the new epoch are
+                 lost to CRC errors on both ports, so line 3, with port A's
+                 second chunk arriving last, sets 0x11, which must read 9.
 ``reset_porta``  ``ppia_rst_n`` pulsed right after line 0 while decoder 0      A5, B2, B5, C4, CE1
                  holds that line for four line times, with port B one line
-                 ahead. A VSS starts at the first sampling edge after the
-                 reset. Line 0 of port A is delivered intact, lines 1 to 7
-                 lost, the next frame is complete, port A's counters
-                 restart.
+                 ahead. A one-word EoTp burst at the second rising edge after
+                 the reset pin rises must not be counted, and a VSS at the
+                 third edge must be received. Line 0 of port A is delivered
+                 intact, lines 1 to 7 lost, the next frame is complete, port
+                 A's counters restart.
 ``reset_portb``  ``ppib_rst_n`` pulsed in the middle of line 4 with port A     A5, B2, B5, C4
                  one line ahead, otherwise as ``reset_porta``. Lines 0 to 3
                  of port B are delivered and lines 4 to 7 lost.
 ``errors``       Corrected and uncorrectable headers, an ignored ECC bit,      A4, C7
                  an unused data type, another virtual channel, CRC errors, a
                  cut packet, a malformed packet, lanes more than three
-                 cycles apart, a line above H, and an uncorrectable HSS
+                 cycles apart, 26 writes to unused addresses back to back
+                 with every other header at byte 2 of a word, which must
+                 all be counted, a line above H, and an uncorrectable HSS
                  sharing its burst with the pixel packet. In frame 2 decoder
-                 0 holds ``ready`` low until FIFO A has dropped lines 6 and
-                 7 for lack of room. Line numbers, lost flags and counters
-                 are checked at every decoder.
+                 0 holds ``ready`` low while a burst of 16 policy writes
+                 fills FIFO A, so the headers of lines 6 and 7 find no room
+                 and both lines are lost with their words. In frame 3 port
+                 A's line 0 is cut two bytes after its header. Line
+                 numbers, lost flags and counters are checked at every
+                 decoder.
 ``ulps``         Port B enters ULPS after line 3 and frame 2 runs in partial   A3, B2, B3, C5, CE2, CE3
                  update. Port B leaves ULPS in mid-frame and sends a line
                  that must be discarded. Port A enters ULPS after line 4 of
@@ -176,7 +193,10 @@ Run              Scenario and checks                                           C
 ``silent``       Port B stops after line 3 of frame 1 without ULPS and sends   B1, O1
                  its next VSS. Port A then stops after line 5 of frame 2.
                  Both ports recover at the next frame, and the other port
-                 loses no packet.
+                 loses no packet. From frame 4 on H is 2. Port B sends no
+                 line of frame 6 and its next VSS only after port A has
+                 finished frame 7, so it opens frame 8 and must mark its
+                 lines of frames 6 and 7 lost.
 ===============  ============================================================  ====================
 
 6 Review Findings
@@ -194,7 +214,8 @@ A1       ``workload``: back-to-back packets on both ports at full rate with
 A2       ``porch``: one-line front porch with a two-line skew each way
 A3       ``ulps``: ULPS entry in mid-frame on each port
 A4       ``errors``: double-bit error on a configuration write in blanking,
-         two drops in a row for a full FIFO merged in one loss
+         two pixel headers in a row that find FIFO A full, both recorded
+         as lost lines with their words
 A5       ``reset_porta``, ``reset_portb``
 A6       ``reset_core``
 A7       ``bist``
@@ -235,7 +256,7 @@ the decoder pins and the status registers.
 =========================  ========================================================  ======  ========
 Figure                     Definition                                                Limit   Measured
 =========================  ========================================================  ======  ========
-``dec_cycles_per_word``    worst over lines and decoders of the cycles from a        2.0     1.000
+``dec_cycles_per_word``    worst over lines and decoders of the cycles from a        2.0     1.081
                            line's first to last word transfer with ``ready`` high,
                            divided by 160
 ``release_cycles``         register 0x11                                             10      9
@@ -250,13 +271,14 @@ the steady low-power time for the power analysis.
 8 Status
 ========
 
-The status of each run on the RTL is given in the following table. A run
-is marked passed only when its last line was ``BENCH PASS`` on the RTL
-built with Verilator 5.046 and the kit's SRAM models. Together the twelve
-runs take about 2.5 s of simulation.
+The status of each run is given in the following table. A run is marked
+passed only when its last line was ``BENCH PASS``. The final results come
+from ``signoff run signoff/dsirx.toml --only design,bench`` on the RTL of
+this revision, which passed all twelve runs in 2.9 s of simulation. The
+third column names the failures that the runs showed on earlier RTL.
 
 ===============  ========  ==========================================================
-Run              Status    Failure, or failure on earlier RTL that is now fixed
+Run              Status    Failure on earlier RTL, now fixed
 ===============  ========  ==========================================================
 ``workload``     passed
 ``partial``      passed    decoder outputs of a stopped bank not low
@@ -264,9 +286,8 @@ Run              Status    Failure, or failure on earlier RTL that is now fixed
 ``bist``         passed    decoders raised ``valid`` between the two BIST passes
 ``reset_core``   passed    a packet sent while the core reset held its FIFO was
                            counted as dropped for lack of room
-``reset_porta``  failed    port A's VSS after the reset joins frame 1, which already
-                           holds port A's VSS, so port A's new lines are released as
-                           lines of frame 1 (section 9.1)
+``reset_porta``  passed    port A's VSS after the reset joined frame 1, which already
+                           held port A's VSS
 ``reset_portb``  passed
 ``errors``       passed    a burst with its lanes five cycles apart counted two
                            header errors
@@ -278,10 +299,108 @@ Run              Status    Failure, or failure on earlier RTL that is now fixed
 ``silent``       passed
 ===============  ========  ==========================================================
 
-The results were the same with ``+seed=1`` and ``+seed=2`` and random
-initial states, where ``dec_cycles_per_word`` reached 1.081. With another
-random start a bank assertion in the RTL fires before the first clock edge,
-which stops the simulation before the bench judges anything. Every run
-fails against a ``dsirx`` with an empty body, which shows that the checks
-can fail. Gate-level runs, coverage and mutants through the sign-off
-command have not been run yet.
+The local runs gave the same results with ``+seed=1`` and ``+seed=2`` and
+random initial states, where ``dec_cycles_per_word`` reached 1.081. With
+another random start a bank assertion in the RTL fires before the first
+clock edge, which stops the simulation before the bench judges anything.
+Every run fails against a ``dsirx`` with an empty body, which shows that
+the checks can fail. Gate-level runs and coverage have not been run yet.
+The mutant results are given in section 9.
+
+9 Mutants
+=========
+
+9.1 Results
+-----------
+
+The mutant check of the sign-off command draws 30 mutants over all modules
+and 20 more in control logic. Each is one inverted or stuck bit, or a lost
+reset, in the RTL, and it is caught when a run fails or hangs. The results
+in the following table come from ``signoff run signoff/dsirx.toml --only
+lock,design,bench,mutants`` on the RTL of this revision with the default
+draw. The column "caught before" was measured without the checks that
+catch the mutants of the third table, on the previous RTL, whose draw
+differed in a few parser and status mutants.
+
+=========  ==========  ==============  ==============
+Draw       Bar         Caught before   Caught now
+=========  ==========  ==============  ==============
+all        26 of 30    21              26
+control    14 of 20    16              17
+=========  ==========  ==============  ==============
+
+The mutant check stops each mutant at the first run that fails. The
+number of mutants that each run stopped is given in the following table.
+
+===============  =========  ============
+Run              All draw   Control draw
+===============  =========  ============
+``reset_portb``  14         11
+``errors``       5          3
+``bist``         2          1
+``idle``         2          0
+``reset_core``   1          0
+``silent``       1          0
+``ulps``         1          1
+``reset_porta``  0          1
+===============  =========  ============
+
+The mutants that the added checks catch are listed in the following table
+with the run that fails on each.
+
+======  ==============================  ================================  ===============  ==========================================
+Number  Place                           Change                            Run              Failing check
+======  ==============================  ================================  ===============  ==========================================
+0       ``dsi_packet_parser.sv:882``    no loss for a pixel header that   ``errors``       lines 6 and 7 of frame 2 not released,
+                                        finds no room (port A)                             words lost in 0x07
+1       ``line_release.sv:190``         latency stamp bit 0 stuck at 1    ``reset_core``   0x11 reads 8
+                                        (bank 1, entry 3)
+5       ``chunk_router.sv:260``         frame bit stuck at 0 in port B's  ``silent``       frames 7 and 8 never released
+                                        advance at a VSS
+16      ``dsi_header_ecc.sv:29``        syndrome bit stuck at 1 in the    ``errors``       burst of writes overruns, counts in 0x02
+                                        header check at byte 2 (port A)                    and 0x04 wrong
+25      ``reset_sync.sv:15``            port B leaves reset one edge      ``reset_portb``  EoTp at the second edge counted in 0x08
+                                        early
+29      ``dsi_packet_parser.sv:876``    line of a loss not taken at the   ``errors``       port A's lines 1 to 7 of frame 3 lost
+                                        packet start (port A)
+101     ``line_release.sv:166``         latency head pointer cleared to   ``bist``         0x11 reads 18 after BIST
+                                        2 instead of 0
+======  ==============================  ================================  ===============  ==========================================
+
+Mutant 1 lowers a measurement only when the stamp of line 3 falls in an even
+cycle, which holds at the present timing of ``reset_core``.
+
+9.2 Surviving mutants
+---------------------
+
+The mutants that no run catches are listed in the following table. None of
+them changes a port behaviour that the specification fixes, so no test can
+be written for them.
+
+======  ==============================  ================================  ==========================================================
+Number  Place                           Change                            Reason no test catches it
+======  ==============================  ================================  ==========================================================
+2       ``sram_arbiter.sv:62``          ``hold`` stuck at 0 in            The write buffer can drain into an SRAM during BIST. The
+        (bank 3)                        ``write_grant``                   macro under test ignores its functional pins while
+                                                                          ``BIST_EN`` is high, the buffer is cleared at the end of
+                                                                          BIST, and every later read address is written first.
+4       ``cdc_fifo.sv:221``             ``!read_up`` lost from            ``read_up`` is low only after the read-side reset, which
+        (FIFO A)                        ``read_clear``                    has already cleared every register that ``read_clear``
+                                                                          clears, and nothing loads them while it is low.
+7       ``handshake_sync.sv:30``        held count loaded while a         The words lost count reaches register 0x07 a few cycles
+        (port A words lost)             transfer is in flight             sooner, always as a value the counter had. Section 15
+                                                                          gives only an upper bound of 32 cycles.
+21      ``slice_bank.sv:76``            ``wr_lost_q`` never reset         Every use of ``wr_lost_q`` is qualified by ``wr_valid_q``,
+        (bank 0)                                                          which is reset and loads in the same cycle.
+99      ``chunk_router.sv:233``         ``follow_behind[0]`` stuck at 1   Port A's lost markers are written early only while port B
+                                        in the fill limit                 has no current frame or trails by a frame. The decoders
+                                                                          see the same lines in the same order, and section 9.2
+                                                                          gives no pace when the other port sends nothing.
+100     ``decoder_port.sv:105``         ``dec_sof`` never reset           ``sof`` can stay high from the assertion of the core reset
+        (bank 0)                                                          to the next clock edge. Section 10 defines ``sof`` only
+                                                                          with ``line_ready``, and section 13.1 requires only
+                                                                          ``valid`` and ``line_ready`` low in reset.
+106     ``chunk_router.sv:703``         ``cfg_grant[0]`` inverted in the  The address register is loaded from the same header in
+                                        address load                      the cycle before the grant, so the write carries the
+                                                                          right address.
+======  ==============================  ================================  ==========================================================

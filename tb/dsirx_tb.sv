@@ -305,7 +305,7 @@ module dsirx_tb;
       REG_ID:           if (value !== CHIP_ID) bench_error($sformatf("ID register reads %h", value));
       REG_STATUS:       if (value[31:9] != 0) bench_error($sformatf("status register reads %h", value));
       REG_WRITE_STALLS: if (stalls_zero && value != 0) bench_error($sformatf("bank write stalls %0d", value));
-      REG_RELEASE_MAX:  if (value > 10) bench_error($sformatf("release latency %0d above 10", value));
+      REG_RELEASE_MAX:  if (value != 0 && value != 9) bench_error($sformatf("release latency maximum %0d, expected 9", value));
       REG_CONFIG: begin
         if (value !== config_expect && value !== config_before && !config_settling)
           bench_error($sformatf("configuration readback %h, expected %h", value, config_expect));
@@ -471,6 +471,13 @@ module dsirx_tb;
     send(port, packets);
   endtask
 
+  task automatic send_bad_line(int port, int frame, int line);
+    dsi_packet packet;
+    packet = pixel(port, frame, line);
+    packet.crc_error = 1'b1;
+    send(port, '{short_packet(DT_HSS), packet});
+  endtask
+
   // vertical blanking line: an HSS alone, then the rest of a line time
   task automatic send_blank_line(int port);
     send_one(port, short_packet(DT_HSS), line_cycles(port) - 2);
@@ -530,18 +537,24 @@ module dsirx_tb;
   endtask
 
   // A reset pin low for eight cycles of its clock. The returned falling
-  // edge is the last before the first sampling edge of the domain.
-  task automatic pulse_port_reset(int port);
+  // edge is the last before the first sampling edge of the domain. With
+  // early set, a one-word EoTp burst is at the pins at the second rising
+  // edge, where the domain is still in reset and must not count it.
+  task automatic pulse_port_reset(int port, bit early = 1'b0);
+    octet_queue_t bytes;
+    bytes = short_packet(DT_EOTP, 8'h0F, 8'h0F).bytes();
     if (port == PORT_A) begin
       ppia_rst_n = 1'b0;
       repeat (8) @(negedge ppia_clk);
       ppia_rst_n = 1'b1;
-      @(negedge ppia_clk);
+      if (early) u_drive_a.burst(bytes, 0, 1'b0);
+      else       @(negedge ppia_clk);
     end else begin
       ppib_rst_n = 1'b0;
       repeat (8) @(negedge ppib_clk);
       ppib_rst_n = 1'b1;
-      @(negedge ppib_clk);
+      if (early) u_drive_b.burst(bytes, 0, 1'b0);
+      else       @(negedge ppib_clk);
     end
   endtask
 
@@ -678,8 +691,8 @@ module dsirx_tb;
         REG_WRITE_STALLS: known = stalls_zero;
         REG_RELEASE_MAX: begin
           known = 1'b0;
-          if (expect_latency && data_released && (value < 9 || value > 10))
-            bench_error($sformatf("release latency maximum %0d, expected 9 or 10", value));
+          if (expect_latency && data_released && value != 9)
+            bench_error($sformatf("release latency maximum %0d, expected 9", value));
         end
         REG_CONFIG:       want = config_expect;
         REG_FRAMES:       want = frames_done;
@@ -981,6 +994,15 @@ module dsirx_tb;
     send(PORT_A, '{short_packet(DT_HSE), long_packet(DT_NULL, '{8'h5A, 8'hA5, 8'h0F, 8'hF0, 8'h11, 8'h22, 8'h33}),
                    short_packet(DT_VSE)});
 
+    // Writes to unused addresses back to back, every other header at byte 2
+    // of a word. Each must take one word clock, or the burst overruns.
+    begin
+      dsi_packet packets[$];
+      packets.push_back(long_packet(DT_NULL, '{8'h00, 8'h00, 8'h00, 8'h00}));
+      for (int i = 0; i < 26; i++) packets.push_back(config_write(8'(8'h04 + i % 12), 8'(i / 12)));
+      send(PORT_A, packets);
+    end
+
     // uncorrectable HSS alone, then a pixel packet without HSS
     packet = short_packet(DT_HSS);
     packet.flips.push_back(5);
@@ -1003,6 +1025,40 @@ module dsirx_tb;
     // a line above the picture height is discarded in the core
     send_line(PORT_A, 1, 8);
     discard_some = 1'b1;
+  endtask
+
+  // One burst of writes that leave the power policy unchanged, sent while the
+  // port's FIFO is blocked, so it ends with fewer than three free entries
+  // and the next pixel header finds no room. The model is told afterwards.
+  localparam int POLICY_WRITES = 16;
+
+  task automatic fill_with_writes(int port, int count);
+    octet_queue_t bytes;
+    for (int i = 0; i < count; i++) begin
+      octet_queue_t part;
+      part = config_write(CFG_POWER, 8'(model.power_policy)).bytes();
+      foreach (part[j]) bytes.push_back(part[j]);
+    end
+    if (port == PORT_A) u_drive_a.burst(bytes);
+    else                u_drive_b.burst(bytes);
+    port_idle(port, gap_cycles);
+  endtask
+
+  // How many of the writes found room depends on how far the router had
+  // read the blocked FIFO, which the pins do not fix, so the split is taken
+  // from register 0x06 or 0x0C within the given bounds.
+  task automatic count_fill_writes(int port, int count, int least_dropped, int most_dropped);
+    bit [31:0] value;
+    int        dropped;
+    read_register((port == PORT_A ? REG_PORT_A : REG_PORT_B) + CNT_NO_ROOM, value);
+    dropped = int'(value) - model.ports[port].counters[CNT_NO_ROOM];
+    if (dropped < least_dropped || dropped > most_dropped) begin
+      bench_error($sformatf("%0d of %0d writes into a blocked FIFO dropped, expected %0d to %0d",
+                            dropped, count, least_dropped, most_dropped));
+      dropped = least_dropped;
+    end
+    model.ports[port].counters[CNT_NO_ROOM]  += dropped;
+    model.ports[port].counters[CNT_ACCEPTED] += count - dropped;
   endtask
 
   // Port B loses the HSS and pixel packet of line 5 to one uncorrectable
@@ -1057,6 +1113,7 @@ module dsirx_tb;
       begin
         send_vss(PORT_A);
         send_lines(PORT_A, 2, 0, 5);
+        fill_with_writes(PORT_A, POLICY_WRITES);
         begin
           dsi_packet packet;
           for (int line = 6; line < 8; line++) begin
@@ -1075,6 +1132,24 @@ module dsirx_tb;
       end
     join
     wait_lines_seen(0, 2 * height, 6000, "errors frame 2");
+    repeat (300) @(negedge core_clk);
+    compare_decoders(1'b0);
+    count_fill_writes(PORT_A, POLICY_WRITES, 2, 8);
+
+    // frame 3: port A's line 0 is cut two bytes after its header
+    fork
+      begin
+        send_vss(PORT_A);
+        send_cut(PORT_A, '{short_packet(DT_HSS), pixel(PORT_A, 3, 0)}, line_bytes(PORT_A));
+        send_lines(PORT_A, 3, 1, height - 1);
+      end
+      begin
+        wait_lines(PORT_B, 2);
+        send_vss(PORT_B);
+        send_lines(PORT_B, 3, 0, height - 1);
+      end
+    join
+    wait_lines_seen(0, height, 3000, "errors frame 3");
     repeat (300) @(negedge core_clk);
     compare_decoders(1'b0);
     check_registers();
@@ -1199,6 +1274,46 @@ module dsirx_tb;
       end
     join
     wait_lines_seen(0, 3 * height, 4000, "silent");
+    repeat (200) @(negedge core_clk);
+    compare_decoders(1'b0);
+
+    // two-line frames from frame 4 on
+    send_one(PORT_A, pps_packet(2, chunk_div * 24, 8));
+    note_config();
+    height = 2;
+    #(2500.0);
+    for (int frame = 4; frame < 6; frame++) begin
+      fork
+        send_frame(PORT_A, frame);
+        begin
+          wait_lines(PORT_B, 1);
+          send_frame(PORT_B, frame);
+        end
+      join
+    end
+    wait_lines_seen(0, 2 * height, 3000, "silent, frames 4 and 5");
+    repeat (400) @(negedge core_clk);
+
+    // Port B sends no line of frame 6, and its next VSS comes once port A
+    // has finished frame 7. Port B then opens frame 8 and must first mark
+    // its lines of frames 6 and 7 lost.
+    fork
+      begin
+        send_frame(PORT_A, 6);
+        send_frame(PORT_A, 7);
+      end
+      send_vss(PORT_B);
+    join
+    port_idle(PORT_B, 2 * line_cycles(PORT_B));
+    model.absent_frame(PORT_B);
+    fork
+      send_frame(PORT_B, 8);
+      begin
+        port_idle(PORT_A, 20);
+        send_frame(PORT_A, 8);
+      end
+    join
+    wait_lines_seen(0, 5 * height, 3000, "silent, frames 6 to 8");
     repeat (200) @(negedge core_clk);
     compare_decoders(1'b0);
     check_registers();
@@ -1340,7 +1455,7 @@ module dsirx_tb;
         else                u_drive_b.abort = 1'b0;
         model.port_reset(port, first_lost, first_lost);
         forget_registers(1'b0, port == PORT_A, port == PORT_B);
-        pulse_port_reset(port);
+        pulse_port_reset(port, 1'b1);
 
         // first word of the next VSS at the first sampling edge
         send(port, '{short_packet(DT_VSS)}, -1, 0);
@@ -1398,23 +1513,27 @@ module dsirx_tb;
       end
     join
 
-    // new epoch with the reset configuration, 1,080 lines
+    // New epoch with the reset configuration, 1,080 lines. Lines 0 to 2
+    // are lost on both ports, so line 3 is the first one measured for
+    // register 0x11, and port A's second chunk is the last to arrive.
     fork
       begin
         send_vss(PORT_A);
         send(PORT_A, '{pps_packet(height, chunk_div * 24, 5), config_write(CFG_CHUNK_SIZE, 8'(chunk_div))});
         note_config();
-        send_lines(PORT_A, 1, 0, 2);
+        wait_lines(PORT_A, 1);
+        for (int line = 0; line < 3; line++) send_bad_line(PORT_A, 1, line);
+        send_line(PORT_A, 1, 3);
       end
       begin
         send_vss(PORT_B);
-        wait_lines(PORT_B, 1);
-        send_lines(PORT_B, 1, 0, 2);
+        for (int line = 0; line < 3; line++) send_bad_line(PORT_B, 1, line);
+        send_line(PORT_B, 1, 3);
       end
     join
-    wait_lines_seen(0, 3, 3000, "after core reset");
+    wait_lines_seen(0, 4, 3000, "after core reset");
     repeat (300) @(negedge core_clk);
-    compare_decoders(1'b1, 3);
+    compare_decoders(1'b1, 4);
     check_registers();
   endtask
 
@@ -1481,17 +1600,21 @@ module dsirx_tb;
     join
     if (!bist_seen_done) bench_error("no bist_done");
 
-    // port B wakes up, reception resumes at the next VSS of each port
+    // Port B wakes up, and reception resumes at the next VSS of each port.
+    // Port A trails and loses its last line, which shows whether the release
+    // latency and lost-line tables were cleared at the end of BIST.
     clock_run[1] = 1'b1;
     repeat (4) @(negedge ppib_clk);
     u_drive_b.exit_ulps();
     repeat (100) @(negedge ppib_clk);
     fork
-      send_frame(PORT_A, 2);
       begin
-        wait_lines(PORT_B, 1);
-        send_frame(PORT_B, 2);
+        wait_lines(PORT_A, 1);
+        send_vss(PORT_A);
+        send_lines(PORT_A, 2, 0, height - 2);
+        send_bad_line(PORT_A, 2, height - 1);
       end
+      send_frame(PORT_B, 2);
     join
     wait_lines_seen(0, height, 3000, "after BIST");
     repeat (200) @(negedge core_clk);

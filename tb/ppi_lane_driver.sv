@@ -36,8 +36,9 @@ module ppi_lane_driver
 
   // The first word of the earliest lane is at the pins at the first rising
   // edge after the first falling edge that this task waits for. A forced
-  // skew of -1 draws each lane's skew, -2 takes it from lane_skew.
-  task automatic burst(octet_queue_t bytes, int forced_skew = -1);
+  // skew of -1 draws each lane's skew, -2 takes it from lane_skew. Without
+  // close the last word stays driven, so another burst can follow at once.
+  task automatic burst(octet_queue_t bytes, int forced_skew = -1, bit close = 1'b1);
     bit [15:0] lane_word[4][$];
     bit [1:0]  lane_valid[4][$];
     int        skew[4];
@@ -94,12 +95,14 @@ module ppi_lane_driver
         end
       end
     end
-    @(negedge clk);
-    data   <= '0;
-    valid  <= '0;
-    active <= '0;
-    sync   <= '0;
-    stop   <= '1;
+    if (close) begin
+      @(negedge clk);
+      data   <= '0;
+      valid  <= '0;
+      active <= '0;
+      sync   <= '0;
+      stop   <= '1;
+    end
   endtask
 
   task automatic idle(int cycles);
