@@ -8,10 +8,31 @@ DSIRX Design Review
 The architecture plan was reviewed twice, independently of its design and
 from the requirements and the plan alone. Each finding was worked through as
 a concrete case and checked against the plan and the PDK's files. The plan
-was changed as each fix states, and no requirement was eased. The
-specification adds the faults found while it was written.
+was changed as each fix states, and no requirement was eased. Section 4
+adds the faults found while the specification was written, and section 5
+those found while the design was built and its protocol model-checked.
 
-None of the covering tests and runs has been run yet, so every entry is
+The Status column gives what has been run on the present RTL and layouts.
+The runs behind it are listed in the following table.
+
+========================  ==================================  =====================================================
+Check                     Where run                           Result
+========================  ==================================  =====================================================
+testbench, twelve runs    sign-off bench on the RTL           12 of 12 pass. The ``workload`` run gives
+                                                              ``dec_cycles_per_word`` 1.081, ``release_cycles`` 9,
+                                                              ``port_words_lost`` 0, ``bank_write_stalls`` 0.
+Murphi models             ``make model``                      all ten checks pass. The four runs that put back a
+                                                              rejected rule find CE1 to CE4 again.
+crossings check           placed top, run ``top/r05``         13 of 13 items pass
+floorplan rule script     runs ``bank/base`` and ``top/r05``  pass. It failed on ``top/r01`` (a chain ending on a
+                                                              synchronizer's first stage) and on ``top/r02``
+                                                              (utilization 42.2%).
+mutants check             sign-off mutants on the RTL         the run with no mutant passes
+========================  ==================================  =====================================================
+
+The clock tree report at the top, hold slack at both corners on a routed
+database, the own IR script with its ``bist`` case and the BIST run on the
+final netlist have not been run, so the entries that rest on them are
 marked planned. The testbench runs are named ``workload``, ``partial``,
 ``idle``, ``bist``, ``reset_core``, ``reset_porta``, ``reset_portb``,
 ``errors``, ``ulps``, ``porch``, ``collide`` and ``silent`` (a port silent
@@ -23,76 +44,77 @@ in mid-frame).
 The first review covered ordinary operation, limits with errors and mode
 changes, and budgets. Its findings are listed in the following table.
 
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| No.  | Failing case                               | Severity | Fix, or reason for none                    | Covered by             | Status  |
-+======+============================================+==========+============================================+========================+=========+
-| A1   | A packet commit moves the CDC FIFO write   | serious  | The write side holds a binary committed    | crossings check,       | planned |
-|      | pointer by up to 242 entries at one        |          | pointer steady and signals it by a toggle  | workload run           |         |
-|      | word-clock edge. Sent in Gray code,        |          | through a synchronizer. Every crossing bus |                        |         |
-|      | several bits change at once and the core   |          | changes by one bit per source clock or     |                        |         |
-|      | can take a pointer beyond the committed    |          | crosses by handshake.                      |                        |         |
-|      | data.                                      |          |                                            |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| A2   | Port A two lines ahead with a one-line     | serious  | A VSS realigns only its own port. Frames   | Murphi release models, | planned |
-|      | vertical front porch. A's VSS resets the   |          | are released one at a time, and the PPS    | porch run              |         |
-|      | common line count while B's line 1079 is   |          | switch and power-mode changes move to the  |                        |         |
-|      | in flight, so it is stored as line 0 of    |          | release-side frame boundary.               |                        |         |
-|      | the next frame and a slot in banks 0 and 1 |          |                                            |                        |         |
-|      | is never freed.                            |          |                                            |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| A3   | Port B enters ULPS after line 500 in full  | serious  | Loss and VSS records use two reserved FIFO | Murphi release models, | planned |
-|      | load. The release waits for banks 2 and 3, |          | entries. Lines still missing when both     | ulps run               |         |
-|      | banks 0 and 1 fill, FIFO A drops           |          | ports have begun the next frame are        |                        |         |
-|      | everything including the next VSS, and the |          | released lost, and a port entering ULPS    |                        |         |
-|      | decoders wait for a core reset.            |          | has its remaining lines marked lost at the |                        |         |
-|      |                                            |          | other port's pace.                         |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| A4   | A generic short write with a double-bit    | serious  | The line count advances only at an HSS or  | errors run             | planned |
-|      | header error in blanking advances port A's |          | at a second pixel packet without an HSS    |                        |         |
-|      | line count, so slices 0 and 1 show the     |          | between. Losses are merged in one          |                        |         |
-|      | line above slices 2 and 3 for the rest of  |          | pending-loss register that is written as   |                        |         |
-|      | the frame. Two drops in a row with a full  |          | one record.                                |                        |         |
-|      | FIFO lose the second loss record.          |          |                                            |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| A5   | ``ppia_rst_n`` pulsed between lines 400    | serious  | The router keeps each port's expected      | reset_porta and        | planned |
-|      | and 401. Port A restarts its count at 0    |          | line, discards the port's records until    | reset_portb runs       |         |
-|      | and the uncommitted line 401 vanishes      |          | its next VSS and marks its lines lost      |                        |         |
-|      | without a marker, so the release stalls.   |          | meanwhile.                                 |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| A6   | Core reset with both FIFO A pointers at    | serious  | Each CDC FIFO is one reset domain. Either  | reset_core run,        | planned |
-|      | 137. The read pointer clears and the write |          | reset clears both pointers and their       | crossings check        |         |
-|      | pointer does not, so the router parses 137 |          | synchronizers, a handshake holds both      |                        |         |
-|      | stale entries and writes random            |          | sides, and writing resumes at the port's   |                        |         |
-|      | configuration.                             |          | next VSS.                                  |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| A7   | ``bist_start`` during full load. The       | serious  | BIST quiesces the datapath and stops the A | bist run, also on the  | planned |
-|      | router takes March C- data as records,     |          | clock with ``MEN`` low by request and      | final netlist          |         |
-|      | live line tables are overwritten, and      |          | acknowledge before ``BIST_EN`` switches.   |                        |         |
-|      | ``BIST_EN`` switches each two-port macro's |          | Leaving BIST clears the FIFOs and line     |                        |         |
-|      | A clock between two running clocks, which  |          | tables, and reception resumes at each VSS. |                        |         |
-|      | its Liberty does not time.                 |          |                                            |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| A8   | The ``pps_`` pins at the east end of the   | serious  | The PPS pins move to the south edge of the | floorplan rule script  | planned |
-|      | south edge lie under bank 3, which reaches |          | west column, at the west end of the        |                        |         |
-|      | the east edge, so the top cannot reach     |          | decoder group. A 20 um strip is kept east  |                        |         |
-|      | them.                                      |          | of bank 3.                                 |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| A9   | At-speed BIST of all twelve SRAMs draws    | serious  | BIST runs in two passes. The IR script     | own IR script, bist    | planned |
-|      | about 2.8 times a bank's full-load SRAM    |          | also runs the bist activity against the    | case                   |         |
-|      | power, beyond the 1.25 times at which IR   |          | same 24 mV.                                |                        |         |
-|      | drop is signed off.                        |          |                                            |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| A10  | With the CDC SRAMs in one row from the     | minor    | FIFO A's SRAMs sit west of the middle and  | clock tree report at   | planned |
-|      | west edge, ``core_clk`` entering just east |          | FIFO B's east of it. ``core_clk`` enters   | the top                |         |
-|      | of them is 880 um east of the middle and   |          | in the gap between them.                   |                        |         |
-|      | adds about 0.9 mm to the longest top clock |          |                                            |                        |         |
-|      | branch.                                    |          |                                            |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| A11  | SRAM input hold reaches 1.05 ns at the     | minor    | Each SRAM clock pin is taken from an early | hold slack at both     | planned |
-|      | slow corner, so on the register tree every |          | tap about 0.7 ns ahead of the registers    | corners, cell count    |         |
-|      | data, mask and address pin needs a delay   |          | that drive it. The negative input setup    | after CTS              |         |
-|      | cell, up to 544 in a bank.                 |          | gives that time.                           |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| No.  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status       |
++======+==========================================+==========+==========================================+==========================+==============+
+| A1   | A packet commit moves the CDC FIFO write | serious  | The write side holds a binary committed  | crossings check on       | passed       |
+|      | pointer by up to 242 entries at one      |          | pointer steady and signals it by a       | top/r05, workload run    |              |
+|      | word-clock edge. Sent in Gray code,      |          | toggle through a synchronizer. Every     |                          |              |
+|      | several bits change at once and the core |          | crossing bus changes by one bit per      |                          |              |
+|      | can take a pointer beyond the committed  |          | source clock or crosses by handshake.    |                          |              |
+|      | data.                                    |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| A2   | Port A two lines ahead with a one-line   | serious  | A VSS realigns only its own port. Frames | Murphi release models,   | passed       |
+|      | vertical front porch. A's VSS resets the |          | are released one at a time, and the PPS  | porch run                |              |
+|      | common line count while B's line 1079 is |          | switch and power-mode changes move to    |                          |              |
+|      | in flight, so it is stored as line 0 of  |          | the release-side frame boundary.         |                          |              |
+|      | the next frame and a slot in banks 0 and |          |                                          |                          |              |
+|      | 1 is never freed.                        |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| A3   | Port B enters ULPS after line 500 in     | serious  | Loss and VSS records use two reserved    | Murphi release models,   | passed       |
+|      | full load. The release waits for banks 2 |          | FIFO entries. Lines still missing when   | ulps run                 |              |
+|      | and 3, banks 0 and 1 fill, FIFO A drops  |          | both ports have begun the next frame are |                          |              |
+|      | everything including the next VSS, and   |          | released lost, and a port entering ULPS  |                          |              |
+|      | the decoders wait for a core reset.      |          | has its remaining lines marked lost at   |                          |              |
+|      |                                          |          | the other port's pace.                   |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| A4   | A generic short write with a double-bit  | serious  | The line count advances only at an HSS   | errors run               | passed       |
+|      | header error in blanking advances port   |          | or at a second pixel packet without an   |                          |              |
+|      | A's line count, so slices 0 and 1 show   |          | HSS between. Losses are merged in one    |                          |              |
+|      | the line above slices 2 and 3 for the    |          | pending-loss register that is written as |                          |              |
+|      | rest of the frame. Two drops in a row    |          | one record.                              |                          |              |
+|      | with a full FIFO lose the second loss    |          |                                          |                          |              |
+|      | record.                                  |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| A5   | ``ppia_rst_n`` pulsed between lines 400  | serious  | The router keeps each port's expected    | reset_porta and          | passed       |
+|      | and 401. Port A restarts its count at 0  |          | line, discards the port's records until  | reset_portb runs         |              |
+|      | and the uncommitted line 401 vanishes    |          | its next VSS and marks its lines lost    |                          |              |
+|      | without a marker, so the release stalls. |          | meanwhile.                               |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| A6   | Core reset with both FIFO A pointers at  | serious  | Each CDC FIFO is one reset domain.       | reset_core run,          | passed       |
+|      | 137. The read pointer clears and the     |          | Either reset clears both pointers and    | crossings check          |              |
+|      | write pointer does not, so the router    |          | their synchronizers, a handshake holds   |                          |              |
+|      | parses 137 stale entries and writes      |          | both sides, and writing resumes at the   |                          |              |
+|      | random configuration.                    |          | port's next VSS.                         |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| A7   | ``bist_start`` during full load. The     | serious  | BIST holds both port domains in reset,   | bist run, also on the    | RTL passed,  |
+|      | router takes March C- data as records,   |          | whose state keeps the A clock gated with | final netlist            | final        |
+|      | live line tables are overwritten, and    |          | ``MEN`` low, before ``BIST_EN``          |                          | netlist      |
+|      | ``BIST_EN`` switches each two-port       |          | switches. Leaving BIST clears the FIFOs  |                          | planned      |
+|      | macro's A clock between two running      |          | and line tables, and reception resumes   |                          |              |
+|      | clocks, which its Liberty does not time. |          | at each VSS.                             |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| A8   | The ``pps_`` pins at the east end of the | serious  | The PPS pins move to the south edge of   | floorplan rule script on | passed       |
+|      | south edge lie under bank 3, which       |          | the west column, at the west end of the  | bank/base and top/r05    |              |
+|      | reaches the east edge, so the top cannot |          | decoder group. A 20 um strip is kept     |                          |              |
+|      | reach them.                              |          | east of bank 3.                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| A9   | At-speed BIST of all twelve SRAMs draws  | serious  | BIST runs in two passes. The IR script   | own IR script, bist case | planned      |
+|      | about 2.8 times a bank's full-load SRAM  |          | also runs the bist activity against the  |                          |              |
+|      | power, beyond the 1.25 times at which IR |          | same 24 mV.                              |                          |              |
+|      | drop is signed off.                      |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| A10  | With the CDC SRAMs in one row from the   | minor    | FIFO A's SRAMs sit west of the middle    | clock tree report at the | planned      |
+|      | west edge, ``core_clk`` entering just    |          | and FIFO B's east of it. ``core_clk``    | top                      |              |
+|      | east of them is 880 um east of the       |          | enters in the gap between them.          |                          |              |
+|      | middle and adds about 0.9 mm to the      |          |                                          |                          |              |
+|      | longest top clock branch.                |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| A11  | SRAM input hold reaches 1.05 ns at the   | minor    | Each SRAM clock pin is taken from an     | hold slack at both       | planned      |
+|      | slow corner, so on the register tree     |          | early tap about 0.7 ns ahead of the      | corners after routing,   |              |
+|      | every data, mask and address pin needs a |          | registers that drive it. The negative    | cell count after CTS     |              |
+|      | delay cell, up to 544 in a bank.         |          | input setup gives that time.             |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
 
 3 Second Review
 ===============
@@ -101,43 +123,45 @@ The second review was made after the first fixes and worked through port
 silence, low power, resets and BIST. Its findings are listed in the
 following table.
 
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| No.  | Failing case                               | Severity | Fix, or reason for none                    | Covered by             | Status  |
-+======+============================================+==========+============================================+========================+=========+
-| B1   | Port B falls silent in mid-frame without   | serious  | A port's own VSS, or a jump in its line    | silent run, Murphi     | planned |
-|      | ULPS. Banks 0 and 1 fill, FIFO A blocks,   |          | number, marks that port's skipped lines    | release models         |         |
-|      | and the VSS that would free both ports is  |          | lost. VSS records always pass through the  |                        |         |
-|      | stuck behind a blocked line in FIFO A.     |          | reserve entries.                           |                        |         |
-|      | Both ports deadlock.                       |          |                                            |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| B2   | Frame parity derived in each port is       | serious  | Frame numbers are assigned in the core. A  | ulps, reset_porta and  | planned |
-|      | permanently out of step after ULPS or a    |          | port's VSS joins the other port's frame    | reset_portb runs,      |         |
-|      | port reset, so the release pairs lines of  |          | when that port began it within the last    | Murphi release models  |         |
-|      | different frames.                          |          | two lines, otherwise it opens the next     |                        |         |
-|      |                                            |          | frame.                                     |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| B3   | The power mode and chunk size change at    | serious  | Each port takes the chunk size at its own  | partial, idle and ulps | planned |
-|      | the release of line 0, which already       |          | VSS. Banks are clocked on ULPS exit before | runs, Murphi release   |         |
-|      | depends on them, so line 0 is cut with the |          | the port's first record. Low-power entry   | models                 |         |
-|      | old size and its banks may be unclocked.   |          | waits for the frame's last release. Only   |                        |         |
-|      |                                            |          | the PPS switch stays at sof.               |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| B4   | The line count advances at every HSS,      | serious  | The first pixel packet after a VSS is line | porch and workload     | planned |
-|      | including those of vertical blanking, so   |          | 0. HSS packets before it and after the     | runs                   |         |
-|      | line 0 never arrives and every line is     |          | last line leave the count unchanged.       |                        |         |
-|      | numbered by the back porch length.         |          |                                            |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| B5   | A port reset asynchronously clears FIFO    | serious  | The foreign reset is synchronized into the | crossings check,       | planned |
-|      | registers that the running router samples, |          | running side, which blocks its outputs and | reset_porta and        |         |
-|      | so the router can read a metastable        |          | then clears synchronously. A handshake     | reset_portb runs       |         |
-|      | pointer.                                   |          | holds both sides until both are cleared.   |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| B6   | BIST never finishes when a port's word     | serious  | After 64 core cycles without acknowledge   | bist run with a        | planned |
-|      | clock is stopped, because the quiesce      |          | the port is held in reset through BIST.    | stopped word clock     |         |
-|      | acknowledge from that port never comes.    |          | Its reset state keeps the A clock gated    |                        |         |
-|      |                                            |          | and ``MEN`` low, and it counts as          |                        |         |
-|      |                                            |          | acknowledged.                              |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| No.  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status       |
++======+==========================================+==========+==========================================+==========================+==============+
+| B1   | Port B falls silent in mid-frame without | serious  | A port's own VSS, or a jump in its line  | silent run, Murphi       | passed       |
+|      | ULPS. Banks 0 and 1 fill, FIFO A blocks, |          | number, marks that port's skipped lines  | release models           |              |
+|      | and the VSS that would free both ports   |          | lost. VSS records always pass through    |                          |              |
+|      | is stuck behind a blocked line in FIFO   |          | the reserve entries.                     |                          |              |
+|      | A. Both ports deadlock.                  |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| B2   | Frame parity derived in each port is     | serious  | Frame numbers are assigned in the core.  | ulps, reset_porta and    | passed       |
+|      | permanently out of step after ULPS or a  |          | A port's VSS joins the other port's      | reset_portb runs, Murphi |              |
+|      | port reset, so the release pairs lines   |          | frame when that port began it within the | release models           |              |
+|      | of different frames.                     |          | last two lines, otherwise it opens the   |                          |              |
+|      |                                          |          | next frame.                              |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| B3   | The power mode and chunk size change at  | serious  | Each port takes the chunk size at its    | partial, idle and ulps   | passed       |
+|      | the release of line 0, which already     |          | own VSS. Banks are clocked on ULPS exit  | runs, Murphi release     |              |
+|      | depends on them, so line 0 is cut with   |          | before the port's first record. Low-     | models                   |              |
+|      | the old size and its banks may be        |          | power entry waits for the frame's last   |                          |              |
+|      | unclocked.                               |          | release. Only the PPS switch stays at    |                          |              |
+|      |                                          |          | sof.                                     |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| B4   | The line count advances at every HSS,    | serious  | The first pixel packet after a VSS is    | porch and workload runs  | passed       |
+|      | including those of vertical blanking, so |          | line 0. HSS packets before it and after  |                          |              |
+|      | line 0 never arrives and every line is   |          | the last line leave the count unchanged. |                          |              |
+|      | numbered by the back porch length.       |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| B5   | A port reset asynchronously clears FIFO  | serious  | The foreign reset is synchronized into   | crossings check,         | passed       |
+|      | registers that the running router        |          | the running side, which blocks its       | reset_porta and          |              |
+|      | samples, so the router can read a        |          | outputs and then clears synchronously. A | reset_portb runs         |              |
+|      | metastable pointer.                      |          | handshake holds both sides until both    |                          |              |
+|      |                                          |          | are cleared.                             |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| B6   | BIST never finishes when a port's word   | serious  | Every BIST holds both port domains in    | bist run with a stopped  | passed       |
+|      | clock is stopped, because the quiesce    |          | reset, asserted asynchronously, so a     | word clock               |              |
+|      | acknowledge from that port never comes.  |          | stopped word clock cannot hold it up. A  |                          |              |
+|      |                                          |          | port that gives no acknowledge within 64 |                          |              |
+|      |                                          |          | core cycles counts as acknowledged.      |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
 
 4 Faults Found in the Specification
 ===================================
@@ -145,65 +169,132 @@ following table.
 Writing the specification at the ports and registers showed the faults in
 the following table.
 
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| No.  | Failing case                               | Severity | Fix, or reason for none                    | Covered by             | Status  |
-+======+============================================+==========+============================================+========================+=========+
-| C1   | Port B's PPS and port A's PPS are read     | serious  | PPS records are written one at a time,     | collide run            | planned |
-|      | from the two FIFOs at once and interleave  |          | port A's first, so port B's stands.        |                        |         |
-|      | in the pending copy, so the decoders       |          |                                            |                        |         |
-|      | receive a PPS made of both.                |          |                                            |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| C2   | Line 0 is released while a PPS is being    | serious  | The switch takes only a complete PPS and   | collide run            | planned |
-|      | written into the pending copy. The switch  |          | is otherwise deferred to the next frame's  |                        |         |
-|      | copies half a PPS and increments           |          | line 0.                                    |                        |         |
-|      | ``pps_seq``.                               |          |                                            |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| C3   | Port B enters ULPS at the end of a frame   | serious  | Low-power entry also waits until the banks | partial run with ready | planned |
-|      | while decoder 2 holds ready low on the     |          | to be stopped hold no line and have no     | held low at the frame  |         |
-|      | last line. Partial update gates bank 2's   |          | word waiting at their decoder.             | end                    |         |
-|      | clock with ``dec2_valid`` high, and the    |          |                                            |                        |         |
-|      | decoder waits for ever.                    |          |                                            |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| C4   | ``ppia_rst_n`` arrives while the router is | serious  | The core side reads the record in progress | reset_porta and        | planned |
-|      | in the middle of a chunk from FIFO A. The  |          | to its end before it clears.               | reset_portb runs       |         |
-|      | FIFO outputs are blocked, bank 0 receives  |          |                                            |                        |         |
-|      | a chunk without its last beat, the slot    |          |                                            |                        |         |
-|      | never completes and the release stalls.    |          |                                            |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| C5   | Port A leaves ULPS in mid-frame and sends  | serious  | After ULPS exit, as after a port reset, a  | ulps run               | planned |
-|      | line 700 without a VSS while the core      |          | port's records are discarded until its     |                        |         |
-|      | marks port A's line 700 lost at port B's   |          | next VSS.                                  |                        |         |
-|      | pace. The bank receives two entries for    |          |                                            |                        |         |
-|      | one line.                                  |          |                                            |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| C6   | A chunk size write arrives less than the   | minor    | None in logic. The host must send          | porch run              | planned |
-|      | crossing time before a VSS. The port cuts  |          | configuration at least 2 us before the VSS |                        |         |
-|      | packets with the old size while the core   |          | that uses it, and register 0x12 shows the  |                        |         |
-|      | opens the frame with the new one.          |          | values in force. A one-line front porch    |                        |         |
-|      |                                            |          | gives seven times that.                    |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| C7   | An uncorrectable header hits an HSS that   | minor    | None. A header that cannot be decoded      | errors run             | planned |
-|      | shares its burst with the line's pixel     |          | hides the length and type of everything    |                        |         |
-|      | packet, or hits line 0's pixel packet      |          | behind it in the burst, and no rule on the |                        |         |
-|      | before any line was counted. The port      |          | packet stream alone suits hosts that send  |                        |         |
-|      | numbers its remaining lines of the frame   |          | the HSS with the pixel packet and hosts    |                        |         |
-|      | one too low.                               |          | that send it alone. The error is counted,  |                        |         |
-|      |                                            |          | confined to one frame, and the frame's     |                        |         |
-|      |                                            |          | last line is released lost, so the release |                        |         |
-|      |                                            |          | never stalls.                              |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
-| C8   | ``bist_start`` while a decoder is in the   | minor    | None. BIST is a test-time operation, and   | bist run               | planned |
-|      | middle of a line. The line is abandoned    |          | the decoder takes the start of BIST as the |                        |         |
-|      | and the decoder sees valid fall without    |          | end of its line, as DSIRX Integration      |                        |         |
-|      | last.                                      |          | Notes, section 5, requires.                |                        |         |
-+------+--------------------------------------------+----------+--------------------------------------------+------------------------+---------+
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| No.  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status       |
++======+==========================================+==========+==========================================+==========================+==============+
+| C1   | Port B's PPS and port A's PPS are read   | serious  | PPS records are written one at a time,   | collide run              | passed       |
+|      | from the two FIFOs at once and           |          | port A's first, so port B's stands.      |                          |              |
+|      | interleave in the pending copy, so the   |          |                                          |                          |              |
+|      | decoders receive a PPS made of both.     |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| C2   | Line 0 is released while a PPS is being  | serious  | The switch takes only a complete PPS and | none, because the pins   | not covered  |
+|      | written into the pending copy. The       |          | is otherwise deferred to the next        | cannot place the         |              |
+|      | switch copies half a PPS and increments  |          | frame's line 0.                          | collision within a few   |              |
+|      | ``pps_seq``.                             |          |                                          | cycles                   |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| C3   | Port B enters ULPS at the end of a frame | serious  | Low-power entry also waits until the     | partial run with ready   | passed       |
+|      | while decoder 2 holds ready low on the   |          | banks to be stopped hold no line and     | held low at the frame    |              |
+|      | last line. Partial update gates bank 2's |          | have no word waiting at their decoder.   | end                      |              |
+|      | clock with ``dec2_valid`` high, and the  |          |                                          |                          |              |
+|      | decoder waits for ever.                  |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| C4   | ``ppia_rst_n`` arrives while the router  | serious  | The core side reads the record in        | reset_porta and          | passed       |
+|      | is in the middle of a chunk from FIFO A. |          | progress to its end before it clears.    | reset_portb runs         |              |
+|      | The FIFO outputs are blocked, bank 0     |          |                                          |                          |              |
+|      | receives a chunk without its last beat,  |          |                                          |                          |              |
+|      | the slot never completes and the release |          |                                          |                          |              |
+|      | stalls.                                  |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| C5   | Port A leaves ULPS in mid-frame and      | serious  | After ULPS exit, as after a port reset,  | ulps run                 | passed       |
+|      | sends line 700 without a VSS while the   |          | a port's records are discarded until its |                          |              |
+|      | core marks port A's line 700 lost at     |          | next VSS.                                |                          |              |
+|      | port B's pace. The bank receives two     |          |                                          |                          |              |
+|      | entries for one line.                    |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| C6   | A chunk size write arrives less than the | minor    | None in logic. The host must send        | porch and errors runs    | passed       |
+|      | crossing time before a VSS. The port     |          | configuration at least 2 us before the   |                          |              |
+|      | cuts packets with the old size while the |          | VSS that uses it, and register 0x12      |                          |              |
+|      | core opens the frame with the new one.   |          | shows the values in force. A one-line    |                          |              |
+|      |                                          |          | front porch gives seven times that.      |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| C7   | An uncorrectable header hits an HSS that | minor    | None. A header that cannot be decoded    | errors run               | passed       |
+|      | shares its burst with the line's pixel   |          | hides the length and type of everything  |                          |              |
+|      | packet, or hits line 0's pixel packet    |          | behind it in the burst, and no rule on   |                          |              |
+|      | before any line was counted. The port    |          | the packet stream alone suits hosts that |                          |              |
+|      | numbers its remaining lines of the frame |          | send the HSS with the pixel packet and   |                          |              |
+|      | one too low.                             |          | hosts that send it alone. The error is   |                          |              |
+|      |                                          |          | counted, confined to one frame, and the  |                          |              |
+|      |                                          |          | frame's last line is released lost, so   |                          |              |
+|      |                                          |          | the release never stalls.                |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| C8   | ``bist_start`` while a decoder is in the | minor    | None. BIST is a test-time operation, and | bist run                 | passed       |
+|      | middle of a line. The line is abandoned  |          | the decoder takes the start of BIST as   |                          |              |
+|      | and the decoder sees valid fall without  |          | the end of its line, as DSIRX            |                          |              |
+|      | last.                                    |          | Integration Notes, section 5, requires.  |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
 
-5 Checks That Closed
+Finding C2 needs a PPS write and the release of line 0 to meet within a few
+core cycles, which the testbench cannot place from the pins, so no run
+covers it.
+
+5 Faults Found While Building
+=============================
+
+The netlist checks, the first placements of the top and the protocol
+models showed the faults in the following table. Each counterexample (CE)
+is kept in ``make model`` as a run that puts its rejected rule back and
+must find the fault again.
+
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| No.  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status       |
++======+==========================================+==========+==========================================+==========================+==============+
+| E1   | With no mutant inserted, 11 of the 12    | serious  | Each of the three writes loops over the  | mutants check, run with  | passed       |
+|      | testbench runs failed on the netlist     |          | fixed slots with an index compare, which | no mutant                |              |
+|      | that Yosys makes from the RTL, which     |          | leaves no negative-offset part-select in |                          |              |
+|      | released no line. Yosys read a variable- |          | the netlist.                             |                          |              |
+|      | offset part-select on the left of three  |          |                                          |                          |              |
+|      | array writes as a read at a negative     |          |                                          |                          |              |
+|      | offset, so only slot 0 of the frame      |          |                                          |                          |              |
+|      | heights, the pending PPS and the release |          |                                          |                          |              |
+|      | stamps could be written.                 |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| E2   | ``pps_addr`` reaches ``pps_data``        | serious  | ``pps_addr`` is registered at the pins,  | top placement from run   | passed at    |
+|      | through the 1,024 flops of the active    |          | and ``pps_data`` follows its address by  | r03 on, ``pps_data``     | placement    |
+|      | PPS and a 32-to-1 word multiplexer. At   |          | two cycles (DSIRX Ports and Registers,   | checked in every cycle   |              |
+|      | the first placement of the top the path  |          | section 7.3).                            | of every testbench run   |              |
+|      | missed by 1.32 ns, because the PPS flops |          |                                          |                          |              |
+|      | spread over the north band and the pins  |          |                                          |                          |              |
+|      | sit at the south-west corner.            |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| CE1  | Port A is reset right after its line 0   | serious  | Slots are freed strictly in slot order.  | ``make model`` run       | passed       |
+|      | is stored, while decoder 0 still reads   |          | A lost line is freed in its turn, never  | free_order, reset_porta  |              |
+|      | that line. Port A's lines 1 to 3 are     |          | at its release.                          | run                      |              |
+|      | marked lost and their slots freed at     |          |                                          |                          |              |
+|      | their release, so at the next VSS port   |          |                                          |                          |              |
+|      | A's line 0 is written into the slot that |          |                                          |                          |              |
+|      | decoder 0 is reading.                    |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| CE2  | Port B enters ULPS in mid-frame with     | serious  | The router fixes a frame's members when  | ``make model`` run       | passed       |
+|      | partial update allowed. The release unit |          | it opens the frame and passes them to    | frame_members, ulps run  |              |
+|      | drops banks 2 and 3 at the next frame    |          | the release unit.                        |                          |              |
+|      | boundary, but the router has already     |          |                                          |                          |              |
+|      | stored port B's lost marker for line 0   |          |                                          |                          |              |
+|      | of that frame, so banks 2 and 3 run one  |          |                                          |                          |              |
+|      | line off once port B returns.            |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| CE3  | Port A's lost lines in ULPS are marked   | serious  | The lines of a port without traffic are  | ``make model`` run       | passed       |
+|      | two lines behind port B. Port B's lane   |          | marked lost as soon as the other port    | pace_window, ulps run    |              |
+|      | stalls at line 2, and port A's next VSS  |          | has stored them, with no hold-back.      |                          |              |
+|      | joins port B's previous frame, so one    |          |                                          |                          |              |
+|      | released line holds slices of two host   |          |                                          |                          |              |
+|      | frames.                                  |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| CE4  | Decoder 1 holds line 0 while port A's    | serious  | A credit returns only through            | ``make model`` run       | model        |
+|      | next four lines arrive as loss records.  |          | ``slot_free``, after the line has been   | credit_at_release        | passed, no   |
+|      | With the credit returned at release, the |          | read or the lost line freed in its turn. |                          | testbench    |
+|      | router counts the released but unread    |          |                                          |                          | run          |
+|      | line as free, and the fifth write goes   |          |                                          |                          |              |
+|      | into the slot being read.                |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+
+6 Checks That Closed
 ====================
 
 These checks were recomputed and closed without a change: the packet and
 line arithmetic, the worst SRAM conflict (1.5 to 1.7 cycles a word for any
 prefetch depth from 16 to 40), four slots for a skew of two lines, the
 9-cycle release pipeline, an SRAM read data slack of about 1.3 ns, 356
-tracks in the SRAM margins, the port budgets, and a bank utilization of
-about 49% in 870 x 975 um.
+tracks in the SRAM margins, and the port budgets. The review also found a
+bank utilization of about 49% in 870 x 975 um. Placement later gave 55.5%
+in that outline, and the outline was derived again from the placed area
+(DSIRX Specification, section 9.1).

@@ -5,38 +5,50 @@ DSIRX Integration Notes
 1 Design
 ========
 
-``dsirx`` is a hard macro of about 3,900 x 1,480 um (first estimate, fixed at
-RTL freeze) that sits between the north pad ring and the row that holds the
-D-PHY macros and the DSC decoder cluster. It takes two four-lane D-PHY PPI
+``dsirx`` is a hard macro of 3,899.52 x 1,440.18 um that sits between the
+north pad ring and the row that holds the D-PHY macros and the DSC decoder cluster. It takes two four-lane D-PHY PPI
 links on the south edge at the west end and drives four decoder ports on the
 south edge further east. Status, BIST, scan and the core clock are on the
-north edge. The behaviour at the ports and registers is specified in DSIRX
+north edge. The outline is derived on the current RTL and is fixed at RTL
+freeze. The behaviour at the ports and registers is specified in DSIRX
 Ports and Registers, and the implementation in DSIRX Specification.
 
 2 Pins
 ======
 
 Every wide interface is on the south edge, in the order of its neighbour's
-port list. Pins are on Metal2 to Metal5. The edges are given in the
-following table, each from west to east.
+port list. All pins are on Metal2, and signals use Metal2 to Metal5. The
+pins are placed as the following table shows, each edge from west to east.
 
-======  ==================================================  ======================================
-Edge    Pins, west to east                                  Neighbour
-======  ==================================================  ======================================
-south   ``ppia_*``, then ``ppib_*``, each in the PHY         D-PHY macros of ports A and B
-        macro's own order, including its word clock and
-        reset
-south   ``pps_addr``, ``pps_data``, ``pps_seq``              decoder cluster, west end
-south   ``dec0_*`` to ``dec3_*``, each group below its       decoders 0 to 3
-        bank, in the decoder cluster's order
-north   ``scan_*``, ``test_mode``, ``core_rst_n``,           pad ring and chip test logic
-        ``core_clk`` (at the middle), ``reg_*``,
-        ``bist_*``
-======  ==================================================  ======================================
+==============  ================================================================  ==========================
+Edge, place     Pins, west to east                                                Neighbour
+==============  ================================================================  ==========================
+south, west     ``ppia_*``, then ``ppib_*``, each in the PHY macro's order: word  D-PHY macros of ports A
+end             clock, reset, then for lanes 0 to 3 the lane's 16 data bits,      and B
+                byte valids, ``active``, ``sync``, ``ulps_n`` and ``stop``
+south, west     ``pps_addr``, ``pps_data``, ``pps_seq``                           decoder cluster, west end
+end
+south, below    ``dec0_*`` to ``dec3_*`` in the decoder cluster's order           decoders 0 to 3
+the banks       (``line_ready``, ``lost``, ``sof``, ``last``, ``valid``,
+                ``ready``, ``data[0:47]``)
+north, west     ``core_rst_n``, ``test_mode``, ``scan_en``, then ``scan_in`` and  chip reset and test logic
+of FIFO A       ``scan_out`` of chains 0 to 15 (banks 0 and 1) and 32 to 51
+                (the top's own chains) in pairs
+north, middle   ``core_clk``                                                      chip clock
+north, east     ``scan_in`` and ``scan_out`` of chains 16 to 31 (banks 2 and      chip test logic
+of FIFO B       3) in pairs, ``bist_start``, ``bist_done``, ``bist_fail``,
+                ``reg_addr``, ``reg_rdata``
+==============  ================================================================  ==========================
 
-The pin order is generated from the neighbours' port lists. A change in a
-neighbour's order must be fed back before the outline is frozen, because
-the PPI pins are packed into the 340 um at the west end.
+The north pins are split by data flow, so that the chains of each bank
+reach the edge on the side nearest to it. The PPI and PPS pins are placed
+at a pitch of 1.44 um and take the first 324 um of the south edge, and the
+north pins at a pitch of 3.84 um. Each decoder pin lies straight below the
+bank pin that drives it.
+
+The pin order is generated from the neighbours' port lists, which the flow
+reads. A change in a neighbour's order must be fed back before the outline
+is frozen, because the PPI pins are packed into the west end.
 
 3 Clocks and Resets
 ===================
@@ -103,10 +115,15 @@ one-cycle ``line_ready`` pulse for each released line. The decoder must
 capture outputs that are valid 3.4 ns before the next ``core_clk`` edge at
 its inputs, and must drive ``ready`` no later than 3.0 ns after the edge. It
 must accept a ``line_ready`` pulse in any cycle, including while a line is
-still being transferred, with up to four lines waiting. A line with ``lost``
-set carries no words. The decoder cluster reads the active PPS through the
+still being transferred, with up to four lines waiting and the last words
+of one more line still in the port's output registers. A line with ``lost``
+set carries no words. Each decoder must finish a released line within
+about one line time, as DSIRX Ports and Registers, section 10, requires,
+or the ports start to drop lines. The decoder cluster reads the active PPS through the
 ``pps_`` port and detects a new one by the change of ``pps_seq`` at the
-``sof`` of line 0.
+``sof`` of line 0. ``pps_addr`` is registered at the pins, so ``pps_data``
+holds the word addressed two cycles earlier. Both have a budget of 3.0 ns
+against ``core_clk``, as the status and BIST pins have.
 
 A BIST run abandons the lines in release. Each decoder must take the rise of
 ``bist_start`` as the end of its current line and wait for the next ``sof``.
@@ -130,7 +147,10 @@ other pin is involved.
 
 In function and BIST mode ``test_mode`` and ``scan_en`` must be tied to 0 by
 the chip test logic. The 52 scan chains, at most 600 flops each, are shifted
-at 20 MHz on all three clocks. ``bist_start`` starts the memory BIST of all
+at 20 MHz on all three clocks. Each chain ends in an AND gate with
+``scan_en``, so ``scan_out`` reads 0 whenever ``scan_en`` is low and shows
+the chain only in shift. The clock domain of each of the top's chains on
+pins 32 to 51 is given in the scan chain report of the delivered layout. ``bist_start`` starts the memory BIST of all
 twelve SRAMs. The result is ``bist_fail`` when ``bist_done`` is high, and
 ``bist_done`` rises within 10,000 ``core_clk`` cycles. A port whose word
 clock is stopped is held in reset through the BIST and does not hold it up.

@@ -61,7 +61,7 @@ Port                 Dir    Width  Clock          Meaning
 ``test_mode``        in     1      static         1 in scan test, 0 in function and BIST
 ``scan_en``          in     1      static         scan shift enable
 ``scan_in``          in     52     per chain      scan chain inputs
-``scan_out``         out    52     per chain      scan chain outputs
+``scan_out``         out    52     per chain      scan chain outputs, 0 while ``scan_en`` is 0
 ===================  =====  =====  =============  ===============================================
 
 In function and BIST mode ``test_mode`` and ``scan_en`` must be 0.
@@ -74,17 +74,21 @@ the block and may change at any time.
 The 52 scan chains are mapped to the pins as the following table shows. Each
 chain stays in one clock domain and holds at most 600 flops.
 
-=========================  ==========================  =============
-Pins                       Chains                      Clock
-=========================  ==========================  =============
-``scan_in[8k+7:8k]``       bank k, k = 0 to 3          ``core_clk``
-``scan_in[43:32]``         top core logic              ``core_clk``
-``scan_in[47:44]``         port A front end            ``ppia_clk``
-``scan_in[51:48]``         port B front end            ``ppib_clk``
-=========================  ==========================  =============
+=========================  ========================================  ===============================
+Pins                       Chains                                    Clock
+=========================  ========================================  ===============================
+``scan_in[8k+7:8k]``       bank k, k = 0 to 3                        ``core_clk``
+``scan_in[51:32]``         top: 12 core chains, 4 of port A and 4    ``core_clk``, ``ppia_clk``,
+                           of port B                                 ``ppib_clk``
+=========================  ========================================  ===============================
 
-The same indices apply to ``scan_out``. The scan shift clock is 20 MHz on
-all three clocks.
+The same indices apply to ``scan_out``. The top's chains are assigned to
+pins 32 to 51 in the order of their place from west to east, so the clock
+of each of these pins is given by the scan chain report of the layout that
+is delivered. The scan shift clock is 20 MHz on all three clocks.
+
+Each chain ends in an AND gate with ``scan_en``, so ``scan_out`` shows the
+chain only while ``scan_en`` is 1 and is 0 otherwise.
 
 3 Clocks and Resets
 ===================
@@ -137,7 +141,11 @@ its valid low is not part of the burst.
 be skewed against each other by up to 3 word-clock cycles. The front end
 aligns them on their ``sync`` pulses. A burst whose four ``sync`` pulses do
 not all fall within four consecutive cycles is discarded and counted as one
-header error. The burst ends when ``active`` has fallen on every lane.
+header error, and it acts on line numbering as an uncorrectable header
+(section 8). A discarded burst ends once every lane has been active and all
+are idle again, or after four idle cycles if a lane never starts, so a lane
+that starts late does not open a second burst. The burst ends when
+``active`` has fallen on every lane.
 Each port takes a word in every word-clock cycle and has no backpressure.
 
 ``stop`` is not used to frame data. It is shown in the status register only.
@@ -195,12 +203,14 @@ DT       Packet                      Action
 A header with a single-bit error, in the data or in the ECC bits, is
 corrected and counted. A header with an uncorrectable error cannot be
 framed, so the rest of the burst is discarded and counted as one header
-error. Its effect on line numbering is given in section 8.
+error. A header cut by the end of its burst, with fewer than its four bytes,
+counts as uncorrectable. Its effect on line numbering is given in section 8.
 
 A long packet whose CRC does not match is dropped. A packet cut short by the
-end of its burst is also dropped as a CRC error. A pixel packet whose WC is
-not the number of slices per port times the chunk size, or a PPS whose WC is
-not 128, is dropped as malformed. A dropped pixel packet is recorded as a
+end of its burst is also dropped as a CRC error. Blanking and null packets
+are accepted on their header alone, and their CRC is not checked. A pixel
+packet whose WC is not the number of slices per port times the chunk size,
+or a PPS whose WC is not 128, is dropped as malformed. A dropped pixel packet is recorded as a
 lost line (section 6.3).
 
 Every packet is counted exactly once, in the first matching class of the
@@ -249,20 +259,27 @@ room check at the header alone would not do, because the previous line's
 242 entries are still in the FIFO when the next header arrives. A packet is
 committed to the FIFO only when its CRC is good.
 
-A line costs the writer 242 word clocks for 241.25 input words, and a short
-packet that writes a record (VSS, configuration write) or is ignored takes
-one word clock. The port's eight-word input buffer absorbs the difference
-within the limits given in the following table.
+A line costs the writer 242 word clocks for 241.25 input words. A clean
+HSS, HSE, VSE or EoTp costs nothing, because it is taken together with the
+header that follows it. Any other short packet (VSS, configuration write, or
+one that is ignored) takes one word clock of its own. The port's eight-word
+input buffer absorbs the difference within the limits given in the
+following table.
 
-=================================================  =======================================
-Burst content                                      Received whole
-=================================================  =======================================
-pixel packets back to back in one burst            at most 7 (the 8th is dropped as no room)
-short packets back to back in one burst            at most 30 (the rest of the burst is
-                                                   discarded as one header error)
-=================================================  =======================================
+==========================================================  =========================================
+Burst content                                               Received whole
+==========================================================  =========================================
+pixel packets back to back in one burst                     at most 7 (the 8th is dropped as no room)
+short packets other than HSS, HSE, VSE and EoTp, back to    at most 30
+back in one burst
+==========================================================  =========================================
 
-A header that needs correction costs the parser one extra word clock.
+A header that needs correction costs the parser one extra word clock. A
+pixel packet dropped for the buffer level has its words skipped, so the
+buffer drains and the next line is received. When short packets overflow
+the buffer, the stored part of the burst is processed and the rest is
+discarded and counted as one header error, with the line rule of an
+uncorrectable header. A packet cut there also counts as a CRC error.
 Bursts of burst-mode video hold one line each, so neither limit is reached
 in normal operation.
 
@@ -279,7 +296,11 @@ written as one loss record as soon as an entry is free, ahead of any later
 record, and VSS records are never dropped. At most one loss record and one
 VSS record wait at a time. A further loss that cannot be merged while a loss
 record waits is not recorded, and the lines it covers are marked lost by the
-line-jump rule of section 9.2 instead.
+line-jump rule of section 9.2 instead. A pixel packet, PPS or
+configuration write that starts while a loss or VSS record still waits is
+dropped and counted as no room, so the waiting record keeps its place. This
+can happen only after the FIFO was completely full, or in the cycle in which
+the FIFO starts to accept again while a VSS waits.
 
 Each dropped pixel packet with a usable header adds WC / 8, rounded up, to
 the port's words lost counter.
@@ -386,13 +407,24 @@ packet. The next VSS restores the count.
 
 Frames are numbered in the core. The ports send no frame number or parity.
 When the core reads a VSS record from a port, that port joins the other
-port's current frame if the other port's next expected line is 2 or less
-and below H, and that frame has no VSS from this port yet. The second
-condition matters only at a small H, where the other port may already have
-finished its frame. Otherwise this port opens a
-new frame, numbered one above the newest. A port in ULPS has no current
-frame. The slice count, H and the set of active banks of a frame are fixed
-when it is opened.
+port's current frame if all of the following hold:
+
+- it is the newest frame, and this port's banks are active in it,
+- the other port's next expected line in it is 2 or less and below H,
+- it has no VSS from this port yet.
+
+Otherwise this port opens a new frame, numbered one above the newest. The
+limit of H matters only at a small H, where the other port may already have
+finished its frame. A port's current frame is the one its own VSS opened or
+joined. A port that has been reset or has entered ULPS since that VSS has no
+current frame. A port reset does not take back the port's VSS, so after a
+reset its next VSS opens a new frame if its previous VSS is already in the
+newest one. When VSS records of both ports are read together, port A's is
+decided first. A VSS record that is still waiting for its decision when its
+port enters reset or ULPS is dropped.
+
+The slice count, H and the set of active banks of a frame are fixed when it
+is opened. A bank outside that set receives no ``line_ready`` in that frame.
 
 The ports may run up to two lines apart, and no line is lost at that skew.
 After a disturbance, normal pairing resumes at the first frame whose two VSS
@@ -413,8 +445,10 @@ rules:
   frame that the port has not delivered.
 - After a port reset or ULPS entry, that port's records are discarded
   until its next VSS, and its lines of the current frame are marked lost at
-  the pace of the other port. Line L is marked when the other port's record
-  for line L, or a later one, has been read.
+  the pace of the other port. Line L is marked as soon as the other port's
+  record for line L, with all its chunks, or a later record has been read,
+  and at once up to line H-1 when the other port has moved on to a later
+  frame.
 - When both ports have begun frame F+1, every line of frame F still missing
   is marked lost.
 
@@ -440,20 +474,30 @@ and lost at others, for example when only one port lost it.
 The release latency is counted from the cycle in which the last word of the
 line's final chunk is in the CDC FIFO read data register (cycle 0) to the
 cycle in which ``line_ready`` is high at the decoder pins, counting both
-cycles. It is 9 cycles and must never exceed 10. It applies to lines whose
-release is not held by an earlier line, by a frame boundary or by a lost
-marker. Register 0x11 holds the largest value measured.
+cycles. It must never exceed 10.
+
+Register 0x11 holds the largest latency measured. A line is measured only
+when the chunk that completed it in some bank is what released it: that
+bank held no earlier unreleased line, and the line was released in the
+cycle the chunk's completion reached the release unit, not held by an
+earlier line, a frame boundary or another bank. A line completed by a lost
+marker in such a bank is not measured. Every measured line takes exactly 9
+cycles, so register 0x11 reads 0 until the first measured line and 9 from
+then on.
 
 10 Decoder Port
 ===============
 
-A released line is announced by a one-cycle ``line_ready`` pulse. ``sof``
-and ``lost`` are valid only in that cycle. ``sof`` marks line 0 of a frame
-and ``lost`` a line that carries no data. A line that is not lost then
-delivers chunk_size / 6 words (160 at the default size) over ``valid`` and
-``ready``, in order, with ``last`` on the final word. A word is transferred
-at a rising edge at which ``valid`` and ``ready`` are both high. Once
-``valid`` is high, it and ``data`` and ``last`` hold until the transfer.
+A released line is announced by a one-cycle ``line_ready`` pulse, in the
+cycle that section 9.3 counts, whatever the state of the decoder's word
+transfers. ``sof`` marks line 0 of a frame and ``lost`` a line that carries
+no data. Outside reset both are high only in the cycle of a ``line_ready``
+pulse. A line that is not lost then delivers chunk_size / 6 words (160 at
+the default size) over ``valid`` and ``ready``, in order, with ``last`` on
+the final word. A word is transferred at a rising edge at which ``valid``
+and ``ready`` are both high. Once ``valid`` is high, it and ``data`` and
+``last`` hold until the transfer. While ``valid`` is low, ``data`` and
+``last`` are 0.
 ``ready`` may be held low for any time without loss of data already
 released. For the release to keep pace with the ports, every decoder must
 finish a released line within about one line time, so that it never owes
@@ -467,7 +511,10 @@ bytes are little endian in the word, as in the bank.
 
 The ``line_ready`` of the next line may come before the current line's last
 word has been transferred. Its words follow the current line's last word.
-Up to four released lines can wait at a decoder.
+Up to four released lines can wait at a decoder. A line's place in its bank
+is freed once its last word has entered the decoder port's two output
+registers, so one more line, whose last one or two words are still waiting
+for ``ready``, can wait besides the four.
 
 The first word of a line is valid no later than 160 cycles after its
 ``line_ready`` pulse or after the previous line's last transfer, whichever
@@ -516,12 +563,16 @@ A rising edge of ``bist_start`` starts the BIST. It runs in these steps:
    the FIFO's read side acknowledges once it has seen the write side in
    reset and cleared. A port that does not acknowledge within 64 core cycles
    counts as acknowledged, and its bit in register 0x01 is set.
-2. Pass 1 runs March C- on the even SRAM of every bank and both SRAMs of
+2. Once the writes and releases in flight have landed, a few cycles after
+   the start, every line table is cleared, so the decoders stay silent for
+   the rest of the BIST.
+3. Pass 1 runs March C- on the even SRAM of every bank and both SRAMs of
    FIFO A.
-3. Pass 2 runs March C- on the odd SRAM of every bank and both SRAMs of
+4. Pass 2 runs March C- on the odd SRAM of every bank and both SRAMs of
    FIFO B.
-4. The sequence is reversed. Both FIFOs and every line table are cleared.
-5. ``bist_done`` rises, with ``bist_fail`` high if any compare failed.
+5. Both FIFOs and every line table are cleared again, the port resets are
+   released, and ``bist_done`` rises, with ``bist_fail`` high if any compare
+   failed.
 
 ``bist_done`` stays high for at least one cycle and until ``bist_start`` is
 low. ``bist_fail`` keeps its value until the next start. ``bist_done``
@@ -574,6 +625,15 @@ When a FIFO's two sides are in different resets, the reset of one side is
 synchronized into the other, which blocks its outputs and then clears
 itself. Both sides wait until both are cleared. A FIFO whose port clock is
 stopped stays held until that clock runs.
+
+While its FIFO does not accept entries, because of a reset of either side or
+the handshake that follows it, a port parses and counts packets as usual but
+writes nothing, and counts no drop or loss for them. A packet that is being
+written when the FIFO stops accepting goes on in the same way to its end,
+even if the FIFO accepts again meanwhile, and a loss still pending at that
+moment is dropped. A VSS seen while the FIFO does not accept is held and
+written as soon as it accepts. Other records are written only after a VSS
+that follows the FIFO's return.
 
 13.2 First cycle after reset
 ----------------------------
@@ -657,12 +717,26 @@ Address  Register                                     Reset       Cleared by
 0x16     records discarded by the core                0           core
 =======  ===========================================  ==========  ==========
 
-A line is counted in 0x0E once, not once per decoder. Register 0x16 counts
-the records the core discards: lines of H or above, lines below the expected
-line, and the records of a port that waits for its next VSS. The ULPS and
-stop bits of register 0x01 follow the pins through their synchronizers. Register 0x10 counts
-cycles in which a chunk or lost marker waits because a bank it goes to has
-no free line slot. It is 0 when the decoders keep up, as in the workload. Register 0x13 counts frames whose last line has been released.
+A line is counted in 0x0E once, not once per decoder. Registers 0x0E,
+0x0F, 0x11 and 0x13 include a released line in a read whose address is
+presented in the cycle of its ``line_ready`` pulse or later. Register 0x13
+counts frames whose last line has been released. The ULPS and stop bits of
+register 0x01 follow the pins through their synchronizers.
+
+Register 0x10 counts cycles in which a chunk or lost marker waits because a
+bank it goes to has no free line slot. It is 0 when the decoders keep up,
+as in the workload.
+
+Register 0x16 counts the records that the core discards:
+
+- chunk records for a line of H or above, or below the expected line,
+- loss records whose first line is H or above, or whose lines are all
+  below the expected line,
+- chunk, loss, configuration and PPS records of a port that waits for its
+  next VSS.
+
+It counts at most one record a cycle, so discards of both ports in the same
+core cycle count once.
 
 The bits of register 0x01 are given in the following table.
 

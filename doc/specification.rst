@@ -27,7 +27,8 @@ The line sizes follow from the slice format. A slice line is 960 pixels at
 The design is one top level, ``dsirx``, with four instances of the hardened
 partition ``slice_bank`` (``u_bank0`` to ``u_bank3``). The behaviour at the
 ports and registers is specified in DSIRX Ports and Registers. This document
-is the implementation plan.
+is the implementation plan. The RTL is not frozen yet, so the outlines of
+section 9 are derived on the current RTL and will be fixed at RTL freeze.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -58,9 +59,13 @@ limits, and their settings are given in the following table.
 Mode       Clocks                        Case analysis
 =========  ============================  ======================================================
 ``func``   all three at their periods    ``test_mode`` = 0, ``scan_en`` = 0, BIST enables 0
-``shift``  all three at 50 ns (20 MHz)   ``test_mode`` = 1, ``scan_en`` = 1
+``shift``  all three at 50 ns (20 MHz)   ``test_mode`` = 1, ``scan_en`` = 1, resets inactive
 ``bist``   all three at their periods    ``test_mode`` = 0, ``scan_en`` = 0, BIST enables 1
 =========  ============================  ======================================================
+
+The flow leaves ``test_mode`` and ``scan_en`` free, so that the shift paths
+are repaired for hold, and bounds them at 20 ns. Only sign-off applies the
+case analysis.
 
 3 Units and Pipeline
 ====================
@@ -94,6 +99,23 @@ carries only 64 bits x 133.3 MHz = 8.5 Gbit/s. Each FIFO on its own is read
 at 1.42 times its write rate, so it stays near empty while its banks have
 free slots.
 
+The router keeps a table of four frames in flight, each with its member
+ports, its height H and its slice count. A VSS that would open a fifth frame
+waits. The message model, at four lines a frame, never has more than two
+frames open.
+
+The parser aligns the current packet byte to byte 0 of a three-word window
+fed by an eight-word input buffer, and checks one header a word clock with
+one ECC decoder and one CRC engine. A clean HSS, HSE, VSE or EoTp is taken
+together with the header that follows it, so the parser keeps up with a line
+of 241.25 input words in 242 word clocks. The input buffer sets the burst
+limits of DSIRX Ports and Registers, section 6.2.
+
+The PPS read port registers ``pps_addr`` at the pins. The direct path from
+the pins through the 1,024 flops of the active PPS to ``pps_data`` missed by
+1.32 ns at the first placement of the top (run ``top/r01``), because the PPS
+flops spread over the north band while the pins sit at the south-west corner.
+
 3.2 FIFO crossing
 -----------------
 
@@ -105,7 +127,15 @@ handshake are merged into the next one. The read pointer moves by one entry
 a cycle and crosses back in Gray code. Every other bus that crosses a clock
 domain changes by at most one bit per source clock or crosses by such a
 handshake. Configuration values cross from the core to each port by a
-handshake and are taken at the port's VSS.
+handshake and are taken at the port's VSS. The words lost counters cross
+into the core by the same handshake, and the other port counters in Gray
+code.
+
+Every path between a word clock and ``core_clk`` is bounded by one core
+period with clock latency ignored, and has no hold check. One period keeps
+each Gray pointer and held bus within one cycle of the faster clock, and a
+hold check between asynchronous clocks compares edges with no fixed
+relation.
 
 3.3 Release pipeline
 --------------------
@@ -129,6 +159,11 @@ Cycle  Step
 8      ``decoder_port`` ``line_ready`` output register at the pin
 =====  ===============================================================
 
+The compare takes each bank's count of done lines together with its input
+register of cycle 5, so the release register is loaded for cycle 6 without
+a further cycle. One release a cycle is enough, because a bank completes at
+most one line a cycle.
+
 The router and the release unit sit near the middle of the north band, so
 the path to the far bank (bank 3) is about 1.8 mm. The repeater register at
 cycle 2 splits the write path into two hops of about 0.9 mm, and the bank
@@ -138,16 +173,38 @@ kept for a second repeater stage if the routed path to bank 3 needs it.
 3.4 Release protocol check
 --------------------------
 
-The release protocol and this pipeline are model-checked in Murphi before
-their RTL is written, with ``make model`` outside CI. One model covers the
-messages between the ports, the router, the banks and the release unit, and
-treats any message a state does not expect as an error. A second model steps
-the release pipeline cycle by cycle with its tables and only the stalls and
-bypasses stated here. Both run at the smallest size at which requests
-collide (two ports, one bank a port, four slots, frames of four lines) and
-check slot ownership, data, order and deadlock, including lost lines, port
-silence, resets and power-mode changes. The models have not been run yet.
-Their results, and what each leaves out, will be recorded with the runs.
+The release protocol and this pipeline were model-checked in Murphi before
+their RTL was written, with ``make model`` outside CI. A message model
+covers the ports, the router, the banks and the release unit and treats any
+message that a state does not expect as an error. A pipeline model steps the
+release path cycle by cycle with its tables and only the stalls stated here.
+DSIRX Protocol Models gives their sizes, their results and what each leaves
+out.
+
+The last ``make model`` passed all ten checks. Five runs found no error, the
+four runs that put back a rejected rule each found their counterexample
+again (CE1 to CE4), and the run with a budget of 8 cycles failed, so the
+worst release latency is exactly 9. The models settled the rules in the
+following table, which the RTL follows.
+
+=========================================================================  ==========
+Rule                                                                       Found by
+=========================================================================  ==========
+A bank frees its slots strictly in slot order. A lost line is freed in     CE1
+its turn, never at its release.
+The router fixes a frame's member ports when it opens the frame and        CE2
+passes them to the release unit, which takes the frame's banks from that
+record and not from the ULPS state at the frame boundary.
+A port without traffic has line L marked lost as soon as the other port    CE3
+has stored line L, with no hold-back.
+A credit returns only through ``slot_free``, after the line has been       CE4
+read or the lost line freed in its turn.
+=========================================================================  ==========
+
+The message model assumes that decoders drain lines at display pace, so
+that no decoder owes more than two released lines when a host line time
+passes. DSIRX Ports and Registers, section 10, states this as a condition on
+the decoders.
 
 4 Slice Bank
 ============
@@ -177,27 +234,41 @@ Unit                   Function
 Slots are used in turn, 0 to 3. Slot s is in half s[1] of the SRAM of parity
 s[0], so its address is {s[1], word[6:0]}. The picture height is even, so a
 line's parity always matches its slot's. Lines reach a bank strictly in
-order, because the router fills every gap with lost markers. The router
-keeps four credits a bank and spends one on each chunk or lost marker, and
-the bank returns one with ``slot_free`` when a line has been read out or
-released lost.
+order, because the router fills every gap with lost markers. A
+``release_line`` pulse marks the oldest complete slot released.
 
-``PREFETCH_DEPTH`` is a parameter of ``slice_bank`` with its default in the
-package. The top instantiates the bank without an override. 32 entries are
-planned and 16 to 40 are acceptable after trial synthesis. The depth sets
-the longest decoder burst at one word a cycle and moves the bank's size more
-than any other choice.
+The router keeps four credits a bank and spends one on each chunk or lost
+marker. The bank returns one with a ``slot_free`` pulse when the line's last
+word leaves the prefetch FIFO for the output registers of the decoder port,
+not when it is transferred at the pins. A lost line's slot is freed one
+cycle after it becomes the oldest released slot. Slots are freed strictly in
+slot order, so a slot whose line is still being read is never written.
+
+``PREFETCH_DEPTH`` is a parameter of ``slice_bank`` with its default of 32 in
+the package, and the top instantiates the bank without an override. The
+depth sets the longest decoder burst at one word a cycle and moves the
+bank's size more than any other choice. Section 8 gives the trial that set
+it.
+
+Every bank input goes straight into a boundary register, and ``wr_data`` is
+loaded in every cycle without an enable, to meet the input budget of
+section 11.2.
 
 4.2 Write buffer priority
 -------------------------
 
 Writes win an SRAM whenever the write buffer holds 8 or more entries, and
-otherwise reads win. Under write priority one entry drains each cycle, and
-at most one write beat arrives, so the buffer never holds more than 9
-entries and a bank takes a write every core cycle. A read must not pass a
-buffered write to the same address, so the prefetch engine stalls on an
-address hit. This happens when the prefetch starts on a slot that is
-complete while its last words are still buffered.
+otherwise reads win. Under write priority one entry drains each cycle and at
+most one write beat arrives, so the buffer never holds more than 8 entries
+and a bank takes a write every core cycle. A read must not pass a buffered
+write to the same address, so the prefetch engine stalls on an address hit.
+This happens when the prefetch starts on a slot that is complete while its
+last words are still buffered.
+
+The word packer writes up to two 48-bit words a cycle into the prefetch
+FIFO, so the SRAM reads run at 4/3 of the decoder rate and refill the FIFO
+while the decoder takes words. FIFO space is reserved when a read is
+granted, and a read is issued only while two or more entries are free.
 
 4.3 Worst-case SRAM conflict
 ----------------------------
@@ -219,9 +290,15 @@ at most L = 8 cycles. The worst line therefore takes
 
 when the chunk arrives before the prefetch FIFO has filled. With the FIFO
 full at the chunk's arrival, the delay shrinks by the depth, giving
-160 + 120 - 32 + 8 = 256 cycles (1.6 cycles a word) at the planned depth, and
-1.5 to 1.7 cycles a word over the range of 16 to 40. The margin to the limit
-of 2.0 is 32 cycles a line in the worst case.
+160 + 120 - 32 + 8 = 256 cycles (1.6 cycles a word) at a depth of 32. The
+margin to the limit of 2.0 is 32 cycles a line in the worst case.
+
+The bank's unit testbench reached 1.69 cycles a word in this case (line L
+read while the 120-word chunk of line L+2 is written into the same SRAM
+just after its first words), the same at depths of 16, 32 and 40. The same
+shut-out delays the first word of a line by up to about B cycles after its
+``line_ready``, and the unit testbench saw 110. The first-word bound of
+DSIRX Ports and Registers, section 10, covers it.
 
 5 Memories
 ==========
@@ -247,17 +324,19 @@ derate, the register setup and the wire, the read path keeps
 
    7.5 - 0.22 - 1.05 x 5.4 - 0.15 - 0.15 = 1.3 ns
 
-of slack. Input
-hold at the slow corner is up to 1.05 ns (``A_DIN``). Each SRAM clock pin is
-therefore taken from an early tap of its tree, about 0.7 ns ahead of the
-registers that drive it, which leaves about 0.4 ns of hold for the
-clock-to-output time and wire to cover. The macros' input setup is negative,
-so the inputs can give up that time, and the read path gains it.
+of slack. Input hold at the slow corner is up to 1.05 ns (``A_DIN``). Each
+SRAM clock pin is therefore taken from an early tap of its tree, about
+0.7 ns ahead of the registers that drive it, which leaves about 0.4 ns of
+hold for the clock-to-output time and wire to cover. The macros' input setup
+is negative, so the inputs can give up that time, and the read path gains
+it.
 
 BIST uses each macro's own BIST port, selected by its ``BIST_EN`` pin, so the
 functional paths carry no test multiplexer. Clock gates and synchronizers are
 wrapper modules too: ``clock_gate`` on ``sg13g2_slgcp_1``, ``sync_2ff`` and
-``reset_sync``.
+``reset_sync``. The flow and both sign-off configurations read the kit's own
+Liberty of the SRAMs, because the platform's copy gives ``max_capacitance``
+in farads under a picofarad unit.
 
 6 Power Modes and Clock Gating
 ==============================
@@ -274,25 +353,47 @@ partial update  streaming   ULPS       0 and 1        none in FIFO B or banks 2 
 idle            ULPS        ULPS       none           none
 ==============  ==========  =========  =============  ====================================
 
-A mode is entered after the last release of the frame in progress, once the
-ULPS condition holds and the banks to be stopped are empty. It is left on
-ULPS exit, and the port's banks are clocked again before its first record can
-reach them. That takes 8 core cycles (60 ns), while the D-PHY HS entry
-sequence alone puts at least 195 ns between the ULPS exit and the first HS
-burst. The chunk size is taken at each port's own VSS,
-and only the PPS switch happens at the ``sof`` of line 0.
+The router marks a port absent once the port is in ULPS with a policy that
+lets its banks stop, its FIFO is empty, and its lines of every frame it
+belongs to are delivered or marked lost. A mode is entered at a release-side
+frame boundary, once the ports it leaves out are absent and the banks to be
+stopped hold no line. It is left on ULPS exit, and the port's banks are
+clocked again before its first record can reach them, within the time that
+DSIRX Ports and Registers, section 11, gives. The D-PHY HS entry sequence
+alone puts at least 195 ns between the ULPS exit and the first HS burst.
+The chunk size is taken at each port's own VSS, and only the PPS switch
+happens at the ``sof`` of line 0.
 
 Each bank has a root clock gate at its clock entry, driven by ``clk_enable``
-from a register of ``power_ctrl`` on the ungated clock. The top gates each of
-its own units at its root as well, and synthesis maps register enables to
-clock gates, so that at least 92% of flops sit behind a clock gate. An SRAM's
-``MEN`` is low in every cycle without an access.
+from a register of ``power_ctrl`` on the ungated clock. The enable is high
+unless the mode stops the bank, and always while BIST runs. The top gates
+its own units at their roots as the following table shows. Synthesis maps
+register enables to further clock gates, so that at least 92% of flops sit
+behind a clock gate. An SRAM's ``MEN`` is low in every cycle without an
+access.
+
+==========================================  ==============================================================
+Gated units                                 Enable
+==========================================  ==============================================================
+router, release unit, status counters       not idle, BIST running, or a port reset within the last
+                                            64 core cycles
+FIFO A read side                            as above
+FIFO B read side                            full load, BIST running, or a port reset within the last
+                                            64 core cycles
+configuration and PPS                       a configuration or PPS write, the PPS switch, or core reset
+BIST controller                             ``bist_start`` high or BIST running
+==========================================  ==============================================================
+
+The configuration gate is open during core reset so that simulators that
+start every flop at zero still load the reset values. The enables come from
+registers on the ungated clock, except those of the configuration and BIST
+gates, which come from router, release and BIST flops.
 
 Standard-cell power in idle must be at most 15% of full load, and in partial
 update at most 55%. Power is taken from three testbench runs on the final
 netlist: ``workload`` (full load), ``partial`` and ``idle``. In idle the core
-clock still runs to the root gates, the ULPS synchronizers, power control and
-the status port, which is what the 15% must cover.
+clock still runs to the root gates, the ULPS synchronizers, power control
+and the ``reg_rdata`` register, which is what the 15% must cover.
 
 7 Test
 ======
@@ -301,63 +402,111 @@ the status port, which is what the 15% must cover.
 --------
 
 All flops are scan flops. Chains hold at most 600 flops and each stays in one
-clock domain, so no lock-up latch is needed. A bank's chains leave it on its
-own ``scan_in`` and ``scan_out`` ports, and the top brings every chain out to
-its own pins. Clock gates take ``scan_en`` on their test enable. In
-``test_mode`` every SRAM's ``MEN`` and ``BIST_EN`` are held off. The chains
-are sized from the flop estimates in the following table.
+clock domain, so no lock-up latch is needed. The flow stitches the chains
+after global placement, domain by domain in columns from west to east, and
+keeps the two stages of a synchronizer together so that no chain ends on a
+first stage. A bank's chains leave it on its own ``scan_in`` and ``scan_out``
+ports, and the top brings every chain out to its own pins. The RTL passes
+``scan_in`` straight to ``scan_out`` at both levels until the flow stitches
+the chains. Clock gates take ``scan_en`` on their test enable. In
+``test_mode`` every SRAM's ``MEN`` and ``BIST_EN`` are held off.
 
-================  ======  ===============  ================
-Domain            Chains  Flops, estimate  Flops a chain
-================  ======  ===============  ================
-each bank         8       3,100            about 390
-top, core         12      3,500            about 290
-top, port A       4       900              about 225
-top, port B       4       900              about 225
-================  ======  ===============  ================
+Each chain ends in an AND gate with ``scan_en`` ahead of its ``scan_out``
+port buffer, at both levels, so ``scan_out`` is 0 whenever ``scan_en`` is 0.
+Without the gate, a chain ending on a word-clock flop would drive a pin
+timed against ``core_clk``, and a chain ending on the source flop of a
+synchronizer would break the synchronizer structure that the crossings
+check requires.
 
-A bank's flops are mostly the write buffer (16 x 72 = 1,152) and the prefetch
-FIFO (32 x 48 = 1,536). The core's are mostly the two PPS copies
-(2 x 1,024 = 2,048). The 52 chains leave room for each domain to grow by half
-before a chain reaches 600.
+The chains as stitched are given in the following table. The top's 20
+chains are assigned to ``scan_in[51:32]`` in the order of their place from
+west to east, so the domain of each pin is written in the scan chain report
+of each flow run.
+
+================  ======  =====  ===============  =============
+Domain            Chains  Flops  Flops a chain    Run
+================  ======  =====  ===============  =============
+each bank         8       3,637  454 to 455       ``bank/base``
+top, core         12      5,142  428 to 429       ``top/r05``
+top, port A       4       1,672  418              ``top/r05``
+top, port B       4       1,672  417 to 419       ``top/r05``
+================  ======  =====  ===============  =============
+
+A bank's flops are mostly the write buffer (16 x 72 = 1,152) and the
+prefetch FIFO (32 x 48 = 1,536). The core's are mostly the two PPS copies
+(2 x 1,024 = 2,048). The longest chain holds 455 flops, so every domain can
+still grow by almost a third before a chain reaches 600.
 
 7.2 Memory BIST
 ---------------
 
-BIST first quiesces the datapath. Both FIFO write sides go to discard, the
-router stops, and each two-port macro's A clock is gated off with ``MEN`` low,
-by a request and acknowledge in the port domain. A port that does not
-acknowledge within 64 core cycles has a stopped word clock. It is held in
-reset through the BIST, its reset state keeps the A clock gated and ``MEN``
-low, and it counts as acknowledged. Only then do the ``BIST_EN`` pins switch,
-because each two-port macro switches its A clock between the word clock and
-``core_clk`` on that pin and its Liberty has no arc for the switch.
+BIST first quiesces the datapath. The router stops, and both port domains
+are held in reset for the whole BIST. The top ANDs a register of
+``mbist_ctrl`` into each raw port reset ahead of the port's ``reset_sync``,
+so the reset is asserted asynchronously and takes hold even with a stopped
+word clock. A port's reset state keeps its FIFO's A clock gated off with
+``MEN`` low, and the FIFO's read side acknowledges once it has seen the
+write side in reset and cleared itself. A port that gives no acknowledge
+within 64 core cycles counts as acknowledged. Five cycles into the quiesce,
+once every write beat and release in flight has landed, ``table_clear``
+empties every line table, so no decoder reads from an SRAM under test. Only
+then do the ``BIST_EN`` pins switch, because each two-port macro switches
+its A clock between the word clock and ``core_clk`` on that pin and its
+Liberty has no arc for the switch.
 
-BIST runs at 133.3 MHz in two passes: the banks' even SRAMs with FIFO A, then
-the odd SRAMs with FIFO B. March C- takes 10 x 256 = 2,560 operations an
-SRAM, so the two passes take at least 5,120 cycles. Running all twelve SRAMs
-at once would draw about 2.8 times a bank's full-load SRAM power, and IR drop
-is signed off at 1.25 times. Leaving BIST reverses the sequence and clears
-both FIFOs and every line table, and reception resumes at each port's next
+BIST runs at 133.3 MHz in two passes: the banks' even SRAMs with FIFO A,
+then the odd SRAMs with FIFO B. Running all twelve SRAMs at once would draw
+about 2.8 times a bank's full-load SRAM power (an estimate), and IR drop
+is signed off at 1.25 times. March C- runs
+with solid backgrounds of 0 and 1 only, 10 x 256 = 2,560 operations an
+SRAM. The engine compares read data three cycles after the read, behind the
+capture register beside each macro and the register behind the SRAM select,
+and a bank pass takes 2,567 cycles from ``bist_run`` at the bank pin to
+``bist_done`` at the pin. A checkerboard pass would double each pass
+and break the bound on ``bist_done`` in DSIRX Ports and Registers,
+section 12. A macro's ``BIST_EN`` follows ``bist_run`` two cycles late in
+both directions and is held at 0 in ``test_mode``.
+
+Leaving BIST clears both FIFOs and every line table again, releases the
+port resets and raises ``bist_done``. Reception resumes at each port's next
 VSS.
 
 8 Levels and Sizes
 ==================
 
 The two levels are sized as the following table shows. The ceilings are
-locked and are twice the estimates.
+locked at twice the plan's estimates, and the size check of sign-off allows
+1.5 times the ceiling.
 
-=========  ================  ==============================  ===================  ========
-Level      Module            Estimate                        ``cells`` ceiling    IR share
-=========  ================  ==============================  ===================  ========
-top        ``dsirx``         15,000 cells of its own         30,000               1.0%
-partition  ``slice_bank``    14,000 cells                    28,000               0.6%
-=========  ================  ==============================  ===================  ========
+=========  ================  =========================  ======================  ==================  ========
+Level      Module            Estimate                   Synthesized             ``cells`` ceiling   IR share
+=========  ================  =========================  ======================  ==================  ========
+top        ``dsirx``         15,000 cells of its own    37,534 (``top/r05``)    30,000              1.0%
+partition  ``slice_bank``    14,000 cells               13,760 (``bank/base``)  28,000              0.6%
+=========  ================  =========================  ======================  ==================  ========
 
-The block holds about 4 x 14,000 + 15,000 = 71,000 placed cells and twelve
-SRAMs. The estimates assume an average cell of about 23 um² with scan, which
-a bank's mix of scan flops (69 um² for ``sg13g2_sdfrbp_1``) and small gates
-(7 to 18 um²) gives.
+The bank synthesizes to 13,760 cells at a ``PREFETCH_DEPTH`` of 32, and its
+first synthesis (run ``bank/r01``) gave 13,810. The depth was kept at 32
+after a trial synthesis of the bank before the flow's clock-gate mapping,
+which gave the counts in the following table. 32 is the depth nearest the
+plan's 14,000 cells.
+
+=====  ======
+Depth  Cells
+=====  ======
+16     10,832
+32     14,964
+40     16,530
+=====  ======
+
+The top's own logic is 37,534 cells, 2.5 times the estimate and above the
+locked ceiling, although within the 45,000 that the size check allows. Most
+of the excess is in three places. Each of the two packet parsers takes about
+8,400 cells, because it frames packets at any byte offset of an eight-byte
+word in every word clock. The double-buffered PPS holds 2,048 flops, and
+the router tracks frames, credits and lost markers for two ports. Nothing
+was padded or cut to reach a size. With four banks the block holds
+4 x 13,760 + 37,534 = 92,574 synthesized cells and twelve SRAMs.
 
 The IR-drop limit is 2% (24 mV) at 1.25 times full-load power. Static drop
 scales with current, so at the workload's power the limit is
@@ -374,70 +523,99 @@ current locally.
 
 Utilization in a partition is standard-cell area (with scan, clock gates,
 taps and buffers, without fill) over the core area less the macros. The
-partition outline is fixed at RTL freeze for 52% after placement.
+outline is sized for 52% after placement. It is derived here on the current
+RTL and will be fixed at RTL freeze by the same derivation. Every
+utilization and slack below comes from placement or the clock tree, not
+from a routed run, and is an estimate.
 
-The two SRAMs sit back to back across the middle of the bank.
+The two SRAMs sit back to back across the middle of the bank, 1.68 um apart.
 ``u_sram_even`` is mirrored about x with its pins facing north and
 ``u_sram_odd`` is unrotated with its pins facing south. The north band holds
 the write side and the south band the read side and the decoder port.
-Macros are never rotated by 90 degrees.
+Macros are never rotated by 90 degrees. Keep-outs are 3.78 um around each
+macro and 7.56 um on its pin edge, and rows are cut 3.78 um around the
+macros.
 
-The width is 784.48 um of SRAM plus a margin of about 43 um on each side,
-which gives 870 um. The margins carry the 150 or so signals between the
-bands on Metal2 and Metal4, with 2 x 2 x 43 / 0.48 = about 356 tracks.
+The width is 784.48 um of SRAM plus a margin of about 42.6 um on each side,
+which gives 869.76 um. The margins carry the 150 or so signals between the
+bands on Metal2 and Metal4, with 2 x 2 x 42.6 / 0.48 = about 355 tracks.
 
-The depth follows from the cell area. 14,000 cells of 23 um² are
-322,000 um², which need 619,000 um² at 52%. The two SRAMs with 10 um halos
-take (2 x 118.78 + 20) x 804 = 207,000 um². The sum over a width of 870 um
-is 950 um, and the row grid and boundary rows bring it to 975 um. As a
-check, 870 x 975 = 848,250 um² less 207,000 um² leaves 641,000 um², so the
-estimate places at about 50% before the placer adds its buffers.
+The depth follows from the placed cell area. The plan's outline of
+870 x 975 um gave 55.5% (run ``bank/r02``), with 358,602 um² of standard
+cells. At 52% those need 689,619 um² of free core, and with the two SRAMs
+(186,361 um²) the core needs 875,980 um². At the core width of 860.16 um
+that is 1,018.4 um, which rounds up to 270 rows of 3.78 um. With the core
+inset of 3.78 um the outline is 869.76 x 1,028.16 um, and the bank places
+at 51.9% in run ``bank/base``.
 
 9.2 Die
 -------
 
 The banks sit in one row along the south edge, bank 0 at the west, with
-channels of 20 um between them. The top's own logic takes a column at the
-west end and a band along the north. The first die estimate is
-3,900 x 1,480 um (2.6 to 1).
+channels of 20.16 um between them and a strip of 20.16 um east of bank 3.
+The top's own logic takes a column at the west end and a band along the
+north. The die is 3,899.52 x 1,440.18 um, about 2.7 to 1, with a core inset
+of 9.60 um at the sides and 7.56 um at the top and bottom.
 
-The width is a west column of 320 um, a 20 um channel, four banks of 870 um
-with three 20 um channels between them, and a 20 um strip east of bank 3,
-so 320 + 20 + 3,480 + 60 + 20 = 3,900 um. The depth is a bank of 975 um, a
-20 um channel and a north band of 485 um, so 1,480 um. The band holds the
-four two-port SRAMs (137 um deep) with the router, configuration, release,
-power control, BIST and status logic south of their pins. Its depth is set
-by the outline's aspect ratio rather than by its cell area, and the spare
-area eases the routing of the four write buses.
+The width is fixed by the banks: a west column of 320.64 um, four banks of
+869.76 um with three channels, the strip east of bank 3 and the two insets,
+so 9.60 + 320.64 + 3,479.04 + 60.48 + 20.16 + 9.60 = 3,899.52 um. Bank k is
+placed unrotated at x = 330.24 + 889.92 k um.
+
+The banks stand four rows (15.12 um) above the core's south edge. In run
+``top/r02`` they stood on the edge, and the 216 buffers of the decoder
+ports found no row near their pins, so ``dec1_lost`` and ``dec1_sof``
+missed by 0.89 ns. The north band takes the rest of the depth, 381.78 um.
+Run ``top/r02`` placed 812,603 um² of the top's cells at 42.2% in the first
+estimate of 3,899.52 x 1,485.54 um. At 52% that area needs about
+1.56 mm² of free core, which the taller banks and a core of 377 rows give.
+Run ``top/r05`` places the top at 53.0% in this outline. The top's runs
+read the bank's views after its clock tree and before routing, so their
+figures at the bank pins are estimates too.
 
 The west column holds both port front ends beside the PPI pins and the PPS
-pins east of them. The north band holds FIFO A's SRAM pair west of the die's
-middle and FIFO B's east of it, with their pins facing south. The write
+pins below it. The north band holds the four two-port SRAMs flush with the
+core's north edge, pins facing south, FIFO A's pair west of the die's middle
+and FIFO B's east of it, 10.08 um apart within a pair and 40.32 um apart at
+the middle for ``core_clk``. The router, configuration, release, power
+control, BIST and status logic fill the band south of their pins. The write
 buses enter each bank on its north edge from the band, and each decoder bus
 leaves its bank on the south edge straight to its pins, so no wide bus needs
-a channel between banks. The outline is fixed at RTL freeze from the banks'
-placed area, the 20 um channels and the top's needs.
+a channel between banks.
 
 9.3 Pin order
 -------------
 
 The pins are placed as the following table shows, each edge from west to
-east. Signals use Metal2 to Metal5.
+east, all on Metal2. Signals use Metal2 to Metal5.
 
-======  ==========================================================================
-Edge    Pins, west to east
-======  ==========================================================================
-south   ``ppia_*`` in the PHY macro's order, ``ppib_*`` in the PHY macro's order,
-        ``pps_*``, then ``dec0_*`` to ``dec3_*`` in the decoder cluster's order,
-        each decoder group below its bank
-north   ``scan_*`` and ``test_mode`` west, ``core_rst_n`` and ``core_clk`` at the
-        middle, ``reg_*`` and ``bist_*`` east, supply taps spread along the edge
-======  ==========================================================================
+================  ==========================================================================
+Edge, place       Pins, west to east
+================  ==========================================================================
+south, west       ``ppia_*`` and then ``ppib_*``, each in the PHY macro's order (word
+column            clock, reset, then lanes 0 to 3), then ``pps_addr``, ``pps_data`` and
+                  ``pps_seq``, at a pitch of 1.44 um from the core's west edge
+south, banks      ``dec0_*`` to ``dec3_*`` in the decoder cluster's order, each pin
+                  straight below the bank pin that drives it
+north, west       ``core_rst_n``, ``test_mode``, ``scan_en``, then ``scan_in`` and
+                  ``scan_out`` of chains 0 to 15 and 32 to 51 in pairs, at a pitch of
+                  3.84 um from the core's west edge
+north, middle     ``core_clk``, in the gap between the two FIFO SRAM pairs
+north, east       ``scan_in`` and ``scan_out`` of chains 16 to 31 in pairs, ``bist_start``,
+                  ``bist_done``, ``bist_fail``, ``reg_addr``, ``reg_rdata``, at a pitch of
+                  3.84 um, ending at the core's east edge
+================  ==========================================================================
 
-The south edge holds 2 x 90 PPI signals, 41 PPS signals and 4 x 54 decoder
-signals. The PPI and PPS pins share the 340 um at the west end, which is
-about 700 Metal2 tracks for 221 pins. The pin order is written from the
-neighbours' port lists.
+The north pins are split by data flow. The chains of banks 0 and 1 and the
+top's own chains leave west of FIFO A, and those of banks 2 and 3 east of
+FIFO B, so that each bank's chains stay short. In run ``top/r04`` the
+chains of banks 2 and 3 entered at the north-west corner, and
+``u_bank3/scan_in`` missed by 1.82 ns.
+
+The south edge holds 2 x 92 PPI signals, 41 PPS signals and 4 x 54 decoder
+signals. The 225 PPI and PPS pins take the first 324 um at the west end.
+The pin order is written from the neighbours' port lists, which the flow
+reads, so a change in a neighbour's order is made in those lists.
 
 10 Power Grid and Clock Tree
 ============================
@@ -456,6 +634,10 @@ its own tree below its root gate, with its SRAM clock pins on the early tap
 of section 5. The port clocks enter with their PHY at the south-west and are
 built inside the west column and out to their FIFOs' A clock pins. IHP's
 fanout limit of 8 applies to the trees too.
+
+In run ``bank/base`` the bank's register clock insertion is 1.8 to 2.4 ns at
+the slow corner, a spread of 0.6 ns between registers. The top has not been
+through clock tree synthesis yet.
 
 11 Port Budgets
 ===============
@@ -493,27 +675,37 @@ synchronizes them, with no hold check.
 A bank registers every input and output at its boundary. Its budgets are set
 so that the top's part of each path fits, as the following table shows.
 
-=====================================  =========  ===========  ====================================
-Bank ports                             Direction  Delay        Basis
-=====================================  =========  ===========  ====================================
-``dec_*`` outputs                      output     3.8 ns       top's 3.4 ns plus 0.4 ns pin route
-``dec_ready``                          input      3.4 ns       top's 3.0 ns plus 0.4 ns pin route
-``clk_enable``                         input      4.5 ns       60% for the crossing from the top
-write, release and BIST inputs         input      4.5 ns       60% for the mid-die repeater hop
-``line_done``, ``slot_free``, BIST     output     4.5 ns       60% for the hop to the release unit
-=====================================  =========  ===========  ====================================
+=========================================  =========  ===========  ==========================================
+Bank ports                                 Direction  Delay        Basis
+=========================================  =========  ===========  ==========================================
+``dec_*`` outputs                          output     3.8 ns       top's 3.4 ns plus 0.4 ns pin route
+``dec_ready``                              input      3.4 ns       top's 3.0 ns plus 0.4 ns pin route
+``clk_enable``                             input      4.5 ns       60% for the crossing from the top
+``core_rst_n``, write, release and BIST    input      4.5 ns       60% for the mid-die repeater hop
+inputs
+``line_done``, ``slot_free``, BIST         output     4.5 ns       60% for the hop to the release unit
+``scan_in``                                input      70%          top carries the chain to its own pins
+``scan_out``                               output     70%          as ``scan_in``
+``scan_en``, ``test_mode``                 input      40%
+=========================================  =========  ===========  ==========================================
 
 The ``clk_enable`` budget leaves the top 4.5 - 0.4 = 4.1 ns after the
-clock-to-output time to cross up to 2 mm of die from ``power_ctrl``, and leaves the bank
-7.5 - 4.5 - 0.22 = 2.8 ns to reach the gate at its clock entry, against a
-setup of about 0.3 ns.
+clock-to-output time to cross up to 2 mm of die from ``power_ctrl``, and
+leaves the bank 7.5 - 4.5 - 0.22 = 2.8 ns to reach the gate at its clock
+entry, against a setup of about 0.3 ns.
+
+The scan data budgets are 5.25 ns in ``func`` and ``bist`` and 35 ns in
+``shift``. The top carries a bank's chains up to about 1 mm to its north
+pins and keeps 40% at those pins, so the bank keeps only the short remainder
+from its pin to the first flop and from the last flop through the
+``scan_en`` gate to its pin.
 
 12 Sign-off Targets
 ===================
 
 ``signoff`` checks each level with its own configuration, which includes
 the locked limits. The bank is run whole first, then the top. The targets
-are listed in the following table. None has been measured yet.
+are listed in the following table.
 
 ======================================================  ======================================
 Target                                                  Value
@@ -541,3 +733,8 @@ gating, SRAM selects, the power ratios, IR drop at 1.25 times, flat timing,
 the scan chains and the floorplan rules. The IR script also runs the
 ``bist`` run's activity against the same 24 mV, because March C- accesses
 an SRAM every cycle.
+
+The four figures are measured on the RTL and meet their limits (DSIRX
+Verification Plan, section 7). Neither level has been routed yet, so
+timing with parasitics, power, IR drop and the sign-off verdict have not
+been measured. The top has only been placed, with ideal clocks.
