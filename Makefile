@@ -32,7 +32,30 @@ model:
 	$(MAKE) -C model
 
 include flow/flow.mk
+include flow/bank_signoff.mk
 include signoff/own.mk
+
+# ---- full rebuild and sign-off of every level (hours, outside CI) ---------
+signoff:
+	$(MAKE) bank-final
+	$(MAKE) bank-views
+	$(MAKE) bank-signoff
+	$(MAKE) top-final BANK_ABSTRACT=6_final
+	$(SIGNOFF) run signoff/dsirx.toml --out build/signoff/dsirx
+	$(MAKE) own-checks
+
+# ---- hand-off views ----------------------------------------------------------
+HANDOFF := build/handoff
+
+handoff:
+	mkdir -p $(HANDOFF)
+	$(MAKE) top-final BANK_ABSTRACT=6_final
+	cp $(TOP_WORK)/results/6_final.gds $(TOP_WORK)/results/6_final.v $(HANDOFF)/
+	cp $(TOP_WORK)/results/6_final.spef $(HANDOFF)/
+	cp $(BANK_WORK)/results/6_final.gds $(HANDOFF)/slice_bank.gds
+	cp $(BANK_WORK)/results/6_final.v $(HANDOFF)/slice_bank.v
+	cp $(BANK_FINAL_VIEWS)/* $(HANDOFF)/
+	cp flow/top/dsirx_*.sdc flow/bank/slice_bank_*.sdc flow/pins/*.txt $(HANDOFF)/
 
 clean:
 	rm -rf build/flow build/signoff

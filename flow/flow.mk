@@ -33,7 +33,7 @@ $(TOP_SDC): flow/top/dsirx_interface.sdc
 	touch $@
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-early
-.PHONY: top-synth top-floorplan top-place top-cts top-early floorplan-check layout-picture flow-ci
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early floorplan-check layout-picture flow-ci
 
 # ---- slice bank ------------------------------------------------------------
 bank-synth: $(BANK_SDC)
@@ -83,6 +83,12 @@ top-place: bank-abstract $(TOP_SDC)
 
 top-cts: bank-abstract $(TOP_SDC)
 	$(top_orfs) cts
+
+top-route: bank-abstract $(TOP_SDC)
+	$(top_orfs) route
+
+top-final: bank-abstract $(TOP_SDC)
+	$(top_orfs) finish
 
 top-early: top-place
 	$(SIGNOFF) run signoff/dsirx.toml --early $(TOP_WORK)/results/3_place.odb -D bank_views=$(BANK_VIEWS)
