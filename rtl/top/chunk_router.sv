@@ -100,6 +100,7 @@ module chunk_router
   logic [1:0][LINE_BITS-1:0]  position;
   logic [1:0]                 pps_owner;
   logic [1:0]                 vss_in_open;
+  logic [1:0]                 busy;
   logic [3:0][2:0]            credit;
 
   // ---- per-port decisions ------------------------------------------------
@@ -283,13 +284,39 @@ module chunk_router
                                || state[p] == ST_SKIP
                                || (state[p] == ST_PPS && pps_owner[p]));
 
-    // More entries of the popped record are still to come.
-    assign fifo_busy[p] = (state[p] == ST_DECODE
-                           && ((hdr_kind[p] == REC_CHUNK && hdr_count[p] != 7'd0) || hdr_kind[p] == REC_PPS))
-                          || (state[p] == ST_FILL && fill_kind[p] == FILL_CHUNK)
-                          || state[p] == ST_DATA
-                          || state[p] == ST_SKIP
-                          || state[p] == ST_PPS;
+    // ---- record in progress ----------------------------------------------
+    // The FIFO masks its read valid with this flag while it drains. It is
+    // kept in its own register, loaded with its next value, so the path out
+    // to the FIFO and back into the beat logic starts at a flop.
+    logic header_busy;
+    logic busy_next;
+
+    assign header_busy = (fifo_data[p][63:60] == REC_CHUNK && fifo_data[p][6:0] != 7'd0)
+                         || fifo_data[p][63:60] == REC_PPS;
+
+    always_comb begin
+      busy_next = busy[p];
+      if (run) begin
+        case (state[p])
+          ST_IDLE:          busy_next = fifo_valid[p] && header_busy;
+          ST_DATA, ST_SKIP: busy_next = !(fifo_valid[p] && word_count[p] == 7'd1);
+          ST_PPS:           busy_next = !(pps_beat[p] && word_count[p] == 7'd15);
+          default:          busy_next = busy[p];
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        busy[p] <= 1'b0;
+      end else if (clear) begin
+        busy[p] <= 1'b0;
+      end else begin
+        busy[p] <= busy_next;
+      end
+    end
+
+    assign fifo_busy[p] = busy[p];
 
     // ---- decode ----------------------------------------------------------
     assign loss_end   = {1'b0, hdr_line[p]} + {1'b0, hdr_extra[p]};
@@ -649,22 +676,26 @@ module chunk_router
         bank_valid[k] <= 1'b0;
       end else begin
         bank_valid[k] <= lost_beat || word_beat;
-        if (lost_beat) begin
-          bank_first[k] <= 1'b1;
-          bank_last[k]  <= 1'b1;
-          bank_lost[k]  <= 1'b1;
-          bank_line[k]  <= expected[P][C];
-        end else if (word_beat) begin
+
+        // The beat fields are chosen by the state alone and loaded in every
+        // cycle, because the bank reads them only with the valid bit. This
+        // keeps the FIFO valid, which arrives late, off their selects.
+        if (state[P] == ST_DATA) begin
           bank_first[k] <= first_beat[P];
           bank_last[k]  <= word_count[P] == 7'd1;
           bank_lost[k]  <= 1'b0;
           bank_line[k]  <= hdr_line[P];
+        end else begin
+          bank_first[k] <= 1'b1;
+          bank_last[k]  <= 1'b1;
+          bank_lost[k]  <= 1'b1;
+          bank_line[k]  <= expected[P][C];
         end
       end
     end
 
     always_ff @(posedge clk) begin
-      if (word_beat) begin
+      if (run && state[P] == ST_DATA && hdr_chunk[P] == (C == 1)) begin
         bank_data[k] <= fifo_data[P];
       end
     end

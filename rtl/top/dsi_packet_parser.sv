@@ -41,7 +41,8 @@ module dsi_packet_parser
   localparam int BUFFER_DEPTH = 8;
   localparam int LEVEL_BITS   = $clog2(BUFFER_DEPTH + 1);
   localparam int STORE_DEPTH  = BUFFER_DEPTH - 3;
-  localparam int STORE_BITS   = $clog2(STORE_DEPTH);
+  localparam int STORE_SLOTS  = STORE_DEPTH + 1;
+  localparam int STORE_BITS   = $clog2(STORE_SLOTS);
   localparam int COUNT_BITS   = $clog2(STORE_DEPTH + 1);
 
   // Only a header or a chunk header insert can leave the buffer one word
@@ -94,7 +95,7 @@ module dsi_packet_parser
 
   entry_t                slot [3];
   logic [1:0]            slot_count;
-  entry_t                store [STORE_DEPTH];
+  entry_t                store [STORE_SLOTS];
   logic [STORE_BITS-1:0] store_read;
   logic [STORE_BITS-1:0] store_write;
   logic [COUNT_BITS-1:0] store_count;
@@ -130,7 +131,7 @@ module dsi_packet_parser
   logic [LEVEL_BITS-1:0] level;
 
   function automatic logic [STORE_BITS-1:0] next_index(input logic [STORE_BITS-1:0] index);
-    return (index == STORE_BITS'(STORE_DEPTH - 1)) ? '0 : index + STORE_BITS'(1);
+    return (index == STORE_BITS'(STORE_SLOTS - 1)) ? '0 : index + STORE_BITS'(1);
   endfunction
 
   // A burst error is stored as an entry without bytes, so it is handled in
@@ -141,14 +142,49 @@ module dsi_packet_parser
   assign remaining    = slot_count - pop;
   assign from_store   = (store_count != '0);
   assign refill       = (remaining != 2'd3) & (from_store | arriving);
-  assign refill_entry = from_store ? store[store_read] : incoming;
   assign store_kept   = store_count - COUNT_BITS'(refill & from_store);
   assign to_store     = arriving & !(refill & !from_store) & (store_kept != COUNT_BITS'(STORE_DEPTH));
   assign overflow     = arriving & !(refill & !from_store) & (store_kept == COUNT_BITS'(STORE_DEPTH));
-  assign store_newest = (store_write == '0) ? STORE_BITS'(STORE_DEPTH - 1) : store_write - STORE_BITS'(1);
+  assign store_newest = (store_write == '0) ? STORE_BITS'(STORE_SLOTS - 1) : store_write - STORE_BITS'(1);
   assign write_last   = arriving & !overflow & incoming[LAST];
   assign mark_last    = overflow & !store[store_newest][LAST];
   assign lasts_out    = 2'((pop != 2'd0) & slot[0][LAST]) + 2'((pop == 2'd2) & slot[1][LAST]);
+
+  // Refill select
+  // The refill source is held one-hot in registers, so no pointer decode
+  // lies between the store and the window.
+  logic [STORE_SLOTS:0]  pick;
+  logic [STORE_SLOTS:0]  pick_next;
+  logic [STORE_BITS-1:0] store_read_next;
+  logic [COUNT_BITS-1:0] store_count_next;
+
+  assign store_read_next  = (refill & from_store) ? next_index(store_read) : store_read;
+  assign store_count_next = store_kept + COUNT_BITS'(to_store);
+
+  always_comb begin
+    for (int entry = 0; entry < STORE_SLOTS; entry++) begin
+      pick_next[entry] = (store_count_next != '0) & (store_read_next == STORE_BITS'(entry));
+    end
+    pick_next[STORE_SLOTS] = (store_count_next == '0);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pick <= (STORE_SLOTS + 1)'(1) << STORE_SLOTS;
+    end else begin
+      pick <= pick_next;
+    end
+  end
+
+  for (genvar bit_index = 0; bit_index < ENTRY_BITS; bit_index++) begin : g_refill
+    logic [STORE_SLOTS:0] source;
+
+    for (genvar entry = 0; entry < STORE_SLOTS; entry++) begin : g_entry
+      assign source[entry] = store[entry][bit_index];
+    end
+    assign source[STORE_SLOTS]     = incoming[bit_index];
+    assign refill_entry[bit_index] = |(source & pick);
+  end
 
   // Window
   always_ff @(posedge clk or negedge rst_n) begin
@@ -172,16 +208,21 @@ module dsi_packet_parser
   // Store
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int index = 0; index < STORE_DEPTH; index++) begin
+      for (int index = 0; index < STORE_SLOTS; index++) begin
         store[index] <= '0;
       end
       store_read  <= '0;
       store_write <= '0;
       store_count <= '0;
     end else begin
-      if (to_store) begin
+      // Every word that comes in is written to the free slot at the write
+      // pointer, and only the pointer waits for the late keep decision. The
+      // slot beyond the store depth keeps that write clear of held words.
+      if (word_valid | burst_error) begin
         store[store_write] <= incoming;
-        store_write        <= next_index(store_write);
+      end
+      if (to_store) begin
+        store_write <= next_index(store_write);
       end
 
       // A full buffer ends the stored burst at its newest word, which then
@@ -191,10 +232,8 @@ module dsi_packet_parser
         store[store_newest][ERROR] <= 1'b1;
       end
 
-      if (refill & from_store) begin
-        store_read <= next_index(store_read);
-      end
-      store_count <= store_kept + COUNT_BITS'(to_store);
+      store_read  <= store_read_next;
+      store_count <= store_count_next;
     end
   end
 
@@ -356,6 +395,8 @@ module dsi_packet_parser
   logic        payload_start;
   logic        chunk_step;
   logic [4:0]  consume;
+  logic [4:0]  consume_step;
+  logic        keep_end_step;
   logic [1:0]  state_next;
   logic [16:0] left_next;
   logic        hold_next;
@@ -422,10 +463,7 @@ module dsi_packet_parser
     x_hss    = 1'b0;
     header   = x_header;
 
-    if (idle) begin
-      // A failed packet end leaves the writer one free cycle for its loss
-      // record.
-    end else if (ending) begin
+    if (ending) begin
       // End of the burst, or a burst error entry
       if (state == STATE_PAYLOAD) begin
         item_kind = ITEM_CUT;
@@ -594,28 +632,65 @@ module dsi_packet_parser
         item_value = '0;
       end
     end
+
+    // A failed packet end leaves the writer one free cycle for its loss
+    // record. The step is dropped here, after it is formed, so the late CRC
+    // verdict only selects between finished results.
+    consume_step  = consume;
+    keep_end_step = keep_end;
+
+    if (idle) begin
+      consume          = '0;
+      state_next       = state;
+      left_next        = left;
+      hold_next        = 1'b0;
+      keep_end         = 1'b0;
+      item_kind        = ITEM_NONE;
+      item_drop        = 1'b0;
+      item_pixel       = 1'b0;
+      item_index       = 1'b0;
+      item_line        = packet_line;
+      item_value       = {(frame_two_chunks ? {frame_chunk_words, 1'b0} : {1'b0, frame_chunk_words}),
+                          1'b0, frame_chunk_words};
+      event_x_accepted = 1'b0;
+      event_accepted   = 1'b0;
+      event_fixed      = 1'b0;
+      event_broken     = 1'b0;
+      event_ignored    = 1'b0;
+      line_next        = line;
+      first_next       = line_first;
+      open_next        = line_open;
+      frame_load       = 1'b0;
+      payload_start    = 1'b0;
+      chunk_step       = 1'b0;
+    end
   end
 
   // ---- buffer position -----------------------------------------------------
-  logic [4:0] reach;
-  logic [3:0] position_next;
-
-  always_comb begin
-    reach = {1'b0, position} + consume;
-    if (ending) begin
-      pop           = keep_end ? 2'd0 : 2'd1;
-      position_next = keep_end ? position : 4'd0;
-    end else if (last0 | (reach < 5'd8)) begin
-      pop           = 2'd0;
-      position_next = reach[3:0];
-    end else if ((reach >= 5'd16) & !last1) begin
-      pop           = 2'd2;
-      position_next = 4'(reach - 5'd16);
+  // Both outcomes are formed and the idle cycle picks one, which keeps the
+  // CRC verdict off the window shift controls.
+  function automatic logic [5:0] advance(input logic [3:0] start, input logic [4:0] step, input logic at_end,
+                                         input logic hold_end, input logic first_last, input logic second_last);
+    logic [4:0] reach;
+    reach = {1'b0, start} + step;
+    if (at_end) begin
+      return hold_end ? {2'd0, start} : {2'd1, 4'd0};
+    end else if (first_last | (reach < 5'd8)) begin
+      return {2'd0, reach[3:0]};
+    end else if ((reach >= 5'd16) & !second_last) begin
+      return {2'd2, 4'(reach - 5'd16)};
     end else begin
-      pop           = 2'd1;
-      position_next = 4'(reach - 5'd8);
+      return {2'd1, 4'(reach - 5'd8)};
     end
-  end
+  endfunction
+
+  logic [3:0] position_next;
+  logic [5:0] advance_step;
+  logic [5:0] advance_idle;
+
+  assign advance_step         = advance(position, consume_step, ending, keep_end_step, last0, last1);
+  assign advance_idle         = advance(position, 5'd0, ending, 1'b0, last0, last1);
+  assign {pop, position_next} = idle ? advance_idle : advance_step;
 
   // ---- configuration -------------------------------------------------------
   always_ff @(posedge clk or negedge rst_n) begin
