@@ -68,3 +68,8 @@ reason = "the flow swaps every flop for its scan twin and stitches the chains af
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
+
+# The bank is tested where it stands, by the top's testbench, whose RTL
+# holds the CDC FIFOs' two-port SRAMs.
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

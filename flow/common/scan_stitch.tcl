@@ -192,8 +192,13 @@ foreach chain $chains bit_entry [lrange $bits 0 [expr {[llength $chains] - 1}]] 
     }
   }
 
-  # Port buffers, as every other port has.
-  set in_net  [odb::dbNet_create $block "${::env(SCAN_IN_PORT)}_$bit"]
+  # Port buffers, as every other port has. The input net keeps the port's
+  # own name, because write_verilog joins an input port only to its
+  # namesake net.
+  set in_net  [odb::dbNet_create $block "$::env(SCAN_IN_PORT)\[$bit\]"]
+  if {$in_net eq "NULL"} {
+    utl::error FLW 916 "net $::env(SCAN_IN_PORT)\[$bit\] still exists after the pass-through was removed"
+  }
   $scan_in connect $in_net
   set in_buffer [odb::dbInst_create $block $buffer_master "scan_input_$bit"]
   [$in_buffer findITerm A] connect $in_net
