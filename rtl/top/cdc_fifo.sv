@@ -99,19 +99,38 @@ module cdc_fifo (
 
   logic [8:0] write_pointer_next;
   logic [8:0] used;
+  logic [8:0] free_now;
+  logic [8:0] free_after_write;
+
+  // ---- write repeater ------------------------------------------------------
+  // The parser interface is registered once here, beside the SRAMs, because
+  // the parser can sit far from the macros. Writes, commits and rewinds all
+  // pass through this stage, so a commit never reaches the read side ahead of
+  // its data.
+  logic        stage_valid;
+  logic        stage_commit;
+  logic        stage_rewind;
+  logic [63:0] stage_data;
 
   assign write_active = write_up & read_up_at_write;
-  assign sram_write   = wr_valid & wr_accept & !test_mode;
+  assign sram_write   = stage_valid & !test_mode;
 
   always_comb begin
-    write_pointer_next = write_pointer + 9'(wr_valid);
-    if (wr_rewind) begin
+    write_pointer_next = write_pointer + 9'(stage_valid);
+    if (stage_rewind) begin
       write_pointer_next = commit_pointer;
     end
   end
 
+  // Free count
+  // The write entering the stage is counted as used, so wr_free is as fresh
+  // as without the stage. A rewind in the stage is credited a cycle late. A
+  // pointer that is not yet reset on the read side can look ahead of the
+  // write pointer for a cycle, so the count is clamped.
   assign read_pointer_at_write = from_gray(read_gray_at_write);
   assign used                  = write_pointer_next - read_pointer_at_write;
+  assign free_now              = used[8] ? 9'd0 : 9'd256 - used;
+  assign free_after_write      = (free_now == 9'd0) ? 9'd0 : free_now - 9'd1;
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
@@ -124,6 +143,9 @@ module cdc_fifo (
       sent_pointer      <= '0;
       request           <= 1'b0;
       sram_clock_enable <= 1'b0;
+      stage_valid       <= 1'b0;
+      stage_commit      <= 1'b0;
+      stage_rewind      <= 1'b0;
     end else begin
       if (!write_up) begin
         write_up <= read_saw_down_at_write;
@@ -144,15 +166,19 @@ module cdc_fifo (
         commit_pointer <= '0;
         sent_pointer   <= '0;
         request        <= 1'b0;
+        stage_valid    <= 1'b0;
+        stage_commit   <= 1'b0;
+        stage_rewind   <= 1'b0;
       end else begin
+        stage_valid   <= wr_valid;
+        stage_commit  <= wr_commit;
+        stage_rewind  <= wr_rewind;
         write_pointer <= write_pointer_next;
-        if (wr_commit) begin
+        if (stage_commit) begin
           commit_pointer <= write_pointer_next;
         end
 
-        // A pointer that is not yet reset on the read side can look ahead of
-        // the write pointer for a cycle, so the count is clamped.
-        wr_free <= used[8] ? 9'd0 : 9'd256 - used;
+        wr_free <= wr_valid ? free_after_write : free_now;
 
         // Commits made while a transfer is in flight go with the next one.
         if ((request == acknowledge_at_write) & (sent_pointer != commit_pointer)) begin
@@ -160,6 +186,13 @@ module cdc_fifo (
           request      <= !request;
         end
       end
+    end
+  end
+
+  // Stage data
+  always_ff @(posedge wr_clk) begin
+    if (wr_valid) begin
+      stage_data <= wr_data;
     end
   end
 
@@ -407,7 +440,7 @@ module cdc_fifo (
     .wr_men    (sram_write),
     .wr_wen    (sram_write),
     .wr_addr   (write_pointer[7:0]),
-    .wr_din    (wr_data[31:0]),
+    .wr_din    (stage_data[31:0]),
     .rd_clk    (rd_clk),
     .rd_men    (sram_read & !test_mode),
     .rd_ren    (sram_read),
@@ -428,7 +461,7 @@ module cdc_fifo (
     .wr_men    (sram_write),
     .wr_wen    (sram_write),
     .wr_addr   (write_pointer[7:0]),
-    .wr_din    (wr_data[63:32]),
+    .wr_din    (stage_data[63:32]),
     .rd_clk    (rd_clk),
     .rd_men    (sram_read & !test_mode),
     .rd_ren    (sram_read),
