@@ -28,6 +28,7 @@ r03        top     placement        -0.99     -5.44       --         --        -
 r04        top     placement        -1.82     -395.39     --         --        --     803,424 (51.3%)     top_r04.rst
 r05        top     placement        -1.14     -36.02      --         --        --     830,055 (53.0%)     top_r05.rst
 r06        top     placement        -1.21     -4.85       --         --        --     837,105 (53.4%)     top_r06.rst
+r07        top     placement        -0.11     -0.11       --         --        --     846,511 (54.0%)     top_r07.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes
