@@ -22,6 +22,9 @@ Run        Level   Stage reached    WNS (ns)  TNS (ns)    Hold (ns)  Overflow  D
 r01        bank    clock tree       +0.02     0.00        +0.05      --        --     354,296 (54.8%)     bank_r01.rst
 r02        bank    clock tree       +0.15     0.00        +0.05      --        --     358,602 (55.5%)     bank_r03.rst
 r03        bank    clock tree       +0.08     0.00        +0.05      --        --     358,502 (51.8%)     bank_r03.rst
+route1     bank    global route     +0.07     0.00        +0.05      6,342     --     424,345 (61.4%)     bank_route.rst
+route8     bank    global route     +0.03     0.00        +0.05      0         --     422,392 (61.0%)     bank_route.rst
+route9     bank    detailed route   -0.55     -8.61       -0.34      0         --     441,600 (63.8%)     bank_route.rst
 r01        top     placement        -2.74     -4,751.23   --         --        --     1,050,680 (54.5%)   top_r01.rst
 r02        top     placement        -1.02     -40.54      --         --        --     812,603 (42.2%)     top_r02.rst
 r03        top     placement        -0.99     -5.44       --         --        --     804,646 (51.3%)     top_r03.rst

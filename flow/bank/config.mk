@@ -78,12 +78,9 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
 # ---- routing and finishing -------------------------------------------------
-# A wire between the bands that starts near the middle of the SRAMs must
-# detour some 400 um to a margin, which the router finds only after more
-# rounds than the stock 30. The kit's decap cells break rule M1.b next to
-# some neighbours, so the rows are filled with plain fill cells only.
+# The kit's decap cells break rule M1.b next to some neighbours, so the rows
+# are filled with plain fill cells only.
 export PRE_GLOBAL_ROUTE_TCL         = $(LEVEL_DIR)/route.tcl
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export POST_GLOBAL_ROUTE_TCL        = $(COMMON_DIR)/route_antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
