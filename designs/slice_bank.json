@@ -58,14 +58,26 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_porta",
+      "+test=reset_portb",
+      "+test=errors",
+      "+test=ulps",
+      "+test=porch",
+      "+test=collide",
+      "+test=silent"
     ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/dsirx_model.sv",
   "macros": [
-    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

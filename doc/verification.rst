@@ -55,8 +55,8 @@ released as 1,080 lost lines, which the bench checks like any other frame,
 and the run's own traffic starts in the second frame.
 
 The picture height is 8 lines in most runs and 6 in ``porch``. The chunk
-size is 960 bytes in ``workload`` and ``partial`` and 240 bytes elsewhere,
-which keeps a line at about 98 core cycles.
+size is 960 bytes in ``workload`` and ``partial``, 24 bytes in ``porch`` and
+240 bytes elsewhere, which keeps a line at about 98 core cycles.
 
 3 Checks in Every Cycle
 =======================
@@ -73,7 +73,8 @@ Signal                                    Check                                 
 ``decN_valid``                            high only for a released line that is not lost   10
 ``decN_valid``                            first word within 16 cycles of ``line_ready``    10
                                           or of the previous line's last transfer
-``decN_line_ready``                       at most four released lines wait                 10
+``decN_line_ready``                       at most four released lines wait, and a fifth    10
+                                          only behind a line already started
 ``decN_*``                                all low while the bank is stopped                11
 ``reg_rdata``                             zero in reset, ID at 0x00, zero at unused        15
                                           addresses, counters below 0x10000 and never
@@ -183,7 +184,10 @@ Run              Scenario and checks                                           C
                  every line's data must come from one host frame.
 ``porch``        One-line vertical front porch and two blank HSS lines         A2, B4, C6
                  before line 0, port A two lines ahead for two frames and
-                 port B two lines ahead for two more.
+                 port B two lines ahead for two more. Lines carry four
+                 words and decoder 0 takes words at 10 %, so bank 0 reads
+                 every waiting line ahead and refills a freed slot while
+                 the next slots still wait to drain.
 ``collide``      Configuration writes from both ports in the same cycle,       C1
                  with port B three word clocks later and with port A three
                  word clocks later, writes to different registers together,
@@ -403,4 +407,55 @@ Number  Place                           Change                            Reason
 106     ``chunk_router.sv:703``         ``cfg_grant[0]`` inverted in the  The address register is loaded from the same header in
                                         address load                      the cycle before the grant, so the write carries the
                                                                           right address.
+======  ==============================  ================================  ==========================================================
+
+9.3 Bank level
+--------------
+
+The slice bank is tested where it stands, as ``u_bank0`` under the
+top-level testbench, with the same twelve runs. Its mutant check draws 30
+mutants over the bank and 20 more in its control logic. The results in the
+following table come from ``signoff run signoff/slice_bank.toml --only
+lock,design,bench,mutants``. The column "workload only" was measured with
+``workload`` as the bank's only run.
+
+=========  ==========  ==============  ==============
+Draw       Bar         Workload only   Caught now
+=========  ==========  ==============  ==============
+all        26 of 30    21              26
+control    14 of 20    12              18
+=========  ==========  ==============  ==============
+
+Listing all twelve runs catches 25 of the all draw and 18 of the control
+draw. Mutant 7 clears the read flag of every slot whenever a slot is freed,
+so the prefetch reads a waiting line a second time. Only ``porch`` catches
+it, because its four-word lines and a decoder 0 at 10 % leave every slot of
+bank 0 read ahead when the freed slot is filled again.
+
+The mutants that no run catches are listed in the following table.
+
+======  ==============================  ================================  ==========================================================
+Number  Place                           Change                            Reason no test catches it
+======  ==============================  ================================  ==========================================================
+0       ``bank_write_buffer.sv:101``    SRAM select bit of the probe      A read finds its words still in the write buffer only
+                                        address stuck at 1                if a line is released before the buffer has written
+                                                                          it. In every run the buffer drains a line's last beats
+                                                                          long before the read of that line reaches them.
+12      ``mbist_engine.sv:140``         first read stage never valid,     The engine compares no read, which matters only with a
+                                        so no read is compared            faulty SRAM. The SRAM models of the testbench do not
+                                                                          fail, and the pass length is unchanged.
+19      ``line_table.sv:124``           prefetch skips a lost line        The prefetch passes a lost line before its release.
+                                        before it is released             A lost line has no words to read, so the decoder sees
+                                                                          the same words in the same order.
+33      ``mbist_engine.sv:54``          end of a downward March element   Bank 0 ends its pass early, but ``bist_done`` waits for
+                                        taken at the first address        the other three banks, whose passes are unchanged, and
+                                                                          a fault-free SRAM passes the shortened March.
+105     ``line_table.sv:160``           ``slot_free`` pulsed by a table   The pulses come with the table clears of BIST, when the
+                                        clear                             router is quiesced and cleared. Catching a surplus
+                                                                          credit needs five lines for bank 0 behind a stalled
+                                                                          decoder right after BIST, which no run builds.
+108     ``prefetch_fifo.sv:100``        second word of a double push      Every line holds a multiple of four words, and the
+                                        not stored in one entry           pointers start at 0 after every clear, so the second
+                                                                          word of a double push falls only in entries 3, 7 and
+                                                                          so on. The drawn entry is not one of them.
 ======  ==============================  ================================  ==========================================================

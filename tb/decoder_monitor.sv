@@ -81,7 +81,10 @@ module decoder_monitor
         line = new(sof === 1'b1, lost === 1'b1, core_cycle);
         observed[INDEX].push_back(line);
         if (!line.lost) open_lines.push_back(line);
-        if (open_lines.size() > 4)
+        // A fifth line may wait behind the last words of a started line,
+        // because the bank frees a slot once those words reach its output
+        // registers.
+        if (open_lines.size() > 5 || (open_lines.size() == 5 && open_lines[0].first_cycle < 0))
           bench_error($sformatf("%s: more than four released lines wait", name()));
       end
 

@@ -1158,9 +1158,13 @@ module dsirx_tb;
   // ---- porches ----------------------------------------------------------------
 
   task automatic run_porch();
-    chunk_div = 10;
+    chunk_div = 1;
     height    = 6;
     set_ready(80);
+
+    // Decoder 0 trails the ports with four-word lines, so its bank holds
+    // every slot read ahead while the freed slot is filled again.
+    ready_percent[0] = 10;
     start_up();
 
     // port A two lines ahead, one-line front porch, two-line back porch
