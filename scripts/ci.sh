@@ -11,9 +11,17 @@ mkdir -p "$log_dir"
 passed=0
 failed=0
 
-# ---- bench and mutants of the top, in the background -----------------------
-signoff run signoff/dsirx.toml --only lock,design,bench,mutants \
-  --out "$log_dir/signoff_function" >"$log_dir/function.log" 2>&1 &
+# ---- bench and mutants of both levels, in the background -------------------
+# The partition is tested where it stands, by the top's testbench.
+(
+  signoff run signoff/dsirx.toml --only lock,design,bench,mutants \
+    --out "$log_dir/signoff_function" >"$log_dir/function.log" 2>&1
+  top_status=$?
+  signoff run signoff/slice_bank.toml --only lock,design,bench,mutants \
+    --out "$log_dir/signoff_bank_function" >"$log_dir/bank_function.log" 2>&1
+  bank_status=$?
+  [ "$top_status" -eq 0 ] && [ "$bank_status" -eq 0 ]
+) &
 function_job=$!
 
 # ---- flow through placement and early sign-off -----------------------------
@@ -39,10 +47,11 @@ if wait "$function_job"; then
   echo "function: PASS"
   passed=$((passed + 1))
 else
-  echo "function: FAIL (see $log_dir/function.log)"
+  echo "function: FAIL (see $log_dir/function.log and $log_dir/bank_function.log)"
   failed=$((failed + 1))
 fi
 grep -E '^(PASS|FAIL|ERROR|OPEN) |^figures|^SIGNOFF' "$log_dir/function.log" | cut -c1-300
+grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' "$log_dir/bank_function.log" | cut -c1-300
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
