@@ -7,7 +7,7 @@
 BANK_RUN      ?= base
 TOP_RUN       ?= base
 BANK_ABSTRACT ?= 4_cts
-FLOW_CORES    := 4
+FLOW_CORES    := 8
 
 BANK_WORK  := build/flow/bank/$(BANK_RUN)
 TOP_WORK   := build/flow/top/$(TOP_RUN)
@@ -19,7 +19,8 @@ orfs = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   RESULTS_DIR=$(CURDIR)/$(2)/results LOG_DIR=$(CURDIR)/$(2)/logs \
   REPORTS_DIR=$(CURDIR)/$(2)/reports OBJECTS_DIR=$(CURDIR)/$(2)/objects
 
-top_orfs = $(call orfs,top,$(TOP_WORK)) BANK_VIEWS=$(CURDIR)/$(BANK_VIEWS)
+top_orfs = $(call orfs,top,$(TOP_WORK)) BANK_VIEWS=$(CURDIR)/$(BANK_VIEWS) \
+  BANK_GDS=$(CURDIR)/$(BANK_WORK)/results/6_final.gds
 
 # ORFS follows only the SDC that it is given, so that file is touched
 # whenever the interface constraints that it sources change.
@@ -32,8 +33,8 @@ $(BANK_SDC): flow/bank/slice_bank_interface.sdc
 $(TOP_SDC): flow/top/dsirx_interface.sdc
 	touch $@
 
-.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-route bank-final bank-abstract bank-early
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early floorplan-check layout-picture flow-ci
+.PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-abstract bank-early
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early floorplan-check layout-picture flow-ci
 
 # ---- slice bank ------------------------------------------------------------
 bank-synth: $(BANK_SDC)
@@ -47,6 +48,9 @@ bank-place: $(BANK_SDC)
 
 bank-cts: $(BANK_SDC)
 	$(call orfs,bank,$(BANK_WORK)) cts
+
+bank-grt: $(BANK_SDC)
+	$(call orfs,bank,$(BANK_WORK)) grt
 
 bank-route: $(BANK_SDC)
 	$(call orfs,bank,$(BANK_WORK)) route
@@ -84,6 +88,9 @@ top-place: bank-abstract $(TOP_SDC)
 top-cts: bank-abstract $(TOP_SDC)
 	$(top_orfs) cts
 
+top-grt: bank-abstract $(TOP_SDC)
+	$(top_orfs) grt
+
 top-route: bank-abstract $(TOP_SDC)
 	$(top_orfs) route
 
@@ -92,6 +99,31 @@ top-final: bank-abstract $(TOP_SDC)
 
 top-early: top-place
 	$(SIGNOFF) run signoff/dsirx.toml --early $(TOP_WORK)/results/3_place.odb -D bank_views=$(BANK_VIEWS)
+
+# ---- ECO on a routed run --------------------------------------------------
+# The routed run ECO_FROM is copied into the ECO's own run folder, repaired
+# there on its extracted wires and finished again.
+ECO_FROM         ?= $(BANK_RUN)
+ECO_SETUP_MARGIN ?= 0.02
+ECO_HOLD_MARGIN  ?= 0.03
+
+eco_copy = test -f $(2)/results/5_route.odb || { mkdir -p $(2) && \
+  cp -a $(1)/results $(1)/logs $(1)/reports $(1)/objects $(2)/ && rm -f $(2)/results/6_*; }
+eco_args = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+
+.PHONY: bank-eco top-eco
+bank-eco: $(BANK_SDC)
+	$(call eco_copy,build/flow/bank/$(ECO_FROM),$(BANK_WORK))
+	$(call orfs,bank,$(BANK_WORK)) $(eco_args) run
+	grep -q FLW-0952 $(BANK_WORK)/logs/5_4_eco.log
+	$(call orfs,bank,$(BANK_WORK)) finish
+
+top-eco: bank-abstract $(TOP_SDC)
+	$(call eco_copy,build/flow/top/$(ECO_FROM),$(TOP_WORK))
+	$(top_orfs) $(eco_args) run
+	grep -q FLW-0952 $(TOP_WORK)/logs/5_4_eco.log
+	$(top_orfs) finish
 
 # ---- checks and pictures ---------------------------------------------------
 floorplan-check:

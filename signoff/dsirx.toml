@@ -6,12 +6,14 @@ include = "signoff/dsirx.limits.toml"
 design  = "design.json"
 
 [vars]
-bank_views = "build/flow/bank/base/views/6_final"
+top_run    = "base"
+bank_run   = "base"
+bank_views = "build/flow/bank/$bank_run/views/6_final"
 
 [files]
-synth = "build/flow/top/base/results/1_2_yosys.v"
-odb   = "build/flow/top/base/results/6_final.odb"
-gds   = "build/flow/top/base/results/6_final.gds"
+synth = "build/flow/top/$top_run/results/1_2_yosys.v"
+odb   = "build/flow/top/$top_run/results/6_final.odb"
+gds   = "build/flow/top/$top_run/results/6_final.gds"
 
 # ---- modes -----------------------------------------------------------------
 [[mode]]
@@ -69,7 +71,7 @@ sources.VSS = [["TopMetal2", 397.63, 1428.76], ["TopMetal2", 1173.70, 1428.76], 
 [[macro]]
 name = "slice_bank"
 lef  = "$bank_views/slice_bank.lef"
-gds  = "build/flow/bank/base/results/6_final.gds"
+gds  = "build/flow/bank/$bank_run/results/6_final.gds"
 lib  = { slow = "$bank_views/slice_bank_slow.lib", typical = "$bank_views/slice_bank_typ.lib", fast = "$bank_views/slice_bank_fast.lib" }
 
 [[macro]]

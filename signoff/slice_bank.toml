@@ -5,10 +5,13 @@
 include = "signoff/slice_bank.limits.toml"
 design  = "designs/slice_bank.json"
 
+[vars]
+bank_run = "base"
+
 [files]
-synth = "build/flow/bank/base/results/1_2_yosys.v"
-odb   = "build/flow/bank/base/results/6_final.odb"
-gds   = "build/flow/bank/base/results/6_final.gds"
+synth = "build/flow/bank/$bank_run/results/1_2_yosys.v"
+odb   = "build/flow/bank/$bank_run/results/6_final.odb"
+gds   = "build/flow/bank/$bank_run/results/6_final.gds"
 
 # ---- modes -----------------------------------------------------------------
 [[mode]]

@@ -40,11 +40,12 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 export REMOVE_ABC_BUFFERS     = 1
 
 # ---- floorplan -------------------------------------------------------------
-# The outline holds the two SRAMs back to back across the middle with 43 um
-# margins beside them, and 270 rows for 52% utilization after placement.
-# Core edges sit on the site and track grids.
-export DIE_AREA            = 0 0 869.76 1028.16
-export CORE_AREA           = 4.80 3.78 864.96 1024.38
+# The outline holds the two SRAMs back to back across the middle with 62 um
+# margins beside them, which carry the 250 or so nets between the bands,
+# and 256 rows for 52% utilization after placement. Core edges sit on the
+# site and track grids.
+export DIE_AREA            = 0 0 917.76 975.24
+export CORE_AREA           = 4.80 3.78 912.96 971.46
 export MAKE_TRACKS         = $(COMMON_DIR)/make_tracks.tcl
 export FASTROUTE_TCL       = $(COMMON_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL  = $(COMMON_DIR)/scan_replace.tcl
@@ -69,7 +70,7 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.0
 

@@ -40,10 +40,12 @@ place_macro -macro_name [$even getName] -location [list $x [expr {$middle + $gap
 
 # ---- keep-outs -------------------------------------------------------------
 # A wider keep-out on the pin edge leaves room for the pins' fan-out on
-# Metal2 and Metal3. The gap between the two SRAMs takes no cells.
+# Metal2 and Metal3. The gap between the two SRAMs takes no cells. The
+# margins beside the SRAMs carry the wires between the bands and take no
+# cells either, so each keep-out spans the core's width.
 foreach inst [list $odd $even] south [list $pin_halo $side_halo] north [list $side_halo $pin_halo] {
   set box [$inst getBBox]
   create_blockage -region [list \
-    [expr {[$box xMin] / double($units) - $side_halo}] [expr {[$box yMin] / double($units) - $south}] \
-    [expr {[$box xMax] / double($units) + $side_halo}] [expr {[$box yMax] / double($units) + $north}]]
+    [expr {[$core xMin] / double($units)}] [expr {[$box yMin] / double($units) - $south}] \
+    [expr {[$core xMax] / double($units)}] [expr {[$box yMax] / double($units) + $north}]]
 }

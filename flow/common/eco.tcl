@@ -1,0 +1,85 @@
+# ============================================================================
+# eco.tcl  --  timing repair on a routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# ---- parasitics ------------------------------------------------------------
+# The repair reads the routed wires, extracted as the final report does.
+define_process_corner -ext_model_index 0 X
+remove_fillers
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ---- net signatures --------------------------------------------------------
+# A net is routed again when any of its pins changed cell, master or place.
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [[$iterm getMTerm] getName]]
+  }
+  return [lsort $pins]
+}
+
+set before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set before [$net getName] [net_signature $net]
+}
+
+# ---- repair ----------------------------------------------------------------
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+detailed_placement
+check_placement -verbose
+
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr changed
+}
+utl::info FLW 951 "nets routed again: $changed"
+global_route -end_incremental
+
+# ---- detailed routing and fill ---------------------------------------------
+set_propagated_clock [all_clocks]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
+  -droute_end_iter 64 -verbose 1
+set iterations 0
+while {[check_antennas] && $iterations < 3} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  incr iterations
+}
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+utl::info FLW 952 "ECO database written"
