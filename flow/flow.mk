@@ -109,19 +109,24 @@ ECO_HOLD_MARGIN  ?= 0.03
 
 eco_copy = test -f $(2)/results/5_route.odb || { mkdir -p $(2) && \
   cp -a $(1)/results $(1)/logs $(1)/reports $(1)/objects $(2)/ && rm -f $(2)/results/6_*; }
-eco_args = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-  RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+eco_args = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+eco_extract_args = RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+eco_repair_args  = RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 .PHONY: bank-eco top-eco
 bank-eco: $(BANK_SDC)
 	$(call eco_copy,build/flow/bank/$(ECO_FROM),$(BANK_WORK))
-	$(call orfs,bank,$(BANK_WORK)) $(eco_args) run
+	$(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) run
+	grep -q FLW-0953 $(BANK_WORK)/logs/5_4_eco_extract.log
+	$(call orfs,bank,$(BANK_WORK)) $(eco_args) $(eco_repair_args) run
 	grep -q FLW-0952 $(BANK_WORK)/logs/5_4_eco.log
 	$(call orfs,bank,$(BANK_WORK)) finish
 
 top-eco: bank-abstract $(TOP_SDC)
 	$(call eco_copy,build/flow/top/$(ECO_FROM),$(TOP_WORK))
-	$(top_orfs) $(eco_args) run
+	$(top_orfs) $(eco_extract_args) run
+	grep -q FLW-0953 $(TOP_WORK)/logs/5_4_eco_extract.log
+	$(top_orfs) $(eco_args) $(eco_repair_args) run
 	grep -q FLW-0952 $(TOP_WORK)/logs/5_4_eco.log
 	$(top_orfs) finish
 

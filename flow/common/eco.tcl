@@ -12,10 +12,10 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # ---- parasitics ------------------------------------------------------------
-# The repair reads the routed wires, extracted as the final report does.
-define_process_corner -ext_model_index 0 X
+# The repair reads the routed wires from the SPEF of eco_extract.tcl, which
+# both corners read. The final report extracts the repaired database again.
+read_spef $::env(RESULTS_DIR)/5_eco.spef
 remove_fillers
-extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -77,9 +77,5 @@ if {![design_is_routed]} {
   error "ECO left unrouted nets"
 }
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_worst_slack -max
-report_worst_slack -min
-report_tns
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 utl::info FLW 952 "ECO database written"
