@@ -177,10 +177,10 @@ the following table.
 |      | interleave in the pending copy, so the   |          |                                          |                          |              |
 |      | decoders receive a PPS made of both.     |          |                                          |                          |              |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| C2   | Line 0 is released while a PPS is being  | serious  | The switch takes only a complete PPS and | none, because the pins   | not covered  |
-|      | written into the pending copy. The       |          | is otherwise deferred to the next        | cannot place the         |              |
-|      | switch copies half a PPS and increments  |          | frame's line 0.                          | collision within a few   |              |
-|      | ``pps_seq``.                             |          |                                          | cycles                   |              |
+| C2   | Line 0 is released while a PPS is being  | serious  | The switch takes only a complete PPS and | ``collide`` frames 3 and | passed       |
+|      | written into the pending copy. The       |          | is otherwise deferred to the next        | 4, a PPS sent in the     |              |
+|      | switch copies half a PPS and increments  |          | frame's line 0.                          | burst right behind port  |              |
+|      | ``pps_seq``.                             |          |                                          | A's line 0               |              |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
 | C3   | Port B enters ULPS at the end of a frame | serious  | Low-power entry also waits until the     | partial run with ready   | passed       |
 |      | while decoder 2 holds ready low on the   |          | banks to be stopped hold no line and     | held low at the frame    |              |
@@ -224,8 +224,10 @@ the following table.
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
 
 Finding C2 needs a PPS write and the release of line 0 to meet within a few
-core cycles, which the testbench cannot place from the pins, so no run
-covers it.
+core cycles. Run ``collide`` places them from the pins by sending the PPS
+in the same burst right behind port A's line 0, with an earlier complete
+PPS already pending, so that a switch during the write shows as a mixed PPS
+or a wrong ``pps_seq``.
 
 5 Faults Found While Building
 =============================
@@ -279,10 +281,10 @@ must find the fault again.
 |      | released line holds slices of two host   |          |                                          |                          |              |
 |      | frames.                                  |          |                                          |                          |              |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| CE4  | Decoder 1 holds line 0 while port A's    | serious  | A credit returns only through            | ``make model`` run       | model        |
-|      | next four lines arrive as loss records.  |          | ``slot_free``, after the line has been   | credit_at_release        | passed, no   |
-|      | With the credit returned at release, the |          | read or the lost line freed in its turn. |                          | testbench    |
-|      | router counts the released but unread    |          |                                          |                          | run          |
+| CE4  | Decoder 1 holds line 0 while port A's    | serious  | A credit returns only through            | ``make model`` run       | passed       |
+|      | next four lines arrive as loss records.  |          | ``slot_free``, after the line has been   | credit_at_release,       |              |
+|      | With the credit returned at release, the |          | read or the lost line freed in its turn. | ``errors`` frame 4       |              |
+|      | router counts the released but unread    |          |                                          |                          |              |
 |      | line as free, and the fifth write goes   |          |                                          |                          |              |
 |      | into the slot being read.                |          |                                          |                          |              |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+

@@ -723,9 +723,10 @@ presented in the cycle of its ``line_ready`` pulse or later. Register 0x13
 counts frames whose last line has been released. The ULPS and stop bits of
 register 0x01 follow the pins through their synchronizers.
 
-Register 0x10 counts cycles in which a chunk or lost marker waits because a
-bank it goes to has no free line slot. It is 0 when the decoders keep up,
-as in the workload.
+Register 0x10 counts cycles in which a chunk waits because a bank it goes
+to has no free line slot. A lost marker that waits for a slot is not a bank
+write and is not counted. The register is 0 when the decoders keep up, as
+in the workload.
 
 Register 0x16 counts the records that the core discards:
 

@@ -24,6 +24,18 @@ failed=0
 ) &
 function_job=$!
 
+# ---- line and branch coverage of both levels, in the background ------------
+(
+  signoff run signoff/dsirx.toml --only coverage \
+    --out "$log_dir/signoff_coverage" >"$log_dir/coverage.log" 2>&1
+  top_status=$?
+  signoff run signoff/slice_bank.toml --only coverage \
+    --out "$log_dir/signoff_bank_coverage" >"$log_dir/bank_coverage.log" 2>&1
+  bank_status=$?
+  [ "$top_status" -eq 0 ] && [ "$bank_status" -eq 0 ]
+) &
+coverage_job=$!
+
 # ---- flow through placement and early sign-off -----------------------------
 step() {
   local name=$1
@@ -52,6 +64,17 @@ else
 fi
 grep -E '^(PASS|FAIL|ERROR|OPEN) |^figures|^SIGNOFF' "$log_dir/function.log" | cut -c1-300
 grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' "$log_dir/bank_function.log" | cut -c1-300
+
+# ---- collect the coverage result -------------------------------------------
+echo "---- coverage"
+if wait "$coverage_job"; then
+  echo "coverage: PASS"
+  passed=$((passed + 1))
+else
+  echo "coverage: FAIL (see $log_dir/coverage.log and $log_dir/bank_coverage.log)"
+  failed=$((failed + 1))
+fi
+grep -E '^(PASS|FAIL|ERROR|OPEN) |^SIGNOFF' "$log_dir/coverage.log" "$log_dir/bank_coverage.log" | cut -c1-300
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

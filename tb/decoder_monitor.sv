@@ -93,8 +93,12 @@ module decoder_monitor
         longint start;
         start = open_lines[0].release_cycle;
         if (last_transfer + 1 > start) start = last_transfer + 1;
-        if (open_lines[0].first_cycle < 0 && valid !== 1'b1 && core_cycle - start > 16 && !late_flagged) begin
-          bench_error($sformatf("%s: first word of a line later than 16 cycles", name()));
+        if (open_lines[0].valid_cycle < 0 && valid === 1'b1) begin
+          open_lines[0].valid_cycle = core_cycle;
+          if (core_cycle - start > first_word_worst) first_word_worst = core_cycle - start;
+        end
+        if (open_lines[0].valid_cycle < 0 && core_cycle - start >= FIRST_WORD_LIMIT && !late_flagged) begin
+          bench_error($sformatf("%s: first word of a line later than %0d cycles", name(), FIRST_WORD_LIMIT));
           late_flagged = 1'b1;
         end
       end

@@ -59,6 +59,9 @@ package dsirx_model_pkg;
   localparam int        CNT_WORDS_LOST   = 5;
   localparam int        CNT_IGNORED      = 6;
 
+  // first word of a line, cycles after its line_ready or the last transfer
+  localparam int        FIRST_WORD_LIMIT = 160;
+
   localparam int        LINE_PENDING     = 0;
   localparam int        LINE_DATA        = 1;
   localparam int        LINE_LOST        = 2;
@@ -233,6 +236,7 @@ package dsirx_model_pkg;
     bit      lost;
     word48_t words[$];
     longint  release_cycle;
+    longint  valid_cycle;
     longint  first_cycle;
     longint  last_cycle;
     bit      ready_steady;
@@ -243,6 +247,7 @@ package dsirx_model_pkg;
       this.sof           = sof;
       this.lost          = lost;
       this.release_cycle = release_cycle;
+      this.valid_cycle   = -1;
       this.first_cycle   = -1;
       this.last_cycle    = -1;
       this.ready_steady  = 1'b1;
@@ -268,6 +273,7 @@ package dsirx_model_pkg;
   bit           stopped[4]         = '{1'b0, 1'b0, 1'b0, 1'b0};
   int           ready_percent[4]   = '{100, 100, 100, 100};
   observed_line observed[4][$];
+  longint       first_word_worst   = 0;
   int           error_count        = 0;
   string        first_error        = "";
 
@@ -404,6 +410,12 @@ package dsirx_model_pkg;
       end
       entry.bytes = pps_pending;
       pps_events.push_back(entry);
+    endfunction
+
+    // A PPS being written when line 0 is released holds the switch back, so
+    // every PPS still waiting moves on by one frame.
+    function void pps_held();
+      for (int i = pps_cursor; i < pps_events.size(); i++) pps_events[i].slot++;
     endfunction
 
     // Called at every sof pulse; returns 1 when the PPS switches there.

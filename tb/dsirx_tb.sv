@@ -1083,6 +1083,8 @@ module dsirx_tb;
   endtask
 
   task automatic run_errors();
+    bit [31:0] stalls_before;
+    bit [31:0] stalls_after;
     chunk_div = 10;
     height    = 8;
     set_ready(70);
@@ -1151,6 +1153,37 @@ module dsirx_tb;
     join
     wait_lines_seen(0, height, 3000, "errors frame 3");
     repeat (300) @(negedge core_clk);
+    compare_decoders(1'b0);
+
+    // Frame 4: decoder 1 holds line 0 while port A loses its next four
+    // lines to CRC errors. The loss records must wait for the slot that
+    // decoder 1 is reading, which a credit returned at release would not.
+    // Only lost markers wait here, and register 0x10 counts waiting chunks
+    // alone, so it must not change.
+    read_register(REG_WRITE_STALLS, stalls_before);
+    ready_percent[1] = 0;
+    fork
+      begin
+        send_vss(PORT_A);
+        send_line(PORT_A, 4, 0);
+        for (int line = 1; line < 5; line++) send_bad_line(PORT_A, 4, line);
+        send_line(PORT_A, 4, 5);
+        ready_percent[1] = 70;
+        send_lines(PORT_A, 4, 6, height - 1);
+      end
+      begin
+        wait_lines(PORT_B, 2);
+        send_vss(PORT_B);
+        send_lines(PORT_B, 4, 0, height - 1);
+      end
+    join
+    wait_lines_seen(0, height, 3000, "errors frame 4");
+    repeat (300) @(negedge core_clk);
+    read_register(REG_WRITE_STALLS, stalls_after);
+    $display("%t bank write stalls %0d before frame 4, %0d after", $realtime, stalls_before, stalls_after);
+    if (stalls_after != stalls_before)
+      bench_error($sformatf("register 0x10 rose from %0d to %0d in frame 4, where only lost markers wait",
+                            stalls_before, stalls_after));
     compare_decoders(1'b0);
     check_registers();
   endtask
@@ -1240,7 +1273,32 @@ module dsirx_tb;
       send_frame(PORT_A, 2);
       send_frame(PORT_B, 2);
     join
-    wait_lines_seen(0, 8 + 6, 3000, "collide");
+
+    // PPS in vertical blanking, due at line 0 of frame 3
+    send_one(PORT_A, pps_packet(6, 360, 4));
+    #(1500.0);
+
+    // Port A's line 0 of frame 3 completes the line and carries a PPS in
+    // its burst, so that PPS is being written when line 0 is released. The
+    // switch must wait for frame 4 and then take the newer PPS.
+    model.pps_held();
+    fork
+      send_frame(PORT_B, 3);
+      begin
+        wait_lines(PORT_A, 1);
+        send_vss(PORT_A);
+        send(PORT_A, '{short_packet(DT_HSS), pixel(PORT_A, 3, 0), pps_packet(6, 360, 5)});
+        send_lines(PORT_A, 3, 1, height - 1);
+      end
+    join
+    fork
+      send_frame(PORT_A, 4);
+      begin
+        wait_lines(PORT_B, 1);
+        send_frame(PORT_B, 4);
+      end
+    join
+    wait_lines_seen(0, 8 + 3 * 6, 3000, "collide");
     repeat (200) @(negedge core_clk);
     compare_decoders(1'b0);
     check_registers();
@@ -1427,8 +1485,10 @@ module dsirx_tb;
   // for four line times, so the lost lines behind it must not take its slot.
   // Port B is reset in the middle of its line 4.
   task automatic run_port_reset(int port);
-    int other;
-    int first_lost;
+    int        other;
+    int        first_lost;
+    bit [31:0] stalls_before;
+    bit [31:0] stalls_after;
     discard_free = 1'b1;
     other        = 1 - port;
     first_lost   = port == PORT_A ? 1 : 4;
@@ -1475,6 +1535,44 @@ module dsirx_tb;
     join
     wait_lines_seen(0, 2 * height, 3000, "port reset");
     repeat (200) @(negedge core_clk);
+    compare_decoders(1'b0);
+    check_registers();
+
+    // Frames 3 to 5 with every decoder ready. The reset port runs two lines
+    // ahead into frame 4 and is reset after its line 1 there, while the
+    // other port still sends frame 3. Its lost lines of frame 4 must follow
+    // the other port's records, so no marker waits for a slot.
+    set_ready(100);
+    read_register(REG_WRITE_STALLS, stalls_before);
+    fork
+      begin
+        send_frame(port, 3);
+        send_vss(port);
+        send_lines(port, 4, 0, 1);
+        port_idle(port, 60);
+        model.port_reset(port, 2, 2);
+        forget_registers(1'b0, port == PORT_A, port == PORT_B);
+        pulse_port_reset(port);
+      end
+      begin
+        wait_lines(other, 2);
+        send_frame(other, 3);
+        send_frame(other, 4);
+      end
+    join
+    fork
+      send_frame(port, 5);
+      begin
+        wait_lines(other, 2);
+        send_frame(other, 5);
+      end
+    join
+    wait_lines_seen(0, 3 * height, 3000, "second port reset");
+    repeat (200) @(negedge core_clk);
+    read_register(REG_WRITE_STALLS, stalls_after);
+    if (stalls_after != stalls_before)
+      bench_error($sformatf("bank write stalls rose from %0d to %0d with every decoder ready",
+                            stalls_before, stalls_after));
     compare_decoders(1'b0);
     check_registers();
   endtask
@@ -1606,16 +1704,21 @@ module dsirx_tb;
 
     // Port B wakes up, and reception resumes at the next VSS of each port.
     // Port A trails and loses its last line, which shows whether the release
-    // latency and lost-line tables were cleared at the end of BIST.
+    // latency and lost-line tables were cleared at the end of BIST. Decoder
+    // 0 holds line 0 until port A has sent six lines, so bank 0 must not
+    // take a fifth line on a credit left over from the table clears.
     clock_run[1] = 1'b1;
     repeat (4) @(negedge ppib_clk);
     u_drive_b.exit_ulps();
     repeat (100) @(negedge ppib_clk);
+    ready_percent[0] = 0;
     fork
       begin
         wait_lines(PORT_A, 1);
         send_vss(PORT_A);
-        send_lines(PORT_A, 2, 0, height - 2);
+        send_lines(PORT_A, 2, 0, 5);
+        ready_percent[0] = 80;
+        send_lines(PORT_A, 2, 6, height - 2);
         send_bad_line(PORT_A, 2, height - 1);
       end
       send_frame(PORT_B, 2);
@@ -1635,6 +1738,7 @@ module dsirx_tb;
   // ==========================================================================
 
   task automatic finish_bench();
+    $display("FIGURE first_word_cycles %0d", first_word_worst);
     if (error_count == 0)
       $display("BENCH PASS");
     else
