@@ -41,7 +41,7 @@ signoff:
 	$(MAKE) bank-views
 	$(MAKE) bank-signoff
 	$(MAKE) top-final BANK_ABSTRACT=6_final
-	$(SIGNOFF) run signoff/dsirx.toml -D top_run=$(TOP_RUN) -D bank_run=$(BANK_RUN) --out build/signoff/dsirx
+	$(SIGNOFF) run signoff/dsirx.toml -D top_run=$(TOP_RUN) -D bank_run=$(BANK_RUN) --record --out build/signoff/dsirx
 	$(MAKE) own-checks
 
 # ---- hand-off views ----------------------------------------------------------

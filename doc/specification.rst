@@ -528,25 +528,46 @@ RTL and will be fixed at RTL freeze by the same derivation. Every
 utilization and slack below comes from placement or the clock tree, not
 from a routed run, and is an estimate.
 
-The two SRAMs sit back to back across the middle of the bank, 1.68 um apart.
+The two SRAMs sit back to back across the middle of the bank, 2.52 um apart,
+which keeps the p-well between their n-wells at the 1.8 um of rule NW.b1
+(1.68 um gave 260 markers in run ``bank/r11e``).
 ``u_sram_even`` is mirrored about x with its pins facing north and
 ``u_sram_odd`` is unrotated with its pins facing south. The north band holds
 the write side and the south band the read side and the decoder port.
-Macros are never rotated by 90 degrees. Keep-outs are 3.78 um around each
-macro and 7.56 um on its pin edge, and rows are cut 3.78 um around the
-macros.
+Macros are never rotated by 90 degrees. The keep-outs reach 7.56 um beyond
+each SRAM's pin edge, cover the gap between the two and span the core's
+width, so the margins beside the SRAMs take no cells. Rows are cut 3.78 um
+around the macros.
 
-The width is 784.48 um of SRAM plus a margin of about 42.6 um on each side,
-which gives 869.76 um. The margins carry the 150 or so signals between the
-bands on Metal2 and Metal4, with 2 x 2 x 42.6 / 0.48 = about 355 tracks.
+The SRAMs block Metal1 to Metal4 and carry their supply pins upright on
+Metal4, so no vertical routing layer crosses them. Every net between the
+north and south bands runs through one of the two margins, on Metal2 and
+Metal4. In the placed bank of run ``bank/route1`` about 254 signal nets
+cross. The floorplan rule script counts every net with pins on both sides
+of the band, the clock and test nets included, and finds 333 in the
+placement of run ``bank/route8``. Margins of 37.84 um
+(the outline of run ``bank/r03``) give 2 x 2 x 78 = 312 tracks at the
+0.48 um pitch, 218 after the router's reserve of 30%, and global routing
+overflowed by 6,342 (run ``bank/route1``). Each margin is therefore
+61.84 um, which gives 2 x 2 x 128 = 512 tracks and 358 after the reserve.
+The margins take no cells, because cells there took part of those tracks.
+The core is 784.48 + 2 x 61.84 = 908.16 um wide, and with insets of 4.80 um
+the outline is 917.76 um wide. The SRAMs sit on the 0.48 um grid 0.50 um
+off the middle, so the floorplan rule script requires the narrower
+margin's 2 x 2 x 127 x 0.7 = 355 tracks to hold the crossing nets.
 
-The depth follows from the placed cell area. The plan's outline of
-870 x 975 um gave 55.5% (run ``bank/r02``), with 358,602 um² of standard
-cells. At 52% those need 689,619 um² of free core, and with the two SRAMs
-(186,361 um²) the core needs 875,980 um². At the core width of 860.16 um
-that is 1,018.4 um, which rounds up to 270 rows of 3.78 um. With the core
-inset of 3.78 um the outline is 869.76 x 1,028.16 um, and the bank places
-at 51.9% in run ``bank/base``.
+The depth follows from the placed cell area. Run ``bank/r03`` placed
+358,502 um² of standard cells. At 52% those need 689,427 um² of free core,
+and with the two SRAMs (186,361 um²) the core needs 875,788 um². At the
+core width of 908.16 um that is 964.35 um, which rounds up to 256 rows of
+3.78 um (967.68 um). With the core inset of 3.78 um the outline is
+917.76 x 975.24 um, and the same cells fill 51.8% of its free core of
+692,447 um². The band of SRAMs and keep-outs takes 254.36 um of the depth
+across the whole core, so the cells stand at about 55% in the rows that
+remain. Runs ``bank/route8`` and ``bank/route9`` placed this outline at
+51.8%, and run ``bank/route8`` routed globally without overflow. Run
+``bank/r10`` places it at
+51.8% with the bank's own settings.
 
 9.2 Die
 -------
@@ -554,24 +575,39 @@ at 51.9% in run ``bank/base``.
 The banks sit in one row along the south edge, bank 0 at the west, with
 channels of 20.16 um between them and a strip of 20.16 um east of bank 3.
 The top's own logic takes a column at the west end and a band along the
-north. The die is 3,899.52 x 1,440.18 um, about 2.7 to 1, with a core inset
-of 9.60 um at the sides and 7.56 um at the top and bottom.
+north. The die is 4,091.52 x 1,632.96 um, with a core inset of 9.60 um at
+the sides and 7.56 um at the top and bottom.
 
 The width is fixed by the banks: a west column of 320.64 um, four banks of
-869.76 um with three channels, the strip east of bank 3 and the two insets,
-so 9.60 + 320.64 + 3,479.04 + 60.48 + 20.16 + 9.60 = 3,899.52 um. Bank k is
-placed unrotated at x = 330.24 + 889.92 k um.
+917.76 um with three channels, the strip east of bank 3 and the two insets,
+so 9.60 + 320.64 + 3,671.04 + 60.48 + 20.16 + 9.60 = 4,091.52 um. Bank k is
+placed unrotated at x = 330.24 + 937.92 k um, a pitch of 917.76 + 20.16 um.
 
 The banks stand four rows (15.12 um) above the core's south edge. In run
 ``top/r02`` they stood on the edge, and the 216 buffers of the decoder
 ports found no row near their pins, so ``dec1_lost`` and ``dec1_sof``
-missed by 0.89 ns. The north band takes the rest of the depth, 381.78 um.
-Run ``top/r02`` placed 812,603 um² of the top's cells at 42.2% in the first
-estimate of 3,899.52 x 1,485.54 um. At 52% that area needs about
-1.56 mm² of free core, which the taller banks and a core of 377 rows give.
-Run ``top/r05`` places the top at 53.0% in this outline. The top's runs
-read the bank's views after its clock tree and before routing, so their
-figures at the bank pins are estimates too.
+missed by 0.89 ns. The strip below the banks is blocked for placement
+except for a window below each bank's decoder pins, 24 um wider on each
+side, so that it holds the decoder port buffers. Without the blockage, port
+B's parser spread along the strip under banks 0 and 1 in run ``top/r08``,
+and the clock tree step could not legalize 38 of its cells there. The
+blockage is removed before the clock tree is built, so that the tree's
+buffers can use the strip. The north band takes the rest of the depth. The width is fixed by the
+banks, and the depth makes the die 2.5 times as wide as it is deep, which
+gives 4,091.52 / 2.5 = 1,636.6 um. With the insets of 7.56 um the core
+holds 428 rows (1,617.84 um), so the die is 4,091.52 x 1,632.96 um (2.51 to
+1), with a core of 4,072.32 x 1,617.84 um and a north band 627.48 um deep.
+The top's own cells, 836,785 um² after placement, fill 31.9% of its
+free core of 2,623,151 um² (run ``top/r09``).
+
+A first derivation sized the die for 52% of the top's own cells, which
+gave 364 rows and a die of 4,091.52 x 1,391.04 um (2.94 to 1). Run
+``top/r08`` placed on it at 51.6%, but after its clock tree (7,864 hold
+buffers, 70.0%) global routing stopped with an overflow of 15,542, most of
+it the traffic between the west column and the band's east end, which the
+385.56 um band could not carry and the router pushed over bank 0. The
+deeper band of the 2.5 to 1 die carries that traffic. The partitions keep
+their 52%, and only the top's own area is less dense.
 
 The west column holds both port front ends beside the PPI pins and the PPS
 pins below it. The north band holds the four two-port SRAMs flush with the

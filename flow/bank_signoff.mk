@@ -29,4 +29,4 @@ $(BANK_FINAL_VIEWS)/slice_bank_%.lib: $(BANK_WORK)/results/6_final.odb flow/comm
 
 # ---- sign-off --------------------------------------------------------------
 bank-signoff:
-	$(SIGNOFF) run signoff/slice_bank.toml -j $(FLOW_CORES) -D bank_run=$(BANK_RUN) --out $(BANK_SIGNOFF_OUT)
+	$(SIGNOFF) run signoff/slice_bank.toml -j $(FLOW_CORES) -D bank_run=$(BANK_RUN) --record --out $(BANK_SIGNOFF_OUT)

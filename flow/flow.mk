@@ -104,7 +104,9 @@ top-early: top-place
 # The routed run ECO_FROM is copied into the ECO's own run folder, repaired
 # there on its extracted wires and finished again.
 ECO_FROM         ?= $(BANK_RUN)
-ECO_SETUP_MARGIN ?= 0.02
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance,
+# which cost a wire-heavy bank path 0.65 ns (run r11e), hence the margin.
+ECO_SETUP_MARGIN ?= 0.7
 ECO_HOLD_MARGIN  ?= 0.03
 
 eco_copy = test -f $(2)/results/5_route.odb || { mkdir -p $(2) && \

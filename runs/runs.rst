@@ -32,6 +32,7 @@ r04        top     placement        -1.82     -395.39     --         --        -
 r05        top     placement        -1.14     -36.02      --         --        --     830,055 (53.0%)     top_r05.rst
 r06        top     placement        -1.21     -4.85       --         --        --     837,105 (53.4%)     top_r06.rst
 r07        top     placement        -0.11     -0.11       --         --        --     846,511 (54.0%)     top_r07.rst
+r08        top     global route     -3.19     -112.47     +0.05      15,542    --     1,147,076 (70.0%)   top_r08.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes

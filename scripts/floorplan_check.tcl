@@ -37,7 +37,9 @@ set core  [$block getCoreArea]
 
 # ---- utilization -----------------------------------------------------------
 # Standard cells, scan, clock gates and buffers over the core less the
-# macros, without fill. The outline is sized for 52% after placement.
+# macros, without fill. The partition's outline is sized for 52% after
+# placement. The die follows from the bank row and its aspect ratio, so the
+# top's own utilization is printed and not judged.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -51,8 +53,12 @@ foreach inst [$block getInsts] {
 }
 set free        [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 set utilization [expr {100.0 * $cell_area / $free}]
-rule utilization [expr {$utilization >= 47.0 && $utilization <= 57.0}] \
-  [format "%.1f%% of %.0f um2 (47%% to 57%%)" $utilization $free]
+if {$level eq "bank"} {
+  rule utilization [expr {$utilization >= 47.0 && $utilization <= 57.0}] \
+    [format "%.1f%% of %.0f um2 (47%% to 57%%)" $utilization $free]
+} else {
+  rule utilization 1 [format "%.1f%% of %.0f um2 (not judged at the top)" $utilization $free]
+}
 
 # ---- macros ----------------------------------------------------------------
 proc macro {pattern} {
@@ -268,6 +274,32 @@ if {$level eq "bank"} {
     rule "keep_out [lindex [split [$inst getName] .] 0]" [keep_out_ok $inst 3.78 7.56] "3.78 um, 7.56 um on the pin edge, no cell inside"
   }
 
+  # No vertical layer crosses the SRAMs, so every net between the north and
+  # south bands runs through the two margins on Metal2 and Metal4. The
+  # margins take no cells, and their tracks, less the router's 30% reserve,
+  # must hold the crossing nets.
+  set sram_box [$odd getBBox]
+  set margin   [um [expr {min([$sram_box xMin] - [$core xMin], [$core xMax] - [$sram_box xMax])}]]
+  set band_middle [expr {([[$odd getBBox] yMax] + [[$even getBBox] yMin]) / 2}]
+  set crossing 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set sides {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      dict set sides [expr {[$box yMin] + [$box yMax] > 2 * $band_middle ? "north" : "south"}] 1
+    }
+    foreach bterm [$net getBTerms] {
+      dict set sides [lindex [pin_place [$bterm getName]] 0] 1
+    }
+    if {[dict exists $sides north] && [dict exists $sides south]} { incr crossing }
+  }
+  set tracks [expr {int(2 * 2 * floor($margin / 0.48 + 0.01) * 0.70)}]
+  set empty  [expr {[keep_out_ok $odd $margin 7.56] && [keep_out_ok $even $margin 7.56]}]
+  rule sram_margins [expr {$empty && $crossing <= $tracks}] \
+    [format "%.2f um a side, %s, %d tracks for %d crossing nets" $margin \
+      [expr {$empty ? "no cell inside" : "not kept free of cells"}] $tracks $crossing]
+
   set north {}
   set others {}
   foreach bterm [$block getBTerms] {
@@ -290,8 +322,36 @@ if {$level eq "bank"} {
 # ============================================================================
 if {$level eq "top"} {
   set banks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [macro u_bank*]]
+
+  # The bank's abstract must carry the outline of the bank's own settings,
+  # and the top's die and core those of its settings, with x on the 0.48 um
+  # site grid and the core a whole number of 3.78 um rows.
+  set master      [[lindex $banks 0] getMaster]
+  set bank_size   [list [format %.2f [um [$master getWidth]]] [format %.2f [um [$master getHeight]]]]
+  set bank_config [lrange [setting bank DIE_AREA] 2 3]
+  rule bank_outline [expr {abs([lindex $bank_size 0] - [lindex $bank_config 0]) < 0.01 &&
+                           abs([lindex $bank_size 1] - [lindex $bank_config 1]) < 0.01}] \
+    "abstract [join $bank_size { x }] um, bank settings [join $bank_config { x }] um"
+
+  set placed_die  [list 0 0 [um [$die dx]] [um [$die dy]]]
+  set placed_core [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+  set outline_ok 1
+  foreach placed [concat $placed_die $placed_core] given [concat [setting top DIE_AREA] [setting top CORE_AREA]] {
+    if {$given eq "" || abs($placed - $given) > 0.005} { set outline_ok 0 }
+  }
+  foreach x [list [lindex $placed_die 2] [lindex $placed_core 0] [lindex $placed_core 2]] {
+    if {abs($x / 0.48 - round($x / 0.48)) > 0.001} { set outline_ok 0 }
+  }
+  set rows [expr {[um [$core dy]] / 3.78}]
+  if {abs($rows - round($rows)) > 0.001} { set outline_ok 0 }
+  rule die_outline $outline_ok [format "%.2f x %.2f um (%.2f to 1), %.2f rows, %s" \
+    [um [$die dx]] [um [$die dy]] [expr {double([$die dx]) / [$die dy]}] $rows \
+    [expr {$outline_ok ? "as set, on the grid" : "not as set or off the grid"}]]
+
+  # Channels between the banks and the strip east of bank 3 carry wires only.
   set row_ok [expr {[llength $banks] == 4}]
   set channels {}
+  set pitches  {}
   set previous ""
   foreach bank $banks {
     set box [$bank getBBox]
@@ -300,11 +360,17 @@ if {$level eq "top"} {
     if {$previous ne ""} {
       set channel [um [expr {[$box xMin] - [[$previous getBBox] xMax]}]]
       lappend channels [format %.2f $channel]
+      lappend pitches [format %.2f [um [expr {[$box xMin] - [[$previous getBBox] xMin]}]]]
       if {$channel < 19.0 || $channel > 30.0} { set row_ok 0 }
     }
     set previous $bank
   }
-  rule bank_row $row_ok "R0 at most 15.12 um above the core edge, west to east, channels [join $channels {, }] um (19 to 30)"
+  set strip [um [expr {[$core xMax] - [[$previous getBBox] xMax]}]]
+  if {$strip < 19.0 || $strip > 30.0} { set row_ok 0 }
+  if {[llength [lsort -unique $pitches]] != 1} { set row_ok 0 }
+  set west_column [um [expr {[[[lindex $banks 0] getBBox] xMin] - [$core xMin]}]]
+  rule bank_row $row_ok [format "R0 at most 15.12 um above the core edge, pitch %s um, channels %s um, east strip %.2f um (19 to 30), west column %.2f um" \
+    [join [lsort -unique $pitches] {, }] [join $channels {, }] $strip $west_column]
 
   set middle [expr {([$core xMin] + [$core xMax]) / 2}]
   set srams_ok 1

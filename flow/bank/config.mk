@@ -66,13 +66,17 @@ export SCAN_BITS             = 0 7
 export SCAN_MAX_LENGTH       = 600
 
 # ---- clock tree and repair -------------------------------------------------
+# Sign-off times the slow corner on 1.12 times the extracted capacitance, so
+# the repairs keep a margin on setup, slew and load.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
-export SETUP_SLACK_MARGIN     = 0.0
+export SETUP_SLACK_MARGIN     = 0.3
+export SLEW_MARGIN            = 30
+export CAP_MARGIN             = 30
 
 # ---- routing ---------------------------------------------------------------
 export MIN_ROUTING_LAYER = Metal2

@@ -10,7 +10,9 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
 
-set gap       1.68
+# The gap keeps the p-well between the two SRAMs' n-wells at rule NW.b1's
+# 1.8 um, which 1.68 um broke 260 times (run r11e).
+set gap       2.52
 set pin_halo  7.56
 set side_halo 3.78
 

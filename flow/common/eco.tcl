@@ -40,6 +40,7 @@ foreach net [$block getNets] {
 
 # ---- repair ----------------------------------------------------------------
 global_route -start_incremental
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 detailed_placement

@@ -44,12 +44,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 7500
 export REMOVE_ABC_BUFFERS     = 1
 
 # ---- floorplan -------------------------------------------------------------
-# Four banks in a row on the south edge with 20 um channels, a west column
-# of 320 um for the front ends and a north band for the CDC SRAMs and the
-# core units, 377 rows for 52% utilization after placement. Core edges sit
-# on the site and track grids.
-export DIE_AREA             = 0 0 3899.52 1440.18
-export CORE_AREA            = 9.60 7.56 3889.92 1432.62
+# Four banks in a row on the south edge at a pitch of 937.92 um with 20 um
+# channels, a west column of 320 um for the front ends and a north band for
+# the CDC SRAMs and the core units. The banks set the width, and 428 rows
+# make the die 2.5 times as wide as it is deep, which leaves the north band
+# the horizontal tracks between the west column and the band's east end.
+# Core edges sit on the site and track grids.
+export DIE_AREA             = 0 0 4091.52 1632.96
+export CORE_AREA            = 9.60 7.56 4081.92 1625.40
 export MAKE_TRACKS          = $(COMMON_DIR)/make_tracks.tcl
 export FASTROUTE_TCL        = $(COMMON_DIR)/fastroute.tcl
 export POST_FLOORPLAN_TCL   = $(LEVEL_DIR)/floorplan.tcl
@@ -75,6 +77,7 @@ export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(LEVEL_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.0
@@ -82,3 +85,17 @@ export SETUP_SLACK_MARGIN     = 0.0
 # ---- routing ---------------------------------------------------------------
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# ---- routing and finishing -------------------------------------------------
+# The kit's decap cells break rule M1.b next to some neighbours, so the rows
+# are filled with plain fill cells only. The banks' GDS comes from the bank
+# run that BANK_GDS names.
+# Timing repair at global routing is left to the ECO stage, which works on
+# the routed and extracted wires of the whole top.
+export SKIP_INCREMENTAL_REPAIR      = 1
+export PRE_GLOBAL_ROUTE_TCL         = $(LEVEL_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(COMMON_DIR)/route_antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export FILL_CELLS                   = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export ADDITIONAL_GDS              += $(BANK_GDS)
