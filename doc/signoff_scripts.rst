@@ -34,7 +34,8 @@ Target                 Script                                          Limit
 The inputs come from the flow's runs under ``build/flow/LEVEL/RUN``, with
 ``BANK_RUN`` and ``TOP_RUN`` naming the runs (``base`` by default). Where a
 check reads a netlist of a level, it is written from the level's final
-database, or from its placement while no final database exists.
+database, or from its latest stage after placement while no final database
+exists. The make output names the database that each netlist came from.
 
 2 Clock Gating
 ==============
@@ -68,13 +69,19 @@ fails while either netlist is missing.
 ============
 
 The script takes the scan ports from the top module of the netlist and
-writes a small Icarus bench for it. Every clock runs at 20 MHz, every reset
-is held inactive, ``scan_en`` and ``test_mode`` are 1 and every other input
-is 0. A random pattern of 800 bits is shifted into every ``scan_in`` and
-each ``scan_out`` is sampled once a cycle. A chain of L flops shows its input
-L cycles later, so L is the first cycle with a known output, and every later
-bit must match. Each chain must shift, hold at most 600 flops, and the
-chains together must hold every scan flop of the netlist.
+writes a small bench for it. Every clock runs at 20 MHz, every reset is
+held inactive, ``scan_en`` and ``test_mode`` are 1 and every other input is
+0. A random pattern of 800 bits is shifted into every ``scan_in`` and each
+``scan_out`` is sampled once a cycle. Each chain must shift, hold at most
+600 flops, and the chains together must hold every scan flop of the
+netlist.
+
+The bench runs in Verilator on the cell models of section 5. Icarus with
+the kit's models lets a bit race through a zero-delay clock tree into the
+next flop, which shortened the chains of the routed bank by 63 flops in all.
+The simulation has two states, so the length of a chain is the one lag at
+which ``scan_out`` repeats the random input bit for bit. A chain that
+repeats it at no lag up to 700 cycles is broken.
 
 5 SRAM Selects
 ==============
@@ -96,23 +103,53 @@ Run          Window                                        Pins that must stay l
 ===========  ============================================  ===============================
 
 The bench runs on the final netlists of both levels once they exist, and on
-the RTL until then.
+the RTL until then. ``SIM_NETLISTS`` names other netlists for a trial, the
+top's first.
+
+The netlist bench differs from the RTL bench in three ways, each the answer
+to a fault of Verilator 5.046:
+
+* The kit's cell models take their data through the delayed signals of
+  ``$setuphold``, which Verilator ignores, so their flops never load. Yosys
+  writes models of every cell from the typical Liberty instead
+  (``read_liberty``, ``write_verilog``), and ``scripts/clock_gate_cells.v``
+  adds the two clock gates, whose Liberty holds a statetable.
+* Tracing a bench variable beside a netlist, or a netlist port that
+  aliases one, stops Verilator with an internal error in V3Localize.
+  ``scripts/netlist_trace.vlt`` turns tracing off for the bench and the
+  probes. The top's netlist is renamed ``dsirx_netlist`` and placed as
+  ``u_netlist`` in a generated wrapper named ``dsirx``, whose ports are
+  kept as variables of their own (``public_flat_rw``). The netlist module
+  is not inlined, so the design is traced from ``u_netlist`` down.
+* Most cells are named ``_N_``, which Verilator leaves out of a trace unless
+  it is built with ``--trace-underscore``.
+
+The netlist bench is compiled at ``-O1``, because a netlist gives over
+100 MB of C++. Built from the top's netlist after clock tree synthesis and
+the routed bank, it took 23 minutes, 17.5 of them in Verilator. On the
+top's placed netlist the ``workload`` run with its SAIF file took 41 s. A
+list of the netlists is kept beside the bench, so that a change of run
+builds it again.
 
 6 Power Ratios
 ==============
 
 The ``workload``, ``partial`` and ``idle`` runs are made on the final
-netlist. Each is made twice with the same seed, once to find its window and
-once with ``scripts/activity_probe.sv`` writing a SAIF file of that window
-(the whole run for ``workload``). Verilator counts the SAIF duration from the
-start of the run, so the script sets it to the window's length, and it keeps
-only the bench's own tree, because OpenSTA reads one top instance.
+netlist. A run with a window is made twice with the same seed, once to find
+its window and once with ``scripts/activity_probe.sv`` writing a SAIF file
+of that window. The ``workload`` run is traced whole in one pass. Verilator
+counts the SAIF duration from the start of the run, so the script sets it to
+the window's length, and it keeps only the bench's own tree, because
+OpenSTA reads one top instance. The runs are kept in ``build/own/activity``
+and shared with the IR check, and they are made again only when the bench
+is newer.
 
 ``power_run.tcl`` links both levels' netlists, reads the top's SPEF and the
 bank's on each of ``u_bank0`` to ``u_bank3``, the functional constraints and
 the SAIF, and reports power at the typical corner. Standard-cell power is the
-total less the macros. The script fails while the final netlists, their SPEF
-or the netlist bench are missing.
+total less the macros. As in the power check of ``signoff``, the SAIF file
+must give the activity of at least 95% of the pins. The script fails while
+the final netlists, their SPEF or the netlist bench are missing.
 
 7 IR Drop
 =========
@@ -120,14 +157,36 @@ or the netlist bench are missing.
 Static drop is linear in the load current, so the drop at 1.25 times
 full-load power is taken as 1.25 times the drop at the ``workload`` run's
 power. This is an estimate, because leakage does not scale with activity.
-``analyze_power_grid`` runs on each level's routed database, fed at the
-level's own supply pins (the five TopMetal2 taps a rail at the top, the
-TopMetal1 straps of a bank), with the activity of the ``workload`` run and of
-the whole ``bist`` run. The bank is analyzed with the activity of
-``u_bank0``. The drops of the two levels are added on each rail, as in
-DSIRX Specification, section 8, and judged against 24 mV: the ``workload``
-sum after scaling by 1.25 and the ``bist`` sum as it stands. The script fails
-while either routed database or the netlist bench is missing.
+``analyze_power_grid`` runs on each level's routed database at the typical
+corner, with the level's SPEF, the mode's constraints (``func`` for
+``workload``, ``bist`` for ``bist``) and the run's activity. Each SAIF file
+must give the activity of at least 95% of the pins.
+
+The bank is analyzed first. Its session computes the power of each of
+``u_bank0`` to ``u_bank3`` from the SAIF and analyzes the grid at the
+highest. The banks are abstracts at the top, whose Liberty holds no power,
+so the top's session sets each bank instance to the power that the bank's
+session gave it (``set_pdnsim_inst_power``). The feed points are given in
+the following table.
+
+=====  ===========================================================================
+Level  Feed points
+=====  ===========================================================================
+top    the five TopMetal2 taps a rail that the flow lists in
+       ``reports/supply_taps.txt``. The grid's other pins, where the straps meet
+       the die's east and west edges, are removed in the session.
+bank   its supply pins, the TopMetal1 straps
+=====  ===========================================================================
+
+The drops of the two levels are added on each rail, as in DSIRX
+Specification, section 8, and judged against 24 mV: the ``workload`` sum
+after scaling by 1.25 and the ``bist`` sum as it stands. The script fails
+while either routed database or the netlist bench is missing, and when the
+grid analysis carries less than 99% of the power that the timer gives the
+level, because a cell whose supply pins are on no net draws no current.
+
+While the top is not routed, ``check-ir-bank`` judges the bank alone against
+its share of the limit, 0.6 / 1.6 x 24 mV = 9.0 mV, with the same scaling.
 
 8 Flat Timing
 =============
@@ -137,7 +196,16 @@ The session reads both levels' final netlists, links ``dsirx``, reads the
 top's SPEF and the bank's with ``-path u_bankN`` at the slow and fast
 corners, and applies the mode's sign-off constraints with propagated clocks
 and a 5% derate. The worst setup slack at slow and hold slack at slow and
-fast must not be negative. A missing netlist or SPEF fails the mode.
+fast must not be negative. A missing netlist or SPEF fails the mode. The
+session prints the drivers that no SPEF annotates. On a routed bank these
+are the dummy clock loads (``clkload*``), whose outputs are open.
+
+The bank alone is timed with its own netlist, SPEF and mode constraints:
+
+.. code-block:: text
+
+   make check-flat-timing FLAT_TOP=slice_bank FLAT_NETLISTS=BANK/6_final.v \
+     FLAT_SPEF=BANK/6_final.spef FLAT_BLOCKS= FLAT_SDC=flow/bank/slice_bank_%.sdc
 
 9 Bad Inputs
 ============
@@ -165,23 +233,70 @@ The power and IR scripts judge saved tool output in their bad-input mode
 10 Status
 =========
 
-The scripts were run on the bank's placement, on the top's placements of
-runs ``r02`` and ``r04`` and on the synthesized netlists of both levels, as
-the following table shows. The power, IR and flat timing scripts have not
-measured anything yet, because no routed database exists.
+The routed bank exists as run ``bank/r11`` and its ECO ``bank/r11e``. The
+top has been through clock tree synthesis in run ``top/r08`` and is not
+routed, so ``make own-checks`` has not run. Each check that could run was
+run on the bank alone or on trial inputs, as the following table shows. A
+trial netlist was written from a database with ``write_verilog`` into a
+scratch folder. Figures marked as estimates rest on the top's unrouted
+netlist, whose own wires carry no parasitics.
 
-=====================  ================================================================
-Target                 Result
-=====================  ================================================================
-``check-gating``       ``r04``: 94.9% overall (top's own flops 86.1%, each bank 100%)
-``check-four-state``   RTL and synthesized netlists: all 23 control outputs known
-``check-scan-shift``   fails on the written netlist, because ``write_verilog``
-                       leaves each ``scan_in`` port unconnected from its renamed
-                       net. With the ports joined, all 52 chains of ``r02`` shift
-                       (407 to 455 flops) and hold all 22,943 scan flops.
-``check-sram-select``  RTL: no select in idle, none of FIFO B or banks 2 and 3
-                       in partial update
-``check-power-ratio``  fails, no routed netlist
-``check-ir``           fails, no routed database
-``check-flat-timing``  fails, no routed views
-=====================  ================================================================
+=====================  ==========================================  ==============================================
+Target                 Inputs                                      Result
+=====================  ==========================================  ==============================================
+``check-gating``       ``top/r08`` after CTS, ``bank/r11``         PASS, 94.7% overall (top's own flops 85.9%,
+                                                                   each bank 100%)
+``check-gating``       ``bank/r11e`` alone                         PASS, 100% of 3,637 flops
+``check-four-state``   RTL, synthesized ``top/r08``, ``bank/r11``  PASS, all 23 control outputs known
+``check-scan-shift``   ``bank/r11e`` alone                         PASS, 8 chains of 454 to 455 flops, all 3,637
+``check-scan-shift``   ``top/r08`` after CTS, ``bank/r11e``        PASS, 52 chains of 427 to 455 flops, all
+                                                                   23,318, in 3 minutes
+``check-sram-select``  netlist bench: ``top/r08`` placed,          PASS, no select in idle, none of FIFO B or
+                       ``bank/r11``                                banks 2 and 3 in partial update
+``check-power-ratio``  netlist bench: ``top/r08`` after CTS        FAIL (estimate), partial update 74.6%, idle
+                       without parasitics, ``bank/r11``            18.8% of 106.5 mW
+``check-ir-bank``      ``bank/r11e`` alone                         PASS, 2.5 mV at most (VSS, 1.25 x
+                                                                   ``workload``), share 9.0 mV
+``check-ir``           ``top/r08`` after CTS, ``bank/r11``         FAIL (estimate), 54.6 mV on VSS at 1.25 x
+                                                                   ``workload``
+``check-flat-timing``  ``bank/r11e`` alone                         FAIL, setup -0.195 ns (``func``, ``bist``),
+                                                                   hold -0.020 ns (``shift``, fast)
+``check-flat-timing``  ``top/r08`` after CTS without parasitics,   runs end to end in 6 minutes. Its slacks are
+                       ``bank/r11``                                not meaningful before the top is routed.
+=====================  ==========================================  ==============================================
+
+The bank's own drops at its ``workload`` and ``bist`` activity are listed in
+the following table. Each bank draws 13.3 mW at ``workload`` and 14.2 mW at
+``bist``, SRAMs included. The grid is fed over its 36 VDD and 37 VSS
+TopMetal1 pins.
+
+=============  ======  =========  =====  ==========
+Run            Rail    Drop (mV)  Scale  Scaled (mV)
+=============  ======  =========  =====  ==========
+``workload``   VDD     1.43       1.25   1.79
+``workload``   VSS     1.99       1.25   2.49
+``bist``       VDD     1.39       1.00   1.39
+``bist``       VSS     1.94       1.00   1.94
+=============  ======  =========  =====  ==========
+
+In ``bank/r11e`` the root clock gate's enable misses its clock gating check
+by 0.195 ns. ``clk_enable`` is launched at the register tree's latency of
+2.73 ns, as the port budgets are, and arrives 4.5 + 0.14 ns later, while
+the gate sits at the bank's clock entry and sees the edge at 0.08 ns. Flat
+timing of the routed top will give the real figure. In ``bank/r11`` the
+worst setup path was in ``u_prefetch`` at -0.826 ns, which the ECO removed.
+
+The power estimate is dominated by the clock. In ``idle`` 13.6 of 20.0 mW
+is clock power, and the core clock reaches only 353 cells, most of them the
+123 delay buffers and 82 buffers of the top's ``core_clk`` trunk ahead of
+the gates. The ``workload`` SAIF file covers the whole run, start-up
+included, which lowers the full-load figure.
+
+At the top the drop grows from the north edge, where the five taps a rail
+are, to the south edge. The worst nodes are the bank pins and the output
+buffers along the south edge, 34.7 mV down on VDD and 41.7 mV up on VSS at
+the ``workload`` run, so the whole current crosses the die's 1.35 mm depth
+in the grid. This estimate is optimistic, because 12,358 cells of
+``top/r08`` after clock tree synthesis have no supply connection yet, and
+the grid carried 81 of the 115 mW. The script now fails on such a
+database.

@@ -53,6 +53,8 @@ foreach corner {slow fast} {
   }
 }
 
+report_parasitic_annotation
+
 # ---- constraints -----------------------------------------------------------
 # The mode files keep their sign-off settings behind these two switches.
 set ::env(SIGNOFF_MODE) 1

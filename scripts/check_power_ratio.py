@@ -47,6 +47,10 @@ def bench(harness, run, log, extra):
     return open(log).read()
 
 
+def passed(log):
+    return "\nBENCH PASS" in "\n" + log
+
+
 # Verilator writes the bench's packages as further top instances, which
 # OpenSTA does not read, so only the bench's own tree is kept. Verilator also
 # counts the duration and the time at 0 from the start of the run, even when
@@ -73,6 +77,40 @@ def trim_saif(path, length_ps=None):
     open(path, "w").write(text)
 
 
+# The power and IR checks share one folder of runs. A run is made again
+# only when the bench is newer than its last complete pass.
+def activity(harness, run, folder):
+    os.makedirs(folder, exist_ok=True)
+    log_path = os.path.join(folder, f"{run}.log")
+    saif = os.path.join(folder, f"{run}.saif")
+    done = os.path.join(folder, f"{run}.done")
+    if os.path.isfile(done) and os.path.getmtime(done) > os.path.getmtime(harness):
+        return open(log_path).read(), saif
+    for path in (done, saif):
+        if os.path.exists(path):
+            os.remove(path)
+
+    log = bench(harness, run, log_path, [] if run in WINDOWS else [f"+saif={saif}"])
+    if not passed(log):
+        fail(f"the {run} run did not pass on the netlist ({log_path})")
+    length_ps = None
+    if run in WINDOWS:
+        figures = dict(re.findall(r"^FIGURE (\S+) (\S+)", log, re.M))
+        start, end = (figures.get(name) for name in WINDOWS[run])
+        if start is None or end is None:
+            fail(f"the {run} run printed no window")
+        extra = [f"+saif={saif}", f"+saif_from_ns={start}", f"+saif_to_ns={end}"]
+        window_log = bench(harness, run, os.path.join(folder, f"{run}_saif.log"), extra)
+        if "SAIF_WINDOW" not in window_log:
+            fail(f"the {run} run did not reach the end of its window")
+        length_ps = int(round((float(end) - float(start)) * 1000))
+    if not os.path.isfile(saif):
+        fail(f"the {run} run wrote no SAIF")
+    trim_saif(saif, length_ps)
+    open(done, "w").write(f"{run}\n")
+    return log, saif
+
+
 def measure(options):
     for path in options.netlists + [options.spef, options.sdc, options.harness]:
         if not os.path.isfile(path):
@@ -84,22 +122,7 @@ def measure(options):
 
     reports = ""
     for run in RUNS:
-        log = bench(options.harness, run, os.path.join(options.work, f"{run}.log"), [])
-        if not log.rstrip().endswith("BENCH PASS") and "\nBENCH PASS" not in log:
-            fail(f"the {run} run did not pass on the netlist")
-        saif = os.path.join(options.work, f"{run}.saif")
-        extra = [f"+saif={saif}"]
-        if run in WINDOWS:
-            figures = dict(re.findall(r"^FIGURE (\S+) (\S+)", log, re.M))
-            start, end = (figures.get(name) for name in WINDOWS[run])
-            if start is None or end is None:
-                fail(f"the {run} run printed no window")
-            extra += [f"+saif_from_ns={start}", f"+saif_to_ns={end}"]
-        bench(options.harness, run, os.path.join(options.work, f"{run}_saif.log"), extra)
-        if not os.path.isfile(saif):
-            fail(f"the {run} run wrote no SAIF")
-        trim_saif(saif, int(round((float(end) - float(start)) * 1000)) if run in WINDOWS else None)
-
+        log, saif = activity(options.harness, run, options.activity)
         environment = dict(os.environ, POWER_RUN=run, POWER_NETLISTS=" ".join(options.netlists),
                            POWER_TOP=options.top, POWER_SPEF=options.spef, POWER_BLOCKS=" ".join(options.blocks),
                            POWER_SDC=options.sdc, POWER_SAIF=saif)
@@ -123,6 +146,7 @@ def main():
     parser.add_argument("--sdc")
     parser.add_argument("--blocks", nargs="*", default=[])
     parser.add_argument("--work")
+    parser.add_argument("--activity", help="folder of bench runs shared with the IR check")
     parser.add_argument("netlists", nargs="*")
     options = parser.parse_args()
 
@@ -131,8 +155,9 @@ def main():
             fail(f"no reports {options.reports}")
         text = open(options.reports).read()
     else:
-        if not (options.harness and options.spef and options.sdc and options.work and options.netlists):
-            fail("the netlists, parasitics, constraints, bench and work folder must be given")
+        if not (options.harness and options.spef and options.sdc and options.work and options.activity
+                and options.netlists):
+            fail("the netlists, parasitics, constraints, bench and work folders must be given")
         text = measure(options)
 
     power = read_reports(text)

@@ -63,7 +63,7 @@ def write_bench(path, top, ports, cycles):
     chains = ports["scan_in"][1]
     lines = ["`timescale 1ns/1ps", "", "module scan_shift_tb;", ""]
     lines.append("  logic shift_clk = 1'b0;")
-    lines.append(f"  logic [{chains - 1}:0] scan_in = 'x;")
+    lines.append(f"  logic [{chains - 1}:0] scan_in = '0;")
     lines.append(f"  wire  [{chains - 1}:0] scan_out;")
     lines.append("")
     lines.append(f"  always #{SHIFT_PERIOD_NS / 2} shift_clk = !shift_clk;")
@@ -104,18 +104,14 @@ def write_bench(path, top, ports, cycles):
 
 
 # ---- chains ----------------------------------------------------------------
+# The simulation has two states, so the length of a chain is the one lag at
+# which the output repeats the random input bit for bit.
 def chain_length(applied, observed):
     """Lag at which the output repeats the input, or a reason why none does."""
-    known = [index for index, bit in enumerate(observed) if bit in "01"]
-    if not known:
-        return None, "scan_out never known"
-    lag = known[0]
-    if len(observed) - lag < EXTRA_BITS // 2:
-        return None, "too few bits came out"
-    for cycle in range(lag, len(observed)):
-        if observed[cycle] != applied[cycle - lag]:
-            return None, f"pattern broken {cycle - lag} bits after the first known bit"
-    return lag, ""
+    for lag in range(len(observed) - EXTRA_BITS // 2):
+        if observed[lag:] == applied[:len(observed) - lag]:
+            return lag, ""
+    return None, f"pattern broken, no lag up to {len(observed) - EXTRA_BITS // 2} cycles repeats the input"
 
 
 def main():
@@ -123,6 +119,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--timeout", type=int, default=900)
+    parser.add_argument("--models", required=True, help="cell models that Verilator can run, in one argument")
     parser.add_argument("netlists", nargs="+")
     options = parser.parse_args()
 
@@ -135,31 +132,41 @@ def main():
             fail(f"{options.top} has no port {name}")
     flops = scan_flops(modules, options.top)
 
-    kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
-    models = [
-        f"{kit}/sg13g2_stdcell/verilog/sg13g2_stdcell.v",
-        f"{kit}/sg13g2_stdcell/verilog/sg13g2_udp.v",
-        f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
-        f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
-        f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
-        f"{kit}/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
+    sram = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref", "sg13g2_sram", "verilog")
+    models = options.models.split() + [
+        f"{sram}/RM_IHPSG13_1P_256x64_c2_bm_bist.v",
+        f"{sram}/RM_IHPSG13_2P_256x32_c2_bm_bist.v",
+        f"{sram}/RM_IHPSG13_1P_core_behavioral_bm_bist.v",
+        f"{sram}/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v",
     ]
+    for path in models:
+        if not os.path.isfile(path):
+            fail(f"no cell model {path}")
 
     os.makedirs(options.work, exist_ok=True)
     bench = os.path.join(options.work, "scan_shift_tb.sv")
-    program = os.path.join(options.work, "scan_shift.vvp")
+    objects = os.path.join(options.work, "obj")
+    program = os.path.join(objects, "scan_shift")
     cycles = MAX_CHAIN + EXTRA_BITS
     write_bench(bench, options.top, ports, cycles)
 
-    compile_command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-s", "scan_shift_tb", "-o", program, bench]
-    compile_command += options.netlists + models
-    result = subprocess.run(compile_command, capture_output=True, text=True)
-    if result.returncode != 0:
-        errors = [line for line in result.stderr.splitlines() if "sorry:" not in line]
-        print("\n".join(errors[:20]))
+    # Verilator, unlike Icarus, lets no bit race through a zero-delay clock
+    # tree into the next flop of a chain.
+    compile_command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
+                       "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD", "-DFUNCTIONAL",
+                       "--top-module", "scan_shift_tb", "--Mdir", objects, "-o", "scan_shift", "-j", "4",
+                       "-MAKEFLAGS", "OPT_FAST=-O1 OPT_GLOBAL=-O1", bench] + options.netlists + models
+    log = os.path.join(options.work, "build.log")
+    if os.path.exists(program):
+        os.remove(program)
+    with open(log, "w") as output:
+        result = subprocess.run(compile_command, stdout=output, stderr=subprocess.STDOUT)
+    if result.returncode != 0 or not os.path.isfile(program):
+        errors = [line for line in open(log) if line.startswith("%Error")]
+        print("".join(errors[:20]))
         fail("the netlist does not compile")
     try:
-        result = subprocess.run(["vvp", "-n", program], capture_output=True, text=True, timeout=options.timeout)
+        result = subprocess.run([program], capture_output=True, text=True, timeout=options.timeout)
     except subprocess.TimeoutExpired:
         fail(f"simulation ran past {options.timeout} s")
     rows = [line.split()[1:] for line in result.stdout.splitlines() if line.startswith("SHIFT ")]
@@ -175,7 +182,7 @@ def main():
     for chain in range(width):
         column = width - 1 - chain
         applied = "".join(row[0][column] for row in rows)
-        observed = "".join(row[1][column].lower() for row in rows)
+        observed = "".join(row[1][column] for row in rows)
         length, reason = chain_length(applied, observed)
         if length is None and f"scan_in[{chain}]" not in body:
             reason = f"scan_in[{chain}] drives nothing in the netlist"

@@ -37,8 +37,20 @@ read_sdc $::env(POWER_SDC)
 set_propagated_clock [all_clocks]
 
 # ---- activity and power ----------------------------------------------------
-read_saif -scope dsirx_tb/dut $::env(POWER_SAIF)
+# Like the power check of sign-off, the run must give the activity of 95%
+# of the pins, or the power rests on default activities.
+read_saif -scope dsirx_tb/dut/u_netlist $::env(POWER_SAIF)
+sta::redirect_string_begin
 report_activity_annotation
+set annotation [sta::redirect_string_end]
+puts $annotation
+set annotated 0
+set unannotated 0
+regexp -line {^saif\s+(\d+)} $annotation -> annotated
+regexp -line {^unannotated\s+(\d+)} $annotation -> unannotated
+if {$annotated == 0 || $annotated < 0.95 * ($annotated + $unannotated)} {
+  fail "the SAIF file gives the activity of $annotated pins, $unannotated are left without"
+}
 puts "POWER_RUN $::env(POWER_RUN)"
 report_power -digits 6
 puts "POWER_END"

@@ -5,20 +5,21 @@
 `timescale 1ns/1ps
 
 // A netlist keeps the RTL path below each bank and FIFO as one escaped
-// name. Each use leaves a space before the pin, which ends that name.
+// name. Each use leaves a space before the pin, which ends that name. The
+// netlist bench places the top's netlist as u_netlist in a wrapper.
 `ifdef NETLIST
-  `define BANK0_EVEN   dsirx_tb.dut.u_bank0.\u_sram_even.u_macro
-  `define BANK0_ODD    dsirx_tb.dut.u_bank0.\u_sram_odd.u_macro
-  `define BANK1_EVEN   dsirx_tb.dut.u_bank1.\u_sram_even.u_macro
-  `define BANK1_ODD    dsirx_tb.dut.u_bank1.\u_sram_odd.u_macro
-  `define BANK2_EVEN   dsirx_tb.dut.u_bank2.\u_sram_even.u_macro
-  `define BANK2_ODD    dsirx_tb.dut.u_bank2.\u_sram_odd.u_macro
-  `define BANK3_EVEN   dsirx_tb.dut.u_bank3.\u_sram_even.u_macro
-  `define BANK3_ODD    dsirx_tb.dut.u_bank3.\u_sram_odd.u_macro
-  `define FIFO_A_LO    dsirx_tb.dut.\u_fifo_a.u_sram_lo.u_macro
-  `define FIFO_A_HI    dsirx_tb.dut.\u_fifo_a.u_sram_hi.u_macro
-  `define FIFO_B_LO    dsirx_tb.dut.\u_fifo_b.u_sram_lo.u_macro
-  `define FIFO_B_HI    dsirx_tb.dut.\u_fifo_b.u_sram_hi.u_macro
+  `define BANK0_EVEN   dsirx_tb.dut.u_netlist.u_bank0.\u_sram_even.u_macro
+  `define BANK0_ODD    dsirx_tb.dut.u_netlist.u_bank0.\u_sram_odd.u_macro
+  `define BANK1_EVEN   dsirx_tb.dut.u_netlist.u_bank1.\u_sram_even.u_macro
+  `define BANK1_ODD    dsirx_tb.dut.u_netlist.u_bank1.\u_sram_odd.u_macro
+  `define BANK2_EVEN   dsirx_tb.dut.u_netlist.u_bank2.\u_sram_even.u_macro
+  `define BANK2_ODD    dsirx_tb.dut.u_netlist.u_bank2.\u_sram_odd.u_macro
+  `define BANK3_EVEN   dsirx_tb.dut.u_netlist.u_bank3.\u_sram_even.u_macro
+  `define BANK3_ODD    dsirx_tb.dut.u_netlist.u_bank3.\u_sram_odd.u_macro
+  `define FIFO_A_LO    dsirx_tb.dut.u_netlist.\u_fifo_a.u_sram_lo.u_macro
+  `define FIFO_A_HI    dsirx_tb.dut.u_netlist.\u_fifo_a.u_sram_hi.u_macro
+  `define FIFO_B_LO    dsirx_tb.dut.u_netlist.\u_fifo_b.u_sram_lo.u_macro
+  `define FIFO_B_HI    dsirx_tb.dut.u_netlist.\u_fifo_b.u_sram_hi.u_macro
 `else
   `define BANK0_EVEN   dsirx_tb.dut.u_bank0.u_sram_even.u_macro
   `define BANK0_ODD    dsirx_tb.dut.u_bank0.u_sram_odd.u_macro

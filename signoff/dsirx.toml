@@ -63,8 +63,8 @@ reason = "the flow swaps every flop for its scan twin and stitches the top's cha
 # Supply enters through five TopMetal2 taps a rail on the northmost straps,
 # which flow/top/supply_taps.tcl makes the supply pins.
 [power]
-sources.VDD = [["TopMetal2", 397.63, 1453.96], ["TopMetal2", 1173.70, 1453.96], ["TopMetal2", 1949.76, 1453.96], ["TopMetal2", 2725.82, 1453.96], ["TopMetal2", 3501.89, 1453.96]]
-sources.VSS = [["TopMetal2", 397.63, 1428.76], ["TopMetal2", 1173.70, 1428.76], ["TopMetal2", 1949.76, 1428.76], ["TopMetal2", 2725.82, 1428.76], ["TopMetal2", 3501.89, 1428.76]]
+sources.VDD = [["TopMetal2", 416.83, 1605.16], ["TopMetal2", 1231.30, 1605.16], ["TopMetal2", 2045.76, 1605.16], ["TopMetal2", 2860.22, 1605.16], ["TopMetal2", 3674.69, 1605.16]]
+sources.VSS = [["TopMetal2", 416.83, 1579.96], ["TopMetal2", 1231.30, 1579.96], ["TopMetal2", 2045.76, 1579.96], ["TopMetal2", 2860.22, 1579.96], ["TopMetal2", 3674.69, 1579.96]]
 
 # ---- macros ----------------------------------------------------------------
 # The slice bank as placed and routed at its own level.

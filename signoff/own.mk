@@ -21,8 +21,9 @@ json_list = $(shell $(PYTHON_EXE) -c 'import json; d = json.load(open("design.js
 RTL_FILES   := $(call json_list,d["files"])
 BENCH_FILES := $(call json_list,d["bench"]["files"])
 
-# The final database of a level, else its placement.
-level_db = $(firstword $(wildcard $(1)/6_final.odb $(1)/3_place.odb) $(1)/6_final.odb)
+# The final database of a level, else its latest stage from placement on.
+level_db = $(firstword $(wildcard $(addprefix $(1)/,6_final.odb 5_1_grt.odb 4_cts.odb 3_place.odb 3_5_place_dp.odb)) \
+  $(1)/6_final.odb)
 
 BANK_DB ?= $(call level_db,$(BANK_RESULTS))
 TOP_DB  ?= $(call level_db,$(TOP_RESULTS))
@@ -76,6 +77,7 @@ own-bad-inputs: bad-gating bad-four-state bad-scan-shift bad-sram-select bad-pow
 define write_netlist
 	@mkdir -p $(OWN_WORK)/netlist
 	@test -f "$(1)" || { echo "no database $(1)"; exit 1; }
+	@echo "netlist $(2) from $(1)"
 	@echo "read_db $(1); write_verilog $(2)" > $(2:.v=.tcl)
 	@openroad -exit -no_splash -threads $(OWN_CORES) $(2:.v=.tcl) > $(2:.v=.log) 2>&1 \
 	  || { tail -n 5 $(2:.v=.log); exit 1; }
@@ -140,8 +142,9 @@ SCAN_NETLISTS ?= $(TOP_NETLIST) $(BANK_NETLIST)
 SCAN_TOP      ?= dsirx
 
 check-scan-shift:
-	$(call run_check,check-scan-shift,$(call build_first,$(filter $(OWN_WORK)/%,$(SCAN_NETLISTS))) \
-	  $(PYTHON_EXE) scripts/check_scan_shift.py --top $(SCAN_TOP) --work $(OWN_WORK)/scan_$(SCAN_TOP) $(SCAN_NETLISTS))
+	$(call run_check,check-scan-shift,$(call build_first,$(filter $(OWN_WORK)/%,$(SCAN_NETLISTS)) $(LIBERTY_MODELS)) \
+	  $(PYTHON_EXE) scripts/check_scan_shift.py --top $(SCAN_TOP) --work $(OWN_WORK)/scan_$(SCAN_TOP) \
+	  --models "$(NETLIST_CELLS)" $(SCAN_NETLISTS))
 
 bad-scan-shift:
 	$(call expect_failure,check-scan-shift,check-scan-shift SCAN_NETLISTS=tests/cases/scan_broken_link.v SCAN_TOP=scan_broken_link,1 +- +pattern broken)
@@ -159,15 +162,55 @@ SIM_NETLISTS ?= $(if $(wildcard $(TOP_FINAL_V)),$(TOP_FINAL_V) $(BANK_FINAL_V))
 SIM_VIEW     := $(if $(SIM_NETLISTS),netlist,rtl)
 HARNESS      := $(OWN_WORK)/harness_$(SIM_VIEW)/bench
 PROBES       := scripts/sram_select_probe.sv scripts/activity_probe.sv
-HARNESS_SOURCES := $(if $(SIM_NETLISTS),rtl/dsirx_pkg.sv $(SIM_NETLISTS) $(CELL_MODELS),$(RTL_FILES) $(CELL_MODELS))
 
-$(HARNESS): $(HARNESS_SOURCES) $(BENCH_FILES) $(PROBES)
+# Verilator ignores the specify blocks of the kit's cell models, and their
+# flops then never load. Netlists run on models that Yosys builds from the
+# typical Liberty instead, with the two clock gates written by hand.
+LIBERTY_MODELS := $(OWN_WORK)/cell_models/sg13g2_liberty.v
+NETLIST_CELLS  := $(LIBERTY_MODELS) scripts/clock_gate_cells.v
+
+$(LIBERTY_MODELS): $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 	@mkdir -p $(dir $@)
-	verilator --binary --timing --trace-saif --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	yosys -q -l $(@:.v=.log) -p "read_liberty -ignore_miss_func -ignore_miss_dir $<; write_verilog -noattr $@" \
+	  || { rm -f $@; exit 1; }
+
+# The bench is left out of the SAIF trace (scripts/netlist_trace.vlt), and
+# with it the module that it instantiates. The top's netlist is therefore
+# renamed dsirx_netlist and placed as u_netlist in a wrapper named dsirx,
+# whose instance is traced with everything below it. The bench then takes
+# about 25 minutes to build at this size, most of it in Verilator itself.
+NETLIST_TOP     := $(firstword $(SIM_NETLISTS))
+NETLIST_WRAPPED := $(dir $(HARNESS))dsirx_netlist.v
+HARNESS_SOURCES := $(if $(SIM_NETLISTS),rtl/dsirx_pkg.sv $(NETLIST_WRAPPED) $(wordlist 2,9,$(SIM_NETLISTS)) \
+  $(NETLIST_CELLS),$(RTL_FILES) $(CELL_MODELS))
+
+# The list of inputs is kept beside the harness, so that a bench built from
+# other netlists is built again even when they are older.
+HARNESS_LIST := $(dir $(HARNESS))sources.txt
+.PHONY: own-always
+$(HARNESS_LIST): own-always
+	@mkdir -p $(dir $@)
+	@echo "$(SIM_NETLISTS) $(HARNESS_SOURCES)" | cmp -s - $@ || echo "$(SIM_NETLISTS) $(HARNESS_SOURCES)" > $@
+
+$(NETLIST_WRAPPED): $(NETLIST_TOP) $(HARNESS_LIST)
+	@mkdir -p $(dir $@)
+	sed 's/^module dsirx (/module dsirx_netlist (/' $< > $@
+	awk '/^module dsirx \(/ {top = 1} top && ($$1 == "wire" || $$1 == "assign" || $$1 ~ /^sg13g2_/) {exit} top {print}' \
+	  $< >> $@
+	printf '  dsirx_netlist u_netlist (.*);\nendmodule\n' >> $@
+	@test $$(grep -c -E '^module dsirx(_netlist)? \(' $@) -eq 2 || { rm -f $@; echo "no module dsirx in $<"; exit 1; }
+
+# A netlist gives over 100 MB of C++, so it is compiled at -O1 to keep the
+# build short. Most cells are named _N_, which Verilator leaves out of the
+# SAIF file unless told otherwise.
+$(HARNESS): $(HARNESS_SOURCES) $(BENCH_FILES) $(PROBES) $(HARNESS_LIST) scripts/netlist_trace.vlt
+	@mkdir -p $(dir $@)
+	verilator --binary --timing --trace-saif --trace-underscore --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL $(if $(SIM_NETLISTS),-DNETLIST) \
 	  --top-module dsirx_tb --Mdir $(dir $@) -o bench -j $(OWN_CORES) \
-	  $(SRAM_MODELS) $(HARNESS_SOURCES) $(BENCH_FILES) $(PROBES) > $(dir $@)build.log 2>&1 \
-	  || { tail -n 20 $(dir $@)build.log; exit 1; }
+	  $(if $(SIM_NETLISTS),-MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1") \
+	  $(SRAM_MODELS) $(HARNESS_SOURCES) $(BENCH_FILES) $(PROBES) scripts/netlist_trace.vlt > $(dir $@)build.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(dir $@)build.log; exit 1; }
 
 bench_run = timeout 900 $(HARNESS) +test=$(1) +period_ns=7.5 $(2)
 
@@ -201,6 +244,8 @@ BANK_FINAL_SPEF ?= $(BANK_RESULTS)/6_final.spef
 BANK_INSTANCES  := u_bank0 u_bank1 u_bank2 u_bank3
 BANK_SPEFS      := $(foreach instance,$(BANK_INSTANCES),$(instance)=$(BANK_FINAL_SPEF))
 NETLIST_HARNESS := $(OWN_WORK)/harness_netlist/bench
+ACTIVITY        := $(OWN_WORK)/activity
+POWER_NETLISTS  ?= $(TOP_FINAL_V) $(BANK_FINAL_V)
 
 # ============================================================================
 # Power of idle and partial update against full load
@@ -210,7 +255,7 @@ check-power-ratio:
 	$(call run_check,check-power-ratio,$(if $(SIM_NETLISTS),$(OWN_MAKE) $(NETLIST_HARNESS) &&) \
 	  $(PYTHON_EXE) scripts/check_power_ratio.py --harness $(NETLIST_HARNESS) --top dsirx \
 	  --spef $(TOP_FINAL_SPEF) --blocks $(BANK_SPEFS) --sdc flow/top/dsirx_func.sdc \
-	  --work $(OWN_WORK)/power $(TOP_FINAL_V) $(BANK_FINAL_V))
+	  --work $(OWN_WORK)/power --activity $(ACTIVITY) $(POWER_NETLISTS))
 
 bad-power-ratio:
 	$(call expect_failure,check-power-ratio,check-power-ratio-reports POWER_REPORTS=tests/cases/power_idle_high.txt,idle +12.000 +30.0%)
@@ -223,12 +268,21 @@ check-power-ratio-reports:
 # Static IR drop, top and bank added
 # ============================================================================
 
+TOP_TAPS ?= build/flow/top/$(TOP_RUN)/reports/supply_taps.txt
+
+IR_OPTIONS = --harness $(NETLIST_HARNESS) --top-db $(TOP_FINAL_DB) --bank-db $(BANK_FINAL_DB) --top-taps $(TOP_TAPS) \
+  --top-sdc flow/top/dsirx_%.sdc --bank-sdc flow/bank/slice_bank_%.sdc \
+  --top-spef $(TOP_FINAL_SPEF) --bank-spef $(BANK_FINAL_SPEF) --activity $(ACTIVITY)
+
 check-ir:
 	$(call run_check,check-ir,$(if $(SIM_NETLISTS),$(OWN_MAKE) $(NETLIST_HARNESS) &&) \
-	  $(PYTHON_EXE) scripts/check_ir.py --harness $(NETLIST_HARNESS) \
-	  --top-db $(TOP_FINAL_DB) --bank-db $(BANK_FINAL_DB) \
-	  --top-sdc flow/top/dsirx_func.sdc --bank-sdc flow/bank/slice_bank_func.sdc \
-	  --top-spef $(TOP_FINAL_SPEF) --bank-spef $(BANK_FINAL_SPEF) --work $(OWN_WORK)/ir)
+	  $(PYTHON_EXE) scripts/check_ir.py $(IR_OPTIONS) --work $(OWN_WORK)/ir)
+
+# The bank alone against its share of the limit, while the top is not routed
+.PHONY: check-ir-bank
+check-ir-bank:
+	$(call run_check,check-ir-bank,$(if $(SIM_NETLISTS),$(OWN_MAKE) $(NETLIST_HARNESS) &&) \
+	  $(PYTHON_EXE) scripts/check_ir.py --bank-only $(IR_OPTIONS) --work $(OWN_WORK)/ir_bank)
 
 bad-ir:
 	$(call expect_failure,check-ir,check-ir-reports IR_REPORTS=tests/cases/ir_vdd_high.txt,1 rails above 24 mV)
