@@ -109,10 +109,38 @@ r11      global route          0         -0.24      -0.53     --          --
 r11      final report          --        -0.77      -17.53    +0.01       0
 r11e     final report (ECO)    --        +0.01      0.00      +0.03       0
 r11e     sign-off              --        -0.64      -3.38     +0.01       260
+r12      global route          0         +0.05      0.00      --          --
+r12      final report          --        -0.30      -0.30     +0.01       0
+r12e     final report (ECO)    --        +0.10      0.00      +0.03       0
+r12e     sign-off              --        -0.35      -0.72     -0.04       0
 =======  ====================  ========  =========  ========  ==========  =====
 
-7. Not checked
+The ECO of r12e resized 4 cells and inserted 17 buffers for 21 slew and 5
+load misses, resized 21 more and inserted 47 hold buffers, and left 2
+endpoints short of its 0.7 ns margin (+0.14 ns on nominal wires).
+
+7. Sign-off of r12e
+-------------------
+
+The whole sign-off run on r12e passed 26 checks, among them DRC (no
+marker), LVS, routing, antennas, equivalence, crossings, clocks (port skew
+0.21 ns), bench, coverage, mutants, gate-level simulation, power (13.1 mW)
+and IR (2.53 mV, 0.21%). It failed two, which stand in ``signoff/pending``:
+
+===========  =====================================================================
+Check        Figure and cause
+===========  =====================================================================
+slack        setup -0.35 ns at the slow corner in ``func`` and ``bist``, 4 of
+             7,651 endpoints (``u_prefetch.read_ptr[0]`` to ``dec_data[0]``),
+             on 1.12 times the extracted capacitance; hold -0.04 ns in
+             ``shift`` at the fast corner from input ``bist_run`` straight
+             into ``bist_run_q``
+electrical   two repair buffers drive 303 and 317 fF (limit 300 fF) at the
+             slow corner, and input ``bist_run`` has no buffer
+===========  =====================================================================
+
+8. Not checked
 --------------
 
-The port skew miss was not repaired in r12. Run r12's figures follow in the
-table of runs once it has finished.
+No second ECO round was run on r12e. The top was routed with the views of
+r11e, whose abstract equals r12e's, and merges r12e's GDS.
