@@ -34,7 +34,7 @@ $(TOP_SDC): flow/top/dsirx_interface.sdc
 	touch $@
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-abstract bank-early
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early floorplan-check layout-picture flow-ci
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early floorplan-check layout-picture routed-picture flow-ci
 
 # ---- slice bank ------------------------------------------------------------
 bank-synth: $(BANK_SDC)
@@ -151,6 +151,11 @@ layout-picture:
 	klayout -zz -r scripts/layout_picture.py -rd def=$(TOP_WORK)/results/3_place.def -rd width=1200 \
 	  -rd lefs="$(PLATFORM_LEF)/sg13g2_tech.lef $(PLATFORM_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(BANK_VIEWS)/slice_bank.lef" \
 	  -rd out=doc/images/dsirx_placed.png
+
+# The routed top as the flow's final report draws it.
+routed-picture:
+	klayout -zz -r scripts/scale_picture.py -rd src=$(TOP_WORK)/reports/final_all.webp.png \
+	  -rd out=doc/images/dsirx_routed.png -rd width=900
 
 # CI places the bank and judges both levels early. The top is judged on its
 # synthesized netlist, with the bank's views taken from its placement.
