@@ -36,13 +36,19 @@ include flow/bank_signoff.mk
 include signoff/own.mk
 
 # ---- full rebuild and sign-off of every level (hours, outside CI) ---------
+# The bank is routed in base and repaired by the ECO stage in base-eco, whose
+# views, GDS and sign-off run the top then reads.
+SIGNED_BANK := base-eco
+
 signoff:
-	$(MAKE) bank-final
-	$(MAKE) bank-views
-	$(MAKE) bank-signoff
-	$(MAKE) top-final BANK_ABSTRACT=6_final
-	$(SIGNOFF) run signoff/dsirx.toml -D top_run=$(TOP_RUN) -D bank_run=$(BANK_RUN) --record --out build/signoff/dsirx
-	$(MAKE) own-checks
+	$(MAKE) bank-final BANK_RUN=base
+	$(MAKE) bank-eco BANK_RUN=$(SIGNED_BANK) ECO_FROM=base
+	$(MAKE) bank-views BANK_RUN=$(SIGNED_BANK)
+	$(MAKE) bank-signoff BANK_RUN=$(SIGNED_BANK)
+	$(MAKE) top-final BANK_RUN=$(SIGNED_BANK) BANK_ABSTRACT=6_final
+	$(SIGNOFF) run signoff/dsirx.toml -D top_run=$(TOP_RUN) -D bank_run=$(SIGNED_BANK) --record \
+	  --out build/signoff/dsirx
+	$(MAKE) own-checks BANK_RUN=$(SIGNED_BANK)
 
 # ---- hand-off views ----------------------------------------------------------
 HANDOFF := build/handoff

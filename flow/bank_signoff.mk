@@ -3,7 +3,7 @@
 # ============================================================================
 
 BANK_FINAL_VIEWS := $(BANK_WORK)/views/6_final
-BANK_SIGNOFF_OUT ?= build/bank_signoff/full
+BANK_SIGNOFF_OUT ?= build/signoff/slice_bank
 
 KIT_LIB  := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_LIB := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist

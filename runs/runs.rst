@@ -38,6 +38,8 @@ r05        top     placement        -1.14     -36.02      --         --        -
 r06        top     placement        -1.21     -4.85       --         --        --     837,105 (53.4%)     top_r06.rst
 r07        top     placement        -0.11     -0.11       --         --        --     846,511 (54.0%)     top_r07.rst
 r08        top     global route     -3.19     -112.47     +0.05      15,542    --     1,147,076 (70.0%)   top_r08.rst
+r09        top     global route     -0.88     -62.48      --         0         --     836,785 (31.9%)     top_r09.rst
+r09        top     sign-off         -2.09     -42.33      -0.25      0         --     1,086,831 (41.4%)   top_r09.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes

@@ -59,6 +59,12 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps every flop for its scan twin and stitches the top's chains after global placement"
 
+# ---- structure -------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["reg_rdata[19]", "reg_rdata[21]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[31]"]
+reason = "no status register sets these bits: the counters are 16 bits wide, the readback of 0x12 ends at bit 18, and the ID 0x44535258 has them at 0"
+
 # ---- supply ----------------------------------------------------------------
 # Supply enters through five TopMetal2 taps a rail on the northmost straps,
 # which flow/top/supply_taps.tcl makes the supply pins.
