@@ -233,6 +233,31 @@ The power and IR scripts judge saved tool output in their bad-input mode
 10 Status
 =========
 
+``make own-checks BANK_RUN=r12e TOP_RUN=r09`` ran on the routed top
+``top/r09`` and the routed bank ``bank/r12e`` with the results in the
+following table. Flat timing had finished only its ``func`` mode when the
+session's runs stopped.
+
+=====================  ==============================================================
+Target                 Result on ``top/r09`` and ``bank/r12e``
+=====================  ==============================================================
+``check-gating``       PASS, 94.7% of flops behind a clock gate
+``check-four-state``   PASS, every control output known after reset
+``check-scan-shift``   PASS, 52 chains, none above 600 flops
+``check-sram-select``  PASS, no select in idle, none of FIFO B or banks 2 and 3 in
+                       partial update
+``check-power-ratio``  FAIL, partial update 75.5% and idle 20.4% of 112.4 mW
+``check-ir``           FAIL, 65.1 mV on VSS and 62.4 mV on VDD at 1.25 x
+                       ``workload`` (top 49.0 and 45.1 mV, bank 3.1 and 4.8 mV),
+                       52.3 mV at ``bist``
+``check-flat-timing``  FAIL in ``func``: setup -0.06 ns, hold -1.00 ns (slow) and
+                       -0.48 ns (fast). The run found 115,162 drivers without
+                       parasitics, so these figures are not a complete flat timing.
+=====================  ==============================================================
+
+The trial runs that came before the routed top are listed in the following
+table.
+
 The routed bank exists as run ``bank/r11`` and its ECO ``bank/r11e``. The
 top has been through clock tree synthesis in run ``top/r08`` and is not
 routed, so ``make own-checks`` has not run. Each check that could run was

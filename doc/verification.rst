@@ -598,7 +598,7 @@ no fifth line into a bank whose      ``credit_at_release.patch``          ``erro
 slots are in use (CE4)                                                    five others      missing lines at every decoder
 register 0x10 unchanged after a      ``stalls_counted_always.patch``      ``reset_porta``  0x10 rose from 5,588 to 8,666 over frames
 port reset with every decoder ready                                                        3 to 5
-register 0x10 unchanged while only  ``stalls_count_markers.patch``      ``errors``       0x10 rose from 3,132 to 3,403 over frame 4
+register 0x10 unchanged while only   ``stalls_count_markers.patch``       ``errors``       0x10 rose from 3,132 to 3,403 over frame 4
 lost markers wait (frame 4)                                                                (section 8.2)
 ===================================  ===================================  ===============  ==========================================
 
