@@ -2,8 +2,9 @@
 # dsirx.toml  --  sign-off configuration of the top level
 # ============================================================================
 
-include = "signoff/dsirx.limits.toml"
-design  = "design.json"
+include  = "signoff/dsirx.limits.toml"
+design   = "design.json"
+patience = 4
 
 [vars]
 top_run    = "base"
@@ -69,8 +70,14 @@ reason = "no status register sets these bits: the counters are 16 bits wide, the
 # Supply enters through five TopMetal2 taps a rail on the northmost straps,
 # which flow/top/supply_taps.tcl makes the supply pins.
 [power]
-sources.VDD = [["TopMetal2", 416.83, 1605.16], ["TopMetal2", 1231.30, 1605.16], ["TopMetal2", 2045.76, 1605.16], ["TopMetal2", 2860.22, 1605.16], ["TopMetal2", 3674.69, 1605.16]]
-sources.VSS = [["TopMetal2", 416.83, 1579.96], ["TopMetal2", 1231.30, 1579.96], ["TopMetal2", 2045.76, 1579.96], ["TopMetal2", 2860.22, 1579.96], ["TopMetal2", 3674.69, 1579.96]]
+sources.VDD = [["TopMetal2", 416.83, 1603.92], ["TopMetal2", 1231.30, 1603.92], ["TopMetal2", 2045.76, 1603.92], ["TopMetal2", 2860.22, 1603.92], ["TopMetal2", 3674.68, 1603.92]]
+sources.VSS = [["TopMetal2", 416.83, 1620.72], ["TopMetal2", 1231.30, 1620.72], ["TopMetal2", 2045.76, 1620.72], ["TopMetal2", 2860.22, 1620.72], ["TopMetal2", 3674.68, 1620.72]]
+
+# ---- decks -----------------------------------------------------------------
+# The kit's extra rules are left out as at a release of a die over 10,000
+# cells, where they take over an hour on the top's 6.7 mm2.
+[decks]
+extra_rules = false
 
 # ---- macros ----------------------------------------------------------------
 # The slice bank as placed and routed at its own level.

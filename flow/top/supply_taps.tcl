@@ -8,6 +8,7 @@ set block  [ord::get_db_block]
 set units  [$block getDbUnitsPerMicron]
 set core   [$block getCoreArea]
 set layer  [[ord::get_db_tech] findLayer TopMetal2]
+set grid   [[ord::get_db_tech] getManufacturingGrid]
 set report [open $::env(REPORTS_DIR)/supply_taps.txt w]
 
 foreach net_name {VDD VSS} kind {POWER GROUND} {
@@ -19,12 +20,18 @@ foreach net_name {VDD VSS} kind {POWER GROUND} {
       if {$strap eq "" || [$wire yMax] > [$strap yMax]} { set strap $wire }
     }
   }
+  # The grid generator makes a pin wherever a strap meets the die edge.
+  # Those are removed, so that the taps are the only way in.
   set bterm [$block findBTerm $net_name]
   if {$bterm eq "NULL"} { set bterm [odb::dbBTerm_create $net $net_name] }
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
   $bterm setSigType $kind
   $bterm setIoType INOUT
   for {set tap 0} {$tap < 5} {incr tap} {
     set x [expr {int([$core xMin] + ($tap + 0.5) * [$core dx] / 5)}]
+    set x [expr {$x - $x % $grid}]
     set half [expr {5 * $units}]
     set bpin [odb::dbBPin_create $bterm]
     odb::dbBox_create $bpin $layer [expr {$x - $half}] [$strap yMin] [expr {$x + $half}] [$strap yMax]
