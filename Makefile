@@ -36,31 +36,41 @@ include flow/bank_signoff.mk
 include signoff/own.mk
 
 # ---- full rebuild and sign-off of every level (hours, outside CI) ---------
-# The bank is routed in base and repaired by the ECO stage in base-eco, whose
-# views, GDS and sign-off run the top then reads.
+# Each level is routed in base and repaired by the ECO stage in base-eco.
+# The top is laid out on the repaired bank's views and GDS.
 SIGNED_BANK := base-eco
+SIGNED_TOP  := base-eco
 
 signoff:
 	$(MAKE) bank-final BANK_RUN=base
 	$(MAKE) bank-eco BANK_RUN=$(SIGNED_BANK) ECO_FROM=base
 	$(MAKE) bank-views BANK_RUN=$(SIGNED_BANK)
 	$(MAKE) bank-signoff BANK_RUN=$(SIGNED_BANK)
-	$(MAKE) top-final BANK_RUN=$(SIGNED_BANK) BANK_ABSTRACT=6_final
-	$(SIGNOFF) run signoff/dsirx.toml -D top_run=$(TOP_RUN) -D bank_run=$(SIGNED_BANK) --record \
+	$(MAKE) top-final TOP_RUN=base BANK_RUN=$(SIGNED_BANK) BANK_ABSTRACT=6_final
+	$(MAKE) top-eco TOP_RUN=$(SIGNED_TOP) ECO_FROM=base BANK_RUN=$(SIGNED_BANK) BANK_ABSTRACT=6_final
+	$(SIGNOFF) run signoff/dsirx.toml -D top_run=$(SIGNED_TOP) -D bank_run=$(SIGNED_BANK) --record \
 	  --out build/signoff/dsirx
-	$(MAKE) own-checks BANK_RUN=$(SIGNED_BANK)
+	$(MAKE) own-checks TOP_RUN=$(SIGNED_TOP) BANK_RUN=$(SIGNED_BANK)
 
 # ---- hand-off views ----------------------------------------------------------
 HANDOFF := build/handoff
 
+# The hand-off is taken from the runs that make signoff signs off. The
+# top's timing views are written one corner a session, as the bank's are.
+SIGNED_TOP_WORK  := build/flow/top/$(SIGNED_TOP)
+SIGNED_BANK_WORK := build/flow/bank/$(SIGNED_BANK)
+
 handoff:
 	mkdir -p $(HANDOFF)
-	$(MAKE) top-final BANK_ABSTRACT=6_final
-	cp $(TOP_WORK)/results/6_final.gds $(TOP_WORK)/results/6_final.v $(HANDOFF)/
-	cp $(TOP_WORK)/results/6_final.spef $(HANDOFF)/
-	cp $(BANK_WORK)/results/6_final.gds $(HANDOFF)/slice_bank.gds
-	cp $(BANK_WORK)/results/6_final.v $(HANDOFF)/slice_bank.v
-	cp $(BANK_FINAL_VIEWS)/* $(HANDOFF)/
+	for corner in slow typ fast; do \
+	  $(MAKE) top-view TOP_RUN=$(SIGNED_TOP) BANK_RUN=$(SIGNED_BANK) BANK_ABSTRACT=6_final VIEW_CORNER=$$corner || exit 1; \
+	done
+	cp $(SIGNED_TOP_WORK)/results/6_final.gds $(SIGNED_TOP_WORK)/results/6_final.v $(HANDOFF)/
+	cp $(SIGNED_TOP_WORK)/results/6_final.spef $(SIGNED_TOP_WORK)/views/* $(HANDOFF)/
+	cp $(SIGNED_BANK_WORK)/results/6_final.gds $(HANDOFF)/slice_bank.gds
+	cp $(SIGNED_BANK_WORK)/results/6_final.v $(HANDOFF)/slice_bank.v
+	cp $(SIGNED_BANK_WORK)/results/6_final.spef $(HANDOFF)/slice_bank.spef
+	cp $(SIGNED_BANK_WORK)/views/6_final/* $(HANDOFF)/
 	cp flow/top/dsirx_*.sdc flow/bank/slice_bank_*.sdc flow/pins/*.txt $(HANDOFF)/
 
 clean:
