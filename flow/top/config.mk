@@ -76,6 +76,9 @@ export SCAN_MAX_LENGTH       = 600
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 60
 export CTS_BUF_DISTANCE       = 100
+# Left to itself the tree builder takes buf_16 for every stage and delay,
+# which made the clock network a third of full-load power (run r09).
+export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LEVEL_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
