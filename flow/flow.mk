@@ -65,6 +65,12 @@ bank-early: bank-place
 # The views are rebuilt only when the bank's database is newer.
 BANK_VIEW_FILES := $(foreach corner,slow typ fast,$(BANK_VIEWS)/slice_bank_$(corner).lib)
 
+# The routed bank's views come from bank-views (flow/bank_signoff.mk),
+# which writes them without the clock port's driver and derates.
+ifeq ($(BANK_ABSTRACT),6_final)
+bank-abstract:
+	$(MAKE) --no-print-directory bank-views
+else
 bank-abstract: $(if $(filter 3_place,$(BANK_ABSTRACT)),bank-place,bank-cts)
 	$(MAKE) --no-print-directory $(BANK_VIEW_FILES)
 
@@ -72,6 +78,7 @@ $(BANK_VIEWS)/slice_bank_%.lib: $(BANK_WORK)/results/$(BANK_ABSTRACT).odb
 	$(call orfs,bank,$(BANK_WORK)) ABSTRACT_SOURCE=$(BANK_ABSTRACT) CORNERS=$* do-generate_abstract
 	mkdir -p $(BANK_VIEWS)
 	cp $(BANK_WORK)/results/slice_bank_$*.lib $(BANK_WORK)/results/slice_bank.lef $(BANK_VIEWS)/
+endif
 
 # ---- top -------------------------------------------------------------------
 # The top reads the slice bank as a hard macro, from the abstract of the
@@ -97,6 +104,26 @@ top-route: bank-abstract $(TOP_SDC)
 top-final: bank-abstract $(TOP_SDC)
 	$(top_orfs) finish
 
+# ---- top views for the chip ------------------------------------------------
+# One corner a session, as for the bank. The view reads the bank's view of
+# the same corner.
+TOP_VIEWS    := $(TOP_WORK)/views
+SRAM_2P_LIB  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+sram_2p_slow := $(SRAM_2P_LIB)_slow_1p08V_125C.lib
+sram_2p_typ  := $(SRAM_2P_LIB)_typ_1p20V_25C.lib
+sram_2p_fast := $(SRAM_2P_LIB)_fast_1p32V_m55C.lib
+
+.PHONY: top-view
+top-view:
+	test -n "$(VIEW_CORNER)"
+	mkdir -p $(TOP_VIEWS)
+	DESIGN_NAME=dsirx VIEW_CORNER=$(VIEW_CORNER) \
+	  VIEW_LIBS="$(view_libs_$(VIEW_CORNER)) $(sram_2p_$(VIEW_CORNER)) $(BANK_VIEWS)/slice_bank_$(VIEW_CORNER).lib" \
+	  VIEW_DB=$(TOP_WORK)/results/6_final.odb VIEW_SPEF=$(TOP_WORK)/results/6_final.spef \
+	  VIEW_SDC=$(TOP_SDC) VIEW_CLOCK_PORTS="core_clk ppia_clk ppib_clk" VIEW_DIR=$(TOP_VIEWS) \
+	  openroad -exit -no_splash -threads $(FLOW_CORES) flow/common/final_views.tcl \
+	  > $(TOP_VIEWS)/dsirx_$(VIEW_CORNER).log 2>&1
+
 top-early: top-place
 	$(SIGNOFF) run signoff/dsirx.toml --early $(TOP_WORK)/results/3_place.odb -D bank_views=$(BANK_VIEWS)
 
@@ -104,15 +131,22 @@ top-early: top-place
 # The routed run ECO_FROM is copied into the ECO's own run folder, repaired
 # there on its extracted wires and finished again.
 ECO_FROM         ?= $(BANK_RUN)
-# Sign-off reads the slow corner with 1.12 times the extracted capacitance,
-# which cost a wire-heavy bank path 0.65 ns (run r11e), hence the margin.
-ECO_SETUP_MARGIN ?= 0.7
+# The repair reads each corner's wires with sign-off's capacitance factor,
+# so the setup margin covers only the estimate of the nets that it changes.
+ECO_CAP_SCALE    ?= slow 1.12 fast 0.88
+ECO_SETUP_MARGIN ?= 0.3
 ECO_HOLD_MARGIN  ?= 0.03
+BANK_ECO_EDITS   := $(CURDIR)/flow/bank/eco_edits.tcl
+TOP_ECO_EDITS    := $(CURDIR)/flow/top/eco_clock_slew.tcl
+# Sign-off's clock slew limit is 150 ps at the typical corner, about
+# 210 ps at the slow corner where the ECO reads it.
+TOP_CLOCK_SLEW   ?= 0.20
 
 eco_copy = test -f $(2)/results/5_route.odb || { mkdir -p $(2) && \
   cp -a $(1)/results $(1)/logs $(1)/reports $(1)/objects $(2)/ && rm -f $(2)/results/6_*; }
-eco_args = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
-eco_extract_args = RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+eco_args = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)"
+eco_extract_args = RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
+  ECO_CAP_SCALE="$(ECO_CAP_SCALE)"
 eco_repair_args  = RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 .PHONY: bank-eco top-eco
@@ -120,7 +154,7 @@ bank-eco: $(BANK_SDC)
 	$(call eco_copy,build/flow/bank/$(ECO_FROM),$(BANK_WORK))
 	$(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) run
 	grep -q FLW-0953 $(BANK_WORK)/logs/5_4_eco_extract.log
-	$(call orfs,bank,$(BANK_WORK)) $(eco_args) $(eco_repair_args) run
+	$(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_EDITS_TCL=$(BANK_ECO_EDITS) $(eco_repair_args) run
 	grep -q FLW-0952 $(BANK_WORK)/logs/5_4_eco.log
 	$(call orfs,bank,$(BANK_WORK)) finish
 
@@ -128,7 +162,7 @@ top-eco: bank-abstract $(TOP_SDC)
 	$(call eco_copy,build/flow/top/$(ECO_FROM),$(TOP_WORK))
 	$(top_orfs) $(eco_extract_args) run
 	grep -q FLW-0953 $(TOP_WORK)/logs/5_4_eco_extract.log
-	$(top_orfs) $(eco_args) $(eco_repair_args) run
+	$(top_orfs) $(eco_args) ECO_EDITS_TCL=$(TOP_ECO_EDITS) ECO_CLOCK_SLEW_NS=$(TOP_CLOCK_SLEW) $(eco_repair_args) run
 	grep -q FLW-0952 $(TOP_WORK)/logs/5_4_eco.log
 	$(top_orfs) finish
 

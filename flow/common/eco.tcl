@@ -12,9 +12,24 @@ source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # ---- parasitics ------------------------------------------------------------
-# The repair reads the routed wires from the SPEF of eco_extract.tcl, which
-# both corners read. The final report extracts the repaired database again.
-read_spef $::env(RESULTS_DIR)/5_eco.spef
+# Each corner reads its copy of the routed wires from eco_extract.tcl, with
+# the capacitance scaled as sign-off scales it. A net that the repair
+# changes loses its extracted wires, and without an estimate the resizer
+# would see it bare (EST-0027). Such nets are estimated from placement,
+# on wires scaled alike. The final report extracts the repaired database.
+set distance_unit    [sta::unit_scale distance]
+set resistance_unit  [sta::unit_scale resistance]
+set capacitance_unit [sta::unit_scale capacitance]
+foreach {corner scale} $::env(ECO_CAP_SCALE) {
+  set scene [sta::find_scene $corner]
+  set_wire_rc -signal -corner $corner \
+    -resistance  [expr {[est::wire_signal_resistance $scene] * $distance_unit / $resistance_unit}] \
+    -capacitance [expr {[est::wire_signal_capacitance $scene] * $distance_unit / $capacitance_unit * $scale}]
+}
+estimate_parasitics -placement
+foreach {corner scale} $::env(ECO_CAP_SCALE) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_$corner.spef
+}
 remove_fillers
 report_worst_slack -max
 report_worst_slack -min
@@ -40,9 +55,15 @@ foreach net [$block getNets] {
 
 # ---- repair ----------------------------------------------------------------
 global_route -start_incremental
+if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
+  source $::env(ECO_EDITS_TCL)
+}
 repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 detailed_placement
 check_placement -verbose
 
