@@ -135,21 +135,48 @@ builds it again.
 ==============
 
 The ``workload``, ``partial`` and ``idle`` runs are made on the final
-netlist. A run with a window is made twice with the same seed, once to find
-its window and once with ``scripts/activity_probe.sv`` writing a SAIF file
-of that window. The ``workload`` run is traced whole in one pass. Verilator
-counts the SAIF duration from the start of the run, so the script sets it to
-the window's length, and it keeps only the bench's own tree, because
-OpenSTA reads one top instance. The runs are kept in ``build/own/activity``
-and shared with the IR check, and they are made again only when the bench
-is newer.
+netlist, and each is measured over its steady part. Every run prints
+``<run>_start_ns`` once reset, the reset frame of 1,080 lines and any change
+of power mode are behind it, and ``<run>_end_ns`` 400 core cycles after its
+last line has reached the decoders (``idle`` 3,000 core cycles after its
+start). The SAIF window opens 1,000 ns after the start figure and closes at
+the end figure. The settle time is far longer than the few cycles that the
+clock gates and synchronizers take. The windows on ``top/r09`` with
+``bank/r12e`` are given in the following table.
 
-``power_run.tcl`` links both levels' netlists, reads the top's SPEF and the
-bank's on each of ``u_bank0`` to ``u_bank3``, the functional constraints and
-the SAIF, and reports power at the typical corner. Standard-cell power is the
-total less the macros. As in the power check of ``signoff``, the SAIF file
-must give the activity of at least 95% of the pins. The script fails while
-the final netlists, their SPEF or the netlist bench are missing.
+============  =================  ===========  ==============================
+Run           Window (ns)        Length (us)  Clocks defined
+============  =================  ===========  ==============================
+``workload``  26,663 to 78,613   52.0         ``core_clk``, ``ppia_clk``,
+                                              ``ppib_clk``
+``partial``   61,260 to 113,278  52.0         ``core_clk``, ``ppia_clk``
+``idle``      1,253 to 22,753    21.5         ``core_clk``
+============  =================  ===========  ==============================
+
+A run is made twice with the same seed, once to find its window and once
+with ``scripts/activity_probe.sv`` writing a SAIF file of that window.
+Verilator counts the SAIF duration from the start of the run, so the script
+sets it to the window's length, and it keeps only the bench's own tree,
+because OpenSTA reads one top instance. The runs are kept in
+``build/own/activity`` and shared with the IR check. A run is made again
+when the bench is newer or its window has moved. A run that prints no
+window, such as ``bist`` for the IR check, is traced whole.
+
+``power_run.tcl`` links both levels' netlists and reads the functional
+constraints once, to write them flat. OpenSTA gives a clock net the activity
+of its clock definition and not that of the SAIF, so a word clock that the
+bench stops in ULPS would still be charged at its full rate. A clock whose
+source has no toggle in the run's SAIF is therefore left undefined, and
+every command that names it is dropped from the flat constraints, which are
+then read again. ``delete_clock`` is not used, because ``report_power``
+crashes after it. The check prints each clock that it left out. The session
+reads the top's SPEF and the bank's on each of ``u_bank0`` to ``u_bank3``
+and reports power at the typical corner. Standard-cell power is the total
+less the macros. As in the power check of ``signoff``, the SAIF file must
+give the activity of at least 95% of the pins. The script fails while the
+final netlists, their SPEF or the netlist bench are missing, when a run
+prints no window, when the SAIF gives no activity for a clock source, and
+when no clock toggles.
 
 7 IR Drop
 =========
@@ -192,13 +219,39 @@ its share of the limit, 0.6 / 1.6 x 24 mV = 9.0 mV, with the same scaling.
 =============
 
 Each mode (``func``, ``shift``, ``bist``) is timed in its own OpenSTA session.
-The session reads both levels' final netlists, links ``dsirx``, reads the
-top's SPEF and the bank's with ``-path u_bankN`` at the slow and fast
-corners, and applies the mode's sign-off constraints with propagated clocks
-and a 5% derate. The worst setup slack at slow and hold slack at slow and
-fast must not be negative. A missing netlist or SPEF fails the mode. The
-session prints the drivers that no SPEF annotates. On a routed bank these
-are the dummy clock loads (``clkload*``), whose outputs are open.
+The session reads both levels' final netlists from the runs that ``TOP_RUN``
+and ``BANK_RUN`` name, links ``dsirx``, and reads the top's SPEF and the
+bank's SPEF once for each instance with ``-path u_bankN``. It applies the
+mode's sign-off constraints with propagated clocks and a 5% derate. The
+worst setup and hold slack at the slow and fast corners must not be
+negative. A missing netlist or SPEF fails the mode.
+
+Each SPEF is read without ``-corner``, so that both corners share one set of
+parasitics. The OpenSTA in use keeps a separate set for each corner that is
+named with ``-corner``, and each such read replaces that set, so only the
+last bank instance read would be annotated.
+
+The final netlists leave out the antenna diodes (``sg13g2_antennanp``), while
+each SPEF keeps them as nodes of their nets. A diode on the trunk of a net
+would cut the loads beyond it off the driver, so the session adds every
+diode that a SPEF names to its net before the SPEF is read.
+
+Every driver that has a load must be annotated, and every load of an
+annotated driver must be on its network. Only a driver with no load may go
+without parasitics, because nothing is routed from it. On the routed levels
+these are the open outputs of the clock tree's dummy loads (``clkload*``),
+528 at the top and 150 in each bank. The session prints the figures of
+``report_parasitic_annotation``, the drivers with no load by level, and the
+first drivers that break the rule.
+
+Each failing path is put in a class by where its start and end points lie
+(a port, the top's own logic or a bank). For every class the session prints
+the number of paths and the worst path with its clock trees expanded, so
+that a miss across the bank's edge shows the top's and the bank's clock
+latencies side by side. Note that the port budgets refer to the register
+nearest the mean clock arrival of the linked design, which in a flat session
+includes the banks' registers. The budgets then lie earlier than at the
+top's own sign-off, which times the bank from its views.
 
 The bank alone is timed with its own netlist, SPEF and mode constraints:
 
@@ -224,7 +277,7 @@ Target                 Input                                                  Fa
                                                                               select in partial update
 ``bad-power-ratio``    ``power_idle_high.txt``                                idle at 30% of full load
 ``bad-ir``             ``ir_vdd_high.txt``                                    VDD at 25.0 mV after scaling
-``bad-flat-timing``    ``flat_timing_case.v`` with its SDC and SPEF           setup slack of -0.27 ns
+``bad-flat-timing``    ``flat_timing_case.v`` with its SDC and SPEF           setup slack of -0.28 ns
 =====================  =====================================================  ========================================
 
 The power and IR scripts judge saved tool output in their bad-input mode
@@ -249,10 +302,9 @@ Target                 Result on ``top/r09`` and ``bank/r12e``
 ``check-ir``           FAIL, 65.1 mV on VSS and 62.4 mV on VDD at 1.25 x
                        ``workload`` (top 49.0 and 45.1 mV, bank 3.1 and 4.8 mV),
                        52.3 mV at ``bist``
-``check-flat-timing``  FAIL: setup -0.06 ns in ``func`` and ``bist``, hold -1.00 ns
-                       (slow) and -0.48 ns (fast) in every mode. The run found
-                       115,162 drivers without parasitics, so these figures are
-                       not a complete flat timing.
+``check-flat-timing``  FAIL, setup -1.875 ns (slow) in ``func`` and ``bist``, hold
+                       -0.683 ns (slow) and -0.298 ns (fast) in every mode. Every
+                       driver with a load is annotated.
 =====================  ==============================================================
 
 The trial runs that came before the routed top are listed in the following

@@ -10,8 +10,13 @@ import subprocess
 import sys
 
 LIMITS = {"idle": 0.15, "partial": 0.55}
-WINDOWS = {"partial": ("partial_start_ns", "partial_end_ns"), "idle": ("idle_start_ns", "idle_end_ns")}
 RUNS = ("workload", "partial", "idle")
+
+# Every run prints FIGURE <run>_start_ns once reset, the reset frame and any
+# change of power mode are over, and <run>_end_ns when its traffic has
+# drained. Its SAIF window opens a settle time after the first.
+SETTLE_NS = 1000
+WINDOW_RULE = f"from <run>_start_ns + {SETTLE_NS} ns to <run>_end_ns of the bench"
 
 
 def fail(message):
@@ -37,6 +42,16 @@ def read_reports(text):
             fail(f"{run}: report_power has no Total or Macro line")
         power[run] = 1000.0 * (groups["Total"] - groups["Macro"])
     return power
+
+
+def read_conditions(text):
+    """Window and clock sources of each run, where the text holds them."""
+    windows = {run: (int(start), int(end)) for run, start, end in re.findall(r"^POWER_WINDOW (\S+) (\d+) (\d+)$",
+                                                                            text, re.M)}
+    clocks = {}
+    for run, clock, source, frequency in re.findall(r"^POWER_CLOCK (\S+) (\S+) (\S+) (\S+)$", text, re.M):
+        clocks.setdefault(run, []).append((clock, source, float(frequency)))
+    return windows, clocks
 
 
 # ---- bench runs and SAIF windows -------------------------------------------
@@ -77,37 +92,52 @@ def trim_saif(path, length_ps=None):
     open(path, "w").write(text)
 
 
+def window(run, log):
+    """SAIF window of a run in ns, or None for a run traced whole."""
+    figures = dict(re.findall(r"^FIGURE (\S+) (\S+)", log, re.M))
+    start, end = figures.get(f"{run}_start_ns"), figures.get(f"{run}_end_ns")
+    if start is None or end is None:
+        return None
+    start, end = int(start) + SETTLE_NS, int(end)
+    if end <= start:
+        fail(f"the {run} run's window {start} to {end} ns is empty")
+    return start, end
+
+
 # The power and IR checks share one folder of runs. A run is made again
-# only when the bench is newer than its last complete pass.
+# when the bench is newer than its last complete pass or its window moved.
+# The first pass finds the window, and the second traces it.
 def activity(harness, run, folder):
     os.makedirs(folder, exist_ok=True)
     log_path = os.path.join(folder, f"{run}.log")
     saif = os.path.join(folder, f"{run}.saif")
     done = os.path.join(folder, f"{run}.done")
     if os.path.isfile(done) and os.path.getmtime(done) > os.path.getmtime(harness):
-        return open(log_path).read(), saif
+        log = open(log_path).read()
+        if passed(log) and open(done).read() == f"{run} {window(run, log)}\n":
+            return log, saif
     for path in (done, saif):
         if os.path.exists(path):
             os.remove(path)
 
-    log = bench(harness, run, log_path, [] if run in WINDOWS else [f"+saif={saif}"])
+    log = bench(harness, run, log_path, [])
     if not passed(log):
         fail(f"the {run} run did not pass on the netlist ({log_path})")
-    length_ps = None
-    if run in WINDOWS:
-        figures = dict(re.findall(r"^FIGURE (\S+) (\S+)", log, re.M))
-        start, end = (figures.get(name) for name in WINDOWS[run])
-        if start is None or end is None:
-            fail(f"the {run} run printed no window")
-        extra = [f"+saif={saif}", f"+saif_from_ns={start}", f"+saif_to_ns={end}"]
-        window_log = bench(harness, run, os.path.join(folder, f"{run}_saif.log"), extra)
-        if "SAIF_WINDOW" not in window_log:
-            fail(f"the {run} run did not reach the end of its window")
-        length_ps = int(round((float(end) - float(start)) * 1000))
+    span = window(run, log)
+    if run in RUNS and not span:
+        fail(f"the {run} run printed no {run}_start_ns and {run}_end_ns")
+    extra = [f"+saif={saif}"]
+    if span:
+        extra += [f"+saif_from_ns={span[0]}", f"+saif_to_ns={span[1]}"]
+    trace_log = bench(harness, run, os.path.join(folder, f"{run}_saif.log"), extra)
+    if span and "SAIF_WINDOW" not in trace_log:
+        fail(f"the {run} run did not reach the end of its window")
+    if not span and not passed(trace_log):
+        fail(f"the traced {run} run did not pass on the netlist")
     if not os.path.isfile(saif):
         fail(f"the {run} run wrote no SAIF")
-    trim_saif(saif, length_ps)
-    open(done, "w").write(f"{run}\n")
+    trim_saif(saif, 1000 * (span[1] - span[0]) if span else None)
+    open(done, "w").write(f"{run} {span}\n")
     return log, saif
 
 
@@ -123,11 +153,13 @@ def measure(options):
     reports = ""
     for run in RUNS:
         log, saif = activity(options.harness, run, options.activity)
+        start, end = window(run, log)
+        reports += f"POWER_WINDOW {run} {start} {end}\n"
         environment = dict(os.environ, POWER_RUN=run, POWER_NETLISTS=" ".join(options.netlists),
                            POWER_TOP=options.top, POWER_SPEF=options.spef, POWER_BLOCKS=" ".join(options.blocks),
-                           POWER_SDC=options.sdc, POWER_SAIF=saif)
-        result = subprocess.run(["sta", "-no_splash", "-exit", "-threads", "4", "scripts/power_run.tcl"],
-                                env=environment, capture_output=True, text=True)
+                           POWER_SDC=options.sdc, POWER_SAIF=saif, POWER_WORK=options.work)
+        result = subprocess.run(["sta", "-no_splash", "-exit", "-threads", str(options.threads),
+                                 "scripts/power_run.tcl"], env=environment, capture_output=True, text=True)
         output = result.stdout + result.stderr
         open(os.path.join(options.work, f"{run}_power.log"), "w").write(output)
         if result.returncode != 0 or "POWER_END" not in output:
@@ -147,6 +179,7 @@ def main():
     parser.add_argument("--blocks", nargs="*", default=[])
     parser.add_argument("--work")
     parser.add_argument("--activity", help="folder of bench runs shared with the IR check")
+    parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("netlists", nargs="*")
     options = parser.parse_args()
 
@@ -166,6 +199,18 @@ def main():
             fail(f"no power for the {run} run")
     if power["workload"] <= 0.0:
         fail("full-load power is not positive")
+
+    windows, clocks = read_conditions(text)
+    print(f"window: {WINDOW_RULE}")
+    for run in RUNS:
+        if run in windows:
+            start, end = windows[run]
+            print(f"{run:<10} {start:>9} to {end:>9} ns ({(end - start) / 1000:.1f} us)")
+    for run in RUNS:
+        for clock, source, frequency in clocks.get(run, []):
+            if frequency == 0.0:
+                print(f"{run:<10} {clock} left undefined, because its source {source} does not toggle in the window")
+    print("")
 
     print(f"{'run':<10} {'cells (mW)':>11} {'of full load':>13} {'limit':>7}")
     misses = 0

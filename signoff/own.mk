@@ -255,7 +255,7 @@ check-power-ratio:
 	$(call run_check,check-power-ratio,$(if $(SIM_NETLISTS),$(OWN_MAKE) $(NETLIST_HARNESS) &&) \
 	  $(PYTHON_EXE) scripts/check_power_ratio.py --harness $(NETLIST_HARNESS) --top dsirx \
 	  --spef $(TOP_FINAL_SPEF) --blocks $(BANK_SPEFS) --sdc flow/top/dsirx_func.sdc \
-	  --work $(OWN_WORK)/power --activity $(ACTIVITY) $(POWER_NETLISTS))
+	  --work $(OWN_WORK)/power --activity $(ACTIVITY) --threads $(OWN_CORES) $(POWER_NETLISTS))
 
 bad-power-ratio:
 	$(call expect_failure,check-power-ratio,check-power-ratio-reports POWER_REPORTS=tests/cases/power_idle_high.txt,idle +12.000 +30.0%)

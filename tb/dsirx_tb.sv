@@ -843,6 +843,7 @@ module dsirx_tb;
     chunk_div   = 40;
     height    = 8;
     start_up();
+    $display("FIGURE workload_start_ns %0d", longint'($realtime));
     fork
       begin
         send_lines(PORT_A, 1, 0, height - 1);
@@ -856,6 +857,7 @@ module dsirx_tb;
     join
     wait_lines_seen(0, 2 * height, 4000, "workload");
     repeat (400) @(negedge core_clk);
+    $display("FIGURE workload_end_ns %0d", longint'($realtime));
     report_figures();
     compare_decoders(1'b0);
     check_registers();
