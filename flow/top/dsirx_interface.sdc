@@ -47,12 +47,56 @@ set_output_delay {*}$core_reference -max $core_out $core_outputs
 set_output_delay {*}$core_reference -min 0.0       $core_outputs
 
 # ---- test ------------------------------------------------------------------
-set test_inputs [get_ports {test_mode scan_en scan_in*}]
-set_input_delay {*}$core_reference -max $core_in $test_inputs
-set_input_delay {*}$core_reference -min 0.0      $test_inputs
+set test_controls [get_ports {test_mode scan_en}]
+set_input_delay {*}$core_reference -max $core_in $test_controls
+set_input_delay {*}$core_reference -min 0.0      $test_controls
 
-set_output_delay {*}$core_reference -max $core_out [get_ports scan_out*]
-set_output_delay {*}$core_reference -min 0.0       [get_ports scan_out*]
+# Each chain stays in one clock domain, so each scan port is timed against
+# the clock of the flops that it meets, with 40% of that clock's period.
+# Before the chains are stitched a port meets no flop and takes core_clk.
+set register_domain [dict create]
+foreach clock {core_clk ppia_clk ppib_clk} {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict set register_domain [get_full_name $cell] $clock
+  }
+}
+
+# The walk passes port, repair and hold buffers until it meets a register.
+proc scan_port_domain {port direction register_domain} {
+  set net [get_nets -quiet [get_full_name $port]]
+  for {set step 0} {$step < 64 && $net ne ""} {incr step} {
+    set next ""
+    foreach pin [get_pins -quiet -of_objects $net] {
+      if {[get_property $pin direction] ne $direction} continue
+      set cell [get_cells -of_objects $pin]
+      set name [get_full_name $cell]
+      if {[dict exists $register_domain $name]} { return [dict get $register_domain $name] }
+      set library_cell [get_lib_cells -quiet -of_objects $cell]
+      if {$library_cell ne "" && [get_property $library_cell is_buffer]} {
+        set onward [expr {$direction eq "input" ? "output" : "input"}]
+        set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == $onward"]]
+      }
+    }
+    set net $next
+  }
+  return core_clk
+}
+
+foreach port [get_ports scan_in*] {
+  set clock [scan_port_domain $port input $register_domain]
+  set reference [set [string map {_clk {}} $clock]_reference]
+  set budget [expr {0.40 * [get_property [get_clocks $clock] period]}]
+  set_input_delay {*}$reference -max $budget $port
+  set_input_delay {*}$reference -min 0.0     $port
+}
+
+foreach port [get_ports scan_out*] {
+  set clock [scan_port_domain $port output $register_domain]
+  set reference [set [string map {_clk {}} $clock]_reference]
+  set budget [expr {0.40 * [get_property [get_clocks $clock] period]}]
+  set_output_delay {*}$reference -max $budget $port
+  set_output_delay {*}$reference -min 0.0     $port
+}
 
 # ---- asynchronous inputs ---------------------------------------------------
 # The resets are asserted asynchronously and released through the reset
