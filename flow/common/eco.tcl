@@ -2,8 +2,13 @@
 # eco.tcl  --  timing repair on a routed database
 # ============================================================================
 
+# The routed run's written constraints are not read. OpenSTA crashes when
+# a port's input delay is set again against another reference pin, which a
+# change of the constraints since routing does.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+set empty_sdc [open $::env(RESULTS_DIR)/5_4_eco_empty.sdc w]
+close $empty_sdc
+load_design 5_route.odb 5_4_eco_empty.sdc
 
 set block [ord::get_db_block]
 
@@ -59,7 +64,8 @@ if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
   source $::env(ECO_EDITS_TCL)
 }
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$setup_options
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 report_worst_slack -max
 report_worst_slack -min
@@ -100,4 +106,5 @@ if {![design_is_routed]} {
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
 utl::info FLW 952 "ECO database written"
