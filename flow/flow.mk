@@ -141,6 +141,9 @@ TOP_ECO_EDITS    := $(CURDIR)/flow/top/eco_clock_slew.tcl
 # Sign-off's clock slew limit is 150 ps at the typical corner, about
 # 210 ps at the slow corner where the ECO reads it.
 TOP_CLOCK_SLEW   ?= 0.20
+# With buffer removal or gate cloning the top's incremental global route
+# stopped with GRT-0703 (a pin without a wire) inside repair_timing.
+TOP_SETUP_OPTIONS := -skip_buffer_removal -skip_gate_cloning
 
 eco_copy = test -f $(2)/results/5_route.odb || { mkdir -p $(2) && \
   cp -a $(1)/results $(1)/logs $(1)/reports $(1)/objects $(2)/ && rm -f $(2)/results/6_*; }
@@ -162,7 +165,8 @@ top-eco: bank-abstract $(TOP_SDC)
 	$(call eco_copy,build/flow/top/$(ECO_FROM),$(TOP_WORK))
 	$(top_orfs) $(eco_extract_args) run
 	grep -q FLW-0953 $(TOP_WORK)/logs/5_4_eco_extract.log
-	$(top_orfs) $(eco_args) ECO_EDITS_TCL=$(TOP_ECO_EDITS) ECO_CLOCK_SLEW_NS=$(TOP_CLOCK_SLEW) $(eco_repair_args) run
+	$(top_orfs) $(eco_args) ECO_EDITS_TCL=$(TOP_ECO_EDITS) ECO_CLOCK_SLEW_NS=$(TOP_CLOCK_SLEW) \
+	  ECO_SETUP_OPTIONS="$(TOP_SETUP_OPTIONS)" $(eco_repair_args) run
 	grep -q FLW-0952 $(TOP_WORK)/logs/5_4_eco.log
 	$(top_orfs) finish
 

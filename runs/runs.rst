@@ -30,6 +30,7 @@ r11        bank    final            -0.77     -17.53      +0.01      0         0
 r11e       bank    ECO, sign-off    -0.64     -3.38       +0.01      0         260    459,016 (66.3%)     bank_r11.rst
 r12        bank    final            -0.30     -0.30       +0.01      0         0      --                  bank_r11.rst
 r12e       bank    ECO, sign-off    -0.35     -0.72       -0.04      0         0      440,259 (63.6%)     bank_r11.rst
+r13f       bank    ECO, sign-off    +0.002    0.00        +0.03      0         0      440,567 (63.6%)     bank_r13.rst
 r01        top     placement        -2.74     -4,751.23   --         --        --     1,050,680 (54.5%)   top_r01.rst
 r02        top     placement        -1.02     -40.54      --         --        --     812,603 (42.2%)     top_r02.rst
 r03        top     placement        -0.99     -5.44       --         --        --     804,646 (51.3%)     top_r03.rst
