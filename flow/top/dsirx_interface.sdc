@@ -61,7 +61,8 @@ foreach clock {core_clk ppia_clk ppib_clk} {
   }
 }
 
-# The walk passes port, repair and hold buffers until it meets a register.
+# The walk passes port, repair and hold buffers (the kit's buf and dlygate
+# cells) until it meets a register.
 proc scan_port_domain {port direction register_domain} {
   set net [get_nets -quiet [get_full_name $port]]
   for {set step 0} {$step < 64 && $net ne ""} {incr step} {
@@ -71,8 +72,8 @@ proc scan_port_domain {port direction register_domain} {
       set cell [get_cells -of_objects $pin]
       set name [get_full_name $cell]
       if {[dict exists $register_domain $name]} { return [dict get $register_domain $name] }
-      set library_cell [get_lib_cells -quiet -of_objects $cell]
-      if {$library_cell ne "" && [get_property $library_cell is_buffer]} {
+      if {[string match {sg13g2_buf_*} [get_property $cell ref_name]] ||
+          [string match {sg13g2_dlygate*} [get_property $cell ref_name]]} {
         set onward [expr {$direction eq "input" ? "output" : "input"}]
         set next [get_nets -quiet -of_objects [get_pins -of_objects $cell -filter "direction == $onward"]]
       }
