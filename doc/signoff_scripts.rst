@@ -141,8 +141,8 @@ of power mode are behind it, and ``<run>_end_ns`` 400 core cycles after its
 last line has reached the decoders (``idle`` 3,000 core cycles after its
 start). The SAIF window opens 1,000 ns after the start figure and closes at
 the end figure. The settle time is far longer than the few cycles that the
-clock gates and synchronizers take. The windows on ``top/r09`` with
-``bank/r12e`` are given in the following table.
+clock gates and synchronizers take. The windows on ``top/r10f`` with
+``bank/r13f`` are given in the following table.
 
 ============  =================  ===========  ==============================
 Run           Window (ns)        Length (us)  Clocks defined
@@ -286,61 +286,28 @@ The power and IR scripts judge saved tool output in their bad-input mode
 10 Status
 =========
 
-``make own-checks BANK_RUN=r12e TOP_RUN=r09`` ran on the routed top
-``top/r09`` and the routed bank ``bank/r12e`` with the results in the
-following table.
+``make own-checks BANK_RUN=r13f TOP_RUN=r10f`` ran on the repaired top
+``top/r10f`` and the repaired bank ``bank/r13f`` with the results in the
+following table. Flat timing ran in a work folder of its own. The figures
+of earlier runs are in the run records.
 
 =====================  ==============================================================
-Target                 Result on ``top/r09`` and ``bank/r12e``
+Target                 Result on ``top/r10f`` and ``bank/r13f``
 =====================  ==============================================================
 ``check-gating``       PASS, 94.7% of flops behind a clock gate
 ``check-four-state``   PASS, every control output known after reset
 ``check-scan-shift``   PASS, 52 chains, none above 600 flops
 ``check-sram-select``  PASS, no select in idle, none of FIFO B or banks 2 and 3 in
                        partial update
-``check-power-ratio``  FAIL, partial update 75.5% and idle 20.4% of 112.4 mW
-``check-ir``           FAIL, 65.1 mV on VSS and 62.4 mV on VDD at 1.25 x
-                       ``workload`` (top 49.0 and 45.1 mV, bank 3.1 and 4.8 mV),
-                       52.3 mV at ``bist``
-``check-flat-timing``  FAIL, setup -1.875 ns (slow) in ``func`` and ``bist``, hold
-                       -0.683 ns (slow) and -0.298 ns (fast) in every mode. Every
+``check-power-ratio``  FAIL, partial update 57.9% and idle 5.8% of 118.4 mW
+``check-ir``           FAIL, 35.1 mV on VSS and 24.2 mV on VDD at 1.25 x
+                       ``workload`` (top 25.0 and 14.6 mV, bank 3.1 and 4.7 mV),
+                       20.7 mV at ``bist``
+``check-flat-timing``  FAIL, setup +0.034 ns (slow) in ``func`` and ``bist``, hold
+                       -0.063 ns (slow) and -0.051 ns (fast) in every mode, all on
+                       the top's own scan links and one clock gate enable. Every
                        driver with a load is annotated.
 =====================  ==============================================================
-
-The trial runs that came before the routed top are listed in the following
-table.
-
-The routed bank exists as run ``bank/r11`` and its ECO ``bank/r11e``. The
-top has been through clock tree synthesis in run ``top/r08`` and is not
-routed, so ``make own-checks`` has not run. Each check that could run was
-run on the bank alone or on trial inputs, as the following table shows. A
-trial netlist was written from a database with ``write_verilog`` into a
-scratch folder. Figures marked as estimates rest on the top's unrouted
-netlist, whose own wires carry no parasitics.
-
-=====================  ==========================================  ==============================================
-Target                 Inputs                                      Result
-=====================  ==========================================  ==============================================
-``check-gating``       ``top/r08`` after CTS, ``bank/r11``         PASS, 94.7% overall (top's own flops 85.9%,
-                                                                   each bank 100%)
-``check-gating``       ``bank/r11e`` alone                         PASS, 100% of 3,637 flops
-``check-four-state``   RTL, synthesized ``top/r08``, ``bank/r11``  PASS, all 23 control outputs known
-``check-scan-shift``   ``bank/r11e`` alone                         PASS, 8 chains of 454 to 455 flops, all 3,637
-``check-scan-shift``   ``top/r08`` after CTS, ``bank/r11e``        PASS, 52 chains of 427 to 455 flops, all
-                                                                   23,318, in 3 minutes
-``check-sram-select``  netlist bench: ``top/r08`` placed,          PASS, no select in idle, none of FIFO B or
-                       ``bank/r11``                                banks 2 and 3 in partial update
-``check-power-ratio``  netlist bench: ``top/r08`` after CTS        FAIL (estimate), partial update 74.6%, idle
-                       without parasitics, ``bank/r11``            18.8% of 106.5 mW
-``check-ir-bank``      ``bank/r11e`` alone                         PASS, 2.5 mV at most (VSS, 1.25 x
-                                                                   ``workload``), share 9.0 mV
-``check-ir``           ``top/r08`` after CTS, ``bank/r11``         FAIL (estimate), 54.6 mV on VSS at 1.25 x
-                                                                   ``workload``
-``check-flat-timing``  ``bank/r11e`` alone                         FAIL, setup -0.195 ns (``func``, ``bist``),
-                                                                   hold -0.020 ns (``shift``, fast)
-``check-flat-timing``  ``top/r08`` after CTS without parasitics,   runs end to end in 6 minutes. Its slacks are
-                       ``bank/r11``                                not meaningful before the top is routed.
-=====================  ==========================================  ==============================================
 
 The bank's own drops at its ``workload`` and ``bist`` activity are listed in
 the following table. Each bank draws 13.3 mW at ``workload`` and 14.2 mW at
@@ -366,8 +333,7 @@ worst setup path was in ``u_prefetch`` at -0.826 ns, which the ECO removed.
 The power estimate is dominated by the clock. In ``idle`` 13.6 of 20.0 mW
 is clock power, and the core clock reaches only 353 cells, most of them the
 123 delay buffers and 82 buffers of the top's ``core_clk`` trunk ahead of
-the gates. The ``workload`` SAIF file covers the whole run, start-up
-included, which lowers the full-load figure.
+the gates. These trial figures predate the steady windows of section 6.
 
 At the top the drop grows from the north edge, where the five taps a rail
 are, to the south edge. The worst nodes are the bank pins and the output

@@ -41,6 +41,8 @@ r07        top     placement        -0.11     -0.11       --         --        -
 r08        top     global route     -3.19     -112.47     +0.05      15,542    --     1,147,076 (70.0%)   top_r08.rst
 r09        top     global route     -0.88     -62.48      --         0         --     836,785 (31.9%)     top_r09.rst
 r09        top     sign-off         -2.09     -42.33      -0.25      0         --     1,086,831 (41.4%)   top_r09.rst
+r10        top     final            -0.36     --          -0.60      0         0      --                  top_r10.rst
+r10f       top     ECO, sign-off    -0.13     -0.13       -0.03      0         0      1,062,378 (40.5%)   top_r10.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes
