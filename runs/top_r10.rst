@@ -96,9 +96,12 @@ The levels check stays open as long as the bank's own run does. The first
 DRC run of r10f started while the bank's own run was being made again, so
 it did not take the bank as a checked black box and checked the kit's SRAMs
 inside it, where it found 8,192 off-grid pin markers (metal1_pin_Offgrid)
-and nothing else.  IR at
-sign-off passed at 0.57% on VSS and 0.39% on VDD with the workload's
-activity; the 1.73% of section 3 came from a run of the ir check alone,
+and nothing else. r10, whose layout differs only by the ECO's cells and
+wires, passed the main rules with the bank taken as checked. The run of
+r10f with the bank's run in place had not ended at the stop.
+
+IR at sign-off passed at 0.57% on VSS and 0.39% on VDD with the workload's
+activity. The 1.73% of section 3 came from a run of the ir check alone,
 without the power check's activity.
 
 6. Figures
