@@ -84,8 +84,8 @@ Run r10f was signed off as several runs of the sign-off command side by
 side, against the views and the GDS of bank run r13f, which were merged into
 the top's GDS again for the purpose. Against r09, electrical, ir, macros and
 lvs now pass, and power at full load fell from 67.4 to 55.4 mW with the
-smaller clock buffers. LVS compared 175,013 instances, 52,833 nets and 587
-ports. Slack and clocks stay open::
+smaller clock buffers. DRC (main rules) is clean, and LVS compared 175,013
+instances, 52,833 nets and 587 ports. Slack and clocks stay open::
 
    fail setup/func/slow_1p08V_125C: -0.13366 ns, u_config.pps_addr_pin[0]$_DFF_PN0_/Q to pps_data[3]$_DFF_PN0_/D; 1 of 18489 endpoints miss
    fail hold/func/fast_1p32V_m40C: -0.031938 ns, port_a_count[45]$_DFFE_PN0P_/Q to u_fifo_a.commit_pointer[7]$_DFF_PN0_/SCD; 3 of 18043 endpoints miss
@@ -96,9 +96,8 @@ The levels check stays open as long as the bank's own run does. The first
 DRC run of r10f started while the bank's own run was being made again, so
 it did not take the bank as a checked black box and checked the kit's SRAMs
 inside it, where it found 8,192 off-grid pin markers (metal1_pin_Offgrid)
-and nothing else. r10, whose layout differs only by the ECO's cells and
-wires, passed the main rules with the bank taken as checked. The run of
-r10f with the bank's run in place had not ended at the stop.
+and nothing else. Run again with the bank's run in place, the DRC of r10f
+found nothing (17 minutes on 6 threads).
 
 IR at sign-off passed at 0.57% on VSS and 0.39% on VDD with the workload's
 activity. The 1.73% of section 3 came from a run of the ir check alone,
