@@ -37,20 +37,35 @@ include signoff/own.mk
 
 # ---- full rebuild and sign-off of every level (hours, outside CI) ---------
 # Each level is routed in base and repaired by the ECO stage in base-eco.
-# The top is laid out on the repaired bank's views and GDS.
-SIGNED_BANK := base-eco
-SIGNED_TOP  := base-eco
+# The top is laid out on the bank's views after its clock tree, whose
+# obstructions are widened to the outline, while the bank is routed. Its
+# ECO and sign-off read the repaired bank's views and GDS. Run with -j2 so
+# that both levels are laid out side by side.
+SIGNED_BANK  := base-eco
+SIGNED_TOP   := base-eco
+EARLY_BANK   := 4_cts
 
-signoff:
+.PHONY: signoff-bank-cts signoff-bank signoff-top-route signoff-top
+
+signoff: signoff-top
+	$(MAKE) own-checks TOP_RUN=$(SIGNED_TOP) BANK_RUN=$(SIGNED_BANK)
+
+signoff-bank-cts:
+	$(MAKE) bank-abstract BANK_RUN=base BANK_ABSTRACT=$(EARLY_BANK)
+
+signoff-bank: signoff-bank-cts
 	$(MAKE) bank-final BANK_RUN=base
 	$(MAKE) bank-eco BANK_RUN=$(SIGNED_BANK) ECO_FROM=base
 	$(MAKE) bank-views BANK_RUN=$(SIGNED_BANK)
 	$(MAKE) bank-signoff BANK_RUN=$(SIGNED_BANK)
-	$(MAKE) top-final TOP_RUN=base BANK_RUN=$(SIGNED_BANK) BANK_ABSTRACT=6_final
+
+signoff-top-route: signoff-bank-cts
+	$(MAKE) top-route TOP_RUN=base BANK_RUN=base BANK_ABSTRACT=$(EARLY_BANK)
+
+signoff-top: signoff-bank signoff-top-route
 	$(MAKE) top-eco TOP_RUN=$(SIGNED_TOP) ECO_FROM=base BANK_RUN=$(SIGNED_BANK) BANK_ABSTRACT=6_final
 	$(SIGNOFF) run signoff/dsirx.toml -D top_run=$(SIGNED_TOP) -D bank_run=$(SIGNED_BANK) --record \
 	  --out build/signoff/dsirx
-	$(MAKE) own-checks TOP_RUN=$(SIGNED_TOP) BANK_RUN=$(SIGNED_BANK)
 
 # ---- hand-off views ----------------------------------------------------------
 HANDOFF := build/handoff

@@ -74,10 +74,18 @@ else
 bank-abstract: $(if $(filter 3_place,$(BANK_ABSTRACT)),bank-place,bank-cts)
 	$(MAKE) --no-print-directory $(BANK_VIEW_FILES)
 
+# Before routing, the abstract's obstructions stop at the bank's core, and
+# the top then routed on the bank's own Metal2 beside its edge (run r09).
+# Each obstruction is widened to the whole outline.
 $(BANK_VIEWS)/slice_bank_%.lib: $(BANK_WORK)/results/$(BANK_ABSTRACT).odb
 	$(call orfs,bank,$(BANK_WORK)) ABSTRACT_SOURCE=$(BANK_ABSTRACT) CORNERS=$* do-generate_abstract
 	mkdir -p $(BANK_VIEWS)
-	cp $(BANK_WORK)/results/slice_bank_$*.lib $(BANK_WORK)/results/slice_bank.lef $(BANK_VIEWS)/
+	cp $(BANK_WORK)/results/slice_bank_$*.lib $(BANK_VIEWS)/
+	awk '/^  SIZE/ { width = $$2; height = $$4 } \
+	  /^  OBS/ { obstruction = 1 } \
+	  obstruction && $$1 == "RECT" { print "     RECT  0 0 " width " " height " ;"; next } \
+	  /^  END/ { obstruction = 0 } { print }' \
+	  $(BANK_WORK)/results/slice_bank.lef > $(BANK_VIEWS)/slice_bank.lef
 endif
 
 # ---- top -------------------------------------------------------------------
@@ -136,18 +144,28 @@ ECO_FROM         ?= $(BANK_RUN)
 ECO_CAP_SCALE    ?= slow 1.12 fast 0.88
 ECO_SETUP_MARGIN ?= 0.3
 ECO_HOLD_MARGIN  ?= 0.03
+# A net that the repair makes is read from its placement, and the router
+# took one such bank net past the slew limit (run r13f). Its wire is taken
+# at 1.5 times the estimated length.
+ECO_DETOUR       ?= 1.5
 BANK_ECO_EDITS   := $(CURDIR)/flow/bank/eco_edits.tcl
-TOP_ECO_EDITS    := $(CURDIR)/flow/top/eco_clock_slew.tcl
+TOP_ECO_EDITS    := $(CURDIR)/flow/top/eco_port_skew.tcl $(CURDIR)/flow/top/eco_clock_slew.tcl
 # Sign-off's clock slew limit is 150 ps at the typical corner, about
-# 210 ps at the slow corner where the ECO reads it.
-TOP_CLOCK_SLEW   ?= 0.20
+# 210 ps at the slow corner where the ECO reads it. A net that the ECO
+# repeats is routed again and came out slower than its estimate (r10f).
+TOP_CLOCK_SLEW   ?= 0.15
+# Hold at the top's scan links missed by 0.03 ns at sign-off after a repair
+# with a margin of 0.03 ns (r10f).
+TOP_HOLD_MARGIN  ?= 0.10
+# Sign-off allows 0.5 ns between a port register's clock and the mean.
+TOP_PORT_SKEW    ?= 0.30
 # With buffer removal or gate cloning the top's incremental global route
 # stopped with GRT-0703 (a pin without a wire) inside repair_timing.
 TOP_SETUP_OPTIONS := -skip_buffer_removal -skip_gate_cloning
 
 eco_copy = test -f $(2)/results/5_route.odb || { mkdir -p $(2) && \
   cp -a $(1)/results $(1)/logs $(1)/reports $(1)/objects $(2)/ && rm -f $(2)/results/6_*; }
-eco_args = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)"
+eco_args = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)" ECO_DETOUR=$(ECO_DETOUR)
 eco_extract_args = RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
   ECO_CAP_SCALE="$(ECO_CAP_SCALE)"
 eco_repair_args  = RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -157,18 +175,19 @@ bank-eco: $(BANK_SDC)
 	$(call eco_copy,build/flow/bank/$(ECO_FROM),$(BANK_WORK))
 	$(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) run
 	grep -q FLW-0953 $(BANK_WORK)/logs/5_4_eco_extract.log
-	$(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_EDITS_TCL=$(BANK_ECO_EDITS) $(eco_repair_args) run
+	$(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_EDITS_TCL=$(BANK_ECO_EDITS) $(eco_repair_args) run
 	grep -q FLW-0952 $(BANK_WORK)/logs/5_4_eco.log
-	$(call orfs,bank,$(BANK_WORK)) finish
+	$(call orfs,bank,$(BANK_WORK)) do-finish do-gds
 
 top-eco: bank-abstract $(TOP_SDC)
 	$(call eco_copy,build/flow/top/$(ECO_FROM),$(TOP_WORK))
 	$(top_orfs) $(eco_extract_args) run
 	grep -q FLW-0953 $(TOP_WORK)/logs/5_4_eco_extract.log
-	$(top_orfs) $(eco_args) ECO_EDITS_TCL=$(TOP_ECO_EDITS) ECO_CLOCK_SLEW_NS=$(TOP_CLOCK_SLEW) \
+	$(top_orfs) $(eco_args) ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_EDITS_TCL="$(TOP_ECO_EDITS)" \
+	  ECO_CLOCK_SLEW_NS=$(TOP_CLOCK_SLEW) ECO_PORT_SKEW_NS=$(TOP_PORT_SKEW) \
 	  ECO_SETUP_OPTIONS="$(TOP_SETUP_OPTIONS)" $(eco_repair_args) run
 	grep -q FLW-0952 $(TOP_WORK)/logs/5_4_eco.log
-	$(top_orfs) finish
+	$(top_orfs) do-finish do-gds
 
 # ---- checks and pictures ---------------------------------------------------
 floorplan-check:

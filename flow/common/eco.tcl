@@ -21,15 +21,17 @@ set_propagated_clock [all_clocks]
 # the capacitance scaled as sign-off scales it. A net that the repair
 # changes loses its extracted wires, and without an estimate the resizer
 # would see it bare (EST-0027). Such nets are estimated from placement,
-# on wires scaled alike. The final report extracts the repaired database.
+# on wires scaled alike and lengthened by ECO_DETOUR. The final report
+# extracts the repaired database.
 set distance_unit    [sta::unit_scale distance]
 set resistance_unit  [sta::unit_scale resistance]
 set capacitance_unit [sta::unit_scale capacitance]
+set detour           $::env(ECO_DETOUR)
 foreach {corner scale} $::env(ECO_CAP_SCALE) {
   set scene [sta::find_scene $corner]
   set_wire_rc -signal -corner $corner \
-    -resistance  [expr {[est::wire_signal_resistance $scene] * $distance_unit / $resistance_unit}] \
-    -capacitance [expr {[est::wire_signal_capacitance $scene] * $distance_unit / $capacitance_unit * $scale}]
+    -resistance  [expr {[est::wire_signal_resistance $scene] * $distance_unit / $resistance_unit * $detour}] \
+    -capacitance [expr {[est::wire_signal_capacitance $scene] * $distance_unit / $capacitance_unit * $scale * $detour}]
 }
 estimate_parasitics -placement
 foreach {corner scale} $::env(ECO_CAP_SCALE) {
@@ -60,8 +62,10 @@ foreach net [$block getNets] {
 
 # ---- repair ----------------------------------------------------------------
 global_route -start_incremental
-if {[info exists ::env(ECO_EDITS_TCL)] && $::env(ECO_EDITS_TCL) ne ""} {
-  source $::env(ECO_EDITS_TCL)
+if {[info exists ::env(ECO_EDITS_TCL)]} {
+  foreach script $::env(ECO_EDITS_TCL) {
+    source $script
+  }
 }
 repair_design -slew_margin 30 -cap_margin 30
 set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
