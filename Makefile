@@ -64,7 +64,7 @@ signoff-top-route: signoff-bank-cts
 
 signoff-top: signoff-bank signoff-top-route
 	$(MAKE) top-eco TOP_RUN=$(SIGNED_TOP) ECO_FROM=base BANK_RUN=$(SIGNED_BANK) BANK_ABSTRACT=6_final
-	$(SIGNOFF) run signoff/dsirx.toml -D top_run=$(SIGNED_TOP) -D bank_run=$(SIGNED_BANK) --record \
+	$(SIGNOFF) run signoff/dsirx.toml -j 14 -D top_run=$(SIGNED_TOP) -D bank_run=$(SIGNED_BANK) --record \
 	  --out build/signoff/dsirx
 
 # ---- hand-off views ----------------------------------------------------------

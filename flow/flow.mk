@@ -13,7 +13,8 @@ BANK_WORK  := build/flow/bank/$(BANK_RUN)
 TOP_WORK   := build/flow/top/$(TOP_RUN)
 BANK_VIEWS := $(BANK_WORK)/views/$(BANK_ABSTRACT)
 
-orfs = TMPDIR=/tmp $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# Each ORFS run takes its stages one at a time, also under make -j.
+orfs = TMPDIR=/tmp $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk NUM_CORES=$(FLOW_CORES) \
   WORK_HOME=$(CURDIR)/$(2) FLOW_VARIANT=$(notdir $(2)) \
   RESULTS_DIR=$(CURDIR)/$(2)/results LOG_DIR=$(CURDIR)/$(2)/logs \
@@ -72,7 +73,7 @@ bank-abstract:
 	$(MAKE) --no-print-directory bank-views
 else
 bank-abstract: $(if $(filter 3_place,$(BANK_ABSTRACT)),bank-place,bank-cts)
-	$(MAKE) --no-print-directory $(BANK_VIEW_FILES)
+	$(MAKE) -j1 --no-print-directory $(BANK_VIEW_FILES)
 
 # Before routing, the abstract's obstructions stop at the bank's core, and
 # the top then routed on the bank's own Metal2 beside its edge (run r09).
