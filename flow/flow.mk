@@ -145,10 +145,12 @@ ECO_FROM         ?= $(BANK_RUN)
 ECO_CAP_SCALE    ?= slow 1.12 fast 0.88
 ECO_SETUP_MARGIN ?= 0.3
 ECO_HOLD_MARGIN  ?= 0.03
-# A net that the repair makes is read from its placement, and the router
-# took one such bank net past the slew limit (run r13f). Its wire is taken
-# at 1.5 times the estimated length.
-ECO_DETOUR       ?= 1.5
+# A net that the repair makes is read from its placement. At the top its
+# wire is taken at 1.5 times the estimated length. In the bank that re-routed
+# 931 nets against 477 and the incremental global route stopped with
+# GRT-0232 (run r14e), so the bank keeps the estimate.
+TOP_ECO_DETOUR   ?= 1.5
+BANK_ECO_DETOUR  ?= 1.0
 BANK_ECO_EDITS   := $(CURDIR)/flow/bank/eco_edits.tcl
 TOP_ECO_EDITS    := $(CURDIR)/flow/top/eco_port_skew.tcl $(CURDIR)/flow/top/eco_clock_slew.tcl
 # Sign-off's clock slew limit is 150 ps at the typical corner, about
@@ -166,29 +168,36 @@ TOP_SETUP_OPTIONS := -skip_buffer_removal -skip_gate_cloning
 
 eco_copy = test -f $(2)/results/5_route.odb || { mkdir -p $(2) && \
   cp -a $(1)/results $(1)/logs $(1)/reports $(1)/objects $(2)/ && rm -f $(2)/results/6_*; }
-eco_args = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)" ECO_DETOUR=$(ECO_DETOUR)
+eco_args = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)"
 eco_extract_args = RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
   ECO_CAP_SCALE="$(ECO_CAP_SCALE)"
 eco_repair_args  = RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 .PHONY: bank-eco top-eco
+# An ECO runs once on its copy: a run folder with a GDS is left as it is,
+# and is removed to repeat the ECO.
 bank-eco: $(BANK_SDC)
-	$(call eco_copy,build/flow/bank/$(ECO_FROM),$(BANK_WORK))
-	$(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) run
-	grep -q FLW-0953 $(BANK_WORK)/logs/5_4_eco_extract.log
-	$(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_EDITS_TCL=$(BANK_ECO_EDITS) $(eco_repair_args) run
-	grep -q FLW-0952 $(BANK_WORK)/logs/5_4_eco.log
-	$(call orfs,bank,$(BANK_WORK)) do-finish do-gds
+	if [ ! -f $(BANK_WORK)/results/6_final.gds ]; then \
+	  $(call eco_copy,build/flow/bank/$(ECO_FROM),$(BANK_WORK)) && \
+	  $(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) run && \
+	  grep -q FLW-0953 $(BANK_WORK)/logs/5_4_eco_extract.log && \
+	  $(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DETOUR=$(BANK_ECO_DETOUR) \
+	    ECO_EDITS_TCL=$(BANK_ECO_EDITS) $(eco_repair_args) run && \
+	  grep -q FLW-0952 $(BANK_WORK)/logs/5_4_eco.log && \
+	  $(call orfs,bank,$(BANK_WORK)) do-finish do-gds; \
+	fi
 
 top-eco: bank-abstract $(TOP_SDC)
-	$(call eco_copy,build/flow/top/$(ECO_FROM),$(TOP_WORK))
-	$(top_orfs) $(eco_extract_args) run
-	grep -q FLW-0953 $(TOP_WORK)/logs/5_4_eco_extract.log
-	$(top_orfs) $(eco_args) ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_EDITS_TCL="$(TOP_ECO_EDITS)" \
-	  ECO_CLOCK_SLEW_NS=$(TOP_CLOCK_SLEW) ECO_PORT_SKEW_NS=$(TOP_PORT_SKEW) \
-	  ECO_SETUP_OPTIONS="$(TOP_SETUP_OPTIONS)" $(eco_repair_args) run
-	grep -q FLW-0952 $(TOP_WORK)/logs/5_4_eco.log
-	$(top_orfs) do-finish do-gds
+	if [ ! -f $(TOP_WORK)/results/6_final.gds ]; then \
+	  $(call eco_copy,build/flow/top/$(ECO_FROM),$(TOP_WORK)) && \
+	  $(top_orfs) $(eco_extract_args) run && \
+	  grep -q FLW-0953 $(TOP_WORK)/logs/5_4_eco_extract.log && \
+	  $(top_orfs) $(eco_args) ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_DETOUR=$(TOP_ECO_DETOUR) \
+	    ECO_EDITS_TCL="$(TOP_ECO_EDITS)" ECO_CLOCK_SLEW_NS=$(TOP_CLOCK_SLEW) ECO_PORT_SKEW_NS=$(TOP_PORT_SKEW) \
+	    ECO_SETUP_OPTIONS="$(TOP_SETUP_OPTIONS)" $(eco_repair_args) run && \
+	  grep -q FLW-0952 $(TOP_WORK)/logs/5_4_eco.log && \
+	  $(top_orfs) do-finish do-gds; \
+	fi
 
 # ---- checks and pictures ---------------------------------------------------
 floorplan-check:
