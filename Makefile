@@ -45,7 +45,7 @@ SIGNED_BANK  := base-eco
 SIGNED_TOP   := base-eco
 EARLY_BANK   := 4_cts
 
-.PHONY: signoff-bank-cts signoff-bank signoff-top-route signoff-top
+.PHONY: signoff-bank-cts signoff-bank-eco signoff-bank-check signoff-top-route signoff-top-eco signoff-top
 
 signoff: signoff-top
 	$(MAKE) own-checks TOP_RUN=$(SIGNED_TOP) BANK_RUN=$(SIGNED_BANK)
@@ -53,17 +53,22 @@ signoff: signoff-top
 signoff-bank-cts:
 	$(MAKE) bank-abstract BANK_RUN=base BANK_ABSTRACT=$(EARLY_BANK)
 
-signoff-bank: signoff-bank-cts
+signoff-bank-eco: signoff-bank-cts
 	$(MAKE) bank-final BANK_RUN=base
 	$(MAKE) bank-eco BANK_RUN=$(SIGNED_BANK) ECO_FROM=base
 	$(MAKE) bank-views BANK_RUN=$(SIGNED_BANK)
+
+signoff-bank-check: signoff-bank-eco
 	$(MAKE) bank-signoff BANK_RUN=$(SIGNED_BANK)
 
 signoff-top-route: signoff-bank-cts
 	$(MAKE) top-route TOP_RUN=base BANK_RUN=base BANK_ABSTRACT=$(EARLY_BANK)
 
-signoff-top: signoff-bank signoff-top-route
+signoff-top-eco: signoff-bank-eco signoff-top-route
 	$(MAKE) top-eco TOP_RUN=$(SIGNED_TOP) ECO_FROM=base BANK_RUN=$(SIGNED_BANK) BANK_ABSTRACT=6_final
+
+# The top's drc, lvs and levels checks read the bank's own sign-off run.
+signoff-top: signoff-top-eco signoff-bank-check
 	$(SIGNOFF) run signoff/dsirx.toml -j 14 -D top_run=$(SIGNED_TOP) -D bank_run=$(SIGNED_BANK) --record \
 	  --out build/signoff/dsirx
 
