@@ -159,7 +159,7 @@ TOP_ECO_EDITS    := $(CURDIR)/flow/top/eco_port_skew.tcl $(CURDIR)/flow/top/eco_
 TOP_CLOCK_SLEW   ?= 0.15
 # Hold at the top's scan links missed by 0.03 ns at sign-off after a repair
 # with a margin of 0.03 ns (r10f).
-TOP_HOLD_MARGIN  ?= 0.10
+TOP_HOLD_MARGIN  ?= 0.08
 # Sign-off allows 0.5 ns between a port register's clock and the mean.
 TOP_PORT_SKEW    ?= 0.30
 # With buffer removal or gate cloning the top's incremental global route
