@@ -22,7 +22,7 @@ foreach pin [get_pins -hierarchical */CLK] {
 
 set inserted 0
 foreach net_name [lsort -unique $slow_nets] {
-  set net   [$block findNet $net_name]
+  set net   [sta::sta_to_db_net [get_nets $net_name]]
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
@@ -41,7 +41,7 @@ foreach net_name [lsort -unique $slow_nets] {
       lassign $load load_x load_y pin_name
       set x [expr {$x + $load_x}]
       set y [expr {$y + $load_y}]
-      lappend pins [get_pins $pin_name]
+      lappend pins [sta::find_pin $pin_name]
     }
     set location [list [expr {$x / [llength $group] / double($units)}] [expr {$y / [llength $group] / double($units)}]]
     insert_buffer -buffer_cell $repeater -net [get_nets $net_name] -load_pins $pins -location $location \

@@ -14,7 +14,7 @@ set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 
 set port_clock  core_clk
 
 proc port_register {pin} {
-  if {[get_property $pin lib_pin_name] ni {D Q}} {
+  if {[get_property $pin lib_pin_name] ni {D Q CLK}} {
     return ""
   }
   set inst [get_cells -of_objects $pin]
@@ -25,8 +25,7 @@ proc port_register {pin} {
 }
 
 proc clock_arrival {register} {
-  set pin [get_pins $register/CLK]
-  return [expr {max([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+  return [get_property [get_pins $register/CLK] arrival_max_rise]
 }
 
 # ---- port registers of core_clk ---------------------------------------------
