@@ -81,7 +81,7 @@ export CTS_BUF_DISTANCE       = 100
 export CTS_BUF_LIST           = sg13g2_buf_4 sg13g2_buf_8
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(LEVEL_DIR)/pre_cts.tcl
-export POST_CTS_TCL           = $(COMMON_DIR)/post_cts.tcl
+export POST_CTS_TCL           = $(LEVEL_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 export SETUP_SLACK_MARGIN     = 0.0
 
