@@ -145,13 +145,11 @@ ECO_FROM         ?= $(BANK_RUN)
 ECO_CAP_SCALE    ?= slow 1.12 fast 0.88
 ECO_SETUP_MARGIN ?= 0.3
 ECO_HOLD_MARGIN  ?= 0.03
-# A net that the repair makes is read from its placement. At the top its
-# wire is taken at 1.5 times the estimated length. In the bank that re-routed
-# 931 nets against 477 and the incremental global route stopped with
-# GRT-0232 (run r14e), so the bank keeps the estimate.
-TOP_ECO_DETOUR   ?= 1.5
-BANK_ECO_DETOUR  ?= 1.0
 BANK_ECO_EDITS   := $(CURDIR)/flow/bank/eco_edits.tcl
+# A second bank round buffers each driver whose edge on the extracted wires
+# is slower than 80% of the kit's 2.51 ns.
+SLEW_ECO_EDITS   := $(CURDIR)/flow/common/eco_slew_buffers.tcl
+BANK_ECO_SLEW    ?= 2.0
 TOP_ECO_EDITS    := $(CURDIR)/flow/top/eco_port_skew.tcl $(CURDIR)/flow/top/eco_clock_slew.tcl
 # Sign-off's clock slew limit is 150 ps at the typical corner, about
 # 210 ps at the slow corner where the ECO reads it. A net that the ECO
@@ -165,6 +163,9 @@ TOP_PORT_SKEW    ?= 0.30
 # With buffer removal or gate cloning the top's incremental global route
 # stopped with GRT-0703 (a pin without a wire) inside repair_timing.
 TOP_SETUP_OPTIONS := -skip_buffer_removal -skip_gate_cloning
+# The top's ECO runs on six threads beside the bank's sign-off (run r11e).
+TOP_ECO_CORES    := 6
+top_eco_orfs     = $(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(TOP_ECO_CORES),$(top_orfs))
 
 eco_copy = test -f $(2)/results/5_route.odb || { mkdir -p $(2) && \
   cp -a $(1)/results $(1)/logs $(1)/reports $(1)/objects $(2)/ && rm -f $(2)/results/6_*; }
@@ -181,22 +182,27 @@ bank-eco: $(BANK_SDC)
 	  $(call eco_copy,build/flow/bank/$(ECO_FROM),$(BANK_WORK)) && \
 	  $(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) run && \
 	  grep -q FLW-0953 $(BANK_WORK)/logs/5_4_eco_extract.log && \
-	  $(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_DETOUR=$(BANK_ECO_DETOUR) \
+	  $(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	    ECO_EDITS_TCL=$(BANK_ECO_EDITS) $(eco_repair_args) run && \
 	  grep -q FLW-0952 $(BANK_WORK)/logs/5_4_eco.log && \
+	  $(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) ECO_SLEW_NS=$(BANK_ECO_SLEW) RUN_LOG_NAME_STEM=5_5_eco_extract run && \
+	  grep -q FLW-0953 $(BANK_WORK)/logs/5_5_eco_extract.log && \
+	  $(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_REPAIR=0 ECO_SLEW_NS=$(BANK_ECO_SLEW) \
+	    ECO_EDITS_TCL=$(SLEW_ECO_EDITS) $(eco_repair_args) RUN_LOG_NAME_STEM=5_5_eco_slew run && \
+	  grep -q FLW-0952 $(BANK_WORK)/logs/5_5_eco_slew.log && \
 	  $(call orfs,bank,$(BANK_WORK)) do-finish do-gds; \
 	fi
 
 top-eco: bank-abstract $(TOP_SDC)
 	if [ ! -f $(TOP_WORK)/results/6_final.gds ]; then \
 	  $(call eco_copy,build/flow/top/$(ECO_FROM),$(TOP_WORK)) && \
-	  $(top_orfs) $(eco_extract_args) run && \
+	  $(top_eco_orfs) $(eco_extract_args) run && \
 	  grep -q FLW-0953 $(TOP_WORK)/logs/5_4_eco_extract.log && \
-	  $(top_orfs) $(eco_args) ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) ECO_DETOUR=$(TOP_ECO_DETOUR) \
+	  $(top_eco_orfs) $(eco_args) ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	    ECO_EDITS_TCL="$(TOP_ECO_EDITS)" ECO_CLOCK_SLEW_NS=$(TOP_CLOCK_SLEW) ECO_PORT_SKEW_NS=$(TOP_PORT_SKEW) \
 	    ECO_SETUP_OPTIONS="$(TOP_SETUP_OPTIONS)" $(eco_repair_args) run && \
 	  grep -q FLW-0952 $(TOP_WORK)/logs/5_4_eco.log && \
-	  $(top_orfs) do-finish do-gds; \
+	  $(top_eco_orfs) do-finish do-gds; \
 	fi
 
 # ---- checks and pictures ---------------------------------------------------

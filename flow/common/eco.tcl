@@ -21,26 +21,31 @@ set_propagated_clock [all_clocks]
 # the capacitance scaled as sign-off scales it. A net that the repair
 # changes loses its extracted wires, and without an estimate the resizer
 # would see it bare (EST-0027). Such nets are estimated from placement,
-# on wires scaled alike and lengthened by ECO_DETOUR. The final report
-# extracts the repaired database.
+# on wires scaled alike. The final report extracts the repaired database.
 set distance_unit    [sta::unit_scale distance]
 set resistance_unit  [sta::unit_scale resistance]
 set capacitance_unit [sta::unit_scale capacitance]
-set detour           $::env(ECO_DETOUR)
 foreach {corner scale} $::env(ECO_CAP_SCALE) {
   set scene [sta::find_scene $corner]
   set_wire_rc -signal -corner $corner \
-    -resistance  [expr {[est::wire_signal_resistance $scene] * $distance_unit / $resistance_unit * $detour}] \
-    -capacitance [expr {[est::wire_signal_capacitance $scene] * $distance_unit / $capacitance_unit * $scale * $detour}]
+    -resistance  [expr {[est::wire_signal_resistance $scene] * $distance_unit / $resistance_unit}] \
+    -capacitance [expr {[est::wire_signal_capacitance $scene] * $distance_unit / $capacitance_unit * $scale}]
 }
-estimate_parasitics -placement
-foreach {corner scale} $::env(ECO_CAP_SCALE) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_$corner.spef
+# A later round makes only its edits, and times nothing: an edit after an
+# estimate on a database that an ECO had written stopped with EST-0104.
+set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {$repair} {
+  estimate_parasitics -placement
+  foreach {corner scale} $::env(ECO_CAP_SCALE) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_$corner.spef
+  }
 }
 remove_fillers
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+if {$repair} {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
 
 # ---- net signatures --------------------------------------------------------
 # A net is routed again when any of its pins changed cell, master or place.
@@ -67,13 +72,15 @@ if {[info exists ::env(ECO_EDITS_TCL)]} {
     source $script
   }
 }
-repair_design -slew_margin 30 -cap_margin 30
-set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$setup_options
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+if {$repair} {
+  repair_design -slew_margin 30 -cap_margin 30
+  set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$setup_options
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+}
 detailed_placement
 check_placement -verbose
 

@@ -29,4 +29,29 @@ foreach {corner scale} $::env(ECO_CAP_SCALE) {
   close $copy
   utl::info FLW 955 "5_eco_$corner.spef: $header"
 }
+
+# ---- slow drivers ----------------------------------------------------------
+# A later round that buffers slow drivers takes them from this list, read
+# here on sign-off's wires. That round estimates its own nets, because an
+# edit on a net read from a SPEF stopped with EST-0104.
+if {[info exists ::env(ECO_SLEW_NS)]} {
+  foreach {corner scale} $::env(ECO_CAP_SCALE) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_$corner.spef
+  }
+  set_propagated_clock [all_clocks]
+  set block [ord::get_db_block]
+  set drivers [open $::env(RESULTS_DIR)/5_eco_slow_drivers.txt w]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      if {[[$iterm getNet] getSigType] in {POWER GROUND CLOCK}} continue
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      if {$pin eq "NULL" || [get_property $pin slew_max] <= $::env(ECO_SLEW_NS)} continue
+      puts $drivers "[$inst getName] [[$iterm getMTerm] getName] [get_property $pin slew_max]"
+      utl::info FLW 956 "[get_full_name $pin] slew [format %.3f [get_property $pin slew_max]] ns"
+    }
+  }
+  close $drivers
+}
 utl::info FLW 953 "ECO parasitics written"
