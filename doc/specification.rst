@@ -672,8 +672,16 @@ built inside the west column and out to their FIFOs' A clock pins. IHP's
 fanout limit of 8 applies to the trees too.
 
 In run ``bank/base`` the bank's register clock insertion is 1.8 to 2.4 ns at
-the slow corner, a spread of 0.6 ns between registers. The top has not been
-through clock tree synthesis yet.
+the slow corner, a spread of 0.6 ns between registers.
+
+At the top the port clocks are so far built by the tree builder over their
+sinks. At the top's size the west column cannot hold both front ends, and
+in run ``top/r11`` port A's parser registers stand along the north band as
+far as x = 1,600 um and port B's parser lies wholly in the band, so a tree
+inside the column would first need the front ends fenced into a wider
+column. The FIFO SRAMs' clock pins, or the write clock gate that serves
+only a FIFO's SRAMs, move after the tree to the net of their branch that
+arrives closest to 0.7 ns ahead of the registers that drive them.
 
 11 Port Budgets
 ===============

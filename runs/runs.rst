@@ -31,6 +31,8 @@ r11e       bank    ECO, sign-off    -0.64     -3.38       +0.01      0         2
 r12        bank    final            -0.30     -0.30       +0.01      0         0      --                  bank_r11.rst
 r12e       bank    ECO, sign-off    -0.35     -0.72       -0.04      0         0      440,259 (63.6%)     bank_r11.rst
 r13f       bank    ECO, sign-off    +0.002    0.00        +0.03      0         0      440,567 (63.6%)     bank_r13.rst
+r14e       bank    ECO, sign-off    +0.002    0.00        +0.03      0         0      440,567 (63.6%)     bank_r14.rst
+r14f       bank    ECO, sign-off    +0.002    0.00        +0.03      0         0      440,616 (63.6%)     bank_r14.rst
 r01        top     placement        -2.74     -4,751.23   --         --        --     1,050,680 (54.5%)   top_r01.rst
 r02        top     placement        -1.02     -40.54      --         --        --     812,603 (42.2%)     top_r02.rst
 r03        top     placement        -0.99     -5.44       --         --        --     804,646 (51.3%)     top_r03.rst
@@ -43,6 +45,8 @@ r09        top     global route     -0.88     -62.48      --         0         -
 r09        top     sign-off         -2.09     -42.33      -0.25      0         --     1,086,831 (41.4%)   top_r09.rst
 r10        top     final            -0.36     --          -0.60      0         0      --                  top_r10.rst
 r10f       top     ECO, sign-off    -0.13     -0.13       -0.03      0         0      1,062,378 (40.5%)   top_r10.rst
+r11        top     routed           -1.01     -18.84      -0.78      0         0      --                  top_r11.rst
+r11e       top     ECO              -0.08     -0.08       -0.26      --        0      --                  top_r11.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes

@@ -34,15 +34,15 @@ slice_bank,bench_port_words_lost,0
 slice_bank,bench_release_cycles,9
 slice_bank,bench_workload_end_ns,78605
 slice_bank,bench_workload_start_ns,25655
-slice_bank,cell_area_um2,440567
+slice_bank,cell_area_um2,440616
 slice_bank,core_area_um2,878808
 slice_bank,die_area_um2,895036
 slice_bank,excepted_endpoints,0
 slice_bank,exceptions,8
-slice_bank,hold_slack_ns,0.026823
+slice_bank,hold_slack_ns,0.02975
 slice_bank,period_ns,7.5
-slice_bank,power_mw,13.1231
-slice_bank,setup_slack_ns,0.002009
+slice_bank,power_mw,13.1266
+slice_bank,setup_slack_ns,0.001732
 slice_bank,synth_cells,14143
 slice_bank,timed_endpoints,24246
-slice_bank,wire_length_um,1.36692e+06
+slice_bank,wire_length_um,1.36876e+06
