@@ -92,12 +92,12 @@ read multiplexer that also sets its setup.
 -----------
 
 The ECO took over two hours on six threads, most of it in four passes of
-detailed routing with three rounds of antenna repair between them, and its
-routing ended without violations. The final report and the GDS came after
-the end of this session's runs, so the
-sign-off command and the project's own scripts were not run on r11e in
-this session, so no sign-off figure of r11 exists. Run r10f remains the
-last top sign-off, and its misses stand in ``signoff/pending``.
+detailed routing with three rounds of antenna repair between them (90, 8
+and 2 diodes). Its last pass and the final report were not finished when
+the runs of this rebuild were stopped, so the sign-off command and the
+project's own scripts were not run on r11e, and no sign-off figure of r11
+exists. Run r10f remains the last top sign-off, and its misses stand in
+``signoff/pending``.
 
 6. Figures
 ----------
