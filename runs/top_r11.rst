@@ -93,11 +93,15 @@ read multiplexer that also sets its setup.
 
 The ECO took over two hours on six threads, most of it in four passes of
 detailed routing with three rounds of antenna repair between them (90, 8
-and 2 diodes). Its last pass and the final report were not finished when
-the runs of this rebuild were stopped, so the sign-off command and the
-project's own scripts were not run on r11e, and no sign-off figure of r11
-exists. Run r10f remains the last top sign-off, and its misses stand in
-``signoff/pending``.
+and 2 diodes). Its routing ended without violations and the fill was
+placed, but the run then stopped with STA-0341 (incomplete command at end
+of file) before it wrote its database. The ECO script had been changed on
+disk while the run was going, for the bank's second round, and OpenROAD
+reads a script as it runs it. No database of r11e exists, so the sign-off
+command and the project's own scripts were not run on it, and no sign-off
+figure of r11 exists. Run r10f remains the last top sign-off, and its
+misses stand in ``signoff/pending``. The committed ECO script is the one
+that the next run of ``make signoff`` will read from its start.
 
 6. Figures
 ----------
@@ -117,9 +121,9 @@ r11e   ECO, after repair   -0.08       -0.26       --        ECO, sign-off capac
 7. Not checked
 --------------
 
-Neither sign-off nor the own scripts ran on r11e, so the channel straps'
-effect on IR, the port registers' skew and the clock leaf slews are not
-measured. The top was placed, given its tree and routed on the bank's views after
+No database of r11e was written, so neither sign-off nor the own scripts
+ran on it, and the channel straps' effect on IR, the port registers' skew
+and the clock leaf slews are not measured. The top was placed, given its tree and routed on the bank's views after
 its tree, and only its ECO and sign-off read the routed bank's views. The
 port clock structure of the plan was not built. The ECO r11e ran at six
 threads, and make signoff now runs the top's ECO at six.
