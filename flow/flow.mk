@@ -150,7 +150,10 @@ BANK_ECO_EDITS   := $(CURDIR)/flow/bank/eco_edits.tcl
 # is slower than 80% of the kit's 2.51 ns.
 SLEW_ECO_EDITS   := $(CURDIR)/flow/common/eco_slew_buffers.tcl
 BANK_ECO_SLEW    ?= 2.0
-TOP_ECO_EDITS    := $(CURDIR)/flow/top/eco_port_skew.tcl $(CURDIR)/flow/top/eco_clock_slew.tcl
+# The clock leaf repeaters come first, since each makes its leaf 0.1 to
+# 0.3 ns later at the slow corner (trial on r11), and the port registers'
+# mean clock arrival is then taken on the tree as it will stand.
+TOP_ECO_EDITS    := $(CURDIR)/flow/top/eco_clock_slew.tcl $(CURDIR)/flow/top/eco_port_skew.tcl
 # Sign-off's clock slew limit is 150 ps at the typical corner, about
 # 210 ps at the slow corner where the ECO reads it. A net that the ECO
 # repeats is routed again and came out slower than its estimate (r10f).
@@ -160,6 +163,14 @@ TOP_CLOCK_SLEW   ?= 0.15
 TOP_HOLD_MARGIN  ?= 0.08
 # Sign-off allows 0.5 ns between a port register's clock and the mean.
 TOP_PORT_SKEW    ?= 0.30
+# A clock leaf repeater whose driver stands farther than this from its
+# loads goes halfway between them (r11e).
+TOP_REPEATER_REACH ?= 100
+# Endpoints that the hold repair leaves get delay cells on their own pin,
+# at most this many in series (r11e: pps_data[8] left at -0.26 ns).
+TOP_FINISH_EDITS := $(CURDIR)/flow/common/eco_hold_cells.tcl
+TOP_HOLD_CELLS   ?= 3
+TOP_HOLD_ENDPOINTS ?= 100
 # With buffer removal or gate cloning the top's incremental global route
 # stopped with GRT-0703 (a pin without a wire) inside repair_timing.
 TOP_SETUP_OPTIONS := -skip_buffer_removal -skip_gate_cloning
@@ -200,6 +211,8 @@ top-eco: bank-abstract $(TOP_SDC)
 	  grep -q FLW-0953 $(TOP_WORK)/logs/5_4_eco_extract.log && \
 	  $(top_eco_orfs) $(eco_args) ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
 	    ECO_EDITS_TCL="$(TOP_ECO_EDITS)" ECO_CLOCK_SLEW_NS=$(TOP_CLOCK_SLEW) ECO_PORT_SKEW_NS=$(TOP_PORT_SKEW) \
+	    ECO_REPEATER_REACH_UM=$(TOP_REPEATER_REACH) ECO_FINISH_TCL=$(TOP_FINISH_EDITS) ECO_HOLD_CELLS_MAX=$(TOP_HOLD_CELLS) \
+	    ECO_HOLD_ENDPOINTS_MAX=$(TOP_HOLD_ENDPOINTS) \
 	    ECO_SETUP_OPTIONS="$(TOP_SETUP_OPTIONS)" $(eco_repair_args) run && \
 	  grep -q FLW-0952 $(TOP_WORK)/logs/5_4_eco.log && \
 	  $(top_eco_orfs) do-finish do-gds; \

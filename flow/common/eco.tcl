@@ -77,6 +77,12 @@ if {$repair} {
   set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$setup_options
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  # Scripts that mend what the repair left, such as eco_hold_cells.tcl.
+  if {[info exists ::env(ECO_FINISH_TCL)]} {
+    foreach script $::env(ECO_FINISH_TCL) {
+      source $script
+    }
+  }
   report_worst_slack -max
   report_worst_slack -min
   report_tns
