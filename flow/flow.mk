@@ -185,7 +185,14 @@ eco_extract_args = RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME
   ECO_CAP_SCALE="$(ECO_CAP_SCALE)"
 eco_repair_args  = RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
-.PHONY: bank-eco top-eco
+# The top's final database is read again from its DEF on the routed bank's
+# LEF, whose obstructions sign-off compares with the layout's (run r11f).
+top_final_masters = $(top_eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/top/final_masters.tcl \
+  RUN_LOG_NAME_STEM=6_2_final_masters run && \
+  grep -q FLW-0992 $(TOP_WORK)/logs/6_2_final_masters.log && \
+  mv $(TOP_WORK)/results/6_final_masters.odb $(TOP_WORK)/results/6_final.odb
+
+.PHONY: bank-eco top-eco top-final-masters
 # An ECO runs once on its copy: a run folder with a GDS is left as it is,
 # and is removed to repeat the ECO.
 bank-eco: $(BANK_SDC)
@@ -215,8 +222,14 @@ top-eco: bank-abstract $(TOP_SDC)
 	    ECO_HOLD_ENDPOINTS_MAX=$(TOP_HOLD_ENDPOINTS) \
 	    ECO_SETUP_OPTIONS="$(TOP_SETUP_OPTIONS)" $(eco_repair_args) run && \
 	  grep -q FLW-0952 $(TOP_WORK)/logs/5_4_eco.log && \
-	  $(top_eco_orfs) do-finish do-gds; \
+	  $(top_eco_orfs) do-finish && \
+	  $(top_final_masters) && \
+	  $(top_eco_orfs) do-gds; \
 	fi
+
+# The same step on a top run whose ECO ran before it was part of top-eco.
+top-final-masters: bank-abstract
+	$(top_final_masters)
 
 # ---- checks and pictures ---------------------------------------------------
 floorplan-check:
