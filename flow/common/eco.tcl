@@ -33,15 +33,15 @@ foreach {corner scale} $::env(ECO_CAP_SCALE) {
 }
 # A later round makes only its edits, and times nothing: an edit after an
 # estimate on a database that an ECO had written stopped with EST-0104.
-set repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
-if {$repair} {
+set eco_repair [expr {![info exists ::env(ECO_REPAIR)] || $::env(ECO_REPAIR)}]
+if {$eco_repair} {
   estimate_parasitics -placement
   foreach {corner scale} $::env(ECO_CAP_SCALE) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_$corner.spef
   }
 }
 remove_fillers
-if {$repair} {
+if {$eco_repair} {
   report_worst_slack -max
   report_worst_slack -min
   report_tns
@@ -49,6 +49,9 @@ if {$repair} {
 
 # ---- net signatures --------------------------------------------------------
 # A net is routed again when any of its pins changed cell, master or place.
+# The edit scripts are sourced in this scope, so this script's own state
+# has names of its own: in r11f and r12e an edit script set 'before', and
+# every net was routed again.
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -59,10 +62,16 @@ proc net_signature {net} {
   return [lsort $pins]
 }
 
-set before [dict create]
+set eco_nets_before [dict create]
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
-  dict set before [$net getName] [net_signature $net]
+  dict set eco_nets_before [$net getName] [net_signature $net]
+}
+
+# Each cell's master and place before the repair.
+set eco_cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set eco_cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
 # ---- repair ----------------------------------------------------------------
@@ -72,7 +81,7 @@ if {[info exists ::env(ECO_EDITS_TCL)]} {
     source $script
   }
 }
-if {$repair} {
+if {$eco_repair} {
   repair_design -slew_margin 30 -cap_margin 30
   set setup_options [expr {[info exists ::env(ECO_SETUP_OPTIONS)] ? $::env(ECO_SETUP_OPTIONS) : ""}]
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -verbose {*}$setup_options
@@ -87,14 +96,32 @@ if {$repair} {
   report_worst_slack -min
   report_tns
 }
+# ---- legalization ----------------------------------------------------------
+# Detailed placement after the repair moved 53,000 cells by 1.3 um on
+# average (r11f, r12e), so that nearly every net was routed again and came
+# out unlike the repair's estimate. Cells that the repair left as they were
+# are locked while it runs, so that only new and resized cells move.
+set eco_locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {![dict exists $eco_cells_before $name]} continue
+  if {[dict get $eco_cells_before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  $inst setPlacementStatus LOCKED
+  lappend eco_locked $inst
+}
+utl::info FLW 957 "cells locked during legalization: [llength $eco_locked]"
 detailed_placement
+foreach inst $eco_locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} continue
+  if {[dict exists $eco_nets_before $name] && [dict get $eco_nets_before $name] eq [net_signature $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire

@@ -63,12 +63,12 @@ foreach net_name [lsort -unique $slow_nets] {
       }
     }
     set location [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
-    set before   [get_property [lindex $pins 0] arrival_max_rise]
+    set arrival_before [get_property [lindex $pins 0] arrival_max_rise]
     insert_buffer -buffer_cell $repeater -net [get_nets $net_name] -load_pins $pins -location $location \
       -buffer_name clock_repeater_$inserted -net_name clock_repeater_net_$inserted
     set after [get_property [lindex $pins 0] arrival_max_rise]
     utl::info FLW 961 "clock repeater on $net_name ([llength $group] loads) at $location,\
-      [get_full_name [lindex $pins 0]] from [format %.3f $before] to [format %.3f $after] ns"
+      [get_full_name [lindex $pins 0]] from [format %.3f $arrival_before] to [format %.3f $after] ns"
     incr inserted
   }
 }
