@@ -47,6 +47,9 @@ r10        top     final            -0.36     --          -0.60      0         0
 r10f       top     ECO, sign-off    -0.13     -0.13       -0.03      0         0      1,062,378 (40.5%)   top_r10.rst
 r11        top     routed           -1.01     -18.84      -0.78      0         0      --                  top_r11.rst
 r11e       top     ECO              -0.08     -0.08       -0.26      --        0      --                  top_r11.rst
+r11f       top     ECO, sign-off    -0.36     -0.54       -0.17      0         0      1,073,970 (40.9%)   top_r12.rst
+r12        top     routed           -1.00     -18.10      -0.67      0         0      --                  top_r12.rst
+r12e       top     ECO, sign-off    -0.52     -0.69       -0.19      0         0      1,068,900 (40.7%)   top_r12.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes

@@ -103,6 +103,9 @@ figure of r11 exists. Run r10f remains the last top sign-off, and its
 misses stand in ``signoff/pending``. The committed ECO script is the one
 that the next run of ``make signoff`` will read from its start.
 
+The ECO was later repeated on r11's routed database with a changed ECO
+(run r11f), and r11f was signed off; see ``runs/top_r12.rst``.
+
 6. Figures
 ----------
 

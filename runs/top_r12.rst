@@ -1,0 +1,241 @@
+..
+   ===========================================================================
+   top_r12.rst  --  top laid out with the SRAM clock taps, and the new ECO
+   ===========================================================================
+
+Top runs r11f, r12 and r12e
+===========================
+
+1. Purpose
+----------
+
+Run r12 lays the top out again from synthesis (commit ``cb430fa``, with
+``make top-route`` on the views of bank run r14 after its clock tree), the
+first run with the CDC SRAMs' clock pins on an early tap of their branch
+(``flow/top/post_cts.tcl``). Its ECO (r12e) and the repeat of r11's ECO on
+r11's routed database (r11f) both use the ECO of commit ``8b81165``: clock
+leaf repeaters halfway to a far driver, placed before the port-skew delay
+cells, and delay cells on any endpoint that hold repair leaves.
+
+2. Why the ECO changed
+----------------------
+
+Run r11e's estimate had left hold at -0.26 ns on ``pps_data[8]``. Timing
+r11's routed database with the ECO's edits alone, in a session of its own,
+showed the cause: the clock repeater on ``net22999`` stood at the centre of
+its seven loads, 1.1 mm from the wire buffer that drives the net, so its
+input sat at the end of the long wire and the leaf came 0.47 ns later at the
+fast corner (capture clock 1.94 -> 2.33 ns), against a launch from
+``u_config.active[872]`` on the config clock at 1.47 ns. Before the ECO the
+same path met hold by 0.085 ns. A repeater whose driver stands more than
+100 um from its loads now goes halfway between them; the leaf then moves
+from 4.48 to 4.80 ns at the slow corner at worst (``net22999``), and 0.1 to
+0.25 ns on the others. Because the repeaters move port registers later, the
+port-skew delays are now placed after them, on the tree as it will stand
+(mean 4.52 ns against 4.40 before). The repair on r11's database then ended
+at hold +0.08 ns (its margin) and setup -0.07 ns, at the enable of
+``u_gate_config``, where r11e had -0.26 and -0.08 ns.
+
+The hold-cell pass found no endpoint left in either run, so it added no
+cell there. Tried before repair on r11's database on the 20 worst of 697
+endpoints, it mended all 20 with 51 cells.
+
+3. Run r11f: r11's layout, the new ECO and sign-off
+---------------------------------------------------
+
+On six threads the ECO took two hours, most of it in four passes of
+detailed routing with antenna repair between them. Its repair, as the ECO
+estimates it with sign-off's capacitance::
+
+   worst slack max -1.01   ->  -0.07   (u_gate_config.u_cell/GATE)
+   worst slack min -0.78   ->  +0.08   (199 hold buffers)
+   [INFO FLW-0962] clock leaf repeaters: 23
+   [INFO FLW-0984] port registers delayed: 4
+   [INFO FLW-0951] nets routed again: 53129
+
+The sign-off command on r11f (``signoff run signoff/dsirx.toml``, every
+check, 35 minutes at 7 threads) passed 26 checks, among them drc, lvs,
+levels, ir, power, routing, antenna, crossings, equiv, gatesim and the port
+skew of every clock, and gave SIGNOFF FAIL on these:
+
+============  ================================================================
+Check         Miss
+============  ================================================================
+slack         setup -0.357 ns at the slow corner in func and bist on 3 of
+              18,490 endpoints: ``u_core_reset.sync_stage2`` to the enable
+              of ``u_gate_config``, whose ``nand4_1`` drives 107 fF of
+              re-routed wire at a 1.9 ns edge, and whose launch clock an ECO
+              repeater made 0.27 ns later (358 fF on its leaf)
+slack         output hold -0.168 ns at the slow corner (99 of 305 outputs)
+              and -0.017 ns at the typical one (20), ``u_bank3/dec_data`` to
+              ``dec3_data`` and the other banks' decoder outputs: the bank's
+              clock pin is reached at 1.31 ns and its output at 3.90 ns,
+              while the port budgets count from the port registers' mean
+              clock, near 4.1 ns. The bank's views give the same
+              clock-to-output as r13f's, and r10f met these outputs, so the
+              difference lies in r11's tree and ECO
+slack         hold -0.086 ns at the fast corner on 4 scan links
+              (``port_a_count[95]`` to ``u_fifo_a.commit_pointer[7]/SCD``),
+              and -0.050 ns at the slow corner on ``u_bank3/bist_done`` to
+              ``u_mbist.bank_done_in[3]``
+clocks        slew 208 ps at the typical corner (limit 150 ps) on 10 of
+              8,770 clock pins, the worst ``u_cfg_sync_b.acknowledge_sync``
+electrical    capacitance 324.7 fF (limit 300 fF) on 4 pins at the slow
+              corner, ``port_a_count[77]/Q`` and hold buffer ``hold24860``
+              among them: nets that the ECO made, estimated from placement
+macros        ``lef/slice_bank``: the bank master in the top's database was
+              that of the abstract after the clock tree, with obstructions
+              widened to the outline, not the routed bank's LEF
+============  ================================================================
+
+Sign-off's power figure (107.9 mW) now counts the four banks at 13.13 mW
+each and the FIFO SRAMs (58.2 mW of macros in all); the top's own cells
+draw 55.4 mW (internal 39.1, switching 16.3), as in r10f.
+
+The ECO's estimate and sign-off part on the nets that the ECO routed again:
+the repair read them at their placement estimate, and detailed placement
+after the repair moved 53,000 cells by 1.3 um on average, so that nearly
+every net was routed anew. The enable of ``u_gate_config`` came out 0.29 ns
+later than estimated, and the four capacitance misses are on such nets.
+
+For the macros miss, ``flow/top/final_masters.tcl`` reads the final DEF
+again on the routed bank's LEF (editing a master's obstructions in the
+database had no effect). On a copy of r11f, the sign-off command's macros,
+grid and routing checks then passed (``signoff run --only
+macros,grid,routing``, 11 of 11, 7 of 7 and 6 of 6). The step is now the
+last of ``make top-eco``.
+
+4. Run r12: layout with the SRAM clock taps
+-------------------------------------------
+
+At 8 threads synthesis took 1.2 minutes, placement 12, the clock tree 11,
+global routing 10 without overflow and detailed routing 77 (0 violations
+after 17,065 in its first pass)::
+
+   Metal2          352234        127261           36.13%             0 /  0 /  0
+   Metal3          576388        219417           38.07%             0 /  0 /  0
+
+The taps after the tree moved nine SRAM clock pins. FIFO A's write clock
+pins stand at 2.54 ns, FIFO B's at 3.13 ns, as in the trial on r11, and the
+repair after the tree put in 6,827 hold buffers against r11's 6,978; it
+ended at setup -0.20 ns and hold +0.05 ns with placement wires, as r11 did.
+
+5. Run r12e: the ECO and sign-off
+---------------------------------
+
+The ECO's repair, as estimated with sign-off's capacitance::
+
+   worst slack max -1.00   ->  -0.02
+   worst slack min -0.67   ->  +0.08   (227 hold buffers)
+   [INFO FLW-0962] clock leaf repeaters: 24
+   [INFO FLW-0984] port registers delayed: 6
+   [INFO FLW-0951] nets routed again: 52837
+
+It ran before the final-masters step joined ``make top-eco``, so that step
+ran on its own (``make top-final-masters``) before sign-off.
+
+The sign-off command on r12e (every check, 29 minutes at 8 threads) passed
+27 checks, macros among them after the final-masters step, as well as drc,
+lvs, levels, ir (0.83%, 9.9 mV), power and the port skew of every clock
+(0.46 ns, limit 0.5 ns), and gave SIGNOFF FAIL on these:
+
+============  ================================================================
+Check         Miss
+============  ================================================================
+slack         setup -0.520 ns at the slow corner in func and bist on 2 of
+              18,490 endpoints, ``merge_b_bytes[4]`` to
+              ``u_parser_b.bytes1[3]``: a path through six of the tree's
+              hold buffers, whose routed nets came out at up to 216 fF, and
+              whose capture clock passes two ECO repeaters (467 fF on the
+              first)
+slack         output hold -0.194 ns at the slow corner (98 of 305 outputs)
+              and -0.068 ns at the typical one (49), the banks'
+              ``dec_data`` to the ``decN_data`` ports, as in r11f
+slack         hold -0.070 ns at the fast corner on 14 endpoints
+              (``port_a_count[2]`` to ``port_a_count[3]`` and other links of
+              the port A counters), -0.062 ns at the slow corner on
+              ``u_bank3/bist_done`` to ``u_mbist.bank_done_in[3]``
+clocks        slew 307 ps at the typical corner (limit 150 ps) on 23 of
+              8,770 clock pins, the worst ``u_power.reset_n_seen[1]``
+electrical    capacitance 329 fF (limit 300 fF) on 5 pins at the slow
+              corner, ``port_a_count[77]/Q`` the worst; FIFO B's
+              ``u_sram_hi`` output ``B_DOUT[2]`` drives 86.5 fF (limit
+              64 fF) at the slow corner and over its limit at every corner;
+              slew 2.73 ns (limit 2.51 ns) on 2 pins at the slow corner,
+              ``hold31299/A`` and ``_54907_/Y``
+============  ================================================================
+
+The top's own cells draw 55.3 mW at full load (internal 38.9, switching
+16.4, clock 21.4 mW), with 58.2 mW of macros, 107.8 mW in all.
+
+6. Why the ECO's estimate failed: every net was routed again
+------------------------------------------------------------
+
+Both ECOs routed 53,000 nets again, every signal net of the top, against
+16,500 in r11e. The ECO script keeps a table of each net's pins before the
+repair in a variable ``before``, and routes again only the nets whose pins
+changed. The clock slew script, sourced in the same scope, now logged each
+repeater's arrival in a variable of the same name, so that the table was
+lost and every net's wires were destroyed. The router then laid out the
+whole top again against the repair's estimates: in r12e the path above
+gained at least 0.5 ns, in r11f the enable of ``u_gate_config`` 0.29 ns, and the
+capacitance and slew misses are on such nets.
+
+The ECO's variables now have names of their own (``eco_nets_before`` and
+so on), and cells that the repair left alone are locked while detailed
+placement legalizes the rest (commit ``0a821cc``). Run on r11's routed
+database up to the global route, the same repair (-0.07 ns setup, +0.08 ns
+hold) then legalized 2,537 cells, 0.8 um on average, and routed 5,074 nets
+again. No run of this ECO has been routed yet.
+
+The output hold misses at the banks' decoder ports may have a second
+cause: the ECO reads the SDC once, before its repeaters and delay cells
+move the port registers' mean (4.39 to 4.51 ns at the slow corner in r11f),
+while sign-off reads it on the final tree. Sourcing the SDC again inside
+the ECO crashed OpenSTA in an earlier run (see the ECO script), so the next
+ECO needs another way to take the new reference.
+
+7. Figures
+----------
+
+Figures at the slow corner; hold is the worst of every corner.
+
+=====  ==================  ==========  ==========  =========================
+Run    Stage               Setup (ns)  Hold (ns)   Source
+=====  ==================  ==========  ==========  =========================
+r10f   sign-off            -0.13       -0.03       sign-off
+r11f   ECO, after repair   -0.07       +0.08       ECO, sign-off capacitance
+r11f   sign-off            -0.357      -0.168      sign-off
+r12    clock tree          -0.20       +0.05       flow, placement wires
+r12e   ECO, before repair  -1.00       -0.67       ECO, sign-off capacitance
+r12e   ECO, after repair   -0.02       +0.08       ECO, sign-off capacitance
+r12e   sign-off            -0.520      -0.194      sign-off
+=====  ==================  ==========  ==========  =========================
+
+8. The project's own scripts
+----------------------------
+
+``make own-checks TOP_RUN=base-eco BANK_RUN=base-eco`` ran on r11f with
+bank r14f. Gating (94.7% of flops behind a clock gate), four-state (23
+control outputs known after reset, RTL and netlist), scan shift (52 chains,
+23,318 flops) and SRAM select passed. Static IR at 1.25 times full load
+passes for the first time, on the channel straps that r11 first carried:
+
+=========  ====  ========  =========  =====  =========  =====
+Run        Rail  Top (mV)  Bank (mV)  Scale  Drop (mV)  Limit
+=========  ====  ========  =========  =====  =========  =====
+workload   VDD   11.10     4.72       1.25   19.77      24.0
+workload   VSS   11.40     2.97       1.25   17.96      24.0
+bist       VDD   9.14      4.67       1.00   13.81      24.0
+bist       VSS   9.60      2.94       1.00   12.54      24.0
+=========  ====  ========  =========  =====  =========  =====
+
+Partial-update power missed at 58.0% of full load (68.7 of 118.5 mW, limit
+55%); idle passed at 5.9%. Flat timing missed in every mode: setup -0.151
+ns and hold -0.176 ns at the slow corner, hold -0.079 ns at the fast one.
+
+The same scripts on r12e with bank r14f gave the same results for gating,
+four-state, scan shift (52 chains, the longest 455 flops) and SRAM select.
+Static IR at 1.25 times full load passed there too (VDD 21.02 mV, VSS
+18.59 mV; ``bist`` 14.33 and 12.56 mV), and partial-update power missed at
+58.0% (68.6 of 118.3 mW; idle 6.0%).
