@@ -286,27 +286,26 @@ The power and IR scripts judge saved tool output in their bad-input mode
 10 Status
 =========
 
-``make own-checks BANK_RUN=r13f TOP_RUN=r10f`` ran on the repaired top
-``top/r10f`` and the repaired bank ``bank/r13f`` with the results in the
-following table. Flat timing ran in a work folder of its own. The figures
-of earlier runs are in the run records.
+``make own-checks TOP_RUN=base-eco BANK_RUN=base-eco`` ran on the repaired
+top of run r12e and the repaired bank of run r14f, with the results in the
+following table. The figures of earlier runs (r10f, r11f) are in the run
+records.
 
 =====================  ==============================================================
-Target                 Result on ``top/r10f`` and ``bank/r13f``
+Target                 Result on top ``r12e`` and bank ``r14f``
 =====================  ==============================================================
 ``check-gating``       PASS, 94.7% of flops behind a clock gate
 ``check-four-state``   PASS, every control output known after reset
-``check-scan-shift``   PASS, 52 chains, none above 600 flops
+``check-scan-shift``   PASS, 52 chains, none above 600 flops (the longest 455)
 ``check-sram-select``  PASS, no select in idle, none of FIFO B or banks 2 and 3 in
                        partial update
-``check-power-ratio``  FAIL, partial update 57.9% and idle 5.8% of 118.4 mW
-``check-ir``           FAIL, 35.1 mV on VSS and 24.2 mV on VDD at 1.25 x
-                       ``workload`` (top 25.0 and 14.6 mV, bank 3.1 and 4.7 mV),
-                       20.7 mV at ``bist``
-``check-flat-timing``  FAIL, setup +0.034 ns (slow) in ``func`` and ``bist``, hold
-                       -0.063 ns (slow) and -0.051 ns (fast) in every mode, all on
-                       the top's own scan links and one clock gate enable. Every
-                       driver with a load is annotated.
+``check-power-ratio``  FAIL, partial update 58.0% and idle 6.0% of 118.3 mW
+``check-ir``           PASS, 21.02 mV on VDD and 18.59 mV on VSS at 1.25 x
+                       ``workload`` (top 12.10 and 11.90 mV, bank 4.72 and 2.97 mV),
+                       14.33 mV at ``bist``
+``check-flat-timing``  FAIL, setup -0.140 ns (slow) in ``func`` and ``bist``, hold
+                       -0.117 ns (slow) and -0.101 ns (fast) in every mode, on the
+                       paths that sign-off finds in r12e
 =====================  ==============================================================
 
 The bank's own drops at its ``workload`` and ``bist`` activity are listed in

@@ -29,8 +29,8 @@ fast corner (capture clock 1.94 -> 2.33 ns), against a launch from
 ``u_config.active[872]`` on the config clock at 1.47 ns. Before the ECO the
 same path met hold by 0.085 ns. A repeater whose driver stands more than
 100 um from its loads now goes halfway between them; the leaf then moves
-from 4.48 to 4.80 ns at the slow corner at worst (``net22999``), and 0.1 to
-0.25 ns on the others. Because the repeaters move port registers later, the
+from 4.48 to 4.80 ns at the slow corner at worst (``net22999``), and 0.07 to
+0.22 ns on the others. Because the repeaters move port registers later, the
 port-skew delays are now placed after them, on the tree as it will stand
 (mean 4.52 ns against 4.40 before). The repair on r11's database then ended
 at hold +0.08 ns (its margin) and setup -0.07 ns, at the enable of
@@ -239,3 +239,22 @@ four-state, scan shift (52 chains, the longest 455 flops) and SRAM select.
 Static IR at 1.25 times full load passed there too (VDD 21.02 mV, VSS
 18.59 mV; ``bist`` 14.33 and 12.56 mV), and partial-update power missed at
 58.0% (68.6 of 118.3 mW; idle 6.0%).
+Flat timing missed in every mode, on the paths that sign-off names: setup
+-0.140 ns at the slow corner in ``func`` and ``bist`` (``merge_b_bytes[4]``
+to ``u_parser_b.bytes1[3]``, -0.520 ns at sign-off, which extracts the
+wires afresh with its capacitance factor where flat timing reads the
+flow's SPEF), hold -0.117 ns at the slow corner (``u_bank3/bist_done``
+through the bank's netlist) and -0.101 ns at the fast one
+(``port_a_count[2]`` to ``port_a_count[3]``).
+
+9. Not checked
+--------------
+
+The fixed ECO (commit ``0a821cc``) was run on r11's database only up to
+its global route, to count the nets that it routes again; no run of it has
+been routed or signed off. The cause given for the output hold misses at
+the banks' decoder ports is not proved: the bank's views were compared with
+r13f's (same clock-to-output), but the top's clock arrivals at the banks in
+r10f were not kept. The clock slew misses were not traced net by net. The
+port clock structure of the plan was not built.
+
