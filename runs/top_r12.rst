@@ -23,8 +23,9 @@ cells, and delay cells on any endpoint that hold repair leaves.
 Run r11e's estimate had left hold at -0.26 ns on ``pps_data[8]``. Timing
 r11's routed database with the ECO's edits alone, in a session of its own,
 showed the cause: the clock repeater on ``net22999`` stood at the centre of
-its seven loads, 1.1 mm from the wire buffer that drives the net, so its
-input sat at the end of the long wire and the leaf came 0.47 ns later at the
+its seven loads, far from the wire buffer that drives the net (1.1 mm on
+the like net ``net23000``), so its input sat at the end of the long wire,
+with a 0.57 ns edge at the slow corner, and the leaf came 0.47 ns later at the
 fast corner (capture clock 1.94 -> 2.33 ns), against a launch from
 ``u_config.active[872]`` on the config clock at 1.47 ns. Before the ECO the
 same path met hold by 0.085 ns. A repeater whose driver stands more than
