@@ -184,6 +184,7 @@ eco_args = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_CAP_SCALE="$(ECO_CAP_SCALE)"
 eco_extract_args = RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract \
   ECO_CAP_SCALE="$(ECO_CAP_SCALE)"
 eco_repair_args  = RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+eco_route_args   = RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl
 
 # The top's final database is read again from its DEF on the routed bank's
 # LEF, whose obstructions sign-off compares with the layout's (run r11f).
@@ -194,34 +195,41 @@ top_final_masters = $(top_eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/top/final_masters.
 
 .PHONY: bank-eco top-eco top-final-masters
 # An ECO runs once on its copy: a run folder with a GDS is left as it is,
-# and is removed to repeat the ECO.
+# and is removed to repeat the ECO. A round whose repaired database is
+# written (FLW-0958) is not repaired again, and only its routing runs.
+eco_round = { grep -qs FLW-0958 $(1)/logs/$(2).log || { $(3) && grep -q FLW-0958 $(1)/logs/$(2).log; }; } && \
+  $(4) $(eco_route_args) RUN_LOG_NAME_STEM=$(2)_route run && grep -q FLW-0952 $(1)/logs/$(2)_route.log
+
 bank-eco: $(BANK_SDC)
 	if [ ! -f $(BANK_WORK)/results/6_final.gds ]; then \
 	  $(call eco_copy,build/flow/bank/$(ECO_FROM),$(BANK_WORK)) && \
-	  $(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) run && \
-	  grep -q FLW-0953 $(BANK_WORK)/logs/5_4_eco_extract.log && \
-	  $(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	    ECO_EDITS_TCL=$(BANK_ECO_EDITS) $(eco_repair_args) run && \
-	  grep -q FLW-0952 $(BANK_WORK)/logs/5_4_eco.log && \
-	  $(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) ECO_SLEW_NS=$(BANK_ECO_SLEW) RUN_LOG_NAME_STEM=5_5_eco_extract run && \
-	  grep -q FLW-0953 $(BANK_WORK)/logs/5_5_eco_extract.log && \
-	  $(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_REPAIR=0 ECO_SLEW_NS=$(BANK_ECO_SLEW) \
-	    ECO_EDITS_TCL=$(SLEW_ECO_EDITS) $(eco_repair_args) RUN_LOG_NAME_STEM=5_5_eco_slew run && \
-	  grep -q FLW-0952 $(BANK_WORK)/logs/5_5_eco_slew.log && \
+	  $(call eco_round,$(BANK_WORK),5_4_eco,\
+	    $(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) run && \
+	    grep -q FLW-0953 $(BANK_WORK)/logs/5_4_eco_extract.log && \
+	    $(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	      ECO_EDITS_TCL=$(BANK_ECO_EDITS) $(eco_repair_args) run,\
+	    $(call orfs,bank,$(BANK_WORK))) && \
+	  $(call eco_round,$(BANK_WORK),5_5_eco_slew,\
+	    $(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) ECO_SLEW_NS=$(BANK_ECO_SLEW) RUN_LOG_NAME_STEM=5_5_eco_extract run && \
+	    grep -q FLW-0953 $(BANK_WORK)/logs/5_5_eco_extract.log && \
+	    $(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_REPAIR=0 ECO_SLEW_NS=$(BANK_ECO_SLEW) \
+	      ECO_EDITS_TCL=$(SLEW_ECO_EDITS) $(eco_repair_args) RUN_LOG_NAME_STEM=5_5_eco_slew run,\
+	    $(call orfs,bank,$(BANK_WORK))) && \
 	  $(call orfs,bank,$(BANK_WORK)) do-finish do-gds; \
 	fi
 
 top-eco: bank-abstract $(TOP_SDC)
 	if [ ! -f $(TOP_WORK)/results/6_final.gds ]; then \
 	  $(call eco_copy,build/flow/top/$(ECO_FROM),$(TOP_WORK)) && \
-	  $(top_eco_orfs) $(eco_extract_args) run && \
-	  grep -q FLW-0953 $(TOP_WORK)/logs/5_4_eco_extract.log && \
-	  $(top_eco_orfs) $(eco_args) ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
-	    ECO_EDITS_TCL="$(TOP_ECO_EDITS)" ECO_CLOCK_SLEW_NS=$(TOP_CLOCK_SLEW) ECO_PORT_SKEW_NS=$(TOP_PORT_SKEW) \
-	    ECO_REPEATER_REACH_UM=$(TOP_REPEATER_REACH) ECO_FINISH_TCL=$(TOP_FINISH_EDITS) ECO_HOLD_CELLS_MAX=$(TOP_HOLD_CELLS) \
-	    ECO_HOLD_ENDPOINTS_MAX=$(TOP_HOLD_ENDPOINTS) \
-	    ECO_SETUP_OPTIONS="$(TOP_SETUP_OPTIONS)" $(eco_repair_args) run && \
-	  grep -q FLW-0952 $(TOP_WORK)/logs/5_4_eco.log && \
+	  $(call eco_round,$(TOP_WORK),5_4_eco,\
+	    $(top_eco_orfs) $(eco_extract_args) run && \
+	    grep -q FLW-0953 $(TOP_WORK)/logs/5_4_eco_extract.log && \
+	    $(top_eco_orfs) $(eco_args) ECO_HOLD_MARGIN=$(TOP_HOLD_MARGIN) \
+	      ECO_EDITS_TCL="$(TOP_ECO_EDITS)" ECO_CLOCK_SLEW_NS=$(TOP_CLOCK_SLEW) ECO_PORT_SKEW_NS=$(TOP_PORT_SKEW) \
+	      ECO_REPEATER_REACH_UM=$(TOP_REPEATER_REACH) ECO_FINISH_TCL=$(TOP_FINISH_EDITS) ECO_HOLD_CELLS_MAX=$(TOP_HOLD_CELLS) \
+	      ECO_HOLD_ENDPOINTS_MAX=$(TOP_HOLD_ENDPOINTS) \
+	      ECO_SETUP_OPTIONS="$(TOP_SETUP_OPTIONS)" $(eco_repair_args) run,\
+	    $(top_eco_orfs)) && \
 	  $(top_eco_orfs) do-finish && \
 	  $(top_final_masters) && \
 	  $(top_eco_orfs) do-gds; \

@@ -50,6 +50,8 @@ r11e       top     ECO              -0.08     -0.08       -0.26      --        0
 r11f       top     ECO, sign-off    -0.36     -0.54       -0.17      0         0      1,073,970 (40.9%)   top_r12.rst
 r12        top     routed           -1.00     -18.10      -0.67      0         0      --                  top_r12.rst
 r12e       top     ECO, sign-off    -0.52     -0.69       -0.19      0         0      1,068,900 (40.7%)   top_r12.rst
+r12f       top     ECO, repair      -0.02     --          +0.08      --        --     --                  top_r12.rst
+r12g       top     ECO, trial       -0.02     --          +0.08      --        0      --                  top_r12.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes

@@ -187,7 +187,7 @@ so on), and cells that the repair left alone are locked while detailed
 placement legalizes the rest (commit ``0a821cc``). Run on r11's routed
 database up to the global route, the same repair (-0.07 ns setup, +0.08 ns
 hold) then legalized 2,537 cells, 0.8 um on average, and routed 5,074 nets
-again. No run of this ECO has been routed yet.
+again. Its runs on r12 are in section 7.
 
 The output hold misses at the banks' decoder ports may have a second
 cause: the ECO reads the SDC once, before its repeaters and delay cells
@@ -196,7 +196,69 @@ while sign-off reads it on the final tree. Sourcing the SDC again inside
 the ECO crashed OpenSTA in an earlier run (see the ECO script), so the next
 ECO needs another way to take the new reference.
 
-7. Figures
+7. Runs r12f and r12g: the fixed ECO on r12
+--------------------------------------------
+
+The fixed ECO (commit ``0a821cc``) ran on r12's routed database twice,
+with the same repair to the last digit, as estimated with sign-off's
+capacitance::
+
+   worst slack max -1.00   ->  -0.02   (u_gate_config.u_cell/GATE)
+   worst slack min -0.67   ->  +0.08   (227 hold buffers)
+   [INFO FLW-0962] clock leaf repeaters: 24
+   [INFO FLW-0984] port registers delayed: 6
+   [INFO FLW-0957] cells locked during legalization: 50524
+   [INFO FLW-0951] nets routed again: 4919
+
+The first detailed routing pass went from 15,278 violations in its first
+iteration to none in its seventh. The antenna check then found 52 nets,
+and the repair put in 84 diodes. In run r12f the pass after the diodes went
+from 1,363 violations to 102 and 55, and its first guide-tile iteration
+then spent over an hour initializing one worker (``initMazeCost_connFig``
+in the stack of the one busy thread) while the other threads waited. The
+run was stopped. The ECO of the ``make signoff`` run (section 8) stopped
+the same way, with 46 violations at 80% of that iteration.
+
+The ECO is now two steps. The repair writes its database after the
+incremental global route (``5_4_eco_groute.odb``, FLW-0958), and
+``eco_route.tcl`` routes it, so that routing restarts without the repair.
+Run r12g is the routing of r12f's repair from that database. Its first
+attempt repeated r12f's first pass to the same counts. A second attempt
+put the diodes in on the global route before detailed routing, as the
+flow's own global route stage does. It inserted 83 diodes for 45 nets, and
+the router then stopped with DRT-1231 on the scan inputs of seven flops
+(``u_config.pending[463]`` among them) that had no access point, so that
+order was dropped. In a third attempt the pass after the diodes stopped
+after its third iteration, with the same 55 violations, and a second call
+routed on from there. That call did not stall, but its 64 iterations left
+the same 55 violations (45 shorts and 10 spacing, Metal2 to Metal5), nine
+of them on ``net18084``, one of the nets that had a diode. The run was
+stopped before its fill.
+
+The nets that get a diode are now routed again whole. Tried on r12g's
+database after its first pass (``5_4_eco_droute.odb``), the antenna pass
+then destroyed the wires of the 52 nets with new diodes and went from 2,760
+violations to 1,983, 1,958, 27 and none in its fifth iteration, in 13
+minutes at 8 threads, with 2 nets still over the antenna ratio for the
+loop's next round. The ECO's routing script now does this. No run of it
+has been finished or signed off.
+
+8. ``make signoff`` from a clean clone
+--------------------------------------
+
+``make -j2 signoff`` ran on a clean clone of commit ``bb7dbe6`` from its
+start. The bank's layout came out equal to r14's (1,368,371 um of wire),
+its ECO, the first bank ECO with the fixed script, routed 148 nets again,
+and the bank's sign-off gave SIGNOFF PASS (27 checks; setup +0.003 ns,
+hold +0.031 ns, 13.12 mW), 2 hours 6 minutes after the start. The top's
+layout on the bank's views after its clock tree came out equal to r12's
+(3,627,521 um of wire, 355,235 vias). Its ECO repaired to the same -0.02 ns
+and +0.08 ns on the new bank's views (4,920 nets routed again), and its
+routing pass after the antenna diodes stopped as r12f's did. The run was
+stopped after 3 hours 7 minutes, so that the top's sign-off and the
+project's own scripts did not run in it.
+
+9. Figures
 ----------
 
 Figures at the slow corner; hold is the worst of every corner.
@@ -211,10 +273,11 @@ r12    clock tree          -0.20       +0.05       flow, placement wires
 r12e   ECO, before repair  -1.00       -0.67       ECO, sign-off capacitance
 r12e   ECO, after repair   -0.02       +0.08       ECO, sign-off capacitance
 r12e   sign-off            -0.520      -0.194      sign-off
+r12f   ECO, after repair   -0.02       +0.08       ECO, sign-off capacitance
 =====  ==================  ==========  ==========  =========================
 
-8. The project's own scripts
-----------------------------
+10. The project's own scripts
+-----------------------------
 
 ``make own-checks TOP_RUN=base-eco BANK_RUN=base-eco`` ran on r11f with
 bank r14f. Gating (94.7% of flops behind a clock gate), four-state (23
@@ -248,14 +311,14 @@ flow's SPEF), hold -0.117 ns at the slow corner (``u_bank3/bist_done``
 through the bank's netlist) and -0.101 ns at the fast one
 (``port_a_count[2]`` to ``port_a_count[3]``).
 
-9. Not checked
---------------
+11. Not checked
+---------------
 
-The fixed ECO (commit ``0a821cc``) was run on r11's database only up to
-its global route, to count the nets that it routes again; no run of it has
-been routed or signed off. The cause given for the output hold misses at
-the banks' decoder ports is not proved: the bank's views were compared with
-r13f's (same clock-to-output), but the top's clock arrivals at the banks in
-r10f were not kept. The clock slew misses were not traced net by net. The
-port clock structure of the plan was not built.
+No run of the fixed ECO (commit ``0a821cc``) has reached sign-off. The
+worker on which the router stalled was not identified, because the router
+writes its violations only at the end of a call. The cause given for the
+output hold misses at the banks' decoder ports is not proved: the bank's
+views were compared with r13f's (same clock-to-output), but the top's clock
+arrivals at the banks in r10f were not kept. The clock slew misses were not
+traced net by net. The port clock structure of the plan was not built.
 

@@ -131,24 +131,9 @@ foreach net [$block getNets] {
 utl::info FLW 951 "nets routed again: $changed"
 global_route -end_incremental
 
-# ---- detailed routing and fill ---------------------------------------------
-set_propagated_clock [all_clocks]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze.log \
-  -droute_end_iter 64 -verbose 1
-set iterations 0
-while {[check_antennas] && $iterations < 3} {
-  repair_antennas
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
-  incr iterations
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-if {![design_is_routed]} {
-  error "ECO left unrouted nets"
-}
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-utl::info FLW 952 "ECO database written"
+# ---- checkpoint ------------------------------------------------------------
+# Detailed routing runs from this database in eco_route.tcl, so that a
+# routing run that is stopped restarts without the repair.
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_groute.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+utl::info FLW 958 "ECO placement and global route written"
