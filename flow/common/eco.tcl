@@ -12,6 +12,9 @@ load_design 5_route.odb 5_4_eco_empty.sdc
 
 set block [ord::get_db_block]
 
+# A level's SDC may leave its port budgets to this script, naming their file
+# in eco_deferred_sdc; they are read after the edit scripts below.
+set ::eco_deferred_sdc ""
 set ::clock_tree_built 1
 source $::env(FLOW_SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -80,6 +83,17 @@ if {[info exists ::env(ECO_EDITS_TCL)]} {
   foreach script $::env(ECO_EDITS_TCL) {
     source $script
   }
+}
+# Port budgets count from the register nearest the clock's mean arrival,
+# which sign-off picks on the final tree. Read before the edits and before
+# the parasitics, they counted from slice_count[0] at 4.27 ns (slow), while
+# after the edits sign-off's pick stood near 4.40 ns, so that the repair
+# saw the decoder outputs meet hold by 0.11 ns where sign-off found them
+# 0.19 ns short (r12 and r12e). They are read here, once, since OpenSTA
+# can't set a port's input delay again against another reference pin.
+if {$::eco_deferred_sdc ne ""} {
+  source $::eco_deferred_sdc
+  utl::info FLW 960 "port budgets read after the edits: $::eco_deferred_sdc"
 }
 if {$eco_repair} {
   repair_design -slew_margin 30 -cap_margin 30

@@ -23,4 +23,12 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_pins {u_bank*/bist_run}]
 set_case_analysis 1 [get_pins -hierarchical {*u_sram_lo*/A_BIST_EN *u_sram_hi*/A_BIST_EN}]
 
-source flow/top/dsirx_interface.sdc
+# ---- port budgets and crossings --------------------------------------------
+# The ECO (flow/common/eco.tcl) reads these after its clock edits, so that
+# the budgets count from the tree as it will stand; any other reader takes
+# them here.
+if {[info exists ::eco_deferred_sdc]} {
+  set ::eco_deferred_sdc flow/top/dsirx_interface.sdc
+} else {
+  source flow/top/dsirx_interface.sdc
+}

@@ -32,4 +32,12 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set_max_delay 20.0 -from [get_ports {test_mode scan_en}]
 }
 
-source flow/top/dsirx_interface.sdc
+# ---- port budgets and crossings --------------------------------------------
+# The ECO (flow/common/eco.tcl) reads these after its clock edits, so that
+# the budgets count from the tree as it will stand; any other reader takes
+# them here.
+if {[info exists ::eco_deferred_sdc]} {
+  set ::eco_deferred_sdc flow/top/dsirx_interface.sdc
+} else {
+  source flow/top/dsirx_interface.sdc
+}

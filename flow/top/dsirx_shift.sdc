@@ -26,4 +26,12 @@ set_case_analysis 1 [get_ports scan_en]
 # The tester holds every reset inactive while it shifts.
 set_case_analysis 1 [get_ports {core_rst_n ppia_rst_n ppib_rst_n}]
 
-source flow/top/dsirx_interface.sdc
+# ---- port budgets and crossings --------------------------------------------
+# The ECO (flow/common/eco.tcl) reads these after its clock edits, so that
+# the budgets count from the tree as it will stand; any other reader takes
+# them here.
+if {[info exists ::eco_deferred_sdc]} {
+  set ::eco_deferred_sdc flow/top/dsirx_interface.sdc
+} else {
+  source flow/top/dsirx_interface.sdc
+}
