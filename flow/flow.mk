@@ -185,6 +185,7 @@ eco_extract_args = RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME
   ECO_CAP_SCALE="$(ECO_CAP_SCALE)"
 eco_repair_args  = RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 eco_route_args   = RUN_SCRIPT=$(CURDIR)/flow/common/eco_route.tcl
+eco_antenna_args = RUN_SCRIPT=$(CURDIR)/flow/common/eco_antenna.tcl
 
 # The top's final database is read again from its DEF on the routed bank's
 # LEF, whose obstructions sign-off compares with the layout's (run r11f).
@@ -197,8 +198,12 @@ top_final_masters = $(top_eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/top/final_masters.
 # An ECO runs once on its copy: a run folder with a GDS is left as it is,
 # and is removed to repeat the ECO. A round whose repaired database is
 # written (FLW-0958) is not repaired again, and only its routing runs.
+# Routing is two steps as well: the first pass (FLW-0935), then antenna
+# repair and fill in a session of their own (FLW-0952).
 eco_round = { grep -qs FLW-0958 $(1)/logs/$(2).log || { $(3) && grep -q FLW-0958 $(1)/logs/$(2).log; }; } && \
-  $(4) $(eco_route_args) RUN_LOG_NAME_STEM=$(2)_route run && grep -q FLW-0952 $(1)/logs/$(2)_route.log
+  { grep -qs FLW-0935 $(1)/logs/$(2)_route.log || \
+    { $(4) $(eco_route_args) RUN_LOG_NAME_STEM=$(2)_route run && grep -q FLW-0935 $(1)/logs/$(2)_route.log; }; } && \
+  $(4) $(eco_antenna_args) RUN_LOG_NAME_STEM=$(2)_antenna run && grep -q FLW-0952 $(1)/logs/$(2)_antenna.log
 
 bank-eco: $(BANK_SDC)
 	if [ ! -f $(BANK_WORK)/results/6_final.gds ]; then \

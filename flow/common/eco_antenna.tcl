@@ -1,0 +1,114 @@
+# ============================================================================
+# eco_antenna.tcl  --  antenna repair and fill of an ECO's routed database
+# ============================================================================
+
+# Runs in a session of its own on the first routing pass of eco_route.tcl,
+# so that a stopped antenna pass restarts without that pass.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_droute.odb 5_4_eco.sdc
+set_propagated_clock [all_clocks]
+
+set block  [ord::get_db_block]
+set report $::env(REPORTS_DIR)/5_eco_drc.rpt
+
+# ---- routing until clean ---------------------------------------------------
+# The nets named in the router's violation report.
+proc drc_nets {report} {
+  set block [ord::get_db_block]
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set stream [open $report r]
+  while {[gets $stream line] >= 0} {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} continue
+    foreach word $sources {
+      if {![string match net:* $word]} continue
+      set name [string map {\\ {}} [string range $word 4 end]]
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      lappend names $name
+    }
+  }
+  close $stream
+  return [lsort -unique $names]
+}
+
+proc destroy_wires {names} {
+  set block [ord::get_db_block]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Only the router's first three iterations run in each call. After the
+# antenna diodes its fourth, the first over guide tiles, stopped making
+# progress in one worker in three runs: r12f (over an hour), the make
+# signoff run of commit bb7dbe6 (at 80% with 46 violations) and r12i (at
+# 70% with 29 violations, 17 minutes), with initMazeCost_connFig and
+# initNet_pins_polygonCorners_helper in the stack of the one busy thread.
+# The nets that a call leaves with a violation lose their wires and are
+# routed again whole in the next call, up to four times; a last call runs
+# the router's whole schedule.
+proc route_clean {report} {
+  for {set round 1} {$round <= 4} {incr round} {
+    file delete -force $report
+    detailed_route -output_drc $report -droute_end_iter 3 -verbose 1
+    set violations [detailed_route_num_drvs]
+    set names [drc_nets $report]
+    utl::info FLW 933 "routing round $round: $violations violations on [llength $names] nets"
+    if {$violations == 0} {
+      return
+    }
+    if {[llength $names] == 0} {
+      utl::error FLW 934 "$violations violations, but no net in $report"
+    }
+    destroy_wires $names
+  }
+  file delete -force $report
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
+  utl::info FLW 933 "routing, whole schedule: [detailed_route_num_drvs] violations"
+}
+
+# ---- antenna repair --------------------------------------------------------
+# The nets that get a diode are routed again whole. Routed on from their
+# old wires in runs r12f and r12g, they kept 55 shorts through 64 iterations.
+set iterations 0
+while {[check_antennas] && $iterations < 3} {
+  set cells_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] 1
+  }
+  repair_antennas
+  set diode_nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $cells_before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend diode_nets [$net getName]
+      }
+    }
+  }
+  set diode_nets [lsort -unique $diode_nets]
+  destroy_wires $diode_nets
+  utl::info FLW 959 "nets with new diodes routed again: [llength $diode_nets]"
+  route_clean $report
+  incr iterations
+}
+
+# ---- fill ------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+if {![design_is_routed]} {
+  error "ECO left unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_4_eco.sdc $::env(RESULTS_DIR)/5_route.sdc
+utl::info FLW 952 "ECO database written"
