@@ -52,6 +52,8 @@ r12        top     routed           -1.00     -18.10      -0.67      0         0
 r12e       top     ECO, sign-off    -0.52     -0.69       -0.19      0         0      1,068,900 (40.7%)   top_r12.rst
 r12f       top     ECO, repair      -0.02     --          +0.08      --        --     --                  top_r12.rst
 r12g       top     ECO, trial       -0.02     --          +0.08      --        0      --                  top_r12.rst
+r12h       top     ECO, stopped     -0.02     --          +0.08      --        --     --                  top_r12.rst
+r12i       top     ECO, sign-off    -0.02     -0.02       -0.11      0         0      1,070,933 (40.8%)   top_r12.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes

@@ -258,8 +258,117 @@ routing pass after the antenna diodes stopped as r12f's did. The run was
 stopped after 3 hours 7 minutes, so that the top's sign-off and the
 project's own scripts did not run in it.
 
-9. Figures
-----------
+It ran again on a clean clone of commit ``fa5867c``. The bank came out to
+the same sign-off figures (SIGNOFF PASS, setup +0.003 ns, hold +0.031 ns)
+and the top's layout to the same routed database as r12 (355,235 vias).
+Before the top's ECO began, the clone was brought to commit ``7ee312a``,
+so that its ECO read the port budgets after its edits and routed in two
+sessions: its repair gave -0.02 and +0.08 ns and routed 5,178 nets again
+(r12i: 5,176, on r14f's bank views), and its first routing pass ended
+clean. It was stopped in its antenna step to free the machine for r12i's
+sign-off, so that ``make signoff`` has still not run to its end.
+
+9. Runs r12h and r12i: port budgets after the edits, antenna routing in rounds
+------------------------------------------------------------------------------
+
+**Why the decoder outputs missed hold.** A session of its own on r12's
+routed database, with the ECO's parasitics and edits, showed the cause
+given at the end of section 6. Each port budget counts from the register
+that ``at_mean_arrival`` picks, the one nearest the clock's mean arrival.
+The ECO read the SDC before its parasitics and before its edits, and its
+pick for ``core_clk`` was ``slice_count[0]`` (4.27 ns at the slow corner,
+late arrival, with the routed wires). On the tree after the edits the pick
+was ``u_core_reset.sync_stage1`` (4.55 ns) and the mean 4.40 ns, with
+``port_ulps[0]``, sign-off's pick in r12e, at 4.40 ns. The repair saw
+``dec3_data`` meet output hold by 0.11 ns where r12e's sign-off found the
+decoder outputs 0.19 ns short. The mode SDCs now leave the interface file
+to the ECO, which reads it once, after its edit scripts and with the
+parasitics loaded (commit ``676ccf5``, FLW-0960).
+
+**Run r12h** routed r12g's repaired database with the flow of commit
+``fa5867c`` and was stopped in its first routing pass to free its threads,
+since the same commit's ``make signoff`` run (section 8) carried the same
+work.
+
+**Run r12i** is the ECO of commit ``676ccf5`` on r12's routed database,
+with the bank views of r14f, on six threads. Its repair::
+
+   worst slack max -0.02   (u_gate_config.u_cell/GATE)
+   worst slack min +0.08   (260 hold buffers)
+   [INFO FLW-0962] clock leaf repeaters: 24
+   [INFO FLW-0984] port registers delayed: 4
+   [INFO FLW-0960] port budgets read after the edits: flow/top/dsirx_interface.sdc
+   [INFO FLW-0951] nets routed again: 5176
+
+The figures that the ECO prints before its repair (-5.39 and -2.08 ns)
+are now taken without the port budgets and the crossings' bounds and are
+not comparable with those of r12e. The edits now run before the
+interface's derates and driving cells are read, so the port registers'
+mean came out at 4.19 ns instead of 4.51 ns, and two of r12f's six
+port-register delay cells (``u_power.u_sync_port_reset``) were not placed.
+
+The first routing pass went from 12,777 violations to none in seven
+iterations. The antenna check found 43 nets and the repair put in their
+diodes; the pass after them went 1,142, 126 and 77 violations, and its
+first guide-tile iteration then sat at 70% with 29 violations for 17
+minutes in one thread (``initNet_pins_polygonCorners_helper`` in the
+stack), as r12f's had. It was stopped, and the antenna step became a
+session of its own (``flow/common/eco_antenna.tcl``, commit ``7ee312a``)
+that routes in calls of the router's first iterations only and routes the
+nets that a call leaves with a violation again whole. Run on r12i's
+first-pass database with the commands that ``make top-eco`` runs from that
+step on, it went::
+
+   round 1 (after the diodes)  2,484 -> 1,950 -> 1,936 -> 24 violations
+   rounds 2 to 4               109 -> 26 -> 24 -> 24, the same 24 each time
+   whole schedule              24 violations after 60 iterations
+   antenna check after it      0 nets
+
+The 24 violations lie on 22 clock nets that have no diode: nine gated-clock
+nets from a clock gate's ``GCLK`` to its first buffer, twelve first-level
+nets of the gated and port trees, and FIFO A's write clock net at
+``u_fifo_a.u_sram_lo`` (23 same-net Metal2 spacing violations at pins, and
+one Metal2 short with that SRAM). None was flagged by the first pass; the
+new session's first call flagged them, and routing them again whole did
+not clear them. The routing rounds should not take clock nets that the
+ECO did not change; that is not yet done. Finish, the final masters and
+GDS then ran as ``make top-eco`` runs them.
+
+**Sign-off of r12i** (``signoff run signoff/dsirx.toml`` with every check,
+at 14 threads): 27 of 30 checks passed, drc, lvs, levels, ir (0.83%,
+9.9 mV), power, routing, antenna, macros and the port skew of every clock
+(0.44 ns, limit 0.5 ns) among them; the router's 24 violations are not in
+the layout that the drc check reads. It gave SIGNOFF OPEN on these, each on
+the pending list:
+
+============  ================================================================
+Check         Miss
+============  ================================================================
+slack         setup -0.016 ns at the slow corner in ``func`` and ``bist`` on
+              1 of 18,490 endpoints, ``merge_b_bytes[4]`` to
+              ``u_parser_b.bytes1[3]`` (-0.520 ns in r12e)
+slack         hold -0.047 ns at the slow corner and -0.040 ns at the typical
+              one, ``u_bank3/bist_done`` to ``u_mbist.bank_done_in[3]``, and
+              -0.108 ns at the fast corner on 16 endpoints, scan links such
+              as ``port_a_count[63]`` to the scan input of
+              ``u_lost_sync_a.held_data[8]``, in every mode; no decoder
+              output misses hold
+clocks        slew 203 ps at the typical corner (limit 150 ps) on 6 of 8,770
+              clock pins, ``u_core_reset.sync_stage1`` the worst (307 ps on
+              23 pins in r12e)
+electrical    capacitance 326.8 fF (limit 300 fF) at the slow corner on
+              ``port_a_count[77]/Q``, one pin (five pins and an SRAM output
+              in r12e)
+============  ================================================================
+
+Sign-off's power is 107.5 mW, the top's own cells 55.0 mW (internal 38.9,
+switching 16.1, clock 21.2 mW), with 58.2 mW of macros. The layout has
+3,721,521 um of wire and 370,921 vias, and its standard cells cover
+1,070,933 um2.
+
+
+10. Figures
+-----------
 
 Figures at the slow corner; hold is the worst of every corner.
 
@@ -274,9 +383,11 @@ r12e   ECO, before repair  -1.00       -0.67       ECO, sign-off capacitance
 r12e   ECO, after repair   -0.02       +0.08       ECO, sign-off capacitance
 r12e   sign-off            -0.520      -0.194      sign-off
 r12f   ECO, after repair   -0.02       +0.08       ECO, sign-off capacitance
+r12i   ECO, after repair   -0.02       +0.08       ECO, sign-off capacitance
+r12i   sign-off            -0.016      -0.108      sign-off
 =====  ==================  ==========  ==========  =========================
 
-10. The project's own scripts
+11. The project's own scripts
 -----------------------------
 
 ``make own-checks TOP_RUN=base-eco BANK_RUN=base-eco`` ran on r11f with
@@ -311,14 +422,18 @@ flow's SPEF), hold -0.117 ns at the slow corner (``u_bank3/bist_done``
 through the bank's netlist) and -0.101 ns at the fast one
 (``port_a_count[2]`` to ``port_a_count[3]``).
 
-11. Not checked
+12. Not checked
 ---------------
 
-No run of the fixed ECO (commit ``0a821cc``) has reached sign-off. The
-worker on which the router stalled was not identified, because the router
-writes its violations only at the end of a call. The cause given for the
-output hold misses at the banks' decoder ports is not proved: the bank's
-views were compared with r13f's (same clock-to-output), but the top's clock
-arrivals at the banks in r10f were not kept. The clock slew misses were not
-traced net by net. The port clock structure of the plan was not built.
-
+The fixed ECO (commit ``0a821cc``) reached sign-off in r12i, with the
+antenna step run on its own with ``make top-eco``'s commands after the old
+step was stopped; ``make top-eco`` itself has not run r12i's steps from
+start to end. The worker on which the router stalled was not identified,
+because the router writes its violations only at the end of a call. The
+24 router violations that r12i's antenna step left were read from the
+router's report, and sign-off's drc found none in the layout; whether
+they were there before the step routed those clock nets again is not
+known. The remaining hold misses (bank 3's BIST done, the port A counters'
+scan links at the fast corner) and the slow clock pins were not traced
+against the ECO's estimate. The port clock structure of the plan was not
+built.
