@@ -194,16 +194,44 @@ top_final_masters = $(top_eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/top/final_masters.
   grep -q FLW-0992 $(TOP_WORK)/logs/6_2_final_masters.log && \
   mv $(TOP_WORK)/results/6_final_masters.odb $(TOP_WORK)/results/6_final.odb
 
-.PHONY: bank-eco top-eco top-final-masters
+# ---- last round of the top ---------------------------------------------------
+# The repair times func alone, and hold missed at sign-off in shift (scan
+# links, -0.108 ns) and bist (BIST status, -0.047 ns) in r12i. A last round
+# times every mode on the extracted wires, each in a session of its own,
+# and mends what they list with delay cells, resizes and driver buffers.
+TOP_MODES             := shift bist func
+TOP_LAST_HOLD_MARGIN  ?= 0.04
+TOP_LAST_SETUP_MARGIN ?= 0.10
+TOP_LAST_SETUP_TARGET ?= 0.02
+# Sign-off's 150 ps clock slew at the typical corner is about 210 ps at the
+# slow corner, where this round reads it.
+TOP_LAST_CLOCK_SLEW   ?= 0.19
+# Sign-off allows 300 fF on a net at the slow corner.
+TOP_LAST_CAP          ?= 0.27
+LAST_ECO_EDITS        := $(CURDIR)/flow/common/eco_last_edits.tcl
+
+top_last_check = $(top_eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/common/eco_last_check.tcl \
+  RUN_LOG_NAME_STEM=5_5_eco_check_$(1) ECO_MODE=$(1) ECO_MODE_SDC=flow/top/dsirx_$(1).sdc \
+  ECO_MODES="$(TOP_MODES)" ECO_CAP_SCALE="$(ECO_CAP_SCALE)" ECO_HOLD_MARGIN=$(TOP_LAST_HOLD_MARGIN) \
+  ECO_LAST_SETUP_MARGIN=$(TOP_LAST_SETUP_MARGIN) ECO_LAST_SETUP_TARGET=$(TOP_LAST_SETUP_TARGET) \
+  ECO_HOLD_CELLS_MAX=$(TOP_HOLD_CELLS) ECO_LAST_CLOCK_SLEW_NS=$(TOP_LAST_CLOCK_SLEW) \
+  ECO_LAST_CAP_PF=$(TOP_LAST_CAP) run && grep -q FLW-1009 $(TOP_WORK)/logs/5_5_eco_check_$(1).log
+top_last_checks = $(top_eco_orfs) $(eco_extract_args) RUN_LOG_NAME_STEM=5_5_eco_extract run && \
+  grep -q FLW-0953 $(TOP_WORK)/logs/5_5_eco_extract.log && \
+  $(call top_last_check,shift) && $(call top_last_check,bist) && $(call top_last_check,func)
+
+.PHONY: bank-eco top-eco top-final-masters top-last-checks
 # An ECO runs once on its copy: a run folder with a GDS is left as it is,
 # and is removed to repeat the ECO. A round whose repaired database is
 # written (FLW-0958) is not repaired again, and only its routing runs.
 # Routing is two steps as well: the first pass (FLW-0935), then antenna
-# repair and fill in a session of their own (FLW-0952).
+# repair and fill in a session of their own (FLW-0952), each skipped once
+# written.
 eco_round = { grep -qs FLW-0958 $(1)/logs/$(2).log || { $(3) && grep -q FLW-0958 $(1)/logs/$(2).log; }; } && \
   { grep -qs FLW-0935 $(1)/logs/$(2)_route.log || \
     { $(4) $(eco_route_args) RUN_LOG_NAME_STEM=$(2)_route run && grep -q FLW-0935 $(1)/logs/$(2)_route.log; }; } && \
-  $(4) $(eco_antenna_args) RUN_LOG_NAME_STEM=$(2)_antenna run && grep -q FLW-0952 $(1)/logs/$(2)_antenna.log
+  { grep -qs FLW-0952 $(1)/logs/$(2)_antenna.log || \
+    { $(4) $(eco_antenna_args) RUN_LOG_NAME_STEM=$(2)_antenna run && grep -q FLW-0952 $(1)/logs/$(2)_antenna.log; }; }
 
 bank-eco: $(BANK_SDC)
 	if [ ! -f $(BANK_WORK)/results/6_final.gds ]; then \
@@ -235,10 +263,18 @@ top-eco: bank-abstract $(TOP_SDC)
 	      ECO_HOLD_ENDPOINTS_MAX=$(TOP_HOLD_ENDPOINTS) \
 	      ECO_SETUP_OPTIONS="$(TOP_SETUP_OPTIONS)" $(eco_repair_args) run,\
 	    $(top_eco_orfs)) && \
+	  $(call eco_round,$(TOP_WORK),5_5_eco_last,$(top_last_checks) && \
+	    $(top_eco_orfs) $(eco_args) ECO_REPAIR=0 ECO_EDITS_TCL="$(SLEW_ECO_EDITS) $(LAST_ECO_EDITS)" \
+	      $(eco_repair_args) RUN_LOG_NAME_STEM=5_5_eco_last run,\
+	    $(top_eco_orfs)) && \
 	  $(top_eco_orfs) do-finish && \
 	  $(top_final_masters) && \
 	  $(top_eco_orfs) do-gds; \
 	fi
+
+# The last round's check sessions alone, on a routed top run.
+top-last-checks: bank-abstract
+	$(top_last_checks)
 
 # The same step on a top run whose ECO ran before it was part of top-eco.
 top-final-masters: bank-abstract

@@ -18,7 +18,7 @@ set inserted 0
 foreach line $drivers {
   if {$line eq ""} continue
   lassign $line inst_name pin_name slew
-  set inst     [$block findInst $inst_name]
+  set inst     [sta::sta_to_db_inst [get_cells $inst_name]]
   set box      [$inst getBBox]
   set location [list [expr {[$box xMax] / double($units)}] [expr {[$box yMin] / double($units)}]]
   set pin      [sta::find_pin $inst_name/$pin_name]

@@ -1,0 +1,308 @@
+# ============================================================================
+# eco_last_check.tcl  --  last misses of one mode on extracted wires
+# ============================================================================
+
+# The repair times the func mode only, so that hold at the scan links
+# (shift) and at the BIST status (bist) went unseen until sign-off (r12i).
+# This session times one mode on the routed wires and writes what the
+# last round must mend. It edits nothing that it keeps: a round that edits
+# after reading a SPEF stops with EST-0104, so the round's own session
+# applies these lists and times nothing. The func session runs last and
+# turns every mode's hold list into delay cells.
+source $::env(SCRIPTS_DIR)/load.tcl
+set empty_sdc [open $::env(RESULTS_DIR)/5_5_eco_empty.sdc w]
+close $empty_sdc
+load_design 5_route.odb 5_5_eco_empty.sdc
+
+set mode $::env(ECO_MODE)
+set ::clock_tree_built 1
+source $::env(ECO_MODE_SDC)
+set_propagated_clock [all_clocks]
+
+foreach {corner scale} $::env(ECO_CAP_SCALE) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_$corner.spef
+}
+
+set hold_margin  $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_LAST_SETUP_MARGIN)
+report_worst_slack -max
+report_worst_slack -min
+
+proc list_path {name} {
+  return $::env(RESULTS_DIR)/5_eco_$name.txt
+}
+
+# A pin's slack_min and slack_max properties stopped OpenSTA with an
+# assertion on some endpoints of this design, so slacks are read from
+# the path ends. A pin that no path of the kind reaches is far from it.
+proc end_slack {path_end} {
+  return [sta::time_sta_ui [$path_end slack]]
+}
+
+proc pin_slack {pin delay} {
+  set ends [find_timing_paths -path_delay $delay -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {[llength $ends] == 0} {
+    return 1e3
+  }
+  return [end_slack [lindex $ends 0]]
+}
+
+# ---- hold endpoints of this mode -------------------------------------------
+# A path end is freed by the next path search, so each is read out first.
+set hold_ends {}
+foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+                -slack_max $hold_margin -sort_by_slack] {
+  lappend hold_ends [list [get_full_name [$path pin]] [end_slack $path] [get_property [$path pin] is_port]]
+}
+set listing [open [list_path hold_$mode] w]
+set count 0
+foreach entry $hold_ends {
+  lassign $entry pin_name slack is_port
+  if {$is_port} {
+    utl::warn FLW 1001 "$mode: $pin_name is an output port, left as it is"
+    continue
+  }
+  puts $listing "$pin_name $slack [pin_slack [get_pins $pin_name] max]"
+  incr count
+}
+close $listing
+utl::info FLW 1002 "$mode: endpoints under the hold margin: $count"
+
+if {$mode ne "func"} {
+  utl::info FLW 1009 "$mode: lists written"
+  exit
+}
+
+# ---- delay cells -----------------------------------------------------------
+# Each delay cell's delay is taken from its instances in this layout: the
+# least one seen (fast corner) counts against hold, the greatest (slow
+# corner) against setup. A pin that no clock reaches has an infinite
+# arrival and is passed over, as is a cell with no instance.
+proc edge_delay {output input kind edge} {
+  if {[catch {expr {[get_property $output arrival_${kind}_$edge] - [get_property $input arrival_${kind}_$edge]}} delay]} {
+    return ""
+  }
+  if {$delay <= 0 || $delay > 1e3} {
+    return ""
+  }
+  return $delay
+}
+
+set delay_min [dict create]
+set delay_max [dict create]
+set delay_cells {}
+foreach cell {sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1} {
+  set least 1e9
+  set most  0.0
+  foreach inst [get_cells -hierarchical -filter "ref_name == $cell"] {
+    set input  [get_pins [get_full_name $inst]/A]
+    set output [get_pins [get_full_name $inst]/X]
+    foreach edge {rise fall} {
+      set early [edge_delay $output $input min $edge]
+      set late  [edge_delay $output $input max $edge]
+      if {$early ne ""} { set least [expr {min($least, $early)}] }
+      if {$late ne ""}  { set most  [expr {max($most, $late)}] }
+    }
+  }
+  if {$least == 1e9 || $most == 0.0} {
+    utl::warn FLW 1003 "no timed instance of $cell, left out of the hold cells"
+    continue
+  }
+  lappend delay_cells $cell
+  dict set delay_min $cell $least
+  dict set delay_max $cell $most
+  utl::info FLW 1004 "$cell delay [format %.3f $least] to [format %.3f $most] ns"
+}
+if {[llength $delay_cells] == 0} {
+  utl::error FLW 1008 "no delay cell to take a delay from"
+}
+
+# ---- hold cells of every mode ----------------------------------------------
+# The smallest cell that covers the deficit, or the largest and then again,
+# at most ECO_HOLD_CELLS_MAX in series. The chain must leave the pin its
+# setup margin in the mode that listed it and in func.
+set cells_max $::env(ECO_HOLD_CELLS_MAX)
+set deficits [dict create]
+foreach other $::env(ECO_MODES) {
+  set stream [open [list_path hold_$other] r]
+  while {[gets $stream line] >= 0} {
+    lassign $line pin_name slack setup
+    set need [expr {$hold_margin - $slack}]
+    if {![dict exists $deficits $pin_name] || [lindex [dict get $deficits $pin_name] 0] < $need} {
+      set setup_left $setup
+      if {[dict exists $deficits $pin_name]} {
+        set setup_left [expr {min($setup, [lindex [dict get $deficits $pin_name] 1])}]
+      }
+      dict set deficits $pin_name [list $need $setup_left $other]
+    } else {
+      lassign [dict get $deficits $pin_name] need_kept setup_kept mode_kept
+      dict set deficits $pin_name [list $need_kept [expr {min($setup, $setup_kept)}] $mode_kept]
+    }
+  }
+  close $stream
+}
+
+set listing [open [list_path hold_cells] w]
+set chains 0
+dict for {pin_name entry} $deficits {
+  lassign $entry need setup_left worst_mode
+  set func_setup [pin_slack [get_pins $pin_name] max]
+  set setup_left [expr {min($setup_left, $func_setup)}]
+  set chain {}
+  set covered 0.0
+  set added   0.0
+  while {$covered < $need && [llength $chain] < $cells_max} {
+    set pick [lindex $delay_cells end]
+    foreach cell $delay_cells {
+      if {[dict get $delay_min $cell] >= $need - $covered} {
+        set pick $cell
+        break
+      }
+    }
+    if {$setup_left - $added - [dict get $delay_max $pick] < $setup_margin} break
+    lappend chain $pick
+    set covered [expr {$covered + [dict get $delay_min $pick]}]
+    set added   [expr {$added + [dict get $delay_max $pick]}]
+  }
+  if {$covered < $need} {
+    utl::warn FLW 1005 "$pin_name ($worst_mode): [format %.3f $need] ns short, cells cover [format %.3f $covered] ns"
+  }
+  if {[llength $chain] == 0} continue
+  puts $listing "$pin_name $chain"
+  utl::info FLW 1006 "$pin_name ($worst_mode) short [format %.3f $need] ns: $chain, setup left\
+    [format %.3f [expr {$setup_left - $added}]] ns"
+  incr chains
+}
+close $listing
+utl::info FLW 1007 "pins that get hold cells: $chains"
+
+# ---- next size up ----------------------------------------------------------
+proc next_size {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> base size]} {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger <= $size} continue
+    set cells [get_lib_cells -quiet */$base$larger]
+    if {[llength $cells] > 0} {
+      return [lindex $cells 0]
+    }
+  }
+  return ""
+}
+
+proc worst_hold {} {
+  return [sta::worst_slack -min]
+}
+
+set resized [open [list_path resize] w]
+
+# ---- setup endpoints -------------------------------------------------------
+# Each cell along a path under the setup target is tried one size up, and
+# kept where the endpoint gains and hold anywhere stays at its margin,
+# until the endpoint has the setup margin.
+set setup_target $::env(ECO_LAST_SETUP_TARGET)
+set hold_floor [expr {min([worst_hold], $hold_margin)}]
+set setup_ends {}
+foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                -slack_max $setup_target -sort_by_slack] {
+  set drivers {}
+  foreach pin [[$path path] pins] {
+    if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
+    lappend drivers [get_full_name [get_cells -of_objects $pin]]
+  }
+  lappend setup_ends [list [get_full_name [$path pin]] [end_slack $path] $drivers]
+}
+foreach entry $setup_ends {
+  lassign $entry endpoint_name before drivers
+  set endpoint [get_pins $endpoint_name]
+  foreach inst_name $drivers {
+    if {[pin_slack $endpoint max] >= $setup_margin} break
+    set inst [get_cells $inst_name]
+    set master [get_property $inst ref_name]
+    if {![string match sg13g2_* $master]} continue
+    set larger [next_size $master]
+    if {$larger eq ""} continue
+    set slack [pin_slack $endpoint max]
+    replace_cell $inst $larger
+    if {[pin_slack $endpoint max] > $slack + 0.001 && [worst_hold] >= $hold_floor} {
+      puts $resized "$inst_name [get_name $larger]"
+      utl::info FLW 1010 "$inst_name $master -> [get_name $larger]: $endpoint_name\
+        [format %.3f $slack] -> [format %.3f [pin_slack $endpoint max]] ns"
+    } else {
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    }
+  }
+  utl::info FLW 1011 "$endpoint_name setup [format %.3f $before] -> [format %.3f [pin_slack $endpoint max]] ns"
+}
+
+# ---- slow clock pins -------------------------------------------------------
+# The driver of each clock net with a pin slower than ECO_LAST_CLOCK_SLEW_NS
+# (slow corner) is tried one and two sizes up, kept where the pins get
+# faster and setup and hold stay at their margins.
+set slew_limit $::env(ECO_LAST_CLOCK_SLEW_NS)
+set clock_drivers {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max] <= $slew_limit} continue
+  set net [get_nets -of_objects $pin]
+  foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+    lappend clock_drivers [get_full_name [get_cells -of_objects $driver]]
+  }
+  utl::info FLW 1012 "[get_full_name $pin] slew [format %.3f [get_property $pin slew_max]] ns"
+}
+set setup_floor [expr {min([sta::worst_slack -max], $setup_target)}]
+foreach inst_name [lsort -unique $clock_drivers] {
+  set inst   [get_cells $inst_name]
+  set master [get_property $inst ref_name]
+  set loads  [get_pins -of_objects [get_nets -of_objects [get_pins $inst_name/X]] -filter "direction == input"]
+  set slowest 0.0
+  foreach load $loads { set slowest [expr {max($slowest, [get_property $load slew_max])}] }
+  set best $master
+  set best_slew $slowest
+  set trial $master
+  foreach step {1 2} {
+    set larger [next_size $trial]
+    if {$larger eq ""} break
+    set trial [get_name $larger]
+    replace_cell $inst $larger
+    set slew 0.0
+    foreach load $loads { set slew [expr {max($slew, [get_property $load slew_max])}] }
+    if {$slew < $best_slew - 0.005 && [worst_hold] >= $hold_floor && [sta::worst_slack -max] >= $setup_floor} {
+      set best $trial
+      set best_slew $slew
+    }
+  }
+  replace_cell $inst [lindex [get_lib_cells */$best] 0]
+  if {$best ne $master} {
+    puts $resized "$inst_name $best"
+  }
+  utl::info FLW 1013 "$inst_name $master -> $best: pin slew [format %.3f $slowest] -> [format %.3f $best_slew] ns"
+}
+close $resized
+
+# ---- loaded drivers --------------------------------------------------------
+# The kit's Liberty gives each output 0.3 pF of load per unit of drive at
+# the slow corner (0.6 pF for a _2 cell). A driver over ECO_LAST_CAP_PF per
+# unit gets a buffer beside it from eco_slew_buffers.tcl, which then drives
+# the whole net.
+set cap_limit $::env(ECO_LAST_CAP_PF)
+set slow_scene [sta::find_scene slow]
+set drivers [open [list_path slow_drivers] w]
+set loaded 0
+foreach net [get_nets -hierarchical *] {
+  set db_net [sta::sta_to_db_net $net]
+  if {$db_net eq "NULL" || [$db_net isSpecial] || [$db_net getSigType] in {POWER GROUND CLOCK}} continue
+  set load [expr {[$net capacitance $slow_scene max] * 1e12}]
+  if {$load <= $cap_limit} continue
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+    set inst [get_cells -of_objects $driver]
+    if {![regexp {^sg13g2_.*_(\d+)$} [get_property $inst ref_name] -> drive]} continue
+    if {$load <= $cap_limit * $drive} continue
+    puts $drivers "[get_full_name $inst] [get_property $driver lib_pin_name] $load"
+    utl::info FLW 1014 "[get_full_name $driver] ([get_property $inst ref_name]) drives [format %.3f $load] pF"
+    incr loaded
+  }
+}
+close $drivers
+utl::info FLW 1015 "drivers over $cap_limit pF a unit of drive: $loaded"
+utl::info FLW 1009 "$mode: lists written"

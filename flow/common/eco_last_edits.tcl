@@ -1,0 +1,45 @@
+# ============================================================================
+# eco_last_edits.tcl  --  hold cells and resizes from eco_last_check.tcl
+# ============================================================================
+
+# This round times nothing (EST-0104), so each edit is taken as the check
+# session listed it on the extracted wires.
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+
+# ---- resizes ---------------------------------------------------------------
+set stream [open $::env(RESULTS_DIR)/5_eco_resize.txt r]
+set resized 0
+while {[gets $stream line] >= 0} {
+  if {$line eq ""} continue
+  lassign $line inst_name master
+  replace_cell [get_cells $inst_name] [lindex [get_lib_cells */$master] 0]
+  incr resized
+}
+close $stream
+utl::info FLW 1021 "cells resized: $resized"
+
+# ---- hold cells ------------------------------------------------------------
+# The first cell of a chain goes next to the pin, and each further one
+# between the last and the pin. A macro's cells go at the pin itself,
+# since its corner can be far from it.
+set stream [open $::env(RESULTS_DIR)/5_eco_hold_cells.txt r]
+set added 0
+while {[gets $stream line] >= 0} {
+  if {$line eq ""} continue
+  set pin_name [lindex $line 0]
+  set pin      [get_pins $pin_name]
+  set inst     [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set box      [$inst getBBox]
+  if {[[$inst getMaster] isBlock]} {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+  }
+  set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
+  foreach cell [lrange $line 1 end] {
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins $pin -location $location \
+      -buffer_name last_hold_cell_$added -net_name last_hold_cell_net_$added
+    incr added
+  }
+}
+close $stream
+utl::info FLW 1022 "hold cells added: $added"
