@@ -54,6 +54,8 @@ r12f       top     ECO, repair      -0.02     --          +0.08      --        -
 r12g       top     ECO, trial       -0.02     --          +0.08      --        0      --                  top_r12.rst
 r12h       top     ECO, stopped     -0.02     --          +0.08      --        --     --                  top_r12.rst
 r12i       top     ECO, sign-off    -0.02     -0.02       -0.11      0         0      1,070,933 (40.8%)   top_r12.rst
+r12j       top     make signoff     -0.02     -0.16       -0.11      0         0      1,070,950 (40.8%)   top_r12.rst
+r12k       top     last ECO, cut    --        --          --         --        --     --                  top_r12.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes

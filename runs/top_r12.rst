@@ -367,7 +367,70 @@ switching 16.1, clock 21.2 mW), with 58.2 mW of macros. The layout has
 1,070,933 um2.
 
 
-10. Figures
+10. Runs r12j and r12k: ``make signoff`` to its end, and a last ECO round
+-------------------------------------------------------------------------
+
+``make -j2 signoff`` ran from its start to its end on a clean clone of
+commit ``6c852d5``, in 2 hours 59 minutes on this machine. The bank came out
+to r14f's sign-off figures (SIGNOFF PASS, 27 checks, setup +0.002 ns, hold
++0.030 ns, 13.12 mW, 154,014 vias). The top's layout came out equal to r12's
+(355,235 vias), and its ECO (run r12j) repaired and routed as r12i did, but
+its antenna step left 26 router violations on 24 nets against r12i's 24 on
+22, so that the routed database differs from r12i's. Its sign-off gave
+SIGNOFF OPEN with 26 checks passed and slack, clocks and electrical open::
+
+   fail setup/func/slow_1p08V_125C: -0.15639 ns (at least 0), merge_b_bytes[4]$_DFF_PN0_/Q to u_parser_b.bytes1[3]$_DFF_PN0_/D
+   fail hold/func/fast_1p32V_m40C: -0.10784 ns (at least 0), port_a_count[63]$_DFF_PN0_/Q to u_lost_sync_a.held_data[8]$_DFF_PN0_/SCD
+   fail slew/func/typ_1p20V_25C: 203.14 ps (at most 150), u_core_reset.sync_stage1$_DFF_PN0_/CLK; 6 of 8770 pins over
+   fail capacitance/func/slow_1p08V_125C: 1 pins over; worst port_a_count[77]$_DFF_PN0_/Q 326.9 fF (at most 300)
+   SIGNOFF OPEN dsirx (not signed off): 26 passed; open: slack, clocks, electrical
+
+Hold, clock slew and capacitance are r12i's figures to the picosecond,
+setup is 0.14 ns worse on the same endpoint. The lock check was not
+applicable in the clone, which holds no copy of the locked limits beside
+it. The project's own scripts then ran on r12j and bank base-eco: gating
+94.7%, four-state, scan shift (52 chains, 23,318 flops, the longest 455)
+and SRAM select passed, static IR at 1.25 times full load passed (VDD
+21.02 mV, VSS 18.26 mV; ``bist`` 14.32 and 12.26 mV), partial-update power
+missed at 58.0% (68.4 of 118.0 mW; idle 5.9%), and flat timing missed in
+every mode (setup +0.057 ns, hold -0.317 ns at the slow corner and
+-0.134 ns at the fast one). ``make signoff`` exits with an error, as it
+must while these misses stand.
+
+The ECO times func alone, and its repair reads the nets that it changes
+from their placement. A last round (``5_5_eco_last`` in ``make top-eco``)
+was added. It extracts the routed database, times each mode (shift, bist,
+func) in a session of its own on the extracted wires, and lists the
+endpoints under 0.04 ns of hold, the cells that speed up a path under
+0.02 ns of setup, the clock drivers whose pins are slower than 0.19 ns at
+the slow corner, and the drivers over 0.27 pF a unit of drive. A session
+of its own then makes the edits and times nothing, since an edit after a
+SPEF was read stopped with EST-0104 (bank run r14). On a copy of r12j (run
+r12k) the check sessions found::
+
+   [INFO FLW-1002] shift: endpoints under the hold margin: 37
+   [INFO FLW-1002] bist: endpoints under the hold margin: 41
+   [INFO FLW-1002] func: endpoints under the hold margin: 42
+   [INFO FLW-1006] u_fifo_a.u_mbist.capture[58]$_DFF_P_/SCD (shift) short 0.192 ns: sg13g2_dlygate4sd3_1, setup left 1.443 ns
+   [INFO FLW-1006] u_mbist.bank_done_in[3]$_DFF_PN0_/D (shift) short 0.088 ns: sg13g2_dlygate4sd3_1, setup left 4.592 ns
+   [INFO FLW-1010] place17648 sg13g2_buf_2 -> sg13g2_buf_4: u_parser_b.bytes1[3]$_DFF_PN0_/D -0.136 -> 0.242 ns
+   [INFO FLW-1013] clock_repeater_229896 sg13g2_buf_8 -> sg13g2_buf_16: pin slew 0.319 -> 0.204 ns
+   [INFO FLW-1014] port_a_count[77]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1) drives 0.327 pF
+   [INFO FLW-1007] pins that get hold cells: 41
+
+The edit session added 41 hold cells, resized 11 cells (two on the setup
+path, nine clock repeaters to ``sg13g2_buf_16``) and buffered three loaded
+drivers, and 111 nets were routed again. The setup and capacitance figures
+of the check sessions agree with sign-off's on r12j (-0.156 ns, 326.9 fF).
+One clock repeater stays slow after its resize (0.303 ns at the slow
+corner at ``u_fifo_a.u_write_clock_gate``), and one endpoint
+(``u_parser_a.data0[41]``, 0.028 ns short of the margin) gets no cell,
+because even the smallest would take its setup below 0.10 ns. Run r12k
+was in its routing pass when the session ended, so that its routing,
+sign-off and the last round's effect are not known, and ``make signoff``
+has not run with the round.
+
+11. Figures
 -----------
 
 Figures at the slow corner; hold is the worst of every corner.
@@ -385,9 +448,11 @@ r12e   sign-off            -0.520      -0.194      sign-off
 r12f   ECO, after repair   -0.02       +0.08       ECO, sign-off capacitance
 r12i   ECO, after repair   -0.02       +0.08       ECO, sign-off capacitance
 r12i   sign-off            -0.016      -0.108      sign-off
+r12j   sign-off            -0.156      -0.108      sign-off, ``make signoff``
+r12k   last round checks   -0.156      -0.152      check sessions, extracted wires
 =====  ==================  ==========  ==========  =========================
 
-11. The project's own scripts
+12. The project's own scripts
 -----------------------------
 
 ``make own-checks TOP_RUN=base-eco BANK_RUN=base-eco`` ran on r11f with
@@ -422,7 +487,7 @@ flow's SPEF), hold -0.117 ns at the slow corner (``u_bank3/bist_done``
 through the bank's netlist) and -0.101 ns at the fast one
 (``port_a_count[2]`` to ``port_a_count[3]``).
 
-12. Not checked
+13. Not checked
 ---------------
 
 The fixed ECO (commit ``0a821cc``) reached sign-off in r12i, with the
