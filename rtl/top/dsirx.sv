@@ -128,6 +128,8 @@ module dsirx
   logic        mbist_clk;
   logic        fifo_a_clk;
   logic        fifo_b_clk;
+  logic        count_a_clk;
+  logic        count_b_clk;
 
   clock_gate u_gate_router (
     .clk         (core_clk),
@@ -176,6 +178,22 @@ module dsirx
     .enable      (fifo_enable[1]),
     .test_enable (scan_en),
     .gated_clk   (fifo_b_clk)
+  );
+
+  // A port's counter synchronizers stop with its FIFO. The FIFO's enable is
+  // low only while the port is in ULPS, when its Gray counters are still.
+  clock_gate u_gate_count_a (
+    .clk         (core_clk),
+    .enable      (fifo_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (count_a_clk)
+  );
+
+  clock_gate u_gate_count_b (
+    .clk         (core_clk),
+    .enable      (fifo_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (count_b_clk)
   );
 
   // ==========================================================================
@@ -508,10 +526,13 @@ module dsirx
   logic [3:0][LINE_BITS-1:0]  bank_wr_line;
   logic [3:0][63:0]           bank_wr_data;
 
+  // A stage loads a beat and the cycle after it, so that an idle bank's
+  // stage holds its last beat with valid low and its clock stays gated.
   for (genvar k = 0; k < 4; k++) begin : g_repeat
     repeater_stage #(.WIDTH(BEAT_BITS)) u_repeat (
       .clk   (router_clk),
       .rst_n (core_rst_sync),
+      .load  (beat_valid[k] || bank_wr_valid[k]),
       .d     ({beat_valid[k], beat_first[k], beat_last[k], beat_lost[k], beat_line[k], beat_data[k]}),
       .q     ({bank_wr_valid[k], bank_wr_first[k], bank_wr_last[k], bank_wr_lost[k], bank_wr_line[k],
                bank_wr_data[k]})
@@ -521,6 +542,7 @@ module dsirx
   repeater_stage #(.WIDTH(4)) u_repeat_free (
     .clk   (router_clk),
     .rst_n (core_rst_sync),
+    .load  (1'b1),
     .d     (slot_free),
     .q     (slot_free_seen)
   );
@@ -638,6 +660,8 @@ module dsirx
   status_regs u_status (
     .clk               (core_clk),
     .gated_clk         (status_clk),
+    .count_a_clk       (count_a_clk),
+    .count_b_clk       (count_b_clk),
     .rst_n             (core_rst_sync),
     .reg_addr          (reg_addr),
     .reg_rdata         (reg_rdata),

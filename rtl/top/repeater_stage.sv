@@ -7,6 +7,7 @@ module repeater_stage #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              load,
   input  logic [WIDTH-1:0]  d,
   output logic [WIDTH-1:0]  q
 );
@@ -14,7 +15,7 @@ module repeater_stage #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       q <= '0;
-    end else begin
+    end else if (load) begin
       q <= d;
     end
   end

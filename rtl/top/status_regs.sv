@@ -5,6 +5,8 @@
 module status_regs (
   input  logic                clk,
   input  logic                gated_clk,
+  input  logic                count_a_clk,
+  input  logic                count_b_clk,
   input  logic                rst_n,
 
   // ---- read port ---------------------------------------------------------
@@ -53,14 +55,14 @@ module status_regs (
   logic [5:0][15:0]  split_b;
 
   sync_2ff #(.WIDTH(96)) u_sync_count_a (
-    .clk   (gated_clk),
+    .clk   (count_a_clk),
     .rst_n (rst_n),
     .d     (port_a_count),
     .q     (gray_a)
   );
 
   sync_2ff #(.WIDTH(96)) u_sync_count_b (
-    .clk   (gated_clk),
+    .clk   (count_b_clk),
     .rst_n (rst_n),
     .d     (port_b_count),
     .q     (gray_b)
@@ -82,12 +84,18 @@ module status_regs (
   endfunction
 
   for (genvar i = 0; i < 6; i++) begin : g_count
-    always_ff @(posedge gated_clk or negedge rst_n) begin
+    always_ff @(posedge count_a_clk or negedge rst_n) begin
       if (!rst_n) begin
         split_a[i] <= 16'd0;
-        split_b[i] <= 16'd0;
       end else begin
         split_a[i] <= gray_to_halves(gray_a[i]);
+      end
+    end
+
+    always_ff @(posedge count_b_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        split_b[i] <= 16'd0;
+      end else begin
         split_b[i] <= gray_to_halves(gray_b[i]);
       end
     end
