@@ -377,12 +377,25 @@ Gated units                                 Enable
 ==========================================  ==============================================================
 router, release unit, status counters       not idle, BIST running, or a port reset within the last
                                             64 core cycles
-FIFO A read side                            as above
-FIFO B read side                            full load, BIST running, or a port reset within the last
-                                            64 core cycles
+FIFO A read side, port A counter            as above
+synchronizers
+FIFO B read side, port B counter            full load, BIST running, or a port reset within the last
+synchronizers                               64 core cycles
 configuration and PPS                       a configuration or PPS write, the PPS switch, or core reset
 BIST controller                             ``bist_start`` high or BIST running
 ==========================================  ==============================================================
+
+A port's counter synchronizers stop only while the port is in ULPS, when
+its Gray counters are still. They have settled long before the gate
+closes, because the escape-mode entry command alone takes at least 800 ns
+and the mode changes only at a release boundary after the ULPS flag is
+seen. On ULPS exit the gate opens a cycle after the flag falls, well within
+the 195 ns before the first HS burst. The testbench asserts in every gated
+cycle that the synchronizer holds its source's value.
+
+The bank repeater stages load a beat and the cycle after it, and otherwise
+hold their last beat with valid low, so that the stage of an idle bank
+sits behind a clock gate that synthesis infers.
 
 The configuration gate is open during core reset so that simulators that
 start every flop at zero still load the reset values. The enables come from

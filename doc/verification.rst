@@ -94,6 +94,19 @@ the copy of the cycle before, also across a switch. The longest first-word
 wait of the run, over all lines and decoders, is printed at its end as
 ``FIGURE first_word_cycles``.
 
+The RTL of ``dsirx`` carries two assertions of its own for the registers
+that the partial-update gating of DSIRX Specification, section 6, stops.
+Synthesis and the mutant check leave them out, so they run in every RTL run
+of the bench. At every rising edge after core reset at which
+``u_gate_count_a`` or ``u_gate_count_b`` stays closed, the port's counter
+synchronizer must equal its Gray counters, and its split registers must
+hold the value that the next pulse would load. In every cycle after one in
+which a bank had neither ``beat_valid`` nor ``bank_wr_valid``, its repeater
+stage must hold every field. On a copy of the RTL whose repeaters load in
+every cycle, every run fails the hold assertion, and on a copy whose count
+gate B also closes while port A is in ULPS, ``ulps`` fails the
+synchronizer assertion.
+
 4 Checks at the End of a Run
 ============================
 
