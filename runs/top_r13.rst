@@ -1,0 +1,64 @@
+..
+   ===========================================================================
+   top_r13.rst  --  gated counter synchronizers and repeaters, partial power
+   ===========================================================================
+
+Top runs r12l, r13 and r13e
+===========================
+
+1. Purpose
+----------
+
+Partial-update power missed its limit in every run so far (58.0% of full
+load against 55% on r12j). Run r13 lays the top out again from synthesis
+after an RTL change for that miss (commits ``b336c2b`` and ``9beba8b``),
+and r13e is its ECO and sign-off. Run r12l is ``make -j2 signoff`` on a
+clean clone of the RTL before the change (commit ``982a2bf``), the first
+with the last ECO round inside ``make top-eco``.
+
+2. Where partial-update power goes
+----------------------------------
+
+The power script's runs were repeated on the netlists of r12l after the
+clock tree (the top's ``4_cts`` and the bank's), without parasitics, and
+power was summed by instance name. These figures are estimates, and the
+ratio came out at 58.2% against 58.0% on the final netlists of r12j. The
+standard-cell power of the two runs, in mW, is given in the following
+table.
+
+====================================  ========  =======  =====
+Registers                             Workload  Partial  Flops
+====================================  ========  =======  =====
+bank repeater stages, data            1.44      1.46     256
+port B counter synchronizer, stage 1  0.55      0.55     96
+port B counter synchronizer, stage 2  0.55      0.55     96
+port B split registers                0.28      0.28     48
+bank repeater stages, line            0.25      0.24     44
+all top and bank cells                94.24     54.81    --
+====================================  ========  =======  =====
+
+These registers load in every cycle, so their clock pins draw the same
+power whether or not their data moves. In partial update, port B is in
+ULPS and banks 2 and 3 are stopped, yet port B's counter synchronizers and
+the repeater stages of banks 2 and 3 were clocked on. Together they are
+about 3 mW of the 54.8 mW, with their clock branches on top.
+
+3. RTL change
+-------------
+
+Two root gates, ``u_gate_count_a`` and ``u_gate_count_b``, now clock each
+port's counter synchronizers and split registers. They take the enables of
+the port's FIFO read side, which close only while the port is in ULPS and
+its Gray counters are still. The bank repeater stages load a beat and the
+cycle after it and otherwise hold, so that synthesis puts them behind
+inferred gates (192 against 186). The RTL carries two assertions for these
+registers, described in DSIRX Verification Plan, section 3, each seen to
+fail on a broken copy. The bench, coverage and mutants checks pass (27 of
+30 and 17 of 20 mutants caught, the same survivors as before). The
+synthesized netlist of ``9beba8b`` is identical to that of ``b336c2b``,
+on which r13 was laid out, because the assertions are not synthesized.
+
+On the netlists of r13 after the clock tree, by the same method, the ratio
+came to 54.75% (50.90 of 92.97 mW, idle 4.7%): the repeater data registers
+save 1.12 mW in partial update and 0.77 mW at full load, port B's
+synchronizer and split registers 1.66 mW, and the clock buffers 1.34 mW.
