@@ -62,3 +62,46 @@ On the netlists of r13 after the clock tree, by the same method, the ratio
 came to 54.75% (50.90 of 92.97 mW, idle 4.7%): the repeater data registers
 save 1.12 mW in partial update and 0.77 mW at full load, port B's
 synchronizer and split registers 1.66 mW, and the clock buffers 1.34 mW.
+
+4. Runs r13 and r13e
+--------------------
+
+The top was laid out from synthesis on commit ``b336c2b`` with bank r14f's
+views (the bank of r12l, whose sources did not change), and its ECO ran
+with the last round (r13e). Sign-off of r13e, on commit ``9beba8b``, gave
+SIGNOFF FAIL with 24 checks passed::
+
+   fail hold/func/fast_1p32V_m40C: -0.12151 ns (at least 0), u_parser_a.bytes1[1]$_DFF_PN0_/Q to u_parser_a.bytes0[1]$_DFF_PN0_/D; 4 of 18063 endpoints miss
+   fail slew/func/typ_1p20V_25C: 363.58 ps (at most 150), pps_data[18]$_DFF_PN0_/CLK; 9 of 8776 pins over
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0__28185_/X 16 (at most 8)
+   fail registers: 3372 of 8655 registers' next states differ from the RTL
+   fail slice_bank: build/signoff/slice_bank/report.json says PASS, but changed since: rtl/top/repeater_stage.sv, rtl/top/status_regs.sv, rtl/top/dsirx.sv
+
+Setup passes at +0.065 ns. The levels miss only asks for the bank's
+sign-off to run again on the new sources. The rtl miss is not explained:
+the equivalence check of the same netlist against its synthesized netlist
+passes, the gate-level bench runs pass, and the differing registers lie
+mostly in units that the change does not touch (1,023 in the configuration,
+128 of FIFO write data, 22 in the release unit). The same check on the
+same database with the assertions written as concurrent properties gave
+the same result. Other figures: power 105.9 mW, IR 0.88%, port skew
+0.48 ns, 363,215 vias.
+
+The own scripts on r13e: gating, scan shift, SRAM select and IR (VDD
+21.78 mV at 1.25 times full load) pass. Partial-update power came to
+55.2% (64.2 of 116.2 mW, idle 5.7%), against 58.0% before the change.
+Flat timing missed (setup -0.155 ns and hold -0.198 ns at the slow corner,
+hold -0.135 ns at the fast one). The four-state check did not run on the
+RTL, because Icarus rejects the assertion block's function
+(``byte_binary``), and the concurrent form of the assertions does not parse
+in Icarus either.
+
+5. Open
+-------
+
+The change stays off the main line until the rtl check passes, the bank's
+sign-off runs again, and the four-state check compiles the RTL without the
+assertion block. Partial-update power still misses by 0.2 points of full
+load. Further registers that load in every cycle in partial update are
+the router's beat line registers (44 flops, 0.24 mW) and the top's
+``u_router.position`` (22 flops, 0.12 mW).
