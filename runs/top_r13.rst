@@ -96,11 +96,39 @@ RTL, because Icarus rejects the assertion block's function
 (``byte_binary``), and the concurrent form of the assertions does not parse
 in Icarus either.
 
-5. Open
+5. The rtl check on netlists before layout
+------------------------------------------
+
+To see whether the rtl miss follows the RTL change, five RTL versions were
+synthesized and floorplanned (``make top-floorplan``, bank r14f's views),
+and sign-off's rtl check (``--only rtl``) ran on each floorplan database
+(``2_floorplan.odb``, with its tie cells) in place of the final one:
+
+=======  ============================================  ==========================
+Version  RTL                                           rtl check
+=======  ============================================  ==========================
+V0       the main line's (the RTL that r12l laid out)  FAIL, 2,746 registers
+V1       commit ``b336c2b`` (the RTL of r13e)          PASS, 6 of 6
+V2       main line and the repeater load only          PASS, 6 of 6
+V3       main line and the counter gates only          PASS, 6 of 6
+V4       V1 with the counters on the FIFO clocks       FAIL
+=======  ============================================  ==========================
+
+V0 fails with the same signature as r13e (the port reset synchronizers'
+resets, ``port_hold`` and ``fifo_enable`` without a partner, FIFO A's read
+side), although r12l's final netlist of the same RTL passes; V1 passes,
+although r13e's final netlist of the same RTL fails. The equivalence check
+of r12l and of r13e against their own synthesized netlists passes. The
+outcome thus follows the netlist's structure, not the RTL: neither change
+makes the final netlist differ from its RTL. On r13e the item would stand
+in a pending row whose reason starts with 'tool:', with the equivalence
+check and the floorplan netlist's rtl check as the stand-in.
+
+6. Open
 -------
 
-The change stays off the main line until the rtl check passes, the bank's
-sign-off runs again, and the four-state check compiles the RTL without the
+The change stays off the main line until its top is laid out again with
+the mending ECO round, the bank's sign-off runs again, and the four-state check compiles the RTL without the
 assertion block. Partial-update power still misses by 0.2 points of full
 load. Further registers that load in every cycle in partial update are
 the router's beat line registers (44 flops, 0.24 mW) and the top's
