@@ -107,14 +107,14 @@ and sign-off's rtl check (``--only rtl``) ran on each floorplan database
 =======  ============================================  ==========================
 Version  RTL                                           rtl check
 =======  ============================================  ==========================
-V0       the main line's (the RTL that r12l laid out)  FAIL, 2,746 registers
+V0       the frozen RTL (laid out by r12l)             FAIL, 2,746 registers
 V1       commit ``b336c2b`` (the RTL of r13e)          PASS, 6 of 6
-V2       main line and the repeater load only          PASS, 6 of 6
-V3       main line and the counter gates only          PASS, 6 of 6
+V2       frozen RTL and the repeater load only         PASS, 6 of 6
+V3       frozen RTL and the counter gates only         PASS, 6 of 6
 V4       V1 with the counters on the FIFO clocks       FAIL
 =======  ============================================  ==========================
 
-V0 fails with the same signature as r13e (the port reset synchronizers'
+V0       the frozen RTL (laid out by r12l)             V0 fails with the same signature as r13e (the port reset synchronizers'
 resets, ``port_hold`` and ``fifo_enable`` without a partner, FIFO A's read
 side), although r12l's final netlist of the same RTL passes; V1 passes,
 although r13e's final netlist of the same RTL fails. The equivalence check
