@@ -819,34 +819,65 @@ module dsirx
 
 `ifndef SYNTHESIS
   // ---- invariants of the gated registers -----------------------------------
-  function automatic logic [5:0][15:0] byte_binary(input logic [5:0][15:0] gray);
-    logic [5:0][15:0] value;
-    for (int i = 0; i < 6; i++) begin
-      for (int b = 15; b >= 0; b--) begin
-        value[i][b] = (b == 15 || b == 7) ? gray[i][b] : value[i][b+1] ^ gray[i][b];
+  logic                   reset_seen;
+  logic                   checking;
+  logic [3:0]             stage_load_seen;
+  logic [3:0][BEAT_BITS-1:0] stage_seen;
+  logic [5:0][15:0]       split_a_expect;
+  logic [5:0][15:0]       split_b_expect;
+
+  // A random start state is not a fault, so checks begin only after a reset.
+  initial begin
+    reset_seen = 1'b0;
+    checking   = 1'b0;
+  end
+
+  always @(posedge core_clk or negedge core_rst_sync) begin
+    if (!core_rst_sync) begin
+      reset_seen <= 1'b1;
+      checking   <= 1'b0;
+    end else begin
+      checking <= reset_seen;
+    end
+  end
+
+  // Each byte of a split counter is the binary value of its Gray byte.
+  for (genvar i = 0; i < 6; i++) begin : g_split_expect
+    for (genvar b = 0; b < 16; b++) begin : g_bit
+      if (b == 15 || b == 7) begin : g_top
+        assign split_a_expect[i][b] = u_status.gray_a[i][b];
+        assign split_b_expect[i][b] = u_status.gray_b[i][b];
+      end else begin : g_rest
+        assign split_a_expect[i][b] = split_a_expect[i][b+1] ^ u_status.gray_a[i][b];
+        assign split_b_expect[i][b] = split_b_expect[i][b+1] ^ u_status.gray_b[i][b];
       end
     end
-    return value;
-  endfunction
+  end
 
   // The gate cell latches its enable while core_clk is low, so the value
-  // sampled at a rising edge decides whether the gated clock pulses.
-  a_count_a_still: assert property (@(posedge core_clk) disable iff (!core_rst_sync)
-    !(u_gate_count_a.enable || u_gate_count_a.test_enable)
-      |-> u_status.gray_a == port_a_count && u_status.split_a == byte_binary(u_status.gray_a))
-    else $error("port A counters not settled behind a closed count gate");
-
-  a_count_b_still: assert property (@(posedge core_clk) disable iff (!core_rst_sync)
-    !(u_gate_count_b.enable || u_gate_count_b.test_enable)
-      |-> u_status.gray_b == port_b_count && u_status.split_b == byte_binary(u_status.gray_b))
-    else $error("port B counters not settled behind a closed count gate");
+  // read at a rising edge decides whether the gated clock pulses.
+  always @(posedge core_clk) begin
+    if (checking && !u_gate_count_a.enable && !u_gate_count_a.test_enable) begin
+      assert (u_status.gray_a == port_a_count && u_status.split_a == split_a_expect)
+        else $error("port A counters not settled behind a closed count gate");
+    end
+    if (checking && !u_gate_count_b.enable && !u_gate_count_b.test_enable) begin
+      assert (u_status.gray_b == port_b_count && u_status.split_b == split_b_expect)
+        else $error("port B counters not settled behind a closed count gate");
+    end
+  end
 
   for (genvar k = 0; k < 4; k++) begin : g_stage_check
-    a_stage_held: assert property (@(posedge core_clk) disable iff (!core_rst_sync)
-      !(beat_valid[k] || bank_wr_valid[k])
-        |=> $stable({bank_wr_valid[k], bank_wr_first[k], bank_wr_last[k], bank_wr_lost[k], bank_wr_line[k],
-                     bank_wr_data[k]}))
-      else $error("bank %0d repeater stage changed after a cycle without a beat", k);
+    always @(posedge core_clk) begin
+      if (checking && !stage_load_seen[k]) begin
+        assert ({bank_wr_valid[k], bank_wr_first[k], bank_wr_last[k], bank_wr_lost[k], bank_wr_line[k],
+                 bank_wr_data[k]} == stage_seen[k])
+          else $error("bank %0d repeater stage changed after a cycle without a beat", k);
+      end
+      stage_load_seen[k] <= beat_valid[k] || bank_wr_valid[k];
+      stage_seen[k]      <= {bank_wr_valid[k], bank_wr_first[k], bank_wr_last[k], bank_wr_lost[k], bank_wr_line[k],
+                             bank_wr_data[k]};
+    end
   end
 `endif
 
