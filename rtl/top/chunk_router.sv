@@ -98,6 +98,7 @@ module chunk_router
   logic [1:0]                 joined;
   logic [1:0]                 absent;
   logic [1:0][LINE_BITS-1:0]  position;
+  logic [1:0][LINE_BITS-1:0]  position_next;
   logic [1:0]                 pps_owner;
   logic [1:0]                 vss_in_open;
   logic [1:0]                 busy;
@@ -535,6 +536,8 @@ module chunk_router
     end
 
     // ---- frame position ---------------------------------------------------
+    assign position_next[p] = (frame[p] == target[p]) ? line_now[p] : '0;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         frame[p]    <= 2'd0;
@@ -569,10 +572,10 @@ module chunk_router
           frame[p] <= frame[p] + 2'd1;
         end
 
-        if (frame[p] == target[p]) begin
-          position[p] <= line_now[p];
-        end else begin
-          position[p] <= '0;
+        // Loaded only when it changes, so that synthesis gates its clock
+        // while the port is still (partial-update power).
+        if (position_next[p] != position[p]) begin
+          position[p] <= position_next[p];
         end
       end
     end
@@ -661,6 +664,9 @@ module chunk_router
     // ---- write beat register ---------------------------------------------
     logic lost_beat;
     logic word_beat;
+    logic [LINE_BITS-1:0] line_next;
+
+    assign line_next = (state[P] == ST_DATA) ? hdr_line[P] : expected[P][C];
 
     assign lost_beat = emit[P][C];
     assign word_beat = data_beat[P] && hdr_chunk[P] == (C == 1);
@@ -677,19 +683,22 @@ module chunk_router
       end else begin
         bank_valid[k] <= lost_beat || word_beat;
 
-        // The beat fields are chosen by the state alone and loaded in every
-        // cycle, because the bank reads them only with the valid bit. This
-        // keeps the FIFO valid, which arrives late, off their selects.
+        // The beat fields are chosen by the state alone, because the bank
+        // reads them only with the valid bit. This keeps the FIFO valid,
+        // which arrives late, off their selects. The line loads only when
+        // it changes, so that synthesis gates its clock while the port is
+        // still (partial-update power).
         if (state[P] == ST_DATA) begin
           bank_first[k] <= first_beat[P];
           bank_last[k]  <= word_count[P] == 7'd1;
           bank_lost[k]  <= 1'b0;
-          bank_line[k]  <= hdr_line[P];
         end else begin
           bank_first[k] <= 1'b1;
           bank_last[k]  <= 1'b1;
           bank_lost[k]  <= 1'b1;
-          bank_line[k]  <= expected[P][C];
+        end
+        if (line_next != bank_line[k]) begin
+          bank_line[k] <= line_next;
         end
       end
     end
