@@ -430,7 +430,39 @@ was in its routing pass when the session ended, so that its routing,
 sign-off and the last round's effect are not known, and ``make signoff``
 has not run with the round.
 
-11. Figures
+11. Run r12l: ``make signoff`` with the last ECO round
+------------------------------------------------------
+
+``make -j2 signoff`` ran again on a clean clone of commit ``982a2bf``, now
+with the last ECO round inside ``make top-eco``, on a replaced machine from
+empty caches. The bank came out at r14f's figures again (SIGNOFF PASS, 27
+checks). The top's layout and ECO repair repeated r12j's, and the round's
+check sessions and edits repeated r12k's exactly (41 hold cells, the same
+11 resizes and 3 driver buffers). Its first routing pass ended with no
+violation, and its antenna step left 3 router violations on 2 nets, where
+the ECO's own antenna step had left 26 on 24. The top's sign-off, run r12l,
+gave::
+
+   fail hold/func/fast_1p32V_m40C: -0.17716 ns (at least 0), u_fifo_a.sent_pointer[2]$_DFF_PN0_/Q to port_a_count[45]$_DFFE_PN0P_/SCD; 5 of 18043 endpoints miss
+   fail hold/func/typ_1p20V_25C: -0.086518 ns (at least 0), u_fifo_a.sent_pointer[2]$_DFF_PN0_/Q to port_a_count[45]$_DFFE_PN0P_/SCD; 1 of 18043 endpoints miss
+   fail slew/func/typ_1p20V_25C: 221.53 ps (at most 150), u_cfg_sync_b.acknowledge_sync$_DFF_PN0_/CLK; 2 of 8770 pins over
+   fail pending/*: nothing fails under the pending row dsirx:electrical: remove the row
+
+Setup now passes at +0.045 ns (r12j -0.156 ns) and hold at the slow corner
+at +0.038 ns (r12j -0.048 ns on bank 3's BIST done), and the electrical
+check passes, so that the capacitance row of ``signoff/pending`` had
+nothing left under it. Because a stale pending row fails the run,
+``make signoff`` stopped there with an error and did not reach the own
+scripts, which were then run on their own with ``make own-checks``. Two
+misses are new or worse: hold at the fast corner on 5 scan links from
+``u_fifo_a.sent_pointer[2]``, one of the three drivers that the round
+buffered after its check sessions had timed the database, and the clock
+slew of two leaves that the round's check, which reads the slow corner
+against 0.19 ns, did not list. The round has no second pass to time its
+own edits. Other figures: power 107.6 mW (the top's own cells 55.1 mW), static IR 9.90 mV (0.83%), port
+skew 0.40 ns, 371,389 vias, 3,722,048 um of wire.
+
+12. Figures
 -----------
 
 Figures at the slow corner; hold is the worst of every corner.
@@ -450,9 +482,10 @@ r12i   ECO, after repair   -0.02       +0.08       ECO, sign-off capacitance
 r12i   sign-off            -0.016      -0.108      sign-off
 r12j   sign-off            -0.156      -0.108      sign-off, ``make signoff``
 r12k   last round checks   -0.156      -0.152      check sessions, extracted wires
+r12l   sign-off            +0.045      -0.177      sign-off, ``make signoff``
 =====  ==================  ==========  ==========  =========================
 
-12. The project's own scripts
+13. The project's own scripts
 -----------------------------
 
 ``make own-checks TOP_RUN=base-eco BANK_RUN=base-eco`` ran on r11f with
@@ -487,7 +520,43 @@ flow's SPEF), hold -0.117 ns at the slow corner (``u_bank3/bist_done``
 through the bank's netlist) and -0.101 ns at the fast one
 (``port_a_count[2]`` to ``port_a_count[3]``).
 
-13. Not checked
+On r12l with its bank, ``make own-checks`` gave the same results for
+gating (94.7%), four-state, scan shift (52 chains, the longest 455 flops)
+and SRAM select. Static IR at 1.25 times full load passed (VDD 21.02 mV,
+VSS 18.39 mV; ``bist`` 14.32 and 12.26 mV), partial-update power missed at
+58.0% (68.5 of 118.1 mW; idle 5.9%), and flat timing missed in every mode
+with setup +0.055 ns and hold -0.015 ns at the slow corner and -0.186 ns at
+the fast one, its worst path being sign-off's
+(``u_fifo_a.sent_pointer[2]`` to the scan input of ``port_a_count[45]``).
+
+Partial-update power was summed by instance on r12l's netlists after the
+clock tree, with the power script's runs and no parasitics (an estimate,
+58.2% against 58.0% on the final netlists). Registers that load in every
+cycle draw the same clock power whether or not their data moves, and the
+largest of them in partial update, in mW, are given in the following
+table.
+
+====================================  ========  =======  =====
+Registers                             Workload  Partial  Flops
+====================================  ========  =======  =====
+bank repeater stages, data            1.44      1.46     256
+port B counter synchronizer, stage 1  0.55      0.55     96
+port B counter synchronizer, stage 2  0.55      0.55     96
+port B split registers                0.28      0.28     48
+bank repeater stages, line            0.25      0.24     44
+all top and bank cells                94.24     54.81    --
+====================================  ========  =======  =====
+
+Port B is in ULPS and banks 2 and 3 are stopped in partial update, yet
+these registers run on. An RTL change that stops them (port counter
+synchronizers on gates with their FIFO's enable, repeater stages loading
+only around a beat) was laid out and signed off in a run of its own. Its
+final netlists gave 55.2% (64.2 of 116.2 mW), but its sign-off's rtl check
+found the final netlist differing from the RTL in 3,372 registers, most of
+them in units that the change does not touch, so the change has not
+landed.
+
+14. Not checked
 ---------------
 
 The fixed ECO (commit ``0a821cc``) reached sign-off in r12i, with the
