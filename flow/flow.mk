@@ -210,17 +210,35 @@ TOP_LAST_CLOCK_SLEW   ?= 0.19
 TOP_LAST_CAP          ?= 0.27
 LAST_ECO_EDITS        := $(CURDIR)/flow/common/eco_last_edits.tcl
 
+# $(1) is the mode, $(2) the round's log stem, $(3) further settings.
 top_last_check = $(top_eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/common/eco_last_check.tcl \
-  RUN_LOG_NAME_STEM=5_5_eco_check_$(1) ECO_MODE=$(1) ECO_MODE_SDC=flow/top/dsirx_$(1).sdc \
+  RUN_LOG_NAME_STEM=$(2)_check_$(1) ECO_MODE=$(1) ECO_MODE_SDC=flow/top/dsirx_$(1).sdc \
   ECO_MODES="$(TOP_MODES)" ECO_CAP_SCALE="$(ECO_CAP_SCALE)" ECO_HOLD_MARGIN=$(TOP_LAST_HOLD_MARGIN) \
   ECO_LAST_SETUP_MARGIN=$(TOP_LAST_SETUP_MARGIN) ECO_LAST_SETUP_TARGET=$(TOP_LAST_SETUP_TARGET) \
   ECO_HOLD_CELLS_MAX=$(TOP_HOLD_CELLS) ECO_LAST_CLOCK_SLEW_NS=$(TOP_LAST_CLOCK_SLEW) \
-  ECO_LAST_CAP_PF=$(TOP_LAST_CAP) run && grep -q FLW-1009 $(TOP_WORK)/logs/5_5_eco_check_$(1).log
-top_last_checks = $(top_eco_orfs) $(eco_extract_args) RUN_LOG_NAME_STEM=5_5_eco_extract run && \
-  grep -q FLW-0953 $(TOP_WORK)/logs/5_5_eco_extract.log && \
-  $(call top_last_check,shift) && $(call top_last_check,bist) && $(call top_last_check,func)
+  ECO_LAST_CAP_PF=$(TOP_LAST_CAP) $(3) run && grep -q FLW-1009 $(TOP_WORK)/logs/$(2)_check_$(1).log
+top_last_checks = $(top_eco_orfs) $(eco_extract_args) RUN_LOG_NAME_STEM=$(1)_extract run && \
+  grep -q FLW-0953 $(TOP_WORK)/logs/$(1)_extract.log && \
+  $(call top_last_check,shift,$(1),$(2)) && $(call top_last_check,bist,$(1),$(2)) && \
+  $(call top_last_check,func,$(1),$(2))
 
-.PHONY: bank-eco top-eco top-final-masters top-last-checks
+# ---- mending round of the top ------------------------------------------------
+# The last round's edits are not timed before routing, and in r12l two of
+# them missed at sign-off: a buffer beside u_fifo_a.sent_pointer[2] for its
+# load made the scan links behind it 0.2 ns quicker (hold -0.177 ns at the
+# fast corner), and a leaf spread over 1,600 um stayed slow with its driver
+# at buf_16 (221.5 ps at the typical corner). A mending round times the
+# routed result of the last round in every mode as that round does, and
+# adds hold cells, resizes and repeaters for spread clock leaves; it buffers
+# no loaded driver, since a buffer makes everything behind it quicker.
+TOP_SPLIT_REACH       ?= 100
+TOP_SPLIT_HOLD        ?= 0.25
+TOP_SPLIT_SETUP       ?= 0.50
+CLOCK_SPLIT_EDITS     := $(CURDIR)/flow/common/eco_clock_split.tcl
+top_mend_settings = ECO_CLOCK_SPLIT_UM=$(TOP_SPLIT_REACH) ECO_CLOCK_SPLIT_HOLD=$(TOP_SPLIT_HOLD) \
+  ECO_CLOCK_SPLIT_SETUP=$(TOP_SPLIT_SETUP)
+
+.PHONY: bank-eco top-eco top-final-masters top-last-checks top-mend-checks
 # An ECO runs once on its copy: a run folder with a GDS is left as it is,
 # and is removed to repeat the ECO. A round whose repaired database is
 # written (FLW-0958) is not repaired again, and only its routing runs.
@@ -263,9 +281,13 @@ top-eco: bank-abstract $(TOP_SDC)
 	      ECO_HOLD_ENDPOINTS_MAX=$(TOP_HOLD_ENDPOINTS) \
 	      ECO_SETUP_OPTIONS="$(TOP_SETUP_OPTIONS)" $(eco_repair_args) run,\
 	    $(top_eco_orfs)) && \
-	  $(call eco_round,$(TOP_WORK),5_5_eco_last,$(top_last_checks) && \
+	  $(call eco_round,$(TOP_WORK),5_5_eco_last,$(call top_last_checks,5_5_eco) && \
 	    $(top_eco_orfs) $(eco_args) ECO_REPAIR=0 ECO_EDITS_TCL="$(SLEW_ECO_EDITS) $(LAST_ECO_EDITS)" \
 	      $(eco_repair_args) RUN_LOG_NAME_STEM=5_5_eco_last run,\
+	    $(top_eco_orfs)) && \
+	  $(call eco_round,$(TOP_WORK),5_6_eco_mend,$(call top_last_checks,5_6_eco,$(top_mend_settings)) && \
+	    $(top_eco_orfs) $(eco_args) ECO_REPAIR=0 ECO_EDITS_TCL="$(LAST_ECO_EDITS) $(CLOCK_SPLIT_EDITS)" \
+	      $(eco_repair_args) RUN_LOG_NAME_STEM=5_6_eco_mend run,\
 	    $(top_eco_orfs)) && \
 	  $(top_eco_orfs) do-finish && \
 	  $(top_final_masters) && \
@@ -274,7 +296,11 @@ top-eco: bank-abstract $(TOP_SDC)
 
 # The last round's check sessions alone, on a routed top run.
 top-last-checks: bank-abstract
-	$(top_last_checks)
+	$(call top_last_checks,5_5_eco)
+
+# The mending round's check sessions alone, on a routed top run.
+top-mend-checks: bank-abstract
+	$(call top_last_checks,5_6_eco,$(top_mend_settings))
 
 # The same step on a top run whose ECO ran before it was part of top-eco.
 top-final-masters: bank-abstract

@@ -280,6 +280,142 @@ foreach inst_name [lsort -unique $clock_drivers] {
 }
 close $resized
 
+# ---- spread clock leaves ---------------------------------------------------
+# A leaf whose registers lie in groups far apart stays slow at its far end
+# with any driver: in r12l one leaf served two registers 720 um west of its
+# buf_16, two 390 um away and two 900 um east, and sign-off read 221.5 ps at
+# the typical corner at the east pair. When ECO_CLOCK_SPLIT_UM is set, the
+# loads of a leaf still over the limit after the resizes are taken in
+# groups, a load joining a group when it lies within that distance of one
+# of its members, and each group whose centre lies farther than that from
+# the driver gets a repeater of its own at its centre (eco_clock_split.tcl).
+# A repeater makes its registers' clock later, so a group is split only
+# where every path into its registers keeps ECO_CLOCK_SPLIT_HOLD ns of hold
+# slack and every path out of them ECO_CLOCK_SPLIT_SETUP ns of setup slack.
+if {[info exists ::env(ECO_CLOCK_SPLIT_UM)]} {
+  set units      [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach      [expr {$::env(ECO_CLOCK_SPLIT_UM) * $units}]
+  set hold_keep  $::env(ECO_CLOCK_SPLIT_HOLD)
+  set setup_keep $::env(ECO_CLOCK_SPLIT_SETUP)
+  set split_nets {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] <= $slew_limit} continue
+    lappend split_nets [get_full_name [get_nets -of_objects $pin]]
+  }
+  set splits [open [list_path clock_split] w]
+  set groups_split 0
+  foreach net_name [lsort -unique $split_nets] {
+    set db_net [sta::sta_to_db_net [get_nets $net_name]]
+    # Only a leaf is split: its loads are registers and antenna diodes. A
+    # net that feeds clock buffers or clock gates carries a subtree, whose
+    # skew a repeater would change.
+    set driver {}
+    set loads {}
+    set leaf 1
+    foreach iterm [$db_net getITerms] {
+      set inst [$iterm getInst]
+      set box  [$inst getBBox]
+      set centre [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        set driver $centre
+      } elseif {[string match "sg13g2_antenna*" $master] || [string match "sg13g2_*df*" $master]} {
+        lappend loads [concat $centre [list [$inst getName] [[$iterm getMTerm] getName]]]
+      } else {
+        set leaf 0
+      }
+    }
+    if {!$leaf || [llength $driver] != 2} {
+      utl::warn FLW 1016 "$net_name: not a leaf of registers with its driver in the block, left as it is"
+      continue
+    }
+    # Groups by single linkage over the Manhattan distance.
+    set group_of {}
+    for {set i 0} {$i < [llength $loads]} {incr i} { lappend group_of $i }
+    for {set i 0} {$i < [llength $loads]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $loads]} {incr j} {
+        lassign [lindex $loads $i] xi yi
+        lassign [lindex $loads $j] xj yj
+        if {abs($xi - $xj) + abs($yi - $yj) > $reach} continue
+        set from [lindex $group_of $j]
+        set to   [lindex $group_of $i]
+        if {$from == $to} continue
+        for {set k 0} {$k < [llength $group_of]} {incr k} {
+          if {[lindex $group_of $k] == $from} { lset group_of $k $to }
+        }
+      }
+    }
+    lassign $driver driver_x driver_y
+    foreach group [lsort -unique -integer $group_of] {
+      set members {}
+      set x 0
+      set y 0
+      for {set k 0} {$k < [llength $loads]} {incr k} {
+        if {[lindex $group_of $k] != $group} continue
+        lassign [lindex $loads $k] load_x load_y inst_name pin_name
+        lappend members $inst_name/$pin_name
+        set x [expr {$x + $load_x}]
+        set y [expr {$y + $load_y}]
+      }
+      set x [expr {$x / [llength $members]}]
+      set y [expr {$y / [llength $members]}]
+      set distance [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($units)}]
+      if {$distance * $units <= $reach} continue
+      set registers 0
+      foreach member $members {
+        if {![string match "sg13g2_antenna*" [get_property [get_cells [file dirname $member]] ref_name]]} {
+          incr registers
+        }
+      }
+      if {$registers > 8} {
+        utl::warn FLW 1017 "$net_name: a group of $registers registers $distance um away, over the fanout limit, left as it is"
+        continue
+      }
+      # The margins of the group's registers; a diode has none. A path
+      # between two registers of the group keeps its slack, since both
+      # clocks move alike, and is passed over.
+      set group_cells {}
+      foreach member $members {
+        lappend group_cells [get_full_name [get_cells [file dirname $member]]]
+      }
+      set hold_worst  1e3
+      set setup_worst 1e3
+      foreach member $members {
+        set cell [get_cells [file dirname $member]]
+        if {![string match "sg13g2_*df*" [get_property $cell ref_name]]} continue
+        foreach data [get_pins -of_objects $cell -filter "direction == input"] {
+          if {[get_property $data lib_pin_name] eq "CLK"} continue
+          foreach path [find_timing_paths -path_delay min -to $data -group_path_count 20 -endpoint_path_count 20] {
+            set start ""
+            catch {set start [get_full_name [get_cells -of_objects [lindex [[$path path] pins] 0]]]}
+            if {$start in $group_cells} continue
+            set hold_worst [expr {min($hold_worst, [end_slack $path])}]
+          }
+        }
+        foreach out [get_pins -of_objects $cell -filter "direction == output"] {
+          foreach path [find_timing_paths -path_delay max -through $out -group_path_count 20 -endpoint_path_count 1] {
+            set end ""
+            catch {set end [get_full_name [get_cells -of_objects [$path pin]]]}
+            if {$end in $group_cells} continue
+            set setup_worst [expr {min($setup_worst, [end_slack $path])}]
+          }
+        }
+      }
+      if {$hold_worst < $hold_keep || $setup_worst < $setup_keep} {
+        utl::warn FLW 1018 "$net_name: group of [llength $members] loads $distance um away kept on its driver,\
+          hold [format %.3f $hold_worst] ns, setup [format %.3f $setup_worst] ns"
+        continue
+      }
+      puts $splits [list $net_name [expr {$x / double($units)}] [expr {$y / double($units)}] {*}$members]
+      utl::info FLW 1019 "$net_name: group of [llength $members] loads [format %.0f $distance] um away gets a repeater,\
+        hold [format %.3f $hold_worst] ns, setup [format %.3f $setup_worst] ns"
+      incr groups_split
+    }
+  }
+  close $splits
+  utl::info FLW 1020 "clock leaf groups to split: $groups_split"
+}
+
 # ---- loaded drivers --------------------------------------------------------
 # The kit's Liberty gives each output 0.3 pF of load per unit of drive at
 # the slow corner (0.6 pF for a _2 cell). A driver over ECO_LAST_CAP_PF per
