@@ -231,11 +231,16 @@ top_last_checks = $(top_eco_orfs) $(eco_extract_args) RUN_LOG_NAME_STEM=$(1)_ext
 # routed result of the last round in every mode as that round does, and
 # adds hold cells, resizes and repeaters for spread clock leaves; it buffers
 # no loaded driver, since a buffer makes everything behind it quicker.
+# Flat timing reads the flow's own SPEF, and on r12m it found a scan link
+# at -0.002 ns hold (slow corner) that sign-off's extraction put at
+# +0.045 ns, just over the last round's 0.04 ns margin. The mending round
+# keeps a wider hold margin.
+TOP_MEND_HOLD_MARGIN  ?= 0.07
 TOP_SPLIT_REACH       ?= 100
 TOP_SPLIT_HOLD        ?= 0.25
 TOP_SPLIT_SETUP       ?= 0.50
 CLOCK_SPLIT_EDITS     := $(CURDIR)/flow/common/eco_clock_split.tcl
-top_mend_settings = ECO_CLOCK_SPLIT_UM=$(TOP_SPLIT_REACH) ECO_CLOCK_SPLIT_HOLD=$(TOP_SPLIT_HOLD) \
+top_mend_settings = ECO_HOLD_MARGIN=$(TOP_MEND_HOLD_MARGIN) ECO_CLOCK_SPLIT_UM=$(TOP_SPLIT_REACH) ECO_CLOCK_SPLIT_HOLD=$(TOP_SPLIT_HOLD) \
   ECO_CLOCK_SPLIT_SETUP=$(TOP_SPLIT_SETUP)
 
 .PHONY: bank-eco top-eco top-final-masters top-last-checks top-mend-checks
