@@ -57,6 +57,8 @@ r12i       top     ECO, sign-off    -0.02     -0.02       -0.11      0         0
 r12j       top     make signoff     -0.02     -0.16       -0.11      0         0      1,070,950 (40.8%)   top_r12.rst
 r12k       top     last ECO, cut    --        --          --         --        --     --                  top_r12.rst
 r12l       top     make signoff     +0.045    0.00        -0.18      0         0      1,071,782 (40.9%)   top_r12.rst
+r12m       top     mending round    +0.043    0.00        +0.03      0         0      1,071,969 (40.9%)   top_r12.rst
+r12n       top     mending round    +0.046    0.00        +0.03      0         0      1,072,457 (40.9%)   top_r12.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes

@@ -462,7 +462,78 @@ against 0.19 ns, did not list. The round has no second pass to time its
 own edits. Other figures: power 107.6 mW (the top's own cells 55.1 mW), static IR 9.90 mV (0.83%), port
 skew 0.40 ns, 371,389 vias, 3,722,048 um of wire.
 
-12. Figures
+12. Runs r12m and r12n: a mending ECO round on r12l
+---------------------------------------------------
+
+Both of r12l's misses came from edits that the last round made without
+timing them again. A mending round (``5_6_eco_mend``, commits ``e452fe8`` and ``246b0ec``)
+now follows the last round inside ``make top-eco``: it extracts the routed
+result, times every mode in a session of its own as the last round does,
+and adds hold cells and resizes from those lists. It buffers no loaded
+driver, since a buffer beside a driver makes every path behind it quicker,
+which is how r12l's scan links lost 0.2 ns. For clock slew it adds one
+step: a leaf whose pins are still over the limit after the trial resizes is
+split into groups of loads within 100 um of each other, and each group
+farther than that from the driver gets a ``sg13g2_buf_8`` at its centre,
+if every timed path into its registers from outside the group keeps
+0.25 ns of hold slack and every path out of them 0.50 ns of setup slack.
+Only leaves whose loads are registers and antenna diodes are split; a net
+that feeds clock buffers or clock gates carries a subtree whose skew a
+repeater would change, and is left alone.
+
+The round ran on r12l's routed database with ``make top-eco`` (r12l's
+rounds skipped, being written). Its check sessions listed 16 hold
+endpoints in ``func`` and ``bist`` and 14 in ``shift``; 15 pins got hold
+cells, the largest on ``port_a_count[45]/SCD`` (short 0.217 ns at the
+fast corner), and one pin (``u_parser_a.data0[41]/D``, 0.010 ns under the
+0.04 ns margin) got none for want of setup slack. No cell was resized,
+since the slow clock drivers were at ``sg13g2_buf_16`` already. The leaf
+of ``clock_repeater_229896`` (two registers 720 um west of its driver, two
+390 um away, and ``u_cfg_sync_b``'s pair with eight antenna diodes 970 um
+east) had its east group split (no timed path into it from outside,
+setup 5.4 ns out); its west group was kept on the driver for setup
+(0.170 ns against 0.50 ns). 32 nets were routed again, with no router
+violation after the first pass and no antenna violation. The round took
+about 20 minutes at six threads.
+
+Sign-off of r12m (``-j 14``, with the slack and clocks rows taken out of
+``signoff/pending``) gave **SIGNOFF PASS**, 29 checks passed and lock,
+frozen, rebuilt, faults and record not applicable. Setup +0.043 ns at the
+slow corner (``merge_b_bytes[4]`` to ``u_parser_b.bytes1[3]``), hold
++0.045 ns slow, +0.048 ns typical and +0.030 ns fast
+(``u_parser_a.slot[47]`` to ``u_parser_a.data0[41]``, the pin that got no
+hold cell), in every mode. The clock slew at the typical corner is
+145.5 ps on its worst pin (limit 150 ps, ``u_core_reset.sync_stage1``, in
+the west group that was kept), port skew 0.40 ns, no pin over its slew,
+capacitance or fanout. Power 107.6 mW, static IR 9.90 mV (0.83%), 371,516
+vias, 3,722,382 um of wire, cell area 1,071,969 um2, no DRC violation, LVS
+clean. The own scripts on r12m (``make own-checks``) gave flat timing
+-0.002 ns hold at the slow corner on one scan link
+(``u_power.stop_a[0]`` to the scan input of ``bank_wr_data[43]``, +0.045 ns
+at sign-off, whose extraction scales the capacitance where flat timing
+reads the flow's SPEF), partial-update power 58.0% and IR 21.02 mV; the
+other scripts passed.
+
+The mending round therefore keeps a hold margin of 0.07 ns, against the
+last round's 0.04 ns, and ran again from r12l's routed database as run
+r12n. Its check sessions listed 77 endpoints in ``func``, 76 in ``bist``
+and 69 in ``shift``; 73 pins got 74 hold cells, and four pins (the worst
+``u_parser_b.bytes0[1]/D``, 0.042 ns short of the margin) got none for
+want of setup slack. The same clock leaf group was split, 149 nets were
+routed again, and the router and antenna steps ended without a violation.
+
+Sign-off of r12n gave **SIGNOFF PASS**, 29 checks passed. Setup +0.046 ns
+at the slow corner (``merge_b_bytes[4]`` to ``u_parser_b.bytes1[3]``), hold
++0.073 ns slow and +0.083 ns typical (``u_config.pending[422]`` to the scan
+input of ``u_config.pending[454]``) and +0.026 ns fast
+(``u_fifo_a.stage_data[53]`` to FIFO A's SRAM data input), in every mode.
+Clock slew at the typical corner 145.7 ps (``u_core_reset.sync_stage1``),
+port skew 0.40 ns, no pin over its slew, capacitance or fanout. Power
+107.6 mW, static IR 9.90 mV (0.83%), 371,776 vias, 3,723,171 um of wire,
+cell area 1,072,457 um2, no DRC violation, LVS clean, rtl and equiv proved,
+mutants 26 of 30 and 17 of 20.
+
+13. Figures
 -----------
 
 Figures at the slow corner; hold is the worst of every corner.
@@ -483,9 +554,11 @@ r12i   sign-off            -0.016      -0.108      sign-off
 r12j   sign-off            -0.156      -0.108      sign-off, ``make signoff``
 r12k   last round checks   -0.156      -0.152      check sessions, extracted wires
 r12l   sign-off            +0.045      -0.177      sign-off, ``make signoff``
+r12m   sign-off            +0.043      +0.030      sign-off, mending round
+r12n   sign-off            +0.046      +0.026      sign-off, mending round
 =====  ==================  ==========  ==========  =========================
 
-13. The project's own scripts
+14. The project's own scripts
 -----------------------------
 
 ``make own-checks TOP_RUN=base-eco BANK_RUN=base-eco`` ran on r11f with
@@ -529,6 +602,14 @@ with setup +0.055 ns and hold -0.015 ns at the slow corner and -0.186 ns at
 the fast one, its worst path being sign-off's
 (``u_fifo_a.sent_pointer[2]`` to the scan input of ``port_a_count[45]``).
 
+On r12n with its bank, ``make own-checks`` gave the same results for
+gating (94.7%), four-state, scan shift (52 chains, the longest 455 flops),
+SRAM select and static IR at 1.25 times full load (VDD 21.02 mV, VSS
+18.39 mV; ``bist`` 14.32 and 12.26 mV). Flat timing passes in every mode
+for the first time: setup +0.054 ns at the slow corner, hold +0.019 ns at
+the slow corner and +0.003 ns at the fast one. Partial-update power missed
+at 58.0% (68.5 of 118.1 mW; idle 5.9%), the only miss left.
+
 Partial-update power was summed by instance on r12l's netlists after the
 clock tree, with the power script's runs and no parasitics (an estimate,
 58.2% against 58.0% on the final netlists). Registers that load in every
@@ -556,8 +637,17 @@ found the final netlist differing from the RTL in 3,372 registers, most of
 them in units that the change does not touch, so the change has not
 landed.
 
-14. Not checked
+15. Not checked
 ---------------
+
+The mending round has run only on r12l's routed database (r12m, r12n), not
+inside ``make signoff`` from a clean clone; such a run should repeat r12n,
+since r12l repeated r12k and every round runs at a fixed thread count, but
+it has not been seen to. The clock slew at the typical corner passes with
+4.3 ps to spare on the west group of the leaf that was split, which was
+kept on its driver for setup (0.170 ns against the 0.50 ns that a split
+asks for). The round's edits are not timed again before sign-off.
+
 
 The fixed ECO (commit ``0a821cc``) reached sign-off in r12i, with the
 antenna step run on its own with ``make top-eco``'s commands after the old
