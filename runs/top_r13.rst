@@ -124,12 +124,49 @@ makes the final netlist differ from its RTL. On r13e the item would stand
 in a pending row whose reason starts with 'tool:', with the equivalence
 check and the floorplan netlist's rtl check as the stand-in.
 
-6. Open
+6. Run r13g: the gating change with the mending round
+------------------------------------------------------
+
+The assertions were rewritten in immediate form with the split counters'
+expected values as generate assigns, which Icarus compiles (the four-state
+check of the RTL passes), and each was seen to fail again on its broken
+copy. The router's beat line and frame position registers now load only
+when their value changes, so that synthesis gates them (197 inferred
+gates, from 192). With the mending ECO round merged in, ``make -j2
+signoff`` ran on a clone of the change with the bank's routed runs copied
+in: the bank's sign-off on the new sources gave SIGNOFF PASS (27 checks),
+and the top was laid out from synthesis and repaired in all three ECO
+rounds (run r13g). Its routing and antenna steps ended without a violation.
+
+The top's sign-off of r13g gave SIGNOFF FAIL with 25 checks passed::
+
+   fail setup/func/slow_1p08V_125C: -0.036218 ns (at least 0), u_release.head[2]$_DFFE_PN0P_/Q to latency[3]$_DFF_PN0_/D; 5 of 18514 endpoints miss
+   fail port_skew/func/slow_1p08V_125C/ppib_clk: 0.52482 ns (at most 0.5), u_parser_b.g_refill[48].source[5]$_DFF_PN0_/CLK at 3.097, mean 2.572
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0__28590_/X 16 (at most 8)
+   fail registers: 3358 of 8641 registers' next states differ from the RTL
+
+The record check failed only because the run was compared with the main
+line's figures. Hold passes (+0.083 ns slow, +0.039 ns fast), clock slew
+138.3 ps at the typical corner, power 104.6 mW, IR 0.86%. The rtl miss has
+the signature of section 5. The fanout miss is a clock buffer that the
+tree builder put under one of the inferred gates, as in r13e; the setup
+miss is on the release latency registers, which the mending round's
+resizes took from -0.043 to -0.038 ns on its own wires.
+
+The own scripts on r13g: partial-update power **passes** at 54.5% of full
+load (62.5 of 114.8 mW, limit 55%), idle at 5.7%; gating (94.7%),
+four-state (RTL and netlist), scan shift, SRAM select and static IR
+(21.65 mV on VDD) pass. Flat timing misses: setup -0.070 ns
+(``u_parser_a.position[2]`` to ``u_parser_a.data1[9]``) and hold -0.141 ns
+at the slow corner (``scan_in[49]`` to the scan input of
+``u_fifo_b.capture_data[37]``).
+
+7. Open
 -------
 
-The change stays off the main line until its top is laid out again with
-the mending ECO round, the bank's sign-off runs again, and the four-state check compiles the RTL without the
-assertion block. Partial-update power still misses by 0.2 points of full
-load. Further registers that load in every cycle in partial update are
-the router's beat line registers (44 flops, 0.24 mW) and the top's
-``u_router.position`` (22 flops, 0.12 mW).
+The change stays off the main line until its top passes sign-off: the
+setup miss at the latency registers, the port B skew, the clock buffer's
+fanout, and the rtl check, which on this netlist would stand in a pending
+row whose reason starts with 'tool:' (section 5). Partial-update power,
+the reason for the change, passes on r13g (54.5%). Flat timing must pass
+as well.
