@@ -243,7 +243,30 @@ CLOCK_SPLIT_EDITS     := $(CURDIR)/flow/common/eco_clock_split.tcl
 top_mend_settings = ECO_HOLD_MARGIN=$(TOP_MEND_HOLD_MARGIN) ECO_CLOCK_SPLIT_UM=$(TOP_SPLIT_REACH) ECO_CLOCK_SPLIT_HOLD=$(TOP_SPLIT_HOLD) \
   ECO_CLOCK_SPLIT_SETUP=$(TOP_SPLIT_SETUP)
 
-.PHONY: bank-eco top-eco top-final-masters top-last-checks top-mend-checks
+# ---- closing round of the top ------------------------------------------------
+# Run r13g passed the mending round with four misses at sign-off or in flat
+# timing, each of which this round mends:
+# - setup -0.036 ns at latency[3]: a register whose data input stays under
+#   TOP_CLOSE_SETUP_TARGET gets a later clock from a cell on its clock pin;
+# - port B skew 0.525 ns at a refill register: a port register later than
+#   TOP_CLOSE_PORT_LATE after its clock's mean moves one buffer up;
+# - fanout 16 at clkbuf_0__28590_: a clock driver over the kit's limit of 8
+#   gets copies that share its loads;
+# - flat timing hold -0.141 ns at scan_in[49]: flat timing takes core_clk's
+#   port reference from a bank register 0.22 ns earlier than the top's, so
+#   the scan inputs keep TOP_CLOSE_PORT_HOLD of hold slack.
+TOP_CLOSE_SETUP_TARGET ?= 0.15
+TOP_CLOSE_PORT_LATE    ?= 0.40
+TOP_CLOSE_PORT_HOLD    ?= 0.35
+TOP_CLOSE_NEAR_HOLD    ?= 0.60
+CLOCK_PLAN             := $(CURDIR)/flow/common/eco_clock_plan.tcl
+CLOCK_EDITS            := $(CURDIR)/flow/common/eco_clock_edits.tcl
+top_close_settings = $(top_mend_settings) ECO_LAST_SETUP_TARGET=$(TOP_CLOSE_SETUP_TARGET) \
+  ECO_SKEW_SETUP_TARGET=$(TOP_CLOSE_SETUP_TARGET) ECO_PORT_LATE_NS=$(TOP_CLOSE_PORT_LATE) \
+  ECO_PORT_HOLD_MARGIN=$(TOP_CLOSE_PORT_HOLD) ECO_PORT_HOLD_PORTS="scan_in*" ECO_NEAR_HOLD=$(TOP_CLOSE_NEAR_HOLD) \
+  ECO_CLOCK_FANOUT=8 ECO_CLOCK_PLAN=$(CLOCK_PLAN)
+
+.PHONY: bank-eco top-eco top-final-masters top-last-checks top-mend-checks top-close-checks
 # An ECO runs once on its copy: a run folder with a GDS is left as it is,
 # and is removed to repeat the ECO. A round whose repaired database is
 # written (FLW-0958) is not repaired again, and only its routing runs.
@@ -294,6 +317,10 @@ top-eco: bank-abstract $(TOP_SDC)
 	    $(top_eco_orfs) $(eco_args) ECO_REPAIR=0 ECO_EDITS_TCL="$(LAST_ECO_EDITS) $(CLOCK_SPLIT_EDITS)" \
 	      $(eco_repair_args) RUN_LOG_NAME_STEM=5_6_eco_mend run,\
 	    $(top_eco_orfs)) && \
+	  $(call eco_round,$(TOP_WORK),5_7_eco_close,$(call top_last_checks,5_7_eco,$(top_close_settings)) && \
+	    $(top_eco_orfs) $(eco_args) ECO_REPAIR=0 ECO_EDITS_TCL="$(LAST_ECO_EDITS) $(CLOCK_SPLIT_EDITS) $(CLOCK_EDITS)" \
+	      $(eco_repair_args) RUN_LOG_NAME_STEM=5_7_eco_close run,\
+	    $(top_eco_orfs)) && \
 	  $(top_eco_orfs) do-finish && \
 	  $(top_final_masters) && \
 	  $(top_eco_orfs) do-gds; \
@@ -306,6 +333,10 @@ top-last-checks: bank-abstract
 # The mending round's check sessions alone, on a routed top run.
 top-mend-checks: bank-abstract
 	$(call top_last_checks,5_6_eco,$(top_mend_settings))
+
+# The closing round's check sessions alone, on a routed top run.
+top-close-checks: bank-abstract
+	$(call top_last_checks,5_7_eco,$(top_close_settings))
 
 # The same step on a top run whose ECO ran before it was part of top-eco.
 top-final-masters: bank-abstract

@@ -48,24 +48,57 @@ proc pin_slack {pin delay} {
 }
 
 # ---- hold endpoints of this mode -------------------------------------------
+# Paths from the ports that ECO_PORT_HOLD_PORTS names keep the wider
+# ECO_PORT_HOLD_MARGIN when it is set (see flow.mk, closing round). When
+# ECO_NEAR_HOLD is set, every endpoint within that much hold slack is also
+# listed with the startpoint of its worst path, for the clock edits that
+# the func session plans.
+set port_margin   $hold_margin
+set port_patterns {}
+if {[info exists ::env(ECO_PORT_HOLD_MARGIN)]} {
+  set port_margin   $::env(ECO_PORT_HOLD_MARGIN)
+  set port_patterns $::env(ECO_PORT_HOLD_PORTS)
+}
+set near_bound [expr {[info exists ::env(ECO_NEAR_HOLD)] ? $::env(ECO_NEAR_HOLD) : $hold_margin}]
+set search_bound [expr {max($hold_margin, $port_margin, $near_bound)}]
+
+proc start_name {path_end} {
+  set start [get_property $path_end startpoint]
+  if {[get_property $start is_port]} {
+    return [get_full_name $start]
+  }
+  return [get_full_name [get_cells -of_objects $start]]
+}
+
 # A path end is freed by the next path search, so each is read out first.
 set hold_ends {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max $hold_margin -sort_by_slack] {
-  lappend hold_ends [list [get_full_name [$path pin]] [end_slack $path] [get_property [$path pin] is_port]]
+foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
+                -slack_max $search_bound -sort_by_slack] {
+  lappend hold_ends [list [get_full_name [$path pin]] [end_slack $path] [get_property [$path pin] is_port] \
+    [start_name $path]]
 }
 set listing [open [list_path hold_$mode] w]
+set near    [open [list_path near_$mode] w]
 set count 0
 foreach entry $hold_ends {
-  lassign $entry pin_name slack is_port
+  lassign $entry pin_name slack is_port start
+  puts $near "$pin_name $slack $start"
+  set margin $hold_margin
+  foreach pattern $port_patterns {
+    if {[string match $pattern $start]} {
+      set margin $port_margin
+    }
+  }
+  if {$slack >= $margin} continue
   if {$is_port} {
     utl::warn FLW 1001 "$mode: $pin_name is an output port, left as it is"
     continue
   }
-  puts $listing "$pin_name $slack [pin_slack [get_pins $pin_name] max]"
+  puts $listing "$pin_name $slack [pin_slack [get_pins $pin_name] max] $margin"
   incr count
 }
 close $listing
+close $near
 utl::info FLW 1002 "$mode: endpoints under the hold margin: $count"
 
 if {$mode ne "func"} {
@@ -126,8 +159,8 @@ set deficits [dict create]
 foreach other $::env(ECO_MODES) {
   set stream [open [list_path hold_$other] r]
   while {[gets $stream line] >= 0} {
-    lassign $line pin_name slack setup
-    set need [expr {$hold_margin - $slack}]
+    lassign $line pin_name slack setup margin
+    set need [expr {$margin - $slack}]
     if {![dict exists $deficits $pin_name] || [lindex [dict get $deficits $pin_name] 0] < $need} {
       set setup_left $setup
       if {[dict exists $deficits $pin_name]} {
@@ -414,6 +447,11 @@ if {[info exists ::env(ECO_CLOCK_SPLIT_UM)]} {
   }
   close $splits
   utl::info FLW 1020 "clock leaf groups to split: $groups_split"
+}
+
+# ---- clock edits of the closing round ----------------------------------------
+if {[info exists ::env(ECO_CLOCK_PLAN)]} {
+  source $::env(ECO_CLOCK_PLAN)
 }
 
 # ---- loaded drivers --------------------------------------------------------
