@@ -87,18 +87,20 @@ proc centre {inst} {
 }
 
 # ---- port registers ------------------------------------------------------------
+# Registers whose data input an input port reaches, or whose output reaches
+# an output port. Scan, reset and enable pins do not count.
 proc port_registers {} {
   set registers {}
   foreach port [all_inputs -no_clocks] {
     foreach pin [get_fanout -from $port -endpoints_only -flat] {
-      if {[get_property $pin is_port]} continue
+      if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} continue
       set inst [get_cells -of_objects $pin]
       if {[is_register $inst]} { lappend registers [get_full_name $inst] }
     }
   }
   foreach port [all_outputs] {
     foreach pin [get_fanin -to $port -startpoints_only -flat] {
-      if {[get_property $pin is_port]} continue
+      if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "CLK"} continue
       set inst [get_cells -of_objects $pin]
       if {[is_register $inst]} { lappend registers [get_full_name $inst] }
     }
@@ -113,21 +115,25 @@ utl::info FLW 1030 "port registers: [dict size $port_set]"
 
 # ---- clock pin delay cells -----------------------------------------------------
 # A cell's delay on a clock pin is taken from its instances in this layout
-# that drive one pin: the lower quartile at the slow corner counts as its
-# gain for setup, the 90th percentile as its cost to hold.
+# that drive one pin over a short wire (under 10 fF at the slow corner):
+# the lower quartile at the slow corner counts as its gain for setup, the
+# 90th percentile as its cost to hold.
 proc quantile {values fraction} {
   set values [lsort -real $values]
   return [lindex $values [expr {int($fraction * ([llength $values] - 1))}]]
 }
 
+set slow_scene  [sta::find_scene slow]
 set clock_cells {}
 set cell_gain [dict create]
 set cell_cost [dict create]
-foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1} {
+foreach cell {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4} {
   set delays {}
   foreach inst [get_cells -hierarchical -filter "ref_name == $cell"] {
     set output [get_pins [get_full_name $inst]/X]
-    if {[llength [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]] != 1} continue
+    set net    [get_nets -of_objects $output]
+    if {[llength [get_pins -of_objects $net -filter "direction == input"]] != 1} continue
+    if {[$net capacitance $slow_scene max] > 10e-15} continue
     set input [get_pins [get_full_name $inst]/A]
     foreach edge {rise fall} {
       set delay [edge_delay $output $input max $edge]
@@ -272,9 +278,9 @@ foreach net [$block getNets] {
       set driver $iterm
       continue
     }
-    incr count
-    # An antenna diode stays with the wire that it guards.
+    # An antenna diode is not counted, and stays with the wire that it guards.
     if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+    incr count
     lassign [centre [$iterm getInst]] x y
     lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
   }
