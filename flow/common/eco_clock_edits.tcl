@@ -41,13 +41,14 @@ while {[gets $stream line] >= 0} {
       set db_net   [$block findNet $net_name]
       set driver   [[$db_net getFirstOutput] getInst]
       set pins     [lmap pin_name [lrange $line 2 end] {get_pins $pin_name}]
-      insert_buffer -buffer_cell [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] \
+      # insert_buffer makes the names unique, so the copy is taken as returned.
+      set copy [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex [get_lib_cells */[[$driver getMaster] getName]] 0] \
         -net [get_nets $net_name] -load_pins $pins -location [place_of $driver] \
-        -buffer_name close_clone_$serial -net_name close_clone_net_$serial
-      set input [[$block findInst close_clone_$serial] findITerm A]
+        -buffer_name close_clone_$serial -net_name close_clone_net_$serial]]
+      set input [$copy findITerm A]
       $input disconnect
       $input connect [[$driver findITerm A] getNet]
-      [$block findNet close_clone_net_$serial] setSigType CLOCK
+      [[$copy findITerm X] getNet] setSigType CLOCK
     }
     default {
       utl::error FLW 1047 "unknown clock edit: $line"

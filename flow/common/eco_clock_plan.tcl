@@ -87,13 +87,15 @@ proc centre {inst} {
 }
 
 # ---- port registers ------------------------------------------------------------
-# Registers whose data input an input port reaches, or whose output reaches
-# an output port. Scan, reset and enable pins do not count.
+# Registers whose data or scan input an input port reaches, or whose output
+# reaches an output port. Reset and enable pins do not count. Sign-off
+# counts the head of a scan chain as a port register (r13g: port B skew at
+# u_parser_b.g_refill[48].source[5], which scan_in[44] feeds).
 proc port_registers {} {
   set registers {}
   foreach port [all_inputs -no_clocks] {
     foreach pin [get_fanout -from $port -endpoints_only -flat] {
-      if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ne "D"} continue
+      if {[get_property $pin is_port] || [get_property $pin lib_pin_name] ni {D SCD}} continue
       set inst [get_cells -of_objects $pin]
       if {[is_register $inst]} { lappend registers [get_full_name $inst] }
     }
@@ -212,26 +214,33 @@ foreach entry $late_ends {
 utl::info FLW 1037 "registers with a later clock: [llength $delayed]"
 
 # ---- late port registers -------------------------------------------------------
-# Sign-off allows 0.5 ns between a port register's clock and the mean of its
-# clock's port registers. A port register later than the mean by more than
-# ECO_PORT_LATE_NS moves to the input net of the buffer that drives it,
-# where the paths into it keep the setup margin and the paths from it the
-# hold margin.
+# Sign-off allows 0.5 ns between a port register's clock and the mean over
+# all registers of its clock. A port register later than that mean by more
+# than ECO_PORT_LATE_NS moves to the input net of the buffer that drives it,
+# where that net's driver lies within ECO_CLOCK_SPLIT_UM, the paths into it
+# keep the setup margin and the paths from it the hold margin.
 set late_limit $::env(ECO_PORT_LATE_NS)
+set move_reach [expr {$::env(ECO_CLOCK_SPLIT_UM) * $units}]
+set clock_registers [dict create]
+foreach clock_pin [get_pins -hierarchical */CLK] {
+  if {![is_register [get_cells -of_objects $clock_pin]]} continue
+  foreach clock [get_property $clock_pin clocks] {
+    dict lappend clock_registers [get_name $clock] [get_property $clock_pin arrival_max_rise]
+  }
+}
 set moved 0
 foreach clock [all_clocks] {
+  if {![dict exists $clock_registers [get_name $clock]]} continue
+  set arrivals [dict get $clock_registers [get_name $clock]]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
   set members {}
-  set total 0.0
   dict for {register flag} $port_set {
     set clock_pin [get_pins $register/CLK]
     if {[get_name $clock] ni [lmap found [get_property $clock_pin clocks] {get_name $found}]} continue
-    set arrival [get_property $clock_pin arrival_max_rise]
-    lappend members [list $register $arrival]
-    set total [expr {$total + $arrival}]
+    lappend members [list $register [get_property $clock_pin arrival_max_rise]]
   }
-  if {[llength $members] == 0} continue
-  set mean [expr {$total / [llength $members]}]
-  utl::info FLW 1038 "[get_name $clock]: [llength $members] port registers, mean clock arrival [format %.3f $mean] ns"
+  utl::info FLW 1038 "[get_name $clock]: [llength $arrivals] registers, mean clock arrival [format %.3f $mean] ns,\
+    [llength $members] port registers"
   foreach member $members {
     lassign $member register arrival
     if {$arrival - $mean <= $late_limit} continue
@@ -242,6 +251,18 @@ foreach clock [all_clocks] {
       continue
     }
     set buffer [$driver getInst]
+    set up_net [[$buffer findITerm A] getNet]
+    set up_driver [$up_net getFirstOutput]
+    lassign [centre [sta::sta_to_db_inst [get_cells $register]]] register_x register_y
+    if {$up_driver eq "NULL"} {
+      utl::warn FLW 1050 "$register: [format %.3f [expr {$arrival - $mean}]] ns late, [$up_net getName] has no driver in the block"
+      continue
+    }
+    lassign [centre [$up_driver getInst]] up_x up_y
+    if {abs($up_x - $register_x) + abs($up_y - $register_y) > $move_reach} {
+      utl::warn FLW 1051 "$register: [format %.3f [expr {$arrival - $mean}]] ns late, [$up_net getName] is driven from too far"
+      continue
+    }
     set gain [expr {[get_property [get_pins [$buffer getName]/X] arrival_max_rise] - \
       [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
     set setup [setup_into $register]
@@ -251,7 +272,6 @@ foreach clock [all_clocks] {
         [format %.3f $setup], hold out [format %.3f $hold] ns"
       continue
     }
-    set up_net [[$buffer findITerm A] getNet]
     puts $edits "move $register/CLK [$up_net getName]"
     utl::info FLW 1041 "$register: [format %.3f [expr {$arrival - $mean}]] ns late, moves above\
       [$buffer getName] ([format %.3f $gain] ns), setup in [format %.3f $setup], hold out [format %.3f $hold] ns"
