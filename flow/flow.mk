@@ -249,7 +249,9 @@ top_mend_settings = ECO_HOLD_MARGIN=$(TOP_MEND_HOLD_MARGIN) ECO_CLOCK_SPLIT_UM=$
 # - setup -0.036 ns at latency[3]: a register whose data input stays under
 #   TOP_CLOSE_SETUP_TARGET gets a later clock from a cell on its clock pin;
 # - port B skew 0.525 ns at a refill register: a port register later than
-#   TOP_CLOSE_PORT_LATE after its clock's mean moves one buffer up;
+#   TOP_CLOSE_PORT_LATE after its clock's mean moves one buffer up, where
+#   that buffer's driver lies within TOP_CLOSE_MOVE_REACH (r13g: 69 um
+#   between the two buffers, which a register's pin adds to);
 # - fanout 16 at clkbuf_0__28590_: a clock driver over the kit's limit of 8
 #   gets copies that share its loads;
 # - flat timing hold -0.141 ns at scan_in[49]: flat timing takes core_clk's
@@ -257,12 +259,13 @@ top_mend_settings = ECO_HOLD_MARGIN=$(TOP_MEND_HOLD_MARGIN) ECO_CLOCK_SPLIT_UM=$
 #   the scan inputs keep TOP_CLOSE_PORT_HOLD of hold slack.
 TOP_CLOSE_SETUP_TARGET ?= 0.15
 TOP_CLOSE_PORT_LATE    ?= 0.40
+TOP_CLOSE_MOVE_REACH   ?= 150
 TOP_CLOSE_PORT_HOLD    ?= 0.35
 TOP_CLOSE_NEAR_HOLD    ?= 0.60
 CLOCK_PLAN             := $(CURDIR)/flow/common/eco_clock_plan.tcl
 CLOCK_EDITS            := $(CURDIR)/flow/common/eco_clock_edits.tcl
 top_close_settings = $(top_mend_settings) ECO_LAST_SETUP_TARGET=$(TOP_CLOSE_SETUP_TARGET) \
-  ECO_SKEW_SETUP_TARGET=$(TOP_CLOSE_SETUP_TARGET) ECO_PORT_LATE_NS=$(TOP_CLOSE_PORT_LATE) \
+  ECO_SKEW_SETUP_TARGET=$(TOP_CLOSE_SETUP_TARGET) ECO_PORT_LATE_NS=$(TOP_CLOSE_PORT_LATE) ECO_MOVE_REACH_UM=$(TOP_CLOSE_MOVE_REACH) \
   ECO_PORT_HOLD_MARGIN=$(TOP_CLOSE_PORT_HOLD) ECO_PORT_HOLD_PORTS="scan_in*" ECO_NEAR_HOLD=$(TOP_CLOSE_NEAR_HOLD) \
   ECO_CLOCK_FANOUT=8 ECO_CLOCK_PLAN=$(CLOCK_PLAN)
 

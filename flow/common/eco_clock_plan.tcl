@@ -217,10 +217,10 @@ utl::info FLW 1037 "registers with a later clock: [llength $delayed]"
 # Sign-off allows 0.5 ns between a port register's clock and the mean over
 # all registers of its clock. A port register later than that mean by more
 # than ECO_PORT_LATE_NS moves to the input net of the buffer that drives it,
-# where that net's driver lies within ECO_CLOCK_SPLIT_UM, the paths into it
+# where that net's driver lies within ECO_MOVE_REACH_UM, the paths into it
 # keep the setup margin and the paths from it the hold margin.
 set late_limit $::env(ECO_PORT_LATE_NS)
-set move_reach [expr {$::env(ECO_CLOCK_SPLIT_UM) * $units}]
+set move_reach [expr {$::env(ECO_MOVE_REACH_UM) * $units}]
 set clock_registers [dict create]
 foreach clock_pin [get_pins -hierarchical */CLK] {
   if {![is_register [get_cells -of_objects $clock_pin]]} continue
