@@ -19,8 +19,9 @@ set hold_floor [expr {min([worst_hold], $hold_margin)}]
 # Endpoints that no list names have at least ECO_NEAR_HOLD ns of hold
 # slack in every mode.
 set near_bound $::env(ECO_NEAR_HOLD)
-set near_pin  [dict create]
-set near_from [dict create]
+set near_pin   [dict create]
+set near_from  [dict create]
+set near_start [dict create]
 foreach other $::env(ECO_MODES) {
   set stream [open [list_path near_$other] r]
   while {[gets $stream line] >= 0} {
@@ -31,6 +32,7 @@ foreach other $::env(ECO_MODES) {
     if {![dict exists $near_from $start] || [dict get $near_from $start] > $slack} {
       dict set near_from $start $slack
     }
+    dict lappend near_start $start [list $pin_name $slack]
   }
   close $stream
 }
@@ -217,8 +219,51 @@ utl::info FLW 1037 "registers with a later clock: [llength $delayed]"
 # Sign-off allows 0.5 ns between a port register's clock and the mean over
 # all registers of its clock. A port register later than that mean by more
 # than ECO_PORT_LATE_NS moves to the input net of the buffer that drives it,
-# where that net's driver lies within ECO_MOVE_REACH_UM, the paths into it
-# keep the setup margin and the paths from it the hold margin.
+# where that net's driver lies within ECO_MOVE_REACH_UM and the paths into
+# it keep the setup margin. Each endpoint of a path from it that would lose
+# its hold margin gets a hold cell, where the endpoint's setup allows one
+# (r13g: the scan link from the refill register had 0.107 ns).
+
+# Hold cells for the endpoints of paths from a register whose clock comes
+# earlier by gain, as a list of edits, or "" where one can't be placed.
+proc hold_cells_after {register gain} {
+  set endpoints [dict create]
+  if {[dict exists $::near_start $register]} {
+    foreach entry [dict get $::near_start $register] {
+      lassign $entry pin_name slack
+      if {![dict exists $endpoints $pin_name] || [dict get $endpoints $pin_name] > $slack} {
+        dict set endpoints $pin_name $slack
+      }
+    }
+  }
+  foreach path [find_timing_paths -path_delay min -from [get_cells $register] -group_path_count 1000 \
+                  -endpoint_path_count 1 -slack_max [expr {$gain + $::hold_margin}]] {
+    set pin_name [get_full_name [$path pin]]
+    set slack [end_slack $path]
+    if {![dict exists $endpoints $pin_name] || [dict get $endpoints $pin_name] > $slack} {
+      dict set endpoints $pin_name $slack
+    }
+  }
+  set cells {}
+  dict for {pin_name slack} $endpoints {
+    set need [expr {$gain + $::hold_margin - $slack}]
+    if {$need <= 0} continue
+    set pick [lindex $::delay_cells end]
+    foreach cell $::delay_cells {
+      if {[dict get $::delay_min $cell] >= $need} {
+        set pick $cell
+        break
+      }
+    }
+    set pin [get_pins $pin_name]
+    if {[dict get $::delay_min $pick] < $need || [get_property $pin is_port] || \
+        [pin_slack $pin max] < [dict get $::delay_max $pick] + $::setup_margin} {
+      return ""
+    }
+    lappend cells "hold $pin_name $pick"
+  }
+  return [list ok {*}$cells]
+}
 set late_limit $::env(ECO_PORT_LATE_NS)
 set move_reach [expr {$::env(ECO_MOVE_REACH_UM) * $units}]
 set clock_registers [dict create]
@@ -267,12 +312,17 @@ foreach clock [all_clocks] {
       [get_property [get_pins [$buffer getName]/A] arrival_max_rise]}]
     set setup [setup_into $register]
     set hold  [hold_from $register]
-    if {$setup < $gain + $setup_margin || $hold < $gain + $hold_margin} {
+    set cells [hold_cells_after $register $gain]
+    if {$setup < $gain + $setup_margin || $cells eq ""} {
       utl::warn FLW 1040 "$register: [format %.3f [expr {$arrival - $mean}]] ns late, kept, setup in\
         [format %.3f $setup], hold out [format %.3f $hold] ns"
       continue
     }
     puts $edits "move $register/CLK [$up_net getName]"
+    foreach cell [lrange $cells 1 end] {
+      puts $edits $cell
+      utl::info FLW 1052 "$register: $cell after the move"
+    }
     utl::info FLW 1041 "$register: [format %.3f [expr {$arrival - $mean}]] ns late, moves above\
       [$buffer getName] ([format %.3f $gain] ns), setup in [format %.3f $setup], hold out [format %.3f $hold] ns"
     incr moved
