@@ -641,9 +641,10 @@ landed.
 ---------------
 
 The mending round has run only on r12l's routed database (r12m, r12n), not
-inside ``make signoff`` from a clean clone; such a run should repeat r12n,
-since r12l repeated r12k and every round runs at a fixed thread count, but
-it has not been seen to. The clock slew at the typical corner passes with
+inside ``make signoff`` from a clean clone. The round was run a second time
+from another copy of r12l's routed database with ``make top-eco``: its final
+database, DEF and netlist came out byte for byte the same as r12n's (the
+SPEF differs only in its date line; the GDS was not compared by content). The clock slew at the typical corner passes with
 4.3 ps to spare on the west group of the leaf that was split, which was
 kept on its driver for setup (0.170 ns against the 0.50 ns that a split
 asks for). The round's edits are not timed again before sign-off.
