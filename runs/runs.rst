@@ -59,6 +59,10 @@ r12k       top     last ECO, cut    --        --          --         --        -
 r12l       top     make signoff     +0.045    0.00        -0.18      0         0      1,071,782 (40.9%)   top_r12.rst
 r12m       top     mending round    +0.043    0.00        +0.03      0         0      1,071,969 (40.9%)   top_r12.rst
 r12n       top     mending round    +0.046    0.00        +0.03      0         0      1,072,457 (40.9%)   top_r12.rst
+r13e       top     ECO, sign-off    +0.065    0.00        -0.12      0         0      --                  top_r13.rst
+r13g       top     make signoff     -0.036    -0.13       +0.04      0         0      1,037,541 (39.6%)   top_r13.rst
+r13h       top     closing, cut     --        --          --         0         0      --                  top_r13.rst
+r13i       top     closing round    +0.057    0.00        +0.04      0         0      1,038,035 (39.6%)   top_r13.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes

@@ -10,19 +10,19 @@ dsirx,bench_port_words_lost,0
 dsirx,bench_release_cycles,9
 dsirx,bench_workload_end_ns,78605
 dsirx,bench_workload_start_ns,25655
-dsirx,cell_area_um2,1.07246e+06
+dsirx,cell_area_um2,1.03803e+06
 dsirx,core_area_um2,6.58836e+06
 dsirx,die_area_um2,6.68129e+06
-dsirx,excepted_endpoints,2736
+dsirx,excepted_endpoints,2732
 dsirx,exceptions,23
-dsirx,hold_slack_ns,0.026366
+dsirx,hold_slack_ns,0.036257
 dsirx,max_delays_ns,68.167
 dsirx,period_ns,7.5
-dsirx,power_mw,107.597
-dsirx,setup_slack_ns,0.046499
-dsirx,synth_cells,37988
-dsirx,timed_endpoints,72094
-dsirx,wire_length_um,3.72317e+06
+dsirx,power_mw,104.627
+dsirx,setup_slack_ns,0.057091
+dsirx,synth_cells,38333
+dsirx,timed_endpoints,72179
+dsirx,wire_length_um,3.64108e+06
 slice_bank,bench_bank_write_stalls,0
 slice_bank,bench_dec_cycles_per_word,1
 slice_bank,bench_first_word_cycles,7

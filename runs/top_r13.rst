@@ -3,8 +3,8 @@
    top_r13.rst  --  gated counter synchronizers and repeaters, partial power
    ===========================================================================
 
-Top runs r12l, r13 and r13e
-===========================
+Top runs r12l and r13 to r13i
+=============================
 
 1. Purpose
 ----------
@@ -14,7 +14,9 @@ load against 55% on r12j). Run r13 lays the top out again from synthesis
 after an RTL change for that miss (commits ``b336c2b`` and ``9beba8b``),
 and r13e is its ECO and sign-off. Run r12l is ``make -j2 signoff`` on a
 clean clone of the RTL before the change (commit ``982a2bf``), the first
-with the last ECO round inside ``make top-eco``.
+with the last ECO round inside ``make top-eco``. Run r13g lays the change
+out again with the mending round, and r13h and r13i add a closing ECO
+round for the misses of r13g.
 
 2. Where partial-update power goes
 ----------------------------------
@@ -161,12 +163,110 @@ four-state (RTL and netlist), scan shift, SRAM select and static IR
 at the slow corner (``scan_in[49]`` to the scan input of
 ``u_fifo_b.capture_data[37]``).
 
-7. Open
+7. Runs r13h and r13i: the closing round
+----------------------------------------
+
+Each miss of r13g was traced on its routed database, and a closing ECO
+round (``5_7_eco_close``) now follows the mending round in ``make
+top-eco``. Like the mending round, it times the last routed result in
+every mode on the extracted wires, each mode in a session of its own, and
+the func session lists the edits, which the round's own session applies
+without timing them. It adds four kinds of edit, one for each miss:
+
+- The release latency registers end a path of about 45 cells from
+  ``u_release.head``, while the paths that they start keep over 4.7 ns of
+  setup slack. A register whose data input stays under 0.15 ns of setup
+  slack after the resizes gets a ``sg13g2_buf_1`` on its clock pin
+  (0.126 ns at the slow corner, the lower quartile of this layout's
+  ``sg13g2_buf_1`` cells with one short load), where its other inputs keep
+  0.07 ns of hold beyond the cell's 0.208 ns and the paths from it keep
+  0.10 ns of setup. Its scan link gets a cell of the same kind when it
+  would lose its hold margin. Nine registers qualified (the six latency
+  registers and three parser registers under 0.15 ns).
+- Flat timing counts core_clk's port budgets from a bank register
+  (``u_bank1/u_prefetch.read_ptr[1]``, 3.32 ns at the slow corner), about
+  0.22 ns earlier than the register that the top's sign-off picks, so
+  ``scan_in[49]`` met hold at the top and missed it flat. The scan inputs
+  now keep 0.35 ns of hold slack in this round, which gave
+  ``u_fifo_b.capture_data[37]`` a ``sg13g2_dlygate4sd3_1``.
+- The fanout miss is the root buffer of an inferred gate's tree of 70
+  registers, which the tree builder left driving the sixteen buffers of its
+  last level directly. A clock driver with more than eight loads (antenna
+  diodes aside) gets a copy beside it, fed from the same net, for each
+  further group of loads in order along x, so that no load changes depth.
+- Sign-off takes port skew against the mean over all registers of the
+  clock, and counts the head of a scan chain as a port register:
+  ``u_parser_b.g_refill[48].source[5]``, fed by ``scan_in[36]``, sits
+  below an inferred gate 0.55 ns after port B's mean on this round's
+  wires. A port register later than its clock's mean by more than 0.40 ns
+  moves its clock pin to the input net of the buffer that drives it, where
+  that net's driver lies within 150 um and the paths into the register keep
+  the setup margin. Each endpoint of a path from it that would lose the
+  hold margin gets a hold cell: here the scan link to
+  ``g_refill[48].source[0]`` (0.107 ns) got a ``sg13g2_dlygate4sd2_1``.
+
+The round ran on a copy of r13g's routed database with ``make top-eco``,
+which skipped the three rounds already written. Run r13h was its first
+complete run, before a late port register could move (the register above
+was found and kept for its scan link's hold). Its sign-off was stopped
+once the timing checks had run: slack (57 of 57), electrical (the fanout
+now passes) and 31 of 33 clock items passed, and port B's skew missed as
+before (0.525 ns). Flat timing passed in every mode (setup +0.027 ns, hold
++0.025 ns slow and +0.003 ns fast).
+
+Run r13i is the round as committed, again on a copy of r13g's routed
+database. It resized 3 cells and added 20 hold cells, 9 clock pin cells,
+8 hold cells for those and for the moved register, 1 moved clock pin and
+1 driver copy; 83 nets were routed again with no violation, and the
+antenna step added 9 diodes. The top's sign-off of r13i, with the rtl
+check in ``signoff/pending`` as a 'tool:' row (section 5), gave SIGNOFF
+OPEN with 29 checks passed and rtl open::
+
+   fail registers: 3358 of 8641 registers' next states differ from the RTL: at_boundary, fifo_a_wr_data[0], ...
+   SIGNOFF OPEN dsirx (not signed off): 29 passed; open: rtl; not applicable: lock, frozen, rebuilt, faults
+
+The rtl miss has the signature of r13e and r13g, and ``make rtl-floorplan``
+passes on the same RTL's floorplan netlist (6 of 6). The first sign-off
+run of r13i, before the row was written, gave SIGNOFF FAIL on rtl alone
+and wrote the run's figures to ``runs/signoff.csv`` (``--record``). The
+own scripts on r13i and its bank all pass. The figures of both runs, from
+their sign-off and own scripts, are given in the following table.
+
+=====================================  ==================  ==================
+Figure                                 r13g                r13i
+=====================================  ==================  ==================
+Setup WNS, slow corner                 -0.036 ns           +0.057 ns
+Hold WNS, fast corner                  +0.039 ns           +0.036 ns
+Port skew, worst clock                 0.525 ns (ppib)     0.485 ns (core)
+Port B skew                            0.525 ns            0.401 ns
+Clock fanout over 8                    1 pin (16)          none
+Clock slew, typical corner             138.3 ps            138.4 ps
+Power at full load (sign-off)          104.6 mW            104.6 mW
+IR drop, sign-off                      0.86%               0.86% (10.4 mV)
+Checks passed, sign-off                25                  29, rtl open
+Flat timing, setup                     -0.070 ns           +0.027 ns
+Flat timing, hold slow and fast        -0.141, +0.001 ns   +0.025, +0.003 ns
+Partial update against full load       54.5%               54.5%
+Idle against full load                 5.7%                5.7%
+Static IR at 1.25 x full load, VDD     21.65 mV            21.65 mV
+=====================================  ==================  ==================
+
+The core_clk port skew of r13i (0.485 ns at ``pps_data[17]``) is within
+0.015 ns of the limit. The closing round saw these PPS registers 0.51 ns
+late on its own wires and left them, because the buffer above their leaf
+stands more than 150 um away.
+
+The closing round has not run inside ``make signoff`` from a clean clone.
+r13i took r13g's routed database, which ``make -j2 signoff`` made from a
+clone of the change, and ran only the new round on it. The rounds before
+it were not run again. By their code they behave as in r13g: the closing
+round's settings reach its own sessions alone, and without them the hold
+listing that this round widened searches to the hold margin as before.
+
+8. Open
 -------
 
-The change stays off the main line until its top passes sign-off: the
-setup miss at the latency registers, the port B skew, the clock buffer's
-fanout, and the rtl check, which on this netlist would stand in a pending
-row whose reason starts with 'tool:' (section 5). Partial-update power,
-the reason for the change, passes on r13g (54.5%). Flat timing must pass
-as well.
+The rtl check on the final netlist stays open as a 'tool:' row, with
+``make rtl-floorplan`` and the equivalence check standing in. The closing
+round has not run inside ``make signoff`` from a clean clone, and the
+core_clk port skew has 0.015 ns to spare.

@@ -92,7 +92,7 @@ proc centre {inst} {
 # Registers whose data or scan input an input port reaches, or whose output
 # reaches an output port. Reset and enable pins do not count. Sign-off
 # counts the head of a scan chain as a port register (r13g: port B skew at
-# u_parser_b.g_refill[48].source[5], which scan_in[44] feeds).
+# u_parser_b.g_refill[48].source[5], which scan_in[36] feeds).
 proc port_registers {} {
   set registers {}
   foreach port [all_inputs -no_clocks] {
