@@ -128,6 +128,8 @@ module dsirx
   logic        mbist_clk;
   logic        fifo_a_clk;
   logic        fifo_b_clk;
+  logic        count_a_clk;
+  logic        count_b_clk;
 
   clock_gate u_gate_router (
     .clk         (core_clk),
@@ -176,6 +178,22 @@ module dsirx
     .enable      (fifo_enable[1]),
     .test_enable (scan_en),
     .gated_clk   (fifo_b_clk)
+  );
+
+  // A port's counter synchronizers stop with its FIFO. The FIFO's enable is
+  // low only while the port is in ULPS, when its Gray counters are still.
+  clock_gate u_gate_count_a (
+    .clk         (core_clk),
+    .enable      (fifo_enable[0]),
+    .test_enable (scan_en),
+    .gated_clk   (count_a_clk)
+  );
+
+  clock_gate u_gate_count_b (
+    .clk         (core_clk),
+    .enable      (fifo_enable[1]),
+    .test_enable (scan_en),
+    .gated_clk   (count_b_clk)
   );
 
   // ==========================================================================
@@ -508,10 +526,13 @@ module dsirx
   logic [3:0][LINE_BITS-1:0]  bank_wr_line;
   logic [3:0][63:0]           bank_wr_data;
 
+  // A stage loads a beat and the cycle after it, so that an idle bank's
+  // stage holds its last beat with valid low and its clock stays gated.
   for (genvar k = 0; k < 4; k++) begin : g_repeat
     repeater_stage #(.WIDTH(BEAT_BITS)) u_repeat (
       .clk   (router_clk),
       .rst_n (core_rst_sync),
+      .load  (beat_valid[k] || bank_wr_valid[k]),
       .d     ({beat_valid[k], beat_first[k], beat_last[k], beat_lost[k], beat_line[k], beat_data[k]}),
       .q     ({bank_wr_valid[k], bank_wr_first[k], bank_wr_last[k], bank_wr_lost[k], bank_wr_line[k],
                bank_wr_data[k]})
@@ -521,6 +542,7 @@ module dsirx
   repeater_stage #(.WIDTH(4)) u_repeat_free (
     .clk   (router_clk),
     .rst_n (core_rst_sync),
+    .load  (1'b1),
     .d     (slot_free),
     .q     (slot_free_seen)
   );
@@ -638,6 +660,8 @@ module dsirx
   status_regs u_status (
     .clk               (core_clk),
     .gated_clk         (status_clk),
+    .count_a_clk       (count_a_clk),
+    .count_b_clk       (count_b_clk),
     .rst_n             (core_rst_sync),
     .reg_addr          (reg_addr),
     .reg_rdata         (reg_rdata),
@@ -792,5 +816,69 @@ module dsirx
 
   // Top chains pass straight through until scan insertion stitches them.
   assign scan_out[SCAN_CHAINS-1:BANK_COUNT*BANK_SCAN_CHAINS] = scan_in[SCAN_CHAINS-1:BANK_COUNT*BANK_SCAN_CHAINS];
+
+`ifndef SYNTHESIS
+  // ---- invariants of the gated registers -----------------------------------
+  logic                   reset_seen;
+  logic                   checking;
+  logic [3:0]             stage_load_seen;
+  logic [3:0][BEAT_BITS-1:0] stage_seen;
+  logic [5:0][15:0]       split_a_expect;
+  logic [5:0][15:0]       split_b_expect;
+
+  // A random start state is not a fault, so checks begin only after a reset.
+  initial begin
+    reset_seen = 1'b0;
+    checking   = 1'b0;
+  end
+
+  always @(posedge core_clk or negedge core_rst_sync) begin
+    if (!core_rst_sync) begin
+      reset_seen <= 1'b1;
+      checking   <= 1'b0;
+    end else begin
+      checking <= reset_seen;
+    end
+  end
+
+  // Each byte of a split counter is the binary value of its Gray byte.
+  for (genvar i = 0; i < 6; i++) begin : g_split_expect
+    for (genvar b = 0; b < 16; b++) begin : g_bit
+      if (b == 15 || b == 7) begin : g_top
+        assign split_a_expect[i][b] = u_status.gray_a[i][b];
+        assign split_b_expect[i][b] = u_status.gray_b[i][b];
+      end else begin : g_rest
+        assign split_a_expect[i][b] = split_a_expect[i][b+1] ^ u_status.gray_a[i][b];
+        assign split_b_expect[i][b] = split_b_expect[i][b+1] ^ u_status.gray_b[i][b];
+      end
+    end
+  end
+
+  // The gate cell latches its enable while core_clk is low, so the value
+  // read at a rising edge decides whether the gated clock pulses.
+  always @(posedge core_clk) begin
+    if (checking && !u_gate_count_a.enable && !u_gate_count_a.test_enable) begin
+      assert (u_status.gray_a == port_a_count && u_status.split_a == split_a_expect)
+        else $error("port A counters not settled behind a closed count gate");
+    end
+    if (checking && !u_gate_count_b.enable && !u_gate_count_b.test_enable) begin
+      assert (u_status.gray_b == port_b_count && u_status.split_b == split_b_expect)
+        else $error("port B counters not settled behind a closed count gate");
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : g_stage_check
+    always @(posedge core_clk) begin
+      if (checking && !stage_load_seen[k]) begin
+        assert ({bank_wr_valid[k], bank_wr_first[k], bank_wr_last[k], bank_wr_lost[k], bank_wr_line[k],
+                 bank_wr_data[k]} == stage_seen[k])
+          else $error("bank %0d repeater stage changed after a cycle without a beat", k);
+      end
+      stage_load_seen[k] <= beat_valid[k] || bank_wr_valid[k];
+      stage_seen[k]      <= {bank_wr_valid[k], bank_wr_first[k], bank_wr_last[k], bank_wr_lost[k], bank_wr_line[k],
+                             bank_wr_data[k]};
+    end
+  end
+`endif
 
 endmodule
