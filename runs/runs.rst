@@ -63,6 +63,7 @@ r13e       top     ECO, sign-off    +0.065    0.00        -0.12      0         0
 r13g       top     make signoff     -0.036    -0.13       +0.04      0         0      1,037,541 (39.6%)   top_r13.rst
 r13h       top     closing, cut     --        --          --         0         0      --                  top_r13.rst
 r13i       top     closing round    +0.057    0.00        +0.04      0         0      1,038,035 (39.6%)   top_r13.rst
+r13j       top     make signoff     +0.057    0.00        +0.04      0         0      1,038,035 (39.6%)   top_r13.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes

@@ -256,17 +256,21 @@ The core_clk port skew of r13i (0.485 ns at ``pps_data[17]``) is within
 late on its own wires and left them, because the buffer above their leaf
 stands more than 150 um away.
 
-The closing round has not run inside ``make signoff`` from a clean clone.
-r13i took r13g's routed database, which ``make -j2 signoff`` made from a
-clone of the change, and ran only the new round on it. The rounds before
-it were not run again. By their code they behave as in r13g: the closing
-round's settings reach its own sessions alone, and without them the hold
-listing that this round widened searches to the hold margin as before.
+``make -j2 signoff`` then ran on a clean clone of commit ``77850cf``, the
+landing of the change (run r13j). The bank's sign-off gave SIGNOFF PASS
+(27 checks) on a database, DEF and netlist equal byte for byte to those
+of r14f. The top's databases equalled r13g's at every stage through
+routing, and its final database, DEF and netlist after all four ECO rounds
+equalled r13i's byte for byte. The SPEF differs in its date line alone,
+and the GDS files, which carry dates, were not compared shape by shape. The top's sign-off of r13j gave SIGNOFF OPEN with 28 checks passed
+and rtl open, its record check writing the run's figures (the same as
+r13i's) rather than comparing them. ``make rtl-floorplan`` and the own
+scripts of r13j had not finished when the session ended; those of r13i
+stand for the same database.
 
 8. Open
 -------
 
 The rtl check on the final netlist stays open as a 'tool:' row, with
-``make rtl-floorplan`` and the equivalence check standing in. The closing
-round has not run inside ``make signoff`` from a clean clone, and the
-core_clk port skew has 0.015 ns to spare.
+``make rtl-floorplan`` and the equivalence check standing in. The core_clk
+port skew has 0.015 ns to spare.
