@@ -56,3 +56,13 @@ max = 10
 [[goal]]
 figure = "bench_port_words_lost"
 max = 0
+
+[[goal]]
+figure = "bench_bank_write_stalls"
+max = 0
+
+# Outline fixed at RTL freeze: 52% utilization in the partitions, 20.16 um
+# channels, 4,091.52 x 1,632.96 um.
+[[goal]]
+figure = "die_area_um2"
+max = 6681300

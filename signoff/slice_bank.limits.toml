@@ -21,3 +21,13 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.22]
+
+[[goal]]
+figure = "bench_bank_write_stalls"
+max = 0
+
+# Outline fixed at RTL freeze: 52% utilization after placement,
+# 917.76 x 975.24 um.
+[[goal]]
+figure = "die_area_um2"
+max = 895050
