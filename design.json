@@ -5,6 +5,7 @@
     "rtl/lib/clock_gate.sv",
     "rtl/lib/sync_2ff.sv",
     "rtl/lib/reset_sync.sv",
+    "rtl/lib/reset_gate.sv",
     "rtl/lib/handshake_sync.sv",
     "rtl/lib/sram_2p_256x32.sv",
     "rtl/lib/sram_sp_256x64.sv",

@@ -34,6 +34,7 @@
   "bench": {
     "top": "dsirx_tb",
     "files": [
+      "rtl/lib/reset_gate.sv",
       "rtl/top/dsi_header_ecc.sv",
       "rtl/top/dsi_crc16.sv",
       "rtl/top/status_counter.sv",

@@ -89,8 +89,19 @@ module dsirx
   logic        ppib_rst_held_n;
 
   // BIST holds a port in reset through its pin path, so it works with the word clock stopped.
-  assign ppia_rst_held_n = ppia_rst_n && (!port_hold[0] || test_mode);
-  assign ppib_rst_held_n = ppib_rst_n && (!port_hold[1] || test_mode);
+  reset_gate u_ppia_hold (
+    .rst_n_in  (ppia_rst_n),
+    .hold      (port_hold[0]),
+    .test_mode (test_mode),
+    .rst_n_out (ppia_rst_held_n)
+  );
+
+  reset_gate u_ppib_hold (
+    .rst_n_in  (ppib_rst_n),
+    .hold      (port_hold[1]),
+    .test_mode (test_mode),
+    .rst_n_out (ppib_rst_held_n)
+  );
 
   reset_sync u_core_reset (
     .clk       (core_clk),
