@@ -49,6 +49,7 @@ EARLY_BANK   := 4_cts
 
 signoff: signoff-top
 	$(MAKE) rtl-floorplan
+	$(MAKE) floorplan-check TOP_RUN=$(SIGNED_TOP) BANK_RUN=$(SIGNED_BANK)
 	$(MAKE) own-checks TOP_RUN=$(SIGNED_TOP) BANK_RUN=$(SIGNED_BANK)
 
 signoff-bank-cts:
@@ -73,20 +74,21 @@ signoff-top: signoff-top-eco signoff-bank-check
 	$(SIGNOFF) run signoff/dsirx.toml -j 14 -D top_run=$(SIGNED_TOP) -D bank_run=$(SIGNED_BANK) --record \
 	  --out build/signoff/dsirx
 
-# The rtl check on the top's floorplan database, whose netlist is the
-# synthesized one with its tie cells. It stands in for the same check on the
-# final netlist, which signoff/pending lists, and the equivalence check ties
-# the final netlist to the synthesized one.
+# The rtl and equiv checks on the top's floorplan database, whose netlist is
+# the synthesized one with its tie cells. The rtl check ties the RTL to that
+# netlist, and equiv ties it to the synthesized netlist that the full run's
+# equiv check proves equal to the final one. The chain stands in for the rtl
+# check on the final netlist while signoff/pending lists it.
 RTL_FLOORPLAN := build/flow/top/rtl-floorplan/results
 
 rtl-floorplan:
 	mkdir -p $(RTL_FLOORPLAN)
 	cp build/flow/top/base/results/2_floorplan.odb $(RTL_FLOORPLAN)/6_final.odb
 	cp build/flow/top/base/results/1_2_yosys.v $(RTL_FLOORPLAN)/
-	$(SIGNOFF) run signoff/dsirx.toml --only rtl -D top_run=rtl-floorplan -D bank_run=$(SIGNED_BANK) \
+	$(SIGNOFF) run signoff/dsirx.toml --only rtl,equiv -D top_run=rtl-floorplan -D bank_run=$(SIGNED_BANK) \
 	  --out build/signoff/dsirx-rtl-floorplan
-	$(PYTHON_EXE) -c 'import json, sys; report = json.load(open("build/signoff/dsirx-rtl-floorplan/report.json")); \
-	  sys.exit(report["checks"]["rtl"]["status"] != "pass")'
+	$(PYTHON_EXE) -c 'import json, sys; checks = json.load(open("build/signoff/dsirx-rtl-floorplan/report.json"))["checks"]; \
+	  sys.exit(any(checks[name]["status"] != "pass" for name in ("rtl", "equiv")))'
 
 # ---- hand-off views ----------------------------------------------------------
 HANDOFF := build/handoff

@@ -144,7 +144,11 @@ ECO_FROM         ?= $(BANK_RUN)
 # so the setup margin covers only the estimate of the nets that it changes.
 ECO_CAP_SCALE    ?= slow 1.12 fast 0.88
 ECO_SETUP_MARGIN ?= 0.3
-ECO_HOLD_MARGIN  ?= 0.03
+# The flow's extraction and sign-off's differed by up to 0.047 ns on one
+# path (r12m), and a margin of 0.03 ns left the bank's fast-corner hold at
+# 0.030 ns and flat hold across the levels at 0.003 ns (r13i). The repair
+# keeps that error as margin on top of sign-off's bar.
+ECO_HOLD_MARGIN  ?= 0.06
 BANK_ECO_EDITS   := $(CURDIR)/flow/bank/eco_edits.tcl
 # A second bank round buffers each driver whose edge on the extracted wires
 # is slower than 80% of the kit's 2.51 ns.
@@ -200,9 +204,11 @@ top_final_masters = $(top_eco_orfs) RUN_SCRIPT=$(CURDIR)/flow/top/final_masters.
 # times every mode on the extracted wires, each in a session of its own,
 # and mends what they list with delay cells, resizes and driver buffers.
 TOP_MODES             := shift bist func
-TOP_LAST_HOLD_MARGIN  ?= 0.04
+# Both targets lie above sign-off's bar by the largest difference seen
+# between the flow's extraction and sign-off's (0.047 ns, r12m).
+TOP_LAST_HOLD_MARGIN  ?= 0.05
 TOP_LAST_SETUP_MARGIN ?= 0.10
-TOP_LAST_SETUP_TARGET ?= 0.02
+TOP_LAST_SETUP_TARGET ?= 0.05
 # Sign-off's 150 ps clock slew at the typical corner is about 210 ps at the
 # slow corner, where this round reads it.
 TOP_LAST_CLOCK_SLEW   ?= 0.19
