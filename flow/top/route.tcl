@@ -1,11 +1,10 @@
 # ============================================================================
-# route.tcl  --  dsirx antenna diodes at the bank outputs
+# route.tcl  --  dsirx antenna diodes at the bank edges
 # ============================================================================
 
 # The banks' abstracts state no antenna area, so the top's antenna repair
 # cannot see a gate that a bank output drives. Each such gate gets a diode
-# beside it before global routing. The banks carry their own diodes at
-# their inputs.
+# beside it before global routing.
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set diode [$db findMaster sg13g2_antennanp]
@@ -33,6 +32,39 @@ foreach bank [$block getInsts] {
   }
 }
 utl::info FLW 961 "bank output diodes: $diodes"
+
+# ---- bank input diodes -----------------------------------------------------
+# A bank's own input diode lies 20 to 33 um from its pin, behind the hold
+# cells of its pin row, and its router joins it on Metal3 or Metal4. A long
+# top wire into the pin then reached the hold cell's gate with no diffusion
+# on Metal2 or Metal3 (ratios up to 456 in the strict antenna deck, r13i).
+# Each bank input therefore also gets a diode on the top's side of its pin.
+set diodes 0
+foreach bank [$block getInsts] {
+  if {![[$bank getMaster] isBlock] || ![string match u_bank* [$bank getName]]} continue
+  set outline [$bank getBBox]
+  foreach input [$bank getITerms] {
+    if {![$input isInputSignal]} continue
+    set net [$input getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    regsub -all {[^A-Za-z0-9_]} "[$bank getName]_[[$input getMTerm] getName]" _ name
+    set inst [odb::dbInst_create $block $diode "bank_input_diode_$name"]
+    [$inst findITerm A] connect $net
+    lassign [$input getAvgXY] found x y
+    # Every bank pin lies on its north or south edge.
+    if {$y > ([$outline yMin] + [$outline yMax]) / 2} {
+      set y [$outline yMax]
+    } else {
+      set y [expr {[$outline yMin] - [$diode getHeight]}]
+    }
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr diodes
+  }
+}
+utl::info FLW 962 "bank input diodes: $diodes"
 
 # ---- routing capacity ------------------------------------------------------
 # Metal2 carries the cells' pin access, and a crowded Metal2 slows detailed
