@@ -32,6 +32,7 @@ TOP_DB  ?= $(call level_db,$(TOP_RESULTS))
 .PHONY: check-gating check-four-state check-four-state-rtl check-four-state-netlist check-scan-shift
 .PHONY: check-sram-select check-power-ratio check-ir check-flat-timing
 .PHONY: bad-gating bad-four-state bad-scan-shift bad-sram-select bad-power-ratio bad-ir bad-flat-timing
+.PHONY: check-antenna-strict bad-antenna-strict
 
 # A check passes only when it exits with 0 and its last line reads PASS, so
 # that a crash, a missing tool or a time-out fails as well.
@@ -65,12 +66,13 @@ endef
 own-checks:
 	@failed=0; \
 	for check in check-gating check-four-state check-scan-shift check-sram-select \
-	             check-power-ratio check-ir check-flat-timing; do \
+	             check-power-ratio check-ir check-flat-timing check-antenna-strict; do \
 	  $(OWN_MAKE) $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
-own-bad-inputs: bad-gating bad-four-state bad-scan-shift bad-sram-select bad-power-ratio bad-ir bad-flat-timing
+own-bad-inputs: bad-gating bad-four-state bad-scan-shift bad-sram-select bad-power-ratio bad-ir bad-flat-timing \
+  bad-antenna-strict
 
 # ---- netlists written from a database --------------------------------------
 # Written afresh on every call, from the final database or the placement.
@@ -316,3 +318,61 @@ bad-flat-timing:
 	  FLAT_NETLISTS=tests/cases/flat_timing_case.v FLAT_SPEF=tests/cases/flat_timing_top.spef \
 	  FLAT_BLOCKS="u_block0=tests/cases/flat_timing_block.spef u_block1=tests/cases/flat_timing_block.spef" \
 	  FLAT_SDC=tests/cases/flat_timing_case.sdc,case has negative slack)
+
+# ============================================================================
+# Strict antennas
+# ============================================================================
+
+# The deck is written afresh from the kit's on every run. A layout is given
+# as name:GDS:top cell, and keeps its report and klayout log under its name.
+# klayout writes a relative report path beside the GDS, so the work folder
+# is made absolute.
+ANTENNA_TOP_GDS  ?= $(TOP_RESULTS)/6_final.gds
+ANTENNA_BANK_GDS ?= $(BANK_RESULTS)/6_final.gds
+ANTENNA_LAYOUTS  ?= top:$(ANTENNA_TOP_GDS):dsirx bank:$(ANTENNA_BANK_GDS):slice_bank
+ANTENNA_WORK     := $(abspath $(OWN_WORK))/antenna
+ANTENNA_DECK     := $(ANTENNA_WORK)/strict.drc
+ANTENNA_THREADS  ?= 2
+ANTENNA_TIMEOUT  ?= 2h
+ANTENNA_CASE     := $(ANTENNA_WORK)/antenna_case.gds
+KIT_RULE_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+layout_field = $(word $(2),$(subst :, ,$(1)))
+
+# klayout's exit status goes to the verdict, so a crash or a time-out fails.
+define antenna_layout
+  name=$(call layout_field,$(1),1); report=$(ANTENNA_WORK)/$$name.lyrdb; log=$(ANTENNA_WORK)/$$name.log; \
+  echo "---- $$name: $(call layout_field,$(1),2), cell $(call layout_field,$(1),3)"; \
+  rm -f $$report; \
+  timeout $(ANTENNA_TIMEOUT) klayout -b -r $(ANTENNA_DECK) -rd input=$(call layout_field,$(1),2) \
+    -rd topcell=$(call layout_field,$(1),3) -rd report=$$report -rd threads=$(ANTENNA_THREADS) > $$log 2>&1; \
+  $(PYTHON_EXE) scripts/antenna_strict.py --report $$report --log $$log --status $$? \
+    --gds $(call layout_field,$(1),2) --top $(call layout_field,$(1),3) > $(ANTENNA_WORK)/$$name.txt 2>&1; \
+  cat $(ANTENNA_WORK)/$$name.txt; \
+  [ "$$(tail -n 1 $(ANTENNA_WORK)/$$name.txt)" = PASS ] || failed=$$((failed + 1));
+endef
+
+$(ANTENNA_CASE): tests/cases/antenna_long_wire.py
+	@mkdir -p $(dir $@)
+	$(PYTHON_EXE) $< $@
+
+ANTENNA_INPUTS = $(foreach layout,$(ANTENNA_LAYOUTS),$(call layout_field,$(layout),2))
+
+check-antenna-strict:
+	$(call run_check,check-antenna-strict,$(call build_first,$(filter $(ANTENNA_WORK)/%,$(ANTENNA_INPUTS))) \
+	  scripts/antenna_strict_deck.sh $(ANTENNA_DECK) && { failed=0; \
+	  $(foreach layout,$(ANTENNA_LAYOUTS),$(call antenna_layout,$(layout))) \
+	  if [ $$failed -eq 0 ]; then echo PASS; else echo "check-antenna-strict: $$failed layouts fail"; echo FAIL; fi; })
+
+# The case holds two gates on long Metal2 wires. The kit's deck must flag
+# the one without any diffusion, which shows that the case is a real
+# antenna, and passes the one that Metal3 joins to a diffusion.
+bad-antenna-strict:
+	$(call expect_failure,check-antenna-strict,check-antenna-strict ANTENNA_LAYOUTS=case:$(ANTENNA_CASE):antenna_case,: 2 above 220 )
+	@timeout 600 klayout -b -r $(KIT_RULE_DECKS)/antenna.drc -rd input=$(ANTENNA_CASE) -rd topcell=antenna_case \
+	  -rd report=$(ANTENNA_WORK)/case_kit.lyrdb -rd threads=1 > $(ANTENNA_WORK)/case_kit.log 2>&1; \
+	  $(PYTHON_EXE) scripts/antenna_strict.py --report $(ANTENNA_WORK)/case_kit.lyrdb --log $(ANTENNA_WORK)/case_kit.log \
+	    --status $$? --gds $(ANTENNA_CASE) --top antenna_case > $(ANTENNA_WORK)/case_kit.txt 2>&1; \
+	  grep -q ': 1 above 220 ' $(ANTENNA_WORK)/case_kit.txt || \
+	  { cat $(ANTENNA_WORK)/case_kit.txt; echo "bad-antenna-strict: the kit's deck does not flag exactly the gate without a diffusion"; exit 1; }
+	@echo "bad-antenna-strict: the kit's deck flags 1 of the 2 gates"
