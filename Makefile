@@ -8,7 +8,7 @@ SIGNOFF     ?= signoff
 
 export NUM_CORES
 
-.PHONY: all test ci bench mutants coverage model early floorplan-check signoff rtl-floorplan handoff clean
+.PHONY: all test ci bench mutants coverage model early floorplan-check signoff rtl-floorplan clean
 
 all: test
 
@@ -91,25 +91,7 @@ rtl-floorplan:
 	  sys.exit(any(checks[name]["status"] != "pass" for name in ("rtl", "equiv")))'
 
 # ---- hand-off views ----------------------------------------------------------
-HANDOFF := build/handoff
-
-# The hand-off is taken from the runs that make signoff signs off. The
-# top's timing views are written one corner a session, as the bank's are.
-SIGNED_TOP_WORK  := build/flow/top/$(SIGNED_TOP)
-SIGNED_BANK_WORK := build/flow/bank/$(SIGNED_BANK)
-
-handoff:
-	mkdir -p $(HANDOFF)
-	for corner in slow typ fast; do \
-	  $(MAKE) top-view TOP_RUN=$(SIGNED_TOP) BANK_RUN=$(SIGNED_BANK) BANK_ABSTRACT=6_final VIEW_CORNER=$$corner || exit 1; \
-	done
-	cp $(SIGNED_TOP_WORK)/results/6_final.gds $(SIGNED_TOP_WORK)/results/6_final.v $(HANDOFF)/
-	cp $(SIGNED_TOP_WORK)/results/6_final.spef $(SIGNED_TOP_WORK)/views/* $(HANDOFF)/
-	cp $(SIGNED_BANK_WORK)/results/6_final.gds $(HANDOFF)/slice_bank.gds
-	cp $(SIGNED_BANK_WORK)/results/6_final.v $(HANDOFF)/slice_bank.v
-	cp $(SIGNED_BANK_WORK)/results/6_final.spef $(HANDOFF)/slice_bank.spef
-	cp $(SIGNED_BANK_WORK)/views/6_final/* $(HANDOFF)/
-	cp flow/top/dsirx_*.sdc flow/bank/slice_bank_*.sdc flow/pins/*.txt $(HANDOFF)/
+include flow/handoff.mk
 
 clean:
 	rm -rf build/flow build/signoff
