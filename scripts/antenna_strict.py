@@ -14,6 +14,9 @@ import sys
 import klayout.db as db
 import klayout.rdb as rdb
 
+# The strict deck holds each gate to the limit wherever its diode is joined
+# only by a higher metal. The sign-off command's closing notes for
+# ihp-sg13g2 let a ratio up to 220 stand against 200 on such nets.
 METAL_LIMIT   = 200.0
 METAL_ALLOWED = 220.0
 TIMEOUT_EXIT  = 124
