@@ -16,20 +16,25 @@ section, a crash or a time-out fails the target.
 The scripts are listed in the following table. ``make own-checks`` runs all
 of them, and ``make own-bad-inputs`` runs each on its bad input.
 
-=====================  ==============================================  ==========================================
-Target                 Script                                          Limit
-=====================  ==============================================  ==========================================
-``check-gating``       ``scripts/check_gating.tcl`` (OpenSTA)          at least 92% of flops behind a clock gate
-``check-four-state``   ``tests/four_state_tb.sv`` (Icarus)             no control output unknown after reset
-``check-scan-shift``   ``scripts/check_scan_shift.py`` (Icarus)        every chain shifts, at most 600 flops each
-``check-sram-select``  ``scripts/check_sram_select.py``                no SRAM selected in idle, none of FIFO B
-                                                                       or banks 2 and 3 in partial update
-``check-power-ratio``  ``scripts/check_power_ratio.py``,               idle at most 15%, partial update at most
-                       ``scripts/power_run.tcl`` (OpenSTA)             55% of full-load standard-cell power
-``check-ir``           ``scripts/check_ir.py``,                        24 mV per rail at 1.25 times full load,
-                       ``scripts/check_ir.tcl`` (OpenROAD)             and at the ``bist`` run
-``check-flat-timing``  ``scripts/check_flat_timing.tcl`` (OpenSTA)     no negative setup or hold slack
-=====================  ==============================================  ==========================================
+========================  ==============================================  ==========================================
+Target                    Script                                          Limit
+========================  ==============================================  ==========================================
+``check-gating``          ``scripts/check_gating.tcl`` (OpenSTA)          at least 92% of flops behind a clock gate
+``check-four-state``      ``tests/four_state_tb.sv`` (Icarus)             no control output unknown after reset
+``check-scan-shift``      ``scripts/check_scan_shift.py`` (Verilator)     every chain shifts, at most 600 flops each
+``check-sram-select``     ``scripts/check_sram_select.py``                no SRAM selected in idle, none of FIFO B
+                                                                          or banks 2 and 3 in partial update
+``check-power-ratio``     ``scripts/check_power_ratio.py``,               idle at most 15%, partial update at most
+                          ``scripts/power_run.tcl`` (OpenSTA)             55% of full-load standard-cell power
+``check-ir``              ``scripts/check_ir.py``,                        24 mV per rail at 1.25 times full load,
+                          ``scripts/check_ir.tcl`` (OpenROAD)             and at the ``bist`` run
+``check-flat-timing``     ``scripts/check_flat_timing.tcl`` (OpenSTA)     no negative setup or hold slack
+``check-antenna-strict``  ``scripts/antenna_strict_deck.sh``,             no net above a ratio of 220 on the top
+                          ``scripts/antenna_strict.py`` (KLayout)         or bank GDS, no item of another rule
+========================  ==============================================  ==========================================
+
+The hand-off checks of section 10 belong to ``make handoff`` and are listed
+there.
 
 The inputs come from the flow's runs under ``build/flow/LEVEL/RUN``, with
 ``BANK_RUN`` and ``TOP_RUN`` naming the runs (``base`` by default). Where a
@@ -141,8 +146,8 @@ of power mode are behind it, and ``<run>_end_ns`` 400 core cycles after its
 last line has reached the decoders (``idle`` 3,000 core cycles after its
 start). The SAIF window opens 1,000 ns after the start figure and closes at
 the end figure. The settle time is far longer than the few cycles that the
-clock gates and synchronizers take. The windows on ``top/r10f`` with
-``bank/r13f`` are given in the following table.
+clock gates and synchronizers take. The windows on top run r13i with bank
+run r14f are given in the following table.
 
 ============  =================  ===========  ==============================
 Run           Window (ns)        Length (us)  Clocks defined
@@ -260,85 +265,189 @@ The bank alone is timed with its own netlist, SPEF and mode constraints:
    make check-flat-timing FLAT_TOP=slice_bank FLAT_NETLISTS=BANK/6_final.v \
      FLAT_SPEF=BANK/6_final.spef FLAT_BLOCKS= FLAT_SDC=flow/bank/slice_bank_%.sdc
 
-9 Bad Inputs
-============
+9 Strict Antennas
+=================
+
+The kit's antenna deck takes any diffusion on a gate's whole net as that
+gate's diode. A gate that a driver or diode reaches only through a higher
+metal therefore passes on its lower metals, although those metals are
+etched before the higher metal joins the diode. This happens on nets that
+cross a partition edge, where the bank's input diode stands behind its pin
+row and the top reaches the pin on a long wire (DSIRX Design Review,
+section 6, F3).
+
+``antenna_strict_deck.sh`` writes a copy of the kit's deck at every run. It
+changes four lines: no gate is marked as having a diode, each metal and via
+layer is evaluated with the diodes that its net joins up to that layer, a
+diode of more than 0.16 um² joined there sets the ratio to 0 and otherwise
+the full ratio stands, and the copy is pointed at the kit's folder for its
+rule values. The script refuses the copy unless exactly these four lines
+changed into the expected text, so a kit version that no longer matches
+one of the edits cannot hand back the stock deck under the strict name.
+
+KLayout runs the copy on the top's GDS (cell ``dsirx``) and the bank's
+(cell ``slice_bank``), with two threads and a time-out of two hours. The
+check fails on KLayout's exit status, a time-out, a missing or unreadable
+report, a report of another cell, an unknown or missing rule category
+(every rule registers its category, so a missing one shows that the deck
+stopped early) and a metal rule whose stated limit is not 200. An item that
+stands in a child cell holds at every placement of that cell, and the
+placements are read from the GDS. Gates flagged by the metal rules with
+equal ratios within 5 um of each other are taken as one net. A net above a
+ratio of 220 fails the check, and one from 200 to 220 is listed as allowed.
+An item of any other rule fails the check. The listing gives each net's
+position, gate count and area, the layers flagged, the ratio by layer and
+the block or macro that it lies in.
+
+10 Hand-off Checks
+==================
+
+``make handoff`` ends with three checks of the views that it built, which
+``flow/handoff.mk`` defines. Each passes only when it exits with 0 and its
+last line reads ``PASS``. ``make handoff-bad-inputs`` runs each on its bad
+input, which must fail for the reason that it was made for. The checks are
+listed in the following table.
+
+=====================  =====================================  ============================================================
+Target                 Script                                 Requirement
+=====================  =====================================  ============================================================
+``check-handoff-gds``  ``scripts/check_handoff_gds.py``       the top GDS has the one top cell ``dsirx`` and exactly four
+                       (KLayout)                              placements of ``slice_bank``, and every cell under
+                                                              ``slice_bank`` holds the same placements and the same
+                                                              shapes on every layer as in the bank's own GDS
+``check-handoff-sdc``  ``scripts/check_sdc_standalone.sh``    every SDC is present, holds a ``create_clock``, and sources
+                                                              no file and calls no procedure of the sign-off installation
+``check-pin-order``    ``scripts/check_pin_order.py``         the pin table holds every port of the two neighbour port
+                                                              lists on the south edge, the PPI ports from the west end
+                                                              in the PHY macro's order, port A first, and the decoder
+                                                              ports to the east end in the decoder cluster's order,
+                                                              decoder 0 first
+=====================  =====================================  ============================================================
+
+The GDS check compares shapes and placements as sets. Merging the bank's
+GDS over the kit's cells can leave a library cell with each of its shapes
+twice, which is the same geometry, so such repeats are counted and printed
+as a note. The flat shape count of every layer under ``slice_bank`` must
+then be the same in both files.
+
+Each SDC of the hand-off is written by ``write_sdc`` in the timing session
+of its mode and corner, where the sign-off installation's procedures turn
+each port budget's reference into a ``-reference_pin`` of a named register.
+A second session without those procedures reads the written file alone and
+must time the design to the same worst and total slack and violation counts,
+or the file is not written. The SDC check then scans each file outside its
+comment lines for ``source``, ``proc``, the reference procedures and
+``sdc.tcl``.
+
+The pin order check reads the port lists in the grammar of the pin
+placement and fails on any line that it cannot read. In the table, every
+edge's order must count up from 1 with the position growing along the
+edge, no port may be listed twice, and every port with one of the lists'
+prefixes must be in a list. The ports between the two lists (the PPS read
+port) are printed.
+
+11 Bad Inputs
+=============
 
 Each script has a committed bad input in ``tests/cases``, and the target
 ``bad-NAME`` passes only when the check fails on it. The inputs are listed
 in the following table.
 
-=====================  =====================================================  ========================================
-Target                 Input                                                  Failure shown
-=====================  =====================================================  ========================================
-``bad-gating``         ``gating_ungated.v``                                   two of ten flops off their gate, 80%
-``bad-four-state``     ``four_state_x_bist_done.sv``, a stand-in top          ``bist_done`` unknown in every cycle
-``bad-scan-shift``     ``scan_broken_link.v``                                 chain 1 loses its pattern at a tie cell
-``bad-sram-select``    ``sram_select_idle.txt``, ``sram_select_partial.txt``  a bank 1 select in idle, a bank 2
-                                                                              select in partial update
-``bad-power-ratio``    ``power_idle_high.txt``                                idle at 30% of full load
-``bad-ir``             ``ir_vdd_high.txt``                                    VDD at 25.0 mV after scaling
-``bad-flat-timing``    ``flat_timing_case.v`` with its SDC and SPEF           setup slack of -0.28 ns
-=====================  =====================================================  ========================================
+========================  =====================================================  ========================================
+Target                    Input                                                  Failure shown
+========================  =====================================================  ========================================
+``bad-gating``            ``gating_ungated.v``                                   two of ten flops off their gate, 80%
+``bad-four-state``        ``four_state_x_bist_done.sv``, a stand-in top          ``bist_done`` unknown in every cycle
+``bad-scan-shift``        ``scan_broken_link.v``                                 chain 1 loses its pattern at a tie cell
+``bad-sram-select``       ``sram_select_idle.txt``, ``sram_select_partial.txt``  a bank 1 select in idle, a bank 2
+                                                                                 select in partial update
+``bad-power-ratio``       ``power_idle_high.txt``                                idle at 30% of full load
+``bad-ir``                ``ir_vdd_high.txt``                                    VDD at 25.0 mV after scaling
+``bad-flat-timing``       ``flat_timing_case.v`` with its SDC and SPEF           setup slack of -0.28 ns
+``bad-antenna-strict``    GDS from ``antenna_long_wire.py``                      both gates above 220 (616.1), where the
+                                                                                 kit's deck flags only the one without
+                                                                                 any diffusion
+``bad-handoff-gds``       the top GDS with ``slice_bank`` cut to its outline     no placement under ``slice_bank``
+                          by ``gds_abstract_bank.py``
+``bad-handoff-sdc``       the mode SDCs of the repository                        ``source`` and ``at_mean_arrival``
+                                                                                 found
+``bad-pin-order``         the pin table with ``ppia_data[15]`` and               position 18 holds ``ppia_valid[0]``
+                          ``ppia_valid[0]`` swapped                              where the list has ``ppia_data[15]``
+========================  =====================================================  ========================================
 
 The power and IR scripts judge saved tool output in their bad-input mode
-(``--reports``), which is parsed by the same code as a live run.
+(``--reports``), which is parsed by the same code as a live run. The
+antenna case holds two gates, each on a Metal2 wire of 400 x 0.2 um, one
+with no diffusion on its net and one that reaches an n+ diffusion only
+through Metal3. Its target also runs the kit's own deck on the case, which
+must flag exactly the gate without a diffusion, so the case is shown to be
+a real antenna that the kit's deck passes in part.
 
-10 Status
+12 Status
 =========
 
 ``make own-checks TOP_RUN=base-eco BANK_RUN=base-eco`` ran on the repaired
-top of run r12e and the repaired bank of run r14f, with the results in the
-following table. The figures of earlier runs (r10f, r11f) are in the run
-records.
+top of run r13i and the repaired bank of run r14f, with the results in the
+following table. The strict antenna check was added after that run and was
+run on the GDS of the same two runs.
 
-=====================  ==============================================================
-Target                 Result on top ``r12e`` and bank ``r14f``
-=====================  ==============================================================
-``check-gating``       PASS, 94.7% of flops behind a clock gate
-``check-four-state``   PASS, every control output known after reset
-``check-scan-shift``   PASS, 52 chains, none above 600 flops (the longest 455)
-``check-sram-select``  PASS, no select in idle, none of FIFO B or banks 2 and 3 in
-                       partial update
-``check-power-ratio``  FAIL, partial update 58.0% and idle 6.0% of 118.3 mW
-``check-ir``           PASS, 21.02 mV on VDD and 18.59 mV on VSS at 1.25 x
-                       ``workload`` (top 12.10 and 11.90 mV, bank 4.72 and 2.97 mV),
-                       14.33 mV at ``bist``
-``check-flat-timing``  FAIL, setup -0.140 ns (slow) in ``func`` and ``bist``, hold
-                       -0.117 ns (slow) and -0.101 ns (fast) in every mode, on the
-                       paths that sign-off finds in r12e
-=====================  ==============================================================
+========================  ==============================================================
+Target                    Result on top r13i and bank r14f
+========================  ==============================================================
+``check-gating``          PASS, 94.7% of flops behind a clock gate (top 86.0%, each bank
+                          100%)
+``check-four-state``      PASS, 23 control outputs known for 400 cycles after reset, on
+                          the RTL and on the synthesized netlists
+``check-scan-shift``      PASS, 52 chains with 23,324 flops, none above 600 flops (the
+                          longest 455)
+``check-sram-select``     PASS, none of 32 select pins high in idle, none of the 16 of
+                          FIFO B and banks 2 and 3 in partial update
+``check-power-ratio``     PASS, partial update 54.5% and idle 5.7% of 114.8 mW
+``check-ir``              PASS, 21.65 mV on VDD and 18.51 mV on VSS at 1.25 x
+                          ``workload`` (top 12.60 and 11.70 mV, bank 4.72 and
+                          3.11 mV), 14.77 mV and 12.43 mV at ``bist``
+``check-flat-timing``     PASS, setup +0.027 ns (slow) in ``func`` and ``bist``, hold
+                          +0.025 ns (slow) and +0.003 ns (fast)
+``check-antenna-strict``  FAIL on the top, three nets into bank 3 above 220 (455.9,
+                          296.7 and 271.5) and seven from 200 to 220. PASS on the bank,
+                          one net at 200.1.
+========================  ==============================================================
 
-The bank's own drops at its ``workload`` and ``bist`` activity are listed in
-the following table. Each bank draws 13.3 mW at ``workload`` and 14.2 mW at
-``bist``, SRAMs included. The grid is fed over its 36 VDD and 37 VSS
-TopMetal1 pins.
+Two scripts that failed on the top of run r12e pass on r13i, after the
+gating change and the closing ECO round. Their figures are given in the
+following table.
+
+=====================  ===================================  ===================================
+Target                 Top r12e, bank r14f                  Top r13i, bank r14f
+=====================  ===================================  ===================================
+``check-power-ratio``  FAIL, partial update 58.0%, idle     PASS, partial update 54.5%, idle
+                       6.0% of 118.3 mW                     5.7% of 114.8 mW
+``check-flat-timing``  FAIL, setup -0.140 ns, hold          PASS, setup +0.027 ns, hold
+                       -0.117 ns slow and -0.101 ns fast    +0.025 ns slow and +0.003 ns fast
+=====================  ===================================  ===================================
+
+The bank's own drops at its ``workload`` and ``bist`` activity on run r14f
+are listed in the following table. Each bank draws 16.5 mW at ``workload``
+and 14.2 mW at ``bist``, SRAMs included. The grid is fed over its 36 VDD
+and 37 VSS TopMetal1 pins.
 
 =============  ======  =========  =====  ==========
 Run            Rail    Drop (mV)  Scale  Scaled (mV)
 =============  ======  =========  =====  ==========
-``workload``   VDD     1.43       1.25   1.79
-``workload``   VSS     1.99       1.25   2.49
-``bist``       VDD     1.39       1.00   1.39
-``bist``       VSS     1.94       1.00   1.94
+``workload``   VDD     4.72       1.25   5.90
+``workload``   VSS     3.11       1.25   3.89
+``bist``       VDD     4.67       1.00   4.67
+``bist``       VSS     3.09       1.00   3.09
 =============  ======  =========  =====  ==========
 
-In ``bank/r11e`` the root clock gate's enable misses its clock gating check
-by 0.195 ns. ``clk_enable`` is launched at the register tree's latency of
-2.73 ns, as the port budgets are, and arrives 4.5 + 0.14 ns later, while
-the gate sits at the bank's clock entry and sees the edge at 0.08 ns. Flat
-timing of the routed top will give the real figure. In ``bank/r11`` the
-worst setup path was in ``u_prefetch`` at -0.826 ns, which the ECO removed.
+At the top the drop grows from the taps on the north edge towards the
+south edge. The worst node that sign-off finds on r13i lies at
+(768.72, 18.39) um, below bank 0.
 
-The power estimate is dominated by the clock. In ``idle`` 13.6 of 20.0 mW
-is clock power, and the core clock reaches only 353 cells, most of them the
-123 delay buffers and 82 buffers of the top's ``core_clk`` trunk ahead of
-the gates. These trial figures predate the steady windows of section 6.
-
-At the top the drop grows from the north edge, where the five taps a rail
-are, to the south edge. The worst nodes are the bank pins and the output
-buffers along the south edge, 34.7 mV down on VDD and 41.7 mV up on VSS at
-the ``workload`` run, so the whole current crosses the die's 1.35 mm depth
-in the grid. This estimate is optimistic, because 12,358 cells of
-``top/r08`` after clock tree synthesis have no supply connection yet, and
-the grid carried 81 of the 115 mW. The script now fails on such a
-database.
+The hand-off checks of section 10 passed on the views of r13i and r14f. The
+top GDS holds ``slice_bank`` at x = 330.24, 1,268.16, 2,206.08 and
+3,144.00 um with the bank's 8,673,476 shapes (86 library cells carry
+repeated shapes from the merge), the 18 SDC files stand alone, and the
+south edge holds the 180 PPI ports at orders 1 to 180, the 41 PPS ports
+and the 216 decoder ports at orders 222 to 437. Each of the three checks
+failed on its bad input.

@@ -27,8 +27,8 @@ The line sizes follow from the slice format. A slice line is 960 pixels at
 The design is one top level, ``dsirx``, with four instances of the hardened
 partition ``slice_bank`` (``u_bank0`` to ``u_bank3``). The behaviour at the
 ports and registers is specified in DSIRX Ports and Registers. This document
-is the implementation plan. The RTL is not frozen yet, so the outlines of
-section 9 are derived on the current RTL and will be fixed at RTL freeze.
+is the implementation plan. The outlines of section 9 were derived on the
+RTL and fixed at RTL freeze. Figures measured on a layout name their run.
 
 2 Clocks, Resets and Modes
 ==========================
@@ -48,9 +48,15 @@ Clock         Period     Uncertainty (hold, setup)    Reset           Domain con
 The core clock is half the 266.7 MHz pixel clock. Each reset is asserted
 asynchronously and released through ``reset_sync`` in its own domain. In
 ``test_mode`` the synchronizer output follows the pin, so that scan controls
-every reset. A CDC FIFO is one reset domain. The reset of either side is
-synchronized into the other side, which blocks its outputs and clears
-synchronously, and a handshake holds both sides until both are clear.
+every reset. A port reset first passes through ``reset_gate``, which gives
+``rst_n && (!hold || test_mode)`` from two instantiated ``sg13g2_nor2b_1``
+cells, so that BIST can hold the port domain in reset (section 7.2). The
+kit has no single cell for the function, and free logic in that place could
+be restructured by synthesis and repair on an asynchronous reset.
+
+A CDC FIFO is one reset domain. The reset of either side is synchronized
+into the other side, which blocks its outputs and clears synchronously, and
+a handshake holds both sides until both are clear.
 
 Three timing modes are signed off. Their names are fixed by the locked
 limits, and their settings are given in the following table.
@@ -332,11 +338,12 @@ is negative, so the inputs can give up that time, and the read path gains
 it.
 
 BIST uses each macro's own BIST port, selected by its ``BIST_EN`` pin, so the
-functional paths carry no test multiplexer. Clock gates and synchronizers are
-wrapper modules too: ``clock_gate`` on ``sg13g2_slgcp_1``, ``sync_2ff`` and
-``reset_sync``. The flow and both sign-off configurations read the kit's own
-Liberty of the SRAMs, because the platform's copy gives ``max_capacitance``
-in farads under a picofarad unit.
+functional paths carry no test multiplexer. Clock gates, synchronizers and
+the port reset hold are wrapper modules too: ``clock_gate`` on
+``sg13g2_slgcp_1``, ``sync_2ff``, ``reset_sync`` and ``reset_gate``. The
+flow and both sign-off configurations read the kit's own Liberty of the
+SRAMs, because the platform's copy gives ``max_capacitance`` in farads
+under a picofarad unit.
 
 6 Power Modes and Clock Gating
 ==============================
@@ -436,14 +443,14 @@ chains are assigned to ``scan_in[51:32]`` in the order of their place from
 west to east, so the domain of each pin is written in the scan chain report
 of each flow run.
 
-================  ======  =====  ===============  =============
+================  ======  =====  ===============  ========
 Domain            Chains  Flops  Flops a chain    Run
-================  ======  =====  ===============  =============
-each bank         8       3,637  454 to 455       ``bank/base``
-top, core         12      5,142  428 to 429       ``top/r05``
-top, port A       4       1,672  418              ``top/r05``
-top, port B       4       1,672  417 to 419       ``top/r05``
-================  ======  =====  ===============  =============
+================  ======  =====  ===============  ========
+each bank         8       3,637  454 to 455       r14f
+top, core         12      5,138  428 to 429       r13i
+top, port A       4       1,819  454 to 455       r13i
+top, port B       4       1,819  454 to 455       r13i
+================  ======  =====  ===============  ========
 
 A bank's flops are mostly the write buffer (16 x 72 = 1,152) and the
 prefetch FIFO (32 x 48 = 1,536). The core's are mostly the two PPS copies
@@ -454,18 +461,18 @@ still grow by almost a third before a chain reaches 600.
 ---------------
 
 BIST first quiesces the datapath. The router stops, and both port domains
-are held in reset for the whole BIST. The top ANDs a register of
-``mbist_ctrl`` into each raw port reset ahead of the port's ``reset_sync``,
-so the reset is asserted asynchronously and takes hold even with a stopped
-word clock. A port's reset state keeps its FIFO's A clock gated off with
-``MEN`` low, and the FIFO's read side acknowledges once it has seen the
-write side in reset and cleared itself. A port that gives no acknowledge
-within 64 core cycles counts as acknowledged. Five cycles into the quiesce,
-once every write beat and release in flight has landed, ``table_clear``
-empties every line table, so no decoder reads from an SRAM under test. Only
-then do the ``BIST_EN`` pins switch, because each two-port macro switches
-its A clock between the word clock and ``core_clk`` on that pin and its
-Liberty has no arc for the switch.
+are held in reset for the whole BIST. A register of ``mbist_ctrl`` drives
+the ``hold`` input of each port's ``reset_gate`` ahead of the port's
+``reset_sync``, so the reset is asserted asynchronously and takes hold even
+with a stopped word clock. A port's reset state keeps its FIFO's A clock
+gated off with ``MEN`` low, and the FIFO's read side acknowledges once it
+has seen the write side in reset and cleared itself. A port that gives no
+acknowledge within 64 core cycles counts as acknowledged. Five cycles into
+the quiesce, once every write beat and release in flight has landed,
+``table_clear`` empties every line table, so no decoder reads from an SRAM
+under test. Only then do the ``BIST_EN`` pins switch, because each two-port
+macro switches its A clock between the word clock and ``core_clk`` on that
+pin and its Liberty has no arc for the switch.
 
 BIST runs at 133.3 MHz in two passes: the banks' even SRAMs with FIFO A,
 then the odd SRAMs with FIFO B. Running all twelve SRAMs at once would draw
@@ -475,10 +482,12 @@ with solid backgrounds of 0 and 1 only, 10 x 256 = 2,560 operations an
 SRAM. The engine compares read data three cycles after the read, behind the
 capture register beside each macro and the register behind the SRAM select,
 and a bank pass takes 2,567 cycles from ``bist_run`` at the bank pin to
-``bist_done`` at the pin. A checkerboard pass would double each pass
-and break the bound on ``bist_done`` in DSIRX Ports and Registers,
-section 12. A macro's ``BIST_EN`` follows ``bist_run`` two cycles late in
-both directions and is held at 0 in ``test_mode``.
+``bist_done`` at the pin. The whole BIST, from ``bist_start`` to
+``bist_done`` at the top's pins, takes 5,162 core cycles in the ``bist``
+run on the RTL and on both netlists (run r13i). A checkerboard pass would
+double each pass and break the bound on ``bist_done`` in DSIRX Ports and
+Registers, section 12. A macro's ``BIST_EN`` follows ``bist_run`` two
+cycles late in both directions and is held at 0 in ``test_mode``.
 
 Leaving BIST clears both FIFOs and every line table again, releases the
 port resets and raises ``bist_done``. Reception resumes at each port's next
@@ -488,21 +497,21 @@ VSS.
 ==================
 
 The two levels are sized as the following table shows. The ceilings are
-locked at twice the plan's estimates, and the size check of sign-off allows
-1.5 times the ceiling.
+locked at twice the plan's estimates, and the size check of sign-off, which
+leaves buffers and ties aside, allows 1.5 times the ceiling.
 
-=========  ================  =========================  ======================  ==================  ========
-Level      Module            Estimate                   Synthesized             ``cells`` ceiling   IR share
-=========  ================  =========================  ======================  ==================  ========
-top        ``dsirx``         15,000 cells of its own    37,534 (``top/r05``)    30,000              1.0%
-partition  ``slice_bank``    14,000 cells               13,760 (``bank/base``)  28,000              0.6%
-=========  ================  =========================  ======================  ==================  ========
+=========  ==============  =======================  ================  ==============  ==========  ========
+Level      Module          Estimate                 Synthesized       Size check      Ceiling     IR share
+=========  ==============  =======================  ================  ==============  ==========  ========
+top        ``dsirx``       15,000 cells of its own  38,333 (r13i)     31,735 (r13i)   30,000      1.0%
+partition  ``slice_bank``  14,000 cells             14,143 (r14f)     12,690 (r14f)   28,000      0.6%
+=========  ==============  =======================  ================  ==============  ==========  ========
 
-The bank synthesizes to 13,760 cells at a ``PREFETCH_DEPTH`` of 32, and its
-first synthesis (run ``bank/r01``) gave 13,810. The depth was kept at 32
-after a trial synthesis of the bank before the flow's clock-gate mapping,
-which gave the counts in the following table. 32 is the depth nearest the
-plan's 14,000 cells.
+The bank synthesizes to 14,143 cells at a ``PREFETCH_DEPTH`` of 32 (run
+r14f), and its first synthesis (run ``bank/r01``) gave 13,810. The depth
+was kept at 32 after a trial synthesis of the bank before the flow's
+clock-gate mapping, which gave the counts in the following table. 32 is the
+depth nearest the plan's 14,000 cells.
 
 =====  ======
 Depth  Cells
@@ -512,14 +521,43 @@ Depth  Cells
 40     16,530
 =====  ======
 
-The top's own logic is 37,534 cells, 2.5 times the estimate and above the
-locked ceiling, although within the 45,000 that the size check allows. Most
-of the excess is in three places. Each of the two packet parsers takes about
-8,400 cells, because it frames packets at any byte offset of an eight-byte
-word in every word clock. The double-buffered PPS holds 2,048 flops, and
-the router tracks frames, credits and lost markers for two ports. Nothing
-was padded or cut to reach a size. With four banks the block holds
-4 x 13,760 + 37,534 = 92,574 synthesized cells and twelve SRAMs.
+The top's own logic is 38,333 cells (run r13i), 2.6 times the estimate and
+above the locked ceiling, although the size check counts 31,735 of them
+against the 45,000 that it allows. The synthesized netlist is flat, and
+only its registers keep the names of their instances. Each other cell is
+therefore counted with the unit whose registers, clock gates or macro pins
+it feeds, and a cell that feeds several units is shared among them equally
+(321 cells). The result on the netlist of run r13i is given in the
+following table.
+
+==========================================  ============  ======  ===========
+Unit                                        Cells         Flops   Clock gates
+==========================================  ============  ======  ===========
+packet parser A with its counters           8,870         1,177   23
+packet parser B with its counters           8,681         1,177   24
+router and the bank repeater stages         5,006         1,030   33
+configuration and both PPS copies           4,595         2,113   20
+CDC FIFO A, SRAMs aside                     2,586         621     17
+CDC FIFO B, SRAMs aside                     2,353         621     17
+status registers and counter synchronizers  1,768         683     9
+lane merge A                                1,379         480     18
+lane merge B                                1,372         480     18
+line release                                1,294         185     18
+handshakes of configuration and lost words  150           124     8
+BIST controller                             131           32      2
+power control                               110           51      1
+core reset and output gates                 38            2       0
+total                                       38,333        8,776   208
+==========================================  ============  ======  ===========
+
+The two packet parsers hold 46% of the top's cells. Each frames packets at
+any byte offset of an eight-byte word in every word clock, with a
+three-word window, header ECC, CRC-16 and chunk cutting, and each keeps six
+status counters. The double-buffered PPS holds 2,048 of the configuration's
+flops, and the router tracks frames, credits and lost markers for two ports
+and drives the repeater stages of four banks. Nothing was padded or cut to
+reach a size. With four banks the block holds 4 x 14,143 + 38,333 = 94,905
+synthesized cells and twelve SRAMs.
 
 The IR-drop limit is 2% (24 mV) at 1.25 times full-load power. Static drop
 scales with current, so at the workload's power the limit is
@@ -536,10 +574,11 @@ current locally.
 
 Utilization in a partition is standard-cell area (with scan, clock gates,
 taps and buffers, without fill) over the core area less the macros. The
-outline is sized for 52% after placement. It is derived here on the current
-RTL and will be fixed at RTL freeze by the same derivation. Every
-utilization and slack below comes from placement or the clock tree, not
-from a routed run, and is an estimate.
+outline is sized for 52% after placement. It was derived on the RTL before
+freeze and fixed at RTL freeze. The utilizations and slacks of the
+derivation come from placement or the clock tree of the runs named, not
+from a routed run, and are estimates. After routing and repair the bank's
+cells take 440,525 um², 63.6% of its free core (run r14f).
 
 The two SRAMs sit back to back across the middle of the bank, 2.52 um apart,
 which keeps the p-well between their n-wells at the 1.8 um of rule NW.b1
@@ -611,7 +650,9 @@ gives 4,091.52 / 2.5 = 1,636.6 um. With the insets of 7.56 um the core
 holds 428 rows (1,617.84 um), so the die is 4,091.52 x 1,632.96 um (2.51 to
 1), with a core of 4,072.32 x 1,617.84 um and a north band 627.48 um deep.
 The top's own cells, 836,785 um² after placement, fill 31.9% of its
-free core of 2,623,151 um² (run ``top/r09``).
+free core of 2,623,151 um² (run ``top/r09``). After routing and repair,
+with the clock trees and hold cells, they take 1,038,035 um², or 39.6%
+(run r13i).
 
 A first derivation sized the die for 52% of the top's own cells, which
 gave 364 rows and a die of 4,091.52 x 1,391.04 um (2.94 to 1). Run
@@ -661,10 +702,12 @@ FIFO B, so that each bank's chains stay short. In run ``top/r04`` the
 chains of banks 2 and 3 entered at the north-west corner, and
 ``u_bank3/scan_in`` missed by 1.82 ns.
 
-The south edge holds 2 x 92 PPI signals, 41 PPS signals and 4 x 54 decoder
-signals. The 225 PPI and PPS pins take the first 324 um at the west end.
-The pin order is written from the neighbours' port lists, which the flow
-reads, so a change in a neighbour's order is made in those lists.
+The south edge holds 2 x 90 PPI signals, 41 PPS signals and 4 x 54 decoder
+signals, 437 pins in all. The 221 PPI and PPS pins run from x = 11.04 um to
+327.84 um, below the west column. The pin order is written from the
+neighbours' port lists, which the flow reads, so a change in a neighbour's
+order is made in those lists. The pin table of the hand-off gives every
+pin's position (DSIRX Integration Notes, section 2).
 
 10 Power Grid and Clock Tree
 ============================
@@ -684,8 +727,21 @@ of section 5. The port clocks enter with their PHY at the south-west and are
 built inside the west column and out to their FIFOs' A clock pins. IHP's
 fanout limit of 8 applies to the trees too.
 
-In run ``bank/base`` the bank's register clock insertion is 1.8 to 2.4 ns at
-the slow corner, a spread of 0.6 ns between registers.
+The built trees give the figures in the following table at the slow
+corner, as sign-off measures them. The mean arrival is taken over every
+register of the clock, and the port skew is the largest distance of a port
+register from that mean, against a limit of 0.5 ns.
+
+=====  ============  ============  ==========  ==========  ======
+Level  Clock         Mean arrival  Clock skew  Port skew   Run
+=====  ============  ============  ==========  ==========  ======
+bank   ``core_clk``  2.41 ns       0.90 ns     0.206 ns    r14f
+top    ``core_clk``  4.07 ns       1.21 ns     0.485 ns    r13i
+top    ``ppia_clk``  2.62 ns                   0.249 ns    r13i
+top    ``ppib_clk``  2.57 ns                   0.401 ns    r13i
+=====  ============  ============  ==========  ==========  ======
+
+Sign-off gives one clock skew figure for each level.
 
 At the top the port clocks are so far built by the tree builder over their
 sinks. At the top's size the west column cannot hold both front ends, and
@@ -703,8 +759,9 @@ arrives closest to 0.7 ns ahead of the registers that drive them.
 --------------
 
 Every top port is driven by ``sg13g2_buf_4`` and loaded with 10 fF. Budgets
-count from the mean clock arrival at the port registers. The budgets are
-given in the following table.
+count from the clock edge at the register whose arrival lies nearest the
+mean arrival over all registers of the clock, at every corner. The budgets
+are given in the following table.
 
 ============================================  ============  =========  ===========  ============
 Ports                                         Clock         Direction  Delay        Share
@@ -762,25 +819,30 @@ from its pin to the first flop and from the last flop through the
 
 ``signoff`` checks each level with its own configuration, which includes
 the locked limits. The bank is run whole first, then the top. The targets
-are listed in the following table.
+and the figures of the latest complete runs, top r13i and bank r14f, are
+listed in the following table.
 
-======================================================  ======================================
-Target                                                  Value
-======================================================  ======================================
-setup at slow (1.08 V, 125 C), hold at slow and fast    every mode, 5% OCV, extracted parasitics
-``FIGURE dec_cycles_per_word`` (``workload`` run)       at most 2.0
-``FIGURE release_cycles`` (``workload`` run)            at most 10
-``FIGURE port_words_lost`` (``workload`` run)           0
-``FIGURE bank_write_stalls`` (``workload`` run)         0
-standard-cell power, idle against full load             at most 15%
-standard-cell power, partial update against full load   at most 55%
-flops behind clock gates                                at least 92%
-SRAMs selected                                          none in idle, none in FIFO B or banks
-                                                        2 and 3 in partial update
-static IR drop at 1.25 times full-load power            at most 2% (24 mV) per rail, also in BIST
-partition utilization after placement                   52%
-cells                                                   at most 30,000 top, 28,000 bank
-======================================================  ======================================
+=====================================================  ===================================  =======================================  ==============
+Target                                                 Value                                Measured                                 Run
+=====================================================  ===================================  =======================================  ==============
+setup at slow (1.08 V, 125 C), every mode, 5% OCV,     at least 0                           top +0.057 ns, bank +0.002 ns            r13i, r14f
+extracted parasitics
+hold at slow and fast, every mode                      at least 0                           top +0.083 ns slow, +0.036 ns fast,      r13i, r14f
+                                                                                            bank +0.106 ns slow, +0.030 ns fast
+``FIGURE dec_cycles_per_word`` (``workload`` run)      at most 2.0                          1.000                                    r13i
+``FIGURE release_cycles`` (``workload`` run)           at most 10                           9                                        r13i
+``FIGURE port_words_lost`` (``workload`` run)          0                                    0                                        r13i
+``FIGURE bank_write_stalls`` (``workload`` run)        0                                    0                                        r13i
+standard-cell power, idle against full load            at most 15%                          5.7%                                     r13i
+standard-cell power, partial update against full load  at most 55%                          54.5%                                    r13i
+flops behind clock gates                               at least 92%                         94.7%                                    r13i
+SRAMs selected                                         none in idle, none in FIFO B or      none, none                               r13i
+                                                       banks 2 and 3 in partial update
+static IR drop at 1.25 times full-load power           at most 2% (24 mV) per rail          21.65 mV VDD, 18.51 mV VSS               r13i
+static IR drop at the ``bist`` run                     at most 24 mV per rail               14.77 mV VDD, 12.43 mV VSS               r13i
+partition utilization after placement                  52%                                  51.8%                                    ``bank/r10``
+cells                                                  at most 30,000 top, 28,000 bank      38,333 top, 14,143 bank synthesized      r13i, r14f
+=====================================================  ===================================  =======================================  ==============
 
 The ``workload`` run streams both ports at full rate with port A two lines
 ahead. ``dec_cycles_per_word`` is the worst over lines and decoders of the
@@ -791,7 +853,11 @@ the scan chains and the floorplan rules. The IR script also runs the
 ``bist`` run's activity against the same 24 mV, because March C- accesses
 an SRAM every cycle.
 
-The four figures are measured on the RTL and meet their limits (DSIRX
-Verification Plan, section 7). Neither level has been routed yet, so
-timing with parasitics, power, IR drop and the sign-off verdict have not
-been measured. The top has only been placed, with ideal clocks.
+The bank's sign-off of run r14f gives SIGNOFF PASS. The top's sign-off of
+run r13i gives SIGNOFF OPEN: 29 checks pass, and the rtl check, which fails
+on the final netlist for a reason traced to the check, stands open as a
+'tool:' row with ``make rtl-floorplan`` in its place. The own scripts pass
+on r13i with bank r14f, except the strict antenna check, which was added
+after that run and finds three top nets into bank 3 above its limit. The
+top's synthesized size stays above its ceiling, as section 8 explains. The
+fixes of DSIRX Design Review, section 6, are first laid out in run r15.

@@ -279,7 +279,8 @@ O1       ``silent`` (port words lost stay 0)
 =======  ====================================================================
 
 Findings A8 to A11 concern the floorplan, IR drop, the clock tree and hold
-timing and are covered outside the testbench. The ``ulps`` run keeps port B
+timing, and F1 to F3 the structure of the port resets, the chain of
+netlist checks and antennas. They are covered outside the testbench. The ``ulps`` run keeps port B
 in ULPS for one frame, not the two or more that CE2 describes.
 
 For C2 the collision is placed from the pins. The PPS follows the last
@@ -325,10 +326,9 @@ analysis.
 
 The status of each run is given in the following table. A run is marked
 passed only when its last line was ``BENCH PASS``. The results come from
-``signoff run signoff/dsirx.toml --only lock,design,bench`` on the RTL of
-this revision (output folder ``build/verif/bench_top_final``), in which the
-twelve runs took 3.5 s of simulation. The third column names the failures
-that the runs showed on earlier RTL.
+the sign-off of top run r13i, whose bench ran the twelve runs on the RTL in
+1.9 s of simulation. The third column names the failures that the runs
+showed on earlier RTL.
 
 ===============  ========  ==========================================================
 Run              Status    Failure on earlier RTL, now fixed
@@ -342,8 +342,8 @@ Run              Status    Failure on earlier RTL, now fixed
 ``reset_porta``  passed    port A's VSS after the reset joined frame 1, which already
                            held port A's VSS
 ``reset_portb``  passed
-``errors``       failed    a burst with its lanes five cycles apart counted two
-                           header errors. The run fails on the miss of section 8.2.
+``errors``       passed    a burst with its lanes five cycles apart counted two
+                           header errors
 ``ulps``         passed    port B's lines lost after VSS packets sent on both ports
                            in the same cycle
 ``porch``        passed
@@ -356,10 +356,14 @@ The local runs gave the same results with ``+seed=1`` and ``+seed=2`` and
 random initial states. With another random start a bank assertion in the
 RTL fires before the first clock edge, which stops the simulation before
 the bench judges anything. Every run fails against a ``dsirx`` with an
-empty body, which shows that the checks can fail. Gate-level runs have not
-been made yet. The mutant results are given in
-section 9, the coverage in section 10 and the bad inputs of the latest
-checks in section 11.
+empty body, which shows that the checks can fail.
+
+The same sign-off ran the twelve runs on the synthesized netlist and on the
+final netlist of r13i, each from four initial states (three random seeds
+and all ones), and all 96 simulations passed. The bank's sign-off of run
+r14f gave the same on its own netlists. The mutant results are given in
+section 9, the coverage in section 10, the bad inputs of the latest checks
+in section 11 and the weaknesses of the plan in section 12.
 
 8.2 Listed Misses
 -----------------
@@ -403,6 +407,12 @@ Draw       Bar         Previous bench  Caught now
 all        26 of 30    26              26
 control    14 of 20    17              17
 =========  ==========  ==============  ==============
+
+The mutant check of the sign-off of run r13i, with the whole bench, caught
+27 of 30 mutants (3 others proved equivalent) and 17 of 20 in control
+logic. It set mutants 4 and 95 aside by rule and drew others in their
+place, and its survivors are mutants 2, 7, 21, 98, 99 and 105 of the table
+in section 9.2.
 
 The mutant check stops each mutant at the first run that fails. The
 number of mutants that each run stopped is given in the following table.
@@ -554,20 +564,19 @@ Number  Place                           Change                            Reason
 Line and branch coverage of the RTL are measured over all twelve runs by
 ``signoff run signoff/NAME.toml --only coverage`` at each level, on that
 level's own RTL, and CI runs both on every landing. The coverage check
-requires every run to pass, so with the miss of section 8.2 it fails at
-both levels. The figures in the following table come from the same runs
-without that one check. Both levels pass the bar of 90% without any
-exclusion.
+passes at both levels, with the figures of the following table. Both levels
+pass the bar of 90% without any exclusion.
 
-==============  ======================  ======================  ====================================
-Level           Lines                   Branches                Output folder
-==============  ======================  ======================  ====================================
-``dsirx``       96.8% (1,890 of 1,953)  95.0% (743 of 782)      ``build/verif/cov_top_scratch``
-``slice_bank``  99.6% (457 of 459)      98.4% (181 of 184)      ``build/verif/cov_bank_scratch``
-==============  ======================  ======================  ====================================
+==============  ======================  ======================  ======
+Level           Lines                   Branches                Run
+==============  ======================  ======================  ======
+``dsirx``       96.8% (1,908 of 1,971)  95.1% (757 of 796)      r13i
+``slice_bank``  99.6% (457 of 459)      98.4% (181 of 184)      r14f
+==============  ======================  ======================  ======
 
-The same figures were measured on the bench of the previous revision, so
-the runs added since reach no new line or branch. The branches that no run
+Against the 1,890 of 1,953 lines and 743 of 782 branches of the previous
+revision, the top's RTL has gained 18 lines and 14 branches, and the runs
+reach all of them. The branches that no run
 reaches fall into the groups of the following table.
 
 =================================================  ==================================================
@@ -618,3 +627,44 @@ lost markers wait (frame 4)                                                     
 The credit patch makes ``errors``, ``partial``, ``bist``, ``porch``,
 ``reset_porta`` and ``reset_portb`` fail. In ``bist`` it fails the hold of
 decoder 0 after BIST, where decoder 0 sees 4 of its 8 lines.
+
+12 Weaknesses
+=============
+
+The plan had five known weaknesses. The following table gives for each
+whether a run covers it now, with the run, or why it stays open. Every run
+named passed in the sign-off of run r13i on the RTL and on the synthesized
+and final netlists.
+
+====================================  =======  ==================================================================
+Weakness                              Covered  Run, or reason it stays open
+====================================  =======  ==================================================================
+First-word bound. The bench checked   in part  The bench now checks the first word of every line against the
+the first word of a line within 16             interface's 160 cycles in every cycle of every run, and
+cycles, while DSIRX Ports and                  ``first_word_limit_6.patch`` shows that the check can fail. The
+Registers, section 10, allows 160.             worst wait in any run is 7 cycles (``first_word_cycles``), so
+                                               no run comes near the bound. The case that the bound is for, a
+                                               line whose read starts while a chunk streams into the same SRAM,
+                                               depends on the cycle alignment of the read and the write inside
+                                               the bank, which no run places from the pins. It rests on the
+                                               derivation of DSIRX Specification, section 4.3.
+Counterexample CE4 of the models      yes      ``errors`` frame 4, in which decoder 1 holds line 0 while port A
+had no run.                                    loses lines 1 to 4 to CRC errors. ``credit_at_release.patch``
+                                               fails it and five other runs (section 11).
+Finding C2, a PPS written while       yes      ``collide`` frames 3 and 4, in which a second PPS follows port
+line 0 is released, had no run.                A's line 0 of frame 3 in the same burst and the switch must wait
+                                               for frame 4. ``pps_switch_while_writing.patch`` fails it.
+Register 0x16 counts at most one      no       The reference model does not count the records that the core
+discarded record a cycle, so                   discards. The bench compares 0x16 with 0 in the runs that
+discards of both ports in one core             discard nothing, requires it to be above 0 in ``errors``, and
+cycle count once.                              leaves it unchecked elsewhere. No run places discards of both
+                                               ports in the same core cycle, which would also need the model
+                                               to count them.
+Rule R4 of the message model marks    no       The RTL follows DSIRX Ports and Registers, section 9.2, in which
+a silent active port's line L lost             a port that falls silent in mid-frame holds the release until
+once the other port has stored line            its next VSS or a later line, and has no such rule. The message
+L+2.                                           model passes with and without R4, the run without it made once
+                                               by hand and not in ``make model``. The ``silent`` run covers the
+                                               specified behaviour, but its silences end before the other
+                                               port's FIFO fills, which is where R4 would change the outcome.
+====================================  =======  ==================================================================
