@@ -617,7 +617,7 @@ PPS switch deferred while a PPS is   ``pps_switch_while_writing.patch``   ``coll
 written (C2)                                                                               ``sof`` of frame 3, ``pps_data`` of a
                                                                                            mixed PPS
 no fifth line into a bank whose      ``credit_at_release.patch``          ``errors`` and   wrong words at decoder 0 in frame 2,
-slots are in use (CE4)                                                    five others      missing lines at every decoder
+slots are in use (CE4)               in ``tests/faults``                  five others      missing lines at every decoder
 register 0x10 unchanged after a      ``stalls_counted_always.patch``      ``reset_porta``  0x10 rose from 5,588 to 8,666 over frames
 port reset with every decoder ready                                                        3 to 5
 register 0x10 unchanged while only   ``stalls_count_markers.patch``       ``errors``       0x10 rose from 3,132 to 3,403 over frame 4

@@ -2,7 +2,7 @@
 # dsirx.toml  --  sign-off configuration of the top level
 # ============================================================================
 
-include  = "signoff/dsirx.limits.toml"
+include  = ["signoff/dsirx.limits.toml", "signoff/faults.toml"]
 design   = "design.json"
 patience = 4
 
