@@ -280,13 +280,16 @@ proc path_class {path_end instances} {
   return "$from to $to"
 }
 
+# Paths within FLAT_REPORT_NS of failing are reported too, so that a run's
+# record shows where its margin is thinnest.
+set report_bound [expr {[info exists ::env(FLAT_REPORT_NS)] ? $::env(FLAT_REPORT_NS) : 0.05}]
 foreach {check corner side} $checks {
-  if {[dict get $slacks $check $corner] >= 0.0} continue
+  if {[dict get $slacks $check $corner] >= $report_bound} continue
   set ends [find_timing_paths -path_delay $side -corner $corner -sort_by_slack \
-    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+    -group_path_count 100000 -endpoint_path_count 1 -slack_max $report_bound]
 
   puts ""
-  puts "$mode $check $corner: [llength $ends] failing endpoints, the worst ten:"
+  puts "$mode $check $corner: [llength $ends] endpoints under $report_bound ns, the worst ten:"
   puts [format "  %8s  %-56s %s" slack startpoint endpoint]
   foreach path_end [lrange $ends 0 9] {
     puts [format "  %8.3f  %-56s %s" [get_property $path_end slack] \
