@@ -34,6 +34,7 @@ model:
 include flow/flow.mk
 include flow/bank_signoff.mk
 include signoff/own.mk
+include signoff/reports.mk
 
 # ---- full rebuild and sign-off of every level (hours, outside CI) ---------
 # Each level is routed in base and repaired by the ECO stage in base-eco.
