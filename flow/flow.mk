@@ -275,6 +275,13 @@ top_close_settings = $(top_mend_settings) ECO_LAST_SETUP_TARGET=$(TOP_CLOSE_SETU
   ECO_PORT_HOLD_MARGIN=$(TOP_CLOSE_PORT_HOLD) ECO_PORT_HOLD_PORTS="scan_in*" ECO_NEAR_HOLD=$(TOP_CLOSE_NEAR_HOLD) \
   ECO_CLOCK_FANOUT=8 ECO_CLOCK_PLAN=$(CLOCK_PLAN)
 
+# ---- port round of the top ---------------------------------------------------
+# The rounds above leave an output port that is short of hold, and in r15
+# the closing round passed over 36 such endpoints in its three modes. Sign-off
+# then found pps_seq[3], [2] and [0] short by up to 0.032 ns in shift mode at the
+# fast corner. A last round gives such a port its hold cells ahead of the
+# port buffer that drives it, with the mending round's margin.
+
 .PHONY: bank-eco top-eco top-final-masters top-last-checks top-mend-checks top-close-checks
 # An ECO runs once on its copy: a run folder with a GDS is left as it is,
 # and is removed to repeat the ECO. A round whose repaired database is
@@ -329,6 +336,10 @@ top-eco: bank-abstract $(TOP_SDC)
 	  $(call eco_round,$(TOP_WORK),5_7_eco_close,$(call top_last_checks,5_7_eco,$(top_close_settings)) && \
 	    $(top_eco_orfs) $(eco_args) ECO_REPAIR=0 ECO_EDITS_TCL="$(LAST_ECO_EDITS) $(CLOCK_SPLIT_EDITS) $(CLOCK_EDITS)" \
 	      $(eco_repair_args) RUN_LOG_NAME_STEM=5_7_eco_close run,\
+	    $(top_eco_orfs)) && \
+	  $(call eco_round,$(TOP_WORK),5_8_eco_ports,$(call top_last_checks,5_8_eco,$(top_mend_settings) ECO_OUTPUT_HOLD=1) && \
+	    $(top_eco_orfs) $(eco_args) ECO_REPAIR=0 ECO_EDITS_TCL="$(LAST_ECO_EDITS)" \
+	      $(eco_repair_args) RUN_LOG_NAME_STEM=5_8_eco_ports run,\
 	    $(top_eco_orfs)) && \
 	  $(top_eco_orfs) do-finish && \
 	  $(top_final_masters) && \

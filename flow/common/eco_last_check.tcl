@@ -77,6 +77,20 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpo
   lappend hold_ends [list [get_full_name [$path pin]] [end_slack $path] [get_property [$path pin] is_port] \
     [start_name $path]]
 }
+# With ECO_OUTPUT_HOLD set, an output port short of hold gets its hold
+# cells ahead of the port buffer that drives it.
+set output_hold [expr {[info exists ::env(ECO_OUTPUT_HOLD)] && $::env(ECO_OUTPUT_HOLD)}]
+
+proc output_buffer_input {port_name} {
+  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $port_name]]] {
+    if {[get_property $pin direction] ne "output"} continue
+    set cell [get_cells -of_objects $pin]
+    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} { return "" }
+    return [get_full_name $cell]/A
+  }
+  return ""
+}
+
 set listing [open [list_path hold_$mode] w]
 set near    [open [list_path near_$mode] w]
 set count 0
@@ -91,6 +105,12 @@ foreach entry $hold_ends {
   }
   if {$slack >= $margin} continue
   if {$is_port} {
+    set buffer_input [output_buffer_input $pin_name]
+    if {$output_hold && $buffer_input ne ""} {
+      puts $listing "$buffer_input $slack [pin_slack [get_ports $pin_name] max] $margin"
+      incr count
+      continue
+    }
     utl::warn FLW 1001 "$mode: $pin_name is an output port, left as it is"
     continue
   }
