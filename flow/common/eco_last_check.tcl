@@ -82,11 +82,12 @@ foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpo
 set output_hold [expr {[info exists ::env(ECO_OUTPUT_HOLD)] && $::env(ECO_OUTPUT_HOLD)}]
 
 proc output_buffer_input {port_name} {
-  foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports $port_name]]] {
-    if {[get_property $pin direction] ne "output"} continue
-    set cell [get_cells -of_objects $pin]
-    if {![string match sg13g2_buf_* [get_property $cell ref_name]]} { return "" }
-    return [get_full_name $cell]/A
+  set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} { return "" }
+    return [$inst getName]/A
   }
   return ""
 }
