@@ -10,19 +10,19 @@ dsirx,bench_port_words_lost,0
 dsirx,bench_release_cycles,9
 dsirx,bench_workload_end_ns,78605
 dsirx,bench_workload_start_ns,25655
-dsirx,cell_area_um2,1.03803e+06
+dsirx,cell_area_um2,1.04e+06
 dsirx,core_area_um2,6.58836e+06
 dsirx,die_area_um2,6.68129e+06
 dsirx,excepted_endpoints,2732
 dsirx,exceptions,23
-dsirx,hold_slack_ns,0.036257
+dsirx,hold_slack_ns,0.059523
 dsirx,max_delays_ns,68.167
 dsirx,period_ns,7.5
-dsirx,power_mw,104.627
-dsirx,setup_slack_ns,0.057091
-dsirx,synth_cells,38333
-dsirx,timed_endpoints,72179
-dsirx,wire_length_um,3.64108e+06
+dsirx,power_mw,104.544
+dsirx,setup_slack_ns,0.043356
+dsirx,synth_cells,37741
+dsirx,timed_endpoints,72173
+dsirx,wire_length_um,3.60804e+06
 slice_bank,bench_bank_write_stalls,0
 slice_bank,bench_dec_cycles_per_word,1
 slice_bank,bench_first_word_cycles,7
@@ -34,15 +34,15 @@ slice_bank,bench_port_words_lost,0
 slice_bank,bench_release_cycles,9
 slice_bank,bench_workload_end_ns,78605
 slice_bank,bench_workload_start_ns,25655
-slice_bank,cell_area_um2,440525
+slice_bank,cell_area_um2,442128
 slice_bank,core_area_um2,878808
 slice_bank,die_area_um2,895036
 slice_bank,excepted_endpoints,0
 slice_bank,exceptions,8
-slice_bank,hold_slack_ns,0.030183
+slice_bank,hold_slack_ns,0.04758
 slice_bank,period_ns,7.5
-slice_bank,power_mw,13.1218
-slice_bank,setup_slack_ns,0.001966
+slice_bank,power_mw,13.1207
+slice_bank,setup_slack_ns,0.002249
 slice_bank,synth_cells,14143
 slice_bank,timed_endpoints,24246
-slice_bank,wire_length_um,1.36663e+06
+slice_bank,wire_length_um,1.36751e+06
