@@ -13,35 +13,34 @@ adds the faults found while the specification was written, section 5 those
 found while the design was built and its protocol model-checked, and
 section 6 those of the closure review of the routed runs.
 
-The Status column gives what has been run on the latest complete layouts,
-top run r13i and bank run r14f. The RTL and the layout flow have changed
-since then only by the fixes of section 6 and wider repair margins. The
-runs behind the column are listed in the following table.
+The Status column gives what has been run on the signed layouts, top run
+r15p and bank run r15, which hold the fixes of section 6. The runs behind
+the column are listed in the following table.
 
 ========================  ====================================  =====================================================
 Check                     Where run                             Result
 ========================  ====================================  =====================================================
-testbench, twelve runs    sign-off bench on the RTL, run r13i   12 of 12 pass. The ``workload`` run gives
+testbench, twelve runs    sign-off bench on the RTL, run r15p   12 of 12 pass. The ``workload`` run gives
                                                                 ``dec_cycles_per_word`` 1.000, ``release_cycles`` 9,
                                                                 ``port_words_lost`` 0, ``bank_write_stalls`` 0.
 gate-level testbench      sign-off on the synthesized and       24 of 24 pass, each from four initial states
-                          final netlists, run r13i
+                          final netlists, run r15p
 Murphi models             ``make model``                        all ten checks pass. The four runs that put back a
                                                                 rejected rule find CE1 to CE4 again.
-crossings check           sign-off, run r13i                    passes, 454 crossings
+crossings check           sign-off, run r15p                    passes, 454 crossings
 floorplan rule script     runs ``bank/base`` and ``top/r05``    pass. It failed on ``top/r01`` (a chain ending on a
                                                                 synchronizer's first stage) and on ``top/r02``
                                                                 (utilization 42.2%).
-mutants check             sign-off, runs r13i and r14f          top 27 of 30 and 17 of 20, bank 26 of 30 and 18 of 20
-clock tree report         sign-off clocks check, run r13i       passes, ``core_clk`` mean insertion 4.07 ns at the
+mutants check             sign-off, runs r15p and r15           top 26 of 30 and 17 of 20, bank 26 of 30 and 18 of 20
+clock tree report         sign-off clocks check, run r15p       passes, ``core_clk`` mean insertion 4.08 ns at the
                                                                 slow corner
-hold slack, both corners  sign-off of the routed databases,     top +0.083 ns slow and +0.036 ns fast, bank
-                          runs r13i and r14f                    +0.106 ns slow and +0.030 ns fast
-own IR script             run r13i with bank run r14f           21.65 mV on VDD at 1.25 times ``workload``,
-                                                                14.77 mV on VDD at ``bist``, against 24 mV
+hold slack, both corners  sign-off of the routed databases,     top +0.190 ns slow and +0.060 ns fast, bank
+                          runs r15p and r15                     +0.194 ns slow and +0.048 ns fast
+own IR script             run r15p with bank run r15            20.78 mV on VDD at 1.25 times ``workload``,
+                                                                14.22 mV on VDD at ``bist``, against 24 mV
 BIST run on the final     sign-off on the final netlist,        passes from four initial states, ``bist_done``
-netlist                   run r13i                              after 5,162 core cycles
-strict antenna check      own script, runs r13i and r14f        top 3 nets above 220, bank none (section 6)
+netlist                   run r15p                              after 5,162 core cycles
+strict antenna check      own script, runs r15p and r15         top 1 net above 220, bank none (section 6)
 ========================  ====================================  =====================================================
 
 The testbench runs are named ``workload``, ``partial``, ``idle``,
@@ -98,7 +97,7 @@ changes, and budgets. Its findings are listed in the following table.
 |      | parses 137 stale entries and writes      |          | both sides, and writing resumes at the   |                          |              |
 |      | random configuration.                    |          | port's next VSS.                         |                          |              |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| A7   | ``bist_start`` during full load. The     | serious  | BIST holds both port domains in reset,   | bist run, also on the    | passed, r13i |
+| A7   | ``bist_start`` during full load. The     | serious  | BIST holds both port domains in reset,   | bist run, also on the    | passed, r15p |
 |      | router takes March C- data as records,   |          | whose state keeps the A clock gated with | final netlist            |              |
 |      | live line tables are overwritten, and    |          | ``MEN`` low, before ``BIST_EN``          |                          |              |
 |      | ``BIST_EN`` switches each two-port       |          | switches. Leaving BIST clears the FIFOs  |                          |              |
@@ -110,18 +109,18 @@ changes, and budgets. Its findings are listed in the following table.
 |      | reaches the east edge, so the top cannot |          | decoder group. A 20 um strip is kept     |                          |              |
 |      | reach them.                              |          | east of bank 3.                          |                          |              |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| A9   | At-speed BIST of all twelve SRAMs draws  | serious  | BIST runs in two passes. The IR script   | own IR script, bist case | passed, r13i |
+| A9   | At-speed BIST of all twelve SRAMs draws  | serious  | BIST runs in two passes. The IR script   | own IR script, bist case | passed, r15p |
 |      | about 2.8 times a bank's full-load SRAM  |          | also runs the bist activity against the  |                          |              |
 |      | power, beyond the 1.25 times at which IR |          | same 24 mV.                              |                          |              |
 |      | drop is signed off.                      |          |                                          |                          |              |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| A10  | With the CDC SRAMs in one row from the   | minor    | FIFO A's SRAMs sit west of the middle    | clock tree report at the | passed, r13i |
+| A10  | With the CDC SRAMs in one row from the   | minor    | FIFO A's SRAMs sit west of the middle    | clock tree report at the | passed, r15p |
 |      | west edge, ``core_clk`` entering just    |          | and FIFO B's east of it. ``core_clk``    | top                      |              |
 |      | east of them is 880 um east of the       |          | enters in the gap between them.          |                          |              |
 |      | middle and adds about 0.9 mm to the      |          |                                          |                          |              |
 |      | longest top clock branch.                |          |                                          |                          |              |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| A11  | SRAM input hold reaches 1.05 ns at the   | minor    | Each SRAM clock pin is taken from an     | hold slack at both       | passed, r13i |
+| A11  | SRAM input hold reaches 1.05 ns at the   | minor    | Each SRAM clock pin is taken from an     | hold slack at both       | passed, r15p |
 |      | slow corner, so on the register tree     |          | early tap about 0.7 ns ahead of the      | corners after routing,   |              |
 |      | every data, mask and address pin needs a |          | registers that drive it. The negative    | cell count after CTS     |              |
 |      | delay cell, up to 544 in a bank.         |          | input setup gives that time.             |                          |              |
@@ -132,16 +131,16 @@ The entries A7 and A9 to A11 rest on the figures in the following table.
 =======  ====================================================================  ==========
 Finding  Figure                                                                Run
 =======  ====================================================================  ==========
-A7       ``bist`` run passes on the RTL and, from four initial states each,    r13i
+A7       ``bist`` run passes on the RTL and, from four initial states each,    r15p
          on the synthesized and the final netlist, ``bist_done`` after
          5,162 core cycles
-A9       own IR script at the ``bist`` run, with the drops of top and bank     r13i, r14f
-         added, 14.77 mV on VDD and 12.43 mV on VSS against 24 mV
-A10      ``core_clk`` enters at x = 2,045.76 um, the die's middle. Its mean    r13i
-         insertion is 4.07 ns at the slow corner, and the port registers
-         lie within 0.485 ns of it against a limit of 0.5 ns.
-A11      sign-off hold slack of the routed top, +0.083 ns slow and +0.036 ns   r13i, r14f
-         fast, and of the routed bank, +0.106 ns slow and +0.030 ns fast.
+A9       own IR script at the ``bist`` run, with the drops of top and bank     r15p, r15
+         added, 14.22 mV on VDD and 12.34 mV on VSS against 24 mV
+A10      ``core_clk`` enters at x = 2,045.76 um, the die's middle. Its mean    r15p
+         insertion is 4.08 ns at the slow corner, and the port registers
+         lie within 0.386 ns of it against a limit of 0.5 ns.
+A11      sign-off hold slack of the routed top, +0.190 ns slow and +0.060 ns   r15p, r15
+         fast, and of the routed bank, +0.194 ns slow and +0.048 ns fast.
          The bank's clock tree step inserted 300 hold buffers for all of
          its endpoints together.
 =======  ====================================================================  ==========
@@ -323,23 +322,23 @@ must find the fault again.
 ================================
 
 The closure review of runs r13i and r14f found the faults in the following
-table. Their fixes are in the sources, and run r15 is the first to lay them
-out.
+table. Their fixes are laid out in runs r15 and r15p, and the Status column
+gives the result on those runs.
 
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
 | No.  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status       |
 +======+==========================================+==========+==========================================+==========================+==============+
-| F1   | The port resets were gated by free logic | serious  | A ``reset_gate`` wrapper of two          | r15                      | open         |
-|      | in the top (``ppia_rst_held_n =          |          | instantiated ``sg13g2_nor2b_1`` cells,   |                          |              |
-|      | ppia_rst_n && (!port_hold[0] ||          |          | since the kit has no single cell for the |                          |              |
-|      | test_mode)``, port B alike), outside any |          | function.                                |                          |              |
-|      | wrapper. Synthesis and repair can        |          |                                          |                          |              |
-|      | restructure an asynchronous reset built  |          |                                          |                          |              |
+| F1   | The port resets were gated by free logic | serious  | A ``reset_gate`` wrapper of two          | r15, r15p                | done; the    |
+|      | in the top (``ppia_rst_held_n =          |          | instantiated ``sg13g2_nor2b_1`` cells,   |                          | rtl check    |
+|      | ppia_rst_n && (!port_hold[0] ||          |          | since the kit has no single cell for the |                          | still fails  |
+|      | test_mode)``, port B alike), outside any |          | function.                                |                          | on the final |
+|      | wrapper. Synthesis and repair can        |          |                                          |                          | netlist      |
+|      | restructure an asynchronous reset built  |          |                                          |                          | (tool row)   |
 |      | from free logic, and the rtl check's     |          |                                          |                          |              |
 |      | failing items on r13i began at these     |          |                                          |                          |              |
 |      | resets.                                  |          |                                          |                          |              |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| F2   | The stand-in for the rtl check ran it on | serious  | ``make rtl-floorplan`` runs the rtl and  | r15                      | open         |
+| F2   | The stand-in for the rtl check ran it on | serious  | ``make rtl-floorplan`` runs the rtl and  | r15, r15p                | passed, r15p |
 |      | the floorplan database, while the        |          | equivalence checks on the same floorplan |                          |              |
 |      | equivalence check compared the final     |          | netlist, so the RTL, the floorplan       |                          |              |
 |      | netlist with the synthesized one.        |          | netlist, the synthesized netlist and the |                          |              |
@@ -348,11 +347,11 @@ out.
 |      | from the RTL to the final netlist had a  |          |                                          |                          |              |
 |      | gap.                                     |          |                                          |                          |              |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| F3   | The kit's antenna deck counts a diode or | serious  | A diode on the top's side of each bank   | r15                      | open         |
-|      | driver that joins a gate only through a  |          | input pin, placed before global routing, |                          |              |
-|      | higher metal, so nets across the         |          | and an own check of strict antennas on   |                          |              |
-|      | partition edge pass sign-off. A stricter |          | the top and bank GDS.                    |                          |              |
-|      | deck applied at run time found three top |          |                                          |                          |              |
+| F3   | The kit's antenna deck counts a diode or | serious  | A diode on the top's side of each bank   | r15, r15p                | open, r15p:  |
+|      | driver that joins a gate only through a  |          | input pin, placed before global routing, |                          | one net into |
+|      | higher metal, so nets across the         |          | and an own check of strict antennas on   |                          | an SRAM of   |
+|      | partition edge pass sign-off. A stricter |          | the top and bank GDS.                    |                          | FIFO B at    |
+|      | deck applied at run time found three top |          |                                          |                          | 238.8        |
 |      | nets into bank 3 above a ratio of 220 on |          |                                          |                          |              |
 |      | r13i (456, 297 and 272).                 |          |                                          |                          |              |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
@@ -363,7 +362,9 @@ or Metal4. A long top wire into the pin therefore reached the hold cell's
 gate with no diffusion on Metal2 or Metal3. The kit's deck, which takes any
 diffusion on the whole net as the gate's diode, passed these nets, and the
 antenna check of sign-off cannot look into the bank, whose abstract states
-no antenna area.
+no antenna area. On run r15p the three nets stay below 200, but the strict
+check finds one top net into FIFO B's SRAM ``u_fifo_b.u_sram_hi`` at 238.8,
+which the diodes at the bank pins do not cover, so F3 stays open.
 
 7 Checks That Closed
 ====================

@@ -146,8 +146,8 @@ of power mode are behind it, and ``<run>_end_ns`` 400 core cycles after its
 last line has reached the decoders (``idle`` 3,000 core cycles after its
 start). The SAIF window opens 1,000 ns after the start figure and closes at
 the end figure. The settle time is far longer than the few cycles that the
-clock gates and synchronizers take. The windows on top run r13i with bank
-run r14f are given in the following table.
+clock gates and synchronizers take. The windows on top run r15p with bank
+run r15 are given in the following table.
 
 ============  =================  ===========  ==============================
 Run           Window (ns)        Length (us)  Clocks defined
@@ -387,14 +387,13 @@ a real antenna that the kit's deck passes in part.
 =========
 
 ``make own-checks TOP_RUN=base-eco BANK_RUN=base-eco`` ran on the repaired
-top of run r13i and the repaired bank of run r14f, with the results in the
-following table. The strict antenna check was added after that run and was
-run on the GDS of the same two runs.
+top of run r15p and the repaired bank of run r15, with the results in the
+following table.
 
 ========================  ==============================================================
-Target                    Result on top r13i and bank r14f
+Target                    Result on top r15p and bank r15
 ========================  ==============================================================
-``check-gating``          PASS, 94.7% of flops behind a clock gate (top 86.0%, each bank
+``check-gating``          PASS, 94.7% of flops behind a clock gate (top 85.9%, each bank
                           100%)
 ``check-four-state``      PASS, 23 control outputs known for 400 cycles after reset, on
                           the RTL and on the synthesized netlists
@@ -402,31 +401,31 @@ Target                    Result on top r13i and bank r14f
                           longest 455)
 ``check-sram-select``     PASS, none of 32 select pins high in idle, none of the 16 of
                           FIFO B and banks 2 and 3 in partial update
-``check-power-ratio``     PASS, partial update 54.5% and idle 5.7% of 114.8 mW
-``check-ir``              PASS, 21.65 mV on VDD and 18.51 mV on VSS at 1.25 x
-                          ``workload`` (top 12.60 and 11.70 mV, bank 4.72 and
-                          3.11 mV), 14.77 mV and 12.43 mV at ``bist``
-``check-flat-timing``     PASS, setup +0.027 ns (slow) in ``func`` and ``bist``, hold
-                          +0.025 ns (slow) and +0.003 ns (fast)
-``check-antenna-strict``  FAIL on the top, three nets into bank 3 above 220 (455.9,
-                          296.7 and 271.5) and seven from 200 to 220. PASS on the bank,
-                          one net at 200.1.
+``check-power-ratio``     PASS, partial update 54.3% and idle 5.5% of 114.8 mW
+``check-ir``              PASS, 20.78 mV on VDD and 18.26 mV on VSS at 1.25 x
+                          ``workload`` (top 11.90 and 11.50 mV, bank 4.72 and
+                          3.11 mV), 14.22 mV and 12.34 mV at ``bist``
+``check-flat-timing``     PASS, setup +0.007 ns (slow) in ``func`` and ``bist``, hold
+                          +0.099 ns (slow) and +0.025 ns (fast)
+``check-antenna-strict``  FAIL on the top, one net into ``u_fifo_b.u_sram_hi`` above
+                          220 (238.8) and seven from 200 to 220. PASS on the bank, one
+                          net at 200.1.
 ========================  ==============================================================
 
-Two scripts that failed on the top of run r12e pass on r13i, after the
-gating change and the closing ECO round. Their figures are given in the
-following table.
+Two scripts that failed on the top of run r12e have passed since the
+gating change and the closing ECO round. Their figures on r12e and on the
+signed runs are given in the following table.
 
 =====================  ===================================  ===================================
-Target                 Top r12e, bank r14f                  Top r13i, bank r14f
+Target                 Top r12e, bank r14f                  Top r15p, bank r15
 =====================  ===================================  ===================================
-``check-power-ratio``  FAIL, partial update 58.0%, idle     PASS, partial update 54.5%, idle
-                       6.0% of 118.3 mW                     5.7% of 114.8 mW
-``check-flat-timing``  FAIL, setup -0.140 ns, hold          PASS, setup +0.027 ns, hold
-                       -0.117 ns slow and -0.101 ns fast    +0.025 ns slow and +0.003 ns fast
+``check-power-ratio``  FAIL, partial update 58.0%, idle     PASS, partial update 54.3%, idle
+                       6.0% of 118.3 mW                     5.5% of 114.8 mW
+``check-flat-timing``  FAIL, setup -0.140 ns, hold          PASS, setup +0.007 ns, hold
+                       -0.117 ns slow and -0.101 ns fast    +0.099 ns slow and +0.025 ns fast
 =====================  ===================================  ===================================
 
-The bank's own drops at its ``workload`` and ``bist`` activity on run r14f
+The bank's own drops at its ``workload`` and ``bist`` activity on run r15
 are listed in the following table. Each bank draws 16.5 mW at ``workload``
 and 14.2 mW at ``bist``, SRAMs included. The grid is fed over its 36 VDD
 and 37 VSS TopMetal1 pins.
@@ -437,16 +436,17 @@ Run            Rail    Drop (mV)  Scale  Scaled (mV)
 ``workload``   VDD     4.72       1.25   5.90
 ``workload``   VSS     3.11       1.25   3.89
 ``bist``       VDD     4.67       1.00   4.67
-``bist``       VSS     3.09       1.00   3.09
+``bist``       VSS     3.08       1.00   3.08
 =============  ======  =========  =====  ==========
 
 At the top the drop grows from the taps on the north edge towards the
-south edge. The worst node that sign-off finds on r13i lies at
-(768.72, 18.39) um, below bank 0.
+south edge. The worst node that sign-off finds on r15p lies at
+(1,248.92, 10.89) um, in the strip below the banks where the channel
+between banks 0 and 1 meets it.
 
-The hand-off checks of section 10 passed on the views of r13i and r14f. The
+The hand-off checks of section 10 passed on the views of r15p and r15. The
 top GDS holds ``slice_bank`` at x = 330.24, 1,268.16, 2,206.08 and
-3,144.00 um with the bank's 8,673,476 shapes (86 library cells carry
+3,144.00 um with the bank's 8,677,874 shapes (86 library cells carry
 repeated shapes from the merge), the 18 SDC files stand alone, and the
 south edge holds the 180 PPI ports at orders 1 to 180, the 41 PPS ports
 and the 216 decoder ports at orders 222 to 437. Each of the three checks

@@ -446,10 +446,10 @@ of each flow run.
 ================  ======  =====  ===============  ========
 Domain            Chains  Flops  Flops a chain    Run
 ================  ======  =====  ===============  ========
-each bank         8       3,637  454 to 455       r14f
-top, core         12      5,138  428 to 429       r13i
-top, port A       4       1,819  454 to 455       r13i
-top, port B       4       1,819  454 to 455       r13i
+each bank         8       3,637  454 to 455       r15
+top, core         12      5,138  427 to 429       r15p
+top, port A       4       1,819  454 to 455       r15p
+top, port B       4       1,819  454 to 455       r15p
 ================  ======  =====  ===============  ========
 
 A bank's flops are mostly the write buffer (16 x 72 = 1,152) and the
@@ -484,7 +484,7 @@ capture register beside each macro and the register behind the SRAM select,
 and a bank pass takes 2,567 cycles from ``bist_run`` at the bank pin to
 ``bist_done`` at the pin. The whole BIST, from ``bist_start`` to
 ``bist_done`` at the top's pins, takes 5,162 core cycles in the ``bist``
-run on the RTL and on both netlists (run r13i). A checkerboard pass would
+run on the RTL and on both netlists (run r15p). A checkerboard pass would
 double each pass and break the bound on ``bist_done`` in DSIRX Ports and
 Registers, section 12. A macro's ``BIST_EN`` follows ``bist_run`` two
 cycles late in both directions and is held at 0 in ``test_mode``.
@@ -503,12 +503,12 @@ leaves buffers and ties aside, allows 1.5 times the ceiling.
 =========  ==============  =======================  ================  ==============  ==========  ========
 Level      Module          Estimate                 Synthesized       Size check      Ceiling     IR share
 =========  ==============  =======================  ================  ==============  ==========  ========
-top        ``dsirx``       15,000 cells of its own  38,333 (r13i)     31,735 (r13i)   30,000      1.0%
-partition  ``slice_bank``  14,000 cells             14,143 (r14f)     12,690 (r14f)   28,000      0.6%
+top        ``dsirx``       15,000 cells of its own  37,741 (r15p)     31,222 (r15p)   30,000      1.0%
+partition  ``slice_bank``  14,000 cells             14,143 (r15)      12,690 (r15)    28,000      0.6%
 =========  ==============  =======================  ================  ==============  ==========  ========
 
 The bank synthesizes to 14,143 cells at a ``PREFETCH_DEPTH`` of 32 (run
-r14f), and its first synthesis (run ``bank/r01``) gave 13,810. The depth
+r15), and its first synthesis (run ``bank/r01``) gave 13,810. The depth
 was kept at 32 after a trial synthesis of the bank before the flow's
 clock-gate mapping, which gave the counts in the following table. 32 is the
 depth nearest the plan's 14,000 cells.
@@ -521,33 +521,33 @@ Depth  Cells
 40     16,530
 =====  ======
 
-The top's own logic is 38,333 cells (run r13i), 2.6 times the estimate and
-above the locked ceiling, although the size check counts 31,735 of them
+The top's own logic is 37,741 cells (run r15p), 2.5 times the estimate and
+above the locked ceiling, although the size check counts 31,222 of them
 against the 45,000 that it allows. The synthesized netlist is flat, and
 only its registers keep the names of their instances. Each other cell is
 therefore counted with the unit whose registers, clock gates or macro pins
 it feeds, and a cell that feeds several units is shared among them equally
-(321 cells). The result on the netlist of run r13i is given in the
+(332 cells). The result on the netlist of run r15p is given in the
 following table.
 
 ==========================================  ============  ======  ===========
 Unit                                        Cells         Flops   Clock gates
 ==========================================  ============  ======  ===========
-packet parser A with its counters           8,870         1,177   23
-packet parser B with its counters           8,681         1,177   24
-router and the bank repeater stages         5,006         1,030   33
-configuration and both PPS copies           4,595         2,113   20
-CDC FIFO A, SRAMs aside                     2,586         621     17
-CDC FIFO B, SRAMs aside                     2,353         621     17
-status registers and counter synchronizers  1,768         683     9
-lane merge A                                1,379         480     18
-lane merge B                                1,372         480     18
-line release                                1,294         185     18
-handshakes of configuration and lost words  150           124     8
-BIST controller                             131           32      2
-power control                               110           51      1
+packet parser A with its counters           8,669         1,177   22
+packet parser B with its counters           8,574         1,177   23
+router and the bank repeater stages         5,046         1,030   33
+configuration and both PPS copies           4,609         2,113   20
+CDC FIFO A, SRAMs aside                     2,291         621     17
+CDC FIFO B, SRAMs aside                     2,290         621     17
+status registers and counter synchronizers  1,775         683     9
+lane merge A                                1,375         480     18
+lane merge B                                1,369         480     18
+line release                                1,311         185     18
+handshakes of configuration and lost words  151           124     8
+BIST controller                             134           32      2
+power control                               109           51      1
 core reset and output gates                 38            2       0
-total                                       38,333        8,776   208
+total                                       37,741        8,776   206
 ==========================================  ============  ======  ===========
 
 The two packet parsers hold 46% of the top's cells. Each frames packets at
@@ -556,7 +556,7 @@ three-word window, header ECC, CRC-16 and chunk cutting, and each keeps six
 status counters. The double-buffered PPS holds 2,048 of the configuration's
 flops, and the router tracks frames, credits and lost markers for two ports
 and drives the repeater stages of four banks. Nothing was padded or cut to
-reach a size. With four banks the block holds 4 x 14,143 + 38,333 = 94,905
+reach a size. With four banks the block holds 4 x 14,143 + 37,741 = 94,313
 synthesized cells and twelve SRAMs.
 
 The IR-drop limit is 2% (24 mV) at 1.25 times full-load power. Static drop
@@ -578,7 +578,7 @@ outline is sized for 52% after placement. It was derived on the RTL before
 freeze and fixed at RTL freeze. The utilizations and slacks of the
 derivation come from placement or the clock tree of the runs named, not
 from a routed run, and are estimates. After routing and repair the bank's
-cells take 440,525 um², 63.6% of its free core (run r14f).
+cells take 442,128 um², 63.9% of its free core (run r15).
 
 The two SRAMs sit back to back across the middle of the bank, 2.52 um apart,
 which keeps the p-well between their n-wells at the 1.8 um of rule NW.b1
@@ -651,8 +651,8 @@ holds 428 rows (1,617.84 um), so the die is 4,091.52 x 1,632.96 um (2.51 to
 1), with a core of 4,072.32 x 1,617.84 um and a north band 627.48 um deep.
 The top's own cells, 836,785 um² after placement, fill 31.9% of its
 free core of 2,623,151 um² (run ``top/r09``). After routing and repair,
-with the clock trees and hold cells, they take 1,038,035 um², or 39.6%
-(run r13i).
+with the clock trees and hold cells, they take 1,040,003 um², or 39.6%
+(run r15p).
 
 A first derivation sized the die for 52% of the top's own cells, which
 gave 364 rows and a die of 4,091.52 x 1,391.04 um (2.94 to 1). Run
@@ -735,10 +735,10 @@ register from that mean, against a limit of 0.5 ns.
 =====  ============  ============  ==========  ==========  ======
 Level  Clock         Mean arrival  Clock skew  Port skew   Run
 =====  ============  ============  ==========  ==========  ======
-bank   ``core_clk``  2.41 ns       0.90 ns     0.206 ns    r14f
-top    ``core_clk``  4.07 ns       1.21 ns     0.485 ns    r13i
-top    ``ppia_clk``  2.62 ns                   0.249 ns    r13i
-top    ``ppib_clk``  2.57 ns                   0.401 ns    r13i
+bank   ``core_clk``  2.41 ns       0.90 ns     0.206 ns    r15
+top    ``core_clk``  4.08 ns       1.04 ns     0.386 ns    r15p
+top    ``ppia_clk``  2.58 ns                   0.238 ns    r15p
+top    ``ppib_clk``  2.62 ns                   0.378 ns    r15p
 =====  ============  ============  ==========  ==========  ======
 
 Sign-off gives one clock skew figure for each level.
@@ -819,29 +819,29 @@ from its pin to the first flop and from the last flop through the
 
 ``signoff`` checks each level with its own configuration, which includes
 the locked limits. The bank is run whole first, then the top. The targets
-and the figures of the latest complete runs, top r13i and bank r14f, are
+and the figures of the signed runs, top r15p and bank r15, are
 listed in the following table.
 
 =====================================================  ===================================  =======================================  ==============
 Target                                                 Value                                Measured                                 Run
 =====================================================  ===================================  =======================================  ==============
-setup at slow (1.08 V, 125 C), every mode, 5% OCV,     at least 0                           top +0.057 ns, bank +0.002 ns            r13i, r14f
+setup at slow (1.08 V, 125 C), every mode, 5% OCV,     at least 0                           top +0.043 ns, bank +0.002 ns            r15p, r15
 extracted parasitics
-hold at slow and fast, every mode                      at least 0                           top +0.083 ns slow, +0.036 ns fast,      r13i, r14f
-                                                                                            bank +0.106 ns slow, +0.030 ns fast
-``FIGURE dec_cycles_per_word`` (``workload`` run)      at most 2.0                          1.000                                    r13i
-``FIGURE release_cycles`` (``workload`` run)           at most 10                           9                                        r13i
-``FIGURE port_words_lost`` (``workload`` run)          0                                    0                                        r13i
-``FIGURE bank_write_stalls`` (``workload`` run)        0                                    0                                        r13i
-standard-cell power, idle against full load            at most 15%                          5.7%                                     r13i
-standard-cell power, partial update against full load  at most 55%                          54.5%                                    r13i
-flops behind clock gates                               at least 92%                         94.7%                                    r13i
-SRAMs selected                                         none in idle, none in FIFO B or      none, none                               r13i
+hold at slow and fast, every mode                      at least 0                           top +0.190 ns slow, +0.060 ns fast,      r15p, r15
+                                                                                            bank +0.194 ns slow, +0.048 ns fast
+``FIGURE dec_cycles_per_word`` (``workload`` run)      at most 2.0                          1.000                                    r15p
+``FIGURE release_cycles`` (``workload`` run)           at most 10                           9                                        r15p
+``FIGURE port_words_lost`` (``workload`` run)          0                                    0                                        r15p
+``FIGURE bank_write_stalls`` (``workload`` run)        0                                    0                                        r15p
+standard-cell power, idle against full load            at most 15%                          5.5%                                     r15p
+standard-cell power, partial update against full load  at most 55%                          54.3%                                    r15p
+flops behind clock gates                               at least 92%                         94.7%                                    r15p
+SRAMs selected                                         none in idle, none in FIFO B or      none, none                               r15p
                                                        banks 2 and 3 in partial update
-static IR drop at 1.25 times full-load power           at most 2% (24 mV) per rail          21.65 mV VDD, 18.51 mV VSS               r13i
-static IR drop at the ``bist`` run                     at most 24 mV per rail               14.77 mV VDD, 12.43 mV VSS               r13i
+static IR drop at 1.25 times full-load power           at most 2% (24 mV) per rail          20.78 mV VDD, 18.26 mV VSS               r15p
+static IR drop at the ``bist`` run                     at most 24 mV per rail               14.22 mV VDD, 12.34 mV VSS               r15p
 partition utilization after placement                  52%                                  51.8%                                    ``bank/r10``
-cells                                                  at most 30,000 top, 28,000 bank      38,333 top, 14,143 bank synthesized      r13i, r14f
+cells                                                  at most 30,000 top, 28,000 bank      37,741 top, 14,143 bank synthesized      r15p, r15
 =====================================================  ===================================  =======================================  ==============
 
 The ``workload`` run streams both ports at full rate with port A two lines
@@ -853,11 +853,11 @@ the scan chains and the floorplan rules. The IR script also runs the
 ``bist`` run's activity against the same 24 mV, because March C- accesses
 an SRAM every cycle.
 
-The bank's sign-off of run r14f gives SIGNOFF PASS. The top's sign-off of
-run r13i gives SIGNOFF OPEN: 29 checks pass, and the rtl check, which fails
+The bank's sign-off of run r15 gives SIGNOFF PASS. The top's sign-off of
+run r15p gives SIGNOFF OPEN: 29 checks pass, and the rtl check, which fails
 on the final netlist for a reason traced to the check, stands open as a
 'tool:' row with ``make rtl-floorplan`` in its place. The own scripts pass
-on r13i with bank r14f, except the strict antenna check, which was added
-after that run and finds three top nets into bank 3 above its limit. The
-top's synthesized size stays above its ceiling, as section 8 explains. The
-fixes of DSIRX Design Review, section 6, are first laid out in run r15.
+on r15p with bank r15, except the strict antenna check, which finds one top
+net into FIFO B's SRAM ``u_fifo_b.u_sram_hi`` above its limit. The top's synthesized size stays
+above its ceiling, as section 8 explains. The fixes of DSIRX Design Review,
+section 6, are laid out in runs r15 and r15p.

@@ -326,8 +326,8 @@ analysis.
 
 The status of each run is given in the following table. A run is marked
 passed only when its last line was ``BENCH PASS``. The results come from
-the sign-off of top run r13i, whose bench ran the twelve runs on the RTL in
-1.9 s of simulation. The third column names the failures that the runs
+the sign-off of top run r15p, whose bench ran the twelve runs on the RTL in
+1.4 s of simulation. The third column names the failures that the runs
 showed on earlier RTL.
 
 ===============  ========  ==========================================================
@@ -359,9 +359,9 @@ the bench judges anything. Every run fails against a ``dsirx`` with an
 empty body, which shows that the checks can fail.
 
 The same sign-off ran the twelve runs on the synthesized netlist and on the
-final netlist of r13i, each from four initial states (three random seeds
+final netlist of r15p, each from four initial states (three random seeds
 and all ones), and all 96 simulations passed. The bank's sign-off of run
-r14f gave the same on its own netlists. The mutant results are given in
+r15 gave the same on its own netlists. The mutant results are given in
 section 9, the coverage in section 10, the bad inputs of the latest checks
 in section 11 and the weaknesses of the plan in section 12.
 
@@ -408,11 +408,13 @@ all        26 of 30    26              26
 control    14 of 20    17              17
 =========  ==========  ==============  ==============
 
-The mutant check of the sign-off of run r13i, with the whole bench, caught
-27 of 30 mutants (3 others proved equivalent) and 17 of 20 in control
-logic. It set mutants 4 and 95 aside by rule and drew others in their
-place, and its survivors are mutants 2, 7, 21, 98, 99 and 105 of the table
-in section 9.2.
+The mutant check of the sign-off of run r15p, with the whole bench, caught
+26 of 30 mutants (3 others proved equivalent) and 17 of 20 in control
+logic. It set mutant 95 aside by rule and drew another in its place, and
+its survivors are mutants 2, 4, 7, 21, 98, 99 and 105. Mutant 4
+(``cdc_fifo.sv:254``, FIFO A's ``read_up`` stuck at 1 in ``read_clear``)
+was set aside by rule on run r13i and is not yet analysed in the table of
+section 9.2, which holds the other six.
 
 The mutant check stops each mutant at the first run that fails. The
 number of mutants that each run stopped is given in the following table.
@@ -570,8 +572,8 @@ pass the bar of 90% without any exclusion.
 ==============  ======================  ======================  ======
 Level           Lines                   Branches                Run
 ==============  ======================  ======================  ======
-``dsirx``       96.8% (1,908 of 1,971)  95.1% (757 of 796)      r13i
-``slice_bank``  99.6% (457 of 459)      98.4% (181 of 184)      r14f
+``dsirx``       96.8% (1,908 of 1,971)  95.1% (757 of 796)      r15p
+``slice_bank``  99.6% (457 of 459)      98.4% (181 of 184)      r15
 ==============  ======================  ======================  ======
 
 Against the 1,890 of 1,953 lines and 743 of 782 branches of the previous
@@ -633,7 +635,7 @@ decoder 0 after BIST, where decoder 0 sees 4 of its 8 lines.
 
 The plan had five known weaknesses. The following table gives for each
 whether a run covers it now, with the run, or why it stays open. Every run
-named passed in the sign-off of run r13i on the RTL and on the synthesized
+named passed in the sign-off of run r15p on the RTL and on the synthesized
 and final netlists.
 
 ====================================  =======  ==================================================================
