@@ -257,6 +257,13 @@ or below. Where it is joined was not traced. The fix at the cause is the one mad
 top's side of each SRAM input before global routing, and it needs another
 layout. The item stands in ``signoff/pending``.
 
+``make power-reports`` on r15p and r15 wrote the power of the
+``workload``, ``partial`` and ``idle`` runs by level and part, and static IR
+per rail with the worst instance and each tap's current, kept in
+``runs/r15p_reports``. At full load the block draws 132.6 mW with its
+SRAMs (17.9 mW), of which the clock network is 51.9 mW, and each rail's
+five taps carry 110.6 mA, from 16.1 to 27.0 mA a tap.
+
 ``make rtl-floorplan`` passed rtl and equiv on the floorplan netlist,
 the floorplan rule script passed on r15p and r15, and ``make handoff``
 built its 37 views from r15p and r15 with its three checks passing (the
