@@ -66,6 +66,52 @@ foreach bank [$block getInsts] {
 }
 utl::info FLW 962 "bank input diodes: $diodes"
 
+# ---- SRAM input diodes -----------------------------------------------------
+# An SRAM input's gate is 0.2 um2, so about 200 um of one layer joined to it
+# below the driver's diffusion exceeds the strict antenna deck's ratio. On
+# r15p one net into FIFO B's SRAM reached 238.8 on Metal3, with its driver
+# joined only on Metal4, and the top's repair did not see it since the
+# kit's deck counts the driver's diffusion wherever it joins. Each SRAM
+# input whose net spans more than 80 um (half perimeter) gets a diode on the
+# top's side of its pin, below the macro's south pin edge; shorter nets
+# carry too little metal to come near the ratio.
+set span_limit [expr {80.0 * [$block getDbUnitsPerMicron]}]
+set diodes 0
+foreach sram [$block getInsts] {
+  if {![[$sram getMaster] isBlock] || [string match u_bank* [$sram getName]]} continue
+  set outline [$sram getBBox]
+  foreach input [$sram getITerms] {
+    if {![$input isInputSignal] || [string match *CLK [[$input getMTerm] getName]]} continue
+    set net [$input getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {$found} { lappend xs $x; lappend ys $y }
+    }
+    foreach bterm [$net getBTerms] {
+      lassign [$bterm getFirstPinLocation] found x y
+      if {$found} { lappend xs $x; lappend ys $y }
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span <= $span_limit} continue
+    regsub -all {[^A-Za-z0-9_]} "[$sram getName]_[[$input getMTerm] getName]" _ name
+    set inst [odb::dbInst_create $block $diode "sram_input_diode_$name"]
+    [$inst findITerm A] connect $net
+    lassign [$input getAvgXY] found x y
+    # Every SRAM pin lies on its south edge.
+    set y [expr {[$outline yMin] - [$diode getHeight]}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$diode getWidth])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$diode getHeight])}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr diodes
+  }
+}
+utl::info FLW 963 "SRAM input diodes: $diodes"
+
 # ---- routing capacity ------------------------------------------------------
 # Metal2 carries the cells' pin access, and a crowded Metal2 slows detailed
 # routing most, so global routing leaves it half free. Metal4 and Metal5
