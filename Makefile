@@ -61,7 +61,10 @@ signoff-bank-eco: signoff-bank-cts
 	$(MAKE) bank-eco BANK_RUN=$(SIGNED_BANK) ECO_FROM=base
 	$(MAKE) bank-views BANK_RUN=$(SIGNED_BANK)
 
+# Sign-off compares the committed views with the hand-off's, so each level's
+# views are built before its sign-off.
 signoff-bank-check: signoff-bank-eco
+	$(MAKE) handoff-bank
 	$(MAKE) bank-signoff BANK_RUN=$(SIGNED_BANK)
 
 signoff-top-route: signoff-bank-cts
@@ -72,6 +75,7 @@ signoff-top-eco: signoff-bank-eco signoff-top-route
 
 # The top's drc, lvs and levels checks read the bank's own sign-off run.
 signoff-top: signoff-top-eco signoff-bank-check
+	$(MAKE) handoff
 	$(SIGNOFF) run signoff/dsirx.toml -j 14 -D top_run=$(SIGNED_TOP) -D bank_run=$(SIGNED_BANK) --record \
 	  --out build/signoff/dsirx
 

@@ -43,7 +43,7 @@ HANDOFF_FILES := \
     $(HANDOFF)/spef/$(level)_$(corner).spef)) \
   $(HANDOFF_SDC_FILES) $(HANDOFF)/pins/dsirx_pin_order.txt
 
-.PHONY: handoff handoff-views handoff-bad-inputs
+.PHONY: handoff handoff-bank handoff-views handoff-bad-inputs
 .PHONY: check-handoff-gds check-handoff-sdc check-pin-order bad-handoff-gds bad-handoff-sdc bad-pin-order
 
 # ---- hand-off --------------------------------------------------------------
@@ -60,6 +60,13 @@ handoff:
 	  done; } > manifest.tsv
 	test $$(($$(wc -l < $(HANDOFF)/manifest.tsv) - 1)) -eq $(words $(HANDOFF_FILES))
 	@echo "handoff: $(words $(HANDOFF_FILES)) views in $(HANDOFF), listed in $(HANDOFF)/manifest.tsv"
+
+# The bank's views alone, for the bank's sign-off while the top is repaired.
+HANDOFF_BANK_FILES := $(foreach file,$(HANDOFF_FILES),$(if $(findstring /slice_bank,$(file)),$(file)))
+
+handoff-bank:
+	$(HANDOFF_MAKE) -j$(HANDOFF_JOBS) bank-views BANK_RUN=$(SIGNED_BANK) FLOW_CORES=1
+	$(HANDOFF_MAKE) -j$(HANDOFF_JOBS) $(HANDOFF_BANK_FILES)
 
 # The small views that are committed, as the last hand-off built them.
 handoff-views:

@@ -142,3 +142,22 @@ scheme = "other"
 from   = ["u_fifo_*.u_sram_*.u_macro.A_DOUT"]
 to     = ["u_fifo_*.u_mbist.capture"]
 reason = "BIST reads port A only while BIST_EN clocks it from core_clk; the word clock is gated off and its domain held in reset"
+
+# ---- hand-off views --------------------------------------------------------
+# The committed views equal those that make handoff builds from the signed
+# runs.
+[[rebuilt]]
+committed = "views/dsirx.lef"
+built     = "build/handoff/lef/dsirx.lef"
+
+[[rebuilt]]
+committed = "views/dsirx_*.lib"
+built     = "build/handoff/lib/dsirx_*.lib"
+
+[[rebuilt]]
+committed = "views/dsirx_*.sdc"
+built     = "build/handoff/sdc/dsirx_*.sdc"
+
+[[rebuilt]]
+committed = "views/dsirx_pin_order.txt"
+built     = "build/handoff/pins/dsirx_pin_order.txt"

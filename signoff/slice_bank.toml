@@ -76,3 +76,18 @@ lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256
 # holds the CDC FIFOs' two-port SRAMs.
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ---- hand-off views --------------------------------------------------------
+# The committed views equal those that make handoff builds from the signed
+# runs.
+[[rebuilt]]
+committed = "views/slice_bank.lef"
+built     = "build/handoff/lef/slice_bank.lef"
+
+[[rebuilt]]
+committed = "views/slice_bank_*.lib"
+built     = "build/handoff/lib/slice_bank_*.lib"
+
+[[rebuilt]]
+committed = "views/slice_bank_*.sdc"
+built     = "build/handoff/sdc/slice_bank_*.sdc"
