@@ -35,7 +35,7 @@ $(TOP_SDC): flow/top/dsirx_interface.sdc
 	touch $@
 
 .PHONY: bank-synth bank-floorplan bank-place bank-cts bank-grt bank-route bank-final bank-abstract bank-early
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early floorplan-check layout-picture routed-picture flow-ci
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early floorplan-check layout-picture routed-picture unit-picture flow-ci
 
 # ---- slice bank ------------------------------------------------------------
 bank-synth: $(BANK_SDC)
@@ -386,6 +386,18 @@ layout-picture:
 routed-picture:
 	klayout -zz -r scripts/scale_picture.py -rd src=$(TOP_WORK)/reports/final_all.webp.png \
 	  -rd out=doc/images/dsirx_routed.png -rd width=900
+
+# The top's own cells coloured by unit, with the banks, CDC SRAMs, pins and
+# supply taps. OpenROAD reads the database and KLayout draws the picture.
+PICTURE_ODB  ?= $(TOP_WORK)/results/6_final.odb
+PICTURE_DATA ?= $(TOP_WORK)/unit_picture.json
+PICTURE_PNG  ?= doc/images/dsirx_units.png
+
+unit-picture:
+	mkdir -p $(dir $(PICTURE_DATA))
+	openroad -python -exit -no_splash -threads 1 scripts/unit_picture.py $(PICTURE_ODB) $(PICTURE_DATA)
+	QT_QPA_PLATFORM=offscreen klayout -z -nc -rx -r scripts/unit_picture.py \
+	  -rd data=$(PICTURE_DATA) -rd out=$(PICTURE_PNG) -rd width=600
 
 # CI places the bank and judges both levels early. The top is judged on its
 # synthesized netlist, with the bank's views taken from its placement.
