@@ -413,8 +413,8 @@ The mutant check of the sign-off of run r15p, with the whole bench, caught
 logic. It set mutant 95 aside by rule and drew another in its place, and
 its survivors are mutants 2, 4, 7, 21, 98, 99 and 105. Mutant 4
 (``cdc_fifo.sv:254``, FIFO A's ``read_up`` stuck at 1 in ``read_clear``)
-was set aside by rule on run r13i and is not yet analysed in the table of
-section 9.2, which holds the other six.
+was set aside by rule on run r13i and drawn on r15p. Section 9.2 gives the
+reason that no run catches each of the seven.
 
 The mutant check stops each mutant at the first run that fails. The
 number of mutants that each run stopped is given in the following table.

@@ -67,6 +67,9 @@ r13j       top     make signoff     +0.057    0.00        +0.04      0         0
 r15        bank    make signoff     +0.002    0.00        +0.05      0         0      442,128 (63.8%)     closure_r15.rst
 r15        top     make signoff     +0.042    0.00        -0.03      0         0      1,039,795 (39.6%)   closure_r15.rst
 r15p       top     port round       +0.043    0.00        +0.06      0         0      1,040,003 (39.6%)   closure_r15.rst
+r17        bank    make signoff     +0.002    0.00        +0.05      0         0      442,128 (63.8%)     rebuild_r17.rst
+r17        bank    release run      +0.002    0.00        +0.05      0         0      442,128 (63.8%)     rebuild_r17.rst
+r17        top     ECO, running     --        --          --         0         0      --                  rebuild_r17.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes
