@@ -99,14 +99,35 @@ of 16 core_clk port registers toward their mean of 3.789 ns, left no
 endpoint short of hold on its estimate (worst setup +0.27 ns and hold
 +0.08 ns on the estimate), routed 4,765 nets again, and put 66 diodes on
 48 nets in its antenna pass. The antenna pass routed the 48 nets whole and
-left 26 violations on 25 nets after its first round, which its next round
-took up. The rounds ``5_5`` to ``5_8``, the top's sign-off and the own
-scripts on the top had not run when this record was written, and the
-strict antenna figure of the top with the new diodes is not known.
+left 26 violations on 25 nets, which four rounds of routing those nets
+again whole left unchanged (about 8 minutes a round), and the router's
+whole schedule that follows ended with the same 26. Each violation is a
+Metal2 spacing of one net, about 1.06 um inside the west edge of a
+``sg13g2_buf_8`` clock buffer that it drives (``clkbuf_2_0_0__28174_``,
+``clkbuf_0__28170_``, ``clkbuf_0_u_fifo_a.sram_write_clk`` among them), as
+read from a copy of the router's report. Of the 25 nets, 24 are clock nets
+that carry a non-default rule of the clock tree (``CTS_NDR_126`` and
+others), and one is a signal net. The first ECO routing pass had ended
+with 0 violations on the same nets, and the violations appear at the first
+routing call of the antenna session. A trial copy of that session that
+kept the wires of every net with a non-default rule when its diode went in
+gave the same 26 after its first round, so the violations do not come from
+routing these clock nets again whole. The cause was not found. After the
+whole schedule the antenna check still found violations, and the pass
+began its second repair, whose first routing call left 71 violations.
+
+The rounds ``5_5`` to ``5_8``, the top's sign-off and the own scripts on
+the top had not run when this record was written, and the strict antenna
+figure of the top with the new diodes is not known. r15's records do not
+say whether its antenna pass met the same violations, and its top passed
+DRC at sign-off.
 
 5. Open
 -------
 
+- The 26 Metal2 spacing violations at clock buffer pins in the top's
+  antenna pass (section 4), whose cause was not found. They would fail the
+  top's DRC at sign-off if no later round removes them.
 - The top of r17: its ECO rounds, sign-off, own scripts, strict antenna
   check, power and BIST records and hand-off views. The top's figures
   elsewhere still name r15p.
