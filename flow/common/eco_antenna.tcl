@@ -44,19 +44,25 @@ proc destroy_wires {names} {
   }
 }
 
-# Only the router's first three iterations run in each call. After the
-# antenna diodes its fourth, the first over guide tiles, stopped making
-# progress in one worker in three runs: r12f (over an hour), the make
-# signoff run of commit bb7dbe6 (at 80% with 46 violations) and r12i (at
-# 70% with 29 violations, 17 minutes), with initMazeCost_connFig and
-# initNet_pins_polygonCorners_helper in the stack of the one busy thread.
-# The nets that a call leaves with a violation lose their wires and are
-# routed again whole in the next call, up to four times; a last call runs
-# the router's whole schedule.
+# The first call runs the router's whole schedule. Its first three
+# iterations alone leave a few violations that only its fourth clears: on
+# the bank of run r18 a call capped at three iterations left 3 violations
+# (a short at a new diode's pin and a Metal1 spacing at a clock gate's
+# output), the same 3 after each of four rounds that routed those nets again
+# whole, and the whole schedule that followed those rounds kept them through
+# 64 iterations, while one uncapped call on the same repair ended with 0
+# after five iterations (602, 346, 342, 3, 0). The r17 top's 26 Metal2
+# spacings at clock buffer pins also stood after capped calls. The cap was
+# set after the fourth iteration stalled in one worker in runs r12f, r12i
+# and a make signoff run of r12's flow; an uncapped call brings that risk
+# back, and a stalled pass is stopped and its round restarted. Nets
+# that an uncapped call leaves with a violation lose their wires and are
+# routed again, up to twice; what remains is reported, and sign-off's DRC
+# judges the written database.
 proc route_clean {report} {
-  for {set round 1} {$round <= 4} {incr round} {
+  for {set round 1} {$round <= 3} {incr round} {
     file delete -force $report
-    detailed_route -output_drc $report -droute_end_iter 3 -verbose 1
+    detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
     set violations [detailed_route_num_drvs]
     set names [drc_nets $report]
     utl::info FLW 933 "routing round $round: $violations violations on [llength $names] nets"
@@ -66,11 +72,11 @@ proc route_clean {report} {
     if {[llength $names] == 0} {
       utl::error FLW 934 "$violations violations, but no net in $report"
     }
-    destroy_wires $names
+    if {$round < 3} {
+      destroy_wires $names
+    }
   }
-  file delete -force $report
-  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1
-  utl::info FLW 933 "routing, whole schedule: [detailed_route_num_drvs] violations"
+  utl::warn FLW 936 "antenna pass left $violations routing violations; see $report"
 }
 
 # ---- antenna repair --------------------------------------------------------
