@@ -366,8 +366,8 @@ no antenna area. On run r15p the three nets stay below 200, but the strict
 check finds one top net into FIFO B's SRAM ``u_fifo_b.u_sram_hi`` at 238.8,
 which the diodes at the bank pins do not cover, so F3 stays open. The
 flow now also places a diode below each FIFO SRAM input whose net spans
-more than 80 um (349 in run r17). Run r17 had not reached the strict check
-on its top when this table was last brought up to date.
+more than 80 um (349 in run r17). Neither run r17 nor run r18 had reached
+the strict check on its top when this table was last brought up to date.
 
 7 Checks That Closed
 ====================

@@ -39,10 +39,10 @@ slice_bank,core_area_um2,878808
 slice_bank,die_area_um2,895036
 slice_bank,excepted_endpoints,0
 slice_bank,exceptions,8
-slice_bank,hold_slack_ns,0.04758
+slice_bank,hold_slack_ns,0.047593
 slice_bank,period_ns,7.5
-slice_bank,power_mw,13.1207
-slice_bank,setup_slack_ns,0.002249
+slice_bank,power_mw,13.1206
+slice_bank,setup_slack_ns,0.002128
 slice_bank,synth_cells,14143
 slice_bank,timed_endpoints,24246
-slice_bank,wire_length_um,1.36751e+06
+slice_bank,wire_length_um,1.3675e+06
