@@ -178,8 +178,14 @@ TOP_HOLD_ENDPOINTS ?= 100
 # With buffer removal or gate cloning the top's incremental global route
 # stopped with GRT-0703 (a pin without a wire) inside repair_timing.
 TOP_SETUP_OPTIONS := -skip_buffer_removal -skip_gate_cloning
-# The top's ECO runs on six threads beside the bank's sign-off (run r11e).
-TOP_ECO_CORES    := 6
+# The top's ECO ran on six threads beside the bank's sign-off (run r11e).
+# With the uncapped antenna pass the bank's ECO took 44 minutes and its
+# sign-off 21 (r18a), after 53 minutes to its routed database (r18), so a
+# rebuild's bank ends about two hours after the start, near the end of the
+# top's routing (2 hours in r18). The top's ECO then runs alone but for its
+# first minutes, and its first round took 80 minutes on six threads (r18).
+# It runs on twelve.
+TOP_ECO_CORES    := 12
 top_eco_orfs     = $(subst NUM_CORES=$(FLOW_CORES),NUM_CORES=$(TOP_ECO_CORES),$(top_orfs))
 
 eco_copy = test -f $(2)/results/5_route.odb || { mkdir -p $(2) && \
