@@ -47,9 +47,18 @@ SIGNED_TOP   := base-eco
 EARLY_BANK   := 4_cts
 
 .PHONY: signoff-bank-cts signoff-bank-eco signoff-bank-check signoff-top-route signoff-top-eco signoff-top
+.PHONY: signoff-rtl-floorplan signoff-own
 
-signoff: signoff-top
+# The rtl stand-in runs while the top is repaired, and the own scripts,
+# which read the final databases and GDS and not sign-off's folder, beside
+# the top's sign-off, to shorten a rebuild (r18: the top's first ECO round
+# alone took 80 minutes).
+signoff: signoff-top signoff-rtl-floorplan signoff-own
+
+signoff-rtl-floorplan: signoff-top-route signoff-bank-check
 	$(MAKE) rtl-floorplan
+
+signoff-own: signoff-top-eco signoff-bank-eco
 	$(MAKE) floorplan-check TOP_RUN=$(SIGNED_TOP) BANK_RUN=$(SIGNED_BANK)
 	$(MAKE) own-checks TOP_RUN=$(SIGNED_TOP) BANK_RUN=$(SIGNED_BANK)
 
