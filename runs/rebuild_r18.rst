@@ -114,7 +114,10 @@ Static IR drop (sign-off)           0.21%             0.21%
 ==================================  ================  ================
 
 ``runs/signoff.csv`` holds r18a's bank figures (setup 0.002128 ns against
-r17's 0.002249 ns, hold 0.047593 ns against 0.04758 ns).
+r17's 0.002249 ns, hold 0.047593 ns against 0.04758 ns). The strict
+antenna check (``make check-antenna-strict`` on the bank's GDS alone, four
+threads, 12 minutes) passed r18a's bank with one net at 200.1, allowed up
+to 220, as on r15. The bank's other own scripts were not run on r18a.
 
 5. Top, run r18
 ---------------
