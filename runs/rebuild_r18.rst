@@ -144,16 +144,42 @@ began at 00:41 and routed 60 nets again. The top's later rounds, sign-off,
 own scripts and hand-off had not run when this record was written, and
 the top of r18 reads r18's bank, not r18a's.
 
+The top's ECO of r18 was stopped at 00:59, 14 minutes into the second
+round's routing pass (2,104 violations after its first iteration), to make
+room for run r18b.
+
+Run r18b is ``make top-eco`` with commit ``b87469f`` (twelve threads) on a
+copy of r18's routed top, reading r18a's bank: the top's ECO as a rebuild
+of that commit makes it. Its first round's routing pass gave the same
+violation counts after each iteration as r18's on six threads.
+
+==========================================  ==============  =========
+Step (r18b, twelve threads)                 Time            Minutes
+==========================================  ==============  =========
+first round: extraction and repair          00:59 to 01:05  6
+first round: routing pass (0 violations)    01:05 to 01:20  15
+first round: antenna pass (48 and 2 nets)   01:20 to 01:44  24
+second round: checks and edits (60 nets)    01:45 to 01:49  4
+second round: routing pass (0 violations)   01:49 to 02:00  11
+second round: antenna pass (3 nets)         from 02:00      --
+==========================================  ==============  =========
+
+r18b was still in its second round's antenna pass when this record was
+written, and ends with the landing of this revision.
+
 6. Time of a whole rebuild
 --------------------------
 
 From r18: the bank takes 53 minutes to its routed database and, with the
 changed pass, 44 minutes of ECO; its sign-off 21 minutes. The top
 reaches its routed database 2 hours after the start, and its first ECO
-round took 80 minutes on six threads. With four more rounds, the top's
-sign-off and the own scripts after it, ``make -j2 signoff`` runs longer
-than a landing window of six hours unless the later rounds are short,
-which ``e539709`` helps where a round changes nothing.
+round took 80 minutes on six threads and 45 on twelve (r18b), its second
+round's checks and routing 15 minutes on twelve. With three more rounds
+after the second, the top's sign-off and the own scripts, ``make -j2
+signoff`` takes about six hours at these rates. Three changes shorten it:
+the top's ECO on twelve threads (``b87469f``), no routing call in a round
+that changes no net (``e539709``), and the rtl stand-in and the own
+scripts run beside the top's ECO and sign-off (``733ca52``).
 
 7. Open
 -------

@@ -72,7 +72,8 @@ r17        bank    release run      +0.002    0.00        +0.05      0         0
 r17        top     ECO, running     --        --          --         0         0      --                  rebuild_r17.rst
 r18        bank    make signoff     +0.002    0.00        +0.05      0         0      442,128 (63.8%)     rebuild_r18.rst
 r18a       bank    ECO, sign-off    +0.002    0.00        +0.05      0         0      442,128 (63.8%)     rebuild_r18.rst
-r18        top     ECO, running     --        --          --         0         0      --                  rebuild_r18.rst
+r18        top     ECO, stopped     --        --          --         0         0      --                  rebuild_r18.rst
+r18b       top     ECO, running     --        --          --         0         0      --                  rebuild_r18.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes
