@@ -322,37 +322,39 @@ must find the fault again.
 ================================
 
 The closure review of runs r13i and r14f found the faults in the following
-table. Their fixes are laid out in runs r15 and r15p, and the Status column
-gives the result on those runs.
+table. Their fixes are laid out in runs r15 and r15p and carried into
+runs r18a, r18b2 and r19 (Rebuild r19), and the Status column gives the
+result on the latest of those runs.
 
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
 | No.  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status       |
 +======+==========================================+==========+==========================================+==========================+==============+
-| F1   | The port resets were gated by free logic | serious  | A ``reset_gate`` wrapper of two          | r15, r15p                | done; the    |
-|      | in the top (``ppia_rst_held_n =          |          | instantiated ``sg13g2_nor2b_1`` cells,   |                          | rtl check    |
+| F1   | The port resets were gated by free logic | serious  | A ``reset_gate`` wrapper of two          | r15, r15p, r18b2;        | done; the    |
+|      | in the top (``ppia_rst_held_n =          |          | instantiated ``sg13g2_nor2b_1`` cells,   | Rebuild r19, section 5   | rtl check    |
 |      | ppia_rst_n && (!port_hold[0] ||          |          | since the kit has no single cell for the |                          | still fails  |
 |      | test_mode)``, port B alike), outside any |          | function.                                |                          | on the final |
 |      | wrapper. Synthesis and repair can        |          |                                          |                          | netlist      |
-|      | restructure an asynchronous reset built  |          |                                          |                          | (tool row)   |
-|      | from free logic, and the rtl check's     |          |                                          |                          |              |
-|      | failing items on r13i began at these     |          |                                          |                          |              |
-|      | resets.                                  |          |                                          |                          |              |
+|      | restructure an asynchronous reset built  |          |                                          |                          | (tool row),  |
+|      | from free logic, and the rtl check's     |          |                                          |                          | from the     |
+|      | failing items on r13i began at these     |          |                                          |                          | repair after |
+|      | resets.                                  |          |                                          |                          | the clock    |
+|      |                                          |          |                                          |                          | tree on      |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| F2   | The stand-in for the rtl check ran it on | serious  | ``make rtl-floorplan`` runs the rtl and  | r15, r15p                | passed, r15p |
-|      | the floorplan database, while the        |          | equivalence checks on the same floorplan |                          |              |
-|      | equivalence check compared the final     |          | netlist, so the RTL, the floorplan       |                          |              |
+| F2   | The stand-in for the rtl check ran it on | serious  | ``make rtl-floorplan`` runs the rtl and  | r15, r15p, r19           | passed, r19  |
+|      | the floorplan database, while the        |          | equivalence checks on the same floorplan | (floorplan), r18b2       | and r18b2    |
+|      | equivalence check compared the final     |          | netlist, so the RTL, the floorplan       | (equiv)                  |              |
 |      | netlist with the synthesized one.        |          | netlist, the synthesized netlist and the |                          |              |
 |      | Nothing tied the floorplan netlist to    |          | final netlist are each tied to the next  |                          |              |
 |      | the synthesized netlist, so the chain    |          | by the command's own checks.             |                          |              |
 |      | from the RTL to the final netlist had a  |          |                                          |                          |              |
 |      | gap.                                     |          |                                          |                          |              |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| F3   | The kit's antenna deck counts a diode or | serious  | A diode on the top's side of each bank   | r15, r15p                | open, r15p:  |
-|      | driver that joins a gate only through a  |          | input pin, placed before global routing, |                          | one net into |
-|      | higher metal, so nets across the         |          | and an own check of strict antennas on   |                          | an SRAM of   |
-|      | partition edge pass sign-off. A stricter |          | the top and bank GDS.                    |                          | FIFO B at    |
-|      | deck applied at run time found three top |          |                                          |                          | 238.8        |
-|      | nets into bank 3 above a ratio of 220 on |          |                                          |                          |              |
+| F3   | The kit's antenna deck counts a diode or | serious  | A diode on the top's side of each bank   | r15, r15p, r18a, r18b2   | passed,      |
+|      | driver that joins a gate only through a  |          | input pin and of each FIFO SRAM input    |                          | r18b2: top   |
+|      | higher metal, so nets across the         |          | whose net spans more than 80 um, placed  |                          | at most      |
+|      | partition edge pass sign-off. A stricter |          | before global routing, and an own check  |                          | 206.0, bank  |
+|      | deck applied at run time found three top |          | of strict antennas on the top and bank   |                          | 200.1        |
+|      | nets into bank 3 above a ratio of 220 on |          | GDS.                                     |                          |              |
 |      | r13i (456, 297 and 272).                 |          |                                          |                          |              |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
 
@@ -364,10 +366,11 @@ diffusion on the whole net as the gate's diode, passed these nets, and the
 antenna check of sign-off cannot look into the bank, whose abstract states
 no antenna area. On run r15p the three nets stay below 200, but the strict
 check finds one top net into FIFO B's SRAM ``u_fifo_b.u_sram_hi`` at 238.8,
-which the diodes at the bank pins do not cover, so F3 stays open. The
-flow now also places a diode below each FIFO SRAM input whose net spans
-more than 80 um (349 in run r17). Neither run r17 nor run r18 had reached
-the strict check on its top when this table was last brought up to date.
+which the diodes at the bank pins do not cover. The flow now also places
+a diode below each FIFO SRAM input whose net spans more than 80 um (349 in
+runs r17 and r18). On the top of run r18b2, which has them, the strict
+check passes: no net above 220, and 8 nets from 200 to 220, the highest
+206.0 into an input of FIFO B's SRAM (Rebuild r19, section 6).
 
 7 Checks That Closed
 ====================

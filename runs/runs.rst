@@ -73,7 +73,10 @@ r17        top     ECO, running     --        --          --         0         0
 r18        bank    make signoff     +0.002    0.00        +0.05      0         0      442,128 (63.8%)     rebuild_r18.rst
 r18a       bank    ECO, sign-off    +0.002    0.00        +0.05      0         0      442,128 (63.8%)     rebuild_r18.rst
 r18        top     ECO, stopped     --        --          --         0         0      --                  rebuild_r18.rst
-r18b       top     ECO, running     --        --          --         0         0      --                  rebuild_r18.rst
+r18b       top     ECO, 2 rounds    --        --          --         0         0      --                  rebuild_r18.rst
+r19        bank    make signoff     +0.002    0.00        +0.05      0         0      442,128 (63.8%)     rebuild_r19.rst
+r19        top     ECO, stopped     --        --          --         0         0      --                  rebuild_r19.rst
+r18b2      top     ECO, sign-off    --        --          --         0         0      --                  rebuild_r19.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes
