@@ -61,7 +61,7 @@ Port                 Dir    Width  Clock          Meaning
 ``test_mode``        in     1      static         1 in scan test, 0 in function and BIST
 ``scan_en``          in     1      static         scan shift enable
 ``scan_in``          in     52     per chain      scan chain inputs
-``scan_out``         out    52     per chain      scan chain outputs, 0 while ``scan_en`` is 0
+``scan_out``         out    52     per chain      scan chain outputs, section 2.2
 ===================  =====  =====  =============  ===============================================
 
 In function and BIST mode ``test_mode`` and ``scan_en`` must be 0.
@@ -87,8 +87,9 @@ pins 32 to 51 in the order of their place from west to east, so the clock
 of each of these pins is given by the scan chain report of the layout that
 is delivered. The scan shift clock is 20 MHz on all three clocks.
 
-Each chain ends in an AND gate with ``scan_en``, so ``scan_out`` shows the
-chain only while ``scan_en`` is 1 and is 0 otherwise.
+The RTL passes ``scan_in`` to ``scan_out``. The chains and the AND gate with
+``scan_en`` at the end of each chain are inserted by the flow, so in the
+delivered netlist ``scan_out`` is 0 while ``scan_en`` is 0.
 
 3 Clocks and Resets
 ===================
@@ -142,10 +143,13 @@ be skewed against each other by up to 3 word-clock cycles. The front end
 aligns them on their ``sync`` pulses. A burst whose four ``sync`` pulses do
 not all fall within four consecutive cycles is discarded and counted as one
 header error, and it acts on line numbering as an uncorrectable header
-(section 8). A discarded burst ends once every lane has been active and all
-are idle again, or after four idle cycles if a lane never starts, so a lane
-that starts late does not open a second burst. The burst ends when
-``active`` has fallen on every lane.
+(section 8). A discarded burst ends once every lane has shown its ``sync``
+and all are idle again, or else after all lanes have been idle for four
+word clocks, so a lane that starts late does not open a second burst. A
+lane that is active without its ``sync`` pulse does not count as started.
+The burst ends when ``active`` has fallen on every lane. Between two bursts,
+``active`` must be low on all four lanes together for at least four word
+clocks.
 Each port takes a word in every word-clock cycle and has no backpressure.
 
 ``stop`` is not used to frame data. It is shown in the status register only.
@@ -208,7 +212,8 @@ counts as uncorrectable. Its effect on line numbering is given in section 8.
 
 A long packet whose CRC does not match is dropped. A packet cut short by the
 end of its burst is also dropped as a CRC error. Blanking and null packets
-are accepted on their header alone, and their CRC is not checked. A pixel
+are accepted on their header alone, and their CRC is not checked. A
+blanking or null packet cut by the end of its burst is accepted. A pixel
 packet whose WC is not the number of slices per port times the chunk size,
 or a PPS whose WC is not 128, is dropped as malformed. A dropped pixel packet is recorded as a
 lost line (section 6.3).
@@ -224,7 +229,7 @@ Order   Class                                                Counter
 2       other virtual channel or unused data type            ignored or malformed
 3       malformed pixel packet or PPS                        ignored or malformed
 4       no room in the CDC FIFO                              dropped no room
-5       CRC error or cut by the end of the burst             CRC errors
+5       CRC error, or PPS or pixel packet cut short          CRC errors
 6       all other packets                                    accepted
 ======  ===================================================  ======================
 
@@ -316,13 +321,13 @@ value) into the register addressed by its first byte. The registers are
 listed in the following table. A value outside the range given, or a write
 to another address, is ignored.
 
-=======  ===============  =========  =======  ==============================
-Address  Register         Range      Reset    Meaning
-=======  ===============  =========  =======  ==============================
-0x01     chunk size / 24  1 to 40    40       chunk size in units of 24 bytes
-0x02     slice count      2 or 4     4        slices per line
-0x03     power policy     bits 1:0   0x3      bit 0 allows partial update, bit 1 allows idle
-=======  ===============  =========  =======  ==============================
+=======  ===============  =====================  =======  ==============================
+Address  Register         Range                  Reset    Meaning
+=======  ===============  =====================  =======  ==============================
+0x01     chunk size / 24  1 to 40                40       chunk size in units of 24 bytes
+0x02     slice count      2 or 4                 4        slices per line
+0x03     power policy     any, bits 7:2 ignored  0x3      bit 0 allows partial update, bit 1 allows idle
+=======  ===============  =====================  =======  ==============================
 
 A received PPS also loads two values, both big endian. Bytes 6 and 7
 (pic_height) set the picture height H if the value is even and from 2 to
@@ -426,7 +431,8 @@ port enters reset or ULPS is dropped.
 The slice count, H and the set of active banks of a frame are fixed when it
 is opened. A bank outside that set receives no ``line_ready`` in that frame.
 
-The ports may run up to two lines apart, and no line is lost at that skew.
+The ports may run up to two lines apart, and fewer than H lines, and no line
+is lost at that skew.
 After a disturbance, normal pairing resumes at the first frame whose two VSS
 records are read within two lines of each other.
 
@@ -454,6 +460,11 @@ rules:
 
 A chunk or loss record for a line below the expected line is discarded and
 counted (register 0x16).
+
+Lines marked lost are released at about one line every three to four core
+cycles, so the 1,080 lines of an unfinished frame take up to about 4,000 core
+cycles. Meanwhile the port that runs ahead can drop the first lines of its
+next frame as no room.
 
 A port that stops sending in mid-frame without entering ULPS holds the
 release until its next VSS or a later line arrives. The other port's FIFO
@@ -561,8 +572,12 @@ A rising edge of ``bist_start`` starts the BIST. It runs in these steps:
    so it also takes hold with a stopped word clock. A port's reset state
    keeps its FIFO SRAMs' A clock gated off with the macro select low, and
    the FIFO's read side acknowledges once it has seen the write side in
-   reset and cleared. A port that does not acknowledge within 64 core cycles
-   counts as acknowledged, and its bit in register 0x01 is set.
+   reset and cleared. A port whose word clock is stopped acknowledges too,
+   because its reset takes hold without the clock and the read side sees it
+   on ``core_clk``. A port that does not acknowledge within 64 core cycles
+   counts as acknowledged, and its bit in register 0x01 is set. In function
+   mode every port acknowledges within a few cycles, so the bit is set only
+   by a fault in the FIFO's reset handshake.
 2. Once the writes and releases in flight have landed, a few cycles after
    the start, every line table is cleared, so the decoders stay silent for
    the rest of the BIST.
@@ -574,7 +589,8 @@ A rising edge of ``bist_start`` starts the BIST. It runs in these steps:
    released, and ``bist_done`` rises, with ``bist_fail`` high if any compare
    failed.
 
-``bist_done`` stays high for at least one cycle and until ``bist_start`` is
+``bist_done`` rises at the end of the BIST, is high for at least one cycle,
+and falls at the first rising edge after that at which ``bist_start`` is
 low. ``bist_fail`` keeps its value until the next start. ``bist_done``
 rises within 10,000 core cycles of the start. An edge of ``bist_start``
 while the BIST runs is ignored. Every bank is clocked during BIST,
@@ -609,6 +625,9 @@ Reset           Effect
                 FIFO handshake has ended, and the first line released is
                 line 0 of a new frame.
 ``ppia_rst_n``  Clears the port A front end, its counters and FIFO A on both sides.
+                The port's chunk size and slice count return to their reset
+                values until its next VSS, so a pixel packet before that VSS
+                whose WC does not match them counts as malformed.
                 The core keeps port A's expected line, discards port A's records
                 until its next VSS and marks its lines lost at port B's pace.
                 Banks 0 and 1 keep the lines they hold. Configuration and
@@ -632,15 +651,19 @@ writes nothing, and counts no drop or loss for them. A packet that is being
 written when the FIFO stops accepting goes on in the same way to its end,
 even if the FIFO accepts again meanwhile, and a loss still pending at that
 moment is dropped. A VSS seen while the FIFO does not accept is held and
-written as soon as it accepts. Other records are written only after a VSS
-that follows the FIFO's return.
+written as soon as it accepts. Other records are written once the FIFO
+accepts again and a VSS, the held one included, has been seen since it
+stopped accepting.
 
 13.2 First cycle after reset
 ----------------------------
 
 After ``core_rst_n`` the first sampling edge (section 3) already takes
 ``reg_addr``, ``pps_addr`` and ``bist_start``. A register read in that cycle
-returns the reset values, for example 0x44535258 at address 0x00. A
+returns the reset values, for example 0x44535258 at address 0x00. A port
+counter read whose address is taken at the first sampling edge or up to 3
+cycles after it can return 0, while its synchronizers and the words-lost
+handshake refill. Later reads return the counts that the ports kept. A
 ``bist_start`` that is high at that edge counts as a rising edge.
 
 After ``core_rst_n``, a VSS whose first byte reaches a port's pins at
@@ -650,7 +673,9 @@ starts at the following one.
 
 After a port reset, a burst whose first word is at the pins at the first
 sampling edge is received in full. Its VSS record is held in the write side
-until the FIFO handshake has ended and is then written.
+until the FIFO handshake has ended and is then written. A burst whose first
+word is at the pins before the first sampling edge is discarded, and counted
+as one header error if a ``sync`` pulse of it is sampled.
 
 14 Requests on One Resource
 ===========================
@@ -725,8 +750,10 @@ register 0x01 follow the pins through their synchronizers.
 
 Register 0x10 counts cycles in which a chunk waits because a bank it goes
 to has no free line slot. A lost marker that waits for a slot is not a bank
-write and is not counted. The register is 0 when the decoders keep up, as
-in the workload.
+write and is not counted. The register is 0 in the workload. With every
+decoder ready it stays 0 while the ports run up to two lines apart at chunk
+sizes of 48 bytes and above. At a chunk size of 24 bytes it can count also
+with every decoder ready, once the ports run close to two lines apart.
 
 Register 0x16 counts the records that the core discards:
 
