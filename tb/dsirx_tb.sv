@@ -227,6 +227,8 @@ module dsirx_tb;
   int         seq_now         = 0;
   logic [4:0] pps_prev        = '0;
   logic [4:0] pps_prev2       = '0;
+  bit         pps_manual      = 1'b0;
+  logic [4:0] pps_manual_addr = '0;
 
   // BIST tracking
   bit         bist_armed      = 1'b0;
@@ -378,7 +380,7 @@ module dsirx_tb;
 
     pps_last  = pps_now;
     pps_prev2 = pps_prev;
-    pps_addr  = 5'($urandom_range(31, 0));
+    pps_addr  = pps_manual ? pps_manual_addr : 5'($urandom_range(31, 0));
     pps_prev  = pps_addr;
   end
 
@@ -1188,6 +1190,8 @@ module dsirx_tb;
                             stalls_before, stalls_after));
     compare_decoders(1'b0);
     check_registers();
+
+    errors_full_bursts();
   endtask
 
   // ---- porches ----------------------------------------------------------------
@@ -1225,6 +1229,8 @@ module dsirx_tb;
     repeat (200) @(negedge core_clk);
     compare_decoders(1'b0);
     check_registers();
+
+    porch_header_errors();
   endtask
 
   // ---- configuration collisions ---------------------------------------------
@@ -1303,6 +1309,275 @@ module dsirx_tb;
     wait_lines_seen(0, 8 + 3 * 6, 3000, "collide");
     repeat (200) @(negedge core_clk);
     compare_decoders(1'b0);
+    check_registers();
+
+    collide_pps_chunks();
+  endtask
+
+  // ---- PPS records, blanking header errors and full-rate bursts -------------
+
+  typedef dsi_packet packet_queue_t[$];
+
+  // The address is held for four cycles, so the word read is that of the
+  // address even if it changed at the falling edge of the call.
+  task automatic read_pps_word(input int address, output bit [31:0] value);
+    pps_manual      = 1'b1;
+    pps_manual_addr = 5'(address);
+    repeat (4) @(negedge core_clk);
+    value      = pps_data;
+    pps_manual = 1'b0;
+  endtask
+
+  task automatic check_pps_words(octet_queue_t bytes, string what);
+    int wrong;
+    wrong = 0;
+    for (int address = 0; address < 32; address++) begin
+      bit [31:0] value;
+      bit [31:0] want;
+      want = {bytes[4*address+3], bytes[4*address+2], bytes[4*address+1], bytes[4*address]};
+      read_pps_word(address, value);
+      if (value !== want) begin
+        if (wrong < 4)
+          bench_error($sformatf("pps_data word %0d reads %h, expected %h (%s)", address, value, want, what));
+        wrong++;
+      end
+    end
+    if (wrong > 0)
+      bench_error($sformatf("%s: %0d of 32 PPS words differ from the bytes sent", what, wrong));
+  endtask
+
+  function automatic packet_queue_t line_packets(int port, int frame, int first, int count);
+    packet_queue_t packets;
+    for (int line = first; line < first + count; line++) begin
+      packets.push_back(short_packet(DT_HSS));
+      packets.push_back(pixel(port, frame, line));
+    end
+    return packets;
+  endfunction
+
+  task automatic send_both(packet_queue_t packets_a, packet_queue_t packets_b);
+    fork
+      send(PORT_A, packets_a);
+      send(PORT_B, packets_b);
+    join
+  endtask
+
+  task automatic send_bad_blank_line(int port);
+    dsi_packet packet;
+    packet = short_packet(DT_HSS);
+    packet.flips.push_back(5);
+    packet.flips.push_back(9);
+    send_one(port, packet, line_cycles(port) - 2);
+  endtask
+
+  // Registers 0x06 and 0x0C must not rise over the case.
+  task automatic read_no_room(output bit [31:0] counts[2]);
+    read_register(REG_PORT_A + CNT_NO_ROOM, counts[PORT_A]);
+    read_register(REG_PORT_B + CNT_NO_ROOM, counts[PORT_B]);
+  endtask
+
+  task automatic check_no_room(bit [31:0] start_counts[2], string what);
+    bit [31:0] end_counts[2];
+    read_no_room(end_counts);
+    foreach (end_counts[port])
+      if (end_counts[port] != start_counts[port])
+        bench_error($sformatf("%s: packets dropped as no room at port %s, register %h went from %0d to %0d",
+                              what, port == PORT_A ? "A" : "B", (port == PORT_A ? REG_PORT_A : REG_PORT_B) + CNT_NO_ROOM,
+                              start_counts[port], end_counts[port]));
+  endtask
+
+  // Waits for a falling edge of ppia_clk that lies between low and high
+  // nanoseconds after a rising edge of core_clk. The two clocks slip by
+  // 3.167 ns a word clock, so a band of 1 ns is met within a few words.
+  task automatic wait_word_phase(real low, real high, output real phase);
+    realtime core_rise;
+    @(posedge core_clk);
+    core_rise = $realtime;
+    for (int step = 0; step < 64; step++) begin
+      @(negedge ppia_clk);
+      phase = $realtime - core_rise;
+      phase = phase - core_period * $floor(phase / core_period);
+      if (phase >= low && phase < high) return;
+    end
+    bench_error($sformatf("no word clock edge %0.2f to %0.2f ns after core_clk", low, high));
+  endtask
+
+  // PPS cut into chunks below 128 bytes
+  task automatic collide_pps_chunks();
+    int chunk_sizes[3] = '{24, 120, 144};
+
+    send_one(PORT_A, config_write(CFG_CHUNK_SIZE, 8'd1));
+    note_config();
+    #(2500.0);
+    fork
+      send_frame(PORT_A, 5);
+      send_frame(PORT_B, 5);
+    join
+    wait_lines_seen(0, height, 3000, "collide, chunk size 24");
+    repeat (200) @(negedge core_clk);
+    compare_decoders(1'b0);
+
+    // Each PPS is received at the chunk size in force and sets the next one.
+    foreach (chunk_sizes[i]) begin
+      dsi_packet pps;
+      pps = pps_packet(height, i < 2 ? chunk_sizes[i + 1] : 240, 10 + i);
+      send_one(PORT_A, pps);
+      note_config();
+      #(2500.0);
+      fork
+        send_frame(PORT_A, 6 + i);
+        send_frame(PORT_B, 6 + i);
+      join
+      wait_lines_seen(0, height, 3000, $sformatf("collide, PPS at chunk size %0d", chunk_sizes[i]));
+      repeat (200) @(negedge core_clk);
+      compare_decoders(1'b0);
+      check_pps_words(pps.payload, $sformatf("chunk size %0d, PPS received in vertical blanking", chunk_sizes[i]));
+    end
+    check_registers();
+  endtask
+
+  // Uncorrectable HSS headers before line 0
+  task automatic porch_header_errors();
+    dsi_packet hss;
+    set_ready(80);
+
+    // blank line between the VSS and line 0 on both ports
+    fork
+      begin
+        send_vss(PORT_A);
+        send_blank_line(PORT_A);
+        send_bad_blank_line(PORT_A);
+        send_lines(PORT_A, 5, 0, height - 1);
+      end
+      begin
+        wait_lines(PORT_B, 1);
+        send_vss(PORT_B);
+        send_blank_line(PORT_B);
+        send_bad_blank_line(PORT_B);
+        send_lines(PORT_B, 5, 0, height - 1);
+      end
+    join
+    wait_lines_seen(0, height, 3000, "porch, header error in blanking");
+    repeat (200) @(negedge core_clk);
+    compare_decoders(1'b0);
+
+    // HSS of line 0's own burst on port A, which hides that line
+    hss = short_packet(DT_HSS);
+    hss.flips.push_back(0);
+    hss.flips.push_back(22);
+    fork
+      begin
+        send_vss(PORT_A);
+        send_blank_line(PORT_A);
+        send(PORT_A, '{hss, pixel(PORT_A, 6, 0)});
+        send_lines(PORT_A, 6, 1, height - 1);
+        send_frame(PORT_A, 7, 1, 0);
+      end
+      begin
+        wait_lines(PORT_B, 1);
+        send_frame(PORT_B, 6, 1, 0);
+        send_frame(PORT_B, 7, 1, 0);
+      end
+    join
+    wait_lines_seen(0, 2 * height, 3000, "porch, header error on line 0");
+    repeat (200) @(negedge core_clk);
+    compare_decoders(1'b0);
+    check_registers();
+  endtask
+
+  // Pixel packets and a PPS back to back in one burst at the default sizes.
+  // Bursts go out with the lanes aligned, so that the phase measured just
+  // before them holds for their first word.
+  task automatic errors_full_bursts();
+    localparam int PHASES = 6;
+    dsi_packet     pps;
+    dsi_packet     pps_before;
+    string         pps_what;
+    packet_queue_t packets;
+    bit [31:0]     no_room[2];
+
+    // seven pixel packets in one burst
+    set_ready(100);
+    send_one(PORT_A, pps_packet(8, 960, 20));
+    note_config();
+    height = 8;
+    #(2500.0);
+    read_no_room(no_room);
+    fork
+      send_vss(PORT_A);
+      send_vss(PORT_B);
+    join
+    fork
+      send(PORT_A, line_packets(PORT_A, 10, 0, 7), -1, 0);
+      send(PORT_B, line_packets(PORT_B, 10, 0, 7), -1, 0);
+    join
+    send_both(line_packets(PORT_A, 10, 7, 1), line_packets(PORT_B, 10, 7, 1));
+    wait_lines_seen(0, height, 3000, "seven pixel packets in one burst");
+    repeat (300) @(negedge core_clk);
+    compare_decoders(1'b0);
+    check_no_room(no_room, "seven pixel packets in one burst");
+
+    // two lines in one burst at several phases of the word clocks
+    send_one(PORT_A, pps_packet(2, 960, 21));
+    note_config();
+    height = 2;
+    #(2500.0);
+    for (int step = 0; step < PHASES; step++) begin
+      real   phase;
+      string what;
+      read_no_room(no_room);
+      fork
+        send_vss(PORT_A);
+        send_vss(PORT_B);
+      join
+      wait_word_phase(step * core_period / PHASES, (step + 1) * core_period / PHASES, phase);
+      what = $sformatf("ppia_clk falling %0.2f ns after core_clk, two lines in one burst", phase);
+      $display("%t %s", $realtime, what);
+      fork
+        send(PORT_A, line_packets(PORT_A, 11 + step, 0, 2), -1, 0);
+        send(PORT_B, line_packets(PORT_B, 11 + step, 0, 2), -1, 0);
+      join
+      wait_lines_seen(0, height, 3000, what);
+      repeat (300) @(negedge core_clk);
+      compare_decoders(1'b0);
+      check_no_room(no_room, what);
+    end
+
+    // A PPS right behind a pixel packet becomes active at line 0 of the
+    // next frame, where its words are read.
+    pps_before = null;
+    for (int step = 0; step <= PHASES / 2; step++) begin
+      real   phase;
+      string what;
+      read_no_room(no_room);
+      fork
+        send_vss(PORT_A);
+        send_vss(PORT_B);
+      join
+      send_both(line_packets(PORT_A, 20 + step, 0, 1), line_packets(PORT_B, 20 + step, 0, 1));
+      if (step < PHASES / 2) begin
+        wait_word_phase(step * 2.0 * core_period / PHASES, (step + 1) * 2.0 * core_period / PHASES, phase);
+        what = $sformatf("ppia_clk falling %0.2f ns after core_clk, PPS behind a pixel packet", phase);
+        $display("%t %s", $realtime, what);
+        pps     = pps_packet(2, 960, 30 + step);
+        packets = line_packets(PORT_A, 20 + step, 1, 1);
+        packets.push_back(pps);
+        fork
+          send(PORT_A, packets, -1, 0);
+          send(PORT_B, line_packets(PORT_B, 20 + step, 1, 1), -1, 0);
+        join
+      end else begin
+        what = "line after the last PPS";
+        send_both(line_packets(PORT_A, 20 + step, 1, 1), line_packets(PORT_B, 20 + step, 1, 1));
+      end
+      wait_lines_seen(0, height, 3000, what);
+      repeat (300) @(negedge core_clk);
+      compare_decoders(1'b0);
+      check_no_room(no_room, what);
+      if (pps_before != null) check_pps_words(pps_before.payload, pps_what);
+      pps_before = pps;
+      pps_what   = what;
+    end
     check_registers();
   endtask
 
