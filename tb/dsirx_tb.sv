@@ -891,6 +891,8 @@ module dsirx_tb;
     wait_lines_seen(2, height, 3000, "partial update, frame 1");
     repeat (300) @(negedge core_clk);
     check_status_now(32'h0000_0024, "decoder 2 still holds a line");
+    hold_last_words(2, height - 1);
+    release_last_words(2, height - 1, 32'h0000_0024, "decoder 2 holds the last words of a line");
     ready_percent[2] = 100;
     wait_mode(1, 1500);
     stopped[2] = 1'b1;
@@ -906,6 +908,7 @@ module dsirx_tb;
     compare_decoders(1'b0);
     status_expect = 32'h0000_002C;
     check_registers();
+    partial_resets();
   endtask
 
   // ---- idle -------------------------------------------------------------------
@@ -913,6 +916,10 @@ module dsirx_tb;
   task automatic run_idle();
     bit [31:0] value;
     reset_all();
+    fork
+      send_eotp(PORT_A);
+      send_eotp(PORT_B);
+    join
     fork
       u_drive_a.enter_ulps();
       u_drive_b.enter_ulps();
@@ -938,6 +945,7 @@ module dsirx_tb;
     wait_mode(1, 200);
     read_register(REG_STATUS, value);
     if (value[2:1] != 2'b10) bench_error($sformatf("status %h after port A left ULPS", value));
+    idle_resets();
   endtask
 
   // ---- error injection --------------------------------------------------------
@@ -1614,6 +1622,7 @@ module dsirx_tb;
     join
     wait_lines_seen(0, 3 * height, 4000, "silent");
     repeat (200) @(negedge core_clk);
+    check_line_rates("silent, frames 1 to 3");
     compare_decoders(1'b0);
 
     // two-line frames from frame 4 on
@@ -1654,8 +1663,10 @@ module dsirx_tb;
     join
     wait_lines_seen(0, 5 * height, 3000, "silent, frames 6 to 8");
     repeat (200) @(negedge core_clk);
+    check_line_rates("silent, frames 4 to 8");
     compare_decoders(1'b0);
     check_registers();
+    silent_rate();
   endtask
 
   // ---- ULPS entry and exit mid-frame --------------------------------------------
@@ -2002,6 +2013,258 @@ module dsirx_tb;
     join
     wait_lines_seen(0, height, 3000, "after BIST");
     repeat (200) @(negedge core_clk);
+    compare_decoders(1'b0);
+    check_registers();
+  endtask
+
+  // ---- words waiting at a decoder on a mode change ----------------------------
+
+  // The decoder takes the words of one released line until one or two are
+  // left, then holds ready low. Whether the second-last word is taken
+  // depends on the order of the two processes at the falling edge.
+  task automatic hold_last_words(int decoder, int index);
+    observed_line line;
+    while (observed[decoder].size() <= index) @(negedge core_clk);
+    line = observed[decoder][index];
+    ready_percent[decoder] = 100;
+    while (!line.closed && line.words.size() < chunk_div * 4 - 2) @(negedge core_clk);
+    ready_percent[decoder] = 0;
+  endtask
+
+  // The mode must stay as it is while the words wait, and each word must
+  // be taken once after ready rises.
+  task automatic release_last_words(int decoder, int index, bit [31:0] status, string what);
+    observed_line line;
+    longint       limit;
+    line = observed[decoder][index];
+    repeat (300) @(negedge core_clk);
+    if (line.closed || dec_valid[decoder] !== 1'b1)
+      bench_error($sformatf("%s: no word waiting at decoder %0d", what, decoder));
+    check_status_now(status, what);
+    ready_percent[decoder] = 100;
+    limit = core_cycle + 100;
+    while (!line.closed && core_cycle < limit) @(negedge core_clk);
+    if (!line.closed) bench_error($sformatf("%s: decoder %0d took no last word", what, decoder));
+  endtask
+
+  // ---- resets and BIST in partial update and idle -----------------------------
+
+  task automatic send_eotp(int port);
+    send_one(port, short_packet(DT_EOTP, 8'h0F, 8'h0F));
+  endtask
+
+  // A port reset while the port is in ULPS, with the pin held low for four
+  // word clocks. With stop_clock set, the word clock stops before the pin
+  // is released and stays stopped.
+  task automatic quiet_port_reset(int port, bit stop_clock);
+    model.port_reset(port, height, height);
+    forget_registers(1'b0, port == PORT_A, port == PORT_B);
+    clock_run[port] = 1'b1;
+    if (port == PORT_A) begin
+      @(negedge ppia_clk);
+      ppia_rst_n = 1'b0;
+      repeat (4) @(negedge ppia_clk);
+    end else begin
+      @(negedge ppib_clk);
+      ppib_rst_n = 1'b0;
+      repeat (4) @(negedge ppib_clk);
+    end
+    if (stop_clock) begin
+      clock_run[port] = 1'b0;
+      #(30.0);
+    end
+    if (port == PORT_A) ppia_rst_n = 1'b1;
+    else                ppib_rst_n = 1'b1;
+  endtask
+
+  task automatic check_port_counters(string what, bit port_a, bit port_b);
+    bit [31:0] value;
+    for (int address = REG_PORT_A; address <= REG_IGNORED_B; address++) begin
+      if ((address inside {[REG_PORT_A:REG_PORT_A + 5], REG_IGNORED_A} && port_a) ||
+          (address inside {[REG_PORT_B:REG_PORT_B + 5], REG_IGNORED_B} && port_b)) begin
+        read_register(address, value);
+        if (value != 0) bench_error($sformatf("%s: port counter %h reads %0d", what, address, value));
+      end
+    end
+  endtask
+
+  // BIST with no line in release. The power mode in force before the start
+  // applies again after bist_done, and every port counter reads 0.
+  task automatic quiet_bist(int mode, string what);
+    compare_decoders(1'b0);
+    model.new_epoch();
+    consumed = '{0, 0, 0, 0};
+    @(negedge core_clk);
+    bist_start       = 1'b1;
+    bist_armed       = 1'b1;
+    bist_seen_done   = 1'b0;
+    bist_low_cycle   = -1;
+    bist_start_cycle = core_cycle;
+    foreach (model.ports[p]) begin
+      model.ports[p].held = 1'b1;
+      foreach (model.ports[p].counters[i]) model.ports[p].counters[i] = 0;
+    end
+    forget_registers(1'b0, 1'b1, 1'b1);
+    foreach (silent[k]) silent[k] = 1'b1;
+    while (!bist_seen_done && core_cycle - bist_start_cycle < 12000) @(negedge core_clk);
+    if (!bist_seen_done) bench_error($sformatf("%s: no bist_done", what));
+    foreach (silent[k]) silent[k] = 1'b0;
+    foreach (model.ports[p]) model.ports[p].held = 1'b0;
+    repeat (20) @(negedge core_clk);
+    bist_start     = 1'b0;
+    bist_low_cycle = core_cycle;
+    wait_mode(mode, 200);
+    check_port_counters(what, 1'b1, 1'b1);
+  endtask
+
+  // Run idle goes on from partial update with port B's word clock stopped.
+  // Every port accepts a packet before each BIST, so that the BIST's port
+  // resets clear counters whose synchronizers the power mode has stopped.
+  task automatic idle_resets();
+    quiet_bist(1, "BIST in partial update");
+
+    // both ports send a packet, then idle with port A's word clock stopped
+    clock_run[1] = 1'b1;
+    repeat (4) @(negedge ppib_clk);
+    u_drive_b.exit_ulps();
+    stopped[2] = 1'b0;
+    stopped[3] = 1'b0;
+    fork
+      send_eotp(PORT_A);
+      send_eotp(PORT_B);
+    join
+    fork
+      u_drive_a.enter_ulps();
+      u_drive_b.enter_ulps();
+    join
+    repeat (8) @(negedge ppia_clk);
+    clock_run[0] = 1'b0;
+    wait_mode(2, 400);
+    foreach (stopped[k]) stopped[k] = 1'b1;
+    quiet_bist(2, "BIST in idle");
+
+    // reception resumes at the next VSS, in a frame of the reset height
+    clock_run[0] = 1'b1;
+    repeat (4) @(negedge ppia_clk);
+    fork
+      u_drive_a.exit_ulps();
+      u_drive_b.exit_ulps();
+    join
+    foreach (stopped[k]) stopped[k] = 1'b0;
+    fork
+      begin
+        send_vss(PORT_A);
+        send_lines(PORT_A, 1, 0, 1);
+      end
+      begin
+        send_vss(PORT_B);
+        send_lines(PORT_B, 1, 0, 1);
+      end
+    join
+    wait_lines_seen(0, 2, 3000, "after BIST in idle");
+    repeat (300) @(negedge core_clk);
+    compare_decoders(1'b1, 2);
+    status_expect = 32'h0000_0060;
+    check_registers();
+  endtask
+
+  // Run partial goes on in partial update. Port B is reset with its word
+  // clock running, sends a packet and enters ULPS again, and is reset once
+  // more and left with its clock stopped. Decoder 0 then holds the last
+  // words of port A's last line while port A enters ULPS.
+  task automatic partial_resets();
+    quiet_port_reset(PORT_B, 1'b0);
+    repeat (100) @(negedge core_clk);
+    check_status_now(32'h0000_002C, "partial update after a port B reset");
+    check_port_counters("port B reset in partial update", 1'b0, 1'b1);
+
+    u_drive_b.exit_ulps();
+    stopped[2] = 1'b0;
+    stopped[3] = 1'b0;
+    send_eotp(PORT_B);
+    u_drive_b.enter_ulps();
+    wait_mode(1, 400);
+    stopped[2] = 1'b1;
+    stopped[3] = 1'b1;
+    quiet_port_reset(PORT_B, 1'b1);
+    repeat (100) @(negedge core_clk);
+    check_status_now(32'h0000_002C, "partial update after a port B reset with its clock stopped");
+    check_port_counters("port B reset with its clock stopped", 1'b0, 1'b1);
+
+    send_one(PORT_A, pps_packet(2, chunk_div * 24, 9));
+    note_config();
+    height = 2;
+    #(2500.0);
+    fork
+      send_frame(PORT_A, 4);
+      hold_last_words(0, height - 1);
+    join
+    u_drive_a.enter_ulps();
+    model.port_ulps(PORT_A);
+    release_last_words(0, height - 1, 32'h0000_000E, "decoder 0 holds the last words before idle");
+    wait_mode(2, 1500);
+    foreach (stopped[k]) stopped[k] = 1'b1;
+    repeat (100) @(negedge core_clk);
+    compare_decoders(1'b0);
+    status_expect = 32'h0000_0016;
+    check_registers();
+  endtask
+
+  // ---- decoder rate while a longer chunk is written ---------------------------
+
+  // Every line taken with ready held high must average two cycles a word or
+  // less from its first to its last transfer.
+  function automatic void check_line_rates(string what);
+    foreach (observed[k]) foreach (observed[k][i]) begin
+      observed_line line;
+      longint       cycles;
+      line   = observed[k][i];
+      cycles = line.last_cycle - line.first_cycle + 1;
+      if (line.lost || !line.closed || line.cut || !line.ready_steady || line.words.size() == 0) continue;
+      if (cycles > 2 * line.words.size())
+        bench_error($sformatf("%s: decoder %0d line released in cycle %0d took %0d cycles for %0d words",
+                              what, k, line.release_cycle, cycles, line.words.size()));
+    end
+  endfunction
+
+  // Slice count 2 and chunk 216. Port A leaves out line 3 of frame 9, so
+  // that line waits in bank 2's odd SRAM. Port B loads a chunk of 744 bytes
+  // for frame 10, and port A's VSS is timed so that bank 2 reads the waiting
+  // line while port B's line 1 of frame 10 is written into the same SRAM.
+  // The read overlaps the write for VSS delays of about 80 to 120 word
+  // clocks after port B's line 1 starts, so 95 sits inside that window.
+  task automatic silent_rate();
+    event line_1_sent;
+    set_ready(100);
+    send(PORT_A, '{pps_packet(4, 216, 10), config_write(CFG_SLICE_COUNT, 8'd2)});
+    note_config();
+    height    = 4;
+    chunk_div = 9;
+    #(2500.0);
+    fork
+      begin
+        send_vss(PORT_A);
+        send_lines(PORT_A, 9, 0, height - 2);
+        @(line_1_sent);
+        port_idle(PORT_A, 95);
+        send_vss(PORT_A);
+        send_lines(PORT_A, 10, 0, height - 1);
+      end
+      begin
+        send_vss(PORT_B);
+        send_lines(PORT_B, 9, 0, height - 1);
+        send_one(PORT_B, config_write(CFG_CHUNK_SIZE, 8'd31));
+        note_config();
+        #(2500.0);
+        send_vss(PORT_B);
+        send_line(PORT_B, 10, 0);
+        -> line_1_sent;
+        send_lines(PORT_B, 10, 1, height - 1);
+      end
+    join
+    wait_lines_seen(0, 2 * height, 4000, "silent, frames 9 and 10");
+    repeat (300) @(negedge core_clk);
+    check_line_rates("silent, frames 9 and 10");
     compare_decoders(1'b0);
     check_registers();
   endtask
