@@ -31,6 +31,10 @@ Target                    Script                                          Limit
 ``check-flat-timing``     ``scripts/check_flat_timing.tcl`` (OpenSTA)     no negative setup or hold slack
 ``check-antenna-strict``  ``scripts/antenna_strict_deck.sh``,             no net above a ratio of 220 on the top
                           ``scripts/antenna_strict.py`` (KLayout)         or bank GDS, no item of another rule
+``check-fifo-reset``      ``scripts/check_fifo_reset.py`` (Yosys)         no flop that a port reset clears or sets
+                                                                          drives a CDC FIFO SRAM write-side pin or
+                                                                          the write clock gate's enable through
+                                                                          logic alone
 ========================  ==============================================  ==========================================
 
 The hand-off checks of section 10 belong to ``make handoff`` and are listed
@@ -367,6 +371,8 @@ Target                    Input                                                 
 ``bad-antenna-strict``    GDS from ``antenna_long_wire.py``                      both gates above 220 (616.1), where the
                                                                                  kit's deck flags only the one without
                                                                                  any diffusion
+``bad-fifo-reset``        ``fifo_reset_async_address.sv``, a FIFO with one       the write pointer, cleared by
+                          SRAM                                                   ``port_rst_n``, drives ``A_ADDR``
 ``bad-handoff-gds``       the top GDS with ``slice_bank`` cut to its outline     no placement under ``slice_bank``
                           by ``gds_abstract_bank.py``
 ``bad-handoff-sdc``       the mode SDCs of the repository                        ``source`` and ``at_mean_arrival``

@@ -53,6 +53,9 @@ step() {
 
 step flow make flow-ci
 
+# ---- port resets against the FIFO SRAM write pins ---------------------------
+step fifo-reset make --no-print-directory check-fifo-reset
+
 # ---- collect the function result -------------------------------------------
 echo "---- function"
 if wait "$function_job"; then

@@ -33,6 +33,7 @@ TOP_DB  ?= $(call level_db,$(TOP_RESULTS))
 .PHONY: check-sram-select check-power-ratio check-ir check-flat-timing
 .PHONY: bad-gating bad-four-state bad-scan-shift bad-sram-select bad-power-ratio bad-ir bad-flat-timing
 .PHONY: check-antenna-strict bad-antenna-strict
+.PHONY: check-fifo-reset bad-fifo-reset
 
 # A check passes only when it exits with 0 and its last line reads PASS, so
 # that a crash, a missing tool or a time-out fails as well.
@@ -66,13 +67,13 @@ endef
 own-checks:
 	@failed=0; \
 	for check in check-gating check-four-state check-scan-shift check-sram-select \
-	             check-power-ratio check-ir check-flat-timing check-antenna-strict; do \
+	             check-power-ratio check-ir check-flat-timing check-antenna-strict check-fifo-reset; do \
 	  $(OWN_MAKE) $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "own checks: $$failed failed"; [ $$failed -eq 0 ]
 
 own-bad-inputs: bad-gating bad-four-state bad-scan-shift bad-sram-select bad-power-ratio bad-ir bad-flat-timing \
-  bad-antenna-strict
+  bad-antenna-strict bad-fifo-reset
 
 # ---- netlists written from a database --------------------------------------
 # Written afresh on every call, from the final database or the placement.
@@ -376,3 +377,24 @@ bad-antenna-strict:
 	  grep -q ': 1 above 220 ' $(ANTENNA_WORK)/case_kit.txt || \
 	  { cat $(ANTENNA_WORK)/case_kit.txt; echo "bad-antenna-strict: the kit's deck does not flag exactly the gate without a diffusion"; exit 1; }
 	@echo "bad-antenna-strict: the kit's deck flags 1 of the 2 gates"
+
+# ============================================================================
+# Port resets against the CDC FIFO SRAM write pins
+# ============================================================================
+
+FIFO_RESET_TOP    ?= $(call json_list,[d["top"]])
+FIFO_RESET_FILES  ?= $(RTL_FILES)
+FIFO_RESET_RESETS ?= $(call json_list,[d["reset"]["port"]] + [reset["port"] for reset in d["more_resets"]])
+FIFO_RESET_MACROS := $(addprefix $(KIT_REF)/sg13g2_sram/lib/,RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib \
+  RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib)
+FIFO_RESET_CELLS  := $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+
+check-fifo-reset:
+	$(call run_check,check-fifo-reset,$(PYTHON_EXE) scripts/check_fifo_reset.py --top $(FIFO_RESET_TOP) \
+	  $(addprefix --reset ,$(FIFO_RESET_RESETS)) $(addprefix --macro-liberty ,$(FIFO_RESET_MACROS)) \
+	  --cell-liberty $(FIFO_RESET_CELLS) --work $(OWN_WORK)/fifo_reset_$(FIFO_RESET_TOP) $(FIFO_RESET_FILES))
+
+bad-fifo-reset:
+	$(call expect_failure,check-fifo-reset,check-fifo-reset FIFO_RESET_TOP=fifo_reset_case \
+	  FIFO_RESET_RESETS="core_rst_n port_rst_n" FIFO_RESET_FILES="rtl/lib/clock_gate.sv rtl/lib/reset_sync.sv \
+	  rtl/lib/sram_2p_256x32.sv tests/cases/fifo_reset_async_address.sv",u_fifo.write_pointer.7:0. .cleared by port_rst_n. drives u_fifo.u_sram.u_macro A_ADDR through)
