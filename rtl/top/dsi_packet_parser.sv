@@ -621,11 +621,12 @@ module dsi_packet_parser
       left_next = left_next - 17'd8;
     end
 
-    // An uncorrectable header after line 0 in a gap between lines is taken
-    // as the loss of that line.
-    if (event_broken) begin
+    // An uncorrectable header after line 0 opens a line, and in a gap
+    // between lines it is taken as the loss of that line. Before line 0 it
+    // changes nothing, because it cannot be told from a blanking HSS.
+    if (event_broken & !line_first) begin
       open_next = 1'b1;
-      if (!line_first & !line_open) begin
+      if (!line_open) begin
         item_kind  = ITEM_LOSS;
         item_pixel = 1'b1;
         item_line  = line;
@@ -747,9 +748,11 @@ module dsi_packet_parser
       end
 
       // Chunk boundaries
+      // A PPS starts as if in its last chunk, so no chunk header is ever
+      // inserted into it.
       if (payload_start) begin
         chunk_word  <= '0;
-        chunk_index <= 1'b0;
+        chunk_index <= !item_pixel;
         insert      <= 1'b0;
         packet_line <= line_next;
       end else if (item_kind == ITEM_CHUNK) begin
