@@ -127,10 +127,16 @@ flops spread over the north band while the pins sit at the south-west corner.
 
 A commit moves the FIFO write pointer by a whole packet, up to 242 entries,
 so the pointer never crosses in Gray code. The write side holds a binary
-committed pointer steady and sends a toggle through ``sync_2ff``. The core
-side takes the pointer once the toggle arrives, and commits made during a
-handshake are merged into the next one. The read pointer moves by one entry
-a cycle and crosses back in Gray code. Every other bus that crosses a clock
+committed pointer steady and sends a toggle through ``sync_2ff`` at the edge
+that writes the packet's last entry. The core side takes the pointer a cycle
+after the toggle arrives, if the write side is still up, and issues the
+first SRAM read in that cycle. Commits made during a handshake are merged
+into the next one. The read pointer counts the SRAM reads issued, so it
+moves by at most one entry a cycle and crosses back in Gray code. An entry
+is free for the write side once its read is issued, because the output
+register and the three skid slots of the read side hold it until the router
+takes it. A FIFO whose router has stalled therefore holds up to four entries
+in those registers beyond the 256 in its SRAMs. Every other bus that crosses a clock
 domain changes by at most one bit per source clock or crosses by such a
 handshake. Configuration values cross from the core to each port by a
 handshake and are taken at the port's VSS. The words lost counters cross
@@ -142,6 +148,57 @@ period with clock latency ignored, and has no hold check. One period keeps
 each Gray pointer and held bus within one cycle of the faster clock, and a
 hold check between asynchronous clocks compares edges with no fixed
 relation.
+
+Back-to-back packets keep to the room rule of DSIRX Ports and Registers,
+section 6.2, only if a freed entry reaches the parser before the next packet
+has used the room that the previous one left. A line at the default sizes
+leaves 256 - 242 = 14 entries free, and the next packet writes one entry a
+word clock, so its first 12 entries find room without a freed entry and the
+13th needs one. The round trip is given in the following table for the worst
+case, in which both synchronizers take an extra cycle for metastability. It
+counts word clocks from the edge at which the parser registers the last
+entry of a packet.
+
+==========  ==================================================================
+Word clock  Step
+==========  ==================================================================
+1           last entry and its commit in the write stage
+2           last entry written, request toggled, committed pointer held
+5.5         toggle through ``u_sync_request`` (3 core cycles), pointer staged
+            and first SRAM read issued (1), ``read_gray`` advanced (1), in all
+            37.5 ns after word clock 2
+7           ``read_gray`` in the first flop of ``u_sync_read_gray``, one edge late
+8           second flop
+9           ``wr_free`` counts the freed entry
+10          first entry of the next packet that can use it
+==========  ==================================================================
+
+The next packet therefore writes 9 entries before the first freed entry
+counts, against the 12 that find room, which leaves a margin of 3 entries.
+With both crossing paths at their bound of one core period the freed entry
+counts one word clock later, and the margin is 2. After the first, the read
+side frees an entry in each of the next three core cycles and then one for
+each entry that the router takes, about 1.4 entries a word clock against
+one written, so the margin grows. Every packet of a burst sees the same
+round trip, because the previous line is read in about 250 core cycles,
+well within the 242 word clocks of the next one. A PPS right behind a line
+needs 5 freed entries by its 17th entry, which the same rate gives.
+
+The registers that drive the SRAM pins of port A (``A_ADDR``, ``A_MEN``,
+``A_WEN`` and ``A_DIN``) and the enable of the write clock gate have no
+asynchronous reset. A port reset therefore never changes an SRAM input near
+an A clock edge, where the macro could write at an address of mixed old and
+cleared bits into a record that the core is still reading. The gate's enable
+takes the write side's active flag at each word clock edge and closes at the
+first or second edge after a port reset is asserted, at least 20 ns before
+BIST can switch ``BIST_EN``. The write and commit pointers and the write
+stage run on until a synchronized copy of the flag falls two or three edges
+after the reset, so their own inputs never change between edges, and they
+are clear within the four word clocks that a port reset lasts. An entry
+written after the reset is never committed, because the request toggle is
+cleared asynchronously. With the word clock stopped, in ULPS or while BIST
+holds the port in reset, these registers keep their values, but the SRAMs
+receive no word-clock edge.
 
 3.3 Release pipeline
 --------------------

@@ -87,6 +87,8 @@ module cdc_fifo (
   // ==========================================================================
 
   logic       write_active;
+  logic       write_active_synced;
+  logic       sram_running;
   logic [8:0] write_pointer;
   logic [8:0] commit_pointer;
   logic [8:0] sent_pointer;
@@ -98,6 +100,7 @@ module cdc_fifo (
   logic       sram_write;
 
   logic [8:0] write_pointer_next;
+  logic [8:0] commit_pointer_next;
   logic [8:0] used;
   logic [8:0] free_now;
   logic [8:0] free_after_write;
@@ -105,8 +108,8 @@ module cdc_fifo (
   // ---- write repeater ------------------------------------------------------
   // The parser interface is registered once here, beside the SRAMs, because
   // the parser can sit far from the macros. Writes, commits and rewinds all
-  // pass through this stage, so a commit never reaches the read side ahead of
-  // its data.
+  // pass through this stage. A commit leaves for the read side at the edge
+  // that writes its last entry, so it never arrives ahead of its data.
   logic        stage_valid;
   logic        stage_commit;
   logic        stage_rewind;
@@ -122,6 +125,8 @@ module cdc_fifo (
     end
   end
 
+  assign commit_pointer_next = stage_commit ? write_pointer_next : commit_pointer;
+
   // Free count
   // The write entering the stage is counted as used, so wr_free is as fresh
   // as without the stage. A rewind in the stage is credited a cycle late. A
@@ -134,18 +139,12 @@ module cdc_fifo (
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      write_up          <= 1'b0;
-      write_saw_down    <= 1'b1;
-      wr_accept         <= 1'b0;
-      wr_free           <= '0;
-      write_pointer     <= '0;
-      commit_pointer    <= '0;
-      sent_pointer      <= '0;
-      request           <= 1'b0;
-      sram_clock_enable <= 1'b0;
-      stage_valid       <= 1'b0;
-      stage_commit      <= 1'b0;
-      stage_rewind      <= 1'b0;
+      write_up       <= 1'b0;
+      write_saw_down <= 1'b1;
+      wr_accept      <= 1'b0;
+      wr_free        <= '0;
+      sent_pointer   <= '0;
+      request        <= 1'b0;
     end else begin
       if (!write_up) begin
         write_up <= read_saw_down_at_write;
@@ -157,35 +156,59 @@ module cdc_fifo (
         write_saw_down <= 1'b1;
       end
 
-      wr_accept         <= write_active;
-      sram_clock_enable <= write_active;
+      wr_accept <= write_active;
 
       if (!write_active) begin
-        wr_free        <= '0;
-        write_pointer  <= '0;
-        commit_pointer <= '0;
-        sent_pointer   <= '0;
-        request        <= 1'b0;
-        stage_valid    <= 1'b0;
-        stage_commit   <= 1'b0;
-        stage_rewind   <= 1'b0;
+        wr_free      <= '0;
+        sent_pointer <= '0;
+        request      <= 1'b0;
       end else begin
-        stage_valid   <= wr_valid;
-        stage_commit  <= wr_commit;
-        stage_rewind  <= wr_rewind;
-        write_pointer <= write_pointer_next;
-        if (stage_commit) begin
-          commit_pointer <= write_pointer_next;
-        end
-
         wr_free <= wr_valid ? free_after_write : free_now;
 
         // Commits made while a transfer is in flight go with the next one.
-        if ((request == acknowledge_at_write) & (sent_pointer != commit_pointer)) begin
-          sent_pointer <= commit_pointer;
+        if ((request == acknowledge_at_write) & (sent_pointer != commit_pointer_next)) begin
+          sent_pointer <= commit_pointer_next;
           request      <= !request;
         end
       end
+    end
+  end
+
+  // ---- SRAM controls -------------------------------------------------------
+  // The registers that drive the SRAM pins and the write clock gate have no
+  // asynchronous reset, so a port reset never changes them near an SRAM
+  // clock edge, where the macro could write at an address of mixed old and
+  // cleared bits. The gate's enable takes write_active at each edge and
+  // closes one or two word clocks into a reset, well before BIST switches
+  // the macros to core_clk. The pointers and the stage run on until the
+  // synchronized copy of write_active falls, so that their own inputs never
+  // change between edges, and they are clear within the four word clocks of
+  // a port reset. An entry written after the reset was asserted is never
+  // committed. With the word clock stopped these registers hold, and the
+  // SRAMs see no write clock edge.
+  sync_2ff u_sync_write_active (
+    .clk   (wr_clk),
+    .rst_n (1'b1),
+    .d     (write_active),
+    .q     (write_active_synced)
+  );
+
+  assign sram_running = write_active | write_active_synced;
+
+  always_ff @(posedge wr_clk) begin
+    sram_clock_enable <= write_active;
+    if (!sram_running) begin
+      write_pointer  <= '0;
+      commit_pointer <= '0;
+      stage_valid    <= 1'b0;
+      stage_commit   <= 1'b0;
+      stage_rewind   <= 1'b0;
+    end else begin
+      stage_valid    <= wr_valid;
+      stage_commit   <= wr_commit;
+      stage_rewind   <= wr_rewind;
+      write_pointer  <= write_pointer_next;
+      commit_pointer <= commit_pointer_next;
     end
   end
 
@@ -230,7 +253,7 @@ module cdc_fifo (
   logic [8:0] staged_pointer;
   logic       staged;
   logic [8:0] committed_pointer;
-  logic [8:0] read_pointer;
+  logic [8:0] issue_limit;
   logic [8:0] issue_pointer;
   logic [2:0] outstanding;
 
@@ -255,8 +278,11 @@ module cdc_fifo (
   assign read_active = read_up & write_up_at_read & !read_saw_down;
   assign rd_valid    = output_valid & !drain_end;
 
+  // A commit is read from in the same cycle in which it is taken.
+  assign issue_limit = (staged & read_active) ? staged_pointer : committed_pointer;
+
   assign pop   = rd_valid & rd_ready;
-  assign issue = read_up & !read_saw_down & (issue_pointer != committed_pointer)
+  assign issue = read_up & !read_saw_down & (issue_pointer != issue_limit)
                & ((outstanding - 3'(pop)) < 3'(OUTPUT_SLOTS));
 
   sync_2ff u_sync_request (
@@ -316,10 +342,14 @@ module cdc_fifo (
   end
 
   // ---- SRAM read pipeline -------------------------------------------------
+  // An entry is free for the write side as soon as its SRAM read is issued,
+  // because the output registers and skid slots hold it from then on. The
+  // Gray pointer therefore follows the issue pointer. Waiting for the router
+  // to pop the entry would add the read pipeline and the router's stall on a
+  // chunk header to the round trip from a commit to a freed entry.
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin
       issue_pointer     <= '0;
-      read_pointer      <= '0;
       read_gray         <= '0;
       outstanding       <= '0;
       sram_read         <= 1'b0;
@@ -328,7 +358,6 @@ module cdc_fifo (
       capture_valid     <= 1'b0;
     end else if (read_clear) begin
       issue_pointer     <= '0;
-      read_pointer      <= '0;
       read_gray         <= '0;
       outstanding       <= '0;
       sram_read         <= 1'b0;
@@ -342,10 +371,7 @@ module cdc_fifo (
       if (issue) begin
         sram_read_address <= issue_pointer[7:0];
         issue_pointer     <= issue_pointer + 9'd1;
-      end
-      if (pop) begin
-        read_pointer <= read_pointer + 9'd1;
-        read_gray    <= to_gray(read_pointer + 9'd1);
+        read_gray         <= to_gray(issue_pointer + 9'd1);
       end
     end
   end
