@@ -336,32 +336,62 @@ granted, and a read is issued only while two or more entries are free.
 4.3 Worst-case SRAM conflict
 ----------------------------
 
-The decoder must receive a line at no more than two cycles a word. The worst
-case is a committed 120-word chunk written at one word a cycle into the SRAM
-that the decoder is reading. With one arrival and one drain a cycle the
-buffer stays at 8 entries, so reads are shut out for at most the length of
-the chunk, B = 120 cycles. Only one such chunk can fall into one line's
-read: of the three other slots, only the one two lines later has the same
-parity, and the slot four lines later is the one being read.
+The decoder must receive a line at no more than two cycles a word. A line of
+W decoder words (chunk_size / 6, from 4 to 160) fills 3W/4 SRAM words. Of
+the three other slots only the one two lines later shares the line's SRAM,
+so at most one chunk is written into that SRAM while the line is read. That
+chunk holds N SRAM words, chunk_size / 8 of the size in force when its port
+took it, up to 120, and arrives at one word a cycle once its packet is
+committed. The chunk sizes of the two lines differ when the size changes at
+a frame boundary.
 
-Without the SRAM conflict a line takes 160 cycles, because the reads supply
-4/3 decoder words a cycle against the decoder's one. A blocked read adds at
-most B cycles less what the prefetch FIFO holds, and the read pipeline adds
-at most L = 8 cycles. The worst line therefore takes
+A streamed chunk keeps the write buffer at its high-water mark, so it shuts
+the reads of its SRAM out for its N cycles, and for up to 8 more while its
+buffered tail drains ahead of a following chunk. The buffer can defer no
+more than 16 writes, so no share of the SRAM within the bank can carry a
+read through a chunk of up to 120 words. Two rules bound the conflict
+instead:
 
-   160 + 120 + 8 = 288 cycles, or 1.8 cycles a word,
+- The first word of a line waits until the prefetch FIFO has no room for
+  another read (31 or more words queued or reserved), holds the whole line,
+  or the slot two ahead is complete. A line of up to 32 words therefore runs
+  at one word a cycle, and a chunk that starts after the first word finds at
+  least 31 words queued. Once the slot two ahead is complete, no further
+  chunk can enter the SRAM until the line has been read.
+- The router paces a chunk that is longer than the chunk two slots back in
+  the same bank, with a free cycle after every three beats. The buffer then
+  drains one entry a cycle against three arrivals in four, so the read wins
+  at least one SRAM cycle in four. A paced chunk still drains its FIFO at
+  0.75 x 133.3 = 100 M entries a second, above the port's 93.75 M words a
+  second. Chunks of one size, as at full load, are never paced.
 
-when the chunk arrives before the prefetch FIFO has filled. With the FIFO
-full at the chunk's arrival, the delay shrinks by the depth, giving
-160 + 120 - 32 + 8 = 256 cycles (1.6 cycles a word) at a depth of 32. The
-margin to the limit of 2.0 is 32 cycles a line in the worst case.
+The read latency from grant to the decoder pins is L = 8 cycles. With an
+unpaced chunk, N is at most 3W/4, and the decoder stalls for at most
+N + 8 + L - 31 cycles after the first word. The worst line therefore takes
 
-The bank's unit testbench reached 1.69 cycles a word in this case (line L
-read while the 120-word chunk of line L+2 is written into the same SRAM
-just after its first words), the same at depths of 16, 32 and 40. The same
-shut-out delays the first word of a line by up to about B cycles after its
-``line_ready``, and the unit testbench saw 110. The first-word bound of
-DSIRX Ports and Registers, section 10, covers it.
+   W + 3W/4 + 8 + 8 - 31 = 1.75 W - 15 cycles,
+
+which is below 2W for every W. At the default size (W = 160, N = 120) that
+is 265 cycles, or 1.66 cycles a word.
+
+A paced chunk lasts 4N/3 cycles, at most 160, and each read in it brings
+4/3 decoder words, so by cycle t after the first word at least
+31 + (t - L) / 3 words have arrived. A line of up to 85 words ends within
+2W cycles, because 31 + (2W - 8) / 3 is at least W for W up to 85. A longer
+line outlasts the chunk. By cycle 160 + L = 168 at least 31 + 160 / 3 = 84
+of its words have arrived, and from then on the reads outpace the decoder,
+so the line takes at most
+
+   168 + (W - 84) = W + 84 cycles,
+
+which is within 2W for W of 84 or more.
+
+The same conflict delays the first word. A chunk streaming into the slot two
+ahead at the line's release holds its reads for at most N + 8 = 128 cycles,
+and the first word follows within L + 2 cycles after the chunk is complete,
+inside the 160 cycles of DSIRX Ports and Registers, section 10. Without a
+conflict the first word follows once the prefetch FIFO is full, within
+about 30 cycles of ``line_ready``.
 
 5 Memories
 ==========

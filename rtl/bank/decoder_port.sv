@@ -20,6 +20,7 @@ module decoder_port (
   // ---- line being drained ------------------------------------------------
   input  logic         drain_active,
   input  logic [7:0]   drain_last_index,
+  input  logic         drain_start,
   output logic         drain_done,
 
   // ---- decoder pins ------------------------------------------------------
@@ -46,7 +47,7 @@ module decoder_port (
   logic         skid_last;
   logic         load_out;
 
-  assign fifo_pop   = fifo_valid & drain_active & ~skid_valid;
+  assign fifo_pop   = fifo_valid & drain_active & ~skid_valid & (drain_start | word_index != 8'd0);
   assign pop_last   = (word_index == drain_last_index);
   assign drain_done = fifo_pop & pop_last;
 

@@ -36,6 +36,7 @@ module line_table
   // ---- decoder drain -----------------------------------------------------
   output logic                  drain_active,
   output logic [7:0]            drain_last_index,
+  output logic                  drain_start,
   input  logic                  drain_done,
   output logic                  slot_free
 );
@@ -136,6 +137,12 @@ module line_table
   assign drain_active     = slot_released[drain_slot] & ~slot_lost[drain_slot];
   assign drain_last_index = slot_last_index[drain_slot];
   assign free_now         = (slot_released[drain_slot] & slot_lost[drain_slot]) | drain_done;
+
+  // A line's first word waits until the prefetch queue is full or holds the
+  // whole line, or until the slot two ahead, the only one in the same SRAM
+  // that can still take a chunk, is complete. A chunk streamed into that
+  // slot can then shut the reads out only before the line starts.
+  assign drain_start = ~read_space | slot_read[drain_slot] | slot_complete[drain_slot + 2'd2];
 
   // ==========================================================================
   // Pointers and flags

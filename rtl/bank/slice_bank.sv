@@ -120,6 +120,7 @@ module slice_bank
   logic        read_grant;
   logic        drain_active;
   logic [7:0]  drain_last_index;
+  logic        drain_start;
   logic        drain_done;
 
   line_table u_line_table (
@@ -146,6 +147,7 @@ module slice_bank
     .read_grant       (read_grant),
     .drain_active     (drain_active),
     .drain_last_index (drain_last_index),
+    .drain_start      (drain_start),
     .drain_done       (drain_done),
     .slot_free        (slot_free)
   );
@@ -331,6 +333,7 @@ module slice_bank
     .fifo_pop         (fifo_pop),
     .drain_active     (drain_active),
     .drain_last_index (drain_last_index),
+    .drain_start      (drain_start),
     .drain_done       (drain_done),
     .dec_data         (dec_data),
     .dec_valid        (dec_valid),

@@ -103,6 +103,10 @@ module chunk_router
   logic [1:0]                 vss_in_open;
   logic [1:0]                 busy;
   logic [3:0][2:0]            credit;
+  logic [1:0]                 pace;
+  logic [1:0][1:0]            pace_phase;
+  logic [1:0]                 pace_gap;
+  logic [3:0]                 chunk_longer;
 
   // ---- per-port decisions ------------------------------------------------
   logic [1:0]                 cur_member;
@@ -274,14 +278,38 @@ module chunk_router
     assign chunk_wait[p]   = run && state[p] == ST_FILL && fill_kind[p] == FILL_CHUNK && !need_sel;
     assign chunk_go[p]     = chunk_wait[p] && credit_sel != 3'd0;
 
+    // ---- pacing of a growing chunk ----------------------------------------
+    // A chunk longer than the one two slots back in its bank can stream into
+    // the SRAM that the bank is reading that line from, and the write buffer
+    // absorbs only a few beats. Such a chunk leaves every fourth cycle free,
+    // so the read keeps a share. Chunks of one size, as at full load, are
+    // never paced, and three beats in four still drain the FIFO faster than
+    // the port fills it.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pace[p]       <= 1'b0;
+        pace_phase[p] <= 2'd0;
+      end else if (clear) begin
+        pace[p]       <= 1'b0;
+        pace_phase[p] <= 2'd0;
+      end else if (chunk_go[p]) begin
+        pace[p]       <= hdr_chunk[p] ? chunk_longer[2*p+1] : chunk_longer[2*p];
+        pace_phase[p] <= 2'd0;
+      end else if (run && state[p] == ST_DATA) begin
+        pace_phase[p] <= pace_phase[p] + 2'd1;
+      end
+    end
+
+    assign pace_gap[p] = pace[p] && pace_phase[p] == 2'd3;
+
     // ---- FIFO side -------------------------------------------------------
-    assign data_beat[p]  = run && state[p] == ST_DATA && fifo_valid[p];
+    assign data_beat[p]  = run && state[p] == ST_DATA && fifo_valid[p] && !pace_gap[p];
     assign data_end[p]   = data_beat[p] && word_count[p] == 7'd1;
     assign pps_beat[p]   = run && state[p] == ST_PPS && pps_owner[p] && fifo_valid[p];
 
     assign fifo_ready[p] = run
                            && (state[p] == ST_IDLE
-                               || state[p] == ST_DATA
+                               || (state[p] == ST_DATA && !pace_gap[p])
                                || state[p] == ST_SKIP
                                || (state[p] == ST_PPS && pps_owner[p]));
 
@@ -300,7 +328,8 @@ module chunk_router
       if (run) begin
         case (state[p])
           ST_IDLE:          busy_next = fifo_valid[p] && header_busy;
-          ST_DATA, ST_SKIP: busy_next = !(fifo_valid[p] && word_count[p] == 7'd1);
+          ST_DATA:          busy_next = !(data_beat[p] && word_count[p] == 7'd1);
+          ST_SKIP:          busy_next = !(fifo_valid[p] && word_count[p] == 7'd1);
           ST_PPS:           busy_next = !(pps_beat[p] && word_count[p] == 7'd15);
           default:          busy_next = busy[p];
         endcase
@@ -489,7 +518,7 @@ module chunk_router
           end
 
           ST_DATA: begin
-            if (fifo_valid[p]) begin
+            if (data_beat[p]) begin
               word_count[p] <= word_count[p] - 7'd1;
               first_beat[p] <= 1'b0;
               if (word_count[p] == 7'd1) begin
@@ -640,9 +669,29 @@ module chunk_router
     localparam int P = k / 2;
     localparam int C = k % 2;
 
-    logic used;
+    logic       used;
+    logic [6:0] words_newer;
+    logic [6:0] words_older;
 
     assign used = emit[P][C] || (chunk_go[P] && hdr_chunk[P] == (C == 1));
+
+    // ---- chunk lengths of the last two slots ------------------------------
+    // A lost marker or an empty slot has no words to read, so it counts as
+    // the longest chunk and paces nothing.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        words_newer <= 7'h7F;
+        words_older <= 7'h7F;
+      end else if (clear) begin
+        words_newer <= 7'h7F;
+        words_older <= 7'h7F;
+      end else if (used) begin
+        words_older <= words_newer;
+        words_newer <= emit[P][C] ? 7'h7F : hdr_count[P];
+      end
+    end
+
+    assign chunk_longer[k] = hdr_count[P] > words_older;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
