@@ -450,8 +450,12 @@ idle            ULPS        ULPS       none           none
 The router marks a port absent once the port is in ULPS with a policy that
 lets its banks stop, its FIFO is empty, and its lines of every frame it
 belongs to are delivered or marked lost. A mode is entered at a release-side
-frame boundary, once the ports it leaves out are absent and the banks to be
-stopped hold no line. It is left on ULPS exit, and the port's banks are
+frame boundary, once the ports it leaves out are absent, the banks to be
+stopped hold no line and no word waits at their decoder ports. A bank
+returns its last credit while the line's last one or two words can still
+wait in the output and skid registers of its decoder port, so
+``power_ctrl`` also registers each bank's ``dec_valid`` and requires it
+low. A mode is left on ULPS exit, and the port's banks are
 clocked again before its first record can reach them, within the time that
 DSIRX Ports and Registers, section 11, gives. The D-PHY HS entry sequence
 alone puts at least 195 ns between the ULPS exit and the first HS burst.

@@ -631,6 +631,7 @@ module dsirx
     .power_policy     (power_policy),
     .port_absent      (port_absent),
     .bank_empty       (bank_empty),
+    .decoder_valid    ({dec3_valid, dec2_valid, dec1_valid, dec0_valid}),
     .release_boundary (at_boundary),
     .bist_busy        (bist_busy),
     .port_ulps        (port_ulps),

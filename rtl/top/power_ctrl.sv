@@ -17,6 +17,7 @@ module power_ctrl (
   input  logic [1:0]    power_policy,
   input  logic [1:0]    port_absent,
   input  logic [3:0]    bank_empty,
+  input  logic [3:0]    decoder_valid,
   input  logic          release_boundary,
   input  logic          bist_busy,
 
@@ -105,6 +106,21 @@ module power_ctrl (
 
   logic        idle_ready;
   logic        partial_ready;
+  logic [3:0]  decoder_busy;
+  logic [3:0]  bank_quiet;
+
+  // A bank's credit comes back once its last word has left the prefetch
+  // queue, while up to two words still wait in the decoder port. The port's
+  // valid is registered here beside the mode logic and must be low too.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      decoder_busy <= 4'h0;
+    end else begin
+      decoder_busy <= decoder_valid;
+    end
+  end
+
+  assign bank_quiet = bank_empty & ~decoder_busy;
 
   assign idle_ready    = port_absent == 2'b11 && port_eligible == 2'b11;
   assign partial_ready = port_absent[1] && port_eligible[1];
@@ -122,9 +138,9 @@ module power_ctrl (
     end else if (release_boundary) begin
       // The router's absent flags lag a gated clock by a cycle after a wake-up, so
       // eligibility is checked again here to avoid falling straight back.
-      if (idle_ready && bank_empty == 4'hF) begin
+      if (idle_ready && bank_quiet == 4'hF) begin
         mode_next = MODE_IDLE;
-      end else if (mode == MODE_FULL && partial_ready && bank_empty[3:2] == 2'b11) begin
+      end else if (mode == MODE_FULL && partial_ready && bank_quiet[3:2] == 2'b11) begin
         mode_next = MODE_PARTIAL;
       end
     end
