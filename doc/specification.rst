@@ -488,8 +488,14 @@ its Gray counters are still. They have settled long before the gate
 closes, because the escape-mode entry command alone takes at least 800 ns
 and the mode changes only at a release boundary after the ULPS flag is
 seen. On ULPS exit the gate opens a cycle after the flag falls, well within
-the 195 ns before the first HS burst. The testbench asserts in every gated
-cycle that the synchronizer holds its source's value.
+the 195 ns before the first HS burst. A port reset, including the one that
+BIST holds, clears the port's Gray counters asynchronously, so in partial
+update or idle they change behind a closed gate. The reset opens the gate
+within four cycles, through ``u_sync_port_reset`` and ``wake_count`` or
+through ``bist_busy``, and keeps it open for at least 64 cycles, so the
+copies settle to zero. The design asserts in every gated cycle that the
+synchronizer holds its source's value, except in those first four cycles
+of a port reset.
 
 The bank repeater stages load a beat and the cycle after it, and otherwise
 hold their last beat with valid low, so that the stage of an idle bank

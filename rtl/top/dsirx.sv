@@ -866,14 +866,38 @@ module dsirx
     end
   end
 
+  // A port reset, also the one BIST holds, clears the Gray counters
+  // asynchronously, ahead of the count gate. The reset opens the gate within
+  // four cycles, so the copies may lag only in those first cycles.
+  logic [2:0] reset_edges_a;
+  logic [2:0] reset_edges_b;
+  logic       copies_due_a;
+  logic       copies_due_b;
+
+  always @(posedge core_clk) begin
+    if (ppia_rst_sync) begin
+      reset_edges_a <= 3'd0;
+    end else if (reset_edges_a != 3'd7) begin
+      reset_edges_a <= reset_edges_a + 3'd1;
+    end
+    if (ppib_rst_sync) begin
+      reset_edges_b <= 3'd0;
+    end else if (reset_edges_b != 3'd7) begin
+      reset_edges_b <= reset_edges_b + 3'd1;
+    end
+  end
+
+  assign copies_due_a = ppia_rst_sync || reset_edges_a >= 3'd4;
+  assign copies_due_b = ppib_rst_sync || reset_edges_b >= 3'd4;
+
   // The gate cell latches its enable while core_clk is low, so the value
   // read at a rising edge decides whether the gated clock pulses.
   always @(posedge core_clk) begin
-    if (checking && !u_gate_count_a.enable && !u_gate_count_a.test_enable) begin
+    if (checking && !u_gate_count_a.enable && !u_gate_count_a.test_enable && copies_due_a) begin
       assert (u_status.gray_a == port_a_count && u_status.split_a == split_a_expect)
         else $error("port A counters not settled behind a closed count gate");
     end
-    if (checking && !u_gate_count_b.enable && !u_gate_count_b.test_enable) begin
+    if (checking && !u_gate_count_b.enable && !u_gate_count_b.test_enable && copies_due_b) begin
       assert (u_status.gray_b == port_b_count && u_status.split_b == split_b_expect)
         else $error("port B counters not settled behind a closed count gate");
     end
