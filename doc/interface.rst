@@ -529,8 +529,10 @@ for ``ready``, can wait besides the four.
 
 The first word of a line is valid no later than 160 cycles after its
 ``line_ready`` pulse or after the previous line's last transfer, whichever
-is later. It is normally valid within a few cycles, and the bound covers a
-read shut out by a chunk being written into the same SRAM. With ``ready``
+is later. The bank holds it back until its prefetch FIFO is full or holds
+the whole line, or until no further chunk can be written into the SRAM that
+holds the line, so that a chunk written meanwhile cannot slow the line down.
+With ``ready``
 held high, a line takes at most two cycles a word on average from its first
 to its last transfer, and bursts of up to 32 words (the prefetch depth) run
 at one word a cycle.

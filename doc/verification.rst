@@ -133,8 +133,9 @@ the port reset runs.
 
 In ``errors`` the number of the 16 policy writes that find room in the
 blocked FIFO A depends on how far the router has read it, which the pins do
-not fix. The bench takes that number from register 0x06, requires 2 to 8 of
-the writes to be dropped, and then checks the other counters exactly.
+not fix. The bench takes that number from register 0x06, requires at most
+8 of the writes to be dropped, and then checks the other counters exactly.
+Lines 6 and 7 must then be lost for want of room.
 
 5 Runs
 ======
@@ -153,9 +154,21 @@ Run              Scenario and checks                                           C
                  must wait for that line, then two frames run on port A
                  alone with port B's word clock stopped and decoders 2 and 3
                  low.
+                 Decoder 2 then holds the last one or two words of a line
+                 while port B enters ULPS, and decoder 0 the last words of a
+                 line while port A enters ULPS after port B. The mode must
+                 stay full load until each word has been taken once, and the
+                 stopped decoders' outputs must be low after entry. Port B is
+                 reset in partial update for 4 word clocks with its clock
+                 running, and once released with its clock stopped. The mode
+                 must stay partial update and port B's counters must read 0.
 ``idle``         Both ports in ULPS with their word clocks stopped for 3,000   B3
                  core cycles, all decoder outputs low, mode 2. Port A then
                  leaves ULPS and the mode must become partial update.
+                 A BIST then runs in partial update with port B's word clock
+                 stopped, and another in idle with port A's clock stopped.
+                 Each must end with every port counter at 0 and the mode
+                 restored, and reception must resume at the next VSS.
 ``bist``         Port B enters ULPS in mid-frame and stops its word clock,     A7, B6, C8
                  ``bist_start`` rises while port A streams, a second edge
                  during BIST is ignored. Lines before the start are checked,
@@ -199,6 +212,11 @@ Run              Scenario and checks                                           C
                  CRC errors, so their loss records must wait for the slot
                  being read. Line numbers, lost flags and counters are
                  checked at every decoder.
+                 Then, at default sizes with every decoder ready, seven pixel
+                 packets in one burst, a burst of two lines at six phases of
+                 ppia_clk against core_clk, and a PPS right behind a pixel
+                 packet at three phases must all be received, with registers
+                 0x06 and 0x0C unchanged.
 ``ulps``         Port B enters ULPS after line 3 and frame 2 runs in partial   A3, B2, B3, C5, CE2, CE3
                  update. Port B leaves ULPS in mid-frame and sends a line
                  that must be discarded. Port A enters ULPS after line 4 of
@@ -212,6 +230,11 @@ Run              Scenario and checks                                           C
                  words and decoder 0 takes words at 10 %, so bank 0 reads
                  every waiting line ahead and refills a freed slot while
                  the next slots still wait to drain.
+                 At H = 6 an uncorrectable HSS in a blank line between the
+                 VSS and line 0 must leave every line in place with register
+                 0x16 unchanged, and the same error on the HSS of line 0's
+                 own burst must give the one-lower numbering of section 8 of
+                 DSIRX Ports and Registers.
 ``collide``      Configuration writes from both ports in the same cycle,       C1, C2
                  with port B three word clocks later and with port A three
                  word clocks later, writes to different registers together,
@@ -223,6 +246,9 @@ Run              Scenario and checks                                           C
                  second PPS behind it in the same burst, so that PPS is
                  being written when line 0 is released. The switch must
                  wait for frame 4 and then take the second PPS.
+                 A 128-byte PPS is then sent at chunk sizes of 24, 120 and
+                 144 bytes, and all 32 words of pps_data must equal the bytes
+                 sent.
 ``silent``       Port B stops after line 3 of frame 1 without ULPS and sends   B1, O1
                  its next VSS. Port A then stops after line 5 of frame 2.
                  Both ports recover at the next frame, and the other port
@@ -230,6 +256,11 @@ Run              Scenario and checks                                           C
                  line of frame 6 and its next VSS only after port A has
                  finished frame 7, so it opens frame 8 and must mark its
                  lines of frames 6 and 7 lost.
+                 Frames 9 and 10 run with slice count 2 and 216-byte chunks,
+                 port B raising its chunk size to 744 bytes for frame 10
+                 while port A's last line of frame 9 waits, and every line
+                 taken with ready high must average at most two cycles a
+                 word.
 ===============  ============================================================  ====================
 
 6 Review Findings

@@ -1148,7 +1148,7 @@ module dsirx_tb;
     wait_lines_seen(0, 2 * height, 6000, "errors frame 2");
     repeat (300) @(negedge core_clk);
     compare_decoders(1'b0);
-    count_fill_writes(PORT_A, POLICY_WRITES, 2, 8);
+    count_fill_writes(PORT_A, POLICY_WRITES, 0, 8);
 
     // frame 3: port A's line 0 is cut two bytes after its header
     fork
