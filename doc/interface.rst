@@ -342,7 +342,7 @@ stands. Writes to different registers in one cycle are all applied.
 7.2 When configuration applies
 ------------------------------
 
-Each port takes the chunk size, slice count and H at its own VSS and keeps
+Each port takes the chunk size and slice count at its own VSS and keeps
 them for that frame. The core takes the slice count, H and the power mode
 when it opens a frame (section 9.1). A configuration write or PPS is in the
 registers within 1 us after its last byte at the PPI pins when its FIFO

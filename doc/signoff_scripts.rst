@@ -37,7 +37,7 @@ Target                    Script                                          Limit
                                                                           logic alone
 ========================  ==============================================  ==========================================
 
-The hand-off checks of section 10 belong to ``make handoff`` and are listed
+The hand-off checks of section 11 belong to ``make handoff`` and are listed
 there.
 
 The inputs come from the flow's runs under ``build/flow/LEVEL/RUN``, with
@@ -303,7 +303,25 @@ An item of any other rule fails the check. The listing gives each net's
 position, gate count and area, the layers flagged, the ratio by layer and
 the block or macro that it lies in.
 
-10 Hand-off Checks
+10 FIFO Reset Structure
+=======================
+
+A port reset is asserted asynchronously and can fall inside the setup or
+hold window of an SRAM clock edge. A register that it clears and that drives
+an SRAM input could then make the macro write at an address of mixed old and
+cleared bits, and simulation cannot show this. ``check-fifo-reset`` reads
+the RTL of ``design.json`` into Yosys, keeps the hierarchy to find each
+``cdc_fifo`` instance with its two-port SRAMs and the clock gate on their A
+clock, and flattens it. It follows the port reset of that word clock through
+logic and the domain's reset synchronizer to every flop that it clears or
+sets asynchronously, and fails when such a flop reaches any ``A_`` input of
+the FIFO's SRAMs or the gate's enable through logic alone. It also fails when
+it finds no FIFO, no SRAM pin, no write clock or not exactly one port reset.
+On the RTL of commit ``eddb1ab`` it named 20 flop bits in the two FIFOs
+(the write pointer, the stage valid flag and the clock enable), and its bad
+input ``tests/cases/fifo_reset_async_address.sv`` fails on its write pointer.
+
+11 Hand-off Checks
 ==================
 
 ``make handoff`` ends with three checks of the views that it built, which
@@ -350,7 +368,7 @@ edge, no port may be listed twice, and every port with one of the lists'
 prefixes must be in a list. The ports between the two lists (the PPS read
 port) are printed.
 
-11 Bad Inputs
+12 Bad Inputs
 =============
 
 Each script has a committed bad input in ``tests/cases``, and the target
@@ -389,7 +407,7 @@ through Metal3. Its target also runs the kit's own deck on the case, which
 must flag exactly the gate without a diffusion, so the case is shown to be
 a real antenna that the kit's deck passes in part.
 
-12 Status
+13 Status
 =========
 
 ``make own-checks TOP_RUN=base-eco BANK_RUN=base-eco`` ran on the repaired
@@ -450,7 +468,7 @@ south edge. The worst node that sign-off finds on r15p lies at
 (1,248.92, 10.89) um, in the strip below the banks where the channel
 between banks 0 and 1 meets it.
 
-The hand-off checks of section 10 passed on the views of r15p and r15. The
+The hand-off checks of section 11 passed on the views of r15p and r15. The
 top GDS holds ``slice_bank`` at x = 330.24, 1,268.16, 2,206.08 and
 3,144.00 um with the bank's 8,677,874 shapes (86 library cells carry
 repeated shapes from the merge), the 18 SDC files stand alone, and the
