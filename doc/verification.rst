@@ -183,7 +183,13 @@ Run              Scenario and checks                                           C
                  counters kept, reception resumes at the next VSS with the
                  reset configuration. Lines 0 to 2 of the new epoch are
                  lost to CRC errors on both ports, so line 3, with port A's
-                 second chunk arriving last, sets 0x11, which must read 9.
+                 second chunk arriving last, is the first line measured.
+                 0x11 is read right after its release and must read 9.
+                 The core is then reset again, for 7 cycles and then one
+                 cycle longer each time, with lines 0 to 2 lost as
+                 malformed packets, until line 3 has been released both an
+                 odd and an even number of cycles after a reset. The run
+                 fails if four more resets do not cover both.
 ``reset_porta``  ``ppia_rst_n`` pulsed right after line 0 while decoder 0      A5, B2, B5, C4, CE1
                  holds that line for four line times, with port B one line
                  ahead. A one-word EoTp burst at the second rising edge after
@@ -425,68 +431,69 @@ lost markers wait, and it fails on that RTL copy
 The mutant check of the sign-off command draws 30 mutants over all modules
 and 20 more in control logic. Each is one inverted or stuck bit, or a lost
 reset, in the RTL, and it is caught when a run fails or hangs. The check
-requires every run to pass with no mutant, so it was run with the default
-draw on a copy of this revision's bench without the check of section 8.2
-(``--only design,bench,mutants``, output folder
-``build/verif/mut_top_scratch``). The results are given in the following
-table. The column "previous bench" gives the results of the bench of the
-previous revision on the same draw.
+requires every run to pass with no mutant. It was run on this revision with
+the default draw (``--only design,bench,mutants``, output folder
+``build/signoff/mut``), and its results are given in the following table.
+The column "previous bench" gives the results of the bench of the previous
+revision on the same draw.
 
 =========  ==========  ==============  ==============
 Draw       Bar         Previous bench  Caught now
 =========  ==========  ==============  ==============
-all        26 of 30    26              26
+all        26 of 30    25              26
 control    14 of 20    17              17
 =========  ==========  ==============  ==============
 
-The mutant check of the sign-off of run r15p, with the whole bench, caught
-26 of 30 mutants (3 others proved equivalent) and 17 of 20 in control
-logic. It set mutant 95 aside by rule and drew another in its place, and
-its survivors are mutants 2, 4, 7, 21, 98, 99 and 105. Mutant 4
-(``cdc_fifo.sv:254``, FIFO A's ``read_up`` stuck at 1 in ``read_clear``)
-was set aside by rule on run r13i and drawn on r15p. Section 9.2 gives the
-reason that no run catches each of the seven.
+Mutants 14 and 18 were proved equivalent and mutant 95 was set aside by
+rule, and each was replaced by another draw. The survivors are mutants 2,
+4, 7 and 22 of the whole draw and 99, 100 and 106 of the control draw.
+Section 9.2 gives the reason that no run catches each of the seven.
 
 The mutant check stops each mutant at the first run that fails. The
 number of mutants that each run stopped is given in the following table.
 
-===============  =========  ============
-Run              All draw   Control draw
-===============  =========  ============
-``porch``        12         10
-``errors``       5          3
-``reset_core``   2          2
-``bist``         2          1
-``idle``         2          0
-``ulps``         1          1
-``silent``       1          0
-``reset_portb``  1          0
-===============  =========  ============
+=================  =========  ============
+Run                All draw   Control draw
+=================  =========  ============
+``idle``           16         11
+``errors``         3          3
+``silent``         2          0
+``reset_porta``    1          2
+``porch``          1          0
+``reset_core``     1          0
+``reset_portb``    1          0
+``workload``       1          0
+``ulps``           0          1
+=================  =========  ============
 
-The mutants caught only by checks added for them are listed in the
-following table with the run that fails on each.
+The mutants caught by checks added for them are listed in the following
+table with the run that stops each and its first failing check.
 
 ======  ==============================  ================================  ===============  ==========================================
 Number  Place                           Change                            Run              Failing check
 ======  ==============================  ================================  ===============  ==========================================
-0       ``dsi_packet_parser.sv:956``    no loss for a pixel header that   ``errors``       lines 6 and 7 of frame 2 not released,
-                                        finds no room (port A)                             words lost in 0x07
-1       ``line_release.sv:190``         latency stamp bit 0 stuck at 1    ``reset_core``   0x11 reads 8
-                                        (bank 1, entry 3)
-5       ``chunk_router.sv:261``         frame bit stuck at 0 in port B's  ``silent``       frames 7 and 8 never released
-                                        advance at a VSS
-16      ``dsi_header_ecc.sv:29``        syndrome bit stuck at 1 in the    ``errors``       burst of writes overruns, counts in 0x02
-                                        header check at byte 2 (port A)                    and 0x04 wrong
-25      ``reset_sync.sv:15``            port B leaves reset one edge      ``reset_portb``  EoTp at the second edge counted in 0x08
+0       ``dsi_packet_parser.sv:959``    no loss for a pixel header that   ``errors``       decoder 0 sees 14 of the 16 lines of
+                                        finds no room (port A)                             frame 2
+1       ``line_release.sv:190``         latency stamp bit 0 stuck at 1    ``reset_core``   0x11 reads 8 after line 3 of the fifth
+                                        (bank 1, entry 3)                                  core reset
+5       ``chunk_router.sv:266``         frame bit stuck at 0 in port B's  ``silent``       decoder 0 sees 6 of the 10 lines of
+                                        advance at a VSS                                   frames 6 to 8
+17      ``dsi_header_ecc.sv:29``        syndrome bit stuck at 1 in the    ``errors``       line 6 of frame 1 lost at decoders 0
+                                        header check at byte 2 (port A)                    and 1
+25      ``reset_sync.sv:15``            port B leaves reset one edge      ``reset_portb``  lines of frame 2 lost at decoder 2
                                         early
-29      ``dsi_packet_parser.sv:950``    line of a loss not taken at the   ``errors``       port A's lines 1 to 7 of frame 3 lost
-                                        packet start (port A)
-100     ``line_release.sv:166``         latency head pointer cleared to   ``bist``         0x11 reads 18 after BIST
+29      ``dsi_packet_parser.sv:953``    line of a loss not taken at the   ``errors``       port A's lines of frame 3 lost from
+                                        packet start (port A)                              line 1
+101     ``line_release.sv:166``         latency head pointer cleared to   ``idle``         0x0F reads 2, expected 0
                                         2 instead of 0
 ======  ==============================  ================================  ===============  ==========================================
 
 Mutant 1 lowers a measurement only when the stamp of line 3 falls in an even
-cycle, which holds at the present timing of ``reset_core``.
+cycle. The release of a measured line follows its stamp by a fixed number of
+cycles, so ``reset_core`` repeats line 3 after core resets until its release
+has fallen at both parities against the reset. On this revision the first
+reset and the next three give even counts (2,668, 1,086, 1,082 and 1,082
+cycles) and the fourth an odd one (1,083 cycles), which stops the mutant.
 
 9.2 Surviving mutants
 ---------------------
@@ -501,26 +508,26 @@ Number  Place                           Change                            Reason
         (bank 3)                        ``write_grant``                   macro under test ignores its functional pins while
                                                                           ``BIST_EN`` is high, the buffer is cleared at the end of
                                                                           BIST, and every later read address is written first.
-4       ``cdc_fifo.sv:254``             ``!read_up`` lost from            ``read_up`` is low only after the read-side reset, which
+4       ``cdc_fifo.sv:277``             ``!read_up`` lost from            ``read_up`` is low only after the read-side reset, which
         (FIFO A)                        ``read_clear``                    has already cleared every register that ``read_clear``
                                                                           clears, and nothing loads them while it is low.
 7       ``handshake_sync.sv:30``        held count loaded while a         The words lost count reaches register 0x07 a few cycles
         (port A words lost)             transfer is in flight             sooner, always as a value the counter had. Section 15
                                                                           gives only an upper bound of 32 cycles.
-21      ``slice_bank.sv:76``            ``wr_lost_q`` never reset         Every use of ``wr_lost_q`` is qualified by ``wr_valid_q``,
+22      ``slice_bank.sv:76``            ``wr_lost_q`` never reset         Every use of ``wr_lost_q`` is qualified by ``wr_valid_q``,
         (bank 0)                                                          which is reset and loads in the same cycle.
-98      ``chunk_router.sv:234``         ``follow_behind[0]`` stuck at 1   Port A's lost markers are issued early while port B has
+99      ``chunk_router.sv:239``         ``follow_behind[0]`` stuck at 1   Port A's lost markers are issued early while port B has
                                         in the fill limit                 no current frame or trails by a frame. The decoders see
                                                                           the same lines in the same order. The early markers can
                                                                           wait for slots, which only register 0x10 could show, and
                                                                           it counts no waiting marker (section 8.2). Frames 3 to 5
                                                                           of ``reset_porta`` did not catch it even with a copy of
                                                                           the RTL that counts them.
-99      ``decoder_port.sv:105``         ``dec_sof`` never reset           ``sof`` can stay high from the assertion of the core reset
+100     ``decoder_port.sv:106``         ``dec_sof`` never reset           ``sof`` can stay high from the assertion of the core reset
         (bank 0)                                                          to the next clock edge. Section 10 defines ``sof`` only
                                                                           with ``line_ready``, and section 13.1 requires only
                                                                           ``valid`` and ``line_ready`` low in reset.
-105     ``chunk_router.sv:734``         ``cfg_grant[0]`` inverted in the  The address register is loaded from the same header in
+106     ``chunk_router.sv:792``         ``cfg_grant[0]`` inverted in the  The address register is loaded from the same header in
                                         address load                      the cycle before the grant, so the write carries the
                                                                           right address.
 ======  ==============================  ================================  ==========================================================

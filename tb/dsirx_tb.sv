@@ -204,6 +204,8 @@ module dsirx_tb;
   int         frames_done     = 0;
   int         consumed[4]     = '{0, 0, 0, 0};
   bit         data_released   = 1'b0;
+  longint     core_released   = 0;
+  bit         phase_seen[2]   = '{1'b0, 1'b0};
 
   // register expectations
   bit [31:0]  config_expect   = 32'h0004_2803;
@@ -1867,6 +1869,75 @@ module dsirx_tb;
 
   // ---- core reset -----------------------------------------------------------------
 
+  // Core reset held for the given number of core cycles. The core's lines
+  // in flight are compared as a prefix, and the model starts a new epoch.
+  task automatic pulse_core_reset(int hold_cycles, int min_lines);
+    @(negedge core_clk);
+    #(1.0);
+    core_rst_n = 1'b0;
+    core_held  = 1'b1;
+    cut_open_lines();
+    compare_decoders(1'b1, min_lines);
+    model.reset_core();
+    consumed = '{0, 0, 0, 0};
+    frames_done   = 0;
+    data_released = 1'b0;
+    config_before = 32'h0004_2803;
+    config_expect = 32'h0004_2803;
+    forget_registers(1'b1, 1'b0, 1'b0);
+    reg_manual      = 1'b1;
+    reg_manual_addr = 5'h00;
+    repeat (hold_cycles) @(negedge core_clk);
+    core_rst_n    = 1'b1;
+    core_released = core_cycle;
+    repeat (4) @(negedge core_clk);
+    reg_manual = 1'b0;
+  endtask
+
+  // Line 3 is the first line measured after the reset, so register 0x11
+  // must read 9 right after its release. The parity of its release cycle
+  // against the reset is noted.
+  task automatic check_first_measured(string what);
+    bit [31:0] value;
+    wait_lines_seen(0, 4, 3000, what);
+    if (observed[1].size() < 4) return;
+    read_register(REG_RELEASE_MAX, value);
+    if (value != 9)
+      bench_error($sformatf("%s: release latency maximum %0d after the first measured line, expected 9", what, value));
+    phase_seen[(observed[1][3].release_cycle - core_released) % 2] = 1'b1;
+    $display("%t %s: line 3 released %0d cycles after the core reset", $realtime,
+             what, observed[1][3].release_cycle - core_released);
+  endtask
+
+  // Lines 0 to 2 are lost as malformed packets on both ports, so line 3 is
+  // the first one measured, with port A's second chunk arriving last. The
+  // reset and the traffic start at a word clock edge of one fixed phase to
+  // core_clk, and the hold time sets the reset against the traffic.
+  task automatic first_line_after_reset(int hold_cycles);
+    real phase;
+    wait_word_phase(2.0, 2.5, phase);
+    fork
+      pulse_core_reset(hold_cycles, 0);
+      begin
+        port_idle(PORT_B, 40);
+        send_vss(PORT_B);
+        for (int line = 0; line < 3; line++) send(PORT_B, '{short_packet(DT_HSS), pixel(PORT_B, 1, line, 24)});
+        send_line(PORT_B, 1, 3);
+      end
+      begin
+        port_idle(PORT_A, 40);
+        send_vss(PORT_A);
+        wait_lines(PORT_A, 1);
+        for (int line = 0; line < 3; line++) send(PORT_A, '{short_packet(DT_HSS), pixel(PORT_A, 1, line, 24)});
+        send_line(PORT_A, 1, 3);
+      end
+    join
+    check_first_measured($sformatf("core reset of %0d cycles", hold_cycles));
+    repeat (300) @(negedge core_clk);
+    compare_decoders(1'b1, 4);
+    check_registers();
+  endtask
+
   task automatic run_reset_core();
     discard_free = 1'b1;
     chunk_div = 10;
@@ -1881,25 +1952,7 @@ module dsirx_tb;
       end
       begin
         wait_lines(PORT_A, 4);
-        @(negedge core_clk);
-        #(1.0);
-        core_rst_n = 1'b0;
-        core_held  = 1'b1;
-        cut_open_lines();
-        compare_decoders(1'b1, 1);
-        model.reset_core();
-        consumed = '{0, 0, 0, 0};
-        frames_done   = 0;
-        data_released = 1'b0;
-        config_before = 32'h0004_2803;
-        config_expect = 32'h0004_2803;
-        forget_registers(1'b1, 1'b0, 1'b0);
-        reg_manual      = 1'b1;
-        reg_manual_addr = 5'h00;
-        repeat (6) @(negedge core_clk);
-        core_rst_n = 1'b1;
-        repeat (4) @(negedge core_clk);
-        reg_manual = 1'b0;
+        pulse_core_reset(6, 1);
       end
     join
 
@@ -1921,10 +1974,17 @@ module dsirx_tb;
         send_line(PORT_B, 1, 3);
       end
     join
-    wait_lines_seen(0, 4, 3000, "after core reset");
+    check_first_measured("reset in mid-frame");
     repeat (300) @(negedge core_clk);
     compare_decoders(1'b1, 4);
     check_registers();
+
+    // The first measured line again, until its release has come both an odd
+    // and an even number of cycles after the reset.
+    for (int attempt = 1; attempt <= 4 && !(phase_seen[0] && phase_seen[1]); attempt++)
+      first_line_after_reset(6 + attempt);
+    if (!(phase_seen[0] && phase_seen[1]))
+      bench_error("first measured line released in one phase of the core reset only");
   endtask
 
   // ---- BIST in mid-frame ------------------------------------------------------------
