@@ -349,11 +349,14 @@ Figure                     Definition                                           
                            transfer, to the first valid word
 =========================  ========================================================  ======  ========
 
-Every run prints ``first_word_cycles`` for its own lines, and all runs with
-lines give 7. The ``idle`` run also prints ``idle_start_ns`` and
-``idle_end_ns``, and the ``partial`` run ``partial_start_ns`` and
-``partial_end_ns``, which bound the steady low-power time for the power
-analysis.
+Every run prints ``first_word_cycles`` for its own lines, and in the run of
+section 8.1 every run with lines gave 7. On the RTL of this revision, whose
+banks hold a line's first word until the prefetch FIFO is full, the bench
+gives 26 in ``workload``, 7 in ``porch``, 29 in ``reset_porta`` and 68 in
+``silent``, where a chunk is written into the line's SRAM. The ``idle`` run
+also prints ``idle_start_ns`` and ``idle_end_ns``, and the ``partial`` run
+``partial_start_ns`` and ``partial_end_ns``, which bound the steady
+low-power time for the power analysis.
 
 8 Status
 ========

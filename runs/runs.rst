@@ -77,6 +77,8 @@ r18b       top     ECO, 2 rounds    --        --          --         0         0
 r19        bank    make signoff     +0.002    0.00        +0.05      0         0      442,128 (63.8%)     rebuild_r19.rst
 r19        top     ECO, stopped     --        --          --         0         0      --                  rebuild_r19.rst
 r18b2      top     ECO, sign-off    --        --          --         0         0      --                  rebuild_r19.rst
+r20        bank    make signoff     -0.081    -0.08       +0.06      0         0      451,435 (65.2%)     rebuild_r20.rst
+r20        top     ECO, running     --        --          --         0         0      --                  rebuild_r20.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes
