@@ -77,7 +77,9 @@ sign-off ended at 21:36:
 Every other check passed, among them ``drc``, ``lvs``, ``ir``, ``equiv``,
 ``crossings``, ``gatesim``, ``mutants`` and ``coverage``. ``rebuilt``
 failed because the committed views were r19's, of the old RTL. The views of
-r20 are now committed, and ``runs/signoff.csv`` holds r20's bank figures.
+r20 are now committed, and ``signoff run signoff/slice_bank.toml --only
+rebuilt -D bank_run=base-eco`` on r20's build then passed 13 of 13.
+``runs/signoff.csv`` holds r20's bank figures.
 
 =============================  ================  ================
 Bank figure                    r19               r20
