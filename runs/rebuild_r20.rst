@@ -103,17 +103,21 @@ been traced. Both misses stand in ``signoff/pending``.
 4. Top
 ------
 
-The top was routed at 21:33 and its ECO began at once. In its first round
-the repair started from a setup WNS of -1.353 ns over 451 endpoints (with
-the port budgets) and ended at -0.173 ns at ``u_bank2/dec_ready``, not yet
-traced, and its hold repair began with
-1,793 endpoints, among them the A address of FIFO A's SRAMs. After the
-clock tree, hold stood at -0.675 ns on a scan link into
-``u_parser_a.g_refill[1].source[1]`` (+0.05 ns on the RTL of ``eddb1ab`` on this machine), which the ECO's
-later rounds, timed in every mode, had not reached. The top's ECO, its sign-off, the own scripts and the
-power, IR and BIST records had not run at this revision, and the top's
-views and figures in the README remain those of r18b2 and r15p, on the RTL
-of ``eddb1ab``.
+The top was routed at 21:33 with no overflow and no router violation, and
+its ECO began at once. After the clock tree, hold had stood at -0.675 ns on
+a scan link into ``u_parser_a.g_refill[1].source[1]`` (+0.05 ns on the RTL
+of ``eddb1ab`` on this machine). In the ECO's first round the repair
+started from a setup WNS of -1.353 ns over 451 endpoints (with the port
+budgets) and ended at -0.173 ns at ``u_bank2/dec_ready``, not yet traced.
+Its hold repair began with 1,793 endpoints, among them the A address of
+FIFO A's SRAMs, and inserted 794 hold buffers. The round ended at -0.17 ns
+setup and +0.08 ns hold on its estimates, with 4,747 nets to route again,
+and its routing pass began at 21:41.
+
+The rest of the top's ECO, its sign-off, the own scripts and the power, IR
+and BIST records had not run at this revision, and the top's views and
+figures in the README remain those of r18b2 and r15p, on the RTL of
+``eddb1ab``.
 
 5. Not run or open
 ------------------
