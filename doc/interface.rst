@@ -461,8 +461,8 @@ rules:
 A chunk or loss record for a line below the expected line is discarded and
 counted (register 0x16).
 
-Lines marked lost are released at about one line every three to four core
-cycles, so the 1,080 lines of an unfinished frame take up to about 4,000 core
+Lines marked lost are released at about one line every three to five core
+cycles, so the 1,080 lines of an unfinished frame take up to about 5,000 core
 cycles. Meanwhile the port that runs ahead can drop the first lines of its
 next frame as no room.
 
