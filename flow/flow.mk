@@ -149,7 +149,14 @@ ECO_SETUP_MARGIN ?= 0.3
 # 0.030 ns and flat hold across the levels at 0.003 ns (r13i). The repair
 # keeps that error as margin on top of sign-off's bar.
 ECO_HOLD_MARGIN  ?= 0.06
-BANK_ECO_EDITS   := $(CURDIR)/flow/bank/eco_edits.tcl
+# The bank's first round gives slow clock nets repeaters as the top's does.
+# On r20 one net of a gated branch that also drives registers directly
+# (clknet_3_7_0__09993_) reached 152.55 ps at the typical corner against
+# sign-off's 150, and 0.175 ns at the slow corner, where the ECO reads it on
+# 1.12 times the extracted capacitance; no other clock pin of that bank
+# passed 0.14 ns there.
+BANK_ECO_EDITS   := $(CURDIR)/flow/common/eco_clock_slew.tcl $(CURDIR)/flow/bank/eco_edits.tcl
+BANK_CLOCK_SLEW  ?= 0.15
 # A second bank round buffers each driver whose edge on the extracted wires
 # is slower than 80% of the kit's 2.51 ns.
 SLEW_ECO_EDITS   := $(CURDIR)/flow/common/eco_slew_buffers.tcl
@@ -157,7 +164,7 @@ BANK_ECO_SLEW    ?= 2.0
 # The clock leaf repeaters come first, since each makes its leaf 0.1 to
 # 0.3 ns later at the slow corner (trial on r11), and the port registers'
 # mean clock arrival is then taken on the tree as it will stand.
-TOP_ECO_EDITS    := $(CURDIR)/flow/top/eco_clock_slew.tcl $(CURDIR)/flow/top/eco_port_skew.tcl
+TOP_ECO_EDITS    := $(CURDIR)/flow/common/eco_clock_slew.tcl $(CURDIR)/flow/top/eco_port_skew.tcl
 # Sign-off's clock slew limit is 150 ps at the typical corner, about
 # 210 ps at the slow corner where the ECO reads it. A net that the ECO
 # repeats is routed again and came out slower than its estimate (r10f).
@@ -308,7 +315,8 @@ bank-eco: $(BANK_SDC)
 	    $(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) run && \
 	    grep -q FLW-0953 $(BANK_WORK)/logs/5_4_eco_extract.log && \
 	    $(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
-	      ECO_EDITS_TCL=$(BANK_ECO_EDITS) $(eco_repair_args) run,\
+	      ECO_EDITS_TCL="$(BANK_ECO_EDITS)" ECO_CLOCK_SLEW_NS=$(BANK_CLOCK_SLEW) \
+	      ECO_REPEATER_REACH_UM=$(TOP_REPEATER_REACH) $(eco_repair_args) run,\
 	    $(call orfs,bank,$(BANK_WORK))) && \
 	  $(call eco_round,$(BANK_WORK),5_5_eco_slew,\
 	    $(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) ECO_SLEW_NS=$(BANK_ECO_SLEW) RUN_LOG_NAME_STEM=5_5_eco_extract run && \
