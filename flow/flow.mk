@@ -301,7 +301,9 @@ top_close_settings = $(top_mend_settings) ECO_LAST_SETUP_TARGET=$(TOP_CLOSE_SETU
 # written (FLW-0958) is not repaired again, and only its routing runs.
 # Routing is two steps as well: the first pass (FLW-0935), then antenna
 # repair and fill in a session of their own (FLW-0952), each skipped once
-# written.
+# written. The top's rounds before its last fill without antenna repair
+# (eco_antenna.tcl), which the last round makes for all of them.
+top_eco_no_antenna = $(top_eco_orfs) ECO_ANTENNA_REPAIR=0
 eco_round = { grep -qs FLW-0958 $(1)/logs/$(2).log || { $(3) && grep -q FLW-0958 $(1)/logs/$(2).log; }; } && \
   { grep -qs FLW-0935 $(1)/logs/$(2)_route.log || \
     { $(4) $(eco_route_args) RUN_LOG_NAME_STEM=$(2)_route run && grep -q FLW-0935 $(1)/logs/$(2)_route.log; }; } && \
@@ -338,19 +340,19 @@ top-eco: bank-abstract $(TOP_SDC)
 	      ECO_REPEATER_REACH_UM=$(TOP_REPEATER_REACH) ECO_FINISH_TCL=$(TOP_FINISH_EDITS) ECO_HOLD_CELLS_MAX=$(TOP_HOLD_CELLS) \
 	      ECO_HOLD_ENDPOINTS_MAX=$(TOP_HOLD_ENDPOINTS) \
 	      ECO_SETUP_OPTIONS="$(TOP_SETUP_OPTIONS)" $(eco_repair_args) run,\
-	    $(top_eco_orfs)) && \
+	    $(top_eco_no_antenna)) && \
 	  $(call eco_round,$(TOP_WORK),5_5_eco_last,$(call top_last_checks,5_5_eco) && \
 	    $(top_eco_orfs) $(eco_args) ECO_REPAIR=0 ECO_EDITS_TCL="$(SLEW_ECO_EDITS) $(LAST_ECO_EDITS)" \
 	      $(eco_repair_args) RUN_LOG_NAME_STEM=5_5_eco_last run,\
-	    $(top_eco_orfs)) && \
+	    $(top_eco_no_antenna)) && \
 	  $(call eco_round,$(TOP_WORK),5_6_eco_mend,$(call top_last_checks,5_6_eco,$(top_mend_settings)) && \
 	    $(top_eco_orfs) $(eco_args) ECO_REPAIR=0 ECO_EDITS_TCL="$(LAST_ECO_EDITS) $(CLOCK_SPLIT_EDITS)" \
 	      $(eco_repair_args) RUN_LOG_NAME_STEM=5_6_eco_mend run,\
-	    $(top_eco_orfs)) && \
+	    $(top_eco_no_antenna)) && \
 	  $(call eco_round,$(TOP_WORK),5_7_eco_close,$(call top_last_checks,5_7_eco,$(top_close_settings)) && \
 	    $(top_eco_orfs) $(eco_args) ECO_REPAIR=0 ECO_EDITS_TCL="$(LAST_ECO_EDITS) $(CLOCK_SPLIT_EDITS) $(CLOCK_EDITS)" \
 	      $(eco_repair_args) RUN_LOG_NAME_STEM=5_7_eco_close run,\
-	    $(top_eco_orfs)) && \
+	    $(top_eco_no_antenna)) && \
 	  $(call eco_round,$(TOP_WORK),5_8_eco_ports,$(call top_last_checks,5_8_eco,$(top_mend_settings) ECO_OUTPUT_HOLD=1) && \
 	    $(top_eco_orfs) $(eco_args) ECO_REPAIR=0 ECO_EDITS_TCL="$(LAST_ECO_EDITS)" \
 	      $(eco_repair_args) RUN_LOG_NAME_STEM=5_8_eco_ports run,\

@@ -82,8 +82,16 @@ proc route_clean {report} {
 # ---- antenna repair --------------------------------------------------------
 # The nets that get a diode are routed again whole. Routed on from their
 # old wires in runs r12f and r12g, they kept 55 shorts through 64 iterations.
+# Each repair is one routing call of the whole die, 12 to 33 minutes at the
+# top for two or three nets (r18b2, r19), so the top's rounds before its
+# last leave their antenna violations to the last round's pass
+# (ECO_ANTENNA_REPAIR=0), which repairs them all at once.
+set antenna_repair [expr {![info exists ::env(ECO_ANTENNA_REPAIR)] || $::env(ECO_ANTENNA_REPAIR)}]
+if {!$antenna_repair} {
+  utl::info FLW 963 "antenna repair left to the last round: [check_antennas] nets in violation"
+}
 set iterations 0
-while {[check_antennas] && $iterations < 3} {
+while {$antenna_repair && [check_antennas] && $iterations < 3} {
   set cells_before [dict create]
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] 1
