@@ -890,8 +890,10 @@ so that the top's part of each path fits, as the following table shows.
 Bank ports                                 Direction  Delay        Basis
 =========================================  =========  ===========  ==========================================
 ``dec_*`` outputs                          output     3.8 ns       top's 3.4 ns plus 0.4 ns pin route
-``dec_ready``                              input      3.4 ns       top's 3.0 ns plus 0.4 ns pin route
-``clk_enable``                             input      4.5 ns       60% for the crossing from the top
+``dec_ready``                              input      3.9 ns       top's 3.0 ns, 0.4 ns pin route, 0.5 ns
+                                                                   for the top's tree
+``clk_enable``                             input      3.8 ns       the crossing from the top to a gate at
+                                                                   the clock entry
 ``core_rst_n``, write, release and BIST    input      4.5 ns       60% for the mid-die repeater hop
 inputs
 ``line_done``, ``slot_free``, BIST         output     4.5 ns       60% for the hop to the release unit
@@ -900,10 +902,18 @@ inputs
 ``scan_en``, ``test_mode``                 input      40%
 =========================================  =========  ===========  ==========================================
 
-The ``clk_enable`` budget leaves the top 4.5 - 0.4 = 4.1 ns after the
-clock-to-output time to cross up to 2 mm of die from ``power_ctrl``, and
-leaves the bank 7.5 - 4.5 - 0.22 = 2.8 ns to reach the gate at its clock
-entry, against a setup of about 0.3 ns.
+Every bank budget counts from the bank register nearest the mean arrival
+of the bank's clock, about 2.6 ns into the bank's tree at the slow corner.
+The root clock gate is clocked at the clock entry, ahead of that register,
+so the ``clk_enable`` budget leaves the bank 7.5 - 3.8 - 2.6 - 0.22 =
+0.88 ns to reach the gate, against a setup of about 0.16 ns and a wire
+from the pin of about 0.15 ns, and leaves the top 3.8 - 0.4 = 3.4 ns after
+the clock-to-output time to cross up to 2 mm of die from ``power_ctrl``.
+The top's tree clocks a bank's pin for the bank's latest register, which
+the bank's timing view gives, so the top's registers, from which its
+decoder pin budgets count, are clocked after the bank's mean arrival; the
+``dec_ready`` budget allows 0.5 ns of that difference on top of the pin
+route.
 
 The scan data budgets are 5.25 ns in ``func`` and ``bist`` and 35 ns in
 ``shift``. The top carries a bank's chains up to about 1 mm to its north
