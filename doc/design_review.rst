@@ -383,3 +383,53 @@ tracks in the SRAM margins, and the port budgets. The review also found a
 bank utilization of about 49% in 870 x 975 um. Placement later gave 55.5%
 in that outline, and the outline was derived again from the placed area
 (DSIRX Specification, section 9.1).
+
+8 Defects Found After RTL Freeze
+================================
+
+The defects in the following table were found on the RTL of commit
+``eddb1ab`` after the layouts of r18b2 and r19, and mended in one change of
+the RTL (README, RTL freeze). Each bench case named in the Covered by column
+fails on the RTL of ``eddb1ab`` and passes on the mended RTL, as Rebuild
+r20, section 2, records. Finding G7 cannot be shown in simulation, and its
+check is a script of the project (DSIRX Sign-off Scripts, section 10),
+which fails on the FIFO of ``eddb1ab`` with 20 flop bits.
+
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| No.  | Failing case                             | Severity | Fix, or reason for none                  | Covered by               | Status       |
++======+==========================================+==========+==========================================+==========================+==============+
+| G1   | A PPS received with a chunk size below   | serious  | The parser inserts chunk records into    | ``collide`` (PPS at      | bench passes |
+|      | 128 bytes met a chunk boundary and was   |          | pixel packets alone.                     | 24-byte chunks)          |              |
+|      | stored with a chunk record header inside |          |                                          |                          |              |
+|      | it; its last 8 bytes were lost.          |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| G2   | An uncorrectable header between a VSS    | serious  | The parser opens no line on a broken     | ``porch``                | bench passes |
+|      | and the first pixel packet opened a      |          | event before line 0, so numbering        |                          |              |
+|      | line, so every line of the frame came    |          | follows the table of DSIRX Ports and     |                          |              |
+|      | one late and the last was discarded.     |          | Registers, section 8.                    |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| G3   | The second pixel packet of a burst, or a | serious  | The CDC FIFO frees an entry at its SRAM  | ``errors`` (two lines in | bench passes |
+|      | PPS right behind a line, was dropped as  |          | read and shortens the commit's way to    | one burst at six clock   |              |
+|      | no room: the round trip from a commit to |          | the read side, so the round trip fits    | phases)                  |              |
+|      | a freed entry was as long as the FIFO's  |          | the headroom with 3 entries to spare     |                          |              |
+|      | headroom after a line.                   |          | (DSIRX Specification, section 3.2).      |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| G4   | Partial update or idle was entered with  | serious  | The power control enters a mode only     | ``partial``, ``idle``    | bench passes |
+|      | a word waiting at a stopped bank's       |          | with each stopped bank's ``dec_valid``   |                          |              |
+|      | decoder port, which then repeated it.    |          | low.                                     |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| G5   | A line read while a longer chunk         | serious  | The first word of a line waits for a     | ``silent`` (chunk size   | bench passes |
+|      | streamed into the same SRAM took up to   |          | full prefetch FIFO, and the router paces | grown at a frame         |              |
+|      | 3.3 cycles a word.                       |          | a chunk that is longer than the line     | boundary)                |              |
+|      |                                          |          | read (DSIRX Specification, section 4.3). |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| G6   | The counter-gate assertion fired on a    | minor    | The assertion skips the four cycles in   | ``partial``, ``idle``    | bench passes |
+|      | port reset or a BIST in partial update   |          | which a port reset or a BIST opens the   |                          |              |
+|      | or idle, which are legal.                |          | gate; the counters read right.           |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
+| G7   | Registers cleared by the asynchronous    | serious  | These controls clear on the word clock,  | FIFO reset script        | script       |
+|      | port reset drove the FIFO SRAMs' write   |          | and the reset still takes hold with the  | (``make                  | passes; it   |
+|      | pins and the write clock gate's enable,  |          | word clock stopped.                      | check-fifo-reset``)      | fails on     |
+|      | so a reset could write a foreign word    |          |                                          |                          | ``eddb1ab``  |
+|      | into a committed record.                 |          |                                          |                          |              |
++------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+

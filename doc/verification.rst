@@ -313,11 +313,20 @@ CE4      ``errors`` frame 4 (loss records behind a line that decoder 1 still
          and the port reset runs, which all fail with the credit returned at
          release (section 11)
 O1       ``silent`` (port words lost stay 0)
+G1       ``collide`` (PPS received at 24-byte chunks)
+G2       ``porch`` (uncorrectable blank HSS between the VSS and line 0)
+G3       ``errors`` (two lines in one burst, at six phases of the clocks)
+G4       ``partial``, ``idle`` (words waiting at a decoder port to be
+         stopped)
+G5       ``silent`` (chunk size grown at a frame boundary)
+G6       ``partial``, ``idle`` (port reset and BIST in partial update and
+         idle)
 =======  ====================================================================
 
 Findings A8 to A11 concern the floorplan, IR drop, the clock tree and hold
-timing, and F1 to F3 the structure of the port resets, the chain of
-netlist checks and antennas. They are covered outside the testbench. The ``ulps`` run keeps port B
+timing, F1 to F3 the structure of the port resets, the chain of
+netlist checks and antennas, and G7 the reset structure of the CDC FIFO's
+SRAM controls. They are covered outside the testbench. The ``ulps`` run keeps port B
 in ULPS for one frame, not the two or more that CE2 describes.
 
 For C2 the collision is placed from the pins. The PPS follows the last
