@@ -155,8 +155,14 @@ ECO_HOLD_MARGIN  ?= 0.06
 # sign-off's 150, and 0.175 ns at the slow corner, where the ECO reads it on
 # 1.12 times the extracted capacitance; no other clock pin of that bank
 # passed 0.14 ns there.
-BANK_ECO_EDITS   := $(CURDIR)/flow/common/eco_clock_slew.tcl $(CURDIR)/flow/bank/eco_edits.tcl
+# Port registers later than BANK_PORT_LATE after the mean lose delay buffers
+# of their clock path (eco_port_late.tcl): on r21 a gated branch that the
+# margin repeaters had made late stood 0.72 ns after the mean at sign-off,
+# over its 0.5 ns.
+BANK_ECO_EDITS   := $(CURDIR)/flow/common/eco_clock_slew.tcl $(CURDIR)/flow/bank/eco_port_late.tcl \
+  $(CURDIR)/flow/bank/eco_edits.tcl
 BANK_CLOCK_SLEW  ?= 0.15
+BANK_PORT_LATE   ?= 0.30
 # A second bank round buffers each driver whose edge on the extracted wires
 # is slower than 80% of the kit's 2.51 ns.
 SLEW_ECO_EDITS   := $(CURDIR)/flow/common/eco_slew_buffers.tcl
@@ -318,7 +324,7 @@ bank-eco: $(BANK_SDC)
 	    grep -q FLW-0953 $(BANK_WORK)/logs/5_4_eco_extract.log && \
 	    $(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 	      ECO_EDITS_TCL="$(BANK_ECO_EDITS)" ECO_CLOCK_SLEW_NS=$(BANK_CLOCK_SLEW) \
-	      ECO_REPEATER_REACH_UM=$(TOP_REPEATER_REACH) $(eco_repair_args) run,\
+	      ECO_REPEATER_REACH_UM=$(TOP_REPEATER_REACH) ECO_PORT_LATE_NS=$(BANK_PORT_LATE) $(eco_repair_args) run,\
 	    $(call orfs,bank,$(BANK_WORK))) && \
 	  $(call eco_round,$(BANK_WORK),5_5_eco_slew,\
 	    $(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) ECO_SLEW_NS=$(BANK_ECO_SLEW) RUN_LOG_NAME_STEM=5_5_eco_extract run && \

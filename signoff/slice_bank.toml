@@ -28,12 +28,20 @@ sdc  = ["flow/bank/slice_bank_bist.sdc"]
 
 # ---- port budgets ----------------------------------------------------------
 # Transfers with the top across the north edge leave 4.5 ns to the top's
-# wires. The decoder port keeps 0.4 ns beyond the top's pin budgets. The
-# functional budgets stay in ns in every mode. The scan data ports leave 70%
-# of the mode's period to the top, and scan_en and test_mode 40%.
+# wires, and clk_enable 3.8 ns, since the root clock gate that it feeds is
+# clocked at the bank's clock entry, ahead of the mean arrival from which
+# the budgets count. The decoder port keeps 0.4 ns beyond the top's pin
+# budgets, and its ready input 0.5 ns more for the top's tree, which clocks
+# the bank's pin for the bank's latest register. The functional budgets
+# stay in ns in every mode. The scan data ports leave 70% of the mode's
+# period to the top, and scan_en and test_mode 40%.
 [[timing.port]]
-name     = ["core_rst_n", "clk_enable", "wr_*", "release_line", "table_clear", "bist_run", "bist_select"]
+name     = ["core_rst_n", "wr_*", "release_line", "table_clear", "bist_run", "bist_select"]
 input_ns = [0.0, 4.5]
+
+[[timing.port]]
+name     = ["clk_enable"]
+input_ns = [0.0, 3.8]
 
 [[timing.port]]
 name      = ["line_done", "slot_free", "bist_done", "bist_fail"]
@@ -41,7 +49,7 @@ output_ns = [0.0, 4.5]
 
 [[timing.port]]
 name      = ["dec_*"]
-input_ns  = [0.0, 3.4]
+input_ns  = [0.0, 3.9]
 output_ns = [0.0, 3.8]
 
 [[timing.port]]
