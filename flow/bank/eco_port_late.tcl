@@ -59,7 +59,9 @@ foreach register [lsort -unique $registers] {
     }
   }
 }
-set mean [mean_clock_arrival $port_clock]
+# The ECO times its corners in one session, and sign-off judges the skew
+# at each; the mean is taken at the first corner that the ECO reads (slow).
+set mean [mean_clock_arrival $port_clock [lindex $::env(ECO_CAP_SCALE) 0]]
 utl::info FLW 986 "[llength $clocked] port registers of $port_clock, mean clock arrival [format %.3f $mean] ns"
 
 # ---- clock path --------------------------------------------------------------
