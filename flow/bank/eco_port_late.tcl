@@ -102,16 +102,43 @@ proc sink_count {inst} {
 }
 
 # ---- removal -----------------------------------------------------------------
+# A buffer is taken out by moving its one sink to the buffer's input net.
+# remove_buffers stopped the ECO's incremental global route with GRT-0703
+# (r21), while moving a pin to another net is what eco_clock_edits.tcl does
+# in the same session.
+proc bypass_buffer {inst} {
+  set input  [$inst findITerm A]
+  set output [$inst findITerm X]
+  set in_net  [$input getNet]
+  set out_net [$output getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  $input disconnect
+  $output disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+}
+
 set removed 0
 foreach register $clocked {
   set arrival [late_arrival $register]
   if {$arrival <= $mean + $late_limit} continue
   set before $arrival
-  foreach inst [clock_drivers $register] {
-    if {[late_arrival $register] <= $mean + $late_limit} break
-    set name [$inst getName]
-    if {![string match delaybuf_* $name] || [sink_count $inst] != 1} continue
-    remove_buffers $name
+  while {[late_arrival $register] > $mean + $late_limit} {
+    set candidate ""
+    foreach inst [clock_drivers $register] {
+      if {[string match delaybuf_* [$inst getName]] && [sink_count $inst] == 1} {
+        set candidate $inst
+        break
+      }
+    }
+    if {$candidate eq ""} break
+    utl::info FLW 989 "$register: [$candidate getName] taken out of its clock path"
+    bypass_buffer $candidate
     incr removed
   }
   utl::info FLW 987 "$register clock from [format %.3f $before] to [format %.3f [late_arrival $register]] ns"
