@@ -316,6 +316,22 @@ eco_round = { grep -qs FLW-0958 $(1)/logs/$(2).log || { $(3) && grep -q FLW-0958
   { grep -qs FLW-0952 $(1)/logs/$(2)_antenna.log || \
     { $(4) $(eco_antenna_args) RUN_LOG_NAME_STEM=$(2)_antenna run && grep -q FLW-0952 $(1)/logs/$(2)_antenna.log; }; }
 
+# ---- last round of the bank ---------------------------------------------------
+# The bank's first round repaired setup to +0.27 ns on its estimate, and
+# sign-off of r21 found -0.002 ns on the routed wires at one path into the
+# prefetch FIFO (packed_two, whose output edge took 1.33 ns on 211 fF, and a
+# nand3 at 1.23 ns). A last round times every mode on the extracted wires
+# as the top's last round does, with its margins, and buffers each driver
+# whose edge is slower than BANK_LAST_SLEW (13 drivers on r21's bank at the
+# slow corner, 37 over 1.0 ns).
+BANK_LAST_SLEW ?= 1.2
+bank_last_check = $(call orfs,bank,$(BANK_WORK)) RUN_SCRIPT=$(CURDIR)/flow/common/eco_last_check.tcl \
+  RUN_LOG_NAME_STEM=5_6_eco_check_$(1) ECO_MODE=$(1) ECO_MODE_SDC=flow/bank/slice_bank_$(1).sdc \
+  ECO_MODES="$(TOP_MODES)" ECO_CAP_SCALE="$(ECO_CAP_SCALE)" ECO_HOLD_MARGIN=$(TOP_LAST_HOLD_MARGIN) \
+  ECO_LAST_SETUP_MARGIN=$(TOP_LAST_SETUP_MARGIN) ECO_LAST_SETUP_TARGET=$(TOP_LAST_SETUP_TARGET) \
+  ECO_HOLD_CELLS_MAX=$(TOP_HOLD_CELLS) ECO_LAST_CLOCK_SLEW_NS=$(TOP_LAST_CLOCK_SLEW) \
+  ECO_LAST_CAP_PF=$(TOP_LAST_CAP) run && grep -q FLW-1009 $(BANK_WORK)/logs/5_6_eco_check_$(1).log
+
 bank-eco: $(BANK_SDC)
 	if [ ! -f $(BANK_WORK)/results/6_final.gds ]; then \
 	  $(call eco_copy,build/flow/bank/$(ECO_FROM),$(BANK_WORK)) && \
@@ -331,6 +347,13 @@ bank-eco: $(BANK_SDC)
 	    grep -q FLW-0953 $(BANK_WORK)/logs/5_5_eco_extract.log && \
 	    $(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_REPAIR=0 ECO_SLEW_NS=$(BANK_ECO_SLEW) \
 	      ECO_EDITS_TCL=$(SLEW_ECO_EDITS) $(eco_repair_args) RUN_LOG_NAME_STEM=5_5_eco_slew run,\
+	    $(call orfs,bank,$(BANK_WORK))) && \
+	  $(call eco_round,$(BANK_WORK),5_6_eco_last,\
+	    $(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) ECO_SLEW_NS=$(BANK_LAST_SLEW) RUN_LOG_NAME_STEM=5_6_eco_extract run && \
+	    grep -q FLW-0953 $(BANK_WORK)/logs/5_6_eco_extract.log && \
+	    $(call bank_last_check,shift) && $(call bank_last_check,bist) && $(call bank_last_check,func) && \
+	    $(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_REPAIR=0 ECO_EDITS_TCL="$(SLEW_ECO_EDITS) $(LAST_ECO_EDITS)" \
+	      $(eco_repair_args) RUN_LOG_NAME_STEM=5_6_eco_last run,\
 	    $(call orfs,bank,$(BANK_WORK))) && \
 	  $(call orfs,bank,$(BANK_WORK)) do-finish do-gds; \
 	fi
