@@ -321,10 +321,10 @@ eco_round = { grep -qs FLW-0958 $(1)/logs/$(2).log || { $(3) && grep -q FLW-0958
 # sign-off of r21 found -0.002 ns on the routed wires at one path into the
 # prefetch FIFO (packed_two, whose output edge took 1.33 ns on 211 fF, and a
 # nand3 at 1.23 ns). A last round times every mode on the extracted wires
-# as the top's last round does, with its margins, and buffers each driver
-# whose edge is slower than BANK_LAST_SLEW (13 drivers on r21's bank at the
-# slow corner, 37 over 1.0 ns).
-BANK_LAST_SLEW ?= 1.2
+# as the top's last round does, with its margins: it resizes cells along
+# paths under the setup target, adds hold cells, and buffers drivers loaded
+# over 0.27 pF a unit of drive. (The check writes the list of drivers to
+# buffer, so a slew bound given to this round's extraction would be lost.)
 bank_last_check = $(call orfs,bank,$(BANK_WORK)) RUN_SCRIPT=$(CURDIR)/flow/common/eco_last_check.tcl \
   RUN_LOG_NAME_STEM=5_6_eco_check_$(1) ECO_MODE=$(1) ECO_MODE_SDC=flow/bank/slice_bank_$(1).sdc \
   ECO_MODES="$(TOP_MODES)" ECO_CAP_SCALE="$(ECO_CAP_SCALE)" ECO_HOLD_MARGIN=$(TOP_LAST_HOLD_MARGIN) \
@@ -349,7 +349,7 @@ bank-eco: $(BANK_SDC)
 	      ECO_EDITS_TCL=$(SLEW_ECO_EDITS) $(eco_repair_args) RUN_LOG_NAME_STEM=5_5_eco_slew run,\
 	    $(call orfs,bank,$(BANK_WORK))) && \
 	  $(call eco_round,$(BANK_WORK),5_6_eco_last,\
-	    $(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) ECO_SLEW_NS=$(BANK_LAST_SLEW) RUN_LOG_NAME_STEM=5_6_eco_extract run && \
+	    $(call orfs,bank,$(BANK_WORK)) $(eco_extract_args) RUN_LOG_NAME_STEM=5_6_eco_extract run && \
 	    grep -q FLW-0953 $(BANK_WORK)/logs/5_6_eco_extract.log && \
 	    $(call bank_last_check,shift) && $(call bank_last_check,bist) && $(call bank_last_check,func) && \
 	    $(call orfs,bank,$(BANK_WORK)) $(eco_args) ECO_REPAIR=0 ECO_EDITS_TCL="$(SLEW_ECO_EDITS) $(LAST_ECO_EDITS)" \
