@@ -114,8 +114,11 @@ FIFO A's SRAMs, and inserted 794 hold buffers. The round ended at -0.17 ns
 setup and +0.08 ns hold on its estimates, with 4,747 nets to route again,
 and its routing pass began at 21:41.
 
-The rest of the top's ECO, its sign-off, the own scripts and the power, IR
-and BIST records had not run at this revision, and the top's views and
+The top's ECO of r20 was stopped with its session in the first round's
+antenna pass, and was not resumed: run r21 lays out both levels again
+with the causes of r20's misses mended (Rebuild r21). The rest of the
+top's ECO, its sign-off, the own scripts and the power, IR and BIST
+records had not run at this revision, and the top's views and
 figures in the README remain those of r18b2 and r15p, on the RTL of
 ``eddb1ab``.
 

@@ -1,0 +1,174 @@
+..
+   ===========================================================================
+   rebuild_r21.rst  --  rebuild r21, the bank's budgets and ECO rounds
+   ===========================================================================
+
+Rebuild r21
+===========
+
+1. Purpose
+----------
+
+Run r20, the first layout of the repaired RTL, left the bank with setup
+-0.081 ns at its root clock gate and a clock slew of 152.55 ps at one
+register, and the top's first ECO round with setup -0.17 ns at
+``u_bank2/dec_ready`` (Rebuild r20). Run r21 lays out both levels again
+with the causes of these three mended. It is ``make -j2 signoff`` on a
+clean clone of commit ``22d80c4``, started at 22:43. Later commits were
+pulled into the clone before the stage that each changed had run, as
+section 3 gives, so that every result below is one that the final commit
+computes from the stage named.
+
+2. Causes and changes
+---------------------
+
+=============================  ==========================================  ==========================================
+Miss in r20                    Cause                                       Change
+=============================  ==========================================  ==========================================
+Bank setup -0.081 ns,          The port budgets count from the register    ``clk_enable`` has a budget of its own,
+``clk_enable`` to the root     nearest the mean arrival of the bank's      3.8 ns (DSIRX Specification, section
+clock gate                     clock, 2.63 ns into r20's tree, while the   11.2). On r20's routed top the path from
+                               root gate is clocked at the entry. The      the power control register to the bank's
+                               4.5 ns budget left the bank 0.16 ns of      pin met with 2.46 ns to spare.
+                               wire for a gate with 0.38 ns of setup and
+                               uncertainty.
+Bank clock slew 152.55 ps      One net of a gated branch that also         The bank's first ECO round gives clock
+at the typical corner          drives registers directly, 0.175 ns at      nets slower than 0.15 ns at the slow
+                               the slow corner; the bank's ECO had no      corner repeaters, with the top's script
+                               clock slew edit.                            (``eco_clock_slew.tcl``).
+Top setup -0.17 ns at          The bank's view gave ``dec_ready`` a setup  ``dec_ready`` has a budget of 3.9 ns:
+``u_bank2/dec_ready`` after    of 0.926 ns: a hold delay cell and two      the top's 3.0 ns, 0.4 ns of pin route and
+the first ECO round            weak gates ahead of a clock gate's enable.  0.5 ns for the top's tree, which clocks
+                               The top's tree clocks a bank's pin for      the bank's pin for the bank's latest
+                               the bank's latest register, so its          register.
+                               reference stood 1.06 ns after the bank's
+                               own.
+=============================  ==========================================  ==========================================
+
+The bank's configuration declares both budgets of its SDC. The top's ECO
+also leaves antenna repair to its last round (``ECO_ANTENNA_REPAIR=0`` in
+the rounds before it), since each repair is one routing call of the whole
+die, 12 to 33 minutes for two or three nets in r18b2 and r19; a trial of
+the changed step on r20's first round took one minute and counted 36 nets
+in violation (``FLW-0963``).
+
+3. Slice bank
+-------------
+
+The bank was placed, given its tree and routed from 22:43 to 23:32 with
+no overflow and 0 router violations. Its ECO was run three times on that
+routed database, each time from the routed database, as sign-off showed
+what the previous one missed:
+
+==========  ================================  ==================================================
+Run         Bank ECO                          Sign-off
+==========  ================================  ==================================================
+r21a        first and slew rounds of          SIGNOFF FAIL: setup +0.081 ns and the root gate
+            commit ``22d80c4``, 23:32 to      met; port skew 0.718 ns at
+            00:03                             ``u_prefetch.write_ptr[0]`` (5 of 489 port
+                                              registers over 0.5 ns); the SDC's ``clk_enable``
+                                              budget against the configuration's 4.5 ns; the
+                                              two r20 rows in ``signoff/pending`` with nothing
+                                              under them; views not yet committed
+r21b        with ``eco_port_late.tcl``        SIGNOFF FAIL on one item: setup -0.002 ns,
+            (commit ``0a34eb0``), 01:21 to    ``packed_two`` to ``u_prefetch.entry[21][0]``;
+            02:12                             28 checks passed, among them clocks, sdc, drc,
+                                              lvs and rebuilt
+r21         with a last round (commit         see below
+            ``144b4bd``) on r21b's database,
+            from 02:42
+==========  ================================  ==================================================
+
+The port skew of r21a came from the margin repeaters, which
+``post_cts.tcl`` builds after the tree on every net that crosses the SRAM
+band. A gated branch of the prefetch FIFO crossed it three times, and
+the tree had balanced it, before those repeaters, with a chain of delay
+buffers ahead of its clock gate; its registers, reset from ``core_rst_n``,
+stood 0.72 ns after the mean. The ECO's first round now takes delay
+buffers that drive one load off the clock path of each port register
+later than 0.30 ns after the mean, nearest first (``eco_port_late.tcl``):
+on r21b it took five off ``u_prefetch.write_ptr[0]`` (3.324 to 2.620 ns
+against a mean of 2.410 ns) and one off ``u_decoder_port.skid_valid``.
+The buffers are taken out by moving their one sink to their input net:
+``remove_buffers`` stopped the ECO's incremental global route with
+GRT-0703, and a mean taken without naming a corner stopped the first
+attempt, both before any database was written.
+
+The setup miss of r21b lies on a path that the first round's repair had
+left at +0.27 ns on its estimate: ``packed_two`` drives 211 fF with a
+1.33 ns edge, and a nand3 on the path 1.23 ns. A last round of the bank
+now times every mode on the extracted wires, as the top's last round
+does and with its margins. On r21b's database it listed no hold endpoint
+in any mode and no overloaded driver, and resized two cells on that path
+(``_18534_`` to nand2_2 and ``margin_repeater_45`` to buf_8, -0.002 to
++0.127 ns on its extraction); 4 nets were routed again with 0 violations.
+Commit ``144b4bd`` also gave the round's extraction a slew bound of 1.2 ns,
+which listed 17 drivers, but the mode checks write the list of drivers to
+buffer themselves, so none was buffered; commit ``91a639a`` takes the
+bound out, which changes no result.
+
+The last round, finish and views ended at 02:57. The bank's sign-off
+then failed only ``rebuilt``, since its views reached the clone's
+``views`` folder seconds after that check had read it; with the views
+committed, ``signoff run signoff/slice_bank.toml -j 8 -D bank_run=base-eco
+--record`` on the same databases ended at 03:55:
+
+::
+
+   PASS  slack        63 of 63 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  sdc          29 of 29 items passed
+   PASS  rebuilt      13 of 13 items passed
+   SIGNOFF PASS slice_bank: 29 passed; not applicable: lock, frozen, levels, faults, record
+
+``lock`` is not applicable in a clone outside the project's home, as in
+the earlier bank runs. ``runs/signoff.csv`` holds the run's figures.
+
+=============================  ================  ================
+Bank figure                    r20               r21
+=============================  ================  ================
+Setup WNS, slow                -0.081 ns         +0.091 ns
+Hold WNS, fast                 +0.060 ns         +0.058 ns
+Port skew, slow                --                0.202 ns
+Clock slew, typical            152.55 ps         108.37 ps
+Cell area                      451,435 um2       440,705 um2
+Synthesized cells              13,969            13,969
+Power, workload                12.99 mW          12.77 mW
+Static IR drop                 --                0.17%
+=============================  ================  ================
+
+4. Top
+------
+
+The top was synthesized, placed and given its tree on the bank's views
+after its clock tree, and routed from 23:18 to 00:50 with no overflow and
+0 router violations (37 minutes of detailed routing). Its ECO ran first
+on r21b's bank views: its first round's repair ended at setup +0.06 ns
+and hold +0.08 ns on its estimates, with 183 hold buffers (r20: 794) and
+4,491 nets to route again, so the two budgets took away the setup miss at
+``dec_ready``. That ECO was stopped in its routing pass when the bank
+needed its last round, since the top's ECO reads the bank's final views,
+and its folder was set aside.
+
+The top's ECO began again at 02:57 on the bank's final views. Its first
+round's repair gave the same figures (setup +0.06 ns and hold +0.08 ns
+on its estimates), its routing pass ended with 0 violations, and its
+antenna step left 33 nets in violation to the last round. It was in its
+later rounds when this record was written, and was stopped with the
+session; it resumes from its last written step (``make top-eco
+TOP_RUN=base-eco ECO_FROM=base BANK_RUN=base-eco BANK_ABSTRACT=6_final``
+on this build, as ``make signoff`` runs it). The top's sign-off, views,
+pictures, own scripts and power, IR and BIST records have not run on the
+repaired RTL.
+
+5. Not run or open
+------------------
+
+- The top's ECO rounds after its first, its finish, views and sign-off,
+  and with them the own scripts, the power, IR and BIST records and the
+  top's pictures on the repaired RTL.
+- The antenna pass of the top's last round, which now repairs every net
+  left by the earlier rounds in one pass, has not run on a full top.
+- The rtl check's 'tool:' row, which needs the top's final database.
+- The specification's section 12 and the integration notes still quote
+  the bank figures of r15.
