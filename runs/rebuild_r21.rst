@@ -153,18 +153,27 @@ and its folder was set aside.
 The top's ECO began again at 02:57 on the bank's final views. Its first
 round's repair gave the same figures (setup +0.06 ns and hold +0.08 ns
 on its estimates), its routing pass ended with 0 violations, and its
-antenna step left 33 nets in violation to the last round. It was in its
-later rounds when this record was written, and was stopped with the
-session; it resumes from its last written step (``make top-eco
-TOP_RUN=base-eco ECO_FROM=base BANK_RUN=base-eco BANK_ABSTRACT=6_final``
-on this build, as ``make signoff`` runs it). The top's sign-off, views,
+antenna step left 33 nets in violation to the last round. The second
+round's checks on the extracted wires then found setup at -0.34 ns
+(``u_router.fill_limit[4]``, ``reg_rdata`` bits, and ``dec_ready`` of all
+four banks at -0.15 to -0.16 ns) and hold at -0.42 ns, with 57 hold
+endpoints in each mode. Its func check stopped at 03:26 with STA-0511:
+among the setup endpoints under the target was the output port
+``scan_out[51]``, which the check took as a pin. The check now takes such
+an endpoint as a port; the ECO was not started again before this record,
+and resumes from the second round's checks (``make top-eco
+TOP_RUN=base-eco ECO_FROM=base BANK_RUN=base-eco BANK_ABSTRACT=6_final`` on
+this build, as ``make signoff`` runs it). The first round's estimate of
+``dec_ready`` (+0.06 ns) and the extracted -0.16 ns differ by more than the
+later rounds have mended on earlier runs, so the budget of 3.9 ns may not
+be enough; this has not been traced further. The top's sign-off, views,
 pictures, own scripts and power, IR and BIST records have not run on the
 repaired RTL.
 
 5. Not run or open
 ------------------
 
-- The top's ECO rounds after its first, its finish, views and sign-off,
+- The top's ECO from its second round's checks, its finish, views and sign-off,
   and with them the own scripts, the power, IR and BIST records and the
   top's pictures on the repaired RTL.
 - The antenna pass of the top's last round, which now repairs every net

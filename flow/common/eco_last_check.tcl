@@ -269,7 +269,12 @@ foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_p
 }
 foreach entry $setup_ends {
   lassign $entry endpoint_name before drivers
-  set endpoint [get_pins $endpoint_name]
+  # An endpoint may be an output port (r21: scan_out[51] stopped the
+  # round's func check with STA-0511 when taken as a pin).
+  set endpoint [get_pins -quiet $endpoint_name]
+  if {$endpoint eq ""} {
+    set endpoint [get_ports $endpoint_name]
+  }
   foreach inst_name $drivers {
     if {[pin_slack $endpoint max] >= $setup_margin} break
     set inst [get_cells $inst_name]
