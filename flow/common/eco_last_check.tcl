@@ -14,14 +14,25 @@ set empty_sdc [open $::env(RESULTS_DIR)/5_5_eco_empty.sdc w]
 close $empty_sdc
 load_design 5_route.odb 5_5_eco_empty.sdc
 
+# The extracted wires are read before the mode's constraints and again
+# after them, as sign-off reads them. The port budgets take their reference
+# register from the latencies at the time the SDC is read. Read without
+# wires, r21's pick had a late arrival of 4.73 ns on them, where the
+# register nearest the mean on the wires has 4.31 ns, so dec_ready and
+# reg_rdata read up to 0.42 ns short of setup and the inputs as much too
+# long for hold.
+proc read_wires {} {
+  foreach {corner scale} $::env(ECO_CAP_SCALE) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_$corner.spef
+  }
+}
+read_wires
+
 set mode $::env(ECO_MODE)
 set ::clock_tree_built 1
 source $::env(ECO_MODE_SDC)
 set_propagated_clock [all_clocks]
-
-foreach {corner scale} $::env(ECO_CAP_SCALE) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_$corner.spef
-}
+read_wires
 
 set hold_margin  $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_LAST_SETUP_MARGIN)
