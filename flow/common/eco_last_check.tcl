@@ -262,6 +262,95 @@ proc worst_hold {} {
 
 set resized [open [list_path resize] w]
 
+# ---- buffer chains -----------------------------------------------------------
+# repair_timing can leave a string of one-load buffers on a path, which then
+# only delays it: on r21, 22 rebuffer cells within 20 um of each other took
+# 2.6 ns ahead of u_router.fill_limit[4], at -0.12 ns of setup. A chain of
+# ECO_CHAIN_MIN_BUFFERS or more on a path under the setup target is listed
+# for eco_last_edits.tcl to take out whole, where the worst hold path
+# through it at every corner keeps the hold margin without its delay.
+package require json
+set ::chain_min [expr {[info exists ::env(ECO_CHAIN_MIN_BUFFERS)] ? $::env(ECO_CHAIN_MIN_BUFFERS) : 4}]
+
+proc chain_buffer {inst pin} {
+  if {![string match rebuffer* [get_full_name $inst]]} {
+    return 0
+  }
+  if {![string match sg13g2_buf_* [get_property $inst ref_name]]} {
+    return 0
+  }
+  set loads [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"]
+  return [expr {[llength $loads] == 1}]
+}
+
+# A path lists its pins from the endpoint back, so a run is reversed to
+# start at the buffer nearest the startpoint.
+proc chain_keep {run} {
+  if {[llength $run] >= $::chain_min} {
+    dict set ::chains [lindex $run 0] $run
+  }
+}
+
+# The hold slack that the worst path through the chain keeps without it,
+# at one corner, from the path's own arrivals at both ends of the chain.
+proc chain_hold_left {chain corner} {
+  set file $::env(RESULTS_DIR)/5_eco_chain_min_$corner.json
+  report_checks -path_delay min -through [get_pins [lindex $chain 0]/A] -scenes $corner \
+    -group_path_count 1 -endpoint_path_count 1 -format json > $file
+  # The timer's warnings go to the same file, ahead of the report.
+  set stream [open $file r]
+  set text [read $stream]
+  close $stream
+  set start [string first "\{\"checks\"" $text]
+  if {$start < 0} {
+    utl::error FLW 1034 "no path report in $file"
+  }
+  set checks [dict get [json::json2dict [string range $text $start end]] checks]
+  if {[llength $checks] == 0} {
+    return 1e3
+  }
+  set check [lindex $checks 0]
+  set arrivals [dict create]
+  foreach point [dict get $check source_path] {
+    dict set arrivals [dict get $point pin] [dict get $point arrival]
+  }
+  set first [lindex $chain 0]/A
+  set last  [lindex $chain end]/X
+  if {![dict exists $arrivals $first] || ![dict exists $arrivals $last]} {
+    utl::error FLW 1032 "hold path through $first does not pass $last"
+  }
+  set delay [expr {[dict get $arrivals $last] - [dict get $arrivals $first]}]
+  return [expr {([dict get $check slack] - $delay) * 1e9}]
+}
+
+proc chain_setup_delay {chain} {
+  set first [get_pins [lindex $chain 0]/A]
+  set last  [get_pins [lindex $chain end]/X]
+  return [expr {[get_property $last arrival_max_rise] - [get_property $first arrival_max_rise]}]
+}
+
+proc chains_write {} {
+  set stream [open [list_path bypass] w]
+  set listed 0
+  dict for {first chain} $::chains {
+    set left 1e3
+    foreach {corner scale} $::env(ECO_CAP_SCALE) {
+      set left [expr {min($left, [chain_hold_left $chain $corner])}]
+    }
+    set delay [chain_setup_delay $chain]
+    if {$left < $::env(ECO_HOLD_MARGIN)} {
+      utl::warn FLW 1031 "chain of [llength $chain] from $first kept: hold [format %.3f $left] ns without it"
+      continue
+    }
+    puts $stream $chain
+    incr listed
+    utl::info FLW 1030 "chain of [llength $chain] from $first taken out: [format %.3f $delay] ns (slow),\
+      hold [format %.3f $left] ns left"
+  }
+  close $stream
+  utl::info FLW 1033 "buffer chains taken out: $listed"
+}
+
 # ---- setup endpoints -------------------------------------------------------
 # Each cell along a path under the setup target is tried one size up, and
 # kept where the endpoint gains and hold anywhere stays at its margin,
@@ -269,15 +358,26 @@ set resized [open [list_path resize] w]
 set setup_target $::env(ECO_LAST_SETUP_TARGET)
 set hold_floor [expr {min([worst_hold], $hold_margin)}]
 set setup_ends {}
+set ::chains [dict create]
 foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
                 -slack_max $setup_target -sort_by_slack] {
   set drivers {}
+  set run {}
   foreach pin [[$path path] pins] {
     if {[get_property $pin direction] ne "output" || [get_property $pin is_port]} continue
-    lappend drivers [get_full_name [get_cells -of_objects $pin]]
+    set inst [get_cells -of_objects $pin]
+    lappend drivers [get_full_name $inst]
+    if {[chain_buffer $inst $pin]} {
+      lappend run [get_full_name $inst]
+      continue
+    }
+    chain_keep [lreverse $run]
+    set run {}
   }
+  chain_keep [lreverse $run]
   lappend setup_ends [list [get_full_name [$path pin]] [end_slack $path] $drivers]
 }
+chains_write
 foreach entry $setup_ends {
   lassign $entry endpoint_name before drivers
   # An endpoint may be an output port (r21: scan_out[51] stopped the

@@ -43,3 +43,36 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 utl::info FLW 1022 "hold cells added: $added"
+
+# ---- buffer chains ---------------------------------------------------------
+# Each chain listed goes whole: its last buffer's load moves to the first
+# buffer's input net, and the buffers and their nets are removed.
+# remove_buffers stopped the incremental global route with GRT-0703 (r21).
+set stream [open $::env(RESULTS_DIR)/5_eco_bypass.txt r]
+set bypassed 0
+while {[gets $stream line] >= 0} {
+  if {$line eq ""} continue
+  set in_net [[[$block findInst [lindex $line 0]] findITerm A] getNet]
+  set out_net [[[$block findInst [lindex $line end]] findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  foreach inst_name $line {
+    set inst [$block findInst $inst_name]
+    set net [[$inst findITerm X] getNet]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        $iterm disconnect
+      }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr bypassed
+  }
+}
+close $stream
+utl::info FLW 1023 "chain buffers taken out: $bypassed"
+
