@@ -301,6 +301,15 @@ top_close_settings = $(top_mend_settings) ECO_LAST_SETUP_TARGET=$(TOP_CLOSE_SETU
 # fast corner. A last round gives such a port its hold cells ahead of the
 # port buffer that drives it, with the mending round's margin.
 
+# ---- clock round of the top --------------------------------------------------
+# After r21's port round the slowest register clock pins stood on nets whose
+# clock buffers or dummy loads had kept them from a split (0.272 ns at the
+# slow corner at u_merge_a.read_index[7], 965 um from its repeater), which
+# is over sign-off's 150 ps at the typical corner. A clock round times the
+# port round's result as that round does and splits far register groups off
+# any clock net, leaving the net's buffers, gates and dummy loads on its
+# driver. It then repairs the antennas of every round.
+
 .PHONY: bank-eco top-eco top-final-masters top-last-checks top-mend-checks top-close-checks
 # An ECO runs once on its copy: a run folder with a GDS is left as it is,
 # and is removed to repeat the ECO. A round whose repaired database is
@@ -385,6 +394,10 @@ top-eco: bank-abstract $(TOP_SDC)
 	  $(call eco_round,$(TOP_WORK),5_8_eco_ports,$(call top_last_checks,5_8_eco,$(top_mend_settings) ECO_OUTPUT_HOLD=1) && \
 	    $(top_eco_orfs) $(eco_args) ECO_REPAIR=0 ECO_EDITS_TCL="$(LAST_ECO_EDITS)" \
 	      $(eco_repair_args) RUN_LOG_NAME_STEM=5_8_eco_ports run,\
+	    $(top_eco_no_antenna)) && \
+	  $(call eco_round,$(TOP_WORK),5_9_eco_clock,$(call top_last_checks,5_9_eco,$(top_mend_settings) ECO_OUTPUT_HOLD=1) && \
+	    $(top_eco_orfs) $(eco_args) ECO_REPAIR=0 ECO_EDITS_TCL="$(LAST_ECO_EDITS) $(CLOCK_SPLIT_EDITS)" \
+	      $(eco_repair_args) RUN_LOG_NAME_STEM=5_9_eco_clock run,\
 	    $(top_eco_orfs)) && \
 	  $(top_eco_orfs) do-finish && \
 	  $(top_final_masters) && \

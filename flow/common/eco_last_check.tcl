@@ -303,7 +303,7 @@ proc chain_hold_left {chain corner} {
   close $stream
   set start [string first "\{\"checks\"" $text]
   if {$start < 0} {
-    utl::error FLW 1034 "no path report in $file"
+    utl::error FLW 1064 "no path report in $file"
   }
   set checks [dict get [json::json2dict [string range $text $start end]] checks]
   if {[llength $checks] == 0} {
@@ -317,7 +317,7 @@ proc chain_hold_left {chain corner} {
   set first [lindex $chain 0]/A
   set last  [lindex $chain end]/X
   if {![dict exists $arrivals $first] || ![dict exists $arrivals $last]} {
-    utl::error FLW 1032 "hold path through $first does not pass $last"
+    utl::error FLW 1062 "hold path through $first does not pass $last"
   }
   set delay [expr {[dict get $arrivals $last] - [dict get $arrivals $first]}]
   return [expr {([dict get $check slack] - $delay) * 1e9}]
@@ -339,16 +339,16 @@ proc chains_write {} {
     }
     set delay [chain_setup_delay $chain]
     if {$left < $::env(ECO_HOLD_MARGIN)} {
-      utl::warn FLW 1031 "chain of [llength $chain] from $first kept: hold [format %.3f $left] ns without it"
+      utl::warn FLW 1061 "chain of [llength $chain] from $first kept: hold [format %.3f $left] ns without it"
       continue
     }
     puts $stream $chain
     incr listed
-    utl::info FLW 1030 "chain of [llength $chain] from $first taken out: [format %.3f $delay] ns (slow),\
+    utl::info FLW 1060 "chain of [llength $chain] from $first taken out: [format %.3f $delay] ns (slow),\
       hold [format %.3f $left] ns left"
   }
   close $stream
-  utl::info FLW 1033 "buffer chains taken out: $listed"
+  utl::info FLW 1063 "buffer chains taken out: $listed"
 }
 
 # ---- setup endpoints -------------------------------------------------------
@@ -476,12 +476,14 @@ if {[info exists ::env(ECO_CLOCK_SPLIT_UM)]} {
   set groups_split 0
   foreach net_name [lsort -unique $split_nets] {
     set db_net [sta::sta_to_db_net [get_nets $net_name]]
-    # Only a leaf is split: its loads are registers and antenna diodes. A
-    # net that feeds clock buffers or clock gates carries a subtree, whose
-    # skew a repeater would change.
+    # Only registers and antenna diodes are taken in groups. Clock buffers,
+    # clock gates and the tree's dummy loads stay on the driver, so that a
+    # subtree below them keeps its skew. In r21 a dummy load beside the
+    # driver kept a spread leaf whole (pps_data[29], 0.218 ns at the slow
+    # corner), and a register on a net of leaf buffers stood 965 um from
+    # their repeater (u_merge_a.read_index[7], 0.272 ns).
     set driver {}
     set loads {}
-    set leaf 1
     foreach iterm [$db_net getITerms] {
       set inst [$iterm getInst]
       set box  [$inst getBBox]
@@ -491,12 +493,10 @@ if {[info exists ::env(ECO_CLOCK_SPLIT_UM)]} {
         set driver $centre
       } elseif {[string match "sg13g2_antenna*" $master] || [string match "sg13g2_*df*" $master]} {
         lappend loads [concat $centre [list [$inst getName] [[$iterm getMTerm] getName]]]
-      } else {
-        set leaf 0
       }
     }
-    if {!$leaf || [llength $driver] != 2} {
-      utl::warn FLW 1016 "$net_name: not a leaf of registers with its driver in the block, left as it is"
+    if {[llength $driver] != 2} {
+      utl::warn FLW 1016 "$net_name: no driver in the block, left as it is"
       continue
     }
     # Groups by single linkage over the Manhattan distance.
@@ -537,6 +537,7 @@ if {[info exists ::env(ECO_CLOCK_SPLIT_UM)]} {
           incr registers
         }
       }
+      if {$registers == 0} continue
       if {$registers > 8} {
         utl::warn FLW 1017 "$net_name: a group of $registers registers $distance um away, over the fanout limit, left as it is"
         continue

@@ -74,5 +74,5 @@ while {[gets $stream line] >= 0} {
   }
 }
 close $stream
-utl::info FLW 1023 "chain buffers taken out: $bypassed"
+utl::info FLW 1065 "chain buffers taken out: $bypassed"
 
