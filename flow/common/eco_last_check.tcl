@@ -557,9 +557,10 @@ if {[info exists ::env(ECO_CLOCK_SPLIT_UM)]} {
         foreach data [get_pins -of_objects $cell -filter "direction == input"] {
           if {[get_property $data lib_pin_name] eq "CLK"} continue
           foreach path [find_timing_paths -path_delay min -to $data -group_path_count 20 -endpoint_path_count 20] {
-            set start ""
-            catch {set start [get_full_name [get_cells -of_objects [lindex [[$path path] pins] 0]]]}
-            if {$start in $group_cells} continue
+            # A path lists its pins from the endpoint back, so the first of
+            # them is the group's own register: until r21 every hold path was
+            # passed over as one inside the group.
+            if {[start_name $path] in $group_cells} continue
             set hold_worst [expr {min($hold_worst, [end_slack $path])}]
           }
         }
