@@ -228,9 +228,11 @@ TOP_MODES             := shift bist func
 TOP_LAST_HOLD_MARGIN  ?= 0.05
 TOP_LAST_SETUP_MARGIN ?= 0.10
 TOP_LAST_SETUP_TARGET ?= 0.05
-# Sign-off's 150 ps clock slew at the typical corner is about 210 ps at the
-# slow corner, where this round reads it.
-TOP_LAST_CLOCK_SLEW   ?= 0.19
+# The slow clock pins are at the far end of long leaf wires, whose edge
+# hardly changes with the corner: sign-off read 205.22 ps at the typical
+# corner at u_power.decoder_busy[0], where this round read 0.218 ns at the
+# slow corner (r21). Sign-off's 150 ps is therefore read as 0.155 ns here.
+TOP_LAST_CLOCK_SLEW   ?= 0.155
 # Sign-off allows 300 fF on a net at the slow corner.
 TOP_LAST_CAP          ?= 0.27
 LAST_ECO_EDITS        := $(CURDIR)/flow/common/eco_last_edits.tcl
@@ -262,7 +264,12 @@ top_last_checks = $(top_eco_orfs) $(eco_extract_args) RUN_LOG_NAME_STEM=$(1)_ext
 # keeps a wider hold margin.
 TOP_MEND_HOLD_MARGIN  ?= 0.07
 TOP_SPLIT_REACH       ?= 100
-TOP_SPLIT_HOLD        ?= 0.25
+# A split adds one sg13g2_buf_8 to its group's clock, about 0.05 ns at the
+# fast corner, so a group whose hold paths keep 0.09 ns still has the last
+# round's margin of 0.04 ns after it. On r21 three groups with 0.097 to
+# 0.227 ns were kept on their drivers at 0.25 ns and missed sign-off's
+# clock slew by up to 55 ps.
+TOP_SPLIT_HOLD        ?= 0.09
 TOP_SPLIT_SETUP       ?= 0.50
 CLOCK_SPLIT_EDITS     := $(CURDIR)/flow/common/eco_clock_split.tcl
 top_mend_settings = ECO_HOLD_MARGIN=$(TOP_MEND_HOLD_MARGIN) ECO_CLOCK_SPLIT_UM=$(TOP_SPLIT_REACH) ECO_CLOCK_SPLIT_HOLD=$(TOP_SPLIT_HOLD) \
