@@ -114,8 +114,9 @@ reason = "the lane states enter the power control through two-stage synchronizer
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_fifo_*.read_gray", "u_fifo_*.read_up", "u_fifo_*.read_saw_down", "u_fifo_*.write_up", "u_fifo_*.write_saw_down"]
-reason = "the FIFO read pointer crosses in Gray code, and the reset states of both FIFO sides are levels"
+from   = ["u_fifo_*.read_gray", "u_fifo_a.issue_pointer[8]", "u_fifo_b.issue_pointer[8]", "u_fifo_*.read_up",
+          "u_fifo_*.read_saw_down", "u_fifo_*.write_up", "u_fifo_*.write_saw_down"]
+reason = "the FIFO read pointer crosses in Gray code, whose top bit equals the issue count's and is merged into issue_pointer[8] by synthesis, and the reset states of both FIFO sides are levels"
 
 [[crossing]]
 scheme = "synchroniser"
