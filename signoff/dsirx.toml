@@ -143,6 +143,20 @@ from   = ["u_fifo_*.u_sram_*.u_macro.A_DOUT"]
 to     = ["u_fifo_*.u_mbist.capture"]
 reason = "BIST reads port A only while BIST_EN clocks it from core_clk; the word clock is gated off and its domain held in reset"
 
+# ---- SRAM fault bench ------------------------------------------------------
+# The fault runs break the kit's SRAM models from inside the design, which
+# the testbench of the design file must not do, so they run as an extra
+# bench of the coverage and mutant checks, on the RTL only.
+[[extra_bench]]
+top       = "dsirx_fault_tb"
+files     = ["tb/dsirx_model.sv",
+             "tb/ppi_lane_driver.sv",
+             "tb/decoder_monitor.sv",
+             "tb/dsirx_tb.sv",
+             "tb/dsirx_fault_tb.sv"]
+plusargs  = ["+test=bist_fault"]
+timescale = "1ns/1ps"
+
 # ---- hand-off views --------------------------------------------------------
 # The committed views equal those that make handoff builds from the signed
 # runs.

@@ -85,6 +85,35 @@ lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# ---- SRAM fault bench ------------------------------------------------------
+# The fault runs break the kit's SRAM models from inside the design, which
+# the testbench of the design file must not do, so they run as an extra
+# bench of the coverage and mutant checks, on the RTL only.
+[[extra_bench]]
+top       = "dsirx_fault_tb"
+files     = ["rtl/lib/reset_gate.sv",
+             "rtl/top/dsi_header_ecc.sv",
+             "rtl/top/dsi_crc16.sv",
+             "rtl/top/status_counter.sv",
+             "rtl/top/repeater_stage.sv",
+             "rtl/top/ppi_lane_merge.sv",
+             "rtl/top/dsi_packet_parser.sv",
+             "rtl/top/cdc_fifo.sv",
+             "rtl/top/chunk_router.sv",
+             "rtl/top/config_regs.sv",
+             "rtl/top/line_release.sv",
+             "rtl/top/power_ctrl.sv",
+             "rtl/top/mbist_ctrl.sv",
+             "rtl/top/status_regs.sv",
+             "rtl/top/dsirx.sv",
+             "tb/dsirx_model.sv",
+             "tb/ppi_lane_driver.sv",
+             "tb/decoder_monitor.sv",
+             "tb/dsirx_tb.sv",
+             "tb/dsirx_fault_tb.sv"]
+plusargs  = ["+test=bist_fault"]
+timescale = "1ns/1ps"
+
 # ---- hand-off views --------------------------------------------------------
 # The committed views equal those that make handoff builds from the signed
 # runs.

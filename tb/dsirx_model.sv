@@ -291,6 +291,15 @@ package dsirx_model_pkg;
     error_kinds[kind] = 1;
   endfunction
 
+  // SRAM numbering of the BIST fault runs
+  localparam int SRAM_COUNT = 12;
+
+  function automatic string sram_name(int index);
+    string fifo_names[4] = '{"FIFO A low", "FIFO A high", "FIFO B low", "FIFO B high"};
+    if (index < 8) return $sformatf("bank %0d %s", index / 2, index % 2 ? "odd" : "even");
+    return fifo_names[index - 8];
+  endfunction
+
   // Lines still open at the end of the grace time after a BIST start or a
   // core reset may end early.
   function automatic void cut_open_lines();

@@ -238,6 +238,12 @@ module dsirx_tb;
   longint     bist_start_cycle = 0;
   longint     bist_low_cycle  = -1;
 
+  // The SRAM that the fault bench breaks in the next BIST (-1 none), and
+  // the result expected from the BIST that last started and the one before.
+  int         faulted_sram    = -1;
+  bit         fail_expected   = 1'b0;
+  bit         fail_before     = 1'b0;
+
   // ---- core cycle and reset state ------------------------------------------
 
   always @(posedge core_clk) begin
@@ -395,13 +401,23 @@ module dsirx_tb;
       if (bist_done !== 1'b0 || bist_fail !== 1'b0)
         bench_error("bist_done or bist_fail high during core reset");
     end else if (judging) begin
-      if (bist_fail !== 1'b0)
-        bench_error("bist_fail set");
+      // bist_fail may keep the previous result until the start has been
+      // taken, is low during a BIST of fault-free SRAMs and holds the result
+      // from bist_done to the next start.
+      if (bist_armed && !bist_seen_done && core_cycle - bist_start_cycle <= 2) begin
+        if (bist_fail !== 1'b0 && bist_fail !== fail_before)
+          bench_error("bist_fail unknown or set at a BIST start");
+      end else if (bist_armed && !bist_seen_done) begin
+        if (!fail_expected && bist_fail !== 1'b0)
+          bench_error("bist_fail set");
+      end else if (bist_fail !== fail_expected) begin
+        bench_error($sformatf("bist_fail %b after bist_done, expected %b", bist_fail, fail_expected));
+      end
       if (!bist_armed && bist_done !== 1'b0)
         bench_error("bist_done without a BIST run");
       if (bist_armed && bist_done === 1'b1 && !bist_seen_done) begin
         bist_seen_done = 1'b1;
-        $display("%t bist_done after %0d cycles", $realtime, core_cycle - bist_start_cycle);
+        $display("%t bist_done after %0d cycles, bist_fail %b", $realtime, core_cycle - bist_start_cycle, bist_fail);
       end
       if (bist_armed && !bist_seen_done && core_cycle - bist_start_cycle > 10000)
         bench_error("bist_done later than 10,000 cycles after the start");
@@ -2155,6 +2171,8 @@ module dsirx_tb;
     model.new_epoch();
     consumed = '{0, 0, 0, 0};
     @(negedge core_clk);
+    fail_before      = fail_expected;
+    fail_expected    = faulted_sram >= 0;
     bist_start       = 1'b1;
     bist_armed       = 1'b1;
     bist_seen_done   = 1'b0;
@@ -2329,6 +2347,24 @@ module dsirx_tb;
     check_registers();
   endtask
 
+  // ---- BIST against faulty SRAMs ---------------------------------------------
+
+  // Run bist_fault belongs to the fault bench, which breaks the SRAM that
+  // faulted_sram names during each BIST. Every SRAM is faulted alone once,
+  // and BISTs of fault-free SRAMs come first and last.
+  task automatic run_bist_fault();
+    reset_all();
+    repeat (100) @(negedge core_clk);
+    quiet_bist(0, "BIST of fault-free SRAMs");
+    for (int sram = 0; sram < SRAM_COUNT; sram++) begin
+      faulted_sram = sram;
+      quiet_bist(0, $sformatf("BIST with %s faulted", sram_name(sram)));
+    end
+    faulted_sram = -1;
+    quiet_bist(0, "BIST after the faulted ones");
+    repeat (100) @(negedge core_clk);
+  endtask
+
   task automatic run_unknown();
     bench_error($sformatf("unknown test %s", test_name));
   endtask
@@ -2372,6 +2408,7 @@ module dsirx_tb;
       "porch":       run_porch();
       "collide":     run_collide();
       "silent":      run_silent();
+      "bist_fault":  run_bist_fault();
       default:       run_unknown();
     endcase
 
