@@ -1685,6 +1685,7 @@ module dsirx_tb;
     compare_decoders(1'b0);
     check_registers();
     silent_rate();
+    silent_overtake();
   endtask
 
   // ---- ULPS entry and exit mid-frame --------------------------------------------
@@ -2311,6 +2312,50 @@ module dsirx_tb;
   // line while port B's line 1 of frame 10 is written into the same SRAM.
   // The read overlaps the write for VSS delays of about 80 to 120 word
   // clocks after port B's line 1 starts, so 95 sits inside that window.
+  // A read that reaches a buffered write to its own address must wait for
+  // it. With a slice count of 2 a line's one chunk can be the last data of
+  // its release, so port B's line 0 is placed to release line 0 just before
+  // port A's line 2 streams into the same SRAM of bank 0. Line 1 is cut on
+  // both ports, so bank 0 goes on from line 0 to line 2 with the tail of
+  // line 2 still in its write buffer. The hit needs the lead of port A
+  // within a few word clocks, and the drawn buffer entry depends on the
+  // words written before, which grow by one entry a frame, so 32 frames
+  // repeat four leads.
+  task automatic silent_overtake();
+    bit port_b_started;
+    send_one(PORT_A, config_write(CFG_CHUNK_SIZE, 8'd9));
+    note_config();
+    #(2500.0);
+    for (int step = 0; step < 32; step++) begin
+      int frame;
+      frame          = 11 + step;
+      port_b_started = 1'b0;
+      fork
+        begin
+          send_vss(PORT_B);
+          port_idle(PORT_B, 80);
+          port_b_started = 1'b1;
+          send_line(PORT_B, frame, 0);
+          for (int line = 1; line < height; line++)
+            send_cut(PORT_B, '{short_packet(DT_HSS), pixel(PORT_B, frame, line)}, line_bytes(PORT_B));
+        end
+        begin
+          send_vss(PORT_A);
+          send_line(PORT_A, frame, 0);
+          send_cut(PORT_A, '{short_packet(DT_HSS), pixel(PORT_A, frame, 1)}, line_bytes(PORT_A));
+          wait (port_b_started);
+          port_idle(PORT_A, 33 + step % 4);
+          send_lines(PORT_A, frame, 2, height - 1);
+        end
+      join
+      repeat (300) @(negedge core_clk);
+    end
+    wait_lines_seen(0, 32 * height, 4000, "silent, reads behind buffered writes");
+    repeat (300) @(negedge core_clk);
+    compare_decoders(1'b0);
+    check_registers();
+  endtask
+
   task automatic silent_rate();
     event line_1_sent;
     set_ready(100);
