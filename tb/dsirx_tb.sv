@@ -2317,25 +2317,28 @@ module dsirx_tb;
   // its release, so port B's line 0 is placed to release line 0 just before
   // port A's line 2 streams into the same SRAM of bank 0. Line 1 is cut on
   // both ports, so bank 0 goes on from line 0 to line 2 with the tail of
-  // line 2 still in its write buffer. The hit needs the lead of port A
-  // within a few word clocks, and the drawn buffer entry depends on the
-  // words written before, which grow by one entry a frame, so 32 frames
-  // repeat four leads.
+  // line 2 still in its write buffer, below the high-water mark because
+  // line 3 comes late. Each frame starts at one phase of the word clocks,
+  // and the timed bursts have no lane skew, so the read meets words 22, 23
+  // and 26 of line 2 in every frame. The frames write one buffer entry more
+  // than a multiple of 16, so 16 frames place each word in every entry.
   task automatic silent_overtake();
-    bit port_b_started;
+    bit  port_b_started;
+    real phase;
     send_one(PORT_A, config_write(CFG_CHUNK_SIZE, 8'd9));
     note_config();
     #(2500.0);
-    for (int step = 0; step < 32; step++) begin
+    for (int step = 0; step < 16; step++) begin
       int frame;
       frame          = 11 + step;
       port_b_started = 1'b0;
+      wait_word_phase(0.0, 1.0, phase);
       fork
         begin
-          send_vss(PORT_B);
+          send(PORT_B, '{short_packet(DT_VSS)}, -1, 0);
           port_idle(PORT_B, 80);
           port_b_started = 1'b1;
-          send_line(PORT_B, frame, 0);
+          send(PORT_B, '{short_packet(DT_HSS), pixel(PORT_B, frame, 0)}, -1, 0);
           for (int line = 1; line < height; line++)
             send_cut(PORT_B, '{short_packet(DT_HSS), pixel(PORT_B, frame, line)}, line_bytes(PORT_B));
         end
@@ -2344,13 +2347,15 @@ module dsirx_tb;
           send_line(PORT_A, frame, 0);
           send_cut(PORT_A, '{short_packet(DT_HSS), pixel(PORT_A, frame, 1)}, line_bytes(PORT_A));
           wait (port_b_started);
-          port_idle(PORT_A, 33 + step % 4);
-          send_lines(PORT_A, frame, 2, height - 1);
+          port_idle(PORT_A, 34);
+          send(PORT_A, '{short_packet(DT_HSS), pixel(PORT_A, frame, 2)}, -1, 0);
+          port_idle(PORT_A, 150);
+          send_line(PORT_A, frame, 3);
         end
       join
       repeat (300) @(negedge core_clk);
     end
-    wait_lines_seen(0, 32 * height, 4000, "silent, reads behind buffered writes");
+    wait_lines_seen(0, 16 * height, 4000, "silent, reads behind buffered writes");
     repeat (300) @(negedge core_clk);
     compare_decoders(1'b0);
     check_registers();
