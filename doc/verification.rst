@@ -19,7 +19,25 @@ File                       Contents
 ``tb/ppi_lane_driver.sv``  one four-lane PPI driver per port, with lane skew and ULPS
 ``tb/decoder_monitor.sv``  one sink per decoder port with its protocol checks
 ``tb/dsirx_tb.sv``         clocks, resets, register and PPS ports, the twelve runs
+                           and ``bist_fault``
+``tb/dsirx_fault_tb.sv``   fault bench: the testbench with a coupling fault bound to
+                           each SRAM model of the kit
 =========================  ==========================================================
+
+The SRAM models of the kit never fail, so a BIST compare that is broken or
+shortened does not change a pin. The fault bench ``dsirx_fault_tb``
+instantiates the testbench and binds a fault module to every instance of
+the two SRAM models, which the mutant check keeps as instances when it
+flattens the design. It runs only ``bist_fault`` and only on the RTL, as an
+extra bench of the sign-off's coverage and mutant checks in both
+configurations. The design file's bench keeps the twelve runs at the pins,
+which is as many as the sign-off accepts, and its runs never reach inside
+the design. The fault is a coupling fault. A write that takes bit B of the
+aggressor address (200 plus the SRAM's number) from 0 to 1 also sets bit B
+of the victim address (17 plus the SRAM's number). Of the March C-
+elements only the downward r0,w1 element reads the victim after such a
+write, so the fault is found only by an engine that compares its reads and
+walks every downward element to address 0.
 
 The PPI drivers spread each burst over the four lanes as section 4.1 of
 DSIRX Ports and Registers describes. Every burst gets a random skew of 0 to
@@ -83,8 +101,11 @@ Signal                                    Check                                 
                                           equal to the model
 ``pps_data``, ``pps_seq``                 zero in reset, the model's active PPS word and   7.3
                                           sequence number, switch at the ``sof`` pulse
-``bist_done``, ``bist_fail``              low in reset and without BIST, ``bist_fail``     12
-                                          never set, ``bist_done`` within 10,000 cycles
+``bist_done``, ``bist_fail``              low in reset and without BIST, ``bist_done``     12
+                                          within 10,000 cycles, ``bist_fail`` low during
+                                          a BIST of fault-free SRAMs and from
+                                          ``bist_done`` to the next start equal to
+                                          whether the BIST met a faulted SRAM
 ========================================  ===============================================  ========
 
 The register addresses sweep all 32 values while no run reads a register
@@ -141,7 +162,9 @@ Lines 6 and 7 must then be lost for want of room.
 ======
 
 The runs are listed in the following table. Each is selected by
-``+test=NAME`` and takes less than a second of simulation on the RTL.
+``+test=NAME`` and takes less than a second of simulation on the RTL. The
+design file lists the first twelve, and the fault bench runs
+``bist_fault``.
 
 ===============  ============================================================  ====================
 Run              Scenario and checks                                           Covers
@@ -267,6 +290,23 @@ Run              Scenario and checks                                           C
                  while port A's last line of frame 9 waits, and every line
                  taken with ready high must average at most two cycles a
                  word.
+                 Frames 11 to 26 run at 216-byte chunks and H = 4 with
+                 slice count 2. Line 1 is cut on both ports, port B's line
+                 0 releases line 0 while port A's line 2 streams into the
+                 same SRAM of bank 0, and port A's line 3 follows 150 word
+                 clocks later. Each frame starts at one phase of the word
+                 clocks with unskewed lanes. Bank 0 reads line 2 right
+                 after line 0 and reaches words 22, 23 and 26 while they
+                 still wait in its write buffer below the high-water mark,
+                 and it must return their new data. The frames move these
+                 words through all 16 buffer entries.
+``bist_fault``   Run by the fault bench alone (section 1). A BIST of
+                 fault-free SRAMs comes first, then one BIST for each of the
+                 twelve SRAMs with that SRAM faulted, bank 0 even first and
+                 FIFO B high last, then one more without a fault. Each
+                 faulted BIST must end with ``bist_fail`` high, kept after
+                 ``bist_done`` falls until the next start, and the first and
+                 last must end with it low.
 ===============  ============================================================  ====================
 
 6 Review Findings
@@ -399,7 +439,16 @@ Run              Status    Failure on earlier RTL, now fixed
 ``collide``      passed    of two writes to different registers in one cycle only
                            port B's was applied
 ``silent``       passed
+``bist_fault``   passed
 ===============  ========  ==========================================================
+
+On this revision the sign-off's bench check passed the twelve runs on the
+RTL at both levels (output folders ``build/signoff/mut`` and
+``build/signoff/mut_bank``). Its mutant check ran ``bist_fault`` with no
+mutant on the flattened RTL at both levels, and it passed. ``silent`` now
+takes 189 us of simulation (0.65 s) against 88 us before, and
+``bist_fault`` 549 us (1.5 to 2.4 s), so the bench stays within its 40 s.
+The netlist simulations were not run again on this revision.
 
 The local runs gave the same results with ``+seed=1`` and ``+seed=2`` and
 random initial states. With another random start a bank assertion in the
@@ -443,43 +492,49 @@ lost markers wait, and it fails on that RTL copy
 The mutant check of the sign-off command draws 30 mutants over all modules
 and 20 more in control logic. Each is one inverted or stuck bit, or a lost
 reset, in the RTL, and it is caught when a run fails or hangs. The check
-requires every run to pass with no mutant. It was run on this revision with
-the default draw (``--only design,bench,mutants``, output folder
-``build/signoff/mut``), and its results are given in the following table.
-The column "previous bench" gives the results of the bench of the previous
-revision on the same draw.
+requires every run to pass with no mutant, and it runs the fault bench of
+section 1 after the twelve runs. It was run on this revision with
+``signoff run signoff/dsirx.toml --only design,bench,mutants -j 3``
+(output folder ``build/signoff/mut``), and its results are given in the
+following table. The column "previous bench" gives the results of the bench
+of the previous revision on the same draw, which left the same seven
+mutants alive.
 
-=========  ==========  ==============  ==============
-Draw       Bar         Previous bench  Caught now
-=========  ==========  ==============  ==============
-all        26 of 30    25              26
-control    14 of 20    17              17
-=========  ==========  ==============  ==============
+=========  ==========  ==============  ==============  ======================
+Draw       Bar         Previous bench  Caught now      Design bench alone
+=========  ==========  ==============  ==============  ======================
+all        26 of 30    26              26              26
+control    14 of 20    17              17              17
+=========  ==========  ==============  ==============  ======================
 
 Mutants 14 and 18 were proved equivalent and mutant 95 was set aside by
 rule, and each was replaced by another draw. The survivors are mutants 2,
-4, 7 and 22 of the whole draw and 99, 100 and 106 of the control draw.
-Section 9.2 gives the reason that no run catches each of the seven.
+4, 7 and 22 of the whole draw and 99, 100 and 106 of the control draw, as
+before. The fault bench catches none of the top's draw, which holds no
+mutant of a BIST engine, and section 9.2 gives the reason that no run
+catches each of the seven.
 
-The mutant check stops each mutant at the first run that fails. The
-number of mutants that each run stopped is given in the following table.
+The mutant check stops each mutant at the first run that fails, and it
+orders the runs itself. The number of mutants that each run stopped is
+given in the following table.
 
 =================  =========  ============
 Run                All draw   Control draw
 =================  =========  ============
-``idle``           16         11
-``errors``         3          3
+``reset_portb``    16         10
+``errors``         2          3
+``bist``           2          2
 ``silent``         2          0
-``reset_porta``    1          2
+``ulps``           1          1
+``collide``        1          0
 ``porch``          1          0
 ``reset_core``     1          0
-``reset_portb``    1          0
-``workload``       1          0
-``ulps``           0          1
+``reset_porta``    0          1
 =================  =========  ============
 
-The mutants caught by checks added for them are listed in the following
-table with the run that stops each and its first failing check.
+The mutants caught by checks added for them in the previous revision are
+listed in the following table with the run that stops each and its first
+failing check.
 
 ======  ==============================  ================================  ===============  ==========================================
 Number  Place                           Change                            Run              Failing check
@@ -494,9 +549,9 @@ Number  Place                           Change                            Run   
                                         header check at byte 2 (port A)                    and 1
 25      ``reset_sync.sv:15``            port B leaves reset one edge      ``reset_portb``  lines of frame 2 lost at decoder 2
                                         early
-29      ``dsi_packet_parser.sv:953``    line of a loss not taken at the   ``errors``       port A's lines of frame 3 lost from
-                                        packet start (port A)                              line 1
-101     ``line_release.sv:166``         latency head pointer cleared to   ``idle``         0x0F reads 2, expected 0
+29      ``dsi_packet_parser.sv:953``    line of a loss not taken at the   ``silent``       0x16 reads 16 after frames 11 to 26,
+                                        packet start (port A)                              expected 0
+101     ``line_release.sv:166``         latency head pointer cleared to   ``bist``         0x11 reads 19, expected 9
                                         2 instead of 0
 ======  ==============================  ================================  ===============  ==========================================
 
@@ -511,7 +566,11 @@ cycles) and the fourth an odd one (1,083 cycles), which stops the mutant.
 ---------------------
 
 The mutants that no run catches are listed in the following table. None of
-them changes a port behaviour that the specification fixes.
+them changes a port behaviour that the specification fixes. Mutants 2, 4,
+22 and 106 change no output for any input that the design can reach.
+Mutant 99 changes when the router issues lost markers, which no run shows
+at a pin, and mutants 7 and 100 change outputs only where the
+specification leaves them open.
 
 ======  ==============================  ================================  ==========================================================
 Number  Place                           Change                            Reason no test catches it
@@ -525,7 +584,12 @@ Number  Place                           Change                            Reason
                                                                           clears, and nothing loads them while it is low.
 7       ``handshake_sync.sv:30``        held count loaded while a         The words lost count reaches register 0x07 a few cycles
         (port A words lost)             transfer is in flight             sooner, always as a value the counter had. Section 15
-                                                                          gives only an upper bound of 32 cycles.
+                                                                          bounds a port counter's delay only from above, at 32
+                                                                          cycles after the packet's last byte, and sets no
+                                                                          earliest cycle. The fault is one of the crossing, a held
+                                                                          bus that changes while its toggle is in flight, and a
+                                                                          zero-delay simulation cannot show the torn value that
+                                                                          it would give.
 22      ``slice_bank.sv:76``            ``wr_lost_q`` never reset         Every use of ``wr_lost_q`` is qualified by ``wr_valid_q``,
         (bank 0)                                                          which is reset and loads in the same cycle.
 99      ``chunk_router.sv:239``         ``follow_behind[0]`` stuck at 1   Port A's lost markers are issued early while port B has
@@ -536,9 +600,11 @@ Number  Place                           Change                            Reason
                                                                           of ``reset_porta`` did not catch it even with a copy of
                                                                           the RTL that counts them.
 100     ``decoder_port.sv:106``         ``dec_sof`` never reset           ``sof`` can stay high from the assertion of the core reset
-        (bank 0)                                                          to the next clock edge. Section 10 defines ``sof`` only
-                                                                          with ``line_ready``, and section 13.1 requires only
-                                                                          ``valid`` and ``line_ready`` low in reset.
+        (bank 0)                                                          to the next clock edge, which clears it, since the bank
+                                                                          clocks run in reset. Section 10 bounds ``sof`` only
+                                                                          outside reset, and section 13.1 names only ``valid`` and
+                                                                          ``line_ready`` of the decoder ports in reset, so the
+                                                                          specification supports no check of ``sof`` there.
 106     ``chunk_router.sv:792``         ``cfg_grant[0]`` inverted in the  The address register is loaded from the same header in
                                         address load                      the cycle before the grant, so the write carries the
                                                                           right address.
@@ -548,66 +614,85 @@ Number  Place                           Change                            Reason
 --------------
 
 The slice bank is tested where it stands, as ``u_bank0`` to ``u_bank3``
-under the top-level testbench, with the same twelve runs. Its mutant check
-draws 30 mutants over the bank and 20 more in its control logic. It was
-run in the same way as at the top (output folder
-``build/verif/mut_bank_scratch``), with the results in the following
+under the top-level testbench, with the same twelve runs and the fault
+bench. Its mutant check draws 30 mutants over the bank and 20 more in its
+control logic, and it mutates ``u_bank0``. It was run on this revision with
+``signoff run signoff/slice_bank.toml --only design,bench,mutants -j 3``
+(output folder ``build/signoff/mut_bank``), and on the same draw with the
+bench of the previous revision (output folder
+``build/signoff/mut_bank_base``). The results are given in the following
 table.
 
-=========  ==========  ==============  ==============
-Draw       Bar         Previous bench  Caught now
-=========  ==========  ==============  ==============
-all        26 of 30    26              26
-control    14 of 20    18              18
-=========  ==========  ==============  ==============
+=========  ==========  ==============  ==============  ======================
+Draw       Bar         Previous bench  Caught now      Design bench alone
+=========  ==========  ==============  ==============  ======================
+all        26 of 30    26              29              27
+control    14 of 20    18              18              18
+=========  ==========  ==============  ==============  ======================
 
-The number of mutants that each run stopped is given in the following
-table.
+The last column leaves out the fault bench, as the sign-off does at a
+release. Mutants 16, 21, 25, 27 and 28 of the whole draw and 95 of the
+control draw were proved equivalent and replaced by others. The number of
+mutants that each run stopped is given in the following table.
 
-===============  =========  ============
-Run              All draw   Control draw
-===============  =========  ============
-``porch``        21         10
-``bist``         4          5
-``idle``         1          0
-``ulps``         0          1
-``reset_core``   0          1
-``errors``       0          1
-===============  =========  ============
+=================  =========  ============
+Run                All draw   Control draw
+=================  =========  ============
+``ulps``           19         12
+``idle``           4          4
+``silent``         3          0
+``bist_fault``     2          0
+``porch``          1          0
+``errors``         0          1
+``reset_porta``    0          1
+=================  =========  ============
 
-Mutant 7 of an earlier draw, which cleared the read flag of every slot
-whenever a slot was freed, is caught only by ``porch``, whose four-word
-lines and a decoder 0 at 10 % leave every slot of bank 0 read ahead when
-the freed slot is filled again.
+The mutants that survived the previous bench and are caught now are listed
+in the following table with the run that stops each and its first failing
+check.
+
+======  ==============================  ================================  ===============  ==========================================
+Number  Place                           Change                            Run              Failing check
+======  ==============================  ================================  ===============  ==========================================
+1       ``bank_write_buffer.sv:101``    SRAM select bit of the read       ``silent``       decoder 0 frame 17 line 2, word 34 reads
+                                        address stuck at 1 in the probe                    f9855bcbc6e6 where d87b5bcbc6e6 is
+                                        of buffer entry 0                                  expected
+12      ``mbist_engine.sv:140``         first read stage never valid,     ``bist_fault``   ``bist_fail`` low after ``bist_done`` in
+                                        so no read is compared                             the BIST with bank 0's even SRAM faulted
+34      ``mbist_engine.sv:54``          end of a downward March element   ``bist_fault``   ``bist_fail`` low after ``bist_done`` in
+                                        taken at its first address                         the BIST with bank 0's even SRAM faulted
+======  ==============================  ================================  ===============  ==========================================
+
+Mutant 1 needs a read that reaches a word of its own line while that word
+still waits in buffer entry 0 below the high-water mark, since at the mark
+the write wins the SRAM anyway. A first version of the new frames of
+``silent`` swept port A's lead over 32 frames and reached buffered words
+in all 16 entries, but it met entry 0 only at the mark, and the mutant
+survived it. Frames 11 to 26 of ``silent`` now
+repeat one timing at one clock phase and reach words 22, 23 and 26 of
+line 2 in every frame, each once in every entry.
 
 The mutants that no run catches are listed in the following table.
 
 ======  ==============================  ================================  ==========================================================
 Number  Place                           Change                            Reason no test catches it
 ======  ==============================  ================================  ==========================================================
-0       ``bank_write_buffer.sv:101``    SRAM select bit of the probe      A read finds its words still in the write buffer only
-                                        address stuck at 1                if a line is released before the buffer has written
-                                                                          it. In every run the buffer drains a line's last beats
-                                                                          long before the read of that line reaches them.
-12      ``mbist_engine.sv:140``         first read stage never valid,     The engine compares no read, which matters only with a
-                                        so no read is compared            faulty SRAM. The SRAM models of the testbench do not
-                                                                          fail, and the pass length is unchanged.
-19      ``line_table.sv:124``           prefetch skips a lost line        The prefetch passes a lost line before its release.
-                                        before it is released             A lost line has no words to read, so the decoder sees
-                                                                          the same words in the same order.
-33      ``mbist_engine.sv:54``          end of a downward March element   Bank 0 ends its pass early, but ``bist_done`` waits for
-                                        taken at the first address        the other three banks, whose passes are unchanged, and
-                                                                          a fault-free SRAM passes the shortened March.
-105     ``line_table.sv:160``           ``slot_free`` pulsed by a table   The pulses come with the table clears of BIST. The
+20      ``line_table.sv:125``           prefetch skips a lost slot        A slot is marked lost only once its loss record is
+                                        whether or not it is released     complete, lines are released in slot order, and the
+                                                                          prefetch waits at the next slot until that line is
+                                                                          released. A lost line has no words, so the decoder sees
+                                                                          the same lines and words in the same order.
+105     ``line_table.sv:167``           ``slot_free`` pulsed by a table   The pulses come with the table clears of BIST. The
                                         clear                             router's own clear follows the last table clear by seven
                                                                           cycles and sets every credit back to four, so no
                                                                           surplus credit is left. The ``bist`` run holds decoder 0
                                                                           after BIST until port A has sent six lines, which would
-                                                                          show one.
-108     ``prefetch_fifo.sv:100``        second word of a double push      Every line holds a multiple of four words, and the
-                                        not stored in one entry           pointers start at 0 after every clear, so the second
-                                                                          word of a double push falls only in entries 3, 7 and
-                                                                          so on. The drawn entry is not one of them.
+                                                                          show one, and ``bist_fault`` runs 14 BISTs in a row.
+108     ``prefetch_fifo.sv:100``        second word of a double push      Every line holds a multiple of four words (chunk_size / 6
+                                        not stored in one entry           with chunk sizes in steps of 24 bytes), and the pointers
+                                                                          start at 0 after every clear, so the second word of a
+                                                                          double push falls only in entries 3, 7 and so on. The
+                                                                          drawn entry is not one of them.
 ======  ==============================  ================================  ==========================================================
 
 10 Coverage
@@ -629,12 +714,15 @@ Level           Lines                   Branches                Run
 Against the 1,890 of 1,953 lines and 743 of 782 branches of the previous
 revision, the top's RTL has gained 18 lines and 14 branches, and the runs
 reach all of them. The branches that no run
-reaches fall into the groups of the following table.
+reaches fall into the groups of the following table. The coverage check
+counts the fault bench of section 1 as well, but it was not run again for
+this revision, so the figures above are from the twelve runs alone.
 
 =================================================  ==================================================
 Code                                               Reason
 =================================================  ==================================================
-BIST compare failure (``mbist_engine``)            the SRAM models of the testbench never fail
+BIST compare failure (``mbist_engine``)            the SRAM models of the testbench never fail;
+                                                   reached since by the fault bench
 ``test_mode`` arm of ``reset_sync``                ``test_mode`` is 0 in every functional run
 counter saturation and backlog overflow            no run reaches 65,535 events
 (``status_counter``, words lost counter)
@@ -694,12 +782,15 @@ Weakness                              Covered  Run, or reason it stays open
 First-word bound. The bench checked   in part  The bench now checks the first word of every line against the
 the first word of a line within 16             interface's 160 cycles in every cycle of every run, and
 cycles, while DSIRX Ports and                  ``first_word_limit_6.patch`` shows that the check can fail. The
-Registers, section 10, allows 160.             worst wait in any run is 7 cycles (``first_word_cycles``), so
-                                               no run comes near the bound. The case that the bound is for, a
-                                               line whose read starts while a chunk streams into the same SRAM,
-                                               depends on the cycle alignment of the read and the write inside
-                                               the bank, which no run places from the pins. It rests on the
-                                               derivation of DSIRX Specification, section 4.3.
+Registers, section 10, allows 160.             worst wait in any run is 68 cycles (``first_word_cycles`` of
+                                               ``silent``), so no run comes near the bound. The case that the
+                                               bound is for, a line whose read starts while a chunk streams into
+                                               the same SRAM, depends on the cycle alignment of the read and the
+                                               write inside the bank. Frames 11 to 26 of ``silent`` place one
+                                               such alignment from the pins, a read of line 0 held while line 2
+                                               streams in, and stay within the run's 68 cycles. The worst
+                                               alignment rests on the derivation of DSIRX Specification,
+                                               section 4.3.
 Counterexample CE4 of the models      yes      ``errors`` frame 4, in which decoder 1 holds line 0 while port A
 had no run.                                    loses lines 1 to 4 to CRC errors. ``credit_at_release.patch``
                                                fails it and five other runs (section 11).
@@ -720,3 +811,23 @@ L+2.                                           model passes with and without R4,
                                                specified behaviour, but its silences end before the other
                                                port's FIFO fills, which is where R4 would change the outcome.
 ====================================  =======  ==================================================================
+
+The fault runs of this revision leave two weaknesses of their own, given in
+the following table.
+
+====================================  ==================================================================
+Weakness                              Reason it stays open
+====================================  ==================================================================
+BIST result per SRAM                  ``bist_fail`` is one pin and no register gives an engine's result,
+                                      so ``bist_fault`` shows only that a BIST with one faulted SRAM
+                                      fails and that the next fault-free one passes. An engine that
+                                      reported another engine's fault would pass it. The fault bench
+                                      does not read the engines' outputs, because the mutant check
+                                      flattens the design around its macros and such a path does not
+                                      compile there.
+Fault bench outside a release and     The sign-off counts an extra bench for coverage and mutants but
+the netlists                          not at a release, and the netlist simulations run only the
+                                      design's twelve runs. At a release the bank draw falls back to
+                                      the 26 of 30 that the design's bench catches (86.7%), which is
+                                      still the bar.
+====================================  ==================================================================
