@@ -741,12 +741,14 @@ paths of ``dsi_packet_parser``                     and few packets start while a
 11 Bad Inputs of the Latest Checks
 ==================================
 
-Each check added in this revision was seen to fail once on a bad input,
-as the following table shows. A patch in ``tests/cases`` applies with
-``patch -p1`` to a copy of the repository, and the bench built from that
-copy must fail the named run. The runs were made with Verilator builds of
-the patched copies. The credit and PPS patches were built with the RTL
-assertions left out, as in the mutant check.
+Each check added in this revision and the previous one was seen to fail
+once on a bad input, as the following table shows. A patch in
+``tests/cases`` applies with ``patch -p1`` to a copy of the repository,
+and the bench built from that copy must fail the named run. The runs were
+made with Verilator builds of the patched copies. The credit and PPS
+patches were built with the RTL assertions left out, as in the mutant
+check. The last three patches were built with the fault bench as top, at
+``-O0``, and run once each with ``+verilator+seed+1``.
 
 ===================================  ===================================  ===============  ==========================================
 Check                                Bad input                            Run              Failure shown
@@ -762,6 +764,15 @@ register 0x10 unchanged after a      ``stalls_counted_always.patch``      ``rese
 port reset with every decoder ready                                                        3 to 5
 register 0x10 unchanged while only   ``stalls_count_markers.patch``       ``errors``       0x10 rose from 3,132 to 3,403 over frame 4
 lost markers wait (frame 4)                                                                (section 8.2)
+``bist_fail`` high after a BIST      ``bist_down_one_address.patch``,     ``bist_fault``   every BIST takes 2,612 cycles instead of
+that met a faulted SRAM (section 3)  downward elements end at their                        5,162, and ``bist_fail`` is 0 after
+                                     first address                                         ``bist_done`` in all twelve faulted BISTs
+``bist_fail`` low in and after a     ``bist_fail_kept.patch``, an engine  ``bist_fault``   ``bist_fail`` set during the last BIST,
+BIST of fault-free SRAMs that        keeps its failure into the next                       which has no fault, and 1 after its
+follows a failed one (section 3)     pass                                                  ``bist_done``
+data of a read that meets a          ``read_probe_odd_only.patch``, the   ``silent``       a wrong word 29 of line 2 at decoder 0 in
+buffered write to its address        read hazard probe sees odd-SRAM                       each of frames 11 to 26
+(``silent`` frames 11 to 26)         writes only
 ===================================  ===================================  ===============  ==========================================
 
 The credit patch makes ``errors``, ``partial``, ``bist``, ``porch``,
@@ -828,6 +839,6 @@ BIST result per SRAM                  ``bist_fail`` is one pin and no register g
 Fault bench outside a release and     The sign-off counts an extra bench for coverage and mutants but
 the netlists                          not at a release, and the netlist simulations run only the
                                       design's twelve runs. At a release the bank draw falls back to
-                                      the 26 of 30 that the design's bench catches (86.7%), which is
-                                      still the bar.
+                                      the 27 of 30 that the design's bench catches (90.0%), with
+                                      mutants 12 and 34 alive, which still meets the bar of 26.
 ====================================  ==================================================================
