@@ -493,7 +493,7 @@ The mutant check of the sign-off command draws 30 mutants over all modules
 and 20 more in control logic. Each is one inverted or stuck bit, or a lost
 reset, in the RTL, and it is caught when a run fails or hangs. The check
 requires every run to pass with no mutant, and it runs the fault bench of
-section 1 after the twelve runs. It was run on this revision with
+section 1 besides the twelve runs. It was run on this revision with
 ``signoff run signoff/dsirx.toml --only design,bench,mutants -j 3``
 (output folder ``build/signoff/mut``), and its results are given in the
 following table. The column "previous bench" gives the results of the bench
@@ -586,10 +586,10 @@ Number  Place                           Change                            Reason
         (port A words lost)             transfer is in flight             sooner, always as a value the counter had. Section 15
                                                                           bounds a port counter's delay only from above, at 32
                                                                           cycles after the packet's last byte, and sets no
-                                                                          earliest cycle. The fault is one of the crossing, a held
-                                                                          bus that changes while its toggle is in flight, and a
-                                                                          zero-delay simulation cannot show the torn value that
-                                                                          it would give.
+                                                                          earliest cycle. The fault lies in the crossing itself,
+                                                                          a held bus that changes while its toggle is in flight,
+                                                                          and a zero-delay simulation cannot show the torn value
+                                                                          that it would give.
 22      ``slice_bank.sv:76``            ``wr_lost_q`` never reset         Every use of ``wr_lost_q`` is qualified by ``wr_valid_q``,
         (bank 0)                                                          which is reset and loads in the same cycle.
 99      ``chunk_router.sv:239``         ``follow_behind[0]`` stuck at 1   Port A's lost markers are issued early while port B has
@@ -668,9 +668,14 @@ still waits in buffer entry 0 below the high-water mark, since at the mark
 the write wins the SRAM anyway. A first version of the new frames of
 ``silent`` swept port A's lead over 32 frames and reached buffered words
 in all 16 entries, but it met entry 0 only at the mark, and the mutant
-survived it. Frames 11 to 26 of ``silent`` now
-repeat one timing at one clock phase and reach words 22, 23 and 26 of
-line 2 in every frame, each once in every entry.
+survived it. Frames 11 to 26 of ``silent`` now repeat one timing at one
+clock phase and reach words 22, 23 and 26 of line 2 in every frame, each
+once in every entry.
+
+Mutant 7 of an earlier draw, which cleared the read flag of every slot
+whenever a slot was freed, is caught only by ``porch``, whose four-word
+lines and a decoder 0 at 10 % leave every slot of bank 0 read ahead when
+the freed slot is filled again.
 
 The mutants that no run catches are listed in the following table.
 
