@@ -238,6 +238,12 @@ module dsirx_tb;
   longint     bist_start_cycle = 0;
   longint     bist_low_cycle  = -1;
 
+  // The SRAM that the fault bench breaks in the next BIST (-1 none), and
+  // the result expected from the BIST that last started and the one before.
+  int         faulted_sram    = -1;
+  bit         fail_expected   = 1'b0;
+  bit         fail_before     = 1'b0;
+
   // ---- core cycle and reset state ------------------------------------------
 
   always @(posedge core_clk) begin
@@ -395,13 +401,23 @@ module dsirx_tb;
       if (bist_done !== 1'b0 || bist_fail !== 1'b0)
         bench_error("bist_done or bist_fail high during core reset");
     end else if (judging) begin
-      if (bist_fail !== 1'b0)
-        bench_error("bist_fail set");
+      // bist_fail may keep the previous result until the start has been
+      // taken, is low during a BIST of fault-free SRAMs and holds the result
+      // from bist_done to the next start.
+      if (bist_armed && !bist_seen_done && core_cycle - bist_start_cycle <= 2) begin
+        if (bist_fail !== 1'b0 && bist_fail !== fail_before)
+          bench_error("bist_fail unknown or set at a BIST start");
+      end else if (bist_armed && !bist_seen_done) begin
+        if (!fail_expected && bist_fail !== 1'b0)
+          bench_error("bist_fail set");
+      end else if (bist_fail !== fail_expected) begin
+        bench_error($sformatf("bist_fail %b after bist_done, expected %b", bist_fail, fail_expected));
+      end
       if (!bist_armed && bist_done !== 1'b0)
         bench_error("bist_done without a BIST run");
       if (bist_armed && bist_done === 1'b1 && !bist_seen_done) begin
         bist_seen_done = 1'b1;
-        $display("%t bist_done after %0d cycles", $realtime, core_cycle - bist_start_cycle);
+        $display("%t bist_done after %0d cycles, bist_fail %b", $realtime, core_cycle - bist_start_cycle, bist_fail);
       end
       if (bist_armed && !bist_seen_done && core_cycle - bist_start_cycle > 10000)
         bench_error("bist_done later than 10,000 cycles after the start");
@@ -1669,6 +1685,7 @@ module dsirx_tb;
     compare_decoders(1'b0);
     check_registers();
     silent_rate();
+    silent_overtake();
   endtask
 
   // ---- ULPS entry and exit mid-frame --------------------------------------------
@@ -2155,6 +2172,8 @@ module dsirx_tb;
     model.new_epoch();
     consumed = '{0, 0, 0, 0};
     @(negedge core_clk);
+    fail_before      = fail_expected;
+    fail_expected    = faulted_sram >= 0;
     bist_start       = 1'b1;
     bist_armed       = 1'b1;
     bist_seen_done   = 1'b0;
@@ -2293,6 +2312,55 @@ module dsirx_tb;
   // line while port B's line 1 of frame 10 is written into the same SRAM.
   // The read overlaps the write for VSS delays of about 80 to 120 word
   // clocks after port B's line 1 starts, so 95 sits inside that window.
+  // A read that reaches a buffered write to its own address must wait for
+  // it. With a slice count of 2 a line's one chunk can be the last data of
+  // its release, so port B's line 0 is placed to release line 0 just before
+  // port A's line 2 streams into the same SRAM of bank 0. Line 1 is cut on
+  // both ports, so bank 0 goes on from line 0 to line 2 with the tail of
+  // line 2 still in its write buffer, below the high-water mark because
+  // line 3 comes late. Each frame starts at one phase of the word clocks,
+  // and the timed bursts have no lane skew, so the read meets words 22, 23
+  // and 26 of line 2 in every frame. The frames write one buffer entry more
+  // than a multiple of 16, so 16 frames place each word in every entry.
+  task automatic silent_overtake();
+    bit  port_b_started;
+    real phase;
+    send_one(PORT_A, config_write(CFG_CHUNK_SIZE, 8'd9));
+    note_config();
+    #(2500.0);
+    for (int step = 0; step < 16; step++) begin
+      int frame;
+      frame          = 11 + step;
+      port_b_started = 1'b0;
+      wait_word_phase(0.0, 1.0, phase);
+      fork
+        begin
+          send(PORT_B, '{short_packet(DT_VSS)}, -1, 0);
+          port_idle(PORT_B, 80);
+          port_b_started = 1'b1;
+          send(PORT_B, '{short_packet(DT_HSS), pixel(PORT_B, frame, 0)}, -1, 0);
+          for (int line = 1; line < height; line++)
+            send_cut(PORT_B, '{short_packet(DT_HSS), pixel(PORT_B, frame, line)}, line_bytes(PORT_B));
+        end
+        begin
+          send_vss(PORT_A);
+          send_line(PORT_A, frame, 0);
+          send_cut(PORT_A, '{short_packet(DT_HSS), pixel(PORT_A, frame, 1)}, line_bytes(PORT_A));
+          wait (port_b_started);
+          port_idle(PORT_A, 34);
+          send(PORT_A, '{short_packet(DT_HSS), pixel(PORT_A, frame, 2)}, -1, 0);
+          port_idle(PORT_A, 150);
+          send_line(PORT_A, frame, 3);
+        end
+      join
+      repeat (300) @(negedge core_clk);
+    end
+    wait_lines_seen(0, 16 * height, 4000, "silent, reads behind buffered writes");
+    repeat (300) @(negedge core_clk);
+    compare_decoders(1'b0);
+    check_registers();
+  endtask
+
   task automatic silent_rate();
     event line_1_sent;
     set_ready(100);
@@ -2327,6 +2395,24 @@ module dsirx_tb;
     check_line_rates("silent, frames 9 and 10");
     compare_decoders(1'b0);
     check_registers();
+  endtask
+
+  // ---- BIST against faulty SRAMs ---------------------------------------------
+
+  // Run bist_fault belongs to the fault bench, which breaks the SRAM that
+  // faulted_sram names during each BIST. Every SRAM is faulted alone once,
+  // and BISTs of fault-free SRAMs come first and last.
+  task automatic run_bist_fault();
+    reset_all();
+    repeat (100) @(negedge core_clk);
+    quiet_bist(0, "BIST of fault-free SRAMs");
+    for (int sram = 0; sram < SRAM_COUNT; sram++) begin
+      faulted_sram = sram;
+      quiet_bist(0, $sformatf("BIST with %s faulted", sram_name(sram)));
+    end
+    faulted_sram = -1;
+    quiet_bist(0, "BIST after the faulted ones");
+    repeat (100) @(negedge core_clk);
   endtask
 
   task automatic run_unknown();
@@ -2372,6 +2458,7 @@ module dsirx_tb;
       "porch":       run_porch();
       "collide":     run_collide();
       "silent":      run_silent();
+      "bist_fault":  run_bist_fault();
       default:       run_unknown();
     endcase
 
