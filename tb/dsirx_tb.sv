@@ -611,6 +611,21 @@ module dsirx_tb;
     return 1'b1;
   endfunction
 
+  // Released lines drain at the decoders' random ready, so a full compare
+  // waits for every started line to close instead of a fixed time. A line
+  // that never closes is still reported once the limit has passed.
+  task automatic wait_lines_closed(int timeout_cycles);
+    longint limit;
+    bit     open;
+    limit = core_cycle + timeout_cycles;
+    do begin
+      open = 1'b0;
+      foreach (observed[k, i])
+        if (!observed[k][i].lost && !observed[k][i].closed && !observed[k][i].cut) open = 1'b1;
+      if (open) @(negedge core_clk);
+    end while (open && core_cycle < limit);
+  endtask
+
   // Compares every decoder with the model and starts a new epoch. With
   // prefix set, the observed lines may stop short of the expected ones.
   task automatic compare_decoders(bit prefix, int min_lines = 0, int upto_frame = -1);
@@ -618,6 +633,7 @@ module dsirx_tb;
     int           frame_seen[int];
     int           frame_size[int];
 
+    if (!prefix) wait_lines_closed(4000);
     model.release_frames(expected);
     for (int k = 0; k < 4; k++) begin
       if (upto_frame >= 0) begin
