@@ -543,15 +543,15 @@ of each flow run.
 ================  ======  =====  ===============  ========
 Domain            Chains  Flops  Flops a chain    Run
 ================  ======  =====  ===============  ========
-each bank         8       3,637  454 to 455       r15
-top, core         12      5,138  427 to 429       r15p
-top, port A       4       1,819  454 to 455       r15p
-top, port B       4       1,819  454 to 455       r15p
+each bank         8       3,637  454 to 455       r21
+top, core         12      5,186  431 to 433       r21
+top, port A       4       1,821  455 to 456       r21
+top, port B       4       1,821  455 to 456       r21
 ================  ======  =====  ===============  ========
 
 A bank's flops are mostly the write buffer (16 x 72 = 1,152) and the
 prefetch FIFO (32 x 48 = 1,536). The core's are mostly the two PPS copies
-(2 x 1,024 = 2,048). The longest chain holds 455 flops, so every domain can
+(2 x 1,024 = 2,048). The longest chain holds 456 flops, so every domain can
 still grow by almost a third before a chain reaches 600.
 
 7.2 Memory BIST
@@ -601,11 +601,11 @@ leaves buffers and ties aside, allows 1.5 times the ceiling.
 Level      Module          Estimate                 Synthesized       Size check      Ceiling     IR share
 =========  ==============  =======================  ================  ==============  ==========  ========
 top        ``dsirx``       15,000 cells of its own  37,741 (r15p)     31,222 (r15p)   30,000      1.0%
-partition  ``slice_bank``  14,000 cells             14,143 (r15)      12,690 (r15)    28,000      0.6%
+partition  ``slice_bank``  14,000 cells             13,969 (r21)      12,566 (r21)    28,000      0.6%
 =========  ==============  =======================  ================  ==============  ==========  ========
 
-The bank synthesizes to 14,143 cells at a ``PREFETCH_DEPTH`` of 32 (run
-r15), and its first synthesis (run ``bank/r01``) gave 13,810. The depth
+The bank synthesizes to 13,969 cells at a ``PREFETCH_DEPTH`` of 32 (run
+r21), and its first synthesis (run ``bank/r01``) gave 13,810. The depth
 was kept at 32 after a trial synthesis of the bank before the flow's
 clock-gate mapping, which gave the counts in the following table. 32 is the
 depth nearest the plan's 14,000 cells.
@@ -675,7 +675,7 @@ outline is sized for 52% after placement. It was derived on the RTL before
 freeze and fixed at RTL freeze. The utilizations and slacks of the
 derivation come from placement or the clock tree of the runs named, not
 from a routed run, and are estimates. After routing and repair the bank's
-cells take 442,128 um², 63.9% of its free core (run r15).
+cells take 440,705 um², 63.6% of its free core (run r21).
 
 The two SRAMs sit back to back across the middle of the bank, 2.52 um apart,
 which keeps the p-well between their n-wells at the 1.8 um of rule NW.b1
@@ -832,7 +832,7 @@ register from that mean, against a limit of 0.5 ns.
 =====  ============  ============  ==========  ==========  ======
 Level  Clock         Mean arrival  Clock skew  Port skew   Run
 =====  ============  ============  ==========  ==========  ======
-bank   ``core_clk``  2.41 ns       0.90 ns     0.206 ns    r15
+bank   ``core_clk``  2.41 ns       0.60 ns     0.202 ns    r21
 top    ``core_clk``  4.08 ns       1.04 ns     0.386 ns    r15p
 top    ``ppia_clk``  2.58 ns                   0.238 ns    r15p
 top    ``ppib_clk``  2.62 ns                   0.378 ns    r15p
@@ -926,29 +926,29 @@ from its pin to the first flop and from the last flop through the
 
 ``signoff`` checks each level with its own configuration, which includes
 the locked limits. The bank is run whole first, then the top. The targets
-and the figures of the signed runs, top r15p and bank r15, are
-listed in the following table.
+and the figures of run r21 (top folder ``base-eco2``, bank folder
+``base-eco``) are listed in the following table.
 
 =====================================================  ===================================  =======================================  ==============
 Target                                                 Value                                Measured                                 Run
 =====================================================  ===================================  =======================================  ==============
-setup at slow (1.08 V, 125 C), every mode, 5% OCV,     at least 0                           top +0.043 ns, bank +0.002 ns            r15p, r15
+setup at slow (1.08 V, 125 C), every mode, 5% OCV,     at least 0                           top +0.058 ns, bank +0.091 ns            r21
 extracted parasitics
-hold at slow and fast, every mode                      at least 0                           top +0.190 ns slow, +0.060 ns fast,      r15p, r15
-                                                                                            bank +0.194 ns slow, +0.048 ns fast
-``FIGURE dec_cycles_per_word`` (``workload`` run)      at most 2.0                          1.000                                    r15p
-``FIGURE release_cycles`` (``workload`` run)           at most 10                           9                                        r15p
-``FIGURE port_words_lost`` (``workload`` run)          0                                    0                                        r15p
-``FIGURE bank_write_stalls`` (``workload`` run)        0                                    0                                        r15p
-standard-cell power, idle against full load            at most 15%                          5.5%                                     r15p
-standard-cell power, partial update against full load  at most 55%                          54.3%                                    r15p
-flops behind clock gates                               at least 92%                         94.7%                                    r15p
-SRAMs selected                                         none in idle, none in FIFO B or      none, none                               r15p
+hold at slow and fast, every mode                      at least 0                           top +0.116 ns slow, +0.040 ns fast,      r21
+                                                                                            bank +0.159 ns slow, +0.058 ns fast
+``FIGURE dec_cycles_per_word`` (``workload`` run)      at most 2.0                          1.000                                    r21
+``FIGURE release_cycles`` (``workload`` run)           at most 10                           9                                        r21
+``FIGURE port_words_lost`` (``workload`` run)          0                                    0                                        r21
+``FIGURE bank_write_stalls`` (``workload`` run)        0                                    0                                        r21
+standard-cell power, idle against full load            at most 15%                          6.8%                                     r21
+standard-cell power, partial update against full load  at most 55%                          55.6%, missed                            r21
+flops behind clock gates                               at least 92%                         94.6%                                    r21
+SRAMs selected                                         none in idle, none in FIFO B or      none, none                               r21
                                                        banks 2 and 3 in partial update
-static IR drop at 1.25 times full-load power           at most 2% (24 mV) per rail          20.78 mV VDD, 18.26 mV VSS               r15p
-static IR drop at the ``bist`` run                     at most 24 mV per rail               14.22 mV VDD, 12.34 mV VSS               r15p
+static IR drop at 1.25 times full-load power           at most 2% (24 mV) per rail          20.53 mV VDD, 17.61 mV VSS               r21
+static IR drop at the ``bist`` run                     at most 24 mV per rail               13.77 mV VDD, 11.71 mV VSS               r21
 partition utilization after placement                  52%                                  51.8%                                    ``bank/r10``
-cells                                                  at most 30,000 top, 28,000 bank      37,741 top, 14,143 bank synthesized      r15p, r15
+cells                                                  at most 30,000 top, 28,000 bank      TOP_CELLS top, 13,969 bank synthesized   r21
 =====================================================  ===================================  =======================================  ==============
 
 The ``workload`` run streams both ports at full rate with port A two lines
@@ -960,11 +960,10 @@ the scan chains and the floorplan rules. The IR script also runs the
 ``bist`` run's activity against the same 24 mV, because March C- accesses
 an SRAM every cycle.
 
-The bank's sign-off of run r15 gives SIGNOFF PASS. The top's sign-off of
-run r15p gives SIGNOFF OPEN: 29 checks pass, and the rtl check, which fails
-on the final netlist for a reason traced to the check, stands open as a
-'tool:' row with ``make rtl-floorplan`` in its place. The own scripts pass
-on r15p with bank r15, except the strict antenna check, which finds one top
-net into FIFO B's SRAM ``u_fifo_b.u_sram_hi`` above its limit. The top's synthesized size stays
-above its ceiling, as section 8 explains. The fixes of DSIRX Design Review,
-section 6, are laid out in runs r15 and r15p.
+The bank's sign-off of run r21 gives SIGNOFF PASS. The top's sign-off of
+run r21 gives SIGNOFF_TOP_VERDICT: the rtl check, which fails on the final
+netlist for a reason traced to the check, stands open as a 'tool:' row with
+``make rtl-floorplan`` in its place. Two of the own scripts miss on r21,
+the partial-update power ratio (55.6%) and flat timing across the
+hierarchy (setup -0.167 ns, hold -0.156 ns), and stand in the pending list.
+The top's synthesized size stays above its ceiling, as section 8 explains.

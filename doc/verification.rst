@@ -468,6 +468,22 @@ in section 11 and the weaknesses of the plan in section 12.
 
 No check fails on the RTL of this revision.
 
+The gate-level runs of the first sign-off of top run r21 failed ``errors``
+on the synthesized and the final netlist from two of their four initial
+states (seed 1 random, and all ones with seed 1), with "decoder 3 frame 2
+line 7: 79 words, expected 80". The cause is in the bench. In frame 2
+decoder 0 holds ``ready`` low, so banks 2 and 3 queue three of port B's
+lines, and the bench compared the decoders a fixed 300 cycles after the
+last release. Bank 3 sent the line's last word 301 cycles after its
+release, at the decoders' 70% random ``ready``, in the cycle of the
+compare. The netlist does the same work as the RTL (the same beats into
+every bank), but the random draws of the stimulus fall in another order,
+and the RTL fails in the same way at seed 20. DSIRX Ports and Registers
+fixes no time in which a decoder at 70% ``ready`` drains such a backlog,
+so a full compare now waits up to 4,000 cycles for every released line
+that is not lost to close, and a line that never closes is still
+reported.
+
 The first version of the frame 4 check of ``errors`` expected register 0x10
 to rise, because section 15 of DSIRX Ports and Registers then counted a
 cycle in which "a chunk or lost marker waits". It failed on the RTL, which
@@ -846,4 +862,23 @@ the netlists                          not at a release, and the netlist simulati
                                       design's twelve runs. At a release the bank draw falls back to
                                       the 27 of 30 that the design's bench catches (90.0%), with
                                       mutants 12 and 34 alive, which still meets the bar of 26.
+====================================  ==================================================================
+
+Runs of ``errors`` outside the sign-off's seeds, with seeds 1 to 40 on the
+RTL and 1 to 20 on the synthesized netlist of run r21, show two more
+weaknesses, given in the following table. Neither has been traced to the
+design or to the bench.
+
+====================================  ==================================================================
+Weakness                              Reason it stays open
+====================================  ==================================================================
+A line lost after an uncorrectable    Seeds 16 and 32 fail on the RTL and the netlist with
+HSS at some seeds                     "decoder 0/1 frame 1 line 6: sof 0 lost 1, expected sof 0 lost 0".
+                                      Bank 0 gets a lost marker for port A's line 6 of frame 1, the
+                                      pixel packet sent without an HSS after an uncorrectable HSS, and
+                                      at seed 16 register 0x07 reads 0x3c0 where 0x384 is expected.
+                                      The sign-off's seeds do not reach this case.
+BIST status during the core reset     Seed 27 with a random initial state fails on the RTL only, with
+from a random initial state           "bist_done or bist_fail high during core reset" at 110 ns, before
+                                      the reset has reached every register.
 ====================================  ==================================================================

@@ -160,15 +160,78 @@ four banks at -0.15 to -0.16 ns) and hold at -0.42 ns, with 57 hold
 endpoints in each mode. Its func check stopped at 03:26 with STA-0511:
 among the setup endpoints under the target was the output port
 ``scan_out[51]``, which the check took as a pin. The check now takes such
-an endpoint as a port; the ECO was not started again before this record,
-and resumes from the second round's checks (``make top-eco
-TOP_RUN=base-eco ECO_FROM=base BANK_RUN=base-eco BANK_ABSTRACT=6_final`` on
-this build, as ``make signoff`` runs it). The first round's estimate of
-``dec_ready`` (+0.06 ns) and the extracted -0.16 ns differ by more than the
-later rounds have mended on earlier runs, so the budget of 3.9 ns may not
-be enough; this has not been traced further. The top's sign-off, views,
-pictures, own scripts and power, IR and BIST records have not run on the
-repaired RTL.
+an endpoint as a port.
+
+The ECO was resumed at 05:10 from the second round's checks. Three faults
+of the last rounds came to light on the way, and each was mended before
+the round that it concerns, as the following table gives.
+
+==========================================  ==============================================  =============================================
+Seen                                        Cause                                           Change
+==========================================  ==============================================  =============================================
+``dec_ready`` -0.10 ns, ``reg_rdata[15]``   The check read the mode's SDC before the        The wires are read before the SDC and again
+-0.25 ns, hold -0.42 ns at an output, on    extracted wires, so the port budgets counted    after it, as sign-off reads them
+the extracted wires                         from a register whose late arrival is 4.73 ns   (``ba246ec``). ``dec_ready`` then reads
+                                            on the wires, where the register nearest the    +0.32 ns and ``reg_rdata[15]`` +0.23 ns.
+                                            mean has 4.31 ns.
+``u_router.fill_limit[4]`` -0.12 ns after   24 one-load ``rebuffer`` cells within 20 um     Chains of four or more such cells on a path
+two rounds of resizes                       of each other, 2.85 ns, left by the first       under the setup target are taken out where
+                                            round's repair                                  the worst hold path through them keeps the
+                                                                                            margin at each corner (``8876d81``). The
+                                                                                            closing round took out 3 chains, 45 cells.
+Clock slew 0.272 ns (slow) at               The register hangs on a net of leaf buffers     Far register groups are split off any clock
+``u_merge_a.read_index[7]`` and 0.218 ns    965 um from their repeater, and a dummy load    net, and a clock round after the port round
+at ``pps_data[29]`` after the closing       beside a driver kept a leaf from the split.     splits them (``db0eed4``). The hold margin
+round                                       The split's hold margin also took each path's   reads the startpoint (``217be09``).
+                                            endpoint for its start and passed every path.
+==========================================  ==============================================  =============================================
+
+After the closing round the checks read setup +0.12 ns and hold +0.04 ns
+in every mode. The port round added 6 hold cells, and the clock round
+split two groups and repaired the antennas of every round (79 diodes on
+38 nets, then 3 and 1, with 0 nets left). Every routing pass ended with 0
+violations. Each starts from about 1,100 to 3,100 Metal1 spacing
+violations around the cells that it placed and clears them in its later
+iterations. A routing pass of the port round was stopped by hand in its
+third iteration at 1,381 violations, taken for one that did not converge,
+and ran again from its global route to 0 violations.
+
+The first sign-off of the top (folder ``base-eco``, started at 08:04 and
+stopped once it had judged what the next round needed) passed ``slack``
+(57 of 57), ``drc``, ``lvs``, ``ir``, ``antenna``, ``mutants`` and
+``bench``, and failed four checks:
+
+::
+
+   FAIL  crossings    11 of 13 items passed
+           fail unlisted/func: 2 crossings with no [[crossing]] entry: u_fifo_a.issue_pointer[8] (core_clk) to u_fifo_a.u_sync_read_gray.sync_stage1[8] (ppia_clk), ...
+   FAIL  electrical   25 of 28 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_fifo_a.write_pointer[8]$_SDFF_PN0_/Q 313.5 fF (at most 300)
+   FAIL  clocks       30 of 33 items passed
+           fail slew/func/typ_1p20V_25C: 205.22 ps (at most 150), u_power.decoder_busy[0]$_DFF_PN0_/CLK; 6 of 8828 pins over
+   FAIL  gatesim      22 of 24 items passed
+           fail synth/test=errors: fails from seed1, ones: BENCH FAIL: 2 errors, first: decoder 3 frame 2 line 7: line not finished
+
+The crossing is the Gray read pointer's top bit, which equals the issue
+count's and which synthesis merged into ``issue_pointer[8]``. The Gray
+entry now names it. The loaded driver had been listed by the port and
+clock rounds' checks, whose edits buffer no driver, so a driver over the
+load limit is now taken one size up where that size carries the load
+(``f5ec0dd``). The far clock pins' edge hardly changes with the corner
+(0.218 ns slow against 205.22 ps typical), so the last rounds read the
+150 ps limit as 0.155 ns at the slow corner. They also split a group that
+keeps 0.09 ns of hold, one repeater's delay at the fast corner above the
+last round's margin, where three groups with 0.097 to 0.227 ns had been
+kept (``3922ce0``). The clock round was run again with these changes on a
+copy of the run folder (``base-eco2``), so the signed top has the clock
+round applied twice, where a rebuild from the final commit applies it
+once. That second pass resized the loaded flop to ``sg13g2_sdfrbpq_2``,
+gave five clock repeaters a larger size, added 4 hold cells and split six
+groups. The views of ``base-eco2`` differ from those of ``base-eco`` in
+their Liberty and SDC content, and the LEF and pin order only in the
+run's name.
+
+SIGNOFF_RESULT_PLACEHOLDER
 
 5. Not run or open
 ------------------
