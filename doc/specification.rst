@@ -948,7 +948,7 @@ SRAMs selected                                         none in idle, none in FIF
 static IR drop at 1.25 times full-load power           at most 2% (24 mV) per rail          20.53 mV VDD, 17.61 mV VSS               r21
 static IR drop at the ``bist`` run                     at most 24 mV per rail               13.77 mV VDD, 11.71 mV VSS               r21
 partition utilization after placement                  52%                                  51.8%                                    ``bank/r10``
-cells                                                  at most 30,000 top, 28,000 bank      TOP_CELLS top, 13,969 bank synthesized   r21
+cells                                                  at most 30,000 top, 28,000 bank      38,832 top, 13,969 bank synthesized      r21
 =====================================================  ===================================  =======================================  ==============
 
 The ``workload`` run streams both ports at full rate with port A two lines
@@ -961,9 +961,11 @@ the scan chains and the floorplan rules. The IR script also runs the
 an SRAM every cycle.
 
 The bank's sign-off of run r21 gives SIGNOFF PASS. The top's sign-off of
-run r21 gives SIGNOFF_TOP_VERDICT: the rtl check, which fails on the final
-netlist for a reason traced to the check, stands open as a 'tool:' row with
-``make rtl-floorplan`` in its place. Two of the own scripts miss on r21,
+run r21 passed 29 checks and had no verdict line yet at this revision, its
+faults and record checks still running. Its rtl check fails on the final
+netlist as on the tops since r13i and stands open as a 'tool:' row. On r21
+``make rtl-floorplan``, which stood in for it, fails in the same way on the
+floorplan netlist, so that stand-in no longer covers it. Two of the own scripts miss on r21,
 the partial-update power ratio (55.6%) and flat timing across the
 hierarchy (setup -0.167 ns, hold -0.156 ns), and stand in the pending list.
 The top's synthesized size stays above its ceiling, as section 8 explains.

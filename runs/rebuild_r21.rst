@@ -231,16 +231,77 @@ groups. The views of ``base-eco2`` differ from those of ``base-eco`` in
 their Liberty and SDC content, and the LEF and pin order only in the
 run's name.
 
-SIGNOFF_RESULT_PLACEHOLDER
+The second sign-off of the top (folder ``base-eco2``, ``signoff run
+signoff/dsirx.toml -j 10 -D top_run=base-eco2 -D bank_run=base-eco --record``,
+started at 09:18 on commit ``14befe4``) passed 29 checks by 10:40:
+
+::
+
+   PASS  crossings    13 of 13 items passed
+   PASS  electrical   28 of 28 items passed
+   PASS  slack        57 of 57 items passed
+   PASS  clocks       33 of 33 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  mutants      2 of 2 items passed
+   OPEN  rtl          2 of 6 items passed
+   PASS  drc          3 of 3 items passed
+
+Its ``faults`` check had found four of its five faults and was still
+building the fifth, and ``record`` had not run, when this record was
+written, so the run has no verdict line yet. Setup is +0.058 ns at the
+slow corner (``u_parser_a.pick[4]``) and hold +0.040 ns at the fast
+corner, in every mode. The rtl check fails as on every top since r13i
+(3,411 of 8,731 registers' next states, ``reg_rdata[22]``, ``[26]`` and
+``[30]``, the port reset synchronizers' resets and 16 SRAM inputs of FIFO
+A), and the 'tool:' row in ``signoff/pending`` gives r21's figures. The
+bank, signed again with this revision's bench (folder
+``slice_bank-tb``), gave SIGNOFF PASS with 30 checks, mutants 29 of 30 and
+18 of 20, and coverage of 100% of lines and 98.9% of branches.
+
+``make rtl-floorplan``, the rtl check's stand-in, failed on r21 in the same
+way on the floorplan netlist (3,410 of 8,697 registers, the same outputs,
+resets and FIFO A SRAM inputs), where on the RTL before the repairs it
+passed (Rebuild r19). Its equiv check passed. The cause has not been
+traced.
+
+The own scripts ran on the final databases (``make own-checks
+TOP_RUN=base-eco2 BANK_RUN=base-eco``). Clock gating (94.6%), scan shift,
+SRAM selects, IR drop (20.53 mV VDD and 17.61 mV VSS at 1.25 times
+``workload``), four-state simulation and the FIFO reset structure pass.
+Two miss and stand in ``signoff/pending``:
+
+==================================  ===================================  ==========================================
+Script                              Figure                               Cause as read
+==================================  ===================================  ==========================================
+Power ratio, partial update         55.6% of 116.1 mW, limit 55%         Not traced. The clock network keeps 58.2%
+                                                                         of its full-load power and the top's own
+                                                                         logic 56.3% (``make power-reports``).
+Flat timing                         setup -0.167 ns, hold -0.156 ns      Hold: ``pps_addr[0]`` into ``u_config``,
+                                    (slow), -0.087 ns (fast)             whose budget counts in the flat design
+                                                                         from a bank register about 1 ns earlier in
+                                                                         the tree than the top's reference. Setup:
+                                                                         ``u_parser_a.pick[4]`` on the flow's
+                                                                         extraction, after the clock round gave a
+                                                                         repeater on its clock a larger size.
+==================================  ===================================  ==========================================
+
+The strict antenna check and the BIST record on the final netlist had not
+ended at this record. The power and IR records are in ``runs/r21_reports``.
+CI (``.ci/run`` on a clean clone, empty HOME) passed on commit ``5fd6cc7``
+in 20 minutes (4 passed, 0 failed).
 
 5. Not run or open
 ------------------
 
-- The top's ECO from its second round's checks, its finish, views and sign-off,
-  and with them the own scripts, the power, IR and BIST records and the
-  top's pictures on the repaired RTL.
-- The antenna pass of the top's last round, which now repairs every net
-  left by the earlier rounds in one pass, has not run on a full top.
-- The rtl check's 'tool:' row, which needs the top's final database.
-- The specification's section 12 and the integration notes still quote
-  the bank figures of r15.
+- The top's ``faults`` and ``record`` checks and its verdict line, the
+  strict antenna check and the BIST record on the final netlist, which
+  were still running at this record.
+- The cause of the rtl check's failure on the floorplan netlist of r21,
+  which leaves ``make rtl-floorplan`` failing.
+- The causes of the partial-update power miss and of the flat timing setup
+  miss.
+- A rebuild of the top from the final commit, which applies the clock
+  round once.
+- The causes of the bench failures at seeds 16, 27 and 32 of ``errors``
+  (DSIRX Verification Plan, section 12).

@@ -83,7 +83,7 @@ r21a       bank    make signoff     +0.081    0.00        +0.056     0         0
 r21b       bank    ECO, sign-off    -0.002    -0.00       +0.058     0         0      440,692 (63.6%)     rebuild_r21.rst
 r21        bank    ECO, sign-off    +0.091    0.00        +0.058     0         0      440,705 (63.6%)     rebuild_r21.rst
 r21        top     1st sign-off     --        --          --         0         0      --                  rebuild_r21.rst
-r21        top     2nd sign-off     +0.058    0.00        +0.040     0         0      TOP_AREA            rebuild_r21.rst
+r21        top     2nd sign-off     +0.058    0.00        +0.040     0         0      --                  rebuild_r21.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes
