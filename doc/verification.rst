@@ -448,7 +448,9 @@ RTL at both levels (output folders ``build/signoff/mut`` and
 mutant on the flattened RTL at both levels, and it passed. ``silent`` now
 takes 189 us of simulation (0.65 s) against 88 us before, and
 ``bist_fault`` 549 us (1.5 to 2.4 s), so the bench stays within its 40 s.
-The netlist simulations were not run again on this revision.
+The sign-off of top run r21 ran the twelve runs on the synthesized and the
+final netlist, each from four initial states, and all passed (``gatesim``,
+24 of 24 items), after the change to the compare of section 8.2.
 
 The local runs gave the same results with ``+seed=1`` and ``+seed=2`` and
 random initial states. With another random start a bank assertion in the
