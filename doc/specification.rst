@@ -965,7 +965,8 @@ run r21 passed 29 checks and had no verdict line yet at this revision, its
 faults and record checks still running. Its rtl check fails on the final
 netlist as on the tops since r13i and stands open as a 'tool:' row. On r21
 ``make rtl-floorplan``, which stood in for it, fails in the same way on the
-floorplan netlist, so that stand-in no longer covers it. Two of the own scripts miss on r21,
-the partial-update power ratio (55.6%) and flat timing across the
-hierarchy (setup -0.167 ns, hold -0.156 ns), and stand in the pending list.
+floorplan netlist, so that stand-in no longer covers it. Three of the own scripts miss on r21,
+the partial-update power ratio (55.6%), flat timing across the hierarchy
+(setup -0.167 ns, hold -0.156 ns) and the strict antenna deck (a bank net at
+250.9), and stand in the pending list.
 The top's synthesized size stays above its ceiling, as section 8 explains.

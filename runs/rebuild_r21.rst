@@ -269,7 +269,10 @@ The own scripts ran on the final databases (``make own-checks
 TOP_RUN=base-eco2 BANK_RUN=base-eco``). Clock gating (94.6%), scan shift,
 SRAM selects, IR drop (20.53 mV VDD and 17.61 mV VSS at 1.25 times
 ``workload``), four-state simulation and the FIFO reset structure pass.
-Two miss and stand in ``signoff/pending``:
+Three miss and stand in ``signoff/pending``. The strict antenna deck found
+one net of the bank at a ratio of 250.9 (limit 220) in each of the four
+bank instances of the top GDS (bank frame 441.5, 412.0 um; Metal3 131.3,
+Metal2 66.2, Metal4 52.6), not traced to its cells. The other two are:
 
 ==================================  ===================================  ==========================================
 Script                              Figure                               Cause as read
@@ -286,17 +289,21 @@ Flat timing                         setup -0.167 ns, hold -0.156 ns      Hold: `
                                                                          repeater on its clock a larger size.
 ==================================  ===================================  ==========================================
 
-The strict antenna check and the BIST record on the final netlist had not
-ended at this record. The power and IR records are in ``runs/r21_reports``.
+The strict antenna check's run on the bank's own GDS and the BIST record
+on the final netlist were stopped before they ended, to give the top's
+sign-off the machine. The power and IR records are in ``runs/r21_reports``.
 CI (``.ci/run`` on a clean clone, empty HOME) passed on commit ``5fd6cc7``
 in 20 minutes (4 passed, 0 failed).
 
 5. Not run or open
 ------------------
 
-- The top's ``faults`` and ``record`` checks and its verdict line, the
-  strict antenna check and the BIST record on the final netlist, which
-  were still running at this record.
+- The top's ``faults`` and ``record`` checks and its verdict line, which
+  were still running at this record, and the strict antenna check on the
+  bank's own GDS and the BIST record on the final netlist, which were
+  stopped.
+- The cause of the bank net at an antenna ratio of 250.9 on the strict
+  deck.
 - The cause of the rtl check's failure on the floorplan netlist of r21,
   which leaves ``make rtl-floorplan`` failing.
 - The causes of the partial-update power miss and of the flat timing setup
