@@ -38,7 +38,10 @@ module dsi_packet_parser
   output logic [15:0] stat_words_lost
 );
 
-  localparam int BUFFER_DEPTH = 8;
+  // A burst of short packets that each take a word clock leaves up to
+  // eight words behind it, which four idle word clocks drain by only two.
+  // The buffer holds that backlog and the next line burst on top of it.
+  localparam int BUFFER_DEPTH = 16;
   localparam int LEVEL_BITS   = $clog2(BUFFER_DEPTH + 1);
   localparam int STORE_DEPTH  = BUFFER_DEPTH - 3;
   localparam int STORE_SLOTS  = STORE_DEPTH + 1;
