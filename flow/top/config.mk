@@ -66,6 +66,13 @@ export POST_PDN_TCL         = $(LEVEL_DIR)/supply_taps.tcl
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/check_supply.tcl
+
+# Global placement can leave a cell inside a bank channel, whose 12.6 um of
+# open rows take no scan flop (16.8 um wide). The nearest rows that do lie
+# in the decoder strip windows, up to 460 um away, or above the banks, 975 um
+# up, beyond the default search of 240 um and 100 rows (run r22, DPL-0036).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {480 1000}
+
 export SCAN_ENABLE_PORT      = scan_en
 export SCAN_IN_PORT          = scan_in
 export SCAN_OUT_PORT         = scan_out
