@@ -38,10 +38,11 @@ module dsi_packet_parser
   output logic [15:0] stat_words_lost
 );
 
-  // A burst of short packets that each take a word clock leaves up to
-  // eight words behind it, which four idle word clocks drain by only two.
-  // The buffer holds that backlog and the next line burst on top of it.
-  localparam int BUFFER_DEPTH = 16;
+  // Short packets are handled one a word clock, two a word, so each burst
+  // of them leaves a backlog that a line burst behind it turns into one
+  // buffered word a waiting packet. The depth takes the backlog of two
+  // bursts of 30 and a burst of seven lines on top of it.
+  localparam int BUFFER_DEPTH = 32;
   localparam int LEVEL_BITS   = $clog2(BUFFER_DEPTH + 1);
   localparam int STORE_DEPTH  = BUFFER_DEPTH - 3;
   localparam int STORE_SLOTS  = STORE_DEPTH + 1;
