@@ -40,9 +40,9 @@ module dsi_packet_parser
 
   // Short packets are handled one a word clock, two a word, so each burst
   // of them leaves a backlog that a line burst behind it turns into one
-  // buffered word a waiting packet. The depth takes the backlog of two
-  // bursts of 30 and a burst of seven lines on top of it.
-  localparam int BUFFER_DEPTH = 32;
+  // buffered word a waiting packet. The depth takes the backlog of a burst
+  // of 30 and a burst of seven lines on top of it.
+  localparam int BUFFER_DEPTH = 24;
   localparam int LEVEL_BITS   = $clog2(BUFFER_DEPTH + 1);
   localparam int STORE_DEPTH  = BUFFER_DEPTH - 3;
   localparam int STORE_SLOTS  = STORE_DEPTH + 1;
