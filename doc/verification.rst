@@ -162,7 +162,7 @@ Lines 6 and 7 must then be lost for want of room.
 ======
 
 The runs are listed in the following table. Each is selected by
-``+test=NAME`` and takes less than a second of simulation on the RTL. The
+``+test=NAME`` and takes less than 1 ms of simulated time on the RTL. The
 design file lists the first twelve, and the fault bench runs
 ``bist_fault``.
 
@@ -246,6 +246,23 @@ Run              Scenario and checks                                           C
                  ppia_clk against core_clk, and a PPS right behind a pixel
                  packet at three phases must all be received, with registers
                  0x06 and 0x0C unchanged.
+                 Last come 15 frames at default sizes with every decoder
+                 ready, in which the limit bursts of section 6.2 of DSIRX
+                 Ports and Registers follow each other four idle word clocks
+                 apart. In three frames each port sends 28, 29 or 30 writes
+                 to unused addresses right before line 3. Line 3 comes as
+                 one burst with its HSS on one port and as an uncorrectable
+                 HSS alone followed by its pixel packet on the other. Nine
+                 frames send every order of two limit bursts on port A and
+                 the opposite order on port B. Three frames send two bursts
+                 of 30 writes ahead of each limit burst, a different one on
+                 each port. A burst behind two bursts of writes is sent
+                 once they have been handled, because at the least gap it
+                 can find no room. Each frame starts at one of five phases
+                 of ppia_clk against core_clk, with the lanes aligned, drawn
+                 or spread, chosen from the frame and the seed. Every line
+                 must be received whole, and in each frame every port
+                 counter must rise as the model's does.
 ``ulps``         Port B enters ULPS after line 3 and frame 2 runs in partial   A3, B2, B3, C5, CE2, CE3
                  update. Port B leaves ULPS in mid-frame and sends a line
                  that must be discarded. Port A enters ULPS after line 4 of
@@ -756,7 +773,7 @@ records that ``chunk_router`` discards while its   no run sends such a record in
 port waits for a VSS, loss records at H or above,
 an empty or unknown record, a VSS still pending
 at a reset or ULPS
-input buffer overflow and some drop and hold       no run overruns the eight-word input buffer,
+input buffer overflow and some drop and hold       no run overruns the 24-word input buffer,
 paths of ``dsi_packet_parser``                     and few packets start while a loss or VSS
                                                    record waits
 =================================================  ==================================================
@@ -867,19 +884,16 @@ the netlists                          not at a release, and the netlist simulati
 ====================================  ==================================================================
 
 Runs of ``errors`` outside the sign-off's seeds, with seeds 1 to 40 on the
-RTL and 1 to 20 on the synthesized netlist of run r21, show two more
-weaknesses, given in the following table. Neither has been traced to the
-design or to the bench.
+RTL and 1 to 20 on the synthesized netlist of run r21, showed two more
+weaknesses. Seeds 16 and 32 lost port A's line 6 of frame 1, the pixel
+packet sent alone after an uncorrectable HSS behind a burst of 26 writes.
+That was the input buffer defect that the 24-word buffer mends, and both
+seeds pass on this RTL. The other is given in the following table. It has
+not been traced to the design or to the bench.
 
 ====================================  ==================================================================
 Weakness                              Reason it stays open
 ====================================  ==================================================================
-A line lost after an uncorrectable    Seeds 16 and 32 fail on the RTL and the netlist with
-HSS at some seeds                     "decoder 0/1 frame 1 line 6: sof 0 lost 1, expected sof 0 lost 0".
-                                      Bank 0 gets a lost marker for port A's line 6 of frame 1, the
-                                      pixel packet sent without an HSS after an uncorrectable HSS, and
-                                      at seed 16 register 0x07 reads 0x3c0 where 0x384 is expected.
-                                      The sign-off's seeds do not reach this case.
 BIST status during the core reset     Seed 27 with a random initial state fails on the RTL only, with
 from a random initial state           "bist_done or bist_fail high during core reset" at 110 ns, before
                                       the reset has reached every register.

@@ -1234,6 +1234,7 @@ module dsirx_tb;
     check_registers();
 
     errors_full_bursts();
+    errors_buffer_backlog();
   endtask
 
   // ---- porches ----------------------------------------------------------------
@@ -1619,6 +1620,223 @@ module dsirx_tb;
       if (pps_before != null) check_pps_words(pps_before.payload, pps_what);
       pps_before = pps;
       pps_what   = what;
+    end
+    check_registers();
+  endtask
+
+  // ---- input buffer backlog ---------------------------------------------------
+
+  localparam int LIMIT_LINES  = 0;
+  localparam int LIMIT_PACKED = 1;
+  localparam int LIMIT_WRITES = 2;
+  localparam int BURST_PHASES = 5;
+
+  typedef int kind_queue_t[$];
+
+  string limit_names[3] = '{"seven lines", "four pixel packets without HSS", "30 writes"};
+  string skew_names[3]  = '{"aligned", "drawn", "fixed"};
+
+  // Lanes of every burst in a frame: aligned, drawn for each burst, or the
+  // spread held in each driver's lane_skew.
+  int    burst_skew     = 0;
+
+  // port counters at the start of a frame, read and in the model
+  bit [31:0] counters_read[2][6];
+  bit [31:0] counters_model[2][6];
+
+  // The edge that closes a burst already drives the lanes idle, so a gap of
+  // three gives the least gap of four idle word clocks at the pins.
+  task automatic send_limited(int port, packet_queue_t packets);
+    send(port, packets, 3, burst_skew == 0 ? 0 : burst_skew == 1 ? -1 : -2);
+  endtask
+
+  function automatic packet_queue_t unused_writes(int count);
+    packet_queue_t packets;
+    for (int i = 0; i < count; i++) packets.push_back(config_write(8'(8'h04 + i % 12), 8'(i)));
+    return packets;
+  endfunction
+
+  function automatic int limit_lines(int kind);
+    return kind == LIMIT_LINES ? 7 : kind == LIMIT_PACKED ? 4 : 0;
+  endfunction
+
+  // The packed burst keeps its HSS in front, where it is taken with the
+  // first header, so it carries four more bytes at no extra cost.
+  function automatic packet_queue_t limit_burst(int port, int kind, int frame, int first);
+    packet_queue_t packets;
+    if (kind == LIMIT_LINES) begin
+      packets = line_packets(port, frame, first, 7);
+    end else if (kind == LIMIT_PACKED) begin
+      packets.push_back(short_packet(DT_HSS));
+      for (int line = first; line < first + 4; line++) packets.push_back(pixel(port, frame, line));
+    end else begin
+      packets = unused_writes(30);
+    end
+    return packets;
+  endfunction
+
+  function automatic string limit_text(kind_queue_t kinds);
+    string text;
+    text = limit_names[kinds[0]];
+    for (int i = 1; i < kinds.size(); i++) text = {text, ", ", limit_names[kinds[i]]};
+    return text;
+  endfunction
+
+  function automatic string writes_text(int writes, bit split);
+    string text;
+    text = $sformatf("%0d writes before line 3", writes);
+    if (split) text = {text, ", its HSS uncorrectable and alone"};
+    return text;
+  endfunction
+
+  // The PPS takes effect at line 0 of the next frame.
+  task automatic set_burst_height(int lines, int tag);
+    if (lines == height) return;
+    send_one(PORT_A, pps_packet(lines, 960, tag));
+    note_config();
+    height = lines;
+    #(2500.0);
+  endtask
+
+  // The phase of the VSS fixes that of every later burst in the frame when
+  // the lanes are aligned, because all gaps are counted in word clocks.
+  task automatic start_burst_frame(int index, string what);
+    real phase;
+    int  step;
+    foreach (counters_read[port, counter]) begin
+      read_register((port == PORT_A ? REG_PORT_A : REG_PORT_B) + counter, counters_read[port][counter]);
+      counters_model[port][counter] = model.port_register(port, counter);
+    end
+    burst_skew = (index + seed) % 3;
+    step       = (index + seed) % BURST_PHASES;
+    wait_word_phase(step * core_period / BURST_PHASES, (step + 1) * core_period / BURST_PHASES, phase);
+    $display("%t backlog frame %0d, %s, lanes %s, ppia_clk falling %0.2f ns after core_clk", $realtime,
+             index + 1, what, skew_names[burst_skew], phase);
+  endtask
+
+  // Each frame is judged on its own rise of the port counters, so a
+  // packet lost in one frame is reported there alone.
+  task automatic check_port_registers(string what);
+    foreach (counters_read[port, counter]) begin
+      bit [31:0] value;
+      int        address;
+      int        rise;
+      int        want;
+      address = (port == PORT_A ? REG_PORT_A : REG_PORT_B) + counter;
+      read_register(address, value);
+      rise = int'(value) - int'(counters_read[port][counter]);
+      want = int'(model.port_register(port, counter)) - int'(counters_model[port][counter]);
+      if (rise != want)
+        bench_error($sformatf("%s: register %h rose by %0d, expected %0d", what, address, rise, want));
+    end
+  endtask
+
+  task automatic finish_burst_frame(string what);
+    wait_lines_seen(0, height, 4000, what);
+    repeat (300) @(negedge core_clk);
+    compare_decoders(1'b0);
+    check_port_registers(what);
+  endtask
+
+  // Writes between lines 2 and 3. With split set, line 3 comes as an
+  // uncorrectable HSS alone and then its pixel packet alone.
+  task automatic writes_before_line(int port, int frame, int writes, bit split);
+    dsi_packet hss;
+    hss = short_packet(DT_HSS);
+    hss.flips.push_back(5);
+    hss.flips.push_back(9);
+    send_limited(port, '{short_packet(DT_VSS)});
+    for (int line = 0; line < 3; line++) send_limited(port, line_packets(port, frame, line, 1));
+    send_limited(port, unused_writes(writes));
+    if (split) begin
+      send_limited(port, '{hss});
+      send_limited(port, '{pixel(port, frame, 3)});
+    end else begin
+      send_limited(port, line_packets(port, frame, 3, 1));
+    end
+    for (int line = 4; line < height; line++) send_limited(port, line_packets(port, frame, line, 1));
+  endtask
+
+  // Limit bursts back to back, then single lines up to the height. Behind
+  // two bursts of writes at the least gap the next burst can find no room,
+  // so it waits until the writes have been handled.
+  task automatic limit_bursts(int port, int frame, kind_queue_t kinds);
+    int line;
+    int writes_run;
+    line       = 0;
+    writes_run = 0;
+    send_limited(port, '{short_packet(DT_VSS)});
+    foreach (kinds[i]) begin
+      if (writes_run == 2) begin
+        port_idle(port, 64);
+        writes_run = 0;
+      end
+      send_limited(port, limit_burst(port, kinds[i], frame, line));
+      line      += limit_lines(kinds[i]);
+      writes_run = kinds[i] == LIMIT_WRITES ? writes_run + 1 : 0;
+    end
+    if (writes_run == 2) port_idle(port, 64);
+    for (; line < height; line++) send_limited(port, line_packets(port, frame, line, 1));
+  endtask
+
+  function automatic int frame_lines(kind_queue_t kinds);
+    int lines;
+    lines = 1;
+    foreach (kinds[i]) lines += limit_lines(kinds[i]);
+    return lines + lines % 2;
+  endfunction
+
+  task automatic limit_frame(int index, kind_queue_t kinds_a, kind_queue_t kinds_b);
+    string what;
+    int    lines;
+    lines = frame_lines(kinds_a) > frame_lines(kinds_b) ? frame_lines(kinds_a) : frame_lines(kinds_b);
+    set_burst_height(lines, 40 + index);
+    what = $sformatf("port A %s, port B %s", limit_text(kinds_a), limit_text(kinds_b));
+    start_burst_frame(index, what);
+    fork
+      limit_bursts(PORT_A, 40 + index, kinds_a);
+      limit_bursts(PORT_B, 40 + index, kinds_b);
+    join
+    finish_burst_frame(what);
+  endtask
+
+  // Bursts at the limits of the input buffer, four idle word clocks apart,
+  // at the default sizes
+  task automatic errors_buffer_backlog();
+    int writes[3] = '{28, 29, 30};
+    int index;
+    set_ready(100);
+    u_drive_a.lane_skew = '{3, 0, 2, 1};
+    u_drive_b.lane_skew = '{1, 3, 0, 2};
+
+    // writes right before line 3
+    set_burst_height(8, 40);
+    foreach (writes[i]) begin
+      string what;
+      bit    split;
+      split = i % 2;
+      what  = $sformatf("port A %s, port B %s", writes_text(writes[i], split), writes_text(writes[i], !split));
+      start_burst_frame(i, what);
+      fork
+        writes_before_line(PORT_A, 40 + i, writes[i], split);
+        writes_before_line(PORT_B, 40 + i, writes[i], !split);
+      join
+      finish_burst_frame(what);
+    end
+    index = $size(writes);
+
+    // every limit burst behind every other, port B in the opposite order
+    for (int earlier = 0; earlier < 3; earlier++) begin
+      for (int later = 0; later < 3; later++) begin
+        limit_frame(index, '{earlier, later}, '{later, earlier});
+        index++;
+      end
+    end
+
+    // two bursts of writes ahead of each limit burst
+    for (int kind = 0; kind < 3; kind++) begin
+      limit_frame(index, '{LIMIT_WRITES, LIMIT_WRITES, kind}, '{LIMIT_WRITES, LIMIT_WRITES, (kind + 1) % 3});
+      index++;
     end
     check_registers();
   endtask
