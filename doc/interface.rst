@@ -264,29 +264,37 @@ room check at the header alone would not do, because the previous line's
 242 entries are still in the FIFO when the next header arrives. A packet is
 committed to the FIFO only when its CRC is good.
 
-A line costs the writer 242 word clocks for 241.25 input words. A clean
-HSS, HSE, VSE or EoTp costs nothing, because it is taken together with the
-header that follows it. Any other short packet (VSS, configuration write, or
-one that is ignored) takes one word clock of its own. The port's eight-word
-input buffer absorbs the difference within the limits given in the
-following table.
+A line costs the writer 242 word clocks, two chunk headers and 240 words,
+for 241.25 input words when its pixel packet follows an HSS and 240.75
+when it does not. A clean HSS, HSE, VSE or EoTp costs nothing, because it
+is taken together with the header that follows it. Any other short packet
+(VSS, configuration write, or one that is ignored) takes one word clock of
+its own, two for each input word, so a burst of n of them ends with n/2
+still waiting, and each idle word clock handles one more. A burst that
+arrives while short packets wait gains one buffered word for each of them.
+The port's 24-word input buffer absorbs these differences within the
+limits of the following table. The bursts of the table are received whole
+also when they start four idle word clocks after another burst of the
+table.
 
-==========================================================  =========================================
-Burst content                                               Received whole
-==========================================================  =========================================
-pixel packets back to back in one burst                     at most 7 (the 8th is dropped as no room)
-short packets other than HSS, HSE, VSE and EoTp, back to    at most 30
-back in one burst
-==========================================================  =========================================
+==============================================================  ================
+Burst content                                                   Received whole
+==============================================================  ================
+pixel packets back to back, each behind its own HSS             at most 7
+pixel packets back to back, with no HSS between them            at most 4
+short packets other than HSS, HSE, VSE and EoTp, back to back   at most 30
+==============================================================  ================
 
-A header that needs correction costs the parser one extra word clock. A
-pixel packet dropped for the buffer level has its words skipped, so the
-buffer drains and the next line is received. When short packets overflow
-the buffer, the stored part of the burst is processed and the rest is
-discarded and counted as one header error, with the line rule of an
-uncorrectable header. A packet cut there also counts as a CRC error.
-Bursts of burst-mode video hold one line each, so neither limit is reached
-in normal operation.
+Behind two bursts of 30 short packets at the least gap, the burst that
+follows can find no room. A header that needs correction costs the parser
+one extra word clock. A pixel packet dropped for the buffer level has its
+words skipped, so the buffer drains and the next line is received. When
+short packets overflow the buffer, the stored part of the burst is
+processed and the rest is discarded and counted as one header error, with
+the line rule of an uncorrectable header. A packet cut there also counts
+as a CRC error.
+Bursts of burst-mode video hold one line each, so no limit is reached in
+normal operation.
 
 The FIFO drains at one entry per core cycle while its banks have free
 slots, so at the full port rate it never fills in normal operation.
@@ -753,9 +761,9 @@ register 0x01 follow the pins through their synchronizers.
 Register 0x10 counts cycles in which a chunk waits because a bank it goes
 to has no free line slot. A lost marker that waits for a slot is not a bank
 write and is not counted. The register is 0 in the workload. With every
-decoder ready it stays 0 while the ports run up to two lines apart at chunk
-sizes of 48 bytes and above. At a chunk size of 24 bytes it can count also
-with every decoder ready, once the ports run close to two lines apart.
+decoder ready it can also count while the ports run apart at the full port
+rate, because the leading port's chunks then find no free line slot, and no
+line is lost for it.
 
 Register 0x16 counts the records that the core discards:
 

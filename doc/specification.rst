@@ -111,11 +111,20 @@ waits. The message model, at four lines a frame, never has more than two
 frames open.
 
 The parser aligns the current packet byte to byte 0 of a three-word window
-fed by an eight-word input buffer, and checks one header a word clock with
-one ECC decoder and one CRC engine. A clean HSS, HSE, VSE or EoTp is taken
+fed by a 24-word input buffer, and checks one header a word clock with one
+ECC decoder and one CRC engine. A clean HSS, HSE, VSE or EoTp is taken
 together with the header that follows it, so the parser keeps up with a line
-of 241.25 input words in 242 word clocks. The input buffer sets the burst
-limits of DSIRX Ports and Registers, section 6.2.
+of 241.25 input words in 242 word clocks. Any other short packet takes a
+word clock of its own, two for each input word, so a burst of 30 of them
+ends with 15 waiting, and four idle word clocks leave 11. The next burst
+arrives at a word a clock while those are handled at half a word, so it
+gains a buffered word for each. A burst of seven lines behind them adds
+0.75 word a line and a word while a chunk header is inserted, which gives
+17.25 words against the drop level of 23. Each word of depth adds 140 flops
+in the two parsers, and the top's 20 scan chains of at most 600 flops take
+no more than 30 words, so a second burst of 30 short packets ahead of the
+lines (28.25 words) is beyond the buffer. The input buffer sets the burst limits of DSIRX
+Ports and Registers, section 6.2.
 
 The PPS read port registers ``pps_addr`` at the pins. The direct path from
 the pins through the 1,024 flops of the active PPS to ``pps_data`` missed by
