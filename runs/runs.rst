@@ -84,6 +84,9 @@ r21b       bank    ECO, sign-off    -0.002    -0.00       +0.058     0         0
 r21        bank    ECO, sign-off    +0.091    0.00        +0.058     0         0      440,705 (63.6%)     rebuild_r21.rst
 r21        top     1st sign-off     --        --          --         0         0      --                  rebuild_r21.rst
 r21        top     2nd sign-off     +0.058    0.00        +0.040     0         0      --                  rebuild_r21.rst
+r22        top     ECO, stopped     -0.32     --          -0.33      0         0      --                  rebuild_r22.rst
+r23        top     global place     --        --          --         --        --     --                  rebuild_r22.rst
+r24        top     global route     -1.77     -206.92     --         0         --     --                  rebuild_r22.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes
