@@ -898,3 +898,20 @@ BIST status during the core reset     Seed 27 with a random initial state fails 
 from a random initial state           "bist_done or bist_fail high during core reset" at 110 ns, before
                                       the reset has reached every register.
 ====================================  ==================================================================
+
+Two more weaknesses were seen while the burst frames were written. They
+are given in the following table.
+
+====================================  ==================================================================
+Weakness                              Reason it stays open
+====================================  ==================================================================
+Gap between bursts one word clock     ``send`` idles one word clock more than its gap, because the edge
+longer than asked                     that closes a burst already drives the lanes idle. The burst
+                                      frames of ``errors`` pass a gap of three to get the least gap of
+                                      four. The other runs keep five idle word clocks between bursts.
+``silent`` in another build of the    A Verilator build of the bench made outside the sign-off command
+bench                                 (``--binary -O2``) fails ``silent`` at every seed tried, with
+                                      "configuration readback 00040903, expected 00020903" at 71.3 us,
+                                      on this RTL and on that of commit ``0958d29``, while the sign-off's
+                                      own build passes it. The difference has not been traced.
+====================================  ==================================================================
