@@ -246,7 +246,7 @@ Run              Scenario and checks                                           C
                  ppia_clk against core_clk, and a PPS right behind a pixel
                  packet at three phases must all be received, with registers
                  0x06 and 0x0C unchanged.
-                 Last come 15 frames at default sizes with every decoder
+                 Last come 17 frames at default sizes with every decoder
                  ready, in which the limit bursts of section 6.2 of DSIRX
                  Ports and Registers follow each other four idle word clocks
                  apart. In three frames each port sends 28, 29 or 30 writes
@@ -256,13 +256,16 @@ Run              Scenario and checks                                           C
                  frames send every order of two limit bursts on port A and
                  the opposite order on port B. Three frames send two bursts
                  of 30 writes ahead of each limit burst, a different one on
-                 each port. A burst behind two bursts of writes is sent
-                 once they have been handled, because at the least gap it
-                 can find no room. Each frame starts at one of five phases
-                 of ppia_clk against core_clk, with the lanes aligned, drawn
-                 or spread, chosen from the frame and the seed. Every line
-                 must be received whole, and in each frame every port
-                 counter must rise as the model's does.
+                 each port. In two frames each port sends a null packet of
+                 4 bytes and 29 writes, which puts every other header at
+                 byte 2 of a word, and then seven lines. A burst behind two
+                 bursts of writes is sent once they have been handled,
+                 because at the least gap it can find no room. Each frame
+                 starts at one of five phases of ppia_clk against core_clk,
+                 with the lanes aligned, drawn or spread, chosen from the
+                 frame and the seed. Every line must be received whole, and
+                 in each frame every port counter must rise as the model's
+                 does.
 ``ulps``         Port B enters ULPS after line 3 and frame 2 runs in partial   A3, B2, B3, C5, CE2, CE3
                  update. Port B leaves ULPS in mid-frame and sends a line
                  that must be discarded. Port A enters ULPS after line 4 of
@@ -580,8 +583,9 @@ Number  Place                           Change                            Run   
                                         (bank 1, entry 3)                                  core reset
 5       ``chunk_router.sv:266``         frame bit stuck at 0 in port B's  ``silent``       decoder 0 sees 6 of the 10 lines of
                                         advance at a VSS                                   frames 6 to 8
-17      ``dsi_header_ecc.sv:29``        syndrome bit stuck at 1 in the    ``errors``       line 6 of frame 1 lost at decoders 0
-                                        header check at byte 2 (port A)                    and 1
+17      ``dsi_header_ecc.sv:29``        syndrome bit stuck at 1 in the    ``errors``       line 5 lost at decoder 0 in the frames of
+                                        header check at byte 2 (port A)                    a null packet and 29 writes ahead of
+                                                                                           seven lines, 0x06 rises by 1
 25      ``reset_sync.sv:15``            port B leaves reset one edge      ``reset_portb``  lines of frame 2 lost at decoder 2
                                         early
 29      ``dsi_packet_parser.sv:953``    line of a loss not taken at the   ``silent``       0x16 reads 16 after frames 11 to 26,

@@ -1800,6 +1800,37 @@ module dsirx_tb;
     finish_burst_frame(what);
   endtask
 
+  // A null packet of 4 bytes ahead of the writes puts every other header at
+  // byte 2 of a word. Each header there must be found clean without the ECC
+  // decoder, because one extra word clock for each would overrun the buffer
+  // in the line burst behind.
+  function automatic packet_queue_t offset_writes(int count);
+    packet_queue_t packets;
+    packets.push_back(long_packet(DT_NULL, '{8'h00, 8'h00, 8'h00, 8'h00}));
+    for (int i = 0; i < count; i++) packets.push_back(config_write(8'(8'h04 + i % 12), 8'(i / 12)));
+    return packets;
+  endfunction
+
+  task automatic offset_writes_bursts(int port, int frame);
+    send_limited(port, '{short_packet(DT_VSS)});
+    send_limited(port, offset_writes(29));
+    send_limited(port, limit_burst(port, LIMIT_LINES, frame, 0));
+    for (int line = limit_lines(LIMIT_LINES); line < height; line++)
+      send_limited(port, line_packets(port, frame, line, 1));
+  endtask
+
+  task automatic offset_writes_frame(int index);
+    string what;
+    set_burst_height(8, 40 + index);
+    what = "null packet and 29 writes, seven lines";
+    start_burst_frame(index, $sformatf("port A and port B %s", what));
+    fork
+      offset_writes_bursts(PORT_A, 40 + index);
+      offset_writes_bursts(PORT_B, 40 + index);
+    join
+    finish_burst_frame(what);
+  endtask
+
   // Bursts at the limits of the input buffer, four idle word clocks apart,
   // at the default sizes
   task automatic errors_buffer_backlog();
@@ -1836,6 +1867,12 @@ module dsirx_tb;
     // two bursts of writes ahead of each limit burst
     for (int kind = 0; kind < 3; kind++) begin
       limit_frame(index, '{LIMIT_WRITES, LIMIT_WRITES, kind}, '{LIMIT_WRITES, LIMIT_WRITES, (kind + 1) % 3});
+      index++;
+    end
+
+    // writes at byte 2 of a word, then seven lines
+    repeat (2) begin
+      offset_writes_frame(index);
       index++;
     end
     check_registers();
