@@ -2635,11 +2635,17 @@ module dsirx_tb;
   task automatic silent_rate();
     event line_1_sent;
     set_ready(100);
+
+    // The PPS and the slice-count write of one burst reach 0x12 three core
+    // cycles apart, so the sweep leaves it alone until both are in.
+    config_settling = 1'b1;
     send(PORT_A, '{pps_packet(4, 216, 10), config_write(CFG_SLICE_COUNT, 8'd2)});
     note_config();
     height    = 4;
     chunk_div = 9;
-    #(2500.0);
+    #(1500.0);
+    config_settling = 1'b0;
+    #(1000.0);
     fork
       begin
         send_vss(PORT_A);
