@@ -341,8 +341,10 @@ eco_round = { grep -qs FLW-0958 $(1)/logs/$(2).log || { $(3) && grep -q FLW-0958
 # paths under the setup target, adds hold cells, and buffers drivers loaded
 # over 0.27 pF a unit of drive. (The check writes the list of drivers to
 # buffer, so a slew bound given to this round's extraction would be lost.)
+# The enable taps and partition pin buffers of the top's rounds are left
+# out, so that the bank's rounds stay those of its signed run r21.
 bank_last_check = $(call orfs,bank,$(BANK_WORK)) RUN_SCRIPT=$(CURDIR)/flow/common/eco_last_check.tcl \
-  RUN_LOG_NAME_STEM=5_6_eco_check_$(1) ECO_MODE=$(1) ECO_MODE_SDC=flow/bank/slice_bank_$(1).sdc \
+  RUN_LOG_NAME_STEM=5_6_eco_check_$(1) ECO_MODE=$(1) ECO_MODE_SDC=flow/bank/slice_bank_$(1).sdc ECO_GATE_TAPS=0 ECO_PIN_BUFFERS=0 \
   ECO_MODES="$(TOP_MODES)" ECO_CAP_SCALE="$(ECO_CAP_SCALE)" ECO_HOLD_MARGIN=$(TOP_LAST_HOLD_MARGIN) \
   ECO_LAST_SETUP_MARGIN=$(TOP_LAST_SETUP_MARGIN) ECO_LAST_SETUP_TARGET=$(TOP_LAST_SETUP_TARGET) \
   ECO_HOLD_CELLS_MAX=$(TOP_HOLD_CELLS) ECO_LAST_CLOCK_SLEW_NS=$(TOP_LAST_CLOCK_SLEW) \

@@ -171,7 +171,12 @@ foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_
 }
 foreach entry $late_ends {
   lassign $entry pin_name slack
-  set pin  [get_pins $pin_name]
+  # An output port has no pin (r25: dec0_data[21] stopped this round).
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    utl::warn FLW 1033 "$pin_name ([format %.3f $slack] ns): not a register's data input, left as it is"
+    continue
+  }
   set inst [get_cells -of_objects $pin]
   set register [get_full_name $inst]
   if {[get_property $pin is_port] || ![is_register $inst] || [get_property $pin lib_pin_name] ne "D"} {
@@ -255,8 +260,8 @@ proc hold_cells_after {register gain} {
         break
       }
     }
-    set pin [get_pins $pin_name]
-    if {[dict get $::delay_min $pick] < $need || [get_property $pin is_port] || \
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq "" || [dict get $::delay_min $pick] < $need || [get_property $pin is_port] || \
         [pin_slack $pin max] < [dict get $::delay_max $pick] + $::setup_margin} {
       return ""
     }

@@ -406,6 +406,138 @@ foreach entry $setup_ends {
   utl::info FLW 1011 "$endpoint_name setup [format %.3f $before] -> [format %.3f [pin_slack $endpoint max]] ns"
 }
 
+# ---- clock gate enables behind a buffer tree --------------------------------
+# A clock gate stands near its clock's root, so its enable has less time
+# than a register's input. On r25 the enable of u_gate_config took the core
+# reset from the tenth buffer of that net's tree, 1.8 ns after the
+# synchronizer, and read -0.49 ns after the first round, where resizing
+# gains little. An enable under the setup target whose path runs through
+# ECO_TAP_MIN_BUFFERS or more buffers in a row is listed for
+# eco_last_edits.tcl: the cell input at the end of the run moves to the
+# first buffer's output net, through a buffer of its own halfway along,
+# where the hold paths through that input keep the margin without the
+# delay taken out. The bank's rounds list none (ECO_GATE_TAPS=0).
+set tap_min  [expr {[info exists ::env(ECO_TAP_MIN_BUFFERS)] ? $::env(ECO_TAP_MIN_BUFFERS) : 4}]
+set tap_cell sg13g2_buf_8
+set taps     [open [list_path taps] w]
+set tapped   {}
+
+proc tap_candidate {load chain} {
+  if {$load eq "" || [llength $chain] < $::tap_min} return
+  set root   [lindex $chain end]
+  set before [expr {[get_property [get_pins $load] arrival_max_rise] - [get_property [get_pins $root/X] arrival_max_rise]}]
+  if {![info exists ::tap_best] || $before > [lindex $::tap_best 2]} {
+    set ::tap_best [list $load $root $before [llength $chain]]
+  }
+}
+
+# The worst hold path through an input, read from a JSON report as for
+# chains, at one corner.
+proc hold_through {pin_name corner} {
+  set file $::env(RESULTS_DIR)/5_eco_tap_min_$corner.json
+  report_checks -path_delay min -through [get_pins $pin_name] -scenes $corner \
+    -group_path_count 1 -endpoint_path_count 1 -format json > $file
+  set stream [open $file r]
+  set text [read $stream]
+  close $stream
+  set start [string first "\{\"checks\"" $text]
+  if {$start < 0} {
+    utl::error FLW 1119 "no path report in $file"
+  }
+  set checks [dict get [json::json2dict [string range $text $start end]] checks]
+  if {[llength $checks] == 0} {
+    return 1e3
+  }
+  return [expr {[dict get [lindex $checks 0] slack] * 1e9}]
+}
+
+# Each path is read whole before anything is timed again, since a later
+# timing query frees the path ends that find_timing_paths returned.
+set gate_paths {}
+if {![info exists ::env(ECO_GATE_TAPS)] || $::env(ECO_GATE_TAPS)} {
+  foreach path [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+                  -slack_max $setup_target -sort_by_slack] {
+    set end [$path pin]
+    if {[get_property $end is_port] || [get_property $end lib_pin_name] ne "GATE"} continue
+    if {![string match sg13g2_slgcp* [get_property [get_cells -of_objects $end] ref_name]]} continue
+    set points {}
+    foreach pin [[$path path] pins] {
+      if {[get_property $pin is_port]} {
+        lappend points [list port [get_full_name $pin] "" ""]
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      lappend points [list [get_property $pin direction] [get_full_name $pin] [get_property $pin lib_pin_name] \
+        [get_property $inst ref_name]]
+    }
+    lappend gate_paths [list [get_full_name $end] [end_slack $path] $points]
+  }
+}
+
+foreach entry $gate_paths {
+  lassign $entry end_name slack points
+  # From the endpoint back each cell shows its output and then its input.
+  unset -nocomplain ::tap_best
+  set load  ""
+  set chain {}
+  foreach point $points {
+    lassign $point direction pin_name lib_pin master
+    if {$direction eq "port"} {
+      tap_candidate $load $chain
+      set load ""
+      set chain {}
+      continue
+    }
+    # The launch clock's tree ends the data path.
+    if {$direction eq "input" && $lib_pin eq "CLK"} {
+      tap_candidate $load $chain
+      break
+    }
+    set buffer [string match sg13g2_buf_* $master]
+    if {$direction eq "input"} {
+      if {!$buffer} {
+        tap_candidate $load $chain
+        set load  $pin_name
+        set chain {}
+      }
+      continue
+    }
+    if {$buffer && $load ne ""} {
+      lappend chain [file dirname $pin_name]
+      continue
+    }
+    tap_candidate $load $chain
+    set load ""
+    set chain {}
+  }
+  if {![info exists ::tap_best]} {
+    utl::warn FLW 1111 "$end_name ([format %.3f $slack] ns): no run of $tap_min buffers on its path"
+    continue
+  }
+  lassign $::tap_best load root before length
+  if {$load in $tapped} continue
+  set hold 1e3
+  foreach {corner scale} $::env(ECO_CAP_SCALE) {
+    set hold [expr {min($hold, [hold_through $load $corner])}]
+  }
+  if {$hold < $before + $hold_margin} {
+    utl::warn FLW 1112 "$end_name: $load kept behind $length buffers, hold [format %.3f $hold] ns\
+      against [format %.3f $before] ns taken out"
+    continue
+  }
+  set unit [[ord::get_db_block] getDbUnitsPerMicron]
+  set from [sta::sta_to_db_inst [get_cells $root]]
+  set to   [sta::sta_to_db_inst [get_cells -of_objects [get_pins $load]]]
+  set x [expr {([[$from getBBox] xMin] + [[$to getBBox] xMin]) / 2.0 / $unit}]
+  set y [expr {([[$from getBBox] yMin] + [[$to getBBox] yMin]) / 2.0 / $unit}]
+  puts $taps "$load [get_full_name [get_nets -of_objects [get_pins $root/X]]] $x $y $tap_cell"
+  lappend tapped $load
+  utl::info FLW 1113 "$end_name setup [format %.3f $slack] ns: $load moves ahead of $length buffers\
+    from $root ([format %.3f $before] ns), hold [format %.3f $hold] ns"
+}
+close $taps
+utl::info FLW 1114 "clock gate enables tapped: [llength $tapped]"
+
 # ---- slow clock pins -------------------------------------------------------
 # The driver of each clock net with a pin slower than ECO_LAST_CLOCK_SLEW_NS
 # (slow corner) is tried one and two sizes up, kept where the pins get
@@ -602,10 +734,15 @@ if {[info exists ::env(ECO_CLOCK_PLAN)]} {
 # round of the bank buffers; the top's rounds after its last round list
 # the driver and leave it (r21: u_fifo_a.write_pointer[8] at 313.5 fF stood
 # listed through two rounds and failed sign-off's capacitance check), so
-# the resize comes first.
+# the resize comes first. A partition or SRAM output over ECO_LAST_CAP_PF
+# gets a buffer at its pin in every round (r25: bank 0's dec_data[21] at
+# 0.68 pF on a rerouted net, with a 4.8 ns edge). The bank's rounds buffer
+# none (ECO_PIN_BUFFERS=0).
 set cap_limit $::env(ECO_LAST_CAP_PF)
 set slow_scene [sta::find_scene slow]
 set drivers [open [list_path slow_drivers] w]
+set block_drivers [open [list_path block_drivers] w]
+set pin_buffers [expr {![info exists ::env(ECO_PIN_BUFFERS)] || $::env(ECO_PIN_BUFFERS)}]
 set resized [open [list_path resize] a]
 set loaded 0
 set upsized 0
@@ -617,6 +754,13 @@ foreach net [get_nets -hierarchical *] {
   foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
     set inst [get_cells -of_objects $driver]
     set master [get_property $inst ref_name]
+    if {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+      if {!$pin_buffers} continue
+      puts $block_drivers "[get_full_name $driver] $load"
+      utl::info FLW 1117 "[get_full_name $driver] ($master) drives [format %.3f $load] pF, gets a buffer at the pin"
+      incr loaded
+      continue
+    }
     if {![regexp {^sg13g2_.*_(\d+)$} $master -> drive]} continue
     if {$load <= $cap_limit * $drive} continue
     utl::info FLW 1014 "[get_full_name $driver] ($master) drives [format %.3f $load] pF"
@@ -637,6 +781,7 @@ foreach net [get_nets -hierarchical *] {
 }
 close $resized
 close $drivers
+close $block_drivers
 utl::info FLW 1015 "drivers over $cap_limit pF a unit of drive: $upsized resized, $loaded to buffer"
 utl::info FLW 1009 "$mode: lists written"
 exit

@@ -44,6 +44,43 @@ while {[gets $stream line] >= 0} {
 close $stream
 utl::info FLW 1022 "hold cells added: $added"
 
+# ---- clock gate enable taps ----------------------------------------------------
+# Each listed input moves to the net named and gets a buffer of its own at
+# the place listed, halfway between that net's driver and the input.
+set stream [open $::env(RESULTS_DIR)/5_eco_taps.txt r]
+set tapped 0
+while {[gets $stream line] >= 0} {
+  if {$line eq ""} continue
+  lassign $line pin_name net_name x y cell
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 1115 "no net $net_name for $pin_name"
+  }
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  $iterm disconnect
+  $iterm connect $net
+  insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [get_pins $pin_name] \
+    -location [list $x $y] -buffer_name last_tap_$tapped -net_name last_tap_net_$tapped
+  incr tapped
+}
+close $stream
+utl::info FLW 1116 "clock gate enables tapped: $tapped"
+
+# ---- partition outputs -----------------------------------------------------------
+set stream [open $::env(RESULTS_DIR)/5_eco_block_drivers.txt r]
+set buffered 0
+while {[gets $stream line] >= 0} {
+  if {$line eq ""} continue
+  set pin [get_pins [lindex $line 0]]
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set location [list [expr {[$box xMin] / double($units)}] [expr {[$box yMin] / double($units)}]]
+  insert_buffer -buffer_cell [lindex [get_lib_cells */sg13g2_buf_8] 0] -net [get_nets -of_objects $pin] \
+    -location $location -buffer_name last_pin_buffer_$buffered -net_name last_pin_buffer_net_$buffered
+  incr buffered
+}
+close $stream
+utl::info FLW 1118 "partition outputs buffered: $buffered"
+
 # ---- buffer chains ---------------------------------------------------------
 # Each chain listed goes whole: its last buffer's load moves to the first
 # buffer's input net, and the buffers and their nets are removed.
