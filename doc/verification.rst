@@ -903,8 +903,8 @@ from a random initial state           "bist_done or bist_fail high during core r
                                       the reset has reached every register.
 ====================================  ==================================================================
 
-Two more weaknesses were seen while the burst frames were written. They
-are given in the following table.
+One more weakness was seen while the burst frames were written. It is
+given in the following table.
 
 ====================================  ==================================================================
 Weakness                              Reason it stays open
@@ -913,9 +913,15 @@ Gap between bursts one word clock     ``send`` idles one word clock more than it
 longer than asked                     that closes a burst already drives the lanes idle. The burst
                                       frames of ``errors`` pass a gap of three to get the least gap of
                                       four. The other runs keep five idle word clocks between bursts.
-``silent`` in another build of the    A Verilator build of the bench made outside the sign-off command
-bench                                 (``--binary -O2``) fails ``silent`` at every seed tried, with
-                                      "configuration readback 00040903, expected 00020903" at 71.3 us,
-                                      on this RTL and on that of commit ``0958d29``, while the sign-off's
-                                      own build passes it. The difference has not been traced.
 ====================================  ==================================================================
+
+``silent`` had failed in Verilator builds made outside the sign-off
+command, with "configuration readback 00040903, expected 00020903" at
+71.3 us. Its PPS and slice-count write share one burst and reach register
+0x12 three core cycles apart, as DSIRX Ports and Registers, section 14
+allows, and the register sweep, which reads 0x12 every 25 core cycles,
+accepted only the old and the new value. The sweep's samples fall on that
+window at Verilator seeds 19, 41 and 55 of 1 to 60, and the private builds
+had run without a Verilator seed. The run now leaves 0x12 to the settling
+rule for 1.5 us after that burst, and passes at Verilator seeds 1 to 60
+and in the sign-off's bench.
