@@ -79,6 +79,11 @@ Round          Start  Setup          Hold         Edits
 3, mend        22:28  -1.41          -0.09        21 resized, 108 hold cells, 9 clock
                                                   groups split
 4, close       23:01  -1.33          -0.09        stopped in its check (see below)
+4, close       23:26  -1.33          -0.09        again with the mended scripts: 20
+                                                  resized, 54 hold cells, 9 later
+                                                  clocks, 1 enable tap, 4 bank
+                                                  output buffers
+5, ports       23:59  -0.24          -0.08        7 resized, 15 hold cells
 =============  =====  =============  ===========  ===================================
 
 After the first round the worst setup path on the estimate was the
@@ -111,7 +116,10 @@ The bank's rounds leave both edits out. A trial of the new check and
 edits on the first round's database listed one tap (1.478 ns taken out,
 2.602 ns of hold left) and the four bank outputs, and the edits gave each
 its new net. The run was restarted at 23:26 from the closing round, whose
-check ran again with these scripts.
+check ran again with these scripts. The port round's check then read
+setup -0.245 ns at ``discard_event`` (-0.220 ns after its resizes) and
+hold -0.08 ns, so the closing round's edits took the top from -1.33 ns to
+-0.24 ns.
 
 5. Sign-off of the bank
 -----------------------
@@ -147,11 +155,13 @@ stand-in therefore still does not cover the rtl check.
 7. Not done
 -----------
 
-At the landing the closing round was running. The port and clock rounds,
-the final database, the hand-off of the top, the top's sign-off, the
-project's own scripts, the power and IR records and the BIST log on the
-final netlist were not run on r25, so no figure of the top's layout
-stands for this revision. ``make top-eco`` continues the ECO from the
-round that it left, and sign-off follows. The hold cells of the clock
-tree stage on scan links that share a driver with a functional path
-(section 2) are left as they are.
+At the landing the port round was being routed. The clock round, the final
+database, the hand-off of the top, the top's sign-off, the project's own
+scripts, the power and IR records and the BIST log on the final netlist
+were not run on r25, so no figure of the top's layout stands for this
+revision. ``make top-eco`` continues the ECO from the round that it left,
+and sign-off follows. ``discard_event`` is still short of setup after the
+port round's resizes, and no round after it repairs setup but by resizes,
+so the clock round may leave it negative. The hold cells of the clock tree
+stage on scan links that share a driver with a functional path (section 2)
+are left as they are.
