@@ -84,6 +84,7 @@ Round          Start  Setup          Hold         Edits
                                                   clocks, 1 enable tap, 4 bank
                                                   output buffers
 5, ports       23:59  -0.24          -0.08        7 resized, 15 hold cells
+6, clock       00:20  -0.22          +0.06        routing at the landing
 =============  =====  =============  ===========  ===================================
 
 After the first round the worst setup path on the estimate was the
@@ -155,13 +156,14 @@ stand-in therefore still does not cover the rtl check.
 7. Not done
 -----------
 
-At the landing the port round was being routed. The clock round, the final
-database, the hand-off of the top, the top's sign-off, the project's own
-scripts, the power and IR records and the BIST log on the final netlist
-were not run on r25, so no figure of the top's layout stands for this
-revision. ``make top-eco`` continues the ECO from the round that it left,
-and sign-off follows. ``discard_event`` is still short of setup after the
-port round's resizes, and no round after it repairs setup but by resizes,
-so the clock round may leave it negative. The hold cells of the clock tree
-stage on scan links that share a driver with a functional path (section 2)
-are left as they are.
+At the landing the clock round, the last, was being routed. Its check read
+setup -0.22 ns at ``discard_event`` (-0.218 ns after its resizes) and hold
++0.06 ns in every mode. The round's antenna repair, the final database,
+the hand-off of the top, the top's sign-off, the project's own scripts,
+the power and IR records and the BIST log on the final netlist were not
+run on r25, so no figure of the top's layout stands for this revision.
+``make top-eco`` continues the ECO from the round that it left.
+``discard_event`` stays short of setup, since no round after the closing
+one repairs setup but by resizes, and needs a mend of its own before sign-
+off. The hold cells of the clock tree stage on scan links that share a
+driver with a functional path (section 2) are left as they are.

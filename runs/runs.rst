@@ -88,7 +88,7 @@ r22        top     ECO, stopped     -0.32     --          -0.33      0         0
 r23        top     global place     --        --          --         --        --     --                  rebuild_r22.rst
 r24        top     global route     -1.77     -206.92     --         0         --     --                  rebuild_r22.rst
 r25        bank    sign-off         +0.091    0.00        +0.058     0         0      440,705 (63.6%)     rebuild_r25.rst
-r25        top     ECO, stopped     -0.24     --          -0.08      0         0      --                  rebuild_r25.rst
+r25        top     ECO, stopped     -0.22     --          +0.06      0         0      --                  rebuild_r25.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes
