@@ -164,6 +164,6 @@ the power and IR records and the BIST log on the final netlist were not
 run on r25, so no figure of the top's layout stands for this revision.
 ``make top-eco`` continues the ECO from the round that it left.
 ``discard_event`` stays short of setup, since no round after the closing
-one repairs setup but by resizes, and needs a mend of its own before sign-
-off. The hold cells of the clock tree stage on scan links that share a
-driver with a functional path (section 2) are left as they are.
+one repairs setup but by resizes, and needs a mend of its own before
+sign-off. The hold cells of the clock tree stage on scan links that share
+a driver with a functional path (section 2) are left as they are.
