@@ -53,14 +53,33 @@ EARLY_BANK   := 4_cts
 # which read the final databases and GDS and not sign-off's folder, beside
 # the top's sign-off, to shorten a rebuild (r18: the top's first ECO round
 # alone took 80 minutes).
+#
+# A check that fails must not stop the layout or the checks behind it, so
+# each writes its exit status and the run goes on. The run fails at its end
+# when any check failed or left no status.
+SIGNOFF_STEPS  := build/signoff/steps
+SIGNOFF_CHECKS := bank-signoff rtl-floorplan top-signoff floorplan-check own-checks
+
+define signoff_check
+	@mkdir -p $(SIGNOFF_STEPS)
+	@rm -f $(SIGNOFF_STEPS)/$(1)
+	$(2); echo $$? > $(SIGNOFF_STEPS)/$(1)
+endef
+
 signoff: signoff-top signoff-rtl-floorplan signoff-own
+	@failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  status=$$(cat $(SIGNOFF_STEPS)/$$check 2>/dev/null || echo none); \
+	  if [ "$$status" = 0 ]; then echo "$$check: pass"; else echo "$$check: FAIL (exit $$status)"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "sign-off run: $$failed of $(words $(SIGNOFF_CHECKS)) checks failed"; [ $$failed -eq 0 ]
 
 signoff-rtl-floorplan: signoff-top-route signoff-bank-check
-	$(MAKE) rtl-floorplan
+	$(call signoff_check,rtl-floorplan,$(MAKE) rtl-floorplan)
 
 signoff-own: signoff-top-eco signoff-bank-eco
-	$(MAKE) floorplan-check TOP_RUN=$(SIGNED_TOP) BANK_RUN=$(SIGNED_BANK)
-	$(MAKE) own-checks TOP_RUN=$(SIGNED_TOP) BANK_RUN=$(SIGNED_BANK)
+	$(call signoff_check,floorplan-check,$(MAKE) floorplan-check TOP_RUN=$(SIGNED_TOP) BANK_RUN=$(SIGNED_BANK))
+	$(call signoff_check,own-checks,$(MAKE) own-checks TOP_RUN=$(SIGNED_TOP) BANK_RUN=$(SIGNED_BANK))
 
 signoff-bank-cts:
 	$(MAKE) bank-abstract BANK_RUN=base BANK_ABSTRACT=$(EARLY_BANK)
@@ -74,7 +93,7 @@ signoff-bank-eco: signoff-bank-cts
 # views are built before its sign-off.
 signoff-bank-check: signoff-bank-eco
 	$(MAKE) handoff-bank
-	$(MAKE) bank-signoff BANK_RUN=$(SIGNED_BANK)
+	$(call signoff_check,bank-signoff,$(MAKE) bank-signoff BANK_RUN=$(SIGNED_BANK))
 
 signoff-top-route: signoff-bank-cts
 	$(MAKE) top-route TOP_RUN=base BANK_RUN=base BANK_ABSTRACT=$(EARLY_BANK)
@@ -83,10 +102,11 @@ signoff-top-eco: signoff-bank-eco signoff-top-route
 	$(MAKE) top-eco TOP_RUN=$(SIGNED_TOP) ECO_FROM=base BANK_RUN=$(SIGNED_BANK) BANK_ABSTRACT=6_final
 
 # The top's drc, lvs and levels checks read the bank's own sign-off run.
+TOP_SIGNOFF_ARGS := -j 14 -D top_run=$(SIGNED_TOP) -D bank_run=$(SIGNED_BANK) --record --out build/signoff/dsirx
+
 signoff-top: signoff-top-eco signoff-bank-check
 	$(MAKE) handoff
-	$(SIGNOFF) run signoff/dsirx.toml -j 14 -D top_run=$(SIGNED_TOP) -D bank_run=$(SIGNED_BANK) --record \
-	  --out build/signoff/dsirx
+	$(call signoff_check,top-signoff,$(SIGNOFF) run signoff/dsirx.toml $(TOP_SIGNOFF_ARGS))
 
 # The rtl and equiv checks on the top's floorplan database, whose netlist is
 # the synthesized one with its tie cells. The rtl check ties the RTL to that
