@@ -159,8 +159,11 @@ ECO_HOLD_MARGIN  ?= 0.06
 # of their clock path (eco_port_late.tcl): on r21 a gated branch that the
 # margin repeaters had made late stood 0.72 ns after the mean at sign-off,
 # over its 0.5 ns.
-BANK_ECO_EDITS   := $(CURDIR)/flow/common/eco_clock_slew.tcl $(CURDIR)/flow/bank/eco_port_late.tcl \
-  $(CURDIR)/flow/bank/eco_edits.tcl
+# The port buffers go in ahead of the late port registers' edit: after
+# that edit's moved sinks, insert_buffer stopped with EST-0104 (inconsistent
+# parasitics state) on this machine's OpenROAD 26Q2.
+BANK_ECO_EDITS   := $(CURDIR)/flow/common/eco_clock_slew.tcl $(CURDIR)/flow/bank/eco_edits.tcl \
+  $(CURDIR)/flow/bank/eco_port_late.tcl
 BANK_CLOCK_SLEW  ?= 0.15
 BANK_PORT_LATE   ?= 0.30
 # A second bank round buffers each driver whose edge on the extracted wires
