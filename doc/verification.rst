@@ -158,6 +158,13 @@ not fix. The bench takes that number from register 0x06, requires at most
 8 of the writes to be dropped, and then checks the other counters exactly.
 Lines 6 and 7 must then be lost for want of room.
 
+In the overflow frames of ``errors`` the interface fixes that the stored
+part of a burst is processed, but not how many packets it holds. The bench
+takes the number of short packets counted as ignored from registers 0x14
+and 0x15, requires 30 to 159 of the 160 sent on each port, since a burst
+of 30 is received whole and the overflow discards at least one word, and
+then checks the other counters exactly.
+
 5 Runs
 ======
 
@@ -266,6 +273,21 @@ Run              Scenario and checks                                           C
                  frame and the seed. Every line must be received whole, and
                  in each frame every port counter must rise as the model's
                  does.
+                 Two frames at the same sizes end the run. In each, both
+                 ports send one burst of 160 short packets of an unused data
+                 type, which overruns the 24-word input buffer, and the 64
+                 idle word clocks behind it drain the buffer. In the first,
+                 port A's burst carries the HSS of line 3 ahead of the short
+                 packets and that line's pixel packet behind them, so line 3
+                 must be lost by the line rule of an uncorrectable header,
+                 and port B's burst falls between lines 4 and 5. In the
+                 second, port A's burst comes ahead of its VSS and port B's
+                 right behind it, and seven lines in one burst follow. The
+                 header errors of each port must rise by exactly one for each
+                 overflow, its CRC errors, drops for want of room and words
+                 lost must stay unchanged, the ignored packets must lie
+                 within the bounds of section 4, and every other line must be
+                 received whole.
 ``ulps``         Port B enters ULPS after line 3 and frame 2 runs in partial   A3, B2, B3, C5, CE2, CE3
                  update. Port B leaves ULPS in mid-frame and sends a line
                  that must be discarded. Port A enters ULPS after line 4 of
@@ -751,16 +773,14 @@ pass the bar of 90% without any exclusion.
 ==============  ======================  ======================  ======
 Level           Lines                   Branches                Run
 ==============  ======================  ======================  ======
-``dsirx``       96.8% (1,908 of 1,971)  95.1% (757 of 796)      r15p
+``dsirx``       97.4% (1,950 of 2,002)  96.2% (789 of 820)      r26
 ``slice_bank``  99.6% (457 of 459)      98.4% (181 of 184)      r15
 ==============  ======================  ======================  ======
 
-Against the 1,890 of 1,953 lines and 743 of 782 branches of the previous
-revision, the top's RTL has gained 18 lines and 14 branches, and the runs
-reach all of them. The branches that no run
-reaches fall into the groups of the following table. The coverage check
-counts the fault bench of section 1 as well, but it was not run again for
-this revision, so the figures above are from the twelve runs alone.
+The top's figures count the fault bench of section 1 with the twelve runs,
+as the coverage check does. The twelve runs alone reach 97.3% of the lines
+and 96.1% of the branches. The branches that no run reaches fall into the
+groups of the following table.
 
 =================================================  ==================================================
 Code                                               Reason
@@ -770,16 +790,17 @@ BIST compare failure (``mbist_engine``)            the SRAM models of the testbe
 ``test_mode`` arm of ``reset_sync``                ``test_mode`` is 0 in every functional run
 counter saturation and backlog overflow            no run reaches 65,535 events
 (``status_counter``, words lost counter)
-slice count of 2, and chunk size or slice count    no run sets a slice count of 2, and port B
-written from port B (``config_regs``,              writes only the power policy and a PPS
-``dsi_packet_parser``)
+chunk size or slice count written from port B      port B writes only the power policy and a PPS
+(``config_regs``, ``dsi_packet_parser``)
 records that ``chunk_router`` discards while its   no run sends such a record in that state
 port waits for a VSS, loss records at H or above,
 an empty or unknown record, a VSS still pending
 at a reset or ULPS
-input buffer overflow and some drop and hold       no run overruns the 24-word input buffer,
-paths of ``dsi_packet_parser``                     and few packets start while a loss or VSS
-                                                   record waits
+some drop and hold paths of                        no run cuts a header at the end of its burst or
+``dsi_packet_parser``                              finds the input buffer full at a chunk header,
+                                                   and few packets start while a loss or VSS
+                                                   record waits. The input buffer overflow is
+                                                   reached by the last two frames of ``errors``
 =================================================  ==================================================
 
 11 Bad Inputs of the Latest Checks
@@ -817,11 +838,21 @@ follows a failed one (section 3)     pass                                       
 data of a read that meets a          ``read_probe_odd_only.patch``, the   ``silent``       a wrong word 29 of line 2 at decoder 0 in
 buffered write to its address        read hazard probe sees odd-SRAM                       each of frames 11 to 26
 (``silent`` frames 11 to 26)         writes only
+one header error for an overflow of  ``overflow_end_unmarked.patch`` in   ``errors``       decoder 0 sees 7 of the 8 lines of the
+the input buffer, the next burst     ``tests/faults``, the stored part                     first overflow frame, port A's lines 4 to
+received whole (``errors``, last     of an overflowing burst not ended                     6 arrive as lines 3 to 5, and registers
+two frames)                          at its newest word                                    0x04 and 0x0A rise by 0, expected 1
 ===================================  ===================================  ===============  ==========================================
 
 The credit patch makes ``errors``, ``partial``, ``bist``, ``porch``,
 ``reset_porta`` and ``reset_portb`` fail. In ``bist`` it fails the hold of
 decoder 0 after BIST, where decoder 0 sees 4 of its 8 lines.
+
+The overflow patch was run through the sign-off's bench check on a patched
+copy, and ``errors`` is the only run that fails. The burst that overflows
+counts no header error, so port A's line 3 is not lost and its later lines
+arrive one line early. In the second overflow frame every decoder sees 9
+lines, with ``sof`` on the second.
 
 12 Weaknesses
 =============
@@ -913,6 +944,22 @@ Gap between bursts one word clock     ``send`` idles one word clock more than it
 longer than asked                     that closes a burst already drives the lanes idle. The burst
                                       frames of ``errors`` pass a gap of three to get the least gap of
                                       four. The other runs keep five idle word clocks between bursts.
+====================================  ==================================================================
+
+The overflow frames of ``errors`` leave two weaknesses, given in the
+following table.
+
+====================================  ==================================================================
+Weakness                              Reason it stays open
+====================================  ==================================================================
+Packet cut at an overflow             The short packets of the overflow bursts fill whole words, so no
+                                      packet is cut where the buffer overflows, and the rule that a cut
+                                      packet also counts as a CRC error has no run. Long packets behind
+                                      a full buffer are dropped or skipped rather than stored, and the
+                                      interface does not fix where the cut falls.
+Number of stored short packets        The bench accepts 30 to 159 ignored packets of the 160 sent, all
+                                      that the interface fixes. The RTL counts 94 or 95, and a design
+                                      that stored somewhat more or fewer would pass.
 ====================================  ==================================================================
 
 ``silent`` had failed in Verilator builds made outside the sign-off

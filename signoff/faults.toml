@@ -49,3 +49,10 @@ fails = "bench:run/test=errors"
 name  = "decoder_word_lost"
 patch = "tests/faults/decoder_word_lost.patch"
 fails = "bench:run/test=reset_core"
+
+# ---- input buffer overflow -------------------------------------------------
+# The stored part of an overflowing burst is not closed at its newest word.
+[[fault]]
+name  = "overflow_end_unmarked"
+patch = "tests/faults/overflow_end_unmarked.patch"
+fails = "bench:run/test=errors"

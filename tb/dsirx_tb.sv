@@ -1235,6 +1235,7 @@ module dsirx_tb;
 
     errors_full_bursts();
     errors_buffer_backlog();
+    errors_buffer_overflow();
   endtask
 
   // ---- porches ----------------------------------------------------------------
@@ -1875,6 +1876,126 @@ module dsirx_tb;
       offset_writes_frame(index);
       index++;
     end
+    check_registers();
+  endtask
+
+  // ---- input buffer overflow ----------------------------------------------------
+
+  // Short packets are handled one a word clock and arrive two a word, so a
+  // burst of 160 leaves 80 waiting, 40 words against the 24 the buffer
+  // holds. The packets fill whole words, so the overflow cuts none of them
+  // and the CRC errors must not rise.
+  localparam int OVERFLOW_PACKETS = 160;
+  localparam int OVERFLOW_LEAST   = 30;
+
+  // At most 48 stored packets wait when the burst ends, and each idle word
+  // clock handles one, so this gap leaves the buffer empty.
+  localparam int OVERFLOW_GAP     = 64;
+
+  // One burst of unused-type short packets, with an HSS ahead and a pixel
+  // packet behind when a line is given. The model sees the HSS and then one
+  // uncorrectable header for the discarded rest, and the stored packets are
+  // counted as ignored from the register at the end of the frame.
+  task automatic send_overflow(int port, int frame, int line);
+    dsi_packet     broken;
+    octet_queue_t  bytes;
+    packet_queue_t packets;
+    packet_queue_t framed;
+
+    if (line >= 0) packets.push_back(short_packet(DT_HSS));
+    for (int i = 0; i < OVERFLOW_PACKETS; i++) packets.push_back(short_packet(DT_DCS_SHORT, 8'(i), 8'(i >> 4)));
+    if (line >= 0) packets.push_back(pixel(port, frame, line));
+    foreach (packets[i]) begin
+      octet_queue_t part;
+      part = packets[i].bytes();
+      foreach (part[j]) bytes.push_back(part[j]);
+    end
+
+    broken = short_packet(DT_DCS_SHORT);
+    broken.flips.push_back(5);
+    broken.flips.push_back(9);
+    if (line >= 0) framed.push_back(short_packet(DT_HSS));
+    framed.push_back(broken);
+    void'(model.port_burst(port, framed));
+
+    if (port == PORT_A) u_drive_a.burst(bytes, burst_skew == 0 ? 0 : burst_skew == 1 ? -1 : -2);
+    else                u_drive_b.burst(bytes, burst_skew == 0 ? 0 : burst_skew == 1 ? -1 : -2);
+    port_idle(port, OVERFLOW_GAP);
+  endtask
+
+  // With a line given, the overflow follows that line's HSS and loses the
+  // line by the rule of an uncorrectable header. Without one it falls
+  // between two lines and moves no line.
+  task automatic overflow_in_frame(int port, int frame, int at_line, bit takes_line);
+    send_limited(port, '{short_packet(DT_VSS)});
+    for (int line = 0; line < at_line; line++) send_limited(port, line_packets(port, frame, line, 1));
+    send_overflow(port, frame, takes_line ? at_line : -1);
+    for (int line = at_line + takes_line; line < height; line++) send_limited(port, line_packets(port, frame, line, 1));
+  endtask
+
+  // The overflow comes ahead of the VSS or right behind it, and seven
+  // lines in one burst follow.
+  task automatic overflow_at_vss(int port, int frame, bit before_vss);
+    if (before_vss) send_overflow(port, frame, -1);
+    send_limited(port, '{short_packet(DT_VSS)});
+    if (!before_vss) send_overflow(port, frame, -1);
+    send_limited(port, limit_burst(port, LIMIT_LINES, frame, 0));
+    for (int line = limit_lines(LIMIT_LINES); line < height; line++)
+      send_limited(port, line_packets(port, frame, line, 1));
+  endtask
+
+  task automatic read_ignored(output bit [31:0] counts[2]);
+    read_register(REG_IGNORED_A, counts[PORT_A]);
+    read_register(REG_IGNORED_B, counts[PORT_B]);
+  endtask
+
+  // Each port overflows once in the frame and sends no other ignored packet.
+  task automatic check_overflow_ignored(bit [31:0] start_counts[2], string what);
+    bit [31:0] end_counts[2];
+    read_ignored(end_counts);
+    foreach (end_counts[port]) begin
+      int handled;
+      handled = int'(end_counts[port]) - int'(start_counts[port]);
+      $display("%t %s: port %s handled %0d of %0d short packets", $realtime, what,
+               port == PORT_A ? "A" : "B", handled, OVERFLOW_PACKETS);
+      if (handled < OVERFLOW_LEAST || handled >= OVERFLOW_PACKETS)
+        bench_error($sformatf("%s: port %s counted %0d of %0d short packets as ignored, expected %0d to %0d",
+                              what, port == PORT_A ? "A" : "B", handled, OVERFLOW_PACKETS,
+                              OVERFLOW_LEAST, OVERFLOW_PACKETS - 1));
+      model.ports[port].counters[CNT_IGNORED] += handled;
+    end
+  endtask
+
+  // Bursts of short packets that overrun the input buffer, at the default
+  // sizes with every decoder ready
+  task automatic errors_buffer_overflow();
+    int        index;
+    string     what;
+    bit [31:0] ignored[2];
+    set_ready(100);
+    set_burst_height(8, 57);
+    index = 17;
+
+    what = "overflow after port A's HSS of line 3 and between port B's lines 4 and 5";
+    start_burst_frame(index, what);
+    read_ignored(ignored);
+    fork
+      overflow_in_frame(PORT_A, 40 + index, 3, 1'b1);
+      overflow_in_frame(PORT_B, 40 + index, 5, 1'b0);
+    join
+    finish_burst_frame(what);
+    check_overflow_ignored(ignored, what);
+    index++;
+
+    what = "overflow ahead of port A's VSS and behind port B's, then seven lines";
+    start_burst_frame(index, what);
+    read_ignored(ignored);
+    fork
+      overflow_at_vss(PORT_A, 40 + index, 1'b1);
+      overflow_at_vss(PORT_B, 40 + index, 1'b0);
+    join
+    finish_burst_frame(what);
+    check_overflow_ignored(ignored, what);
     check_registers();
   endtask
 
