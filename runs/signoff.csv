@@ -34,15 +34,15 @@ slice_bank,bench_port_words_lost,0
 slice_bank,bench_release_cycles,9
 slice_bank,bench_workload_end_ns,78448
 slice_bank,bench_workload_start_ns,25633
-slice_bank,cell_area_um2,440705
+slice_bank,cell_area_um2,442891
 slice_bank,core_area_um2,878808
 slice_bank,die_area_um2,895036
 slice_bank,excepted_endpoints,0
 slice_bank,exceptions,8
-slice_bank,hold_slack_ns,0.058066
+slice_bank,hold_slack_ns,0.059322
 slice_bank,period_ns,7.5
-slice_bank,power_mw,12.7697
-slice_bank,setup_slack_ns,0.090534
+slice_bank,power_mw,12.7577
+slice_bank,setup_slack_ns,0.14982
 slice_bank,synth_cells,13969
 slice_bank,timed_endpoints,24246
-slice_bank,wire_length_um,1.37693e+06
+slice_bank,wire_length_um,1.38024e+06
