@@ -349,12 +349,12 @@ result on the latest of those runs.
 |      | from the RTL to the final netlist had a  |          |                                          |                          |              |
 |      | gap.                                     |          |                                          |                          |              |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
-| F3   | The kit's antenna deck counts a diode or | serious  | A diode on the top's side of each bank   | r15, r15p, r18a, r18b2   | passed,      |
-|      | driver that joins a gate only through a  |          | input pin and of each FIFO SRAM input    |                          | r18b2: top   |
-|      | higher metal, so nets across the         |          | whose net spans more than 80 um, placed  |                          | at most      |
-|      | partition edge pass sign-off. A stricter |          | before global routing, and an own check  |                          | 206.0, bank  |
-|      | deck applied at run time found three top |          | of strict antennas on the top and bank   |                          | 200.1        |
-|      | nets into bank 3 above a ratio of 220 on |          | GDS.                                     |                          |              |
+| F3   | The kit's antenna deck counts a diode or | serious  | A diode at each input of a bank or SRAM, | r15, r15p, r18a, r18b2,  | passed,      |
+|      | driver that joins a gate only through a  |          | at both levels, and beside each gate     | r26                      | r18b2: top   |
+|      | higher metal, so nets across the         |          | behind a bank or SRAM pin, placed before |                          | at most      |
+|      | partition edge pass sign-off. A stricter |          | global routing, and an own check of      |                          | 206.0, bank  |
+|      | deck applied at run time found three top |          | strict antennas on the top and bank GDS. |                          | 200.1; r26:  |
+|      | nets into bank 3 above a ratio of 220 on |          |                                          |                          | bank 200.0   |
 |      | r13i (456, 297 and 272).                 |          |                                          |                          |              |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
 
@@ -366,11 +366,16 @@ diffusion on the whole net as the gate's diode, passed these nets, and the
 antenna check of sign-off cannot look into the bank, whose abstract states
 no antenna area. On run r15p the three nets stay below 200, but the strict
 check finds one top net into FIFO B's SRAM ``u_fifo_b.u_sram_hi`` at 238.8,
-which the diodes at the bank pins do not cover. The flow now also places
-a diode below each FIFO SRAM input whose net spans more than 80 um (349 in
-runs r17 and r18). On the top of run r18b2, which has them, the strict
-check passes: no net above 220, and 8 nets from 200 to 220, the highest
-206.0 into an input of FIFO B's SRAM (Rebuild r19, section 6).
+which the diodes at the bank pins do not cover. With a diode below each
+FIFO SRAM input whose net spanned more than 80 um, the strict check passed
+on the top of run r18b2: no net above 220, and 8 nets from 200 to 220, the
+highest 206.0 into an input of FIFO B's SRAM (Rebuild r19, section 6). On
+r21 it found an address input of a bank's SRAM at 250.9 in each bank of the
+top, since the SRAM's own wire behind its pin takes up to 41% of the limit
+and the bank had no diodes at its SRAM pins. The flow now places a diode at
+every input of a bank or SRAM, at both levels, and beside each gate behind
+a bank or SRAM pin, and the bank of run r26 passes the strict check at a
+worst ratio of 200.0 (Rebuild r26).
 
 7 Checks That Closed
 ====================

@@ -570,7 +570,10 @@ control    14 of 20    17              17              17
 Mutants 14 and 18 were proved equivalent and mutant 95 was set aside by
 rule, and each was replaced by another draw. The survivors are mutants 2,
 4, 7 and 22 of the whole draw and 99, 100 and 106 of the control draw, as
-before. The fault bench catches none of the top's draw, which holds no
+before. In the CI run of the revision with the overflow frames of
+``errors``, mutant 4 (``u_fifo_a.read_up`` stuck at 1 in ``read_clear``)
+was also set aside by rule, as a change of the SRAM's pins while idle,
+and the draw that replaced it was caught, for 27 of 30. The fault bench catches none of the top's draw, which holds no
 mutant of a BIST engine, and section 9.2 gives the reason that no run
 catches each of the seven.
 
