@@ -101,3 +101,59 @@ Static IR drop, VDD            0.17%             0.16%
 Strict antenna, worst ratio    250.9 (top GDS)   200.0 (bank GDS)
 Mutants caught                 29/30, 18/20      29/30, 18/20
 =============================  ================  ================
+
+4. Top
+------
+
+The top was synthesized, placed and given its tree on the bank's views
+after its clock tree from 17:19 (``make signoff-top-route``). Its tree's
+hold repair put in 8,178 hold buffers, as in r25. Global routing ended at
+17:47 with no overflow and setup -1.75 ns (``u_ppib_reset`` into
+``u_parser_b``'s refill registers), and found 191 nets over the antenna
+limit before its repair and none after. Detailed routing ended at 19:05
+with 0 violations, 4,739,676 um of wire and 458,058 vias, after one
+antenna round of its own.
+
+The ECO (``make top-eco TOP_RUN=base-eco ECO_FROM=base BANK_RUN=base-eco
+BANK_ABSTRACT=6_final``) ran from 19:06 to 21:29 on twelve threads. The
+following table gives each round's worst slacks as its func check read
+them on the extracted wires, at the slow corner for setup, before the
+round's own edits.
+
+=============  =====  =============  ===========
+Round          Start  Setup          Hold
+=============  =====  =============  ===========
+1, repair      19:06  -1.64 (est.)   --
+2, last        19:27  -1.03          -1.30
+3, mend        19:50  -0.30          -0.14
+4, close       20:12  -0.23          -0.18
+5, ports       20:31  -0.22          -0.18
+6, clock       20:48  -0.22          +0.05
+=============  =====  =============  ===========
+
+The closing round's clock plan found the registers ``pps_data[11]`` to
+``[31]`` 0.40 to 0.87 ns after the mean of the port registers and left
+them, since their leaf nets are driven from too far::
+
+   [WARNING FLW-1051] pps_data[31]$_DFF_PN0_: 0.871 ns late, clknet_5_6_1_core_clk_regs is driven from too far
+
+5. Sign-off of the top
+----------------------
+
+``make handoff`` and ``make handoff-views`` built the hand-off from the
+top's and the bank's final runs, and ``signoff run signoff/dsirx.toml -j 14
+-D top_run=base-eco -D bank_run=base-eco --record`` started at 21:35. It
+failed two checks::
+
+   fail setup/func/slow_1p08V_125C: -0.21554 ns (at least 0), u_parser_b.bytes1[0]$_DFF_PN0_/Q to u_parser_b.pick[6]$_DFF_PN0_/D; 20 of 23222 endpoints miss, by 1.732 ns in all
+   fail port_skew/func/slow_1p08V_125C/core_clk: 0.83819 ns (at most 0.5), pps_data[31]$_DFF_PN0_/CLK at 5.54, mean 4.702; 19 of 79 port registers over
+
+The same two fail in ``bist`` mode, and port skew also at the typical
+corner (0.573 ns, 2 registers over). Both stand in ``signoff/pending`` with
+their figures. The other checks that had ended passed, 29 of them, among
+them ``rtl`` (6 of 6 items, no point left unproved), ``drc``, ``lvs``,
+``antenna``, ``gatesim``, ``mutants``, ``ir`` and ``rebuilt``. The rtl check
+had failed on every final top since r13i and stood in ``signoff/pending``
+as a 'tool:' row, which is removed. ``make rtl-floorplan`` on r26's
+floorplan netlist still fails with the signature of r21 and r25 (3,524 of
+10,977 registers' next states), with its equiv check passing.
