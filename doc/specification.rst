@@ -969,13 +969,14 @@ the scan chains and the floorplan rules. The IR script also runs the
 ``bist`` run's activity against the same 24 mV, because March C- accesses
 an SRAM every cycle.
 
-The bank's sign-off of run r21 gives SIGNOFF PASS. The top's sign-off of
-run r21 passed 29 checks and had no verdict line yet at this revision, its
-faults and record checks still running. Its rtl check fails on the final
-netlist as on the tops since r13i and stands open as a 'tool:' row. On r21
-``make rtl-floorplan``, which stood in for it, fails in the same way on the
-floorplan netlist, so that stand-in no longer covers it. Three of the own scripts miss on r21,
-the partial-update power ratio (55.6%), flat timing across the hierarchy
-(setup -0.167 ns, hold -0.156 ns) and the strict antenna deck (a bank net at
-250.9), and stand in the pending list.
+The bank's sign-off of run r26 gives SIGNOFF PASS. The top's sign-off of
+run r26 fails on setup (-0.216 ns at the slow corner, on the refill select
+of port B's input buffer) and on port skew (0.838 ns at the ``pps_data``
+registers), which stand in the pending list, and its rtl check passes on
+the final netlist. The figures of the table above that name r21 are those
+of the top of run r21, on the RTL with an 8-word input buffer. Three of the
+own scripts miss on r21, the partial-update power ratio (55.6%), flat
+timing across the hierarchy (setup -0.167 ns, hold -0.156 ns) and the
+strict antenna deck (a bank net at 250.9), and stand in the pending list.
+The r26 bank passes the strict deck on its own GDS (worst ratio 200.0).
 The top's synthesized size stays above its ceiling, as section 8 explains.
