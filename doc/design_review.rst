@@ -354,8 +354,8 @@ result on the latest of those runs.
 |      | higher metal, so nets across the         |          | behind a bank or SRAM pin, placed before |                          | at most      |
 |      | partition edge pass sign-off. A stricter |          | global routing, and an own check of      |                          | 206.0, bank  |
 |      | deck applied at run time found three top |          | strict antennas on the top and bank GDS. |                          | 200.1; r26:  |
-|      | nets into bank 3 above a ratio of 220 on |          |                                          |                          | bank 200.0   |
-|      | r13i (456, 297 and 272).                 |          |                                          |                          |              |
+|      | nets into bank 3 above a ratio of 220 on |          |                                          |                          | top 202.2,   |
+|      | r13i (456, 297 and 272).                 |          |                                          |                          | bank 200.0   |
 +------+------------------------------------------+----------+------------------------------------------+--------------------------+--------------+
 
 In finding F3 the bank's own input diodes lie 20 to 33 um from the pin,
@@ -374,8 +374,8 @@ r21 it found an address input of a bank's SRAM at 250.9 in each bank of the
 top, since the SRAM's own wire behind its pin takes up to 41% of the limit
 and the bank had no diodes at its SRAM pins. The flow now places a diode at
 every input of a bank or SRAM, at both levels, and beside each gate behind
-a bank or SRAM pin, and the bank of run r26 passes the strict check at a
-worst ratio of 200.0 (Rebuild r26).
+a bank or SRAM pin, and the top and bank of run r26 pass the strict check
+at worst ratios of 202.2 and 200.0 (Rebuild r26).
 
 7 Checks That Closed
 ====================

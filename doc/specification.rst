@@ -974,9 +974,9 @@ run r26 fails on setup (-0.216 ns at the slow corner, on the refill select
 of port B's input buffer) and on port skew (0.838 ns at the ``pps_data``
 registers), which stand in the pending list, and its rtl check passes on
 the final netlist. The figures of the table above that name r21 are those
-of the top of run r21, on the RTL with an 8-word input buffer. Three of the
-own scripts miss on r21, the partial-update power ratio (55.6%), flat
-timing across the hierarchy (setup -0.167 ns, hold -0.156 ns) and the
-strict antenna deck (a bank net at 250.9), and stand in the pending list.
-The r26 bank passes the strict deck on its own GDS (worst ratio 200.0).
+of the top of run r21, on the RTL with an 8-word input buffer. Two of the
+own scripts miss on r21, the partial-update power ratio (55.6%) and flat
+timing across the hierarchy (setup -0.167 ns, hold -0.156 ns), and stand in
+the pending list. The strict antenna deck passes on the top and bank GDS of
+r26 (worst ratios 202.2 and 200.0).
 The top's synthesized size stays above its ceiling, as section 8 explains.

@@ -157,3 +157,28 @@ had failed on every final top since r13i and stood in ``signoff/pending``
 as a 'tool:' row, which is removed. ``make rtl-floorplan`` on r26's
 floorplan netlist still fails with the signature of r21 and r25 (3,524 of
 10,977 registers' next states), with its equiv check passing.
+
+6. Own scripts
+--------------
+
+The strict antenna deck ran on the top's GDS on its own, beside the top's
+sign-off (``make check-antenna-strict TOP_RUN=base-eco BANK_RUN=base-eco
+OWN_WORK=build/own-top-antenna ANTENNA_THREADS=4
+ANTENNA_LAYOUTS=top:build/flow/top/base-eco/results/6_final.gds:dsirx``, 36
+minutes). It passes, with no net above 220 and seven from 200 to 220, four
+of them the bank net of section 3 in each bank instance::
+
+         x         y gates area um2  flagged on           ratio  verdict
+  2741.485  1351.457     2   0.1092  Metal3..TopMetal2    202.2  allowed, at most 220
+  3080.365  1158.463     2   0.1092  Metal3..TopMetal2    202.2  allowed, at most 220
+   226.928   115.225     2   0.2262  Metal2..TopMetal2    201.2  allowed, at most 220
+  nets over the metal limit of 200: 0 above 220 and 7 from 200 to 220
+
+With the bank's result of section 3, the strict deck passes on both
+levels, and its row in ``signoff/pending`` is removed. ``make
+floorplan-check`` passes on r26 (20 chains, the longest 593 flops).
+``make own-checks TOP_RUN=base-eco BANK_RUN=base-eco`` passed its clock
+gating (94.7% of flops behind a gate), four-state, scan shift and SRAM
+select scripts, and was still running its power ratio, IR, flat timing,
+strict antenna and FIFO reset scripts at this revision, so the other two
+rows of the own scripts in ``signoff/pending`` keep r21's figures.

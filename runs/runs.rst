@@ -90,6 +90,7 @@ r24        top     global route     -1.77     -206.92     --         0         -
 r25        bank    sign-off         +0.091    0.00        +0.058     0         0      440,705 (63.6%)     rebuild_r25.rst
 r25        top     ECO, stopped     -0.22     --          +0.06      0         0      --                  rebuild_r25.rst
 r26        bank    ECO, sign-off    +0.150    0.00        +0.059     0         0      442,891 (64.0%)     rebuild_r26.rst
+r26        top     sign-off         -0.216    -1.73       --         0         0      --                  rebuild_r26.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
 
 2. Notes
