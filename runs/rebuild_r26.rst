@@ -158,6 +158,16 @@ as a 'tool:' row, which is removed. ``make rtl-floorplan`` on r26's
 floorplan netlist still fails with the signature of r21 and r25 (3,524 of
 10,977 registers' next states), with its equiv check passing.
 
+Its ``faults`` check had run five of the six planted faults at the time of
+this record, and each failed where ``signoff/faults.toml`` says it must, the
+new overflow fault among them::
+
+   fail run/test=errors: BENCH FAIL: 56 errors, first: overflow after port A's HSS of line 3 and between port B's lines 4 and 5: decoder 0 saw 7 lines, expected 8
+
+The sixth, the SRAM select held in idle, runs ``make check-sram-select`` on
+the patched RTL and was still running, as were the ``record`` check and
+the verdict line.
+
 6. Own scripts
 --------------
 
