@@ -187,8 +187,23 @@ of them the bank net of section 3 in each bank instance::
 With the bank's result of section 3, the strict deck passes on both
 levels, and its row in ``signoff/pending`` is removed. ``make
 floorplan-check`` passes on r26 (20 chains, the longest 593 flops).
-``make own-checks TOP_RUN=base-eco BANK_RUN=base-eco`` passed its clock
-gating (94.7% of flops behind a gate), four-state, scan shift and SRAM
-select scripts, and was still running its power ratio, IR, flat timing,
-strict antenna and FIFO reset scripts at this revision, so the other two
-rows of the own scripts in ``signoff/pending`` keep r21's figures.
+``make own-checks TOP_RUN=base-eco BANK_RUN=base-eco`` gave the results of
+the following table, and was still running its own strict antenna and
+FIFO reset scripts at this revision.
+
+=========================  ==================================  ==========
+Script                     r26                                 Verdict
+=========================  ==================================  ==========
+clock gating               94.7% of flops behind a gate        pass
+four-state                 23 control outputs known            pass
+scan shift                 every chain shifts                  pass
+SRAM select                none in idle, none of port B's in   pass
+                           partial update
+power ratio                partial 55.5% (69.0 of 124.2 mW),   fail
+                           idle 7.6%
+IR at 1.25 times           20.89 mV VDD, 18.62 mV VSS          pass
+flat timing                setup -0.328 ns, hold -0.094 ns     fail
+                           (slow), -0.037 ns (fast)
+=========================  ==================================  ==========
+
+The two misses stand in ``signoff/pending`` with r26's figures.
