@@ -253,29 +253,30 @@ decoder.
 -------------
 
 Each port has a CDC FIFO of 256 entries of 64 bits. A pixel packet needs one
-entry per chunk plus chunk_size / 8 entries per chunk (242 entries at the
-default sizes). A PPS needs 17 entries, a configuration write or VSS one.
+entry plus chunk_size / 8 entries per chunk (241 entries at the default
+sizes). A PPS needs 17 entries, a configuration write or VSS one, and two of
+these taken together share one.
 Two entries are held in reserve for loss and VSS records. Every entry of a
 pixel packet, PPS or configuration write is written only while at least
 three entries are free. An entry that finds less room drops its packet,
 the entries already written are rewound, the packet is counted once as no
 room, and a pixel packet is recorded as a lost line with its words. A
 room check at the header alone would not do, because the previous line's
-242 entries are still in the FIFO when the next header arrives. A packet is
+241 entries are still in the FIFO when the next header arrives. A packet is
 committed to the FIFO only when its CRC is good.
 
-A line costs the writer 242 word clocks, two chunk headers and 240 words,
+A line costs the writer 241 word clocks, one chunk record and 240 words,
 for 241.25 input words when its pixel packet follows an HSS and 240.75
 when it does not. A clean HSS, HSE, VSE or EoTp costs nothing, because it
 is taken together with the header that follows it. Any other short packet
-(VSS, configuration write, or one that is ignored) takes one word clock of
-its own, two for each input word, so a burst of n of them ends with n/2
-still waiting, and each idle word clock handles one more. A burst that
-arrives while short packets wait gains one buffered word for each of them.
-The port's 24-word input buffer absorbs these differences within the
-limits of the following table. The bursts of the table are received whole
-also when they start four idle word clocks after another burst of the
-table.
+(VSS, configuration write, or one that is ignored) is taken together with
+a clean short packet right behind it, so short packets are handled two a
+word clock, as fast as they arrive, and the two share one FIFO entry. A
+header that needs correction costs the parser one extra word clock and is
+taken alone. The port's 8-word input buffer absorbs these differences.
+Every sequence of the bursts of the following table is received whole when
+its headers are clean, also when each burst starts four idle word clocks
+after the previous one.
 
 ==============================================================  ================
 Burst content                                                   Received whole
@@ -285,14 +286,12 @@ pixel packets back to back, with no HSS between them            at most 4
 short packets other than HSS, HSE, VSE and EoTp, back to back   at most 30
 ==============================================================  ================
 
-Behind two bursts of 30 short packets at the least gap, the burst that
-follows can find no room. A header that needs correction costs the parser
-one extra word clock. A pixel packet dropped for the buffer level has its
-words skipped, so the buffer drains and the next line is received. When
-short packets overflow the buffer, the stored part of the burst is
-processed and the rest is discarded and counted as one header error, with
-the line rule of an uncorrectable header. A packet cut there also counts
-as a CRC error.
+A pixel packet whose header finds 7 words in the buffer (the drop level)
+is dropped as no room, and its words are skipped, so the buffer drains and
+the next line is received. When the buffer overflows, which headers that
+need correction can cause, the stored part of the burst is processed and
+the rest is discarded and counted as one header error, with the line rule
+of an uncorrectable header. A packet cut there also counts as a CRC error.
 Bursts of burst-mode video hold one line each, so no limit is reached in
 normal operation.
 
@@ -765,13 +764,14 @@ decoder ready it can also count while the ports run apart at the full port
 rate, because the leading port's chunks then find no free line slot, and no
 line is lost for it.
 
-Register 0x16 counts the records that the core discards:
+Register 0x16 counts the records that the core discards, a chunk or a
+configuration write each as one record:
 
-- chunk records for a line of H or above, or below the expected line,
+- chunks of a line of H or above, or below the expected line,
 - loss records whose first line is H or above, or whose lines are all
   below the expected line,
-- chunk, loss, configuration and PPS records of a port that waits for its
-  next VSS.
+- chunks, loss records, configuration writes and PPS records of a port
+  that waits for its next VSS.
 
 It counts at most one record a cycle, so discards of both ports in the same
 core cycle count once.

@@ -111,20 +111,21 @@ waits. The message model, at four lines a frame, never has more than two
 frames open.
 
 The parser aligns the current packet byte to byte 0 of a three-word window
-fed by a 24-word input buffer, and checks one header a word clock with one
-ECC decoder and one CRC engine. A clean HSS, HSE, VSE or EoTp is taken
-together with the header that follows it, so the parser keeps up with a line
-of 241.25 input words in 242 word clocks. Any other short packet takes a
-word clock of its own, two for each input word, so a burst of 30 of them
-ends with 15 waiting, and four idle word clocks leave 11. The next burst
-arrives at a word a clock while those are handled at half a word, so it
-gains a buffered word for each. A burst of seven lines behind them adds
-0.75 word a line and a word while a chunk header is inserted, which gives
-17.25 words against the drop level of 23. Each word of depth adds 140 flops
-in the two parsers, and the top's 20 scan chains of at most 600 flops take
-no more than 30 words, so a second burst of 30 short packets ahead of the
-lines (28.25 words) is beyond the buffer. The input buffer sets the burst limits of DSIRX
-Ports and Registers, section 6.2.
+fed by an 8-word input buffer, and checks up to two headers a word clock
+with one ECC decoder, twelve syndrome trees and one CRC engine. A clean HSS,
+HSE, VSE or EoTp is taken together with the header that follows it, and any
+other short packet together with a clean short packet behind it. Two short
+packets therefore take one word clock, as fast as they arrive, and the
+writer puts both into one FIFO entry, which the router decodes once for
+each. A pixel packet has one chunk record, read again by the router for its
+second chunk, so a line costs the writer 241 word clocks against 241.25
+input words behind an HSS and 240.75 without one. Four pixel packets
+without HSS leave one word behind, which the four idle word clocks before
+the next burst take back, so no sequence of the bursts of DSIRX Ports and
+Registers, section 6.2, builds a backlog. The buffer holds the lag of
+headers taken alone, half a word each, and of headers that need
+correction, one word each. Its drop level of 7 words is met only by bursts
+beyond those of section 6.2.
 
 The PPS read port registers ``pps_addr`` at the pins. The direct path from
 the pins through the 1,024 flops of the active PPS to ``pps_data`` missed by
@@ -134,7 +135,7 @@ flops spread over the north band while the pins sit at the south-west corner.
 3.2 FIFO crossing
 -----------------
 
-A commit moves the FIFO write pointer by a whole packet, up to 242 entries,
+A commit moves the FIFO write pointer by a whole packet, up to 241 entries,
 so the pointer never crosses in Gray code. The write side holds a binary
 committed pointer steady and sends a toggle through ``sync_2ff`` at the edge
 that writes the packet's last entry. The core side takes the pointer a cycle
@@ -150,7 +151,10 @@ domain changes by at most one bit per source clock or crosses by such a
 handshake. Configuration values cross from the core to each port by a
 handshake and are taken at the port's VSS. The words lost counters cross
 into the core by the same handshake, and the other port counters in Gray
-code.
+code. Short packets taken in pairs give the accepted counter up to four
+events in a word clock and the no-room and ignored counters up to two, so
+each of these has two Gray lanes, each lane stepping at most once a word
+clock, and the status block adds the two.
 
 Every path between a word clock and ``core_clk`` is bounded by one core
 period with clock latency ignored, and has no hold check. One period keeps
@@ -161,9 +165,9 @@ relation.
 Back-to-back packets keep to the room rule of DSIRX Ports and Registers,
 section 6.2, only if a freed entry reaches the parser before the next packet
 has used the room that the previous one left. A line at the default sizes
-leaves 256 - 242 = 14 entries free, and the next packet writes one entry a
-word clock, so its first 12 entries find room without a freed entry and the
-13th needs one. The round trip is given in the following table for the worst
+leaves 256 - 241 = 15 entries free, and the next packet writes one entry a
+word clock, so its first 13 entries find room without a freed entry and the
+14th needs one. The round trip is given in the following table for the worst
 case, in which both synchronizers take an extra cycle for metastability. It
 counts word clocks from the edge at which the parser registers the last
 entry of a packet.
@@ -183,14 +187,14 @@ Word clock  Step
 ==========  ==================================================================
 
 The next packet therefore writes 9 entries before the first freed entry
-counts, against the 12 that find room, which leaves a margin of 3 entries.
+counts, against the 13 that find room, which leaves a margin of 4 entries.
 With both crossing paths at their bound of one core period the freed entry
-counts one word clock later, and the margin is 2. After the first, the read
+counts one word clock later, and the margin is 3. After the first, the read
 side frees an entry in each of the next three core cycles and then one for
 each entry that the router takes, about 1.4 entries a word clock against
 one written, so the margin grows. Every packet of a burst sees the same
 round trip, because the previous line is read in about 250 core cycles,
-well within the 242 word clocks of the next one. A PPS right behind a line
+well within the 241 word clocks of the next one. A PPS right behind a line
 needs 5 freed entries by its 17th entry, which the same rate gives.
 
 The registers that drive the SRAM pins of port A (``A_ADDR``, ``A_MEN``,

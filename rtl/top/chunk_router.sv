@@ -87,6 +87,9 @@ module chunk_router
   logic [1:0][6:0]            hdr_count;
   logic [1:0][LINE_BITS-1:0]  hdr_extra;
   logic [1:0][15:0]           hdr_config;
+  logic [1:0]                 hdr_two;
+  logic [1:0][3:0]            hdr_next_kind;
+  logic [1:0][15:0]           hdr_next_config;
   logic [1:0][1:0]            fill_kind;
   logic [1:0][LINE_BITS-1:0]  fill_limit;
   logic [1:0][6:0]            word_count;
@@ -134,6 +137,9 @@ module chunk_router
   logic [1:0]                 vss_join;
   logic [1:0]                 vss_open;
   logic [1:0]                 decode_discard;
+  logic [1:0]                 second_chunk;
+  logic [1:0]                 chunk_done;
+  logic [1:0]                 event_done;
 
   logic [1:0]                 next_frame;
   logic                       table_free;
@@ -313,6 +319,17 @@ module chunk_router
                                || state[p] == ST_SKIP
                                || (state[p] == ST_PPS && pps_owner[p]));
 
+    // ---- record parts ----------------------------------------------------
+    // A chunk record of two chunks is read again for the second chunk, and
+    // a record of two short packets is decoded again for the second.
+    assign second_chunk[p] = hdr_kind[p] == REC_CHUNK && hdr_two[p] && !hdr_chunk[p];
+    assign chunk_done[p]   = (data_beat[p] && word_count[p] == 7'd1)
+                             || (run && state[p] == ST_SKIP && fifo_valid[p] && word_count[p] == 7'd1);
+    assign event_done[p]   = run
+                             && ((state[p] == ST_DECODE && hdr_kind[p] == REC_CONFIG && discard[p])
+                                 || (state[p] == ST_CONFIG && cfg_grant[p])
+                                 || (state[p] == ST_FILL && fill_kind[p] == FILL_VSS && frame[p] == target[p]));
+
     // ---- record in progress ----------------------------------------------
     // The FIFO masks its read valid with this flag while it drains. It is
     // kept in its own register, loaded with its next value, so the path out
@@ -328,8 +345,8 @@ module chunk_router
       if (run) begin
         case (state[p])
           ST_IDLE:          busy_next = fifo_valid[p] && header_busy;
-          ST_DATA:          busy_next = !(data_beat[p] && word_count[p] == 7'd1);
-          ST_SKIP:          busy_next = !(fifo_valid[p] && word_count[p] == 7'd1);
+          ST_DATA:          busy_next = !(chunk_done[p] && !second_chunk[p]);
+          ST_SKIP:          busy_next = !(chunk_done[p] && !second_chunk[p]);
           ST_PPS:           busy_next = !(pps_beat[p] && word_count[p] == 7'd15);
           default:          busy_next = busy[p];
         endcase
@@ -418,17 +435,20 @@ module chunk_router
     // ---- state machine ---------------------------------------------------
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        state[p]      <= ST_IDLE;
-        hdr_kind[p]   <= 4'd0;
-        hdr_line[p]   <= '0;
-        hdr_chunk[p]  <= 1'b0;
-        hdr_count[p]  <= 7'd0;
-        hdr_extra[p]  <= '0;
-        hdr_config[p] <= 16'd0;
-        fill_kind[p]  <= FILL_CHUNK;
-        fill_limit[p] <= '0;
-        word_count[p] <= 7'd0;
-        first_beat[p] <= 1'b0;
+        state[p]           <= ST_IDLE;
+        hdr_kind[p]        <= 4'd0;
+        hdr_line[p]        <= '0;
+        hdr_chunk[p]       <= 1'b0;
+        hdr_count[p]       <= 7'd0;
+        hdr_extra[p]       <= '0;
+        hdr_config[p]      <= 16'd0;
+        hdr_two[p]         <= 1'b0;
+        hdr_next_kind[p]   <= 4'd0;
+        hdr_next_config[p] <= 16'd0;
+        fill_kind[p]       <= FILL_CHUNK;
+        fill_limit[p]      <= '0;
+        word_count[p]      <= 7'd0;
+        first_beat[p]      <= 1'b0;
       end else if (clear) begin
         state[p]      <= ST_IDLE;
         word_count[p] <= 7'd0;
@@ -437,13 +457,16 @@ module chunk_router
         case (state[p])
           ST_IDLE: begin
             if (fifo_valid[p]) begin
-              hdr_kind[p]   <= fifo_data[p][63:60];
-              hdr_line[p]   <= fifo_data[p][58:48];
-              hdr_chunk[p]  <= fifo_data[p][44];
-              hdr_count[p]  <= fifo_data[p][6:0];
-              hdr_extra[p]  <= fifo_data[p][42:32];
-              hdr_config[p] <= fifo_data[p][15:0];
-              state[p]      <= ST_DECODE;
+              hdr_kind[p]        <= fifo_data[p][63:60];
+              hdr_line[p]        <= fifo_data[p][58:48];
+              hdr_chunk[p]       <= fifo_data[p][44];
+              hdr_count[p]       <= fifo_data[p][6:0];
+              hdr_extra[p]       <= fifo_data[p][42:32];
+              hdr_config[p]      <= fifo_data[p][15:0];
+              hdr_two[p]         <= fifo_data[p][45];
+              hdr_next_kind[p]   <= fifo_data[p][35:32];
+              hdr_next_config[p] <= fifo_data[p][31:16];
+              state[p]           <= ST_DECODE;
             end
           end
 
@@ -561,6 +584,18 @@ module chunk_router
             end
           end
         endcase
+
+        // Second part of a record
+        if (chunk_done[p] && second_chunk[p]) begin
+          hdr_chunk[p] <= 1'b1;
+          state[p]     <= ST_DECODE;
+        end
+        if (event_done[p] && hdr_next_kind[p] != 4'd0) begin
+          hdr_kind[p]      <= hdr_next_kind[p];
+          hdr_config[p]    <= hdr_next_config[p];
+          hdr_next_kind[p] <= 4'd0;
+          state[p]         <= ST_DECODE;
+        end
       end
     end
 

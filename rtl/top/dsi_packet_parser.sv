@@ -28,30 +28,29 @@ module dsi_packet_parser
   output logic        wr_commit,
   output logic        wr_rewind,
 
-  // ---- status counters ---------------------------------------------------
-  output logic [15:0] stat_accepted,
-  output logic [15:0] stat_ecc_corrected,
-  output logic [15:0] stat_header_error,
-  output logic [15:0] stat_crc_error,
-  output logic [15:0] stat_dropped_no_room,
-  output logic [15:0] stat_ignored,
-  output logic [15:0] stat_words_lost
+  // ---- status counters, Gray coded in one or two lanes --------------------
+  output logic [1:0][15:0] stat_accepted,
+  output logic [15:0]      stat_ecc_corrected,
+  output logic [15:0]      stat_header_error,
+  output logic [15:0]      stat_crc_error,
+  output logic [1:0][15:0] stat_dropped_no_room,
+  output logic [1:0][15:0] stat_ignored,
+  output logic [15:0]      stat_words_lost
 );
 
-  // Short packets are handled one a word clock, two a word, so each burst
-  // of them leaves a backlog that a line burst behind it turns into one
-  // buffered word a waiting packet. The depth takes the backlog of a burst
-  // of 30 and a burst of seven lines on top of it.
-  localparam int BUFFER_DEPTH = 24;
+  // The parser takes a word a clock on every burst of the table of DSIRX
+  // Ports and Registers, section 6.2, so the buffer holds only the lag of a
+  // few headers taken alone.
+  localparam int BUFFER_DEPTH = 8;
   localparam int LEVEL_BITS   = $clog2(BUFFER_DEPTH + 1);
   localparam int STORE_DEPTH  = BUFFER_DEPTH - 3;
   localparam int STORE_SLOTS  = STORE_DEPTH + 1;
   localparam int STORE_BITS   = $clog2(STORE_SLOTS);
   localparam int COUNT_BITS   = $clog2(STORE_DEPTH + 1);
 
-  // Only a header or a chunk header insert can leave the buffer one word
-  // fuller. A written packet is dropped as no room at either point when
-  // the buffer holds this many words, so it never overflows on lines.
+  // Only header steps can leave the buffer fuller. A written packet is
+  // dropped as no room at its header when the buffer holds this many
+  // words, so it never overflows on lines.
   localparam int DROP_LEVEL   = BUFFER_DEPTH - 1;
 
   // ---- aligner states ----------------------------------------------------
@@ -63,14 +62,17 @@ module dsi_packet_parser
   // ---- items from the aligner to the writer --------------------------------
   localparam logic [3:0] ITEM_NONE   = 4'd0;
   localparam logic [3:0] ITEM_START  = 4'd1;
-  localparam logic [3:0] ITEM_CHUNK  = 4'd2;
-  localparam logic [3:0] ITEM_DATA   = 4'd3;
-  localparam logic [3:0] ITEM_END    = 4'd4;
-  localparam logic [3:0] ITEM_CUT    = 4'd5;
-  localparam logic [3:0] ITEM_DROP   = 4'd6;
-  localparam logic [3:0] ITEM_CONFIG = 4'd7;
-  localparam logic [3:0] ITEM_VSS    = 4'd8;
-  localparam logic [3:0] ITEM_LOSS   = 4'd9;
+  localparam logic [3:0] ITEM_DATA   = 4'd2;
+  localparam logic [3:0] ITEM_END    = 4'd3;
+  localparam logic [3:0] ITEM_CUT    = 4'd4;
+  localparam logic [3:0] ITEM_CONFIG = 4'd5;
+  localparam logic [3:0] ITEM_VSS    = 4'd6;
+  localparam logic [3:0] ITEM_LOSS   = 4'd7;
+
+  // ---- short packet taken ahead of the item ----------------------------------
+  localparam logic [1:0] AHEAD_NONE   = 2'd0;
+  localparam logic [1:0] AHEAD_VSS    = 2'd1;
+  localparam logic [1:0] AHEAD_CONFIG = 2'd2;
 
   // ---- writer modes --------------------------------------------------------
   localparam logic [1:0] MODE_WRITE = 2'd0;
@@ -277,9 +279,6 @@ module dsi_packet_parser
   logic [3:0]  position;
   logic [1:0]  state;
   logic [16:0] left;
-  logic [6:0]  chunk_word;
-  logic        chunk_index;
-  logic        insert;
   logic [10:0] packet_line;
   logic        held;
   logic [23:0] held_header;
@@ -352,6 +351,8 @@ module dsi_packet_parser
   logic        x_clean;
   logic        y_clean;
   logic        x_pairable;
+  logic        x_single;
+  logic        y_short;
 
   dsi_header_ecc u_ecc (
     .header        (word_now[29:0]),
@@ -367,6 +368,8 @@ module dsi_packet_parser
   // position loop at the cost of ten more syndrome trees.
   logic [11:0] clean_at;
   logic [7:0]  pairable_at;
+  logic [7:0]  single_at;
+  logic [7:0]  short_at;
 
   for (genvar offset = 0; offset < 12; offset++) begin : g_syndrome
     logic [23:0] unused_corrected;
@@ -384,20 +387,25 @@ module dsi_packet_parser
 
   for (genvar offset = 0; offset < 8; offset++) begin : g_pairable
     logic [7:0] identifier;
+    logic [7:0] behind;
 
     assign identifier          = window[8*offset +: 8];
+    assign behind              = window[8*offset + 32 +: 8];
     assign pairable_at[offset] = (identifier[7:6] == 2'd0) &
                                  ((identifier[5:0] == DT_HSS) | (identifier[5:0] == DT_HSE) |
                                   (identifier[5:0] == DT_VSE) | (identifier[5:0] == DT_EOTP));
+    assign single_at[offset]   = (identifier[3:0] < 4'h9) & !pairable_at[offset];
+    assign short_at[offset]    = (behind[3:0] < 4'h9);
   end
 
   assign x_clean    = clean_at[{1'b0, position[2:0]}];
   assign y_clean    = clean_at[{1'b0, position[2:0]} + 4'd4];
   assign x_pairable = pairable_at[position[2:0]];
+  assign x_single   = single_at[position[2:0]];
+  assign y_short    = short_at[position[2:0]];
 
   // ---- step ----------------------------------------------------------------
   logic        payload_start;
-  logic        chunk_step;
   logic [4:0]  consume;
   logic [4:0]  consume_step;
   logic        keep_end_step;
@@ -409,10 +417,13 @@ module dsi_packet_parser
   logic [3:0]  item_kind;
   logic        item_drop;
   logic        item_pixel;
-  logic        item_index;
+  logic        item_two;
   logic [10:0] item_line;
   logic [15:0] item_value;
+  logic [1:0]  item_ahead;
+  logic [15:0] item_ahead_value;
   logic        event_x_accepted;
+  logic        event_x_ignored;
   logic        event_accepted;
   logic        event_fixed;
   logic        event_broken;
@@ -427,7 +438,9 @@ module dsi_packet_parser
     logic [23:0] x_header;
     logic [23:0] header;
     logic        pair;
+    logic        double;
     logic        x_hss;
+    logic        x_vss;
     logic        vc0;
     logic [5:0]  dt;
     logic [15:0] count;
@@ -436,7 +449,9 @@ module dsi_packet_parser
     logic        written;
     logic        increment;
     logic        last_word;
-    logic [4:0]  need;
+    logic [10:0] line_base;
+    logic        first_base;
+    logic        open_base;
 
     consume          = '0;
     state_next       = state;
@@ -446,11 +461,14 @@ module dsi_packet_parser
     item_kind        = ITEM_NONE;
     item_drop        = 1'b0;
     item_pixel       = 1'b0;
-    item_index       = 1'b0;
+    item_two         = 1'b0;
     item_line        = packet_line;
     item_value       = {(frame_two_chunks ? {frame_chunk_words, 1'b0} : {1'b0, frame_chunk_words}),
                         1'b0, frame_chunk_words};
+    item_ahead       = AHEAD_NONE;
+    item_ahead_value = {word_now[15:8], word_now[23:16]};
     event_x_accepted = 1'b0;
+    event_x_ignored  = 1'b0;
     event_accepted   = 1'b0;
     event_fixed      = 1'b0;
     event_broken     = 1'b0;
@@ -460,11 +478,12 @@ module dsi_packet_parser
     open_next        = line_open;
     frame_load       = 1'b0;
     payload_start    = 1'b0;
-    chunk_step       = 1'b0;
 
     x_header = held ? held_header : word_now[23:0];
     pair     = 1'b0;
+    double   = 1'b0;
     x_hss    = 1'b0;
+    x_vss    = 1'b0;
     header   = x_header;
 
     if (ending) begin
@@ -492,14 +511,35 @@ module dsi_packet_parser
             state_next   = STATE_FLUSH;
           end else begin
             // A clean HSS, HSE, VSE or EoTp writes nothing, so the header
-            // after it is taken in the same cycle.
-            pair = !held & x_pairable & (known >= 5'd8) & y_clean;
+            // after it is taken in the same cycle. Any other short packet
+            // is taken ahead of a clean short packet behind it, which keeps
+            // pace with two short packets a word.
+            pair   = !held & x_pairable & (known >= 5'd8) & y_clean;
+            double = !held & x_single & y_short & (known >= 5'd8) & y_clean;
             x_hss  = pair & (x_header[5:0] == DT_HSS);
-            header = pair ? word_now[55:32] : x_header;
+            x_vss  = double & (x_header[7:0] == {2'd0, DT_VSS});
+            header = (pair | double) ? word_now[55:32] : x_header;
 
-            event_x_accepted = pair;
+            event_x_accepted = pair | x_vss;
             event_fixed      = held & held_fixed;
-            consume          = pair ? 5'd8 : 5'd4;
+            consume          = (pair | double) ? 5'd8 : 5'd4;
+
+            // The short packet ahead
+            if (double) begin
+              if (x_vss) begin
+                item_ahead = AHEAD_VSS;
+                frame_load = 1'b1;
+              end else if (x_header[7:0] == {2'd0, DT_GENERIC_WR2}) begin
+                item_ahead = AHEAD_CONFIG;
+              end else begin
+                event_x_ignored = 1'b1;
+              end
+            end
+
+            // Line numbering, from the state that the packet ahead leaves
+            line_base  = x_vss ? 11'd0 : line;
+            first_base = x_vss | line_first;
+            open_base  = !x_vss & line_open;
 
             vc0           = (header[7:6] == 2'd0);
             dt            = header[5:0];
@@ -508,12 +548,10 @@ module dsi_packet_parser
             pixel_size_ok = (count == {5'd0, frame_packet_bytes});
             written       = vc0 & (((dt == DT_PIXEL_STREAM) & pixel_size_ok) | ((dt == DT_PPS) & (count == 16'd128)));
 
-            // Line numbering
-            increment  = line_open & (x_hss | (vc0 & (dt == DT_HSS)) | (vc0 & (dt == DT_PIXEL_STREAM) & !line_first));
-            line_next  = line + 11'(increment);
-            if (x_hss) begin
-              open_next = 1'b0;
-            end
+            increment  = open_base & (x_hss | (vc0 & (dt == DT_HSS)) | (vc0 & (dt == DT_PIXEL_STREAM) & !first_base));
+            line_next  = line_base + 11'(increment);
+            first_next = first_base;
+            open_next  = open_base & !x_hss;
 
             if (!vc0) begin
               event_ignored = 1'b1;
@@ -562,6 +600,7 @@ module dsi_packet_parser
               item_kind     = ITEM_START;
               item_drop     = (level >= LEVEL_BITS'(DROP_LEVEL));
               item_pixel    = (dt == DT_PIXEL_STREAM);
+              item_two      = (dt == DT_PIXEL_STREAM) & frame_two_chunks;
               item_line     = line_next;
               payload_start = 1'b1;
             end
@@ -576,26 +615,11 @@ module dsi_packet_parser
 
         STATE_PAYLOAD: begin
           last_word = (left == 17'd10);
-          need      = last_word ? 5'd10 : 5'd8;
-          if (insert & (level >= LEVEL_BITS'(DROP_LEVEL))) begin
-            item_kind = ITEM_DROP;
-            if (left <= 17'(known01)) begin
-              consume    = left[4:0];
-              state_next = STATE_HEADER;
-            end else begin
-              consume    = known01;
-              left_next  = left - 17'(known01);
-              state_next = STATE_SKIP;
-            end
-          end else if (insert) begin
-            item_kind  = ITEM_CHUNK;
-            item_index = 1'b1;
-          end else if (known >= need) begin
+          if (known >= (last_word ? 5'd10 : 5'd8)) begin
             item_kind  = last_word ? ITEM_END : ITEM_DATA;
             item_value = crc_now;
-            consume    = need;
+            consume    = last_word ? 5'd10 : 5'd8;
             left_next  = left - 17'd8;
-            chunk_step = 1'b1;
             if (last_word) begin
               state_next = STATE_HEADER;
             end
@@ -653,11 +677,13 @@ module dsi_packet_parser
       item_kind        = ITEM_NONE;
       item_drop        = 1'b0;
       item_pixel       = 1'b0;
-      item_index       = 1'b0;
+      item_two         = 1'b0;
       item_line        = packet_line;
       item_value       = {(frame_two_chunks ? {frame_chunk_words, 1'b0} : {1'b0, frame_chunk_words}),
                           1'b0, frame_chunk_words};
+      item_ahead       = AHEAD_NONE;
       event_x_accepted = 1'b0;
+      event_x_ignored  = 1'b0;
       event_accepted   = 1'b0;
       event_fixed      = 1'b0;
       event_broken     = 1'b0;
@@ -667,7 +693,6 @@ module dsi_packet_parser
       open_next        = line_open;
       frame_load       = 1'b0;
       payload_start    = 1'b0;
-      chunk_step       = 1'b0;
     end
   end
 
@@ -716,9 +741,6 @@ module dsi_packet_parser
       position           <= '0;
       state              <= STATE_HEADER;
       left               <= '0;
-      chunk_word         <= '0;
-      chunk_index        <= 1'b0;
-      insert             <= 1'b0;
       packet_line        <= '0;
       held               <= 1'b0;
       bubble             <= 1'b0;
@@ -740,7 +762,7 @@ module dsi_packet_parser
       line_open  <= open_next;
 
       held        <= hold_next;
-      bubble      <= (item_kind == ITEM_CUT) | (item_kind == ITEM_DROP);
+      bubble      <= (item_kind == ITEM_CUT);
       held_header <= x_corrected;
       held_fixed  <= x_fixed;
       held_broken <= x_broken;
@@ -751,24 +773,8 @@ module dsi_packet_parser
         frame_packet_bytes <= live_packet_bytes;
       end
 
-      // Chunk boundaries
-      // A PPS starts as if in its last chunk, so no chunk header is ever
-      // inserted into it.
       if (payload_start) begin
-        chunk_word  <= '0;
-        chunk_index <= !item_pixel;
-        insert      <= 1'b0;
         packet_line <= line_next;
-      end else if (item_kind == ITEM_CHUNK) begin
-        insert <= 1'b0;
-      end else if (chunk_step) begin
-        if (chunk_word == frame_chunk_words - 7'd1) begin
-          chunk_word  <= '0;
-          chunk_index <= 1'b1;
-          insert      <= frame_two_chunks & !chunk_index;
-        end else begin
-          chunk_word <= chunk_word + 7'd1;
-        end
       end
     end
   end
@@ -780,11 +786,14 @@ module dsi_packet_parser
   logic [3:0]  s2_kind;
   logic        s2_drop;
   logic        s2_pixel;
-  logic        s2_index;
+  logic        s2_two;
   logic [10:0] s2_line;
   logic [15:0] s2_value;
+  logic [1:0]  s2_ahead;
+  logic [15:0] s2_ahead_value;
   logic [63:0] s2_data;
   logic        s2_x_accepted;
+  logic        s2_x_ignored;
   logic        s2_accepted;
   logic        s2_fixed;
   logic        s2_broken;
@@ -793,31 +802,37 @@ module dsi_packet_parser
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s2_kind       <= ITEM_NONE;
-      s2_drop       <= 1'b0;
-      s2_pixel      <= 1'b0;
-      s2_index      <= 1'b0;
-      s2_line       <= '0;
-      s2_value      <= '0;
-      s2_data       <= '0;
-      s2_x_accepted <= 1'b0;
-      s2_accepted   <= 1'b0;
-      s2_fixed      <= 1'b0;
-      s2_broken     <= 1'b0;
-      s2_ignored    <= 1'b0;
+      s2_kind        <= ITEM_NONE;
+      s2_drop        <= 1'b0;
+      s2_pixel       <= 1'b0;
+      s2_two         <= 1'b0;
+      s2_line        <= '0;
+      s2_value       <= '0;
+      s2_ahead       <= AHEAD_NONE;
+      s2_ahead_value <= '0;
+      s2_data        <= '0;
+      s2_x_accepted  <= 1'b0;
+      s2_x_ignored   <= 1'b0;
+      s2_accepted    <= 1'b0;
+      s2_fixed       <= 1'b0;
+      s2_broken      <= 1'b0;
+      s2_ignored     <= 1'b0;
     end else begin
-      s2_kind       <= item_kind;
-      s2_drop       <= item_drop;
-      s2_pixel      <= item_pixel;
-      s2_index      <= item_index;
-      s2_line       <= item_line;
-      s2_value      <= item_value;
-      s2_data       <= word_now;
-      s2_x_accepted <= event_x_accepted;
-      s2_accepted   <= event_accepted;
-      s2_fixed      <= event_fixed;
-      s2_broken     <= event_broken;
-      s2_ignored    <= event_ignored;
+      s2_kind        <= item_kind;
+      s2_drop        <= item_drop;
+      s2_pixel       <= item_pixel;
+      s2_two         <= item_two;
+      s2_line        <= item_line;
+      s2_value       <= item_value;
+      s2_ahead       <= item_ahead;
+      s2_ahead_value <= item_ahead_value;
+      s2_data        <= word_now;
+      s2_x_accepted  <= event_x_accepted;
+      s2_x_ignored   <= event_x_ignored;
+      s2_accepted    <= event_accepted;
+      s2_fixed       <= event_fixed;
+      s2_broken      <= event_broken;
+      s2_ignored     <= event_ignored;
     end
   end
 
@@ -869,8 +884,8 @@ module dsi_packet_parser
   logic [10:0] loss_end_next;
   logic        vss_pending_next;
   logic        vss_older_next;
-  logic        count_accepted;
-  logic        count_no_room;
+  logic [1:0]  count_accepted;
+  logic [1:0]  count_no_room;
   logic        count_crc;
   logic [15:0] words_lost_add;
 
@@ -884,6 +899,19 @@ module dsi_packet_parser
     logic [10:0] loss_line;
     logic [15:0] loss_words;
     logic [63:0] chunk_record;
+    logic        short_step;
+    logic        first_vss;
+    logic        first_config;
+    logic        second_vss;
+    logic        second_config;
+    logic        first_quiet;
+    logic        second_quiet;
+    logic        keep_first;
+    logic        keep_second;
+    logic [3:0]  first_tag;
+    logic [3:0]  second_tag;
+    logic [15:0] first_value;
+    logic [15:0] second_value;
 
     write_now         = 1'b0;
     commit_now        = 1'b0;
@@ -899,8 +927,8 @@ module dsi_packet_parser
     loss_end_next     = loss_end;
     vss_pending_next  = vss_pending;
     vss_older_next    = vss_older;
-    count_accepted    = 1'b0;
-    count_no_room     = 1'b0;
+    count_accepted    = 2'd0;
+    count_no_room     = 2'd0;
     count_crc         = 1'b0;
     words_lost_add    = '0;
     loss_event        = 1'b0;
@@ -950,7 +978,7 @@ module dsi_packet_parser
     // stream cannot wait.
     waiting      = reserve_room & (vss_pending | loss_pending);
 
-    chunk_record = {REC_CHUNK, 1'b0, s2_line, 3'd0, s2_index, 37'd0, s2_value[6:0]};
+    chunk_record = {REC_CHUNK, 1'b0, s2_line, 2'd0, s2_two, 38'd0, s2_value[6:0]};
     write_data   = s2_data;
 
     case (s2_kind)
@@ -962,7 +990,7 @@ module dsi_packet_parser
         write_data      = s2_pixel ? chunk_record : {REC_PPS, 60'd0};
         if (s2_drop) begin
           open_next_w   = 1'b0;
-          count_no_room = 1'b1;
+          count_no_room = 2'd1;
           loss_event    = s2_pixel & !quiet;
         end else if (quiet) begin
           mode_next = MODE_QUIET;
@@ -971,69 +999,44 @@ module dsi_packet_parser
           write_now = 1'b1;
         end else begin
           mode_next     = MODE_DROP;
-          count_no_room = 1'b1;
+          count_no_room = 2'd1;
           loss_event    = s2_pixel;
         end
       end
 
-      ITEM_CHUNK, ITEM_DATA: begin
-        if (s2_kind == ITEM_CHUNK) begin
-          write_data = chunk_record;
-        end
+      ITEM_DATA: begin
         if (open & (mode_now == MODE_WRITE)) begin
           if (room) begin
             write_now = 1'b1;
           end else begin
             mode_next     = MODE_DROP;
             rewind_now    = 1'b1;
-            count_no_room = 1'b1;
+            count_no_room = 2'd1;
             loss_event    = open_pixel;
           end
         end
       end
 
-      ITEM_END, ITEM_CUT, ITEM_DROP: begin
+      ITEM_END, ITEM_CUT: begin
         open_next_w = 1'b0;
         if ((s2_kind == ITEM_END) & s2_crc_good) begin
           if (mode_now == MODE_QUIET) begin
-            count_accepted = 1'b1;
+            count_accepted = 2'd1;
           end else if (mode_now == MODE_WRITE) begin
             if (room) begin
               write_now      = 1'b1;
               commit_now     = 1'b1;
-              count_accepted = 1'b1;
+              count_accepted = 2'd1;
             end else begin
               rewind_now    = 1'b1;
-              count_no_room = 1'b1;
+              count_no_room = 2'd1;
               loss_event    = open_pixel;
             end
           end
         end else if (mode_now != MODE_DROP) begin
-          rewind_now    = (mode_now == MODE_WRITE);
-          count_no_room = (s2_kind == ITEM_DROP);
-          count_crc     = (s2_kind != ITEM_DROP);
-          loss_event    = open_pixel & (mode_now == MODE_WRITE);
-        end
-      end
-
-      ITEM_CONFIG: begin
-        write_data = {REC_CONFIG, 44'd0, s2_value};
-        if (quiet) begin
-          count_accepted = 1'b1;
-        end else if (room & !waiting) begin
-          write_now      = 1'b1;
-          commit_now     = 1'b1;
-          count_accepted = 1'b1;
-        end else begin
-          count_no_room = 1'b1;
-        end
-      end
-
-      ITEM_VSS: begin
-        synced_next      = 1'b1;
-        vss_pending_next = 1'b1;
-        if (!vss_pending) begin
-          vss_older_next = !loss_pending;
+          rewind_now = (mode_now == MODE_WRITE);
+          count_crc  = 1'b1;
+          loss_event = open_pixel & (mode_now == MODE_WRITE);
         end
       end
 
@@ -1044,6 +1047,51 @@ module dsi_packet_parser
       default: begin
       end
     endcase
+
+    // Short packets
+    // A VSS or configuration write taken ahead shares its step and its FIFO
+    // entry with the VSS or configuration write behind it, the first in the
+    // high tag. A VSS ahead syncs the write side for the packet behind it.
+    first_vss     = (s2_ahead == AHEAD_VSS);
+    first_config  = (s2_ahead == AHEAD_CONFIG);
+    second_vss    = (s2_kind == ITEM_VSS);
+    second_config = (s2_kind == ITEM_CONFIG);
+    short_step    = first_vss | first_config | second_vss | second_config;
+    first_quiet   = !synced | !wr_accept;
+    second_quiet  = !(synced | first_vss) | !wr_accept;
+    keep_first    = first_vss | (first_config & !first_quiet);
+    keep_second   = second_vss | (second_config & !second_quiet);
+    first_tag     = first_vss ? REC_VSS : REC_CONFIG;
+    second_tag    = second_vss ? REC_VSS : REC_CONFIG;
+    first_value   = first_config ? s2_ahead_value : 16'd0;
+    second_value  = second_config ? s2_value : 16'd0;
+
+    if (short_step) begin
+      if (first_vss | second_vss) begin
+        synced_next = 1'b1;
+      end
+      if (room & !waiting & (keep_first | keep_second)) begin
+        write_now      = 1'b1;
+        commit_now     = 1'b1;
+        count_accepted = 2'(first_config) + 2'(second_config);
+        if (keep_first) begin
+          write_data = {first_tag, 24'd0, (keep_second ? second_tag : 4'd0), second_value, first_value};
+        end else begin
+          write_data = {second_tag, 44'd0, second_value};
+        end
+      end else begin
+        // A VSS that finds no room waits as a record, and a VSS already
+        // waiting takes it in.
+        if (first_vss | second_vss) begin
+          vss_pending_next = 1'b1;
+          if (!vss_pending) begin
+            vss_older_next = !loss_pending;
+          end
+        end
+        count_accepted = 2'(first_config & first_quiet) + 2'(second_config & second_quiet);
+        count_no_room  = 2'(first_config & !first_quiet) + 2'(second_config & !second_quiet);
+      end
+    end
 
     // Merge a lost line into the pending loss when it follows on. A loss
     // still pending here is the registered one, so its end line is ready.
@@ -1122,14 +1170,14 @@ module dsi_packet_parser
 
   // Writer events are registered before they are counted, so the counters
   // stay off the paths from the FIFO's room and accept flags.
-  logic writer_accepted;
-  logic writer_no_room;
-  logic writer_crc;
+  logic [1:0] writer_accepted;
+  logic [1:0] writer_no_room;
+  logic       writer_crc;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      writer_accepted <= 1'b0;
-      writer_no_room  <= 1'b0;
+      writer_accepted <= 2'd0;
+      writer_no_room  <= 2'd0;
       writer_crc      <= 1'b0;
     end else begin
       writer_accepted <= count_accepted;
@@ -1137,13 +1185,6 @@ module dsi_packet_parser
       writer_crc      <= count_crc;
     end
   end
-
-  status_counter #(.STEP_BITS(2), .BACKLOG_BITS(6)) u_count_accepted (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .events     (2'(s2_x_accepted) + 2'(s2_accepted) + 2'(writer_accepted)),
-    .count_gray (stat_accepted)
-  );
 
   status_counter u_count_fixed (
     .clk        (clk),
@@ -1166,17 +1207,27 @@ module dsi_packet_parser
     .count_gray (stat_crc_error)
   );
 
-  status_counter u_count_no_room (
+  // Short packets taken two a step give up to four accepted events and two
+  // ignored or no-room events in a word clock, so these counters have two
+  // Gray lanes.
+  status_counter #(.LANES(2), .STEP_BITS(3)) u_count_accepted (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .events     (3'(s2_x_accepted) + 3'(s2_accepted) + 3'(writer_accepted)),
+    .count_gray (stat_accepted)
+  );
+
+  status_counter #(.LANES(2), .STEP_BITS(2)) u_count_no_room (
     .clk        (clk),
     .rst_n      (rst_n),
     .events     (writer_no_room),
     .count_gray (stat_dropped_no_room)
   );
 
-  status_counter u_count_ignored (
+  status_counter #(.LANES(2), .STEP_BITS(2)) u_count_ignored (
     .clk        (clk),
     .rst_n      (rst_n),
-    .events     (s2_ignored),
+    .events     (2'(s2_x_ignored) + 2'(s2_ignored)),
     .count_gray (stat_ignored)
   );
 

@@ -242,8 +242,8 @@ module dsirx
   logic                       table_clear;
 
   // ---- port counters -----------------------------------------------------
-  logic [5:0][15:0]           port_a_count;
-  logic [5:0][15:0]           port_b_count;
+  logic [8:0][15:0]           port_a_count;
+  logic [8:0][15:0]           port_b_count;
   logic [15:0]                ppia_words_lost;
   logic [15:0]                ppib_words_lost;
   logic [15:0]                port_a_words_lost;
@@ -311,12 +311,12 @@ module dsirx
     .wr_data              (fifo_a_wr_data),
     .wr_commit            (fifo_a_wr_commit),
     .wr_rewind            (fifo_a_wr_rewind),
-    .stat_accepted        (port_a_count[0]),
-    .stat_ecc_corrected   (port_a_count[1]),
-    .stat_header_error    (port_a_count[2]),
-    .stat_crc_error       (port_a_count[3]),
-    .stat_dropped_no_room (port_a_count[4]),
-    .stat_ignored         (port_a_count[5]),
+    .stat_accepted        (port_a_count[1:0]),
+    .stat_ecc_corrected   (port_a_count[2]),
+    .stat_header_error    (port_a_count[3]),
+    .stat_crc_error       (port_a_count[4]),
+    .stat_dropped_no_room (port_a_count[6:5]),
+    .stat_ignored         (port_a_count[8:7]),
     .stat_words_lost      (ppia_words_lost)
   );
 
@@ -413,12 +413,12 @@ module dsirx
     .wr_data              (fifo_b_wr_data),
     .wr_commit            (fifo_b_wr_commit),
     .wr_rewind            (fifo_b_wr_rewind),
-    .stat_accepted        (port_b_count[0]),
-    .stat_ecc_corrected   (port_b_count[1]),
-    .stat_header_error    (port_b_count[2]),
-    .stat_crc_error       (port_b_count[3]),
-    .stat_dropped_no_room (port_b_count[4]),
-    .stat_ignored         (port_b_count[5]),
+    .stat_accepted        (port_b_count[1:0]),
+    .stat_ecc_corrected   (port_b_count[2]),
+    .stat_header_error    (port_b_count[3]),
+    .stat_crc_error       (port_b_count[4]),
+    .stat_dropped_no_room (port_b_count[6:5]),
+    .stat_ignored         (port_b_count[8:7]),
     .stat_words_lost      (ppib_words_lost)
   );
 
@@ -835,8 +835,8 @@ module dsirx
   logic                   checking;
   logic [3:0]             stage_load_seen;
   logic [3:0][BEAT_BITS-1:0] stage_seen;
-  logic [5:0][15:0]       split_a_expect;
-  logic [5:0][15:0]       split_b_expect;
+  logic [8:0][15:0]       split_a_expect;
+  logic [8:0][15:0]       split_b_expect;
 
   // A random start state is not a fault, so checks begin only after a reset.
   initial begin
@@ -854,7 +854,7 @@ module dsirx
   end
 
   // Each byte of a split counter is the binary value of its Gray byte.
-  for (genvar i = 0; i < 6; i++) begin : g_split_expect
+  for (genvar i = 0; i < 9; i++) begin : g_split_expect
     for (genvar b = 0; b < 16; b++) begin : g_bit
       if (b == 15 || b == 7) begin : g_top
         assign split_a_expect[i][b] = u_status.gray_a[i][b];

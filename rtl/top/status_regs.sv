@@ -14,8 +14,8 @@ module status_regs (
   output logic [31:0]         reg_rdata,
 
   // ---- port counters: Gray coded, words lost already crossed -------------
-  input  logic [5:0][15:0]    port_a_count,
-  input  logic [5:0][15:0]    port_b_count,
+  input  logic [8:0][15:0]    port_a_count,
+  input  logic [8:0][15:0]    port_b_count,
   input  logic [15:0]         port_a_words_lost,
   input  logic [15:0]         port_b_words_lost,
 
@@ -47,21 +47,21 @@ module status_regs (
   // Port counters
   // ==========================================================================
 
-  logic [5:0][15:0]  gray_a;
-  logic [5:0][15:0]  gray_b;
-  logic [5:0][15:0]  count_a;
-  logic [5:0][15:0]  count_b;
-  logic [5:0][15:0]  split_a;
-  logic [5:0][15:0]  split_b;
+  logic [8:0][15:0]  gray_a;
+  logic [8:0][15:0]  gray_b;
+  logic [8:0][15:0]  count_a;
+  logic [8:0][15:0]  count_b;
+  logic [8:0][15:0]  split_a;
+  logic [8:0][15:0]  split_b;
 
-  sync_2ff #(.WIDTH(96)) u_sync_count_a (
+  sync_2ff #(.WIDTH(144)) u_sync_count_a (
     .clk   (count_a_clk),
     .rst_n (rst_n),
     .d     (port_a_count),
     .q     (gray_a)
   );
 
-  sync_2ff #(.WIDTH(96)) u_sync_count_b (
+  sync_2ff #(.WIDTH(144)) u_sync_count_b (
     .clk   (count_b_clk),
     .rst_n (rst_n),
     .d     (port_b_count),
@@ -83,7 +83,7 @@ module status_regs (
     return halves;
   endfunction
 
-  for (genvar i = 0; i < 6; i++) begin : g_count
+  for (genvar i = 0; i < 9; i++) begin : g_count
     always_ff @(posedge count_a_clk or negedge rst_n) begin
       if (!rst_n) begin
         split_a[i] <= 16'd0;
@@ -103,6 +103,15 @@ module status_regs (
     assign count_a[i] = {split_a[i][15:8], split_a[i][7:0] ^ {8{split_a[i][8]}}};
     assign count_b[i] = {split_b[i][15:8], split_b[i][7:0] ^ {8{split_b[i][8]}}};
   end
+
+  // Lanes
+  // The accepted, no-room and ignored counters come in two Gray lanes
+  // (entries 0 and 1, 5 and 6, 7 and 8), whose sum saturates as one counter.
+  function automatic logic [15:0] lanes_sum(input logic [15:0] first, input logic [15:0] second);
+    logic [16:0] sum;
+    sum = 17'(first) + 17'(second);
+    return sum[16] ? 16'hFFFF : sum[15:0];
+  endfunction
 
   // ==========================================================================
   // Core counters
@@ -153,17 +162,17 @@ module status_regs (
       5'h00:   read_value = DEVICE_ID;
       5'h01:   read_value = {23'd0, hold_timeout[1], hold_timeout[0], port_stop[1], port_stop[0],
                              mode, port_ulps[1], port_ulps[0], bist_busy};
-      5'h02:   read_value = {16'd0, count_a[0]};
-      5'h03:   read_value = {16'd0, count_a[1]};
-      5'h04:   read_value = {16'd0, count_a[2]};
-      5'h05:   read_value = {16'd0, count_a[3]};
-      5'h06:   read_value = {16'd0, count_a[4]};
+      5'h02:   read_value = {16'd0, lanes_sum(count_a[0], count_a[1])};
+      5'h03:   read_value = {16'd0, count_a[2]};
+      5'h04:   read_value = {16'd0, count_a[3]};
+      5'h05:   read_value = {16'd0, count_a[4]};
+      5'h06:   read_value = {16'd0, lanes_sum(count_a[5], count_a[6])};
       5'h07:   read_value = {16'd0, port_a_words_lost};
-      5'h08:   read_value = {16'd0, count_b[0]};
-      5'h09:   read_value = {16'd0, count_b[1]};
-      5'h0A:   read_value = {16'd0, count_b[2]};
-      5'h0B:   read_value = {16'd0, count_b[3]};
-      5'h0C:   read_value = {16'd0, count_b[4]};
+      5'h08:   read_value = {16'd0, lanes_sum(count_b[0], count_b[1])};
+      5'h09:   read_value = {16'd0, count_b[2]};
+      5'h0A:   read_value = {16'd0, count_b[3]};
+      5'h0B:   read_value = {16'd0, count_b[4]};
+      5'h0C:   read_value = {16'd0, lanes_sum(count_b[5], count_b[6])};
       5'h0D:   read_value = {16'd0, port_b_words_lost};
       5'h0E:   read_value = {16'd0, lines_released};
       5'h0F:   read_value = {16'd0, lines_lost};
@@ -171,8 +180,8 @@ module status_regs (
       5'h11:   read_value = {16'd0, latency_max};
       5'h12:   read_value = {8'd0, 5'd0, slice_count, 2'd0, chunk_div24, 6'd0, power_policy};
       5'h13:   read_value = {16'd0, frames_released};
-      5'h14:   read_value = {16'd0, count_a[5]};
-      5'h15:   read_value = {16'd0, count_b[5]};
+      5'h14:   read_value = {16'd0, lanes_sum(count_a[7], count_a[8])};
+      5'h15:   read_value = {16'd0, lanes_sum(count_b[7], count_b[8])};
       5'h16:   read_value = {16'd0, records_discarded};
       default: read_value = 32'd0;
     endcase
