@@ -670,9 +670,9 @@ stopped accepting.
 After ``core_rst_n`` the first sampling edge (section 3) already takes
 ``reg_addr``, ``pps_addr`` and ``bist_start``. A register read in that cycle
 returns the reset values, for example 0x44535258 at address 0x00. A port
-counter read whose address is taken at the first sampling edge or up to 3
-cycles after it can return 0, while its synchronizers and the words-lost
-handshake refill. Later reads return the counts that the ports kept. A
+counter read whose address is taken at the first sampling edge or up to 4
+cycles after it can return 0, while its synchronizers, lane sums and the
+words-lost handshake refill. Later reads return the counts that the ports kept. A
 ``bist_start`` that is high at that edge counts as a rising edge.
 
 After ``core_rst_n``, a VSS whose first byte reaches a port's pins at
@@ -697,6 +697,8 @@ Requests                                        Outcome
 ==============================================  ====================================================
 configuration writes from both ports,           port A applied first, port B in the next cycle,
 same register, same cycle                       port B stands
+two configuration writes of one port to the     applied in the same core cycle in packet order,
+same register, taken in one word clock          the later stands
 PPS records from both ports at once             port A written first, port B stands
 SRAM read and a buffered write, same address    read waits until the write is done and
                                                 returns the new data

@@ -116,8 +116,11 @@ with one ECC decoder, twelve syndrome trees and one CRC engine. A clean HSS,
 HSE, VSE or EoTp is taken together with the header that follows it, and any
 other short packet together with a clean short packet behind it. Two short
 packets therefore take one word clock, as fast as they arrive, and the
-writer puts both into one FIFO entry, which the router decodes once for
-each. A pixel packet has one chunk record, read again by the router for its
+writer puts both into one FIFO entry. The router applies both writes of
+such an entry in its decode cycle and reads the next entry in the same
+cycle, so entries of configuration writes leave the FIFO one a core cycle,
+1.42 times as fast as they can arrive, and a VSS in an entry is decided on
+its own. A pixel packet has one chunk record, read again by the router for its
 second chunk, so a line costs the writer 241 word clocks against 241.25
 input words behind an HSS and 240.75 without one. Four pixel packets
 without HSS leave one word behind, which the four idle word clocks before

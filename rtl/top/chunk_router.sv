@@ -23,9 +23,9 @@ module chunk_router
   // ---- configuration -----------------------------------------------------
   input  logic [LINE_BITS-1:0]           pic_height,
   input  logic [2:0]                     slice_count,
-  output logic [1:0]                     cfg_write,
-  output logic [1:0][7:0]                cfg_address,
-  output logic [1:0][7:0]                cfg_value,
+  output logic [3:0]                     cfg_write,
+  output logic [3:0][7:0]                cfg_address,
+  output logic [3:0][7:0]                cfg_value,
   output logic                           pps_write,
   output logic [3:0]                     pps_index,
   output logic [63:0]                    pps_word,
@@ -62,9 +62,8 @@ module chunk_router
   localparam logic [2:0] ST_FILL   = 3'd2;
   localparam logic [2:0] ST_DATA   = 3'd3;
   localparam logic [2:0] ST_SKIP   = 3'd4;
-  localparam logic [2:0] ST_CONFIG = 3'd5;
-  localparam logic [2:0] ST_PPS    = 3'd6;
-  localparam logic [2:0] ST_VSS    = 3'd7;
+  localparam logic [2:0] ST_PPS    = 3'd5;
+  localparam logic [2:0] ST_VSS    = 3'd6;
 
   localparam logic [1:0] FILL_CHUNK = 2'd0;
   localparam logic [1:0] FILL_LOSS  = 2'd1;
@@ -133,6 +132,10 @@ module chunk_router
   logic [1:0]                 pps_request;
   logic [1:0]                 pps_beat;
   logic [1:0]                 cfg_grant;
+  logic [1:0]                 cfg_pair;
+  logic                       cfg_clash;
+  logic [1:0]                 config_done;
+  logic [1:0]                 chain;
   logic [1:0]                 vss_grant;
   logic [1:0]                 vss_join;
   logic [1:0]                 vss_open;
@@ -158,9 +161,16 @@ module chunk_router
   // ==========================================================================
 
   // configuration: port B waits a cycle only for the same register
-  assign cfg_grant[0] = run && state[0] == ST_CONFIG;
-  assign cfg_grant[1] = run && state[1] == ST_CONFIG
-                        && !(cfg_grant[0] && hdr_config[0][15:8] == hdr_config[1][15:8]);
+  // A record of two writes applies both in its decode cycle.
+  assign cfg_pair[0]  = hdr_next_kind[0] == REC_CONFIG;
+  assign cfg_pair[1]  = hdr_next_kind[1] == REC_CONFIG;
+  assign cfg_clash    = hdr_config[1][15:8] == hdr_config[0][15:8]
+                        || (cfg_pair[0] && hdr_config[1][15:8] == hdr_next_config[0][15:8])
+                        || (cfg_pair[1] && hdr_next_config[1][15:8] == hdr_config[0][15:8])
+                        || (cfg_pair[0] && cfg_pair[1] && hdr_next_config[1][15:8] == hdr_next_config[0][15:8]);
+  assign cfg_grant[0] = run && state[0] == ST_DECODE && hdr_kind[0] == REC_CONFIG && !discard[0];
+  assign cfg_grant[1] = run && state[1] == ST_DECODE && hdr_kind[1] == REC_CONFIG && !discard[1]
+                        && !(cfg_grant[0] && cfg_clash);
 
   // PPS lock, port A first
   assign pps_request[0] = run && state[0] == ST_PPS && !pps_owner[0] && !pps_owner[1];
@@ -315,20 +325,25 @@ module chunk_router
 
     assign fifo_ready[p] = run
                            && (state[p] == ST_IDLE
+                               || chain[p]
                                || (state[p] == ST_DATA && !pace_gap[p])
                                || state[p] == ST_SKIP
                                || (state[p] == ST_PPS && pps_owner[p]));
 
     // ---- record parts ----------------------------------------------------
     // A chunk record of two chunks is read again for the second chunk, and
-    // a record of two short packets is decoded again for the second.
+    // the second packet of a record of two short packets is decoded on its
+    // own, unless both are configuration writes applied together. A
+    // configuration record that is done takes the next record at once, so
+    // that records of writes are read one a cycle.
     assign second_chunk[p] = hdr_kind[p] == REC_CHUNK && hdr_two[p] && !hdr_chunk[p];
     assign chunk_done[p]   = (data_beat[p] && word_count[p] == 7'd1)
                              || (run && state[p] == ST_SKIP && fifo_valid[p] && word_count[p] == 7'd1);
-    assign event_done[p]   = run
-                             && ((state[p] == ST_DECODE && hdr_kind[p] == REC_CONFIG && discard[p])
-                                 || (state[p] == ST_CONFIG && cfg_grant[p])
-                                 || (state[p] == ST_FILL && fill_kind[p] == FILL_VSS && frame[p] == target[p]));
+    assign config_done[p]  = run && state[p] == ST_DECODE && hdr_kind[p] == REC_CONFIG
+                             && (discard[p] || cfg_grant[p]);
+    assign event_done[p]   = (config_done[p] && !(cfg_grant[p] && cfg_pair[p]))
+                             || (run && state[p] == ST_FILL && fill_kind[p] == FILL_VSS && frame[p] == target[p]);
+    assign chain[p]        = config_done[p] && !(event_done[p] && hdr_next_kind[p] != 4'd0);
 
     // ---- record in progress ----------------------------------------------
     // The FIFO masks its read valid with this flag while it drains. It is
@@ -345,6 +360,7 @@ module chunk_router
       if (run) begin
         case (state[p])
           ST_IDLE:          busy_next = fifo_valid[p] && header_busy;
+          ST_DECODE:        busy_next = chain[p] ? fifo_valid[p] && header_busy : busy[p];
           ST_DATA:          busy_next = !(chunk_done[p] && !second_chunk[p]);
           ST_SKIP:          busy_next = !(chunk_done[p] && !second_chunk[p]);
           ST_PPS:           busy_next = !(pps_beat[p] && word_count[p] == 7'd15);
@@ -456,18 +472,7 @@ module chunk_router
       end else if (run) begin
         case (state[p])
           ST_IDLE: begin
-            if (fifo_valid[p]) begin
-              hdr_kind[p]        <= fifo_data[p][63:60];
-              hdr_line[p]        <= fifo_data[p][58:48];
-              hdr_chunk[p]       <= fifo_data[p][44];
-              hdr_count[p]       <= fifo_data[p][6:0];
-              hdr_extra[p]       <= fifo_data[p][42:32];
-              hdr_config[p]      <= fifo_data[p][15:0];
-              hdr_two[p]         <= fifo_data[p][45];
-              hdr_next_kind[p]   <= fifo_data[p][35:32];
-              hdr_next_config[p] <= fifo_data[p][31:16];
-              state[p]           <= ST_DECODE;
-            end
+            // The next record is taken below.
           end
 
           ST_DECODE: begin
@@ -497,10 +502,8 @@ module chunk_router
                 state[p] <= ST_VSS;
               end
               REC_CONFIG: begin
-                if (discard[p]) begin
+                if (config_done[p]) begin
                   state[p] <= ST_IDLE;
-                end else begin
-                  state[p] <= ST_CONFIG;
                 end
               end
               REC_PPS: begin
@@ -559,12 +562,6 @@ module chunk_router
             end
           end
 
-          ST_CONFIG: begin
-            if (cfg_grant[p]) begin
-              state[p] <= ST_IDLE;
-            end
-          end
-
           ST_PPS: begin
             if (pps_beat[p]) begin
               word_count[p] <= word_count[p] + 7'd1;
@@ -595,6 +592,20 @@ module chunk_router
           hdr_config[p]    <= hdr_next_config[p];
           hdr_next_kind[p] <= 4'd0;
           state[p]         <= ST_DECODE;
+        end
+
+        // Next record
+        if ((state[p] == ST_IDLE || chain[p]) && fifo_valid[p]) begin
+          hdr_kind[p]        <= fifo_data[p][63:60];
+          hdr_line[p]        <= fifo_data[p][58:48];
+          hdr_chunk[p]       <= fifo_data[p][44];
+          hdr_count[p]       <= fifo_data[p][6:0];
+          hdr_extra[p]       <= fifo_data[p][42:32];
+          hdr_config[p]      <= fifo_data[p][15:0];
+          hdr_two[p]         <= fifo_data[p][45];
+          hdr_next_kind[p]   <= fifo_data[p][35:32];
+          hdr_next_config[p] <= fifo_data[p][31:16];
+          state[p]           <= ST_DECODE;
         end
       end
     end
@@ -816,21 +827,21 @@ module chunk_router
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_write   <= 2'b00;
+      cfg_write   <= 4'b0000;
       cfg_address <= '0;
       cfg_value   <= '0;
       pps_write   <= 1'b0;
       pps_index   <= 4'd0;
       pps_end     <= 1'b0;
     end else begin
-      cfg_write <= cfg_grant;
-      if (cfg_grant[0]) begin
-        cfg_address[0] <= hdr_config[0][15:8];
-        cfg_value[0]   <= hdr_config[0][7:0];
-      end
-      if (cfg_grant[1]) begin
-        cfg_address[1] <= hdr_config[1][15:8];
-        cfg_value[1]   <= hdr_config[1][7:0];
+      cfg_write <= {cfg_grant[1] && cfg_pair[1], cfg_grant[1], cfg_grant[0] && cfg_pair[0], cfg_grant[0]};
+      for (int port = 0; port < 2; port++) begin
+        if (cfg_grant[port]) begin
+          cfg_address[2*port]   <= hdr_config[port][15:8];
+          cfg_value[2*port]     <= hdr_config[port][7:0];
+          cfg_address[2*port+1] <= hdr_next_config[port][15:8];
+          cfg_value[2*port+1]   <= hdr_next_config[port][7:0];
+        end
       end
 
       pps_write <= |pps_beat;

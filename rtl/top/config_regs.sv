@@ -9,10 +9,10 @@ module config_regs
   input  logic                       gated_clk,
   input  logic                       rst_n,
 
-  // ---- writes from the router, index 0 = port A --------------------------
-  input  logic [1:0]                 cfg_write,
-  input  logic [1:0][7:0]            cfg_address,
-  input  logic [1:0][7:0]            cfg_value,
+  // ---- writes from the router: port A's two, then port B's ----------------
+  input  logic [3:0]                 cfg_write,
+  input  logic [3:0][7:0]            cfg_address,
+  input  logic [3:0][7:0]            cfg_value,
   input  logic                       pps_write,
   input  logic [3:0]                 pps_index,
   input  logic [63:0]                pps_word,
@@ -72,20 +72,21 @@ module config_regs
   // Registers
   // ==========================================================================
 
-  // port B is applied after port A, so B stands
-  logic [1:0] chunk_write;
-  logic [1:0] slice_write;
-  logic [1:0] power_write;
+  // Each write is applied after those below it, so port B's stands, and a
+  // port's second write stands over its first.
+  logic [3:0] chunk_write;
+  logic [3:0] slice_write;
+  logic [3:0] power_write;
 
-  for (genvar p = 0; p < 2; p++) begin : g_write
-    assign chunk_write[p] = cfg_write[p]
-                            && cfg_address[p] == CFG_CHUNK_SIZE
-                            && cfg_value[p] != 8'd0
-                            && cfg_value[p] <= 8'd40;
-    assign slice_write[p] = cfg_write[p]
-                            && cfg_address[p] == CFG_SLICE_COUNT
-                            && (cfg_value[p] == 8'd2 || cfg_value[p] == 8'd4);
-    assign power_write[p] = cfg_write[p] && cfg_address[p] == CFG_POWER;
+  for (genvar w = 0; w < 4; w++) begin : g_write
+    assign chunk_write[w] = cfg_write[w]
+                            && cfg_address[w] == CFG_CHUNK_SIZE
+                            && cfg_value[w] != 8'd0
+                            && cfg_value[w] <= 8'd40;
+    assign slice_write[w] = cfg_write[w]
+                            && cfg_address[w] == CFG_SLICE_COUNT
+                            && (cfg_value[w] == 8'd2 || cfg_value[w] == 8'd4);
+    assign power_write[w] = cfg_write[w] && cfg_address[w] == CFG_POWER;
   end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -101,23 +102,16 @@ module config_regs
       if (pps_end && chunk_ok) begin
         chunk_div24 <= chunk_quotient;
       end
-
-      if (chunk_write[1]) begin
-        chunk_div24 <= cfg_value[1][5:0];
-      end else if (chunk_write[0]) begin
-        chunk_div24 <= cfg_value[0][5:0];
-      end
-
-      if (slice_write[1]) begin
-        slice_count <= cfg_value[1][2:0];
-      end else if (slice_write[0]) begin
-        slice_count <= cfg_value[0][2:0];
-      end
-
-      if (power_write[1]) begin
-        power_policy <= cfg_value[1][1:0];
-      end else if (power_write[0]) begin
-        power_policy <= cfg_value[0][1:0];
+      for (int w = 0; w < 4; w++) begin
+        if (chunk_write[w]) begin
+          chunk_div24 <= cfg_value[w][5:0];
+        end
+        if (slice_write[w]) begin
+          slice_count <= cfg_value[w][2:0];
+        end
+        if (power_write[w]) begin
+          power_policy <= cfg_value[w][1:0];
+        end
       end
     end
   end

@@ -119,7 +119,9 @@ module dsi_packet_parser
   logic                  to_store;
   logic                  overflow;
   logic [STORE_BITS-1:0] store_newest;
-  logic [COUNT_BITS-1:0] store_kept;
+  logic [COUNT_BITS-1:0] kept_refill;
+  logic                  to_store_refill;
+  logic                  to_store_stay;
   logic [1:0]            lasts_out;
   logic                  write_last;
   logic                  mark_last;
@@ -148,31 +150,50 @@ module dsi_packet_parser
   assign remaining    = slot_count - pop;
   assign from_store   = (store_count != '0);
   assign refill       = (remaining != 2'd3) & (from_store | arriving);
-  assign store_kept   = store_count - COUNT_BITS'(refill & from_store);
-  assign to_store     = arriving & !(refill & !from_store) & (store_kept != COUNT_BITS'(STORE_DEPTH));
-  assign overflow     = arriving & !(refill & !from_store) & (store_kept == COUNT_BITS'(STORE_DEPTH));
   assign store_newest = (store_write == '0) ? STORE_BITS'(STORE_SLOTS - 1) : store_write - STORE_BITS'(1);
   assign write_last   = arriving & !overflow & incoming[LAST];
   assign mark_last    = overflow & !store[store_newest][LAST];
   assign lasts_out    = 2'((pop != 2'd0) & slot[0][LAST]) + 2'((pop == 2'd2) & slot[1][LAST]);
+
+  // Store outcomes
+  // Both outcomes of the refill are formed ahead, because the refill
+  // follows from the step's consumption, the latest signal of the cycle.
+  logic [STORE_BITS-1:0] read_refill;
+  logic [COUNT_BITS-1:0] count_refill;
+  logic [COUNT_BITS-1:0] count_stay;
+
+  assign kept_refill     = store_count - COUNT_BITS'(from_store);
+  assign to_store_refill = arriving & from_store & (kept_refill != COUNT_BITS'(STORE_DEPTH));
+  assign to_store_stay   = arriving & (store_count != COUNT_BITS'(STORE_DEPTH));
+  assign read_refill     = from_store ? next_index(store_read) : store_read;
+  assign count_refill    = kept_refill + COUNT_BITS'(to_store_refill);
+  assign count_stay      = store_count + COUNT_BITS'(to_store_stay);
+
+  assign to_store = refill ? to_store_refill : to_store_stay;
+  assign overflow = arriving & !to_store & (!refill | from_store);
 
   // Refill select
   // The refill source is held one-hot in registers, so no pointer decode
   // lies between the store and the window.
   logic [STORE_SLOTS:0]  pick;
   logic [STORE_SLOTS:0]  pick_next;
+  logic [STORE_SLOTS:0]  pick_refill;
+  logic [STORE_SLOTS:0]  pick_stay;
   logic [STORE_BITS-1:0] store_read_next;
   logic [COUNT_BITS-1:0] store_count_next;
 
-  assign store_read_next  = (refill & from_store) ? next_index(store_read) : store_read;
-  assign store_count_next = store_kept + COUNT_BITS'(to_store);
-
   always_comb begin
     for (int entry = 0; entry < STORE_SLOTS; entry++) begin
-      pick_next[entry] = (store_count_next != '0) & (store_read_next == STORE_BITS'(entry));
+      pick_refill[entry] = (count_refill != '0) & (read_refill == STORE_BITS'(entry));
+      pick_stay[entry]   = (count_stay != '0) & (store_read == STORE_BITS'(entry));
     end
-    pick_next[STORE_SLOTS] = (store_count_next == '0);
+    pick_refill[STORE_SLOTS] = (count_refill == '0);
+    pick_stay[STORE_SLOTS]   = (count_stay == '0);
   end
+
+  assign pick_next        = refill ? pick_refill : pick_stay;
+  assign store_read_next  = refill ? read_refill : store_read;
+  assign store_count_next = refill ? count_refill : count_stay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -244,12 +265,19 @@ module dsi_packet_parser
   end
 
   // Burst ends held
+  // A burst end leaves the count a cycle after it leaves the window, which
+  // keeps the step's consumption off the adder. The count then reads high
+  // for a cycle, which can only store a word that could have been skipped.
+  logic [1:0] lasts_left;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_count <= '0;
+      lasts_left <= '0;
       discarding <= 1'b0;
     end else begin
-      last_count <= last_count - LEVEL_BITS'(lasts_out) + LEVEL_BITS'(write_last) + LEVEL_BITS'(mark_last);
+      lasts_left <= lasts_out;
+      last_count <= last_count - LEVEL_BITS'(lasts_left) + LEVEL_BITS'(write_last) + LEVEL_BITS'(mark_last);
 
       if (word_valid & word_last) begin
         discarding <= 1'b0;
@@ -387,15 +415,15 @@ module dsi_packet_parser
 
   for (genvar offset = 0; offset < 8; offset++) begin : g_pairable
     logic [7:0] identifier;
-    logic [7:0] behind;
+    logic [3:0] behind;
 
     assign identifier          = window[8*offset +: 8];
-    assign behind              = window[8*offset + 32 +: 8];
+    assign behind              = window[8*offset + 32 +: 4];
     assign pairable_at[offset] = (identifier[7:6] == 2'd0) &
                                  ((identifier[5:0] == DT_HSS) | (identifier[5:0] == DT_HSE) |
                                   (identifier[5:0] == DT_VSE) | (identifier[5:0] == DT_EOTP));
     assign single_at[offset]   = (identifier[3:0] < 4'h9) & !pairable_at[offset];
-    assign short_at[offset]    = (behind[3:0] < 4'h9);
+    assign short_at[offset]    = (behind < 4'h9);
   end
 
   assign x_clean    = clean_at[{1'b0, position[2:0]}];
@@ -430,6 +458,7 @@ module dsi_packet_parser
   logic        event_ignored;
 
   logic [10:0] line_next;
+  logic [10:0] start_line;
   logic        first_next;
   logic        open_next;
   logic        frame_load;
@@ -449,9 +478,6 @@ module dsi_packet_parser
     logic        written;
     logic        increment;
     logic        last_word;
-    logic [10:0] line_base;
-    logic        first_base;
-    logic        open_base;
 
     consume          = '0;
     state_next       = state;
@@ -474,6 +500,7 @@ module dsi_packet_parser
     event_broken     = 1'b0;
     event_ignored    = 1'b0;
     line_next        = line;
+    start_line       = line;
     first_next       = line_first;
     open_next        = line_open;
     frame_load       = 1'b0;
@@ -528,18 +555,12 @@ module dsi_packet_parser
             if (double) begin
               if (x_vss) begin
                 item_ahead = AHEAD_VSS;
-                frame_load = 1'b1;
               end else if (x_header[7:0] == {2'd0, DT_GENERIC_WR2}) begin
                 item_ahead = AHEAD_CONFIG;
               end else begin
                 event_x_ignored = 1'b1;
               end
             end
-
-            // Line numbering, from the state that the packet ahead leaves
-            line_base  = x_vss ? 11'd0 : line;
-            first_base = x_vss | line_first;
-            open_base  = !x_vss & line_open;
 
             vc0           = (header[7:6] == 2'd0);
             dt            = header[5:0];
@@ -548,10 +569,13 @@ module dsi_packet_parser
             pixel_size_ok = (count == {5'd0, frame_packet_bytes});
             written       = vc0 & (((dt == DT_PIXEL_STREAM) & pixel_size_ok) | ((dt == DT_PPS) & (count == 16'd128)));
 
-            increment  = open_base & (x_hss | (vc0 & (dt == DT_HSS)) | (vc0 & (dt == DT_PIXEL_STREAM) & !first_base));
-            line_next  = line_base + 11'(increment);
-            first_next = first_base;
-            open_next  = open_base & !x_hss;
+            // Line numbering
+            increment  = line_open & (x_hss | (vc0 & (dt == DT_HSS)) | (vc0 & (dt == DT_PIXEL_STREAM) & !line_first));
+            start_line = line + 11'(increment);
+            line_next  = start_line;
+            if (x_hss) begin
+              open_next = 1'b0;
+            end
 
             if (!vc0) begin
               event_ignored = 1'b1;
@@ -585,7 +609,7 @@ module dsi_packet_parser
                   if (!written) begin
                     item_kind     = ITEM_LOSS;
                     item_pixel    = 1'b1;
-                    item_line     = line_next;
+                    item_line     = start_line;
                     item_value    = 16'((17'(count) + 17'd7) >> 3);
                     event_ignored = 1'b1;
                   end
@@ -601,8 +625,18 @@ module dsi_packet_parser
               item_drop     = (level >= LEVEL_BITS'(DROP_LEVEL));
               item_pixel    = (dt == DT_PIXEL_STREAM);
               item_two      = (dt == DT_PIXEL_STREAM) & frame_two_chunks;
-              item_line     = line_next;
+              item_line     = start_line;
               payload_start = 1'b1;
+            end
+
+            // A VSS ahead sets line 0, which the short packet behind it
+            // cannot move. No long packet shares its step, so the start
+            // line of a packet never waits for this.
+            if (x_vss) begin
+              line_next  = '0;
+              first_next = 1'b1;
+              open_next  = 1'b0;
+              frame_load = 1'b1;
             end
 
             if (long_packet) begin
@@ -774,7 +808,7 @@ module dsi_packet_parser
       end
 
       if (payload_start) begin
-        packet_line <= line_next;
+        packet_line <= start_line;
       end
     end
   end

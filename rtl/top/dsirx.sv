@@ -463,9 +463,9 @@ module dsirx
   logic [1:0]                 port_stop;
   logic [1:0]                 port_eligible;
   logic [1:0]                 port_absent;
-  logic [1:0]                 cfg_write;
-  logic [1:0][7:0]            cfg_address;
-  logic [1:0][7:0]            cfg_value;
+  logic [3:0]                 cfg_write;
+  logic [3:0][7:0]            cfg_address;
+  logic [3:0][7:0]            cfg_value;
   logic                       pps_write;
   logic [3:0]                 pps_index;
   logic [63:0]                pps_word;

@@ -107,11 +107,36 @@ module status_regs (
   // Lanes
   // The accepted, no-room and ignored counters come in two Gray lanes
   // (entries 0 and 1, 5 and 6, 7 and 8), whose sum saturates as one counter.
+  // The sums are registered, since the adder does not fit behind the split
+  // in a core cycle.
   function automatic logic [15:0] lanes_sum(input logic [15:0] first, input logic [15:0] second);
     logic [16:0] sum;
     sum = 17'(first) + 17'(second);
     return sum[16] ? 16'hFFFF : sum[15:0];
   endfunction
+
+  logic [2:0][15:0]  total_a;
+  logic [2:0][15:0]  total_b;
+
+  always_ff @(posedge count_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_a <= '0;
+    end else begin
+      total_a[0] <= lanes_sum(count_a[0], count_a[1]);
+      total_a[1] <= lanes_sum(count_a[5], count_a[6]);
+      total_a[2] <= lanes_sum(count_a[7], count_a[8]);
+    end
+  end
+
+  always_ff @(posedge count_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      total_b <= '0;
+    end else begin
+      total_b[0] <= lanes_sum(count_b[0], count_b[1]);
+      total_b[1] <= lanes_sum(count_b[5], count_b[6]);
+      total_b[2] <= lanes_sum(count_b[7], count_b[8]);
+    end
+  end
 
   // ==========================================================================
   // Core counters
@@ -162,17 +187,17 @@ module status_regs (
       5'h00:   read_value = DEVICE_ID;
       5'h01:   read_value = {23'd0, hold_timeout[1], hold_timeout[0], port_stop[1], port_stop[0],
                              mode, port_ulps[1], port_ulps[0], bist_busy};
-      5'h02:   read_value = {16'd0, lanes_sum(count_a[0], count_a[1])};
+      5'h02:   read_value = {16'd0, total_a[0]};
       5'h03:   read_value = {16'd0, count_a[2]};
       5'h04:   read_value = {16'd0, count_a[3]};
       5'h05:   read_value = {16'd0, count_a[4]};
-      5'h06:   read_value = {16'd0, lanes_sum(count_a[5], count_a[6])};
+      5'h06:   read_value = {16'd0, total_a[1]};
       5'h07:   read_value = {16'd0, port_a_words_lost};
-      5'h08:   read_value = {16'd0, lanes_sum(count_b[0], count_b[1])};
+      5'h08:   read_value = {16'd0, total_b[0]};
       5'h09:   read_value = {16'd0, count_b[2]};
       5'h0A:   read_value = {16'd0, count_b[3]};
       5'h0B:   read_value = {16'd0, count_b[4]};
-      5'h0C:   read_value = {16'd0, lanes_sum(count_b[5], count_b[6])};
+      5'h0C:   read_value = {16'd0, total_b[1]};
       5'h0D:   read_value = {16'd0, port_b_words_lost};
       5'h0E:   read_value = {16'd0, lines_released};
       5'h0F:   read_value = {16'd0, lines_lost};
@@ -180,8 +205,8 @@ module status_regs (
       5'h11:   read_value = {16'd0, latency_max};
       5'h12:   read_value = {8'd0, 5'd0, slice_count, 2'd0, chunk_div24, 6'd0, power_policy};
       5'h13:   read_value = {16'd0, frames_released};
-      5'h14:   read_value = {16'd0, lanes_sum(count_a[7], count_a[8])};
-      5'h15:   read_value = {16'd0, lanes_sum(count_b[7], count_b[8])};
+      5'h14:   read_value = {16'd0, total_a[2]};
+      5'h15:   read_value = {16'd0, total_b[2]};
       5'h16:   read_value = {16'd0, records_discarded};
       default: read_value = 32'd0;
     endcase
