@@ -47,18 +47,17 @@ SIGNED_TOP   := base-eco
 EARLY_BANK   := 4_cts
 
 .PHONY: signoff-bank-cts signoff-bank-eco signoff-bank-check signoff-top-route signoff-top-eco signoff-top
-.PHONY: signoff-rtl-floorplan signoff-own
+.PHONY: signoff-own
 
-# The rtl stand-in runs while the top is repaired, and the own scripts,
-# which read the final databases and GDS and not sign-off's folder, beside
-# the top's sign-off, to shorten a rebuild (r18: the top's first ECO round
-# alone took 80 minutes).
+# The own scripts, which read the final databases and GDS and not
+# sign-off's folder, run beside the top's sign-off, to shorten a rebuild
+# (r18: the top's first ECO round alone took 80 minutes).
 #
 # A check that fails must not stop the layout or the checks behind it, so
 # each writes its exit status and the run goes on. The run fails at its end
 # when any check failed or left no status.
 SIGNOFF_STEPS  := build/signoff/steps
-SIGNOFF_CHECKS := bank-signoff rtl-floorplan top-signoff floorplan-check own-checks
+SIGNOFF_CHECKS := bank-signoff top-signoff floorplan-check own-checks
 
 define signoff_check
 	@mkdir -p $(SIGNOFF_STEPS)
@@ -66,16 +65,13 @@ define signoff_check
 	$(2); echo $$? > $(SIGNOFF_STEPS)/$(1)
 endef
 
-signoff: signoff-top signoff-rtl-floorplan signoff-own
+signoff: signoff-top signoff-own
 	@failed=0; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  status=$$(cat $(SIGNOFF_STEPS)/$$check 2>/dev/null || echo none); \
 	  if [ "$$status" = 0 ]; then echo "$$check: pass"; else echo "$$check: FAIL (exit $$status)"; failed=$$((failed + 1)); fi; \
 	done; \
 	echo "sign-off run: $$failed of $(words $(SIGNOFF_CHECKS)) checks failed"; [ $$failed -eq 0 ]
-
-signoff-rtl-floorplan: signoff-top-route signoff-bank-check
-	$(call signoff_check,rtl-floorplan,$(MAKE) rtl-floorplan)
 
 signoff-own: signoff-top-eco signoff-bank-eco
 	$(call signoff_check,floorplan-check,$(MAKE) floorplan-check TOP_RUN=$(SIGNED_TOP) BANK_RUN=$(SIGNED_BANK))
@@ -111,8 +107,9 @@ signoff-top: signoff-top-eco signoff-bank-check
 # The rtl and equiv checks on the top's floorplan database, whose netlist is
 # the synthesized one with its tie cells. The rtl check ties the RTL to that
 # netlist, and equiv ties it to the synthesized netlist that the full run's
-# equiv check proves equal to the final one. The chain stands in for the rtl
-# check on the final netlist while signoff/pending lists it.
+# equiv check proves equal to the final one. The chain stood in for the rtl
+# check on the final netlist while that check failed (runs r13i to r21). It
+# is not part of make signoff, whose top sign-off runs the rtl check itself.
 RTL_FLOORPLAN := build/flow/top/rtl-floorplan/results
 
 rtl-floorplan:
