@@ -161,15 +161,24 @@ Lines 6 and 7 must then be lost for want of room.
 In the overflow frames of ``errors`` the interface fixes that the stored
 part of a burst is processed, but not how many packets it holds. The bench
 takes the number of short packets counted as ignored from registers 0x14
-and 0x15, requires 30 to 159 of the 160 sent on each port, since a burst
-of 30 is received whole and the overflow discards at least one word, and
-then checks the other counters exactly.
+and 0x15, requires 14 to 32 of the 64 sent on each port and the same rise
+of the ECC corrected counter (0x03 and 0x09), and then checks the other
+counters exactly. Each of those packets needs correction and takes two
+word clocks while two arrive in one, so the backlog passes the 8-word
+buffer near the 11th word of the 32-word burst, and the bounds leave room
+for the words held in the stages around the buffer.
+
+In the frames of writes behind line 0, the bench reads register 0x02 in
+every core cycle from the last word of the last burst of writes at the
+pins, and the count of every write must be shown within the 32 core cycles
+of DSIRX Ports and Registers, section 15.
 
 5 Runs
 ======
 
 The runs are listed in the following table. Each is selected by
-``+test=NAME`` and takes less than 1 ms of simulated time on the RTL. The
+``+test=NAME`` and takes less than 1 ms of simulated time on the RTL,
+except ``errors``, which takes 1.44 ms. The
 design file lists the first twelve, and the fault bench runs
 ``bist_fault``.
 
@@ -253,7 +262,7 @@ Run              Scenario and checks                                           C
                  ppia_clk against core_clk, and a PPS right behind a pixel
                  packet at three phases must all be received, with registers
                  0x06 and 0x0C unchanged.
-                 Last come 17 frames at default sizes with every decoder
+                 Last come 26 frames at default sizes with every decoder
                  ready, in which the limit bursts of section 6.2 of DSIRX
                  Ports and Registers follow each other four idle word clocks
                  apart. In three frames each port sends 28, 29 or 30 writes
@@ -265,18 +274,25 @@ Run              Scenario and checks                                           C
                  of 30 writes ahead of each limit burst, a different one on
                  each port. In two frames each port sends a null packet of
                  4 bytes and 29 writes, which puts every other header at
-                 byte 2 of a word, and then seven lines. A burst behind two
-                 bursts of writes is sent once they have been handled,
-                 because at the least gap it can find no room. Each frame
+                 byte 2 of a word, and then seven lines. In seven frames
+                 port A sends, between lines 0 and 1, one to four bursts of
+                 20 to 30 writes (3 x 30, 2 x 30, 3 x 24, 4 x 20, 2 x 27,
+                 3 x 20 and 1 x 30), and register 0x02 must show every write
+                 within 32 core cycles of the last word. One frame of
+                 height 140 sends twenty bursts of seven lines on both
+                 ports, and one sends on port A bursts of 27 writes, 7
+                 lines, 29 writes, 6 lines, 18 writes, 1 line, 18 writes and
+                 7 lines. Each frame
                  starts at one of five phases of ppia_clk against core_clk,
                  with the lanes aligned, drawn or spread, chosen from the
                  frame and the seed. Every line must be received whole, and
                  in each frame every port counter must rise as the model's
                  does.
                  Two frames at the same sizes end the run. In each, both
-                 ports send one burst of 160 short packets of an unused data
-                 type, which overruns the 24-word input buffer, and the 64
-                 idle word clocks behind it drain the buffer. In the first,
+                 ports send one burst of 64 short packets of an unused data
+                 type, each header with one bit flipped, which overruns the
+                 8-word input buffer, and the 64 idle word clocks behind it
+                 drain the buffer. In the first,
                  port A's burst carries the HSS of line 3 ahead of the short
                  packets and that line's pixel packet behind them, so line 3
                  must be lost by the line rule of an uncorrectable header,
@@ -800,7 +816,7 @@ port waits for a VSS, loss records at H or above,
 an empty or unknown record, a VSS still pending
 at a reset or ULPS
 some drop and hold paths of                        no run cuts a header at the end of its burst or
-``dsi_packet_parser``                              finds the input buffer full at a chunk header,
+``dsi_packet_parser``                              finds the input buffer at its drop level,
                                                    and few packets start while a loss or VSS
                                                    record waits. The input buffer overflow is
                                                    reached by the last two frames of ``errors``
@@ -925,8 +941,10 @@ Runs of ``errors`` outside the sign-off's seeds, with seeds 1 to 40 on the
 RTL and 1 to 20 on the synthesized netlist of run r21, showed two more
 weaknesses. Seeds 16 and 32 lost port A's line 6 of frame 1, the pixel
 packet sent alone after an uncorrectable HSS behind a burst of 26 writes.
-That was the input buffer defect that the 24-word buffer mends, and both
-seeds pass on this RTL. The other is given in the following table. It has
+That was the input buffer defect that the parser now mends by keeping
+pace with the input (DSIRX Specification, section 3.1), and both seeds
+passed on the RTL with the 24-word buffer. They have not been run again on
+this RTL. The other is given in the following table. It has
 not been traced to the design or to the bench.
 
 ====================================  ==================================================================
@@ -960,8 +978,8 @@ Packet cut at an overflow             The short packets of the overflow bursts f
                                       packet also counts as a CRC error has no run. Long packets behind
                                       a full buffer are dropped or skipped rather than stored, and the
                                       interface does not fix where the cut falls.
-Number of stored short packets        The bench accepts 30 to 159 ignored packets of the 160 sent, all
-                                      that the interface fixes. The RTL counts 94 or 95, and a design
+Number of stored short packets        The bench accepts 14 to 32 ignored packets of the 64 sent, all
+                                      that the interface fixes. The RTL counts 19 or 20, and a design
                                       that stored somewhat more or fewer would pass.
 ====================================  ==================================================================
 

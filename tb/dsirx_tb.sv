@@ -1041,7 +1041,7 @@ module dsirx_tb;
                    short_packet(DT_VSE)});
 
     // Writes to unused addresses back to back, every other header at byte 2
-    // of a word. Each must take one word clock, or the burst overruns.
+    // of a word. These too must be taken two a word clock.
     begin
       dsi_packet packets[$];
       packets.push_back(long_packet(DT_NULL, '{8'h00, 8'h00, 8'h00, 8'h00}));
@@ -1131,6 +1131,7 @@ module dsirx_tb;
   task automatic run_errors();
     bit [31:0] stalls_before;
     bit [31:0] stalls_after;
+    int        index;
     chunk_div = 10;
     height    = 8;
     set_ready(70);
@@ -1234,8 +1235,8 @@ module dsirx_tb;
     check_registers();
 
     errors_full_bursts();
-    errors_buffer_backlog();
-    errors_buffer_overflow();
+    errors_buffer_backlog(index);
+    errors_buffer_overflow(index);
   endtask
 
   // ---- porches ----------------------------------------------------------------
@@ -1645,10 +1646,14 @@ module dsirx_tb;
   bit [31:0] counters_read[2][6];
   bit [31:0] counters_model[2][6];
 
+  function automatic int burst_lanes();
+    return burst_skew == 0 ? 0 : burst_skew == 1 ? -1 : -2;
+  endfunction
+
   // The edge that closes a burst already drives the lanes idle, so a gap of
   // three gives the least gap of four idle word clocks at the pins.
   task automatic send_limited(int port, packet_queue_t packets);
-    send(port, packets, 3, burst_skew == 0 ? 0 : burst_skew == 1 ? -1 : -2);
+    send(port, packets, 3, burst_lanes());
   endtask
 
   function automatic packet_queue_t unused_writes(int count);
@@ -1701,14 +1706,14 @@ module dsirx_tb;
 
   // The phase of the VSS fixes that of every later burst in the frame when
   // the lanes are aligned, because all gaps are counted in word clocks.
-  task automatic start_burst_frame(int index, string what);
+  task automatic start_burst_frame(int index, string what, int lanes = -1);
     real phase;
     int  step;
     foreach (counters_read[port, counter]) begin
       read_register((port == PORT_A ? REG_PORT_A : REG_PORT_B) + counter, counters_read[port][counter]);
       counters_model[port][counter] = model.port_register(port, counter);
     end
-    burst_skew = (index + seed) % 3;
+    burst_skew = lanes >= 0 ? lanes : (index + seed) % 3;
     step       = (index + seed) % BURST_PHASES;
     wait_word_phase(step * core_period / BURST_PHASES, (step + 1) * core_period / BURST_PHASES, phase);
     $display("%t backlog frame %0d, %s, lanes %s, ppia_clk falling %0.2f ns after core_clk", $realtime,
@@ -1758,25 +1763,15 @@ module dsirx_tb;
     for (int line = 4; line < height; line++) send_limited(port, line_packets(port, frame, line, 1));
   endtask
 
-  // Limit bursts back to back, then single lines up to the height. Behind
-  // two bursts of writes at the least gap the next burst can find no room,
-  // so it waits until the writes have been handled.
+  // Limit bursts back to back, then single lines up to the height
   task automatic limit_bursts(int port, int frame, kind_queue_t kinds);
     int line;
-    int writes_run;
-    line       = 0;
-    writes_run = 0;
+    line = 0;
     send_limited(port, '{short_packet(DT_VSS)});
     foreach (kinds[i]) begin
-      if (writes_run == 2) begin
-        port_idle(port, 64);
-        writes_run = 0;
-      end
       send_limited(port, limit_burst(port, kinds[i], frame, line));
-      line      += limit_lines(kinds[i]);
-      writes_run = kinds[i] == LIMIT_WRITES ? writes_run + 1 : 0;
+      line += limit_lines(kinds[i]);
     end
-    if (writes_run == 2) port_idle(port, 64);
     for (; line < height; line++) send_limited(port, line_packets(port, frame, line, 1));
   endtask
 
@@ -1803,8 +1798,8 @@ module dsirx_tb;
 
   // A null packet of 4 bytes ahead of the writes puts every other header at
   // byte 2 of a word. Each header there must be found clean without the ECC
-  // decoder, because one extra word clock for each would overrun the buffer
-  // in the line burst behind.
+  // decoder and paired with the next, because one extra word clock for each
+  // would overrun the buffer.
   function automatic packet_queue_t offset_writes(int count);
     packet_queue_t packets;
     packets.push_back(long_packet(DT_NULL, '{8'h00, 8'h00, 8'h00, 8'h00}));
@@ -1832,11 +1827,156 @@ module dsirx_tb;
     finish_burst_frame(what);
   endtask
 
+  // ---- bursts chained at the least gap -----------------------------------------
+
+  localparam int COUNTER_LAG_LIMIT = 32;
+
+  typedef int count_queue_t[$];
+
+  // rising edge of each word clock that took the latest word
+  realtime   word_taken[2] = '{0.0, 0.0};
+  realtime   watch_word    = 0.0;
+  bit        watch_ended   = 1'b0;
+  int        watch_want    = -1;
+
+  always @(posedge ppia_clk) word_taken[PORT_A] = $realtime;
+  always @(posedge ppib_clk) word_taken[PORT_B] = $realtime;
+
+  // The count that register 0x02 or 0x08 must reach is set before the
+  // burst goes out, and the edge that took its last word once it is out.
+  task automatic send_watched(int port, packet_queue_t packets);
+    octet_queue_t bytes;
+    foreach (packets[i]) begin
+      octet_queue_t part;
+      part = packets[i].bytes();
+      foreach (part[j]) bytes.push_back(part[j]);
+    end
+    void'(model.port_burst(port, packets));
+    watch_ended = 1'b0;
+    watch_want  = int'(counters_read[port][CNT_ACCEPTED]) + int'(model.port_register(port, CNT_ACCEPTED)) -
+                  int'(counters_model[port][CNT_ACCEPTED]);
+    if (port == PORT_A) u_drive_a.burst(bytes, burst_lanes());
+    else                u_drive_b.burst(bytes, burst_lanes());
+    watch_word  = word_taken[port];
+    watch_ended = 1'b1;
+    port_idle(port, 3);
+  endtask
+
+  // The accepted count is read in every core cycle of the watched burst
+  // until it holds every packet. The lag counts core rising edges from the
+  // word clock edge that took the burst's last word to the edge that took
+  // the read address.
+  task automatic watch_accepted(int port, string what);
+    bit [31:0] value;
+    realtime   taken;
+    int        address;
+    int        lag;
+    address = (port == PORT_A ? REG_PORT_A : REG_PORT_B) + CNT_ACCEPTED;
+    wait (watch_want >= 0);
+    reg_manual      = 1'b1;
+    reg_manual_addr = 5'(address);
+    @(negedge core_clk);
+    lag = 0;
+    do begin
+      @(posedge core_clk);
+      taken = $realtime;
+      #(core_period / 4.0);
+      value = reg_rdata;
+      if (watch_ended) lag = int'($ceil((taken - watch_word) / core_period - 0.001));
+    end while (int'(value) < watch_want && lag < 1000);
+    reg_manual = 1'b0;
+    wait (watch_ended);
+    if (int'(value) < watch_want) begin
+      bench_error($sformatf("%s: register %h reads %0d, expected %0d, %0d core cycles after the last word of writes",
+                            what, address, value, watch_want, lag));
+    end else begin
+      $display("%t %s: register %h holds every write %0d core cycles after the last word of writes",
+               $realtime, what, address, lag);
+      if (lag > COUNTER_LAG_LIMIT)
+        bench_error($sformatf("%s: register %h held every write %0d core cycles after the last word of writes, limit %0d",
+                              what, address, lag, COUNTER_LAG_LIMIT));
+    end
+    watch_want = -1;
+  endtask
+
+  // Eight idle word clocks follow the VSS, and the port sends its bursts of
+  // writes between lines 0 and 1.
+  task automatic writes_behind_line_0(int port, int frame, int bursts, int writes);
+    send(port, '{short_packet(DT_VSS)}, 7, burst_lanes());
+    send_limited(port, line_packets(port, frame, 0, 1));
+    for (int burst = 1; burst < bursts; burst++) send_limited(port, unused_writes(writes));
+    if (bursts > 0) send_watched(port, unused_writes(writes));
+    for (int line = 1; line < height; line++) send_limited(port, line_packets(port, frame, line, 1));
+  endtask
+
+  // A spread of the lanes lengthens the gap behind the deskew, so the frames
+  // of writes between lines have their lanes aligned.
+  task automatic writes_behind_line_0_frame(int index, int bursts, int writes);
+    string what;
+    string noun;
+    noun = "bursts";
+    if (bursts == 1) noun = "burst";
+    set_burst_height(8, 40 + index);
+    what = $sformatf("port A %0d %s of %0d writes behind line 0, port B none", bursts, noun, writes);
+    start_burst_frame(index, what, 0);
+    watch_want = -1;
+    fork
+      writes_behind_line_0(PORT_A, 40 + index, bursts, writes);
+      writes_behind_line_0(PORT_B, 40 + index, 0, 0);
+      watch_accepted(PORT_A, what);
+    join
+    finish_burst_frame(what);
+  endtask
+
+  task automatic seven_line_bursts(int port, int frame);
+    send_limited(port, '{short_packet(DT_VSS)});
+    for (int line = 0; line < height; line += 7)
+      send_limited(port, line_packets(port, frame, line, height - line < 7 ? height - line : 7));
+  endtask
+
+  // Bursts of writes and of lines in turn, then single lines up to the
+  // height
+  task automatic writes_between_lines(int port, int frame, count_queue_t writes, count_queue_t lines);
+    int line;
+    line = 0;
+    send_limited(port, '{short_packet(DT_VSS)});
+    foreach (writes[i]) begin
+      send_limited(port, unused_writes(writes[i]));
+      send_limited(port, line_packets(port, frame, line, lines[i]));
+      line += lines[i];
+    end
+    for (; line < height; line++) send_limited(port, line_packets(port, frame, line, 1));
+  endtask
+
+  task automatic writes_between_lines_frame(int index, count_queue_t writes, count_queue_t lines);
+    count_queue_t none;
+    string        what;
+    int           total;
+    what  = "port A";
+    total = 1;
+    foreach (writes[i]) begin
+      string noun;
+      noun = "lines";
+      if (lines[i] == 1) noun = "line";
+      what   = {what, $sformatf(" %0d writes, %0d %s,", writes[i], lines[i], noun)};
+      total += lines[i];
+    end
+    what = {what, " then single lines, port B single lines"};
+    set_burst_height(total + total % 2, 40 + index);
+    start_burst_frame(index, what, 0);
+    fork
+      writes_between_lines(PORT_A, 40 + index, writes, lines);
+      writes_between_lines(PORT_B, 40 + index, none, none);
+    join
+    finish_burst_frame(what);
+  endtask
+
   // Bursts at the limits of the input buffer, four idle word clocks apart,
   // at the default sizes
-  task automatic errors_buffer_backlog();
-    int writes[3] = '{28, 29, 30};
-    int index;
+  task automatic errors_buffer_backlog(output int index);
+    int writes[3]       = '{28, 29, 30};
+    int write_bursts[7] = '{3, 2, 3, 4, 2, 3, 1};
+    int burst_writes[7] = '{30, 30, 24, 20, 27, 20, 30};
     set_ready(100);
     u_drive_a.lane_skew = '{3, 0, 2, 1};
     u_drive_b.lane_skew = '{1, 3, 0, 2};
@@ -1876,26 +2016,58 @@ module dsirx_tb;
       offset_writes_frame(index);
       index++;
     end
+
+    // bursts of writes between lines 0 and 1 on port A
+    foreach (write_bursts[i]) begin
+      writes_behind_line_0_frame(index, write_bursts[i], burst_writes[i]);
+      index++;
+    end
+
+    // seven lines in every burst, lanes aligned
+    begin
+      string what;
+      set_burst_height(140, 40 + index);
+      what = "port A and port B twenty bursts of seven lines";
+      start_burst_frame(index, what, 0);
+      fork
+        seven_line_bursts(PORT_A, 40 + index);
+        seven_line_bursts(PORT_B, 40 + index);
+      join
+      finish_burst_frame(what);
+      index++;
+    end
+
+    // writes and lines in turn on port A
+    writes_between_lines_frame(index, '{27, 29, 18, 18}, '{7, 6, 1, 7});
+    index++;
     check_registers();
   endtask
 
   // ---- input buffer overflow ----------------------------------------------------
 
-  // Short packets are handled one a word clock and arrive two a word, so a
-  // burst of 160 leaves 80 waiting, 40 words against the 24 the buffer
-  // holds. The packets fill whole words, so the overflow cuts none of them
-  // and the CRC errors must not rise.
-  localparam int OVERFLOW_PACKETS = 160;
-  localparam int OVERFLOW_LEAST   = 30;
+  // Every short packet carries one flipped header bit, so it is corrected
+  // and taken alone in two word clocks, while the packets arrive two a
+  // word. The backlog grows by three quarters of a word each word clock and
+  // passes the 8 words of the input buffer by the 11th word, well inside
+  // the 32 words of the burst. The packets fill whole words, so the
+  // overflow cuts none of them and the CRC errors must not rise.
+  localparam int OVERFLOW_PACKETS = 64;
 
-  // At most 48 stored packets wait when the burst ends, and each idle word
-  // clock handles one, so this gap leaves the buffer empty.
+  // The stored packets are counted as ignored and as corrected. The full
+  // buffer holds at least seven words of them besides the HSS. About 11
+  // words, 22 packets, enter before the overflow, and the upper bound
+  // leaves five words for the stages around the buffer.
+  localparam int OVERFLOW_LEAST   = 14;
+  localparam int OVERFLOW_MOST    = 32;
+
+  // At most 8 words of stored packets wait when the burst ends, and each
+  // word takes four word clocks, so this gap leaves the buffer empty.
   localparam int OVERFLOW_GAP     = 64;
 
   // One burst of unused-type short packets, with an HSS ahead and a pixel
   // packet behind when a line is given. The model sees the HSS and then one
   // uncorrectable header for the discarded rest, and the stored packets are
-  // counted as ignored from the register at the end of the frame.
+  // counted from the registers once the frame has been sent.
   task automatic send_overflow(int port, int frame, int line);
     dsi_packet     broken;
     octet_queue_t  bytes;
@@ -1903,7 +2075,12 @@ module dsirx_tb;
     packet_queue_t framed;
 
     if (line >= 0) packets.push_back(short_packet(DT_HSS));
-    for (int i = 0; i < OVERFLOW_PACKETS; i++) packets.push_back(short_packet(DT_DCS_SHORT, 8'(i), 8'(i >> 4)));
+    for (int i = 0; i < OVERFLOW_PACKETS; i++) begin
+      dsi_packet packet;
+      packet = short_packet(DT_DCS_SHORT, 8'(i), 8'(i >> 4));
+      packet.flips.push_back(i % 30);
+      packets.push_back(packet);
+    end
     if (line >= 0) packets.push_back(pixel(port, frame, line));
     foreach (packets[i]) begin
       octet_queue_t part;
@@ -1918,8 +2095,8 @@ module dsirx_tb;
     framed.push_back(broken);
     void'(model.port_burst(port, framed));
 
-    if (port == PORT_A) u_drive_a.burst(bytes, burst_skew == 0 ? 0 : burst_skew == 1 ? -1 : -2);
-    else                u_drive_b.burst(bytes, burst_skew == 0 ? 0 : burst_skew == 1 ? -1 : -2);
+    if (port == PORT_A) u_drive_a.burst(bytes, burst_lanes());
+    else                u_drive_b.burst(bytes, burst_lanes());
     port_idle(port, OVERFLOW_GAP);
   endtask
 
@@ -1949,32 +2126,41 @@ module dsirx_tb;
     read_register(REG_IGNORED_B, counts[PORT_B]);
   endtask
 
-  // Each port overflows once in the frame and sends no other ignored packet.
-  task automatic check_overflow_ignored(bit [31:0] start_counts[2], string what);
-    bit [31:0] end_counts[2];
-    read_ignored(end_counts);
-    foreach (end_counts[port]) begin
-      int handled;
-      handled = int'(end_counts[port]) - int'(start_counts[port]);
-      $display("%t %s: port %s handled %0d of %0d short packets", $realtime, what,
-               port == PORT_A ? "A" : "B", handled, OVERFLOW_PACKETS);
-      if (handled < OVERFLOW_LEAST || handled >= OVERFLOW_PACKETS)
+  // Each port overflows once in the frame and sends no other ignored or
+  // corrected packet, so registers 0x14 and 0x03 (0x15 and 0x09) rise
+  // alike. The model takes both rises before the port counters are judged.
+  task automatic check_overflow_counts(bit [31:0] start_ignored[2], string what);
+    bit [31:0] end_ignored[2];
+    read_ignored(end_ignored);
+    foreach (end_ignored[port]) begin
+      bit [31:0] corrected_now;
+      int        handled;
+      int        corrected;
+      string     name;
+      name = port == PORT_A ? "A" : "B";
+      read_register((port == PORT_A ? REG_PORT_A : REG_PORT_B) + CNT_CORRECTED, corrected_now);
+      handled   = int'(end_ignored[port]) - int'(start_ignored[port]);
+      corrected = int'(corrected_now) - int'(counters_read[port][CNT_CORRECTED]);
+      $display("%t %s: port %s handled %0d of %0d short packets, %0d corrected", $realtime, what,
+               name, handled, OVERFLOW_PACKETS, corrected);
+      if (handled < OVERFLOW_LEAST || handled > OVERFLOW_MOST)
         bench_error($sformatf("%s: port %s counted %0d of %0d short packets as ignored, expected %0d to %0d",
-                              what, port == PORT_A ? "A" : "B", handled, OVERFLOW_PACKETS,
-                              OVERFLOW_LEAST, OVERFLOW_PACKETS - 1));
-      model.ports[port].counters[CNT_IGNORED] += handled;
+                              what, name, handled, OVERFLOW_PACKETS, OVERFLOW_LEAST, OVERFLOW_MOST));
+      if (corrected != handled)
+        bench_error($sformatf("%s: port %s counted %0d headers as corrected and %0d packets as ignored",
+                              what, name, corrected, handled));
+      model.ports[port].counters[CNT_IGNORED]   += handled;
+      model.ports[port].counters[CNT_CORRECTED] += corrected;
     end
   endtask
 
   // Bursts of short packets that overrun the input buffer, at the default
   // sizes with every decoder ready
-  task automatic errors_buffer_overflow();
-    int        index;
+  task automatic errors_buffer_overflow(int index);
     string     what;
     bit [31:0] ignored[2];
     set_ready(100);
-    set_burst_height(8, 57);
-    index = 17;
+    set_burst_height(8, 40 + index);
 
     what = "overflow after port A's HSS of line 3 and between port B's lines 4 and 5";
     start_burst_frame(index, what);
@@ -1983,8 +2169,8 @@ module dsirx_tb;
       overflow_in_frame(PORT_A, 40 + index, 3, 1'b1);
       overflow_in_frame(PORT_B, 40 + index, 5, 1'b0);
     join
+    check_overflow_counts(ignored, what);
     finish_burst_frame(what);
-    check_overflow_ignored(ignored, what);
     index++;
 
     what = "overflow ahead of port A's VSS and behind port B's, then seven lines";
@@ -1994,8 +2180,8 @@ module dsirx_tb;
       overflow_at_vss(PORT_A, 40 + index, 1'b1);
       overflow_at_vss(PORT_B, 40 + index, 1'b0);
     join
+    check_overflow_counts(ignored, what);
     finish_burst_frame(what);
-    check_overflow_ignored(ignored, what);
     check_registers();
   endtask
 
@@ -2299,7 +2485,7 @@ module dsirx_tb;
     repeat (hold_cycles) @(negedge core_clk);
     core_rst_n    = 1'b1;
     core_released = core_cycle;
-    repeat (4) @(negedge core_clk);
+    repeat (5) @(negedge core_clk);
     reg_manual = 1'b0;
   endtask
 
@@ -2865,7 +3051,7 @@ module dsirx_tb;
 
   // watchdog
   initial begin
-    #(1500000.0);
+    #(2500000.0);
     bench_error("watchdog expired");
     finish_bench();
   end
