@@ -942,29 +942,31 @@ from its pin to the first flop and from the last flop through the
 
 ``signoff`` checks each level with its own configuration, which includes
 the locked limits. The bank is run whole first, then the top. The targets
-and the figures of run r21 (top folder ``base-eco2``, bank folder
-``base-eco``) are listed in the following table.
+and the latest figures, with the run that gave each, are listed in the
+following table. Run r26 (top and bank folders ``base-eco``) is on the RTL
+before the parser's mend of section 3.1 (commit ``6c945b2``), run r27 on
+this RTL.
 
 =====================================================  ===================================  =======================================  ==============
 Target                                                 Value                                Measured                                 Run
 =====================================================  ===================================  =======================================  ==============
-setup at slow (1.08 V, 125 C), every mode, 5% OCV,     at least 0                           top +0.058 ns, bank +0.091 ns            r21
+setup at slow (1.08 V, 125 C), every mode, 5% OCV,     at least 0                           top -0.216 ns, missed, bank +0.150 ns    r26
 extracted parasitics
-hold at slow and fast, every mode                      at least 0                           top +0.116 ns slow, +0.040 ns fast,      r21
-                                                                                            bank +0.159 ns slow, +0.058 ns fast
-``FIGURE dec_cycles_per_word`` (``workload`` run)      at most 2.0                          1.000                                    r21
-``FIGURE release_cycles`` (``workload`` run)           at most 10                           9                                        r21
-``FIGURE port_words_lost`` (``workload`` run)          0                                    0                                        r21
-``FIGURE bank_write_stalls`` (``workload`` run)        0                                    0                                        r21
-standard-cell power, idle against full load            at most 15%                          6.8%                                     r21
-standard-cell power, partial update against full load  at most 55%                          55.6%, missed                            r21
-flops behind clock gates                               at least 92%                         94.6%                                    r21
-SRAMs selected                                         none in idle, none in FIFO B or      none, none                               r21
+hold at slow and fast, every mode                      at least 0                           top +0.071 ns slow, +0.024 ns fast,      r26
+                                                                                            bank +0.059 ns fast
+``FIGURE dec_cycles_per_word`` (``workload`` run)      at most 2.0                          1.000                                    this RTL
+``FIGURE release_cycles`` (``workload`` run)           at most 10                           9                                        this RTL
+``FIGURE port_words_lost`` (``workload`` run)          0                                    0                                        this RTL
+``FIGURE bank_write_stalls`` (``workload`` run)        0                                    0                                        this RTL
+standard-cell power, idle against full load            at most 15%                          7.6%                                     r26
+standard-cell power, partial update against full load  at most 55%                          55.5%, missed                            r26
+flops behind clock gates                               at least 92%                         94.7%                                    r26
+SRAMs selected                                         none in idle, none in FIFO B or      none, none                               r26
                                                        banks 2 and 3 in partial update
-static IR drop at 1.25 times full-load power           at most 2% (24 mV) per rail          20.53 mV VDD, 17.61 mV VSS               r21
+static IR drop at 1.25 times full-load power           at most 2% (24 mV) per rail          20.89 mV VDD, 18.62 mV VSS               r26
 static IR drop at the ``bist`` run                     at most 24 mV per rail               13.77 mV VDD, 11.71 mV VSS               r21
 partition utilization after placement                  52%                                  51.8%                                    ``bank/r10``
-cells                                                  at most 30,000 top, 28,000 bank      38,832 top, 13,969 bank synthesized      r21
+cells                                                  at most 30,000 top, 28,000 bank      41,473 top, 13,969 bank synthesized      r27, r26
 =====================================================  ===================================  =======================================  ==============
 
 The ``workload`` run streams both ports at full rate with port A two lines
@@ -976,14 +978,15 @@ the scan chains and the floorplan rules. The IR script also runs the
 ``bist`` run's activity against the same 24 mV, because March C- accesses
 an SRAM every cycle.
 
-The bank's sign-off of run r26 gives SIGNOFF PASS. The top's sign-off of
-run r26 fails on setup (-0.216 ns at the slow corner, on the refill select
-of port B's input buffer) and on port skew (0.838 ns at the ``pps_data``
-registers), which stand in the pending list, and its rtl check passes on
-the final netlist. The figures of the table above that name r21 are those
-of the top of run r21, on the RTL with an 8-word input buffer. Two of the
-own scripts miss on r21, the partial-update power ratio (55.6%) and flat
-timing across the hierarchy (setup -0.167 ns, hold -0.156 ns), and stand in
-the pending list. The strict antenna deck passes on the top and bank GDS of
-r26 (worst ratios 202.2 and 200.0).
+The bank's sign-off of run r26 gives SIGNOFF PASS, and the bank's RTL and
+scripts are unchanged since. The top's sign-off of run r26 fails on setup
+(-0.216 ns at the slow corner, on the refill select of port B's 24-word
+input buffer) and on port skew (0.838 ns at the ``pps_data`` registers),
+and two of the own scripts miss on r26, the partial-update power ratio
+(55.5%) and flat timing across the hierarchy (setup -0.328 ns, hold
+-0.094 ns). All four stand in the pending list. The strict antenna deck
+passes on the top and bank GDS of r26 (worst ratios 202.2 and 200.0). The
+bench figures of the table are those of this RTL, measured by the bench
+check. Run r27 lays out the top on this RTL and has not reached its
+sign-off (Rebuild r27).
 The top's synthesized size stays above its ceiling, as section 8 explains.
