@@ -282,7 +282,14 @@ Run              Scenario and checks                                           C
                  height 140 sends twenty bursts of seven lines on both
                  ports, and one sends on port A bursts of 27 writes, 7
                  lines, 29 writes, 6 lines, 18 writes, 1 line, 18 writes and
-                 7 lines. Each frame
+                 7 lines. In a frame of 56 lines every line's burst holds a
+                 null packet of 0 to 7 bytes, a write, and an ignored long
+                 packet on virtual channel 1 of each long data type, whose
+                 header falls at every byte of a word. Two frames send a
+                 VSS and a write to an unused address in one burst, in both
+                 orders, each behind a burst of two chunk size writes (480,
+                 then the value in force), after which register 0x12 must
+                 show the second. Each frame
                  starts at one of five phases of ppia_clk against core_clk,
                  with the lanes aligned, drawn or spread, chosen from the
                  frame and the seed. Every line must be received whole, and

@@ -1643,8 +1643,14 @@ module dsirx_tb;
   int    burst_skew     = 0;
 
   // port counters at the start of a frame, read and in the model
-  bit [31:0] counters_read[2][6];
-  bit [31:0] counters_model[2][6];
+  bit [31:0] counters_read[2][7];
+  bit [31:0] counters_model[2][7];
+
+  // The ignored count of a port lies apart from its other counters.
+  function automatic int counter_register(int port, int counter);
+    if (counter == CNT_IGNORED) return port == PORT_A ? REG_IGNORED_A : REG_IGNORED_B;
+    return (port == PORT_A ? REG_PORT_A : REG_PORT_B) + counter;
+  endfunction
 
   function automatic int burst_lanes();
     return burst_skew == 0 ? 0 : burst_skew == 1 ? -1 : -2;
@@ -1710,7 +1716,7 @@ module dsirx_tb;
     real phase;
     int  step;
     foreach (counters_read[port, counter]) begin
-      read_register((port == PORT_A ? REG_PORT_A : REG_PORT_B) + counter, counters_read[port][counter]);
+      read_register(counter_register(port, counter), counters_read[port][counter]);
       counters_model[port][counter] = model.port_register(port, counter);
     end
     burst_skew = lanes >= 0 ? lanes : (index + seed) % 3;
@@ -1728,7 +1734,7 @@ module dsirx_tb;
       int        address;
       int        rise;
       int        want;
-      address = (port == PORT_A ? REG_PORT_A : REG_PORT_B) + counter;
+      address = counter_register(port, counter);
       read_register(address, value);
       rise = int'(value) - int'(counters_read[port][counter]);
       want = int'(model.port_register(port, counter)) - int'(counters_model[port][counter]);
@@ -1971,6 +1977,96 @@ module dsirx_tb;
     finish_burst_frame(what);
   endtask
 
+  // ---- long packets behind writes ---------------------------------------------
+
+  localparam int BEHIND_LINES = 56;
+
+  // A write is taken alone when a long packet follows it. The null packet
+  // ahead of the write holds 0 to 7 bytes, which puts the long packet's
+  // header at every byte of a word over the frame, and each long type meets
+  // each byte. On virtual channel 1 the long packet is ignored whatever its
+  // type, so it is skipped by its word count alone.
+  function automatic packet_queue_t long_behind_write(int port, int frame, int line);
+    packet_queue_t packets;
+    octet_queue_t  lead;
+    octet_queue_t  payload;
+    dsi_packet     skipped;
+    int            offset;
+    int            low_type;
+    offset   = port == PORT_A ? line % 8 : 7 - line % 8;
+    low_type = 9 + (line / 8 + 3 * port) % 7;
+    repeat ((offset + 6) % 8) lead.push_back(8'h00);
+    for (int i = 0; i < 2 + (5 * line + 3 * port) % 11; i++)
+      payload.push_back(payload_byte(seed, port, frame, 2048 + line, i));
+    skipped         = long_packet({2'(line + port), 4'(low_type)}, payload);
+    skipped.channel = 2'd1;
+    packets.push_back(long_packet(DT_NULL, lead));
+    packets.push_back(config_write(8'(8'h04 + line % 12), 8'(line)));
+    packets.push_back(skipped);
+    packets.push_back(short_packet(DT_HSS));
+    packets.push_back(pixel(port, frame, line));
+    return packets;
+  endfunction
+
+  task automatic long_behind_write_bursts(int port, int frame);
+    send_limited(port, '{short_packet(DT_VSS)});
+    for (int line = 0; line < height; line++) send_limited(port, long_behind_write(port, frame, line));
+  endtask
+
+  task automatic long_behind_write_frame(int index);
+    string what;
+    set_burst_height(BEHIND_LINES, 40 + index);
+    what = "null packet, write and ignored long packet ahead of every line";
+    start_burst_frame(index, $sformatf("port A and port B %s", what));
+    fork
+      long_behind_write_bursts(PORT_A, 40 + index);
+      long_behind_write_bursts(PORT_B, 40 + index);
+    join
+    finish_burst_frame(what);
+  endtask
+
+  // ---- short packets sharing an entry ---------------------------------------------
+
+  // A write to an unused address in the VSS burst shares the VSS's FIFO
+  // entry. Were the VSS lost, the port's lines would be discarded.
+  task automatic vss_with_write_bursts(int port, int frame, bit write_first);
+    dsi_packet write;
+    write = config_write(8'(8'h0C + port), 8'(frame));
+    if (write_first) send_limited(port, '{write, short_packet(DT_VSS)});
+    else             send_limited(port, '{short_packet(DT_VSS), write});
+    for (int line = 0; line < height; line++) send_limited(port, line_packets(port, frame, line, 1));
+  endtask
+
+  task automatic vss_with_write_frame(int index, bit a_first);
+    string what;
+    string write_vss;
+    string vss_write;
+    write_vss = "a write and its VSS";
+    vss_write = "its VSS and a write";
+    set_burst_height(8, 40 + index);
+    what = $sformatf("port A %s, port B %s in one burst", a_first ? write_vss : vss_write,
+                     a_first ? vss_write : write_vss);
+    start_burst_frame(index, what);
+    fork
+      vss_with_write_bursts(PORT_A, 40 + index, a_first);
+      vss_with_write_bursts(PORT_B, 40 + index, !a_first);
+    join
+    finish_burst_frame(what);
+  endtask
+
+  // Two chunk size writes in one burst are applied in one core cycle, the
+  // later one standing, so register 0x12 never shows the first.
+  task automatic chunk_size_pair(int port);
+    string what;
+    what = $sformatf("port %s chunk size 480, then %0d in one burst", port == PORT_A ? "A" : "B",
+                     model.chunk_div24 * 24);
+    $display("%t %s", $realtime, what);
+    send(port, '{config_write(CFG_CHUNK_SIZE, 8'd20), config_write(CFG_CHUNK_SIZE, 8'(model.chunk_div24))});
+    note_config();
+    check_config(what);
+    #(1000.0);
+  endtask
+
   // Bursts at the limits of the input buffer, four idle word clocks apart,
   // at the default sizes
   task automatic errors_buffer_backlog(output int index);
@@ -2039,6 +2135,19 @@ module dsirx_tb;
 
     // writes and lines in turn on port A
     writes_between_lines_frame(index, '{27, 29, 18, 18}, '{7, 6, 1, 7});
+    index++;
+
+    // a long packet right behind a write
+    long_behind_write_frame(index);
+    index++;
+
+    // VSS and write in one entry, each frame behind two chunk size writes
+    set_burst_height(8, 40 + index);
+    chunk_size_pair(PORT_B);
+    vss_with_write_frame(index, 1'b1);
+    index++;
+    chunk_size_pair(PORT_A);
+    vss_with_write_frame(index, 1'b0);
     index++;
     check_registers();
   endtask
