@@ -835,13 +835,17 @@ module chunk_router
       pps_end     <= 1'b0;
     end else begin
       cfg_write <= {cfg_grant[1] && cfg_pair[1], cfg_grant[1], cfg_grant[0] && cfg_pair[0], cfg_grant[0]};
-      for (int port = 0; port < 2; port++) begin
-        if (cfg_grant[port]) begin
-          cfg_address[2*port]   <= hdr_config[port][15:8];
-          cfg_value[2*port]     <= hdr_config[port][7:0];
-          cfg_address[2*port+1] <= hdr_next_config[port][15:8];
-          cfg_value[2*port+1]   <= hdr_next_config[port][7:0];
-        end
+      if (cfg_grant[0]) begin
+        cfg_address[0] <= hdr_config[0][15:8];
+        cfg_value[0]   <= hdr_config[0][7:0];
+        cfg_address[1] <= hdr_next_config[0][15:8];
+        cfg_value[1]   <= hdr_next_config[0][7:0];
+      end
+      if (cfg_grant[1]) begin
+        cfg_address[2] <= hdr_config[1][15:8];
+        cfg_value[2]   <= hdr_config[1][7:0];
+        cfg_address[3] <= hdr_next_config[1][15:8];
+        cfg_value[3]   <= hdr_next_config[1][7:0];
       end
 
       pps_write <= |pps_beat;

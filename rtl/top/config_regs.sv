@@ -77,8 +77,14 @@ module config_regs
   logic [3:0] chunk_write;
   logic [3:0] slice_write;
   logic [3:0] power_write;
+  logic [5:0] chunk_value [4];
+  logic [2:0] slice_value [4];
+  logic [1:0] power_value [4];
 
   for (genvar w = 0; w < 4; w++) begin : g_write
+    assign chunk_value[w] = cfg_value[w][5:0];
+    assign slice_value[w] = cfg_value[w][2:0];
+    assign power_value[w] = cfg_value[w][1:0];
     assign chunk_write[w] = cfg_write[w]
                             && cfg_address[w] == CFG_CHUNK_SIZE
                             && cfg_value[w] != 8'd0
@@ -104,13 +110,13 @@ module config_regs
       end
       for (int w = 0; w < 4; w++) begin
         if (chunk_write[w]) begin
-          chunk_div24 <= cfg_value[w][5:0];
+          chunk_div24 <= chunk_value[w];
         end
         if (slice_write[w]) begin
-          slice_count <= cfg_value[w][2:0];
+          slice_count <= slice_value[w];
         end
         if (power_write[w]) begin
-          power_policy <= cfg_value[w][1:0];
+          power_policy <= power_value[w];
         end
       end
     end
