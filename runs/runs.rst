@@ -91,7 +91,11 @@ r25        bank    sign-off         +0.091    0.00        +0.058     0         0
 r25        top     ECO, stopped     -0.22     --          +0.06      0         0      --                  rebuild_r25.rst
 r26        bank    ECO, sign-off    +0.150    0.00        +0.059     0         0      442,891 (64.0%)     rebuild_r26.rst
 r26        top     sign-off         -0.216    -1.73       --         0         0      --                  rebuild_r26.rst
+r27        top     detailed route   -0.76     -35.31      --         0         0      --                  rebuild_r27.rst
 =========  ======  ===============  ========  ==========  =========  ========  =====  ==================  ==============
+
+Run r27 is timed at its global routing, the last stage that ORFS timed
+before its ECO, and its DRC count is that of detailed routing.
 
 2. Notes
 --------
