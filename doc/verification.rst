@@ -497,7 +497,9 @@ Run              Status    Failure on earlier RTL, now fixed
                            held port A's VSS
 ``reset_portb``  passed
 ``errors``       passed    a burst with its lanes five cycles apart counted two
-                           header errors
+                           header errors; bursts of the table of section 6.2
+                           chained at the least gap lost lines, and register
+                           0x02 showed writes up to 68 core cycles late
 ``ulps``         passed    port B's lines lost after VSS packets sent on both ports
                            in the same cycle
 ``porch``        passed
@@ -576,100 +578,51 @@ The mutant check of the sign-off command draws 30 mutants over all modules
 and 20 more in control logic. Each is one inverted or stuck bit, or a lost
 reset, in the RTL, and it is caught when a run fails or hangs. The check
 requires every run to pass with no mutant, and it runs the fault bench of
-section 1 besides the twelve runs. It was run on this revision with
-``signoff run signoff/dsirx.toml --only design,bench,mutants -j 3``
-(output folder ``build/signoff/mut``), and its results are given in the
-following table. The column "previous bench" gives the results of the bench
-of the previous revision on the same draw, which left the same seven
-mutants alive.
+section 1 besides the twelve runs. On this revision it ran in the CI check
+of a clean clone of commit ``c29ab7c`` (``signoff run signoff/dsirx.toml
+--only lock,design,bench,mutants``), and its results are given in the
+following table. The draw is that of the mended parser. A run before the
+frames of long packets behind writes and of a VSS and a write in one
+entry, on the RTL before commit ``2c1feda``, whose draw differs only in
+its numbering, caught 23 and 16.
 
-=========  ==========  ==============  ==============  ======================
-Draw       Bar         Previous bench  Caught now      Design bench alone
-=========  ==========  ==============  ==============  ======================
-all        26 of 30    26              26              26
-control    14 of 20    17              17              17
-=========  ==========  ==============  ==============  ======================
+=========  ==========  ==============  ==============
+Draw       Bar         Before frames   Caught now
+=========  ==========  ==============  ==============
+all        26 of 30    23              23
+control    14 of 20    16              18
+=========  ==========  ==============  ==============
 
-Mutants 14 and 18 were proved equivalent and mutant 95 was set aside by
-rule, and each was replaced by another draw. The survivors are mutants 2,
-4, 7 and 22 of the whole draw and 99, 100 and 106 of the control draw, as
-before. In the CI run of the revision with the overflow frames of
-``errors``, mutant 4 (``u_fifo_a.read_up`` stuck at 1 in ``read_clear``)
-was also set aside by rule, as a change of the SRAM's pins while idle,
-and the draw that replaced it was caught, for 27 of 30. The fault bench catches none of the top's draw, which holds no
-mutant of a BIST engine, and section 9.2 gives the reason that no run
-catches each of the seven.
-
-The mutant check stops each mutant at the first run that fails, and it
-orders the runs itself. The number of mutants that each run stopped is
-given in the following table.
-
-=================  =========  ============
-Run                All draw   Control draw
-=================  =========  ============
-``reset_portb``    16         10
-``errors``         2          3
-``bist``           2          2
-``silent``         2          0
-``ulps``           1          1
-``collide``        1          0
-``porch``          1          0
-``reset_core``     1          0
-``reset_porta``    0          1
-=================  =========  ============
-
-The mutants caught by checks added for them in the previous revision are
-listed in the following table with the run that stops each and its first
-failing check.
-
-======  ==============================  ================================  ===============  ==========================================
-Number  Place                           Change                            Run              Failing check
-======  ==============================  ================================  ===============  ==========================================
-0       ``dsi_packet_parser.sv:959``    no loss for a pixel header that   ``errors``       decoder 0 sees 14 of the 16 lines of
-                                        finds no room (port A)                             frame 2
-1       ``line_release.sv:190``         latency stamp bit 0 stuck at 1    ``reset_core``   0x11 reads 8 after line 3 of the fifth
-                                        (bank 1, entry 3)                                  core reset
-5       ``chunk_router.sv:266``         frame bit stuck at 0 in port B's  ``silent``       decoder 0 sees 6 of the 10 lines of
-                                        advance at a VSS                                   frames 6 to 8
-17      ``dsi_header_ecc.sv:29``        syndrome bit stuck at 1 in the    ``errors``       line 5 lost at decoder 0 in the frames of
-                                        header check at byte 2 (port A)                    a null packet and 29 writes ahead of
-                                                                                           seven lines, 0x06 rises by 1
-25      ``reset_sync.sv:15``            port B leaves reset one edge      ``reset_portb``  lines of frame 2 lost at decoder 2
-                                        early
-29      ``dsi_packet_parser.sv:953``    line of a loss not taken at the   ``silent``       0x16 reads 16 after frames 11 to 26,
-                                        packet start (port A)                              expected 0
-101     ``line_release.sv:166``         latency head pointer cleared to   ``bist``         0x11 reads 19, expected 9
-                                        2 instead of 0
-======  ==============================  ================================  ===============  ==========================================
-
-Mutant 1 lowers a measurement only when the stamp of line 3 falls in an even
-cycle. The release of a measured line follows its stamp by a fixed number of
-cycles, so ``reset_core`` repeats line 3 after core resets until its release
-has fallen at both parities against the reset. On this revision the first
-reset and the next three give even counts (2,668, 1,086, 1,082 and 1,082
-cycles) and the fourth an odd one (1,083 cycles), which stops the mutant.
+Three mutants were proved equivalent and replaced. The whole draw misses
+its bar, which stands in ``signoff/pending`` with its survivors. The new
+frames caught the control draw's mutant of the router's second decode of
+an entry and one of the pacing of a growing chunk. Section 9.2 gives the
+reason that no run catches each survivor.
 
 9.2 Surviving mutants
 ---------------------
 
-The mutants that no run catches are listed in the following table. None of
-them changes a port behaviour that the specification fixes. Mutants 2, 4,
-22 and 106 change no output for any input that the design can reach.
-Mutant 99 changes when the router issues lost markers, which no run shows
-at a pin, and mutants 7 and 100 change outputs only where the
-specification leaves them open.
+The mutants that no run catches are listed in the following table. None
+of them changes a port behaviour that the specification fixes. Mutants 3,
+22, 29 and 32 change no output for any input that the design can reach,
+mutant 17 changes only how many word clocks a header takes, mutant 99
+changes when the router issues lost markers, which no run shows at a pin,
+and mutants 0, 9 and 100 change outputs only where the specification
+leaves them open or where no run reaches.
 
 ======  ==============================  ================================  ==========================================================
 Number  Place                           Change                            Reason no test catches it
 ======  ==============================  ================================  ==========================================================
-2       ``sram_arbiter.sv:62``          ``hold`` stuck at 0 in            The write buffer can drain into an SRAM during BIST. The
+0       ``dsi_packet_parser.sv:1025``   no loss merge for a pixel packet  No run brings the input buffer to its drop level of 7
+        (port A)                        dropped at the drop level         words at a pixel header. The bursts of section 6.2 of
+                                                                          DSIRX Ports and Registers keep it lower, and the overflow
+                                                                          frames overrun it before their pixel packet. The line jump
+                                                                          of section 9.2 would still mark the line lost.
+3       ``sram_arbiter.sv:62``          ``hold`` stuck at 0 in            The write buffer can drain into an SRAM during BIST. The
         (bank 3)                        ``write_grant``                   macro under test ignores its functional pins while
                                                                           ``BIST_EN`` is high, the buffer is cleared at the end of
                                                                           BIST, and every later read address is written first.
-4       ``cdc_fifo.sv:277``             ``!read_up`` lost from            ``read_up`` is low only after the read-side reset, which
-        (FIFO A)                        ``read_clear``                    has already cleared every register that ``read_clear``
-                                                                          clears, and nothing loads them while it is low.
-7       ``handshake_sync.sv:30``        held count loaded while a         The words lost count reaches register 0x07 a few cycles
+9       ``handshake_sync.sv:30``        held count loaded while a         The words lost count reaches register 0x07 a few cycles
         (port A words lost)             transfer is in flight             sooner, always as a value the counter had. Section 15
                                                                           bounds a port counter's delay only from above, at 32
                                                                           cycles after the packet's last byte, and sets no
@@ -677,9 +630,26 @@ Number  Place                           Change                            Reason
                                                                           a held bus that changes while its toggle is in flight,
                                                                           and a zero-delay simulation cannot show the torn value
                                                                           that it would give.
+17      ``dsi_header_ecc.sv:29``        syndrome bit stuck at 1 in the    A clean header at byte 2 of a word goes through the ECC
+        (port A, header at byte 2)      clean check at byte 2             decoder and takes one word clock more, after which the
+                                                                          headers behind it pair at byte 6. Once in a burst, this
+                                                                          costs less than the four idle word clocks between bursts
+                                                                          give back, so every packet is received as before.
 22      ``slice_bank.sv:76``            ``wr_lost_q`` never reset         Every use of ``wr_lost_q`` is qualified by ``wr_valid_q``,
         (bank 0)                                                          which is reset and loads in the same cycle.
-99      ``chunk_router.sv:239``         ``follow_behind[0]`` stuck at 1   Port A's lost markers are issued early while port B has
+29      ``dsi_packet_parser.sv:426``    bit 2 of the data type behind a   Only data types with low nibble 0xC change class, and none
+        (port A, byte 0)                short packet seen as 0            of them is written. A long packet of such a type behind a
+                                                                          write is taken in the write's step and then skipped by its
+                                                                          word count, as it is when taken alone. The frame of long
+                                                                          packets behind writes sends every long type at every byte
+                                                                          and passes with it.
+32      ``dsi_packet_parser.sv:273``    burst ends taken off the held     The held count only decides whether a word inside a
+        (port A)                        count at the wrong cycles         skipped packet is dropped on arrival or stored and skipped
+                                                                          from the buffer. A wrong count stores such words, which
+                                                                          the skip consumes at up to two words a step, or drops
+                                                                          words of the packet being skipped, so the same packets are
+                                                                          received.
+99      ``chunk_router.sv:255``         ``follow_behind[0]`` stuck at 1   Port A's lost markers are issued early while port B has
                                         in the fill limit                 no current frame or trails by a frame. The decoders see
                                                                           the same lines in the same order. The early markers can
                                                                           wait for slots, which only register 0x10 could show, and
@@ -692,9 +662,6 @@ Number  Place                           Change                            Reason
                                                                           outside reset, and section 13.1 names only ``valid`` and
                                                                           ``line_ready`` of the decoder ports in reset, so the
                                                                           specification supports no check of ``sof`` there.
-106     ``chunk_router.sv:792``         ``cfg_grant[0]`` inverted in the  The address register is loaded from the same header in
-                                        address load                      the cycle before the grant, so the write carries the
-                                                                          right address.
 ======  ==============================  ================================  ==========================================================
 
 9.3 Bank level
