@@ -799,8 +799,8 @@ some drop and hold paths of                        no run cuts a header at the e
 11 Bad Inputs of the Latest Checks
 ==================================
 
-Each check added in this revision and the previous one was seen to fail
-once on a bad input, as the following table shows. A patch in
+Each check added in this revision and the previous one, but one, was seen
+to fail once on a bad input, as the following table shows. A patch in
 ``tests/cases`` applies with ``patch -p1`` to a copy of the repository,
 and the bench built from that copy must fail the named run. The runs were
 made with Verilator builds of the patched copies. The credit and PPS
@@ -835,7 +835,19 @@ one header error for an overflow of  ``overflow_end_unmarked.patch`` in   ``erro
 the input buffer, the next burst     ``tests/faults``, the stored part                     first overflow frame, port A's lines 4 to
 received whole (``errors``, last     of an overflowing burst not ended                     6 arrive as lines 3 to 5, and registers
 two frames)                          at its newest word                                    0x04 and 0x0A rise by 0, expected 1
+bursts of the table chained at the   the RTL of commit ``6c945b2``        ``errors``       3 x 30 writes: line 1 lost, 0x05 rises by
+least gap received whole                                                                   1 and 0x07 by 240; twenty bursts of seven
+                                                                                           lines: lines 68 and 138 lost
+0x02 within 32 core cycles of the    the RTL of commit ``6c945b2``        ``errors``       "held every write 68 core cycles after the
+last word of writes                                                                        last word of writes, limit 32"
+VSS and write in one entry           router that never decodes the        ``errors``       decoder 0 saw 0 lines, expected 8, in the
+                                     second packet of an entry,                            frame of a write and its VSS in one burst
+                                     planted by hand in a copy
 ===================================  ===================================  ===============  ==========================================
+
+The frame of long packets behind writes was written for a mutant that
+changes no packet's outcome (section 9.2), and it has not been seen to
+fail on a bad input.
 
 The credit patch makes ``errors``, ``partial``, ``bist``, ``porch``,
 ``reset_porta`` and ``reset_portb`` fail. In ``bist`` it fails the hold of
