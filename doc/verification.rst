@@ -766,13 +766,14 @@ pass the bar of 90% without any exclusion.
 ==============  ======================  ======================  ======
 Level           Lines                   Branches                Run
 ==============  ======================  ======================  ======
-``dsirx``       97.4% (1,950 of 2,002)  96.2% (789 of 820)      r26
+``dsirx``       98.2% (2,026 of 2,064)  96.7% (817 of 845)      CI
 ``slice_bank``  99.6% (457 of 459)      98.4% (181 of 184)      r15
 ==============  ======================  ======================  ======
 
-The top's figures count the fault bench of section 1 with the twelve runs,
-as the coverage check does. The twelve runs alone reach 97.3% of the lines
-and 96.1% of the branches. The branches that no run reaches fall into the
+The top's figures, from the CI check of a clean clone of commit
+``c29ab7c`` on this RTL, count the fault bench of section 1 with the
+twelve runs, as the coverage check does. The twelve runs alone reach 98.1%
+of the lines and 96.6% of the branches. The branches that no run reaches fall into the
 groups of the following table.
 
 =================================================  ==================================================
